@@ -1,0 +1,356 @@
+Interface of tcs
+================
+
+The block ``tcs`` connects the clause sequencer (north), the register file
+(west) and the texture unit (east) of one shader core, and carries the
+memory-fabric bus from north to south. Everything here is what is seen at the
+ports and in the configuration registers. Internal structure is in the plan.
+
+Parameters
+----------
+
+=============== ======= ==================================================
+Name            Value   Meaning
+=============== ======= ==================================================
+``WAVE_SLOTS``  32      wavefront slots, that is clauses in flight (24 to 48)
+``RET_SLOTS``   256     return slots, that is request beats in flight (fixed)
+``SCAN_CHAINS`` 32      scan chains (inputs and outputs)
+=============== ======= ==================================================
+
+Clocks and resets
+-----------------
+
+=========== ===== ============================================================
+Port        Dir   Description
+=========== ===== ============================================================
+``sclk``    in    block clock, 800 MHz; every port except ``fab_*`` and scan
+``fclk``    in    pass-through clock, 1.0 GHz, asynchronous to ``sclk``
+``srst_n``  in    active-low reset of the ``sclk`` domain, asynchronous
+``frst_n``  in    active-low reset of the ``fclk`` domain, asynchronous
+=========== ===== ============================================================
+
+Each reset pin goes through a two-flop synchronizer in its own domain, and
+every other flop of that domain is reset synchronously from the synchronizer
+output. Both edges of a reset pin can come at any time. The domain is held in
+reset from the third rising edge of its clock after the pin is sampled low
+until the third rising edge after the pin is sampled high. The other domain
+keeps running.
+
+While the ``sclk`` domain is in reset, and in the first cycle after, these
+outputs are low: ``seq_in_ready``, ``rf_rd_req_valid``, ``rf_wr_valid``,
+``tex_req_valid``, ``seq_wake_valid`` and ``seq_rsp_valid``. Inputs that
+arrive in that time (``seq_in_valid``, ``rf_rd_valid``, ``tex_credit``,
+``tex_ret_valid``) are ignored. An ``sclk`` reset returns every configuration
+register to its reset value, empties every slot and returns every credit.
+``srst_n`` is the shader core's ``sclk`` reset, so the sequencer, the register
+file and the texture unit are reset with the block and no transfer is carried
+across a reset.
+
+A reset of ``fclk`` clears both pass-through stages, so ``fab_out`` reads zero
+until new data has passed.
+
+All data and valid ports of the ``seq_``, ``rf_`` and ``tex_`` interfaces are
+registered next to the pin. The two ready inputs ``rf_rd_req_ready`` and
+``rf_wr_ready`` are the exception: each acts on its output register in the
+cycle in which it arrives.
+
+Sequencer interface (north)
+---------------------------
+
+================== ===== ====== ================================================
+Port               Dir   Width  Description
+================== ===== ====== ================================================
+``seq_in_valid``   in    1      intake beat valid
+``seq_in_ready``   out   1      intake ready, driven from a flop
+``seq_in_data``    in    160    intake beat
+``seq_wake_valid`` out   1      one-cycle pulse: a clause has completed
+``seq_wake_data``  out   16     the completed clause's wake token
+``seq_rsp_valid``  out   1      one-cycle pulse: configuration read data
+``seq_rsp_data``   out   32     configuration read data
+================== ===== ====== ================================================
+
+A beat is transferred at each rising edge of ``sclk`` at which
+``seq_in_valid`` and ``seq_in_ready`` are both high. The sequencer must hold
+``seq_in_data`` and keep ``seq_in_valid`` high until the transfer. The block
+may lower ``seq_in_ready`` at any time, and raises it again once it has room.
+
+Beat kinds, chosen by ``seq_in_data[159:158]``:
+
+====== ================ ==========================================================
+Code   Kind             Fields
+====== ================ ==========================================================
+``00`` clause header    ``[157:155]`` fetch words minus one (1 to 8 words),
+                        ``[154:149]`` register-file wavefront,
+                        ``[148:133]`` wake token,
+                        ``[63:0]`` execution mask, bit ``8g+i`` for thread ``i``
+                        of thread group ``g``
+``01`` fetch words      ``[63:0]`` the even word, ``[127:64]`` the odd word
+``10`` config write     ``[143:136]`` register address, ``[31:0]`` data
+``11`` config read      ``[143:136]`` register address
+====== ================ ==========================================================
+
+Bits not named above are ignored. A clause is a header followed by exactly
+``ceil(n/2)`` fetch-word beats for ``n`` words, with word 0 in the low half of
+the first beat. For an odd ``n`` the upper half of the last beat is ignored.
+Until all of a clause's word beats have been taken, every beat is taken as
+fetch words whatever its code, so configuration packets must not be placed
+inside a clause. Configuration packets take effect in the order in which they
+are taken, after every beat taken before them.
+
+A header is taken only when a wavefront slot is free, so with all
+``WAVE_SLOTS`` slots busy ``seq_in_ready`` falls until a clause completes.
+
+Fetch word
+~~~~~~~~~~
+
+=========== ===== ==========================================================
+Bits        Width Field
+=========== ===== ==========================================================
+``[63]``    1     gradient: the fetch sends a gradient beat after each
+                  coordinate beat
+``[62:58]`` 5     texture operation (passed to the texture unit)
+``[57:50]`` 8     resource (passed)
+``[49:45]`` 5     sampler (passed)
+``[44:37]`` 8     coordinate register
+``[36:29]`` 8     gradient register (read only for a gradient fetch)
+``[28:21]`` 8     destination register
+``[20:17]`` 4     component mask, bit ``c`` for component ``c`` (x, y, z, w)
+``[16:15]`` 2     return format
+``[14:0]``  15    texel offsets (passed)
+=========== ===== ==========================================================
+
+Wake
+~~~~
+
+When the last beat of the last fetch word of a clause has been written back
+(or counted, for a beat that writes nothing), ``seq_wake_valid`` is high for
+one cycle with that clause's wake token on ``seq_wake_data``. There is no
+ready, and at most one wake leaves per cycle. Wakes of different clauses come
+in completion order, which need not be intake order. The wavefront slot is
+free again in the cycle after the wake.
+
+From the rising edge that samples the last return beat of a clause at
+``tex_ret_valid`` to the rising edge after which ``seq_wake_valid`` is high,
+at most 8 cycles pass when ``rf_wr_ready`` is high and no other return is
+waiting for write-back.
+
+Configuration
+~~~~~~~~~~~~~
+
+Each configuration read gives exactly one response: ``seq_rsp_valid`` is high
+for one cycle, 3 to 6 cycles after the packet is taken, with the data on
+``seq_rsp_data``. Responses come in the order of the reads. A read of an
+address that is not listed returns zero. A write to a read-only or unlisted
+address is ignored.
+
+======= ========== ====== ======= ==============================================
+Address Name       Access Reset   Fields
+======= ========== ====== ======= ==============================================
+0x00    CONTROL    R/W    0x1     ``[0]`` issue enable
+0x01    CREDITS    R/W    32      ``[6:0]`` configured texture credit count
+0x02    STATUS     RC     0x0     ``[0]`` credit overflow, ``[1]`` reserved
+                                  (spurious return in B0, reads zero in A0)
+0x03    LEVELS     R      ---     ``[6:0]`` available credits,
+                                  ``[16:8]`` free return slots,
+                                  ``[29:24]`` busy wavefront slots
+0x04    ID         R      ---     ``[7:0]`` ``WAVE_SLOTS``, ``[15:8]`` revision
+                                  (0xA0 for A0)
+======= ========== ====== ======= ==============================================
+
+Other bits read as zero. CONTROL.enable stops issue when 0. Intake, gather,
+return and write-back keep running, so a disabled block still accepts clauses
+and drains its returns.
+
+CREDITS holds the number of request entries of the texture unit. The credit
+counter starts at the reset value. A write to CREDITS takes effect only while
+CONTROL.enable is 0 and every credit has returned (LEVELS.credits equals
+CREDITS), and only with a value from 2 to 64. It then sets CREDITS and loads
+the credit counter with the new value in the same cycle. Any other write to
+CREDITS is ignored, so the count can never disagree with the texture unit's
+free entries. Software that wants a new count writes CONTROL to 0, waits for
+LEVELS.credits to equal CREDITS, writes CREDITS, reads it back and writes
+CONTROL to 1. The smallest count is 2 so that a gradient pair never waits
+forever.
+
+STATUS bits are sticky. A read returns them and clears them. A bit set in the
+same cycle as the read that clears it stays set for the next read. A credit
+that arrives while the available count already equals CREDITS is not added and
+sets STATUS[0].
+
+Register-file read interface (west)
+-----------------------------------
+
+=================== ===== ====== ==============================================
+Port                Dir   Width  Description
+=================== ===== ====== ==============================================
+``rf_rd_req_valid`` out   1      read request valid
+``rf_rd_req_ready`` in    1      read request ready
+``rf_rd_req_addr``  out   17     ``{wavefront[5:0], register[7:0], group[2:0]}``
+``rf_rd_valid``     in    1      read data valid
+``rf_rd_data``      in    1024   eight threads of vec4 FP32
+=================== ===== ====== ==============================================
+
+A request is transferred at each rising edge at which ``rf_rd_req_valid`` and
+``rf_rd_req_ready`` are high. While valid is high and ready is low, the block
+holds the address. The register file answers every request exactly once, in
+request order, with ``rf_rd_valid`` high for one cycle, at least one cycle
+after the request was taken. The read data has no ready: the block always
+takes it. It never has more requests outstanding than gather buffer rows
+reserved for them (64).
+
+Thread ``t`` of the group, component ``c``, is ``rf_rd_data[128t+32c +: 32]``.
+The same layout holds for the request, return and write data below.
+
+Register-file write interface (west)
+------------------------------------
+
+================= ===== ====== ================================================
+Port              Dir   Width  Description
+================= ===== ====== ================================================
+``rf_wr_valid``   out   1      write valid
+``rf_wr_ready``   in    1      write ready
+``rf_wr_addr``    out   17     ``{wavefront[5:0], register[7:0], group[2:0]}``
+``rf_wr_mask``    out   32     bit ``4t+c`` writes component ``c`` of thread ``t``
+``rf_wr_data``    out   1024   write data
+================= ===== ====== ================================================
+
+A write is transferred at each rising edge at which ``rf_wr_valid`` and
+``rf_wr_ready`` are high. While valid is high and ready is low, the block
+holds address, mask and data. The mask is the thread's execution bit ANDed
+with the component mask of the fetch word. Data bits under a mask bit of 0
+have no defined value. A return beat whose mask would be all zero (the second
+beat of a gradient pair, an empty component mask, or a thread group with no
+active thread) is counted for its clause and produces no write.
+
+Written data for thread ``t`` follows the return format of the fetch word,
+where ``r[k]`` is component ``k`` of the thread's returned vec4:
+
+====== ============ ===========================================================
+Format Name         Register component ``c`` receives
+====== ============ ===========================================================
+0      packed       ``r[k]``, where ``k`` is the number of mask bits below ``c``
+1      in place     ``r[c]``
+2      broadcast x  ``r[0]``
+3      broadcast w  ``r[3]``
+====== ============ ===========================================================
+
+For example, with mask ``0b1010`` and format 0, component y gets ``r[0]`` and
+component w gets ``r[1]``.
+
+Texture request interface (east)
+--------------------------------
+
+================= ===== ====== ================================================
+Port              Dir   Width  Description
+================= ===== ====== ================================================
+``tex_req_valid`` out   1      one-cycle pulse per request beat
+``tex_req_data``  out   1088   request beat
+``tex_credit``    in    1      one credit returned per cycle in which it is high
+================= ===== ====== ================================================
+
+There is no ready. The block sends a beat only while it holds a credit, and
+each beat takes one. At most one beat leaves per cycle.
+
+============= ===== ===========================================================
+Bits          Width Field
+============= ===== ===========================================================
+``[1023:0]``  1024  thread data: coordinates, or gradients in a gradient beat
+``[1031:1024]`` 8   tag (return slot)
+``[1036:1032]`` 5   texture operation
+``[1044:1037]`` 8   resource
+``[1049:1045]`` 5   sampler
+``[1064:1050]`` 15  texel offsets
+``[1072:1065]`` 8   thread mask of the group
+``[1073]``    1     gradient pair
+``[1074]``    1     second beat of a gradient pair (the gradient beat)
+``[1080:1075]`` 6   register-file wavefront
+``[1083:1081]`` 3   thread group
+``[1087:1084]`` 4   component mask
+============= ===== ===========================================================
+
+A plain fetch word sends eight beats, one per thread group in order 0 to 7. A
+gradient fetch word sends eight pairs, the coordinate beat and then the
+gradient beat of each group. The two beats of a pair leave in consecutive
+cycles, and no beat of another slot comes between them. The texture unit
+answers the second beat of a pair with a completion that carries no data.
+
+Texture return interface (east)
+-------------------------------
+
+================= ===== ====== ================================================
+Port              Dir   Width  Description
+================= ===== ====== ================================================
+``tex_ret_valid`` in    1      return beat valid
+``tex_ret_data``  in    1056   ``[1023:0]`` data, ``[1031:1024]`` tag,
+                               ``[1032]`` completion without data,
+                               ``[1055:1033]`` reserved
+================= ===== ====== ================================================
+
+There is no ready: the block takes one beat in every cycle in which
+``tex_ret_valid`` is high. Returns may come in any order and at any latency of
+at least one cycle after their request. The block does not read the completion
+flag or the reserved bits, since the slot's own record says whether the beat
+carries data.
+
+Return slots
+~~~~~~~~~~~~
+
+A return slot (tag) is taken from the free list when its request beat is sent,
+is outstanding until a return with its tag arrives, and is free again once the
+return has been written back or counted. A tag is never reused before that. A
+return whose tag is not outstanding (never sent, already answered, or freed)
+is dropped and changes nothing. In B0 it also sets STATUS[1].
+
+Pass-through (north to south)
+-----------------------------
+
+=========== ===== ====== ======================================================
+Port        Dir   Width  Description
+=========== ===== ====== ======================================================
+``fab_in``  in    544    fabric bus from the core to the north
+``fab_out`` out   544    fabric bus to the core to the south
+=========== ===== ====== ======================================================
+
+``fab_out`` equals ``fab_in`` delayed by exactly two ``fclk`` cycles: a value
+sampled at edge ``k`` is on ``fab_out`` after edge ``k+1``. There is no other
+logic.
+
+Scan
+----
+
+================ ===== ============= ==========================================
+Port             Dir   Width         Description
+================ ===== ============= ==========================================
+``scan_en``      in    1             shift enable, 0 in function mode
+``scan_in``      in    SCAN_CHAINS   chain inputs
+``scan_out``     out   SCAN_CHAINS   chain outputs
+================ ===== ============= ==========================================
+
+The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps
+every flop for a scan flop and stitches the chains. Chains 0 to 28 hold
+``sclk`` flops and chains 29 to 31 ``fclk`` flops, each at most 512 flops long.
+``scan_en`` also holds every clock gate open.
+
+Ordering and conflicts
+----------------------
+
+Where two requests can meet on one slot, tag, row or port, the outcome is:
+
+- Fetch words of one clause are sent in word order, and the beats of a word in
+  group order. Beats of different clauses interleave in any order.
+- Accesses by different fetch words of one clause are unordered. No word of a
+  clause may read or write a register component that another word of the same
+  clause writes. A dependent fetch goes in a later clause, issued after the
+  first clause's wake.
+- Two clauses of the same wavefront may be in flight at once. Their accesses
+  are unordered, and the same rule applies across them.
+- Returns may come in any order. Write-back takes returns in the order in
+  which they arrived, so writes of one clause reach the register file in
+  return order.
+- A credit that arrives in the cycle in which a beat is sent is counted, and
+  the beat takes one. The overflow check uses the count before that cycle.
+- A tag freed by write-back in a cycle is available for issue from the next
+  cycle. A wavefront slot freed by a wake is available for a header from the
+  next cycle.
+- A configuration write to CONTROL or CREDITS acts from the next cycle. A read
+  of STATUS that meets a new event in the same cycle leaves the new bit set.
