@@ -1,0 +1,152 @@
+Integrating tcs
+===============
+
+``tcs`` is delivered as one flat hard block, placed once in every shader core.
+The core is 221 x 276 um, and with a margin of about 2 um on every side the
+outline is about 225 x 281 um, fixed at RTL freeze. The register file lies to
+the west, the texture unit to the east and the clause sequencer to the north.
+The memory-fabric bus to the next core enters on the north edge and leaves
+on the south edge. Signals are routed on M2 to M7 inside the block, and its
+power grid uses M8 and M9. The ports are
+specified in Interface of tcs. Sizes, budgets and pin counts are derived in
+Plan of tcs.
+
+Clocks
+------
+
+The block takes two clocks, and both pins are on the north edge, east half.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Source
+   * - ``sclk``
+     - 800 MHz
+     - the shader core's clock, shared with the sequencer, the register file
+       and the texture unit
+   * - ``fclk``
+     - 1.0 GHz
+     - the memory-fabric clock, asynchronous to ``sclk``
+
+No signal crosses between them inside the block. Each has its own tree, built
+inside the block, so the parent drives only the pin. In scan shift both run at
+100 MHz.
+
+Resets
+------
+
+``srst_n`` and ``frst_n`` are active low and may be asserted and released at
+any time, since each is synchronized inside its own domain. ``srst_n`` must be
+the same reset that the sequencer, the register file and the texture unit
+get, because the credit link and the return tags restart from their reset
+state and cannot survive a reset of one end alone. After every ``sclk``
+reset the credit count is back at 32, so software must write CREDITS again if
+the texture unit has another number of entries (Interface of tcs, section
+Configuration). ``frst_n`` clears the pass-through, and whatever was on the
+bus at that moment is lost.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's port
+registers. The parent's side of each path gets the outside delay given in Plan
+of tcs, section Port budgets and pins. The block is timed with every input
+driven by ``BUFx4_ASAP7_75t_R`` and every output loaded with 5 fF, so a weaker
+driver or a heavier load comes out of the parent's share. Every data and valid
+port is registered at the pin. The two ready inputs ``rf_rd_req_ready`` and
+``rf_wr_ready`` are the exception, and the register file must deliver them
+within its 450 ps like every other input. The pass-through has exactly two
+``fclk`` flop stages inside the block.
+
+Pins
+----
+
+Pins sit on M4 and M6 on the west and east edges and on M5 and M7 on the north
+and south edges. The pin order is the block's own and is delivered as a table
+with each revision. The neighbours should take their pins in the same order
+to keep the wide buses straight.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Contents, from north to south or west to east
+   * - west
+     - 2,119
+     - register-file read in the upper 128 um, register-file write below
+   * - east
+     - 2,147
+     - texture request in the upper 92 um, texture return below
+   * - north
+     - 760
+     - ``fab_in`` in the west half, sequencer ports, clocks and resets in the
+       east half
+   * - south
+     - 609
+     - ``fab_out`` in the west half, scan in the east half
+
+Scan
+----
+
+The block has 32 scan chains of at most 512 flops. Chains 0 to 28 are clocked
+by ``sclk`` and chains 29 to 31 by ``fclk``. ``scan_en`` selects shift and
+holds every clock gate open. The chain lengths are delivered with the netlist.
+
+Power
+-----
+
+The supply pins ``VDD`` and ``VSS`` are on M9. The static IR drop inside the
+block is held within 2% of the supply on each rail, counted from those pins
+at the typical corner. The parent's own grid drop adds to it, so the parent
+must keep its share of the core's budget separately. The 16 SRAM macros draw
+20 mW. The standard-cell power is measured on the final netlist with the
+activity of the testbench's workload run.
+
+Hand-off views
+--------------
+
+Both revisions are delivered with the same set of views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Contents
+   * - GDS
+     - the routed block, macros merged
+   * - LEF
+     - the abstract, with pins and blockages
+   * - Liberty
+     - timing views at the slow and the fast corner
+   * - netlist
+     - the final netlist with scan, and the chain lengths
+   * - SPEF
+     - parasitics extracted from the final layout
+   * - SDC
+     - one per mode (``func`` and ``shift``)
+   * - pin order
+     - the table of pins by edge and position
+   * - spare cells
+     - the spare cells of A0, and for B0 which of them the changes use and
+       which are left
+
+The SRAMs have typical-only timing models, so every timing figure through
+them, in the Liberty views too, is an estimate with a 10% derate.
+
+B0
+--
+
+B0 has the outline, pins, LEF and every layer through M1 of A0, so it drops
+into the same place. Its GDS above M1, netlist, SPEF and Liberty differ. It
+behaves differently in two ways. The first beat of a gradient pair waits for
+two texture credits and two return slots, so the two beats of a pair are
+never split by a stall, which the next stepping of the texture unit needs.
+STATUS[1] is set by a return whose tag has nothing outstanding, and a read of
+STATUS clears it. In A0 that bit reads zero. The smallest credit count is 2
+in both revisions.
+
+Neither revision is signed off yet. The run records in ``runs/`` say what has
+been run and what has passed.
