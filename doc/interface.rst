@@ -270,8 +270,10 @@ Bits          Width Field
 
 A plain fetch word sends eight beats, one per thread group in order 0 to 7. A
 gradient fetch word sends eight pairs, the coordinate beat and then the
-gradient beat of each group. The two beats of a pair leave in consecutive
-cycles, and no beat of another slot comes between them. The texture unit
+gradient beat of each group. No beat of another slot comes between the two
+beats of a pair. In A0 the second beat can wait for a credit or a free return
+slot, since the first beat needs only one of each. In B0 the first beat waits
+for two of each, so the two beats leave in consecutive cycles. The texture unit
 answers the second beat of a pair with a completion that carries no data.
 
 Texture return interface (east)
