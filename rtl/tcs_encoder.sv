@@ -1,0 +1,19 @@
+// One-hot to binary index.
+module tcs_encoder #(
+  parameter int WIDTH = 32,
+  localparam int INDEX_W = $clog2(WIDTH)
+) (
+  input  logic [WIDTH-1:0]   onehot,
+  output logic [INDEX_W-1:0] index
+);
+
+  always_comb begin
+    index = '0;
+    for (int i = 0; i < WIDTH; i++) begin
+      if (onehot[i]) begin
+        index = index | INDEX_W'(i);
+      end
+    end
+  end
+
+endmodule
