@@ -1,0 +1,364 @@
+// Issue loop. Each cycle one ready slot is picked round-robin and, given a texture credit, a free
+// return slot, descriptor-queue room and a gather-SRAM cycle, it takes a tag and reads its gather
+// row in the same cycle. The next cycle builds the header and descriptor, and the beat leaves
+// through the request register. A picked slot keeps the pick until its beat is sent, and a
+// gradient pair keeps it for both of its beats.
+module tcs_issue #(
+  parameter int SLOTS = 32,
+  localparam int SLOT_W = $clog2(SLOTS),
+  localparam int DESC_W = 55 + SLOT_W
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   port_block,
+
+  // texture request port
+  input  logic                   tex_credit,
+  output logic                   tex_req_valid,
+  output logic [1087:0]          tex_req_data,
+
+  // configuration
+  input  logic                   issue_enable,
+  input  logic [6:0]             credit_limit,
+  input  logic                   credit_load,
+  input  logic [6:0]             credit_load_value,
+  output logic [6:0]             credit_level,
+  output logic [8:0]             free_tags,
+  output logic                   credit_overflow,
+
+  // slot table
+  input  logic [SLOTS-1:0]       issue_ready,
+  input  logic [SLOTS-1:0]       slot_gradient,
+  input  logic [SLOTS-1:0]       slot_second,
+  input  logic [SLOTS-1:0][5:0]  issue_row,
+  input  logic [SLOTS-1:0][2:0]  slot_group,
+  input  logic [SLOTS-1:0][5:0]  slot_wave,
+  input  logic [SLOTS-1:0][46:0] slot_sample,
+  input  logic [SLOTS-1:0][63:0] slot_exec,
+  output logic                   issue_go,
+  output logic [SLOTS-1:0]       issue_grant,
+
+  // gather buffer
+  input  logic                   gather_free_now,
+  input  logic                   gather_free_next,
+  output logic                   gather_read,
+  output logic [5:0]             gather_read_row,
+  input  logic [1023:0]          gather_data,
+  output logic                   row_free_valid,
+  output logic [5:0]             row_free_row,
+
+  // sent beats
+  output logic                   sent_valid,
+  output logic [7:0]             sent_tag,
+  output logic [DESC_W-1:0]      sent_desc,
+  input  logic                   desc_pop,
+
+  // tags freed by write-back
+  input  logic                   tag_free_valid,
+  input  logic [7:0]             tag_free
+);
+
+  localparam int DESC_DEPTH = 4;
+
+  logic              credit_in_q;
+  logic [6:0]        credit_q;
+  logic              credit_full;
+  logic              credit_add;
+
+  logic [7:0]        tag_store_q [256];
+  logic [7:0]        tag_read_q;
+  logic [7:0]        tag_write_q;
+  logic              tag_fresh_q;
+  logic [8:0]        tag_count_q;
+  logic [7:0]        tag_head;
+
+  logic [2:0]        desc_room_q;
+  logic              beat_fits;
+  logic              pair_fits;
+
+  logic [SLOTS-1:0]  pair_first;
+  logic [SLOTS-1:0]  fits;
+  logic [SLOTS-1:0]  candidate;
+  logic [SLOTS-1:0]  grant;
+  logic [SLOTS-1:0]  held_q;
+  logic              held_valid_q;
+  logic              picked;
+  logic              pick_pair;
+  logic              credit_ok;
+  logic              tag_ok;
+  logic              go;
+
+  logic [SLOT_W-1:0] pick_slot;
+  logic [5:0]        pick_row;
+  logic [2:0]        pick_group;
+  logic              pick_gradient;
+  logic              pick_second;
+
+  logic              sent_valid_q;
+  logic [SLOT_W-1:0] sent_slot_q;
+  logic [7:0]        sent_tag_q;
+  logic [5:0]        sent_row_q;
+  logic [2:0]        sent_group_q;
+  logic              sent_pair_q;
+  logic              sent_second_q;
+
+  logic [46:0]       sample;
+  logic [5:0]        wave;
+  logic [63:0]       exec;
+  logic [7:0]        thread_mask;
+  logic [3:0]        component;
+  logic [31:0]       write_mask;
+  logic [63:0]       header;
+
+  logic              request_valid_q;
+  logic [63:0]       request_header_q;
+  logic [1023:0]     request_data;
+  logic              header_clk;
+  logic [3:0]        data_clk;
+
+  // Credits
+
+  always_ff @(posedge clk) begin
+    credit_in_q <= tex_credit & ~port_block;
+  end
+
+  // A credit beyond the configured count is dropped and reported, judged on the count before
+  // this cycle's beat takes one.
+  assign credit_full = credit_q == credit_limit;
+  assign credit_overflow = credit_in_q & credit_full;
+  assign credit_add = credit_in_q & ~credit_full;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      credit_q <= 7'd32;
+    end else if (credit_load) begin
+      credit_q <= credit_load_value;
+    end else begin
+      credit_q <= credit_q + 7'(credit_add) - 7'(go);
+    end
+  end
+
+  // Free tags
+
+  // The list starts full. Until the read pointer first wraps, each place still holds its own
+  // index, so the store needs no reset.
+  assign tag_head = tag_fresh_q ? tag_read_q : tag_store_q[tag_read_q];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tag_read_q <= 8'd0;
+      tag_write_q <= 8'd0;
+      tag_fresh_q <= 1'b1;
+      tag_count_q <= 9'd256;
+    end else begin
+      if (go) begin
+        tag_read_q <= tag_read_q + 8'd1;
+      end
+
+      if (go && tag_read_q == 8'd255) begin
+        tag_fresh_q <= 1'b0;
+      end
+
+      if (tag_free_valid) begin
+        tag_write_q <= tag_write_q + 8'd1;
+      end
+
+      tag_count_q <= tag_count_q - 9'(go) + 9'(tag_free_valid);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_free_valid) begin
+      tag_store_q[tag_write_q] <= tag_free;
+    end
+  end
+
+  // Descriptor-queue room
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_room_q <= 3'(DESC_DEPTH);
+    end else begin
+      desc_room_q <= desc_room_q - 3'(go) + 3'(desc_pop);
+    end
+  end
+
+  // Pick
+
+  // A pair's first beat also needs the gather SRAMs in the next cycle and room for both
+  // descriptors, so that its second beat can follow at once.
+  assign beat_fits = gather_free_now & (desc_room_q != 3'd0);
+  assign pair_fits = gather_free_now & gather_free_next & (desc_room_q >= 3'd2);
+  assign pair_first = slot_gradient & ~slot_second;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_fits
+    assign fits[s] = pair_first[s] ? pair_fits : beat_fits;
+  end
+
+  assign candidate = issue_ready & fits & (held_valid_q ? held_q : '1);
+
+  tcs_rr_arbiter #(
+    .WIDTH (SLOTS)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (candidate),
+    .advance (go),
+    .grant   (grant),
+    .any     (picked)
+  );
+
+  assign pick_pair = |(grant & pair_first);
+
+  // At least one credit and one return slot. B0a raises both to two when pick_pair is set.
+  assign credit_ok = credit_q != 7'd0;
+  assign tag_ok = tag_count_q != 9'd0;
+
+  assign go = picked & issue_enable & credit_ok & tag_ok;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_valid_q <= 1'b0;
+    end else if (go) begin
+      held_valid_q <= pick_pair;
+    end else if (picked) begin
+      held_valid_q <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (picked) begin
+      held_q <= grant;
+    end
+  end
+
+  tcs_encoder #(
+    .WIDTH (SLOTS)
+  ) u_encoder (
+    .onehot (grant),
+    .index  (pick_slot)
+  );
+
+  always_comb begin
+    pick_row = '0;
+    pick_group = '0;
+    pick_gradient = 1'b0;
+    pick_second = 1'b0;
+    for (int s = 0; s < SLOTS; s++) begin
+      pick_row = pick_row | (issue_row[s] & {6{grant[s]}});
+      pick_group = pick_group | (slot_group[s] & {3{grant[s]}});
+      pick_gradient = pick_gradient | (slot_gradient[s] & grant[s]);
+      pick_second = pick_second | (slot_second[s] & grant[s]);
+    end
+  end
+
+  assign issue_go = go;
+  assign issue_grant = grant;
+  assign gather_read = go;
+  assign gather_read_row = pick_row;
+
+  // Header and descriptor
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid_q <= 1'b0;
+    end else begin
+      sent_valid_q <= go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_slot_q <= pick_slot;
+    sent_tag_q <= tag_head;
+    sent_row_q <= pick_row;
+    sent_group_q <= pick_group;
+    sent_pair_q <= pick_gradient;
+    sent_second_q <= pick_second;
+  end
+
+  assign sample = slot_sample[sent_slot_q];
+  assign wave = slot_wave[sent_slot_q];
+  assign exec = slot_exec[sent_slot_q];
+  assign thread_mask = exec[8 * sent_group_q +: 8];
+  assign component = sample[20:17];
+
+  for (genvar t = 0; t < 8; t++) begin : gen_mask
+    assign write_mask[4 * t +: 4] = component & {4{thread_mask[t] & ~sent_second_q}};
+  end
+
+  assign header = {
+    component,
+    sent_group_q,
+    wave,
+    sent_second_q,
+    sent_pair_q,
+    thread_mask,
+    sample[14:0],
+    sample[33:29],
+    sample[41:34],
+    sample[46:42],
+    sent_tag_q
+  };
+
+  assign sent_desc = {
+    ~|write_mask,
+    sent_slot_q,
+    wave,
+    sample[28:21],
+    sent_group_q,
+    component[2:0],
+    sample[16:15],
+    write_mask
+  };
+
+  assign sent_valid = sent_valid_q;
+  assign sent_tag = sent_tag_q;
+  assign row_free_valid = sent_valid_q;
+  assign row_free_row = sent_row_q;
+
+  // Request register
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_valid_q <= 1'b0;
+    end else begin
+      request_valid_q <= sent_valid_q;
+    end
+  end
+
+  tcs_clock_gate u_header_gate (
+    .clk       (clk),
+    .enable    (sent_valid_q),
+    .scan_en   (scan_en),
+    .gated_clk (header_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    request_header_q <= header;
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : gen_data
+    logic [255:0] slice_q;
+
+    tcs_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (sent_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk[k])
+    );
+
+    always_ff @(posedge data_clk[k]) begin
+      slice_q <= gather_data[256 * k +: 256];
+    end
+
+    assign request_data[256 * k +: 256] = slice_q;
+  end
+
+  assign tex_req_valid = request_valid_q;
+  assign tex_req_data = {request_header_q, request_data};
+
+  assign credit_level = credit_q;
+  assign free_tags = tag_count_q;
+
+endmodule
