@@ -1,0 +1,336 @@
+// Write-back. In a cycle without a return beat the oldest returned tag reads its data and its
+// descriptor, and takes the descriptor from the queue instead if it has not reached the SRAMs
+// yet. The next cycle places each thread's vec4 by component mask and return format into the
+// two-entry write buffer, whose head is the register-file write port. Every beat that leaves the
+// head, written or empty, frees its tag and counts its slot down in the following cycle.
+module tcs_writeback #(
+  parameter int SLOTS = 32,
+  localparam int SLOT_W = $clog2(SLOTS),
+  localparam int DESC_W = 55 + SLOT_W
+) (
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+
+  // returned queue and return-data SRAMs
+  input  logic              returned_valid,
+  input  logic [7:0]        returned_tag,
+  input  logic              return_busy,
+  output logic              returned_pop,
+  output logic              wb_read,
+  input  logic [1023:0]     ret_read_data,
+
+  // descriptors of sent beats
+  input  logic              sent_valid,
+  input  logic [7:0]        sent_tag,
+  input  logic [DESC_W-1:0] sent_desc,
+  output logic              desc_pop,
+
+  // descriptor SRAMs
+  output logic              desc_enable,
+  output logic              desc_write,
+  output logic [7:0]        desc_address,
+  output logic [DESC_W-1:0] desc_write_data,
+  input  logic [DESC_W-1:0] desc_read_data,
+
+  // register-file write port
+  input  logic              rf_wr_ready,
+  output logic              rf_wr_valid,
+  output logic [16:0]       rf_wr_addr,
+  output logic [31:0]       rf_wr_mask,
+  output logic [1023:0]     rf_wr_data,
+
+  // finished beats
+  output logic              done_valid,
+  output logic [SLOT_W-1:0] done_slot,
+  output logic [7:0]        done_tag
+);
+
+  localparam int DESC_DEPTH = 4;
+  localparam int INFO_W = 1 + SLOT_W + 8 + 17;
+
+  logic [DESC_DEPTH-1:0] queue_live_q;
+  logic [7:0]            queue_tag_q [DESC_DEPTH];
+  logic [DESC_W-1:0]     queue_desc_q [DESC_DEPTH];
+  logic [1:0]            queue_read_q;
+  logic [1:0]            queue_write_q;
+  logic [2:0]            queue_count_q;
+  logic                  queue_present;
+  logic                  queue_store;
+  logic                  queue_pop;
+  logic [DESC_DEPTH-1:0] match;
+  logic                  match_any;
+  logic [DESC_W-1:0]     match_desc;
+
+  logic                  room;
+  logic                  go;
+
+  logic                  read_valid_q;
+  logic [7:0]            read_tag_q;
+  logic                  read_queued_q;
+  logic [DESC_W-1:0]     read_desc_q;
+
+  logic [DESC_W-1:0]     desc;
+  logic [31:0]           mask;
+  logic [1:0]            format;
+  logic [2:0]            component;
+  logic [2:0]            group;
+  logic [7:0]            dest;
+  logic [5:0]            wave;
+  logic [SLOT_W-1:0]     slot;
+  logic                  empty;
+  logic [3:0][1:0]       source;
+  logic [1023:0]         placed;
+  logic [INFO_W-1:0]     placed_info;
+
+  logic                  head_valid_q;
+  logic                  wr_valid_q;
+  logic [INFO_W-1:0]     head_info_q;
+  logic [31:0]           head_mask;
+  logic [1023:0]         head_data;
+  logic                  entry_valid_q;
+  logic [INFO_W-1:0]     entry_info_q;
+  logic                  leaving;
+  logic                  head_open;
+  logic                  head_load;
+  logic                  entry_load;
+  logic                  head_empty;
+  logic                  head_clk;
+  logic                  entry_clk;
+  logic [7:0]            head_lane_clk;
+  logic [7:0]            entry_lane_clk;
+
+  logic                  done_valid_q;
+  logic [SLOT_W-1:0]     done_slot_q;
+  logic [7:0]            done_tag_q;
+
+  // Pick
+
+  // Room is judged without this cycle's rf_wr_ready, so that the ready input stays off the
+  // SRAM address path.
+  assign room = (2'(read_valid_q) + 2'(head_valid_q) + 2'(entry_valid_q)) <= 2'd1;
+  assign go = returned_valid & ~return_busy & room;
+  assign returned_pop = go;
+  assign wb_read = go;
+
+  // Descriptor queue
+
+  assign queue_present = queue_count_q != 3'd0;
+  assign queue_store = queue_present & queue_live_q[queue_read_q] & ~go;
+  assign queue_pop = queue_present & (~queue_live_q[queue_read_q] | ~go);
+  assign desc_pop = queue_pop;
+
+  always_comb begin
+    match_desc = '0;
+    for (int i = 0; i < DESC_DEPTH; i++) begin
+      match[i] = queue_live_q[i] & (queue_tag_q[i] == returned_tag);
+      match_desc = match_desc | (queue_desc_q[i] & {DESC_W{match[i]}});
+    end
+  end
+
+  assign match_any = |match;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queue_live_q <= '0;
+      queue_read_q <= 2'd0;
+      queue_write_q <= 2'd0;
+      queue_count_q <= 3'd0;
+    end else begin
+      for (int i = 0; i < DESC_DEPTH; i++) begin
+        if (sent_valid && queue_write_q == 2'(i)) begin
+          queue_live_q[i] <= 1'b1;
+        end else if ((queue_pop && queue_read_q == 2'(i)) || (go && match[i])) begin
+          queue_live_q[i] <= 1'b0;
+        end
+      end
+
+      if (sent_valid) begin
+        queue_write_q <= queue_write_q + 2'd1;
+      end
+
+      if (queue_pop) begin
+        queue_read_q <= queue_read_q + 2'd1;
+      end
+
+      queue_count_q <= queue_count_q + 3'(sent_valid) - 3'(queue_pop);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sent_valid) begin
+      queue_tag_q[queue_write_q] <= sent_tag;
+      queue_desc_q[queue_write_q] <= sent_desc;
+    end
+  end
+
+  // Descriptor SRAMs; write-back reads first, and the queue writes in the other cycles
+
+  assign desc_enable = go | queue_store;
+  assign desc_write = queue_store;
+  assign desc_address = go ? returned_tag : queue_tag_q[queue_read_q];
+  assign desc_write_data = queue_desc_q[queue_read_q];
+
+  // Read stage
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= go;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_tag_q <= returned_tag;
+    read_queued_q <= match_any;
+    read_desc_q <= match_desc;
+  end
+
+  assign desc = read_queued_q ? read_desc_q : desc_read_data;
+  assign mask = desc[31:0];
+  assign format = desc[33:32];
+  assign component = desc[36:34];
+  assign group = desc[39:37];
+  assign dest = desc[47:40];
+  assign wave = desc[53:48];
+  assign slot = desc[54 +: SLOT_W];
+  assign empty = desc[DESC_W-1];
+
+  // Component crossbar
+
+  always_comb begin
+    case (format)
+      2'd0: begin
+        source[0] = 2'd0;
+        source[1] = {1'b0, component[0]};
+        source[2] = {1'b0, component[0]} + {1'b0, component[1]};
+        source[3] = {1'b0, component[0]} + {1'b0, component[1]} + {1'b0, component[2]};
+      end
+      2'd1: begin
+        source[0] = 2'd0;
+        source[1] = 2'd1;
+        source[2] = 2'd2;
+        source[3] = 2'd3;
+      end
+      2'd2: begin
+        source = '0;
+      end
+      default: begin
+        source = '1;
+      end
+    endcase
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : gen_thread
+    for (genvar c = 0; c < 4; c++) begin : gen_component
+      assign placed[128 * t + 32 * c +: 32] = ret_read_data[128 * t + 32 * source[c] +: 32];
+    end
+  end
+
+  assign placed_info = {empty, slot, read_tag_q, wave, dest, group};
+
+  // Write buffer
+
+  // rf_wr_ready acts on the port register and the entry behind it in the cycle it arrives.
+  assign head_empty = head_info_q[INFO_W-1];
+  assign leaving = head_valid_q & (head_empty | rf_wr_ready);
+  assign head_open = ~head_valid_q | leaving;
+  assign head_load = head_open & (entry_valid_q | read_valid_q);
+  assign entry_load = read_valid_q & (entry_valid_q | ~head_open);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+      wr_valid_q <= 1'b0;
+      entry_valid_q <= 1'b0;
+    end else begin
+      if (head_open) begin
+        head_valid_q <= entry_valid_q | read_valid_q;
+        wr_valid_q <= entry_valid_q ? ~entry_info_q[INFO_W-1] : (read_valid_q & ~empty);
+      end
+      entry_valid_q <= entry_load | (entry_valid_q & ~head_open);
+    end
+  end
+
+  tcs_clock_gate u_head_gate (
+    .clk       (clk),
+    .enable    (head_load),
+    .scan_en   (scan_en),
+    .gated_clk (head_clk)
+  );
+
+  tcs_clock_gate u_entry_gate (
+    .clk       (clk),
+    .enable    (entry_load),
+    .scan_en   (scan_en),
+    .gated_clk (entry_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head_info_q <= entry_valid_q ? entry_info_q : placed_info;
+  end
+
+  always_ff @(posedge entry_clk) begin
+    entry_info_q <= placed_info;
+  end
+
+  for (genvar t = 0; t < 8; t++) begin : gen_lane
+    logic [3:0]   head_mask_q;
+    logic [127:0] head_data_q;
+    logic [3:0]   entry_mask_q;
+    logic [127:0] entry_data_q;
+
+    tcs_clock_gate u_head_lane_gate (
+      .clk       (clk),
+      .enable    (head_load),
+      .scan_en   (scan_en),
+      .gated_clk (head_lane_clk[t])
+    );
+
+    tcs_clock_gate u_entry_lane_gate (
+      .clk       (clk),
+      .enable    (entry_load),
+      .scan_en   (scan_en),
+      .gated_clk (entry_lane_clk[t])
+    );
+
+    always_ff @(posedge head_lane_clk[t]) begin
+      head_mask_q <= entry_valid_q ? entry_mask_q : mask[4 * t +: 4];
+      head_data_q <= entry_valid_q ? entry_data_q : placed[128 * t +: 128];
+    end
+
+    always_ff @(posedge entry_lane_clk[t]) begin
+      entry_mask_q <= mask[4 * t +: 4];
+      entry_data_q <= placed[128 * t +: 128];
+    end
+
+    assign head_mask[4 * t +: 4] = head_mask_q;
+    assign head_data[128 * t +: 128] = head_data_q;
+  end
+
+  assign rf_wr_valid = wr_valid_q;
+  assign rf_wr_addr = head_info_q[16:0];
+  assign rf_wr_mask = head_mask;
+  assign rf_wr_data = head_data;
+
+  // Finished beats
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      done_valid_q <= 1'b0;
+    end else begin
+      done_valid_q <= leaving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    done_slot_q <= head_info_q[INFO_W-2 -: SLOT_W];
+    done_tag_q <= head_info_q[24:17];
+  end
+
+  assign done_valid = done_valid_q;
+  assign done_slot = done_slot_q;
+  assign done_tag = done_tag_q;
+
+endmodule
