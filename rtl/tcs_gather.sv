@@ -1,0 +1,329 @@
+// Gather. Each cycle one slot whose next beat has no gather rows yet is picked round-robin. It
+// reserves one row, or two for a gradient pair, and queues one or two register-file reads. The
+// register file answers in request order, so the rows wait in an order queue; each answer is
+// registered at the pin, staged once and written into its row. The staged answer tells issue a
+// cycle ahead which gather-SRAM cycles the writes take.
+module tcs_gather #(
+  parameter int SLOTS = 32,
+  localparam int SLOT_W = $clog2(SLOTS)
+) (
+  input  logic                   clk,
+  input  logic                   rst,
+  input  logic                   scan_en,
+  input  logic                   port_block,
+
+  // register-file read port
+  output logic                   rf_rd_req_valid,
+  input  logic                   rf_rd_req_ready,
+  output logic [16:0]            rf_rd_req_addr,
+  input  logic                   rf_rd_valid,
+  input  logic [1023:0]          rf_rd_data,
+
+  // slot table
+  input  logic [SLOTS-1:0]       gather_wanted,
+  input  logic [SLOTS-1:0]       slot_gradient,
+  input  logic [SLOTS-1:0][5:0]  slot_wave,
+  input  logic [SLOTS-1:0][15:0] slot_registers,
+  input  logic [SLOTS-1:0][2:0]  slot_group,
+  output logic [SLOTS-1:0]       gather_pick,
+  output logic                   rows_valid,
+  output logic [SLOT_W-1:0]      rows_slot,
+  output logic [5:0]             rows_first,
+  output logic [5:0]             rows_second,
+  output logic                   rows_pair,
+  output logic                   answer_valid,
+  output logic [SLOT_W-1:0]      answer_slot,
+
+  // issue
+  output logic                   gather_free_now,
+  output logic                   gather_free_next,
+  input  logic                   gather_read,
+  input  logic [5:0]             gather_read_row,
+  input  logic                   row_free_valid,
+  input  logic [5:0]             row_free_row,
+
+  // gather SRAMs
+  output logic                   sram_enable,
+  output logic                   sram_write,
+  output logic [5:0]             sram_address,
+  output logic [1023:0]          sram_write_data
+);
+
+  localparam int ROWS = 64;
+  localparam int REQUEST_DEPTH = 4;
+
+  logic [5:0]        row_store_q [ROWS];
+  logic [5:0]        row_read_q;
+  logic [5:0]        row_write_q;
+  logic [6:0]        row_avail_q;
+
+  logic [SLOTS-1:0]  candidate;
+  logic [SLOTS-1:0]  grant;
+  logic              picked;
+  logic              pick_pair;
+  logic [SLOT_W-1:0] pick_slot;
+  logic [1:0]        pick_rows;
+  logic              request_room;
+
+  logic              stage_valid_q;
+  logic [SLOT_W-1:0] stage_slot_q;
+  logic              stage_pair_q;
+  logic [5:0]        wave;
+  logic [15:0]       registers;
+  logic [2:0]        group;
+
+  logic [16:0]       request_store_q [REQUEST_DEPTH];
+  logic [1:0]        request_read_q;
+  logic [1:0]        request_write_q;
+  logic [2:0]        request_count_q;
+  logic [2:0]        request_room_q;
+  logic              port_load;
+  logic              request_pop;
+  logic              port_valid_q;
+  logic [16:0]       port_addr_q;
+
+  logic [5+SLOT_W:0] order_store_q [ROWS];
+  logic [5:0]        order_read_q;
+  logic [5:0]        order_write_q;
+  logic [6:0]        order_count_q;
+  logic [5+SLOT_W:0] order_head;
+
+  logic              rf_rd_valid_q;
+  logic              staged_valid_q;
+  logic [1023:0]     staged_data;
+  logic [5:0]        staged_row_q;
+  logic [SLOT_W-1:0] staged_slot_q;
+  logic [3:0]        pin_clk;
+  logic [3:0]        staged_clk;
+
+  // Pick
+
+  assign request_room = request_room_q >= 3'd2;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
+    assign candidate[s] = gather_wanted[s] & request_room & (slot_gradient[s] ? (row_avail_q >= 7'd2) : (row_avail_q != 7'd0));
+  end
+
+  tcs_rr_arbiter #(
+    .WIDTH (SLOTS)
+  ) u_arbiter (
+    .clk     (clk),
+    .rst     (rst),
+    .request (candidate),
+    .advance (picked),
+    .grant   (grant),
+    .any     (picked)
+  );
+
+  tcs_encoder #(
+    .WIDTH (SLOTS)
+  ) u_encoder (
+    .onehot (grant),
+    .index  (pick_slot)
+  );
+
+  assign pick_pair = |(grant & slot_gradient);
+  assign pick_rows = picked ? (pick_pair ? 2'd2 : 2'd1) : 2'd0;
+  assign gather_pick = grant;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage_valid_q <= 1'b0;
+    end else begin
+      stage_valid_q <= picked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stage_slot_q <= pick_slot;
+    stage_pair_q <= pick_pair;
+  end
+
+  // Free rows
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      for (int r = 0; r < ROWS; r++) begin
+        row_store_q[r] <= 6'(r);
+      end
+    end else if (row_free_valid) begin
+      row_store_q[row_write_q] <= row_free_row;
+    end
+  end
+
+  // Rows are counted off at the pick and taken from the list in the next cycle.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_read_q <= 6'd0;
+      row_write_q <= 6'd0;
+      row_avail_q <= 7'(ROWS);
+    end else begin
+      if (stage_valid_q) begin
+        row_read_q <= row_read_q + (stage_pair_q ? 6'd2 : 6'd1);
+      end
+
+      if (row_free_valid) begin
+        row_write_q <= row_write_q + 6'd1;
+      end
+
+      row_avail_q <= row_avail_q - 7'(pick_rows) + 7'(row_free_valid);
+    end
+  end
+
+  // Requests for the picked slot
+
+  assign wave = slot_wave[stage_slot_q];
+  assign registers = slot_registers[stage_slot_q];
+  assign group = slot_group[stage_slot_q];
+
+  assign rows_valid = stage_valid_q;
+  assign rows_slot = stage_slot_q;
+  assign rows_first = row_store_q[row_read_q];
+  assign rows_second = row_store_q[row_read_q + 6'd1];
+  assign rows_pair = stage_pair_q;
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q) begin
+      request_store_q[request_write_q] <= {wave, registers[15:8], group};
+      if (stage_pair_q) begin
+        request_store_q[request_write_q + 2'd1] <= {wave, registers[7:0], group};
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (stage_valid_q) begin
+      order_store_q[order_write_q] <= {rows_first, stage_slot_q};
+      if (stage_pair_q) begin
+        order_store_q[order_write_q + 6'd1] <= {rows_second, stage_slot_q};
+      end
+    end
+  end
+
+  // Request port register
+
+  // rf_rd_req_ready acts on the port register in the cycle in which it arrives.
+  assign port_load = ~port_valid_q | rf_rd_req_ready;
+  assign request_pop = port_load & (request_count_q != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      port_valid_q <= 1'b0;
+    end else if (port_load) begin
+      port_valid_q <= request_count_q != 3'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_load) begin
+      port_addr_q <= request_store_q[request_read_q];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_read_q <= 2'd0;
+      request_write_q <= 2'd0;
+      request_count_q <= 3'd0;
+      request_room_q <= 3'(REQUEST_DEPTH);
+    end else begin
+      if (request_pop) begin
+        request_read_q <= request_read_q + 2'd1;
+      end
+
+      if (stage_valid_q) begin
+        request_write_q <= request_write_q + (stage_pair_q ? 2'd2 : 2'd1);
+      end
+
+      request_count_q <= request_count_q + (stage_valid_q ? (stage_pair_q ? 3'd2 : 3'd1) : 3'd0) - 3'(request_pop);
+      request_room_q <= request_room_q - 3'(pick_rows) + 3'(request_pop);
+    end
+  end
+
+  assign rf_rd_req_valid = port_valid_q;
+  assign rf_rd_req_addr = port_addr_q;
+
+  // Answers
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_read_q <= 6'd0;
+      order_write_q <= 6'd0;
+      order_count_q <= 7'd0;
+    end else begin
+      if (rf_rd_valid_q) begin
+        order_read_q <= order_read_q + 6'd1;
+      end
+
+      if (stage_valid_q) begin
+        order_write_q <= order_write_q + (stage_pair_q ? 6'd2 : 6'd1);
+      end
+
+      order_count_q <= order_count_q + (stage_valid_q ? (stage_pair_q ? 7'd2 : 7'd1) : 7'd0) - 7'(rf_rd_valid_q);
+    end
+  end
+
+  assign order_head = order_store_q[order_read_q];
+
+  always_ff @(posedge clk) begin
+    rf_rd_valid_q <= rf_rd_valid & ~port_block;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      staged_valid_q <= 1'b0;
+    end else begin
+      staged_valid_q <= rf_rd_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rf_rd_valid_q) begin
+      staged_row_q <= order_head[5+SLOT_W:SLOT_W];
+      staged_slot_q <= order_head[SLOT_W-1:0];
+    end
+  end
+
+  // The pin register only runs while answers are owed.
+  for (genvar k = 0; k < 4; k++) begin : gen_slice
+    logic [255:0] pin_q;
+    logic [255:0] staged_q;
+
+    tcs_clock_gate u_pin_gate (
+      .clk       (clk),
+      .enable    (order_count_q != 7'd0),
+      .scan_en   (scan_en),
+      .gated_clk (pin_clk[k])
+    );
+
+    tcs_clock_gate u_staged_gate (
+      .clk       (clk),
+      .enable    (rf_rd_valid_q),
+      .scan_en   (scan_en),
+      .gated_clk (staged_clk[k])
+    );
+
+    always_ff @(posedge pin_clk[k]) begin
+      pin_q <= rf_rd_data[256 * k +: 256];
+    end
+
+    always_ff @(posedge staged_clk[k]) begin
+      staged_q <= pin_q;
+    end
+
+    assign staged_data[256 * k +: 256] = staged_q;
+  end
+
+  // Gather SRAMs; a write always wins, and issue reads only in cycles it knows are free
+
+  assign sram_enable = staged_valid_q | gather_read;
+  assign sram_write = staged_valid_q;
+  assign sram_address = staged_valid_q ? staged_row_q : gather_read_row;
+  assign sram_write_data = staged_data;
+
+  assign answer_valid = staged_valid_q;
+  assign answer_slot = staged_slot_q;
+  assign gather_free_now = ~staged_valid_q;
+  assign gather_free_next = ~rf_rd_valid_q;
+
+endmodule
