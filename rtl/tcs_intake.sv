@@ -1,0 +1,215 @@
+// Sequencer intake. Beats are registered at the pin and decoded one a cycle, from the two-entry
+// skid buffer while it holds any, else straight from the pin register. seq_in_ready falls early
+// enough that every beat still in flight fits the buffer, and a header is let in only while a
+// wavefront slot is free for it. Fetch words go to the fetch-word SRAMs, whose reads by the slot
+// table wait for cycles without a write.
+module tcs_intake #(
+  parameter int SLOTS = 32,
+  localparam int SLOT_W = $clog2(SLOTS)
+) (
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  port_block,
+
+  // sequencer port; the beat leaves out bits 132:128, which hold no field
+  input  logic                  seq_in_valid,
+  output logic                  seq_in_ready,
+  input  logic [154:0]          seq_in_beat,
+
+  // slot table
+  input  logic [SLOT_W-1:0]     free_slot,
+  input  logic                  free_any,
+  input  logic [5:0]            busy_count,
+  output logic                  header_valid,
+  output logic [5:0]            header_wave,
+  output logic [15:0]           header_token,
+  output logic [63:0]           header_exec,
+  output logic [2:0]            header_last_word,
+  output logic                  words_valid,
+  output logic [SLOT_W-1:0]     words_slot,
+  output logic [5:0]            words_beats,
+  output logic                  words_last,
+
+  // configuration packets
+  output logic                  config_valid,
+  output logic                  config_write,
+  output logic [7:0]            config_address,
+  output logic [31:0]           config_data,
+
+  // fetch-word SRAMs
+  input  logic                  fetch_read,
+  input  logic                  fetch_bank,
+  input  logic [7:0]            fetch_read_address,
+  output logic                  fetch_granted,
+  output logic [1:0]            fetch_enable,
+  output logic                  fetch_write,
+  output logic [7:0]            fetch_address,
+  output logic [1:0][63:0]      fetch_write_data
+);
+
+  logic         pin_valid_q;
+  logic [154:0] pin_beat_q;
+  logic         ready_q;
+  logic         ready_seen_q;
+  logic         taken;
+
+  logic [154:0] entry0_q;
+  logic [154:0] entry1_q;
+  logic [1:0]   count_q;
+  logic [1:0]   count_next;
+  logic         buffered;
+  logic         push;
+  logic         pop;
+
+  logic         in_valid;
+  logic [154:0] in_beat;
+  logic [1:0]   kind;
+  logic         in_clause;
+  logic         is_header;
+  logic         is_config;
+  logic         consume;
+
+  logic [2:0]        beats_left_q;
+  logic [2:0]        beats_left_next;
+  logic [SLOT_W-1:0] clause_slot_q;
+  logic [2:0]        last_word_q;
+  logic [1:0]        beat_index_q;
+  logic              odd_present;
+  logic [63:0]       even_word;
+  logic [63:0]       odd_word;
+
+  logic         room;
+  logic         slot_room;
+
+  // Pin registers
+
+  always_ff @(posedge clk) begin
+    pin_valid_q <= seq_in_valid & ~port_block;
+    pin_beat_q <= seq_in_beat;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_seen_q <= 1'b0;
+    end else begin
+      ready_seen_q <= ready_q;
+    end
+  end
+
+  assign taken = pin_valid_q & ready_seen_q;
+
+  // Decode
+
+  assign buffered = count_q != 2'd0;
+  assign in_valid = buffered | taken;
+  assign in_beat = buffered ? entry0_q : pin_beat_q;
+  assign kind = in_beat[154:153];
+  assign in_clause = beats_left_q != 3'd0;
+  assign is_header = ~in_clause & (kind == 2'b00);
+  assign is_config = ~in_clause & kind[1];
+
+  // A beat of kind 01 outside a clause is consumed and has no effect.
+  assign consume = in_valid & ~(is_header & ~free_any);
+
+  assign header_valid = consume & is_header;
+  assign header_last_word = in_beat[152:150];
+  assign header_wave = in_beat[149:144];
+  assign header_token = in_beat[143:128];
+  assign header_exec = in_beat[63:0];
+
+  assign even_word = in_beat[63:0];
+  assign odd_word = in_beat[127:64];
+  assign odd_present = {beat_index_q, 1'b1} <= last_word_q;
+
+  assign words_valid = consume & in_clause;
+  assign words_slot = clause_slot_q;
+  assign words_last = beats_left_q == 3'd1;
+  assign words_beats = (even_word[63] ? 6'd16 : 6'd8) + (odd_present ? (odd_word[63] ? 6'd16 : 6'd8) : 6'd0);
+
+  assign config_valid = consume & is_config;
+  assign config_write = ~kind[0];
+  assign config_address = in_beat[138:131];
+  assign config_data = in_beat[31:0];
+
+  always_comb begin
+    beats_left_next = beats_left_q;
+    if (header_valid) begin
+      beats_left_next = {1'b0, header_last_word[2:1]} + 3'd1;
+    end else if (words_valid) begin
+      beats_left_next = beats_left_q - 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beats_left_q <= 3'd0;
+    end else begin
+      beats_left_q <= beats_left_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (header_valid) begin
+      clause_slot_q <= free_slot;
+      last_word_q <= header_last_word;
+      beat_index_q <= 2'd0;
+    end else if (words_valid) begin
+      beat_index_q <= beat_index_q + 2'd1;
+    end
+  end
+
+  // Fetch-word SRAMs; a word beat always wins
+
+  assign fetch_granted = ~words_valid;
+  assign fetch_write = words_valid;
+  assign fetch_enable[0] = words_valid | (fetch_read & ~fetch_bank);
+  assign fetch_enable[1] = words_valid ? odd_present : (fetch_read & fetch_bank);
+  assign fetch_address = words_valid ? 8'({clause_slot_q, beat_index_q}) : fetch_read_address;
+  assign fetch_write_data[0] = even_word;
+  assign fetch_write_data[1] = odd_word;
+
+  // Skid buffer
+
+  assign pop = consume & buffered;
+  assign push = taken & (buffered | ~consume);
+  assign count_next = count_q + 2'(push) - 2'(pop);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      count_q <= 2'd0;
+    end else begin
+      count_q <= count_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pop && count_q == 2'd2) begin
+      entry0_q <= entry1_q;
+    end else if (push && (count_q == 2'd0 || (count_q == 2'd1 && pop))) begin
+      entry0_q <= pin_beat_q;
+    end
+
+    if (push && ((count_q == 2'd1 && !pop) || (count_q == 2'd2 && pop))) begin
+      entry1_q <= pin_beat_q;
+    end
+  end
+
+  // Ready
+
+  // While ready is high a beat may arrive at each edge, and the one taken at this edge is not
+  // known yet. Two undecoded beats hold at most one header, which needs one free slot unless
+  // both are still words of the current clause.
+  assign room = (count_next == 2'd0) | ((count_next == 2'd1) & ~ready_q);
+  assign slot_room = (7'(busy_count) + 7'(header_valid) < 7'(SLOTS)) | (beats_left_next >= 3'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= room & slot_room;
+    end
+  end
+
+  assign seq_in_ready = ready_q;
+
+endmodule
