@@ -19,3 +19,56 @@ $(STAMPS)/%.sum: FORCE
 	@sha256sum $* > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 sums = $(addprefix $(STAMPS)/,$(addsuffix .sum,$(1)))
+
+# Layout stages
+# Each stage reads the database before it (IN) and saves its own (OUT), with
+# a DEF beside it; flow/settings.tcl holds what all of them share.
+LOGS := $(FLOW)/logs
+LAYOUT_SETTINGS := flow/settings.tcl
+
+.PHONY: floorplan pins tapcell pdn place
+floorplan: $(FLOW)/2_1_floorplan.odb
+pins: $(FLOW)/2_2_pins.odb
+tapcell: $(FLOW)/2_3_tapcell.odb
+pdn: $(FLOW)/2_4_pdn.odb
+
+$(FLOW)/2_1_floorplan.odb: $(FLOW)/1_synth.v $(call sums,$(LAYOUT_SETTINGS) flow/floorplan.tcl)
+	@mkdir -p $(LOGS)
+	IN=$< OUT=$@ $(call pnr_stage,flow/floorplan.tcl,$(LOGS)/2_1_floorplan.log)
+
+# The pin stage also rewrites the pin order table, which is committed.
+$(FLOW)/2_2_pins.odb: $(FLOW)/2_1_floorplan.odb $(call sums,$(LAYOUT_SETTINGS) flow/pins.tcl)
+	IN=$< OUT=$@ PIN_TABLE=doc/pin_order.csv $(call pnr_stage,flow/pins.tcl,$(LOGS)/2_2_pins.log)
+
+$(FLOW)/2_3_tapcell.odb: $(FLOW)/2_2_pins.odb $(call sums,$(LAYOUT_SETTINGS) flow/tapcell.tcl)
+	IN=$< OUT=$@ $(call pnr_stage,flow/tapcell.tcl,$(LOGS)/2_3_tapcell.log)
+
+$(FLOW)/2_4_pdn.odb: $(FLOW)/2_3_tapcell.odb $(call sums,$(LAYOUT_SETTINGS) flow/pdn.tcl)
+	IN=$< OUT=$@ $(call pnr_stage,flow/pdn.tcl,$(LOGS)/2_4_pdn.log)
+
+# Placement
+# flow/place.mk adds its own stages, from scan swap to placed timing, to place.
+place: $(FLOW)/2_4_pdn.odb
+include flow/place.mk
+
+# Protocol models, outside CI
+.PHONY: model
+model:
+	@if [ -f model/murphi/Makefile ]; then \
+		$(MAKE) -C model/murphi; \
+	else \
+		echo "model/murphi/Makefile is missing, so no protocol model was checked" >&2; \
+		exit 1; \
+	fi
+
+# Sign-off
+# This needs what the flow does not make yet: the routed database and its
+# DEF, the GDS, the final netlist and the parasitics that signoff/tcs.toml
+# names, for A0 and for the B0 respin. Until then the run fails on them.
+.PHONY: signoff
+signoff:
+	signoff run signoff/tcs.toml
+
+.PHONY: clean
+clean:
+	rm -rf $(FLOW) $(STAMPS)
