@@ -81,6 +81,12 @@ module tcs_intake #(
   logic         room;
   logic         slot_room;
 
+  logic              words_valid_q;
+  logic [SLOT_W-1:0] words_slot_q;
+  logic [5:0]        words_beats_q;
+  logic              words_last_q;
+  logic              words_here;
+
   // Pin registers
 
   always_ff @(posedge clk) begin
@@ -121,10 +127,27 @@ module tcs_intake #(
   assign odd_word = in_beat[127:64];
   assign odd_present = {beat_index_q, 1'b1} <= last_word_q;
 
-  assign words_valid = consume & in_clause;
-  assign words_slot = clause_slot_q;
-  assign words_last = beats_left_q == 3'd1;
-  assign words_beats = (even_word[63] ? 6'd16 : 6'd8) + (odd_present ? (odd_word[63] ? 6'd16 : 6'd8) : 6'd0);
+  assign words_here = consume & in_clause;
+
+  // The slot table counts a word beat one cycle after it is decoded.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      words_valid_q <= 1'b0;
+    end else begin
+      words_valid_q <= words_here;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    words_slot_q <= clause_slot_q;
+    words_last_q <= beats_left_q == 3'd1;
+    words_beats_q <= (even_word[63] ? 6'd16 : 6'd8) + (odd_present ? (odd_word[63] ? 6'd16 : 6'd8) : 6'd0);
+  end
+
+  assign words_valid = words_valid_q;
+  assign words_slot = words_slot_q;
+  assign words_last = words_last_q;
+  assign words_beats = words_beats_q;
 
   assign config_valid = consume & is_config;
   assign config_write = ~kind[0];
@@ -135,7 +158,7 @@ module tcs_intake #(
     beats_left_next = beats_left_q;
     if (header_valid) begin
       beats_left_next = {1'b0, header_last_word[2:1]} + 3'd1;
-    end else if (words_valid) begin
+    end else if (words_here) begin
       beats_left_next = beats_left_q - 3'd1;
     end
   end
@@ -153,18 +176,18 @@ module tcs_intake #(
       clause_slot_q <= free_slot;
       last_word_q <= header_last_word;
       beat_index_q <= 2'd0;
-    end else if (words_valid) begin
+    end else if (words_here) begin
       beat_index_q <= beat_index_q + 2'd1;
     end
   end
 
   // Fetch-word SRAMs; a word beat always wins
 
-  assign fetch_granted = ~words_valid;
-  assign fetch_write = words_valid;
-  assign fetch_enable[0] = words_valid | (fetch_read & ~fetch_bank);
-  assign fetch_enable[1] = words_valid ? odd_present : (fetch_read & fetch_bank);
-  assign fetch_address = words_valid ? 8'({clause_slot_q, beat_index_q}) : fetch_read_address;
+  assign fetch_granted = ~words_here;
+  assign fetch_write = words_here;
+  assign fetch_enable[0] = words_here | (fetch_read & ~fetch_bank);
+  assign fetch_enable[1] = words_here ? odd_present : (fetch_read & fetch_bank);
+  assign fetch_address = words_here ? 8'({clause_slot_q, beat_index_q}) : fetch_read_address;
   assign fetch_write_data[0] = even_word;
   assign fetch_write_data[1] = odd_word;
 

@@ -52,7 +52,6 @@ module tcs_slots #(
   output logic [SLOTS-1:0][5:0]  issue_row,
   output logic [SLOTS-1:0][46:0] slot_sample,
   output logic [SLOTS-1:0][63:0] slot_exec,
-  input  logic                   issue_go,
   input  logic [SLOTS-1:0]       issue_grant,
 
   // write-back
@@ -70,6 +69,8 @@ module tcs_slots #(
 
   logic [SLOTS-1:0]        load_grant;
   logic                    load_start;
+  logic                    load_any;
+  logic [SLOTS-1:0][SLOT_W-1:0] slot_index;
   logic [SLOT_W-1:0]       load_slot;
   logic                    load_valid_q;
   logic [SLOT_W-1:0]       read_slot_q;
@@ -124,7 +125,9 @@ module tcs_slots #(
 
     logic clause_clk;
     logic word_clk;
-    logic progress_clk;
+    logic position_clk;
+    logic rows_clk;
+    logic count_clk;
 
     assign header_here = header_valid & (free_slot_q == SLOT_W'(s));
     assign words_here = words_valid & (words_slot == SLOT_W'(s));
@@ -132,7 +135,7 @@ module tcs_slots #(
     assign rows_here = rows_valid & (rows_slot == SLOT_W'(s));
     assign answer_here = answer_valid & (answer_slot == SLOT_W'(s));
     assign done_here = done_valid & (done_slot == SLOT_W'(s));
-    assign issue_here = issue_go & issue_grant[s];
+    assign issue_here = issue_grant[s];
     assign pair_first = word_q[63] & ~second_q;
     assign step_here = issue_here & ~pair_first;
     assign word_end = group_q == 3'd7;
@@ -222,42 +225,55 @@ module tcs_slots #(
       word_q <= captured_word;
     end
 
-    // position, gather rows and beat count
-    tcs_clock_gate u_progress_gate (
+    // Position, rows and count each have their own gate, so that the data inputs do not wait
+    // for the issue grant; only the gate enables do.
+    tcs_clock_gate u_position_gate (
       .clk       (clk),
-      .enable    (header_here | words_here | rows_here | step_here | done_here),
+      .enable    (header_here | step_here),
       .scan_en   (scan_en),
-      .gated_clk (progress_clk)
+      .gated_clk (position_clk)
     );
 
-    always_ff @(posedge progress_clk) begin
+    always_ff @(posedge position_clk) begin
       if (header_here) begin
         group_q <= 3'd0;
         word_index_q <= 3'd0;
-        count_q <= 8'd0;
-      end
-
-      if (words_here) begin
-        count_q <= count_q + 8'(words_beats);
-      end
-
-      if (done_here) begin
-        count_q <= count_q - 8'd1;
-      end
-
-      if (rows_here) begin
-        row_first_q <= rows_first;
-        row_second_q <= rows_second;
-      end
-
-      if (step_here) begin
+      end else begin
         group_q <= group_q + 3'd1;
-        if (word_end) begin
-          word_index_q <= word_index_q + 3'd1;
-        end
+        word_index_q <= word_end ? word_index_q + 3'd1 : word_index_q;
       end
     end
 
+    tcs_clock_gate u_rows_gate (
+      .clk       (clk),
+      .enable    (rows_here),
+      .scan_en   (scan_en),
+      .gated_clk (rows_clk)
+    );
+
+    always_ff @(posedge rows_clk) begin
+      row_first_q <= rows_first;
+      row_second_q <= rows_second;
+    end
+
+    tcs_clock_gate u_count_gate (
+      .clk       (clk),
+      .enable    (header_here | words_here | done_here),
+      .scan_en   (scan_en),
+      .gated_clk (count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      if (header_here) begin
+        count_q <= 8'd0;
+      end else if (words_here) begin
+        count_q <= count_q + 8'(words_beats);
+      end else begin
+        count_q <= count_q - 8'd1;
+      end
+    end
+
+    assign slot_index[s] = SLOT_W'(s);
     assign busy[s] = busy_q;
     assign load_wanted[s] = active_q & ~word_valid_q & ~pending_q & ~issued_q;
     assign last_done[s] = last_here;
@@ -280,22 +296,20 @@ module tcs_slots #(
   // Fetch-word loads
 
   tcs_rr_arbiter #(
-    .WIDTH (SLOTS)
+    .WIDTH   (SLOTS),
+    .VALUE_W (SLOT_W)
   ) u_load_arbiter (
     .clk     (clk),
     .rst     (rst),
-    .request (load_wanted & {SLOTS{~load_valid_q}}),
+    .request (load_wanted),
+    .value   (slot_index),
     .advance (load_start),
     .grant   (load_grant),
-    .any     (load_start)
+    .any     (load_any),
+    .chosen  (load_slot)
   );
 
-  tcs_encoder #(
-    .WIDTH (SLOTS)
-  ) u_load_encoder (
-    .onehot (load_grant),
-    .index  (load_slot)
-  );
+  assign load_start = load_any & ~load_valid_q;
 
   // A read waits in this stage while intake writes the fetch-word SRAMs.
   always_ff @(posedge clk) begin
@@ -315,8 +329,6 @@ module tcs_slots #(
   always_ff @(posedge clk) begin
     if (load_start) begin
       read_slot_q <= load_slot;
-      fetch_address <= 8'({load_slot, word_index[load_slot][2:1]});
-      fetch_bank <= word_index[load_slot][0];
     end
 
     if (load_valid_q && fetch_granted) begin
@@ -326,6 +338,8 @@ module tcs_slots #(
   end
 
   assign fetch_read = load_valid_q;
+  assign fetch_address = 8'({read_slot_q, word_index[read_slot_q][2:1]});
+  assign fetch_bank = word_index[read_slot_q][0];
   assign captured_word = capture_bank_q ? fetch_data[1] : fetch_data[0];
 
   // Free slot for the next header
