@@ -35,7 +35,6 @@ module tcs_gather #(
   output logic [SLOT_W-1:0]      answer_slot,
 
   // issue
-  output logic                   gather_free_now,
   output logic                   gather_free_next,
   input  logic                   gather_read,
   input  logic [5:0]             gather_read_row,
@@ -62,8 +61,11 @@ module tcs_gather #(
   logic              picked;
   logic              pick_pair;
   logic [SLOT_W-1:0] pick_slot;
-  logic [1:0]        pick_rows;
-  logic              request_room;
+  logic [SLOTS-1:0][SLOT_W:0] pick_value;
+  logic [6:0]        row_avail_next;
+  logic [2:0]        request_room_next;
+  logic              fits_one_q;
+  logic              fits_two_q;
 
   logic              stage_valid_q;
   logic [SLOT_W-1:0] stage_slot_q;
@@ -98,32 +100,35 @@ module tcs_gather #(
 
   // Pick
 
-  assign request_room = request_room_q >= 3'd2;
+  // Room for the next pick is registered: two request places, and one or two rows.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fits_one_q <= 1'b0;
+      fits_two_q <= 1'b0;
+    end else begin
+      fits_one_q <= (request_room_next >= 3'd2) & (row_avail_next != 7'd0);
+      fits_two_q <= (request_room_next >= 3'd2) & (row_avail_next >= 7'd2);
+    end
+  end
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
-    assign candidate[s] = gather_wanted[s] & request_room & (slot_gradient[s] ? (row_avail_q >= 7'd2) : (row_avail_q != 7'd0));
+    assign candidate[s] = gather_wanted[s] & (slot_gradient[s] ? fits_two_q : fits_one_q);
+    assign pick_value[s] = {slot_gradient[s], SLOT_W'(s)};
   end
 
   tcs_rr_arbiter #(
-    .WIDTH (SLOTS)
+    .WIDTH   (SLOTS),
+    .VALUE_W (SLOT_W + 1)
   ) u_arbiter (
     .clk     (clk),
     .rst     (rst),
     .request (candidate),
+    .value   (pick_value),
     .advance (picked),
     .grant   (grant),
-    .any     (picked)
+    .any     (picked),
+    .chosen  ({pick_pair, pick_slot})
   );
-
-  tcs_encoder #(
-    .WIDTH (SLOTS)
-  ) u_encoder (
-    .onehot (grant),
-    .index  (pick_slot)
-  );
-
-  assign pick_pair = |(grant & slot_gradient);
-  assign pick_rows = picked ? (pick_pair ? 2'd2 : 2'd1) : 2'd0;
   assign gather_pick = grant;
 
   always_ff @(posedge clk) begin
@@ -152,6 +157,13 @@ module tcs_gather #(
   end
 
   // Rows are counted off at the pick and taken from the list in the next cycle.
+  always_comb begin
+    row_avail_next = row_avail_q + 7'(row_free_valid);
+    if (picked) begin
+      row_avail_next = row_avail_next - (pick_pair ? 7'd2 : 7'd1);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       row_read_q <= 6'd0;
@@ -166,7 +178,7 @@ module tcs_gather #(
         row_write_q <= row_write_q + 6'd1;
       end
 
-      row_avail_q <= row_avail_q - 7'(pick_rows) + 7'(row_free_valid);
+      row_avail_q <= row_avail_next;
     end
   end
 
@@ -236,7 +248,14 @@ module tcs_gather #(
       end
 
       request_count_q <= request_count_q + (stage_valid_q ? (stage_pair_q ? 3'd2 : 3'd1) : 3'd0) - 3'(request_pop);
-      request_room_q <= request_room_q - 3'(pick_rows) + 3'(request_pop);
+      request_room_q <= request_room_next;
+    end
+  end
+
+  always_comb begin
+    request_room_next = request_room_q + 3'(request_pop);
+    if (picked) begin
+      request_room_next = request_room_next - (pick_pair ? 3'd2 : 3'd1);
     end
   end
 
@@ -323,7 +342,6 @@ module tcs_gather #(
 
   assign answer_valid = staged_valid_q;
   assign answer_slot = staged_slot_q;
-  assign gather_free_now = ~staged_valid_q;
   assign gather_free_next = ~rf_rd_valid_q;
 
 endmodule

@@ -89,7 +89,7 @@ module tcs_return (
       for (int i = 0; i < 256; i++) begin
         if (sent_valid && sent_tag == 8'(i)) begin
           outstanding_q[i] <= 1'b1;
-        end else if (hit && ret_tag_q == 8'(i)) begin
+        end else if (ret_valid_q && ret_tag_q == 8'(i)) begin
           outstanding_q[i] <= 1'b0;
         end
       end
@@ -126,8 +126,10 @@ module tcs_return (
     end
   end
 
+  // The free place at the write pointer takes every beat's tag, and the pointer moves only for
+  // a stored one, which keeps the lookup off the store's enables.
   always_ff @(posedge clk) begin
-    if (to_store) begin
+    if (ret_valid_q) begin
       queue_store_q[queue_write_q] <= ret_tag_q;
     end
   end
