@@ -123,11 +123,9 @@ module tcs #(
   logic [WAVE_SLOTS-1:0][5:0]  issue_row;
   logic [WAVE_SLOTS-1:0][46:0] slot_sample;
   logic [WAVE_SLOTS-1:0][63:0] slot_exec;
-  logic                        issue_go;
   logic [WAVE_SLOTS-1:0]       issue_grant;
 
   // gather buffer
-  logic                       gather_free_now;
   logic                       gather_free_next;
   logic                       gather_read;
   logic [5:0]                 gather_read_row;
@@ -286,7 +284,6 @@ module tcs #(
     .issue_row        (issue_row),
     .slot_sample      (slot_sample),
     .slot_exec        (slot_exec),
-    .issue_go         (issue_go),
     .issue_grant      (issue_grant),
     .done_valid       (done_valid),
     .done_slot        (done_slot),
@@ -319,7 +316,6 @@ module tcs #(
     .rows_pair        (rows_pair),
     .answer_valid     (answer_valid),
     .answer_slot      (answer_slot),
-    .gather_free_now  (gather_free_now),
     .gather_free_next (gather_free_next),
     .gather_read      (gather_read),
     .gather_read_row  (gather_read_row),
@@ -356,9 +352,7 @@ module tcs #(
     .slot_wave         (slot_wave),
     .slot_sample       (slot_sample),
     .slot_exec         (slot_exec),
-    .issue_go          (issue_go),
     .issue_grant       (issue_grant),
-    .gather_free_now   (gather_free_now),
     .gather_free_next  (gather_free_next),
     .gather_read       (gather_read),
     .gather_read_row   (gather_read_row),

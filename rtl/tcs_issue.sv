@@ -36,11 +36,9 @@ module tcs_issue #(
   input  logic [SLOTS-1:0][5:0]  slot_wave,
   input  logic [SLOTS-1:0][46:0] slot_sample,
   input  logic [SLOTS-1:0][63:0] slot_exec,
-  output logic                   issue_go,
   output logic [SLOTS-1:0]       issue_grant,
 
   // gather buffer
-  input  logic                   gather_free_now,
   input  logic                   gather_free_next,
   output logic                   gather_read,
   output logic [5:0]             gather_read_row,
@@ -60,6 +58,7 @@ module tcs_issue #(
 );
 
   localparam int DESC_DEPTH = 4;
+  localparam int PICK_W = 12 + SLOT_W;
 
   logic              credit_in_q;
   logic [6:0]        credit_q;
@@ -81,13 +80,25 @@ module tcs_issue #(
   logic [SLOTS-1:0]  fits;
   logic [SLOTS-1:0]  candidate;
   logic [SLOTS-1:0]  grant;
-  logic [SLOTS-1:0]  held_q;
-  logic              held_valid_q;
+  logic [SLOTS-1:0]  allowed_q;
   logic              picked;
   logic              pick_pair;
+  logic              pair_open_q;
+  logic              beat_fits_q;
+  logic              pair_room_q;
+  logic [2:0]        desc_room_next;
+  logic [SLOTS-1:0][PICK_W-1:0] pick_value;
+  logic [PICK_W-1:0] picked_value;
   logic              credit_ok;
   logic              tag_ok;
+  logic              send_ok;
   logic              go;
+  logic [6:0]        credit_kept;
+  logic [6:0]        credit_taken;
+  logic [8:0]        tag_count_kept;
+  logic [8:0]        tag_count_taken;
+  logic [2:0]        desc_room_kept;
+  logic [2:0]        desc_room_taken;
 
   logic [SLOT_W-1:0] pick_slot;
   logic [5:0]        pick_row;
@@ -129,13 +140,17 @@ module tcs_issue #(
   assign credit_overflow = credit_in_q & credit_full;
   assign credit_add = credit_in_q & ~credit_full;
 
+  // Both outcomes are ready before the pick, so that go only selects.
+  assign credit_kept = credit_q + 7'(credit_add);
+  assign credit_taken = credit_q + 7'(credit_add) - 7'd1;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       credit_q <= 7'd32;
     end else if (credit_load) begin
       credit_q <= credit_load_value;
     end else begin
-      credit_q <= credit_q + 7'(credit_add) - 7'(go);
+      credit_q <= go ? credit_taken : credit_kept;
     end
   end
 
@@ -164,9 +179,12 @@ module tcs_issue #(
         tag_write_q <= tag_write_q + 8'd1;
       end
 
-      tag_count_q <= tag_count_q - 9'(go) + 9'(tag_free_valid);
+      tag_count_q <= go ? tag_count_taken : tag_count_kept;
     end
   end
+
+  assign tag_count_kept = tag_count_q + 9'(tag_free_valid);
+  assign tag_count_taken = tag_count_q + 9'(tag_free_valid) - 9'd1;
 
   always_ff @(posedge clk) begin
     if (tag_free_valid) begin
@@ -176,85 +194,90 @@ module tcs_issue #(
 
   // Descriptor-queue room
 
+  assign desc_room_kept = desc_room_q + 3'(desc_pop);
+  assign desc_room_taken = desc_room_q + 3'(desc_pop) - 3'd1;
+
+  assign desc_room_next = go ? desc_room_taken : desc_room_kept;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_room_q <= 3'(DESC_DEPTH);
     end else begin
-      desc_room_q <= desc_room_q - 3'(go) + 3'(desc_pop);
+      desc_room_q <= desc_room_next;
     end
   end
 
   // Pick
 
-  // A pair's first beat also needs the gather SRAMs in the next cycle and room for both
-  // descriptors, so that its second beat can follow at once.
-  assign beat_fits = gather_free_now & (desc_room_q != 3'd0);
-  assign pair_fits = gather_free_now & gather_free_next & (desc_room_q >= 3'd2);
-  assign pair_first = slot_gradient & ~slot_second;
-
-  for (genvar s = 0; s < SLOTS; s++) begin : gen_fits
-    assign fits[s] = pair_first[s] ? pair_fits : beat_fits;
+  // The fit of the next cycle is registered, all but the answer that arrives at the pin in
+  // this cycle. A pair's first beat also needs the gather SRAMs in the next cycle and room
+  // for both descriptors, so that its second beat can follow at once.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      beat_fits_q <= 1'b0;
+      pair_room_q <= 1'b0;
+    end else begin
+      beat_fits_q <= gather_free_next & (desc_room_next != 3'd0);
+      pair_room_q <= gather_free_next & (desc_room_next >= 3'd2);
+    end
   end
 
-  assign candidate = issue_ready & fits & (held_valid_q ? held_q : '1);
+  assign beat_fits = beat_fits_q;
+  assign pair_fits = pair_room_q & gather_free_next;
+  assign pair_first = slot_gradient & ~slot_second;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
+    assign fits[s] = pair_first[s] ? pair_fits : beat_fits;
+    assign pick_value[s] = {pair_first[s], issue_row[s], slot_group[s], slot_gradient[s], slot_second[s], SLOT_W'(s)};
+  end
+
+  // Between the beats of a pair only the slot waiting for its second beat may go. Otherwise
+  // allowed_q holds the one slot that keeps the pick, or every slot when none does.
+  assign candidate = issue_ready & fits & (pair_open_q ? slot_second : allowed_q);
 
   tcs_rr_arbiter #(
-    .WIDTH (SLOTS)
+    .WIDTH   (SLOTS),
+    .VALUE_W (PICK_W)
   ) u_arbiter (
     .clk     (clk),
     .rst     (rst),
     .request (candidate),
+    .value   (pick_value),
     .advance (go),
     .grant   (grant),
-    .any     (picked)
+    .any     (picked),
+    .chosen  (picked_value)
   );
 
-  assign pick_pair = |(grant & pair_first);
+  assign {pick_pair, pick_row, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
 
   // At least one credit and one return slot. B0a raises both to two when pick_pair is set.
   assign credit_ok = credit_q != 7'd0;
   assign tag_ok = tag_count_q != 9'd0;
 
-  assign go = picked & issue_enable & credit_ok & tag_ok;
+  assign send_ok = issue_enable & credit_ok & tag_ok;
+  assign go = picked & send_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      held_valid_q <= 1'b0;
+      pair_open_q <= 1'b0;
     end else if (go) begin
-      held_valid_q <= pick_pair;
-    end else if (picked) begin
-      held_valid_q <= 1'b1;
+      pair_open_q <= pick_pair;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (picked) begin
-      held_q <= grant;
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_allowed
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        allowed_q[s] <= 1'b1;
+      end else if (picked) begin
+        allowed_q[s] <= grant[s] | go;
+      end
     end
   end
 
-  tcs_encoder #(
-    .WIDTH (SLOTS)
-  ) u_encoder (
-    .onehot (grant),
-    .index  (pick_slot)
-  );
-
-  always_comb begin
-    pick_row = '0;
-    pick_group = '0;
-    pick_gradient = 1'b0;
-    pick_second = 1'b0;
-    for (int s = 0; s < SLOTS; s++) begin
-      pick_row = pick_row | (issue_row[s] & {6{grant[s]}});
-      pick_group = pick_group | (slot_group[s] & {3{grant[s]}});
-      pick_gradient = pick_gradient | (slot_gradient[s] & grant[s]);
-      pick_second = pick_second | (slot_second[s] & grant[s]);
-    end
-  end
-
-  assign issue_go = go;
-  assign issue_grant = grant;
+  // A grant bit implies a pick, so the slot table needs no OR over all candidates.
+  assign issue_grant = grant & {SLOTS{send_ok}};
   assign gather_read = go;
   assign gather_read_row = pick_row;
 

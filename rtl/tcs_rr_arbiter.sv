@@ -1,14 +1,21 @@
-// Round-robin arbiter with a one-hot grant. The pointer moves past the grant only on advance.
+// Round-robin arbiter with a one-hot grant and the value carried by the granted requester. The
+// pointer moves past the grant only on advance.
 module tcs_rr_arbiter #(
-  parameter int WIDTH = 32
+  parameter int WIDTH = 32,
+  parameter int VALUE_W = 1
 ) (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic [WIDTH-1:0] request,
-  input  logic             advance,
-  output logic [WIDTH-1:0] grant,
-  output logic             any
+  input  logic                           clk,
+  input  logic                           rst,
+  input  logic [WIDTH-1:0]               request,
+  input  logic [WIDTH-1:0][VALUE_W-1:0]  value,
+  input  logic                           advance,
+  output logic [WIDTH-1:0]               grant,
+  output logic                           any,
+  output logic [VALUE_W-1:0]             chosen
 );
+
+  localparam int LEVELS = $clog2(WIDTH);
+  localparam int SPAN = 1 << LEVELS;
 
   logic [WIDTH-1:0] after_last_q;
   logic [WIDTH-1:0] upper_request;
@@ -26,6 +33,26 @@ module tcs_rr_arbiter #(
     return reach << 1;
   endfunction
 
+  // value of the lowest set bit, by a tree as deep as the grant, so that no mux follows it
+  function automatic logic [VALUE_W-1:0] lowest_value(
+    input logic [WIDTH-1:0]              bits,
+    input logic [WIDTH-1:0][VALUE_W-1:0] values
+  );
+    logic [SPAN-1:0]              found;
+    logic [SPAN-1:0][VALUE_W-1:0] carried;
+    found = '0;
+    carried = '0;
+    found[WIDTH-1:0] = bits;
+    carried[WIDTH-1:0] = values;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < (SPAN >> (level + 1)); node++) begin
+        carried[node] = found[2 * node] ? carried[2 * node] : carried[2 * node + 1];
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
+    end
+    return carried[0];
+  endfunction
+
   assign upper_request = request & after_last_q;
   assign upper_below = any_below(upper_request);
   assign all_below = any_below(request);
@@ -34,6 +61,7 @@ module tcs_rr_arbiter #(
 
   // Both halves are resolved in parallel and the choice comes last.
   assign grant = upper_any ? (upper_request & ~upper_below) : (request & ~all_below);
+  assign chosen = upper_any ? lowest_value(upper_request, value) : lowest_value(request, value);
 
   always_ff @(posedge clk) begin
     if (rst) begin
