@@ -1,0 +1,201 @@
+# Stitch the scan chains by location
+source [file join [file dirname [info script]] settings.tcl]
+read_db $stage_in
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+
+# root port of a clock pin, through buffers, inverters and clock gates
+proc clock_root {iterm} {
+  global clock_root_of
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  if {[info exists clock_root_of($net)]} {
+    return $clock_root_of($net)
+  }
+  set root ""
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      set root [$bterm getName]
+    }
+  }
+  if {$root eq ""} {
+    foreach driver [$net getITerms] {
+      if {![$driver isOutputSignal]} {
+        continue
+      }
+      set inst [$driver getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^ICG} $master]} {
+        set root [clock_root [$inst findITerm CLK]]
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
+        set root [clock_root [$inst findITerm A]]
+      }
+    }
+  }
+  set clock_root_of($net) $root
+  return $root
+}
+
+# true when the pin's net comes from a reset port through buffers only
+proc from_reset_port {iterm} {
+  global reset_ports
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[lsearch -exact $reset_ports [$bterm getName]] >= 0} {
+      return 1
+    }
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal] && [regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+      return [from_reset_port [[$driver getInst] findITerm A]]
+    }
+  }
+  return 0
+}
+
+set reset_ports {srst_n frst_n}
+array set domain_flops {}
+set first_stages {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[regexp {^DFF} $master]} {
+    utl::error FLW 30 "[$inst getName] is a $master, not a scan flop"
+  }
+  if {![regexp {^SDFH} $master]} {
+    continue
+  }
+  set root [clock_root [$inst findITerm CLK]]
+  if {$root eq ""} {
+    utl::error FLW 31 "no clock port found for [$inst getName]"
+  }
+  set box [$inst getBBox]
+  lappend domain_flops($root) [list $inst [$box xCenter] [$box yCenter]]
+  if {[from_reset_port [$inst findITerm D]]} {
+    lappend first_stages $inst
+  }
+}
+
+# Each chain runs north up one half of a slab of the core and south down the
+# other, so that it starts and ends near the scan ports on the south edge.
+proc order_chains {flops chains} {
+  set flops [lsort -integer -index 1 $flops]
+  set count [llength $flops]
+  set ordered {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * $count / $chains}]
+    set last [expr {($chain + 1) * $count / $chains - 1}]
+    set half [expr {($first + $last + 1) / 2}]
+    set up [lsort -integer -index 2 [lrange $flops $first [expr {$half - 1}]]]
+    set down [lsort -integer -decreasing -index 2 [lrange $flops $half $last]]
+    lappend ordered [concat $up $down]
+  }
+  return $ordered
+}
+
+proc output_net {inst} {
+  global block
+  set qn [$inst findITerm QN]
+  set net [$qn getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block [$inst getName]_scan]
+    $qn connect $net
+  }
+  return $net
+}
+
+# The RTL ties each scan_out low. Its port buffer is rewired to the chain,
+# or a buffer is added where the tie drives the port directly.
+proc connect_scan_out {port net} {
+  global block db
+  set port_net [[$block findBTerm $port] getNet]
+  set buffer ""
+  foreach driver [$port_net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      set buffer $inst
+    } else {
+      $driver disconnect
+    }
+  }
+  if {$buffer eq ""} {
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] ${port}_buffer]
+    [$buffer findITerm Y] connect $port_net
+  }
+  set input [$buffer findITerm A]
+  set old_net [$input getNet]
+  $input disconnect
+  $input connect $net
+  if {$old_net ne "NULL"} {
+    set loads 0
+    foreach iterm [$old_net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0 && [llength [$old_net getBTerms]] == 0} {
+      foreach iterm [$old_net getITerms] {
+        odb::dbInst_destroy [$iterm getInst]
+      }
+      odb::dbNet_destroy $old_net
+    }
+  }
+}
+
+# chains 0 to 28 on sclk, 29 to 31 on fclk
+set chain_ranges {sclk {0 28} fclk {29 31}}
+set chain_file [open [file rootname $stage_out]_chains.txt w]
+foreach {clock range} $chain_ranges {
+  lassign $range first_chain last_chain
+  if {![info exists domain_flops($clock)]} {
+    utl::error FLW 32 "no scan flops on $clock"
+  }
+  set chains [expr {$last_chain - $first_chain + 1}]
+  set chain $first_chain
+  foreach order [order_chains $domain_flops($clock) $chains] {
+    set insts {}
+    foreach flop $order {
+      lappend insts [lindex $flop 0]
+    }
+
+    # A synchronizer's first stage must not drive scan_out, or the crossing
+    # check sees its output leave the synchronizer.
+    if {[lsearch -exact $first_stages [lindex $insts end]] >= 0} {
+      set insts [concat [lrange $insts 0 end-2] [lindex $insts end] [lindex $insts end-1]]
+    }
+
+    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    foreach inst $insts {
+      set si [$inst findITerm SI]
+      $si disconnect
+      $si connect $net
+      set net [output_net $inst]
+    }
+    connect_scan_out "scan_out\[$chain\]" $net
+
+    puts $chain_file "chain $chain $clock [llength $insts]"
+    foreach inst $insts {
+      puts $chain_file "  [$inst getName]"
+    }
+    utl::info FLW 33 "chain $chain on $clock: [llength $insts] flops"
+    if {[llength $insts] > 512} {
+      utl::warn FLW 35 "chain $chain holds more than 512 flops"
+    }
+    incr chain
+  }
+  unset domain_flops($clock)
+}
+close $chain_file
+if {[array size domain_flops]} {
+  utl::error FLW 34 "scan flops on clocks without chains: [array names domain_flops]"
+}
+
+save_stage
