@@ -1,5 +1,4 @@
-# Placement: scan swap, first placement, spares, chains and repair, then the
-# placed reports, check and pictures
+# Placement stages
 
 REPORTS := $(FLOW)/reports
 PLACE_SDC := constraints/tcs.sdc

@@ -1,8 +1,4 @@
-# Placed design against the floorplan and scan targets
-#
-# openroad -python -no_init -exit scripts/check_placed.py, with IN the placed
-# DEF and OUT the figure file, run from the project's root. Exits 1 when a
-# rule fails.
+# Placed design against the floorplan and scan targets (make check_placed)
 
 import math
 import os
