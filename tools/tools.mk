@@ -44,7 +44,8 @@ equiv_job = set -e; \
 	work=$$(realpath -m $(FLOW))/equiv_$(1); \
 	rm -rf $$work; mkdir -p $$work/in; \
 	$(SYNTH_TOOL) ref --top tcs $(addprefix --lib ,$(SS_CELL_LIBS) $(SRAM_LIBS)) --remove-port scan_out \
-		--findings $$work/in/ref.findings -o $$work/in/ref.v $(SYNTH_RTL) > $$work/ref.log 2>&1; \
+		--findings $$work/in/ref.findings -o $$work/in/ref.v $(SYNTH_RTL) > $$work/ref.log 2>&1 \
+		|| { tail -n 20 $$work/ref.log; exit 1; }; \
 	python3 tools/drop_ports.py $(2) $$work/in/tcs.v tcs scan_out; \
 	cp -r $(FLOW)/1_synth_stages $$work/in/stages; \
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" \
