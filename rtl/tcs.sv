@@ -60,6 +60,7 @@ module tcs #(
   localparam int SCAN_CHAINS = 32;
   localparam int SLOT_W = $clog2(WAVE_SLOTS);
   localparam int DESC_W = 55 + SLOT_W;
+  localparam int DESC_DEPTH = 8;
 
   logic srst;
   logic frst;
@@ -328,7 +329,8 @@ module tcs #(
   );
 
   tcs_issue #(
-    .SLOTS (WAVE_SLOTS)
+    .SLOTS      (WAVE_SLOTS),
+    .DESC_DEPTH (DESC_DEPTH)
   ) u_issue (
     .clk               (sclk),
     .rst               (srst),
@@ -388,7 +390,8 @@ module tcs #(
   );
 
   tcs_writeback #(
-    .SLOTS (WAVE_SLOTS)
+    .SLOTS      (WAVE_SLOTS),
+    .DESC_DEPTH (DESC_DEPTH)
   ) u_writeback (
     .clk             (sclk),
     .rst             (srst),

@@ -5,6 +5,7 @@
 // gradient pair keeps it for both of its beats.
 module tcs_issue #(
   parameter int SLOTS = 32,
+  parameter int DESC_DEPTH = 8,
   localparam int SLOT_W = $clog2(SLOTS),
   localparam int DESC_W = 55 + SLOT_W
 ) (
@@ -57,7 +58,7 @@ module tcs_issue #(
   input  logic [7:0]             tag_free
 );
 
-  localparam int DESC_DEPTH = 4;
+  localparam int ROOM_W = $clog2(DESC_DEPTH) + 1;
   localparam int PICK_W = 12 + SLOT_W;
 
   logic              credit_in_q;
@@ -72,7 +73,7 @@ module tcs_issue #(
   logic [8:0]        tag_count_q;
   logic [7:0]        tag_head;
 
-  logic [2:0]        desc_room_q;
+  logic [ROOM_W-1:0] desc_room_q;
   logic              beat_fits;
   logic              pair_fits;
 
@@ -86,7 +87,7 @@ module tcs_issue #(
   logic              pair_open_q;
   logic              beat_fits_q;
   logic              pair_room_q;
-  logic [2:0]        desc_room_next;
+  logic [ROOM_W-1:0] desc_room_next;
   logic [SLOTS-1:0][PICK_W-1:0] pick_value;
   logic [PICK_W-1:0] picked_value;
   logic              credit_ok;
@@ -97,8 +98,8 @@ module tcs_issue #(
   logic [6:0]        credit_taken;
   logic [8:0]        tag_count_kept;
   logic [8:0]        tag_count_taken;
-  logic [2:0]        desc_room_kept;
-  logic [2:0]        desc_room_taken;
+  logic [ROOM_W-1:0] desc_room_kept;
+  logic [ROOM_W-1:0] desc_room_taken;
 
   logic [SLOT_W-1:0] pick_slot;
   logic [5:0]        pick_row;
@@ -194,14 +195,14 @@ module tcs_issue #(
 
   // Descriptor-queue room
 
-  assign desc_room_kept = desc_room_q + 3'(desc_pop);
-  assign desc_room_taken = desc_room_q + 3'(desc_pop) - 3'd1;
+  assign desc_room_kept = desc_room_q + ROOM_W'(desc_pop);
+  assign desc_room_taken = desc_room_q + ROOM_W'(desc_pop) - 1'b1;
 
   assign desc_room_next = go ? desc_room_taken : desc_room_kept;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      desc_room_q <= 3'(DESC_DEPTH);
+      desc_room_q <= ROOM_W'(DESC_DEPTH);
     end else begin
       desc_room_q <= desc_room_next;
     end
@@ -217,8 +218,8 @@ module tcs_issue #(
       beat_fits_q <= 1'b0;
       pair_room_q <= 1'b0;
     end else begin
-      beat_fits_q <= gather_free_next & (desc_room_next != 3'd0);
-      pair_room_q <= gather_free_next & (desc_room_next >= 3'd2);
+      beat_fits_q <= gather_free_next & (desc_room_next != '0);
+      pair_room_q <= gather_free_next & (desc_room_next >= ROOM_W'(2));
     end
   end
 

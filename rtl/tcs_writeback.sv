@@ -1,10 +1,12 @@
 // Write-back. In a cycle without a return beat the oldest returned tag reads its data and its
 // descriptor, and takes the descriptor from the queue instead if it has not reached the SRAMs
 // yet. The next cycle places each thread's vec4 by component mask and return format into the
-// two-entry write buffer, whose head is the register-file write port. Every beat that leaves the
-// head, written or empty, frees its tag and counts its slot down in the following cycle.
+// write buffer, whose head is the register-file write port with two places behind it. Every
+// beat that leaves the head, written or empty, frees its tag and counts its slot down a cycle
+// later.
 module tcs_writeback #(
   parameter int SLOTS = 32,
+  parameter int DESC_DEPTH = 8,
   localparam int SLOT_W = $clog2(SLOTS),
   localparam int DESC_W = 55 + SLOT_W
 ) (
@@ -46,15 +48,15 @@ module tcs_writeback #(
   output logic [7:0]        done_tag
 );
 
-  localparam int DESC_DEPTH = 4;
+  localparam int QUEUE_W = $clog2(DESC_DEPTH);
   localparam int INFO_W = 1 + SLOT_W + 8 + 17;
 
   logic [DESC_DEPTH-1:0] queue_live_q;
   logic [7:0]            queue_tag_q [DESC_DEPTH];
   logic [DESC_W-1:0]     queue_desc_q [DESC_DEPTH];
-  logic [1:0]            queue_read_q;
-  logic [1:0]            queue_write_q;
-  logic [2:0]            queue_count_q;
+  logic [QUEUE_W-1:0]    queue_read_q;
+  logic [QUEUE_W-1:0]    queue_write_q;
+  logic [QUEUE_W:0]      queue_count_q;
   logic                  queue_present;
   logic                  queue_store;
   logic                  queue_pop;
@@ -88,17 +90,20 @@ module tcs_writeback #(
   logic [INFO_W-1:0]     head_info_q;
   logic [31:0]           head_mask;
   logic [1023:0]         head_data;
-  logic                  entry_valid_q;
-  logic [INFO_W-1:0]     entry_info_q;
   logic                  leaving;
   logic                  head_open;
   logic                  head_load;
-  logic                  entry_load;
   logic                  head_empty;
   logic                  head_clk;
-  logic                  entry_clk;
   logic [7:0]            head_lane_clk;
-  logic [7:0]            entry_lane_clk;
+  logic                  behind_read_q;
+  logic                  behind_write_q;
+  logic [1:0]            behind_count_q;
+  logic                  behind_any;
+  logic                  behind_push;
+  logic                  behind_pop;
+  logic [1:0]            behind_load;
+  logic [1:0][INFO_W-1:0] behind_info;
 
   logic                  done_valid_q;
   logic [SLOT_W-1:0]     done_slot_q;
@@ -107,15 +112,15 @@ module tcs_writeback #(
   // Pick
 
   // Room is judged without this cycle's rf_wr_ready, so that the ready input stays off the
-  // SRAM address path.
-  assign room = (2'(read_valid_q) + 2'(head_valid_q) + 2'(entry_valid_q)) <= 2'd1;
+  // SRAM address path. Three places then let a pick go in every free cycle.
+  assign room = (3'(read_valid_q) + 3'(head_valid_q) + 3'(behind_count_q)) <= 3'd2;
   assign go = returned_valid & ~return_busy & room;
   assign returned_pop = go;
   assign wb_read = go;
 
   // Descriptor queue
 
-  assign queue_present = queue_count_q != 3'd0;
+  assign queue_present = queue_count_q != '0;
   assign queue_store = queue_present & queue_live_q[queue_read_q] & ~go;
   assign queue_pop = queue_present & (~queue_live_q[queue_read_q] | ~go);
   assign desc_pop = queue_pop;
@@ -133,27 +138,27 @@ module tcs_writeback #(
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_live_q <= '0;
-      queue_read_q <= 2'd0;
-      queue_write_q <= 2'd0;
-      queue_count_q <= 3'd0;
+      queue_read_q <= '0;
+      queue_write_q <= '0;
+      queue_count_q <= '0;
     end else begin
       for (int i = 0; i < DESC_DEPTH; i++) begin
-        if (sent_valid && queue_write_q == 2'(i)) begin
+        if (sent_valid && queue_write_q == QUEUE_W'(i)) begin
           queue_live_q[i] <= 1'b1;
-        end else if ((queue_pop && queue_read_q == 2'(i)) || (go && match[i])) begin
+        end else if ((queue_pop && queue_read_q == QUEUE_W'(i)) || (go && match[i])) begin
           queue_live_q[i] <= 1'b0;
         end
       end
 
       if (sent_valid) begin
-        queue_write_q <= queue_write_q + 2'd1;
+        queue_write_q <= queue_write_q + 1'b1;
       end
 
       if (queue_pop) begin
-        queue_read_q <= queue_read_q + 2'd1;
+        queue_read_q <= queue_read_q + 1'b1;
       end
 
-      queue_count_q <= queue_count_q + 3'(sent_valid) - 3'(queue_pop);
+      queue_count_q <= queue_count_q + (QUEUE_W + 1)'(sent_valid) - (QUEUE_W + 1)'(queue_pop);
     end
   end
 
@@ -232,24 +237,38 @@ module tcs_writeback #(
 
   // Write buffer
 
-  // rf_wr_ready acts on the port register and the entry behind it in the cycle it arrives.
+  // The head is the port register, and two places wait behind it in a small ring, so that
+  // no data moves when rf_wr_ready changes; the ready input only opens clock gates.
   assign head_empty = head_info_q[INFO_W-1];
   assign leaving = head_valid_q & (head_empty | rf_wr_ready);
   assign head_open = ~head_valid_q | leaving;
-  assign head_load = head_open & (entry_valid_q | read_valid_q);
-  assign entry_load = read_valid_q & (entry_valid_q | ~head_open);
+  assign behind_any = behind_count_q != 2'd0;
+  assign head_load = head_open & (behind_any | read_valid_q);
+  assign behind_pop = head_open & behind_any;
+  assign behind_push = read_valid_q & ~(head_open & ~behind_any);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
       wr_valid_q <= 1'b0;
-      entry_valid_q <= 1'b0;
+      behind_read_q <= 1'b0;
+      behind_write_q <= 1'b0;
+      behind_count_q <= 2'd0;
     end else begin
       if (head_open) begin
-        head_valid_q <= entry_valid_q | read_valid_q;
-        wr_valid_q <= entry_valid_q ? ~entry_info_q[INFO_W-1] : (read_valid_q & ~empty);
+        head_valid_q <= behind_any | read_valid_q;
+        wr_valid_q <= behind_any ? ~behind_info[behind_read_q][INFO_W-1] : (read_valid_q & ~empty);
       end
-      entry_valid_q <= entry_load | (entry_valid_q & ~head_open);
+
+      if (behind_pop) begin
+        behind_read_q <= ~behind_read_q;
+      end
+
+      if (behind_push) begin
+        behind_write_q <= ~behind_write_q;
+      end
+
+      behind_count_q <= behind_count_q + 2'(behind_push) - 2'(behind_pop);
     end
   end
 
@@ -260,26 +279,37 @@ module tcs_writeback #(
     .gated_clk (head_clk)
   );
 
-  tcs_clock_gate u_entry_gate (
-    .clk       (clk),
-    .enable    (entry_load),
-    .scan_en   (scan_en),
-    .gated_clk (entry_clk)
-  );
-
   always_ff @(posedge head_clk) begin
-    head_info_q <= entry_valid_q ? entry_info_q : placed_info;
+    head_info_q <= behind_any ? behind_info[behind_read_q] : placed_info;
   end
 
-  always_ff @(posedge entry_clk) begin
-    entry_info_q <= placed_info;
+  for (genvar e = 0; e < 2; e++) begin : gen_behind
+    logic              load;
+    logic              info_clk;
+    logic [INFO_W-1:0] info_q;
+
+    assign load = behind_push & (behind_write_q == 1'(e));
+
+    tcs_clock_gate u_info_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (info_clk)
+    );
+
+    always_ff @(posedge info_clk) begin
+      info_q <= placed_info;
+    end
+
+    assign behind_info[e] = info_q;
+    assign behind_load[e] = load;
   end
 
   for (genvar t = 0; t < 8; t++) begin : gen_lane
-    logic [3:0]   head_mask_q;
-    logic [127:0] head_data_q;
-    logic [3:0]   entry_mask_q;
-    logic [127:0] entry_data_q;
+    logic [3:0]        head_mask_q;
+    logic [127:0]      head_data_q;
+    logic [1:0][3:0]   behind_mask;
+    logic [1:0][127:0] behind_data;
 
     tcs_clock_gate u_head_lane_gate (
       .clk       (clk),
@@ -288,21 +318,30 @@ module tcs_writeback #(
       .gated_clk (head_lane_clk[t])
     );
 
-    tcs_clock_gate u_entry_lane_gate (
-      .clk       (clk),
-      .enable    (entry_load),
-      .scan_en   (scan_en),
-      .gated_clk (entry_lane_clk[t])
-    );
+    for (genvar e = 0; e < 2; e++) begin : gen_behind_lane
+      logic         lane_clk;
+      logic [3:0]   mask_q;
+      logic [127:0] data_q;
 
-    always_ff @(posedge head_lane_clk[t]) begin
-      head_mask_q <= entry_valid_q ? entry_mask_q : mask[4 * t +: 4];
-      head_data_q <= entry_valid_q ? entry_data_q : placed[128 * t +: 128];
+      tcs_clock_gate u_lane_gate (
+        .clk       (clk),
+        .enable    (behind_load[e]),
+        .scan_en   (scan_en),
+        .gated_clk (lane_clk)
+      );
+
+      always_ff @(posedge lane_clk) begin
+        mask_q <= mask[4 * t +: 4];
+        data_q <= placed[128 * t +: 128];
+      end
+
+      assign behind_mask[e] = mask_q;
+      assign behind_data[e] = data_q;
     end
 
-    always_ff @(posedge entry_lane_clk[t]) begin
-      entry_mask_q <= mask[4 * t +: 4];
-      entry_data_q <= placed[128 * t +: 128];
+    always_ff @(posedge head_lane_clk[t]) begin
+      head_mask_q <= behind_any ? behind_mask[behind_read_q] : mask[4 * t +: 4];
+      head_data_q <= behind_any ? behind_data[behind_read_q] : placed[128 * t +: 128];
     end
 
     assign head_mask[4 * t +: 4] = head_mask_q;
