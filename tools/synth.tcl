@@ -32,6 +32,10 @@ set_thread_count $::env(SYNTH_THREADS)
 read_rtl -top tcs {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
+# The port budgets count from the mean clock arrival at the registers. A zero latency keeps the estimated
+# clock tree off the port paths, which would otherwise give inputs its depth and take it from outputs.
+set_clock_latency 0 [get_clocks {sclk fclk}]
+
 # The issue loop must keep 130 ps of setup slack until the B0a change is routed into it, so its paths are
 # built with that much less time.
 set_path_margin 130 -from [get_cells u_issue.*]
