@@ -127,7 +127,8 @@ module tcs #(
   logic [WAVE_SLOTS-1:0]       issue_grant;
 
   // gather buffer
-  logic                       gather_free_next;
+  logic                       gather_beat_ok;
+  logic                       gather_pair_ok;
   logic                       gather_read;
   logic [5:0]                 gather_read_row;
   logic                       row_free_valid;
@@ -317,7 +318,8 @@ module tcs #(
     .rows_pair        (rows_pair),
     .answer_valid     (answer_valid),
     .answer_slot      (answer_slot),
-    .gather_free_next (gather_free_next),
+    .gather_beat_ok   (gather_beat_ok),
+    .gather_pair_ok   (gather_pair_ok),
     .gather_read      (gather_read),
     .gather_read_row  (gather_read_row),
     .row_free_valid   (row_free_valid),
@@ -355,7 +357,8 @@ module tcs #(
     .slot_sample       (slot_sample),
     .slot_exec         (slot_exec),
     .issue_grant       (issue_grant),
-    .gather_free_next  (gather_free_next),
+    .gather_beat_ok    (gather_beat_ok),
+    .gather_pair_ok    (gather_pair_ok),
     .gather_read       (gather_read),
     .gather_read_row   (gather_read_row),
     .gather_data       (gather_read_data),

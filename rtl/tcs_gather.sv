@@ -1,8 +1,8 @@
 // Gather. Each cycle one slot whose next beat has no gather rows yet is picked round-robin. It
 // reserves one row, or two for a gradient pair, and queues one or two register-file reads. The
-// register file answers in request order, so the rows wait in an order queue; each answer is
-// registered at the pin, staged once and written into its row. The staged answer tells issue a
-// cycle ahead which gather-SRAM cycles the writes take.
+// register file answers in request order, so the rows wait in an order queue. Each answer is
+// registered at the pin and waits in one of two places until its row is written; writes give
+// way to issue's reads unless both places are full, so issue knows which cycles it may use.
 module tcs_gather #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)
@@ -35,7 +35,8 @@ module tcs_gather #(
   output logic [SLOT_W-1:0]      answer_slot,
 
   // issue
-  output logic                   gather_free_next,
+  output logic                   gather_beat_ok,
+  output logic                   gather_pair_ok,
   input  logic                   gather_read,
   input  logic [5:0]             gather_read_row,
   input  logic                   row_free_valid,
@@ -91,12 +92,19 @@ module tcs_gather #(
   logic [5+SLOT_W:0] order_head;
 
   logic              rf_rd_valid_q;
-  logic              staged_valid_q;
-  logic [1023:0]     staged_data;
-  logic [5:0]        staged_row_q;
-  logic [SLOT_W-1:0] staged_slot_q;
   logic [3:0]        pin_clk;
-  logic [3:0]        staged_clk;
+  logic [1023:0]     pin_data;
+  logic              waiting_read_q;
+  logic              waiting_write_q;
+  logic [1:0]        waiting_count_q;
+  logic              waiting_any;
+  logic              forced;
+  logic              write;
+  logic [1:0][5:0]   waiting_row;
+  logic [1:0][SLOT_W-1:0] waiting_slot;
+  logic [1:0][1023:0] waiting_data;
+  logic              answer_valid_q;
+  logic [SLOT_W-1:0] answer_slot_q;
 
   // Pick
 
@@ -288,25 +296,40 @@ module tcs_gather #(
     rf_rd_valid_q <= rf_rd_valid & ~port_block;
   end
 
+  // Two answers can wait for their rows. A write is put off while issue reads, and is only
+  // forced when both places are full and the pin register holds another answer.
+  assign waiting_any = waiting_count_q != 2'd0;
+  assign forced = (waiting_count_q == 2'd2) & rf_rd_valid_q;
+  assign write = waiting_any & (forced | ~gather_read);
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      staged_valid_q <= 1'b0;
+      waiting_read_q <= 1'b0;
+      waiting_write_q <= 1'b0;
+      waiting_count_q <= 2'd0;
+      answer_valid_q <= 1'b0;
     end else begin
-      staged_valid_q <= rf_rd_valid_q;
+      if (write) begin
+        waiting_read_q <= ~waiting_read_q;
+      end
+
+      if (rf_rd_valid_q) begin
+        waiting_write_q <= ~waiting_write_q;
+      end
+
+      waiting_count_q <= waiting_count_q + 2'(rf_rd_valid_q) - 2'(write);
+      answer_valid_q <= write;
     end
   end
 
+  // The slot learns of its row a cycle after the write, which keeps the grant off this path.
   always_ff @(posedge clk) begin
-    if (rf_rd_valid_q) begin
-      staged_row_q <= order_head[5+SLOT_W:SLOT_W];
-      staged_slot_q <= order_head[SLOT_W-1:0];
-    end
+    answer_slot_q <= waiting_slot[waiting_read_q];
   end
 
   // The pin register only runs while answers are owed.
   for (genvar k = 0; k < 4; k++) begin : gen_slice
     logic [255:0] pin_q;
-    logic [255:0] staged_q;
 
     tcs_clock_gate u_pin_gate (
       .clk       (clk),
@@ -315,33 +338,64 @@ module tcs_gather #(
       .gated_clk (pin_clk[k])
     );
 
-    tcs_clock_gate u_staged_gate (
-      .clk       (clk),
-      .enable    (rf_rd_valid_q),
-      .scan_en   (scan_en),
-      .gated_clk (staged_clk[k])
-    );
-
     always_ff @(posedge pin_clk[k]) begin
       pin_q <= rf_rd_data[256 * k +: 256];
     end
 
-    always_ff @(posedge staged_clk[k]) begin
-      staged_q <= pin_q;
-    end
-
-    assign staged_data[256 * k +: 256] = staged_q;
+    assign pin_data[256 * k +: 256] = pin_q;
   end
 
-  // Gather SRAMs; a write always wins, and issue reads only in cycles it knows are free
+  for (genvar e = 0; e < 2; e++) begin : gen_waiting
+    logic              load;
+    logic [3:0]        data_clk;
+    logic [5:0]        row_q;
+    logic [SLOT_W-1:0] slot_q;
+    logic [1023:0]     data;
 
-  assign sram_enable = staged_valid_q | gather_read;
-  assign sram_write = staged_valid_q;
-  assign sram_address = staged_valid_q ? staged_row_q : gather_read_row;
-  assign sram_write_data = staged_data;
+    assign load = rf_rd_valid_q & (waiting_write_q == 1'(e));
 
-  assign answer_valid = staged_valid_q;
-  assign answer_slot = staged_slot_q;
-  assign gather_free_next = ~rf_rd_valid_q;
+    always_ff @(posedge clk) begin
+      if (load) begin
+        row_q <= order_head[5+SLOT_W:SLOT_W];
+        slot_q <= order_head[SLOT_W-1:0];
+      end
+    end
+
+    for (genvar k = 0; k < 4; k++) begin : gen_slice
+      logic [255:0] data_q;
+
+      tcs_clock_gate u_data_gate (
+        .clk       (clk),
+        .enable    (load),
+        .scan_en   (scan_en),
+        .gated_clk (data_clk[k])
+      );
+
+      always_ff @(posedge data_clk[k]) begin
+        data_q <= pin_data[256 * k +: 256];
+      end
+
+      assign data[256 * k +: 256] = data_q;
+    end
+
+    assign waiting_row[e] = row_q;
+    assign waiting_slot[e] = slot_q;
+    assign waiting_data[e] = data;
+  end
+
+  // Gather SRAMs; issue reads only in cycles without a forced write
+
+  assign sram_enable = write | gather_read;
+  assign sram_write = write;
+  assign sram_address = gather_read ? gather_read_row : waiting_row[waiting_read_q];
+  assign sram_write_data = waiting_data[waiting_read_q];
+
+  assign answer_valid = answer_valid_q;
+  assign answer_slot = answer_slot_q;
+
+  // A single beat may read unless a write is forced now. A pair also needs the next cycle, so
+  // both answers that may arrive by then must find a place.
+  assign gather_beat_ok = ~forced;
+  assign gather_pair_ok = (waiting_count_q == 2'd0) | ((waiting_count_q == 2'd1) & ~rf_rd_valid_q);
 
 endmodule

@@ -40,7 +40,8 @@ module tcs_issue #(
   output logic [SLOTS-1:0]       issue_grant,
 
   // gather buffer
-  input  logic                   gather_free_next,
+  input  logic                   gather_beat_ok,
+  input  logic                   gather_pair_ok,
   output logic                   gather_read,
   output logic [5:0]             gather_read_row,
   input  logic [1023:0]          gather_data,
@@ -85,8 +86,8 @@ module tcs_issue #(
   logic              picked;
   logic              pick_pair;
   logic              pair_open_q;
-  logic              beat_fits_q;
-  logic              pair_room_q;
+  logic              desc_one_q;
+  logic              desc_two_q;
   logic [ROOM_W-1:0] desc_room_next;
   logic [SLOTS-1:0][PICK_W-1:0] pick_value;
   logic [PICK_W-1:0] picked_value;
@@ -210,21 +211,21 @@ module tcs_issue #(
 
   // Pick
 
-  // The fit of the next cycle is registered, all but the answer that arrives at the pin in
-  // this cycle. A pair's first beat also needs the gather SRAMs in the next cycle and room
-  // for both descriptors, so that its second beat can follow at once.
+  // Descriptor room for the next cycle is registered. A pair's first beat also needs the
+  // gather SRAMs in the next cycle and room for both descriptors, so that its second beat can
+  // follow at once.
   always_ff @(posedge clk) begin
     if (rst) begin
-      beat_fits_q <= 1'b0;
-      pair_room_q <= 1'b0;
+      desc_one_q <= 1'b0;
+      desc_two_q <= 1'b0;
     end else begin
-      beat_fits_q <= gather_free_next & (desc_room_next != '0);
-      pair_room_q <= gather_free_next & (desc_room_next >= ROOM_W'(2));
+      desc_one_q <= desc_room_next != '0;
+      desc_two_q <= desc_room_next >= ROOM_W'(2);
     end
   end
 
-  assign beat_fits = beat_fits_q;
-  assign pair_fits = pair_room_q & gather_free_next;
+  assign beat_fits = desc_one_q & gather_beat_ok;
+  assign pair_fits = desc_two_q & gather_pair_ok;
   assign pair_first = slot_gradient & ~slot_second;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate

@@ -59,6 +59,8 @@ module tcs_writeback #(
   logic [QUEUE_W:0]      queue_count_q;
   logic                  queue_present;
   logic                  queue_store;
+  logic                  desc_read;
+  logic                  head_taken;
   logic                  queue_pop;
   logic [DESC_DEPTH-1:0] match;
   logic                  match_any;
@@ -121,8 +123,13 @@ module tcs_writeback #(
   // Descriptor queue
 
   assign queue_present = queue_count_q != '0;
-  assign queue_store = queue_present & queue_live_q[queue_read_q] & ~go;
-  assign queue_pop = queue_present & (~queue_live_q[queue_read_q] | ~go);
+  // A pick whose descriptor is still queued takes it from the queue and leaves the SRAMs to
+  // the queue's head in the same cycle. An entry taken that way is dropped when it reaches
+  // the head.
+  assign desc_read = go & ~match_any;
+  assign head_taken = go & match[queue_read_q];
+  assign queue_store = queue_present & queue_live_q[queue_read_q] & ~desc_read & ~head_taken;
+  assign queue_pop = queue_present & (~queue_live_q[queue_read_q] | ~desc_read);
   assign desc_pop = queue_pop;
 
   always_comb begin
@@ -171,9 +178,9 @@ module tcs_writeback #(
 
   // Descriptor SRAMs; write-back reads first, and the queue writes in the other cycles
 
-  assign desc_enable = go | queue_store;
+  assign desc_enable = desc_read | queue_store;
   assign desc_write = queue_store;
-  assign desc_address = go ? returned_tag : queue_tag_q[queue_read_q];
+  assign desc_address = desc_read ? returned_tag : queue_tag_q[queue_read_q];
   assign desc_write_data = queue_desc_q[queue_read_q];
 
   // Read stage
