@@ -324,30 +324,29 @@ while {1} {
 }
 utl::info FLW 22 "$added clusters added where the grid left sites uncovered"
 
-# One cluster goes beside the credit counter and the free-return-slot count,
-# because the B0 change of the issue loop cannot afford a longer wire.
-set issue_registers {}
-foreach pattern {u_issue.credit_q* u_issue.tag_count_q*} {
-  set found 0
+# A cluster goes beside the credit counter and another beside the
+# free-return-slot count, because the B0 change of the issue loop decodes both
+# and cannot afford a longer wire. Placement may keep the two counters apart.
+foreach {name pattern} {spare_issue_credit u_issue.credit_q* spare_issue_count u_issue.tag_count_q*} {
+  set registers {}
   foreach inst [$block getInsts] {
     if {[string match $pattern [$inst getName]] && [regexp {^SDF} [[$inst getMaster] getName]]} {
-      lappend issue_registers $inst
-      incr found
+      lappend registers $inst
     }
   }
-  if {$found == 0} {
+  if {$registers eq {}} {
     utl::error FLW 23 "no issue-loop register matches $pattern"
   }
+  set sum_x 0
+  set sum_y 0
+  foreach inst $registers {
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + [$box xCenter]}]
+    set sum_y [expr {$sum_y + [$box yCenter]}]
+  }
+  set count [llength $registers]
+  lappend clusters [place_cluster $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] 1 1]
 }
-set sum_x 0
-set sum_y 0
-foreach inst $issue_registers {
-  set box [$inst getBBox]
-  set sum_x [expr {$sum_x + [$box xCenter]}]
-  set sum_y [expr {$sum_y + [$box yCenter]}]
-}
-set count [llength $issue_registers]
-lappend clusters [place_cluster spare_issue [expr {$sum_x / $count}] [expr {$sum_y / $count}] 1 1]
 
 proc count_spares {} {
   global block

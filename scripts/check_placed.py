@@ -350,13 +350,11 @@ for group, pattern in issue_groups.items():
     registers[group] = np.array([center(inst.getBBox()) for inst in scan_flops.values()
                                  if re.match(pattern, inst.getName().replace("\\", ""))])
     figure(f"issue_{group}_registers", len(registers[group]), len(registers[group]) > 0, "> 0")
-for kind, _ in kinds:
-    best = math.inf
-    for point in spares[kind]:
-        reach = max((np.sqrt(((regs - point) ** 2).sum(axis=1)).min() if len(regs) else math.inf)
-                    for regs in registers.values())
-        best = min(best, reach)
-    figure(f"issue_{kind}_distance_um", f"{um(best):.2f}", um(best) <= 5.0, "<= 5")
+for group, regs in registers.items():
+    for kind, _ in kinds:
+        best = min((np.sqrt(((regs - point) ** 2).sum(axis=1)).min() for point in spares[kind]
+                    if len(regs)), default=math.inf)
+        figure(f"issue_{group}_{kind}_um", f"{um(best):.2f}", um(best) <= 5.0, "<= 5")
 
 figures.close()
 if failures:
