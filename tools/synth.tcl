@@ -36,6 +36,9 @@ read_sdc -read_dir /opt/signoff $sdc
 # clock tree off the port paths, which would otherwise give inputs its depth and take it from outputs.
 set_clock_latency 0 [get_clocks {sclk fclk}]
 
+# Build register paths 5% slower than the SDC's derate, as room for what placement and repair lose.
+set_layout_estimate -figures {derate 0.05}
+
 # The issue loop must keep 130 ps of setup slack until the B0a change is routed into it, so its paths are
 # built with that much less time.
 set_path_margin 130 -from [get_cells u_issue.*]
