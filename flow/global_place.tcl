@@ -15,6 +15,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
 
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Of target densities from 0.45 to 0.70, 0.55 left the most slack in the
+# issue loop and on sclk at placement, with no global-route overflow at any.
+global_placement -timing_driven -routability_driven -density 0.55 -pad_left 1 -pad_right 1
 
 save_stage
