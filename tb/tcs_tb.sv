@@ -1,0 +1,880 @@
+// Top-level testbench of tcs
+module tcs_tb;
+  import tcs_model_pkg::*;
+  import tcs_bench_pkg::*;
+
+  real    sclk_period = 1.25;
+  real    fclk_period = 1.0;
+  string  test = "workload";
+  longint seed = 1;
+  longint cycle_limit = 12000;
+
+  logic sclk = 0;
+  logic fclk = 0;
+  logic srst_n = 0;
+  logic frst_n = 0;
+
+  logic          seq_in_valid = 0;
+  logic          seq_in_ready;
+  logic [159:0]  seq_in_data = '0;
+  logic          seq_wake_valid;
+  logic [15:0]   seq_wake_data;
+  logic          seq_rsp_valid;
+  logic [31:0]   seq_rsp_data;
+  logic          rf_rd_req_valid;
+  logic          rf_rd_req_ready = 0;
+  logic [16:0]   rf_rd_req_addr;
+  logic          rf_rd_valid = 0;
+  logic [1023:0] rf_rd_data = '0;
+  logic          rf_wr_valid;
+  logic          rf_wr_ready = 0;
+  logic [16:0]   rf_wr_addr;
+  logic [31:0]   rf_wr_mask;
+  logic [1023:0] rf_wr_data;
+  logic          tex_req_valid;
+  logic [1087:0] tex_req_data;
+  logic          tex_credit = 0;
+  logic          tex_ret_valid = 0;
+  logic [1055:0] tex_ret_data = '0;
+  logic [543:0]  fab_in = '0;
+  logic [543:0]  fab_out;
+  logic [31:0]   scan_out;
+
+  tcs dut (
+    .sclk            (sclk),
+    .fclk            (fclk),
+    .srst_n          (srst_n),
+    .frst_n          (frst_n),
+    .seq_in_valid    (seq_in_valid),
+    .seq_in_ready    (seq_in_ready),
+    .seq_in_data     (seq_in_data),
+    .seq_wake_valid  (seq_wake_valid),
+    .seq_wake_data   (seq_wake_data),
+    .seq_rsp_valid   (seq_rsp_valid),
+    .seq_rsp_data    (seq_rsp_data),
+    .rf_rd_req_valid (rf_rd_req_valid),
+    .rf_rd_req_ready (rf_rd_req_ready),
+    .rf_rd_req_addr  (rf_rd_req_addr),
+    .rf_rd_valid     (rf_rd_valid),
+    .rf_rd_data      (rf_rd_data),
+    .rf_wr_valid     (rf_wr_valid),
+    .rf_wr_ready     (rf_wr_ready),
+    .rf_wr_addr      (rf_wr_addr),
+    .rf_wr_mask      (rf_wr_mask),
+    .rf_wr_data      (rf_wr_data),
+    .tex_req_valid   (tex_req_valid),
+    .tex_req_data    (tex_req_data),
+    .tex_credit      (tex_credit),
+    .tex_ret_valid   (tex_ret_valid),
+    .tex_ret_data    (tex_ret_data),
+    .fab_in          (fab_in),
+    .fab_out         (fab_out),
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  tcs_environment env;
+
+  bit feeding = 0;
+  int live_limit = 0;
+  int refused_cycles = 0;
+
+  // Sampling and driving
+
+  always @(posedge sclk) begin
+    sample_t s;
+    s.srst_n = srst_n;
+    s.unknown = $isunknown({seq_in_ready, rf_rd_req_valid, rf_wr_valid, tex_req_valid, seq_wake_valid,
+                            seq_rsp_valid});
+    s.seq_in_valid = seq_in_valid;
+    s.seq_in_ready = seq_in_ready;
+    s.seq_in_data = seq_in_data;
+    s.seq_wake_valid = seq_wake_valid;
+    s.seq_wake_data = seq_wake_data;
+    s.seq_rsp_valid = seq_rsp_valid;
+    s.seq_rsp_data = seq_rsp_data;
+    s.rf_rd_req_valid = rf_rd_req_valid;
+    s.rf_rd_req_ready = rf_rd_req_ready;
+    s.rf_rd_req_addr = rf_rd_req_addr;
+    s.rf_rd_valid = rf_rd_valid;
+    s.rf_wr_valid = rf_wr_valid;
+    s.rf_wr_ready = rf_wr_ready;
+    s.rf_wr_addr = rf_wr_addr;
+    s.rf_wr_mask = rf_wr_mask;
+    s.rf_wr_data = rf_wr_data;
+    s.tex_req_valid = tex_req_valid;
+    s.tex_req_data = tex_req_data;
+    s.tex_credit = tex_credit;
+    s.tex_ret_valid = tex_ret_valid;
+    if (seq_in_valid && !seq_in_ready)
+      refused_cycles++;
+    env.sclk_edge(s);
+  end
+
+  // Inputs change a quarter period after the edge, clear of any clock-gate
+  // or clock-tree delta in the block.
+  always @(posedge sclk) begin
+    #(sclk_period / 4.0);
+    seq_in_valid = env.sequencer.valid;
+    seq_in_data = env.sequencer.data;
+    rf_rd_req_ready = env.register_file.rd_req_ready;
+    rf_rd_valid = env.register_file.rd_valid;
+    rf_rd_data = env.register_file.rd_data;
+    rf_wr_ready = env.register_file.wr_ready;
+    tex_credit = env.texture.credit;
+    tex_ret_valid = env.texture.ret_valid;
+    tex_ret_data = env.texture.ret_data;
+  end
+
+  always @(posedge fclk)
+    env.passthrough.observe(frst_n, fab_in, fab_out);
+
+  always @(posedge fclk) begin
+    #(fclk_period / 4.0);
+    fab_in = env.passthrough.random.fabric();
+  end
+
+  always @(negedge sclk)
+    if (feeding && !env.board.in_reset && env.sequencer.queue.size() < 6
+        && env.generator.live.size() < (live_limit > 0 ? live_limit : env.model.wave_slots + 4))
+      env.sequencer.push_clause(env.generator.make());
+
+  // Helpers
+
+  function automatic longint name_hash(string name);
+    longint hash = 1469598103;
+    for (int i = 0; i < name.len(); i++)
+      hash = (hash ^ longint'(name[i])) * 1099511628211;
+    return hash;
+  endfunction
+
+  function automatic logic [31:0] levels(int credits, int free, int busy);
+    return {2'b00, 6'(busy), 7'h00, 9'(free), 1'b0, 7'(credits)};
+  endfunction
+
+  task automatic cycles(int count);
+    repeat (count) @(negedge sclk);
+  endtask
+
+  task automatic fatal(string message);
+    bench_error(message);
+    $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  task automatic settle(int limit = 6000);
+    longint start = now;
+    while (!env.board.idle()) begin
+      if (now - start > limit) begin
+        bench_error($sformatf("traffic did not drain in %0d cycles: %0d clauses made, %0d in flight, %0d texture entries, %0d returns to write, %0d reads, %0d responses outstanding",
+                              limit, env.generator.live.size(), env.board.flights.num(), env.texture.pending.size(), env.board.pending_writes,
+                              env.board.reads_outstanding, env.board.responses.size()));
+        return;
+      end
+      cycles(1);
+    end
+  endtask
+
+  task automatic settle_responses(int limit);
+    for (int i = 0; i < limit && (env.board.responses.size() > 0 || env.sequencer.busy()); i++)
+      cycles(1);
+    if (env.board.responses.size() > 0 || env.sequencer.busy())
+      bench_error("a configuration read was not answered");
+  endtask
+
+  task automatic release_resets();
+    srst_n = 0;
+    frst_n = 0;
+    cycles(12);
+    srst_n = 1;
+    @(negedge fclk);
+    frst_n = 1;
+    while (env.board.in_reset)
+      cycles(1);
+  endtask
+
+  task automatic start();
+    release_resets();
+    env.sequencer.push_read(REG_ID);
+    env.sequencer.push_read(REG_CONTROL);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_STATUS);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(CREDITS_RESET, RET_SLOTS, 0));
+    settle(400);
+    if (env.model.wave_slots == 0)
+      fatal("ID was not read back");
+  endtask
+
+  task automatic finish_quiet();
+    feeding = 0;
+    settle();
+    cycles(40);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(env.model.credits, RET_SLOTS, 0));
+    env.sequencer.push_read(REG_STATUS);
+    settle(400);
+  endtask
+
+  task automatic finish_run();
+    $display("checked: %0d clauses, %0d request beats (%0d gradient pairs), %0d register-file writes, %0d wakes, %0d returns, %0d spurious returns, %0d register-file reads, %0d configuration responses, %0d pass-through cycles (%0d in reset)",
+             env.board.clauses, env.board.beats, env.board.pairs, env.board.writes, env.board.wakes,
+             env.board.returns, env.board.spurious, env.board.reads, env.board.responses_checked,
+             env.passthrough.exact_checks, env.passthrough.zero_checks);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL: %0d errors", error_count);
+    $finish;
+  endtask
+
+  // Cycles per fetch word over a window of steady traffic
+  task automatic measure(int length, int beats_per_fetch, output real cycles_per_fetch);
+    env.board.window_start = now + 1;
+    env.board.window_end = now + 1 + length;
+    env.board.window_beats = 0;
+    cycles(length + 1);
+    if (env.board.window_beats == 0)
+      cycles_per_fetch = 1.0e9;
+    else
+      cycles_per_fetch = real'(length) * beats_per_fetch / env.board.window_beats;
+  endtask
+
+  task automatic wait_credits_home();
+    for (int i = 0; i < 400 && env.board.credit_state() != CREDITS_HOME; i++)
+      cycles(1);
+    if (env.board.credit_state() != CREDITS_HOME)
+      bench_error("the credits did not come home with issue disabled");
+  endtask
+
+  task automatic load_credits(int count);
+    env.sequencer.push_write(REG_CONTROL, 0);
+    cycles(10);
+    wait_credits_home();
+    env.sequencer.push_write(REG_CREDITS, count);
+    env.sequencer.push_read(REG_CREDITS, 1, count);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(count, 0, 0), 32'h7F);
+    env.sequencer.push_write(REG_CONTROL, 1);
+  endtask
+
+  // Runs
+
+  // Plain fetches at random latencies, then at one even and one odd latency
+  task automatic run_workload(int gradient_percent, int words, int beats_per_fetch, string figure);
+    real random_latency;
+    real even_latency;
+    real odd_latency;
+    real worst;
+    cycle_limit = 10000;
+    start();
+    env.generator.gradient_percent = gradient_percent;
+    env.generator.words_min = words / 2;
+    env.generator.words_max = words;
+    env.generator.full_mask_percent = 90;
+    env.texture.latency_min = 6;
+    env.texture.latency_max = 40;
+    env.texture.credit_delay_min = 2;
+    env.texture.credit_delay_max = 6;
+    feeding = 1;
+    cycles(500);
+    measure(1500, beats_per_fetch, random_latency);
+
+    env.texture.latency_min = 14;
+    env.texture.latency_max = 14;
+    env.texture.credit_delay_min = 3;
+    env.texture.credit_delay_max = 3;
+    cycles(300);
+    measure(1500, beats_per_fetch, even_latency);
+
+    env.texture.latency_min = 15;
+    env.texture.latency_max = 15;
+    cycles(300);
+    measure(1500, beats_per_fetch, odd_latency);
+
+    worst = random_latency;
+    if (even_latency > worst)
+      worst = even_latency;
+    if (odd_latency > worst)
+      worst = odd_latency;
+    $display("cycles per fetch: %0.2f at random return latencies, %0.2f at latency 14, %0.2f at latency 15",
+             random_latency, even_latency, odd_latency);
+    finish_quiet();
+    $display("FIGURE %s %0.2f", figure, worst);
+  endtask
+
+  task automatic run_latency();
+    tcs_clause clause;
+    tcs_flight flight;
+    logic [7:0] held;
+    int hold_index;
+    bit done;
+    cycle_limit = 6000;
+    start();
+    env.texture.manual = 1;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 1;
+    env.generator.words_min = 1;
+    env.generator.words_max = 1;
+    env.generator.full_mask_percent = 100;
+    env.generator.empty_components_percent = 0;
+    for (int probe = 0; probe < 6; probe++) begin
+      env.generator.gradient_percent = probe % 2 == 1 ? 100 : 0;
+      clause = env.generator.make();
+      env.sequencer.push_clause(clause);
+      done = 0;
+      for (int i = 0; i < 600 && !done; i++) begin
+        cycles(1);
+        done = env.board.flights.exists(clause.token)
+               && env.board.flights[clause.token].next_beat == env.board.flights[clause.token].beats_total;
+      end
+      if (!done)
+        fatal("the latency probe clause was not sent");
+      flight = env.board.flights[clause.token];
+      case (probe)
+        0, 1: hold_index = flight.beats_total - 1;
+        2, 3: hold_index = 0;
+        default: hold_index = env.random.range(0, flight.beats_total - 1);
+      endcase
+      held = flight.tags[hold_index];
+      foreach (flight.tags[i])
+        if (i != hold_index)
+          env.texture.release_tag(flight.tags[i]);
+      done = 0;
+      for (int i = 0; i < 600 && !done; i++) begin
+        cycles(1);
+        done = flight.returns == flight.beats_total - 1 && env.board.pending_writes == 0;
+      end
+      if (!done)
+        fatal("the returns ahead of the latency probe did not drain");
+      cycles(30);
+      flight.probe = 1;
+      env.texture.release_tag(held);
+      done = 0;
+      for (int i = 0; i < 100 && !done; i++) begin
+        cycles(1);
+        done = !env.board.flights.exists(clause.token);
+      end
+      if (!done)
+        fatal("the latency probe clause was not woken");
+    end
+    env.texture.manual = 0;
+    finish_quiet();
+    if (env.board.probes != 6)
+      bench_error("not every latency probe was measured");
+    if (env.board.wake_latency_most > 8)
+      bench_error($sformatf("wake came %0d cycles after the last return, more than 8", env.board.wake_latency_most));
+    $display("FIGURE wake_latency_cycles %0d", env.board.wake_latency_most);
+  endtask
+
+  task automatic run_pairs();
+    cycle_limit = 9000;
+    start();
+    env.generator.gradient_percent = 50;
+    env.generator.words_min = 1;
+    env.generator.words_max = 4;
+    env.texture.latency_min = 4;
+    env.texture.latency_max = 30;
+    feeding = 1;
+
+    env.texture.credit_limit = 1;
+    cycles(700);
+    env.texture.credit_limit = 2;
+    cycles(700);
+
+    env.texture.credit_limit = -1;
+    env.texture.credit_delay_min = 1;
+    env.texture.credit_delay_max = 3;
+    env.generator.words_min = 6;
+    env.generator.words_max = 8;
+    env.texture.free_slot_target = 1;
+    cycles(900);
+    if (env.texture.most_pending < RET_SLOTS)
+      bench_error($sformatf("return slots never ran out: at most %0d beats were outstanding", env.texture.most_pending));
+    env.texture.free_slot_target = 2;
+    cycles(700);
+
+    // Answers in back-to-back cycles, and returns in bursts that hold the
+    // return SRAMs and so fill the descriptor queue
+    env.texture.free_slot_target = 0;
+    env.generator.words_min = 1;
+    env.generator.words_max = 4;
+    env.register_file.read_latency_min = 1;
+    env.register_file.read_latency_max = 1;
+    env.texture.burst_returns = 1;
+    env.texture.latency_min = 2;
+    env.texture.latency_max = 12;
+    cycles(900);
+
+    // Credits one every two cycles, with plain slots taking each as it comes
+    env.texture.burst_returns = 0;
+    env.texture.credit_gap = 2;
+    env.texture.credit_limit = 1;
+    env.generator.gradient_percent = 15;
+    env.generator.words_min = 2;
+    env.generator.words_max = 8;
+    cycles(900);
+    env.texture.credit_gap = 1;
+    env.texture.credit_limit = -1;
+    finish_quiet();
+    $display("gradient pairs: %0d, of which %0d waited between their beats for a credit or a return slot",
+             env.board.pairs, env.board.pair_gaps);
+    if (env.board.pairs < 200)
+      bench_error($sformatf("only %0d gradient pairs were sent", env.board.pairs));
+  endtask
+
+  task automatic run_stalls();
+    tcs_clause clause;
+    tcs_flight flight;
+    bit done;
+    cycle_limit = 8000;
+    start();
+    env.generator.words_min = 1;
+    env.generator.words_max = 1;
+    env.generator.full_mask_percent = 100;
+    env.generator.empty_components_percent = 0;
+    env.texture.latency_min = 2;
+    env.texture.latency_max = 6;
+
+    // One plain word, with the read port stopped after its first request
+    env.register_file.stall_after = 1;
+    env.register_file.stall_length = 400;
+    clause = env.generator.make();
+    env.sequencer.push_clause(clause);
+    cycles(300);
+    if (!env.board.flights.exists(clause.token))
+      fatal("the stalled clause was woken during the read stall");
+    flight = env.board.flights[clause.token];
+    if (flight.writes_done < 1 || flight.next_beat >= flight.beats_total)
+      bench_error($sformatf("the read stall did not hold the clause in mid-clause (%0d beats sent, %0d written)",
+                            flight.next_beat, flight.writes_done));
+    settle(1000);
+
+    // Eight words with no credit returned, so issue stops between words 3 and 4
+    env.generator.words_min = 8;
+    env.generator.words_max = 8;
+    env.texture.hold_credits = 1;
+    clause = env.generator.make();
+    env.sequencer.push_clause(clause);
+    cycles(400);
+    if (!env.board.flights.exists(clause.token))
+      fatal("the clause was woken while its credits were held");
+    flight = env.board.flights[clause.token];
+    if (flight.next_beat != CREDITS_RESET || flight.writes_done != CREDITS_RESET)
+      bench_error($sformatf("the credit stall did not hold the clause between words (%0d beats sent, %0d written)",
+                            flight.next_beat, flight.writes_done));
+    env.texture.hold_credits = 0;
+    settle(1000);
+
+    // Both stalls again under mixed traffic
+    env.generator.words_min = 1;
+    env.generator.words_max = 8;
+    env.generator.gradient_percent = 30;
+    env.generator.full_mask_percent = 70;
+    env.generator.empty_components_percent = 5;
+    feeding = 1;
+    for (int round = 0; round < 4; round++) begin
+      cycles(250);
+      if (round % 2 == 0)
+        env.register_file.read_stall_until = now + 300;
+      else
+        env.texture.hold_credits = 1;
+      cycles(300);
+      env.texture.hold_credits = 0;
+    end
+    finish_quiet();
+  endtask
+
+  task automatic run_backpressure();
+    cycle_limit = 8000;
+    start();
+    env.generator.gradient_percent = 30;
+    env.generator.words_min = 1;
+    env.generator.words_max = 8;
+    env.generator.full_mask_percent = 60;
+    env.sequencer.idle_percent = 40;
+    feeding = 1;
+    env.register_file.read_ready.set(50, 1);
+    env.register_file.write_ready.set(50, 1);
+    cycles(1200);
+    env.register_file.read_ready.set(60, 12);
+    env.register_file.write_ready.set(35, 20);
+    cycles(1200);
+    env.register_file.read_ready.set(85, 3);
+    env.register_file.write_ready.set(15, 4);
+    cycles(800);
+    env.register_file.read_ready.set(100, 1);
+    env.register_file.write_ready.set(100, 1);
+    env.sequencer.idle_percent = 10;
+    finish_quiet();
+    if (refused_cycles == 0)
+      bench_error("seq_in_ready never held a beat back");
+  endtask
+
+  // Format and register-rule checks of the model itself, then directed and
+  // random clauses with returns in any order and spurious returns.
+  task automatic check_model();
+    logic [127:0] returned;
+    logic [127:0] placed;
+    tcs_clause directed[$];
+    bit legal[$];
+    tcs_clause first;
+    tcs_clause second;
+    string reason;
+    for (int k = 0; k < 4; k++)
+      returned[32*k +: 32] = 32'h1111_1111 * (k + 1);
+    placed = tcs_predictor::place(returned, 4'b1010, 2'd0);
+    if (placed[63:32] != returned[31:0] || placed[127:96] != returned[63:32])
+      bench_error("packed format with mask 1010 does not give y = r[0] and w = r[1]");
+    placed = tcs_predictor::place(returned, 4'b1111, 2'd1);
+    if (placed != returned)
+      bench_error("in-place format does not keep every component");
+    placed = tcs_predictor::place(returned, 4'b1111, 2'd2);
+    if (placed != {4{returned[31:0]}})
+      bench_error("broadcast x does not repeat r[0]");
+    placed = tcs_predictor::place(returned, 4'b1111, 2'd3);
+    if (placed != {4{returned[127:96]}})
+      bench_error("broadcast w does not repeat r[3]");
+
+    env.generator.read_directed("tests/cases/ooo.clauses", directed, legal);
+    if (directed.size() == 0)
+      bench_error("no directed clauses were read");
+    foreach (directed[i]) begin
+      reason = clause_conflict(directed[i], directed[i]);
+      if ((reason == "") != legal[i])
+        bench_error($sformatf("directed clause %0d is marked %s, but the model finds %s", i,
+                              legal[i] ? "legal" : "illegal", reason == "" ? "no conflict" : reason));
+    end
+
+    first = directed[0];
+    second = new();
+    second.wavefront = first.wavefront;
+    second.word_count = 1;
+    second.words[0] = first.words[0];
+    second.words[0].coordinate = first.words[0].destination;
+    second.words[0].destination = first.words[0].coordinate;
+    second.words[0].components = 4'h0;
+    if (clause_conflict(first, second) == "")
+      bench_error("the model allows a clause to read what another clause of its wavefront writes");
+    second.wavefront = first.wavefront + 1;
+    if (clause_conflict(first, second) != "")
+      bench_error("the model forbids clauses of different wavefronts to share registers");
+
+    foreach (directed[i])
+      if (legal[i]) begin
+        env.generator.adopt(directed[i]);
+        env.sequencer.push_clause(directed[i]);
+      end
+  endtask
+
+  task automatic run_ooo();
+    cycle_limit = 9000;
+    start();
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 120;
+    env.texture.spurious_percent = 25;
+    env.texture.flag_noise_percent = 5;
+    env.register_file.write_ready.set(70, 4);
+    check_model();
+    settle(2000);
+
+    env.generator.wavefronts = 3;
+    env.generator.share_percent = 40;
+    env.generator.gradient_percent = 30;
+    env.generator.words_min = 1;
+    env.generator.words_max = 4;
+    env.generator.full_mask_percent = 60;
+    feeding = 1;
+    cycles(1500);
+
+    // No credits, so every tag that is not outstanding can be returned
+    env.texture.credit_limit = 0;
+    cycles(400);
+    env.texture.credit_limit = -1;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 4;
+    cycles(600);
+    env.texture.spurious_percent = 0;
+    env.register_file.write_ready.set(100, 1);
+    finish_quiet();
+    $display("spurious returns: %0d duplicates, %0d more of answered tags, %0d of tags not outstanding",
+             env.texture.duplicates, env.texture.answered_again, env.texture.never_sent);
+    if (env.texture.duplicates == 0 || env.texture.answered_again == 0 || env.texture.never_sent == 0)
+      bench_error("not every kind of spurious return was sent");
+  endtask
+
+  task automatic run_full();
+    int refused_before;
+    bit done;
+    cycle_limit = 10000;
+    start();
+    load_credits(CREDITS_MAX);
+    settle(400);
+
+    // Every wavefront slot busy and every return slot out
+    env.texture.hold_returns = 1;
+    env.texture.credit_delay_min = 1;
+    env.texture.credit_delay_max = 4;
+    env.generator.words_min = 2;
+    env.generator.words_max = 2;
+    env.generator.full_mask_percent = 100;
+    for (int i = 0; i < env.model.wave_slots - 1; i++)
+      env.sequencer.push_clause(env.generator.make());
+    for (int i = 0; i < 3000 && env.texture.pending.size() < RET_SLOTS; i++)
+      cycles(1);
+    if (env.texture.pending.size() != RET_SLOTS)
+      fatal($sformatf("only %0d beats went out, not %0d", env.texture.pending.size(), RET_SLOTS));
+    cycles(60);
+    env.sequencer.push_read(REG_LEVELS, 1,
+                            levels(env.texture.capacity - env.texture.entries_used, 0, env.model.wave_slots - 1));
+    settle_responses(200);
+
+    // The last slot taken, more clauses than intake can buffer wait for it
+    env.sequencer.push_clause(env.generator.make());
+    cycles(40);
+    refused_before = refused_cycles;
+    for (int i = 0; i < 4; i++)
+      env.sequencer.push_clause(env.generator.make());
+    cycles(200);
+    if (refused_cycles - refused_before < 150)
+      bench_error("seq_in_ready stayed high with every wavefront slot busy");
+    env.texture.hold_returns = 0;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 30;
+    settle(4000);
+
+    // Slow answers, and a gradient pair waiting in every slot, fill the
+    // gather buffer
+    env.register_file.read_latency_min = 120;
+    env.register_file.read_latency_max = 160;
+    env.generator.gradient_percent = 100;
+    env.generator.words_min = 1;
+    env.generator.words_max = 2;
+    feeding = 1;
+    cycles(500);
+    feeding = 0;
+    if (env.board.most_reads_outstanding != GATHER_ROWS)
+      bench_error($sformatf("the gather buffer never filled: at most %0d reads were outstanding",
+                            env.board.most_reads_outstanding));
+    env.register_file.read_latency_min = 1;
+    env.register_file.read_latency_max = 4;
+    finish_quiet();
+  endtask
+
+  task automatic run_config();
+    int writes_before;
+    int clauses_before;
+    bit seen_first;
+    bit seen_second;
+    cycle_limit = 9000;
+    start();
+    env.generator.gradient_percent = 20;
+    env.generator.words_min = 1;
+    env.generator.words_max = 6;
+    // A header waiting for a slot would hold back the write that enables
+    // issue again, so half the slots stay free here.
+    live_limit = env.model.wave_slots / 2;
+    feeding = 1;
+    cycles(200);
+
+    env.sequencer.push_read(REG_ID);
+    env.sequencer.push_read(REG_CONTROL);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_LEVELS);
+    env.sequencer.push_read(8'h05);
+    env.sequencer.push_read(8'h7F);
+    env.sequencer.push_read(8'hFF);
+    env.sequencer.push_write(REG_LEVELS, 32'hFFFF_FFFF);
+    env.sequencer.push_write(REG_ID, 32'h1234_5678);
+    env.sequencer.push_write(8'h10, 32'hFFFF_FFFF);
+    env.sequencer.push_read(REG_ID);
+    env.sequencer.push_read(8'h10);
+    env.sequencer.push_write(REG_CONTROL, 32'hFFFF_FFFF);
+    env.sequencer.push_read(REG_CONTROL);
+    env.sequencer.push_write(REG_CREDITS, 8);
+    env.sequencer.push_read(REG_CREDITS);
+    cycles(200);
+
+    // Disabled with credits held: CREDITS ignored, clauses still taken and
+    // returns still written
+    env.texture.latency_min = 100;
+    env.texture.latency_max = 160;
+    env.texture.hold_credits = 1;
+    cycles(30);
+    env.sequencer.push_write(REG_CONTROL, 0);
+    cycles(60);
+    writes_before = env.board.writes;
+    clauses_before = env.board.clauses;
+    env.sequencer.push_clause(env.generator.make());
+    env.sequencer.push_clause(env.generator.make());
+    env.sequencer.push_write(REG_CREDITS, 4);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(CREDITS_RESET - env.texture.entries_used, 0, 0), 32'h7F);
+    env.sequencer.push_read(REG_CONTROL);
+    cycles(200);
+    if (env.board.writes == writes_before)
+      bench_error("no return was written back while issue was disabled");
+    if (env.board.clauses == clauses_before)
+      bench_error("no clause was taken while issue was disabled");
+    env.texture.latency_min = 4;
+    env.texture.latency_max = 30;
+    env.texture.hold_credits = 0;
+    wait_credits_home();
+    env.sequencer.push_write(REG_CREDITS, 1);
+    env.sequencer.push_write(REG_CREDITS, 0);
+    env.sequencer.push_write(REG_CREDITS, 65);
+    env.sequencer.push_write(REG_CREDITS, 127);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_write(REG_CREDITS, CREDITS_MIN);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(CREDITS_MIN, 0, 0), 32'h7F);
+    env.sequencer.push_write(REG_CONTROL, 1);
+
+    env.generator.gradient_percent = 40;
+    cycles(500);
+    load_credits(CREDITS_MAX);
+    cycles(400);
+    load_credits(CREDITS_RESET);
+    cycles(200);
+    feeding = 0;
+    settle();
+    cycles(30);
+
+    // One credit too many
+    env.texture.extra_credit = 1;
+    cycles(20);
+    env.sequencer.push_read(REG_STATUS);
+    env.sequencer.push_read(REG_STATUS);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(CREDITS_RESET, RET_SLOTS, 0));
+    settle(400);
+
+    // A STATUS read meeting a new overflow: the event shows in exactly one
+    // of two reads, whichever side of the clear it lands on.
+    for (int offset = 0; offset < 10; offset++) begin
+      env.board.captured.delete();
+      env.sequencer.push_read(REG_STATUS, 1, 0, 32'hFFFF_FFFE);
+      while (env.sequencer.busy())
+        cycles(1);
+      cycles(offset);
+      env.texture.extra_credit = 1;
+      cycles(20);
+      env.sequencer.push_read(REG_STATUS, 1, 0, 32'hFFFF_FFFE);
+      settle(400);
+      env.model.overflow = 0;
+      if (env.board.captured.size() != 2)
+        bench_error("STATUS reads were not captured");
+      else begin
+        seen_first = env.board.captured[0][0];
+        seen_second = env.board.captured[1][0];
+        if (seen_first == seen_second)
+          bench_error($sformatf("an overflow %0d cycles after a STATUS read showed in %s of the two reads", offset,
+                                seen_first ? "both" : "neither"));
+      end
+    end
+    finish_quiet();
+  endtask
+
+  task automatic pulse_sclk_reset(int low_cycles);
+    feeding = 0;
+    srst_n = 0;
+    cycles(low_cycles);
+    srst_n = 1;
+    env.sequencer.push_clause(env.generator.make());
+    env.sequencer.push_read(REG_CONTROL);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_STATUS);
+    while (env.board.in_reset)
+      cycles(1);
+  endtask
+
+  task automatic run_reset_sclk();
+    cycle_limit = 8000;
+    start();
+    load_credits(16);
+    env.generator.gradient_percent = 30;
+    env.generator.words_min = 1;
+    env.generator.words_max = 8;
+    env.register_file.write_ready.set(60, 3);
+    feeding = 1;
+    cycles(600);
+    pulse_sclk_reset(6);
+    env.register_file.write_ready.set(60, 3);
+    feeding = 1;
+    cycles(500);
+    pulse_sclk_reset(1);
+    env.register_file.write_ready.set(20, 10);
+    feeding = 1;
+    cycles(500);
+    pulse_sclk_reset(30);
+    env.register_file.write_ready.set(100, 1);
+    feeding = 1;
+    cycles(400);
+    finish_quiet();
+    if (env.board.resets != 4)
+      bench_error($sformatf("%0d sclk resets seen, not 4", env.board.resets));
+  endtask
+
+  task automatic run_reset_fclk();
+    int lengths[4] = '{1, 3, 8, 20};
+    cycle_limit = 6000;
+    start();
+    env.generator.gradient_percent = 30;
+    env.generator.words_min = 1;
+    env.generator.words_max = 8;
+    feeding = 1;
+    foreach (lengths[i]) begin
+      cycles(env.random.range(150, 300));
+      @(negedge fclk);
+      frst_n = 0;
+      repeat (lengths[i]) @(negedge fclk);
+      frst_n = 1;
+    end
+    cycles(300);
+    finish_quiet();
+    if (env.passthrough.resets != 5 || env.passthrough.zero_checks == 0)
+      bench_error("the fclk resets were not all seen");
+  endtask
+
+  task automatic watchdog();
+    forever begin
+      cycles(1);
+      if (now > cycle_limit)
+        fatal($sformatf("watchdog: the run passed %0d cycles", cycle_limit));
+      if (!env.board.in_reset && !env.board.idle() && now - env.board.last_activity > 2500)
+        fatal($sformatf("watchdog: no transfer for 2500 cycles with %0d clauses made, %0d in flight, %0d beats at the texture unit, %0d of %0d credits taken, %0d returns to write, %0d reads and %0d responses outstanding, %0d beats queued at the sequencer",
+                        env.generator.live.size(), env.board.clauses_in_flight, env.texture.pending.size(), env.texture.entries_used,
+                        env.texture.capacity, env.board.pending_writes, env.board.reads_outstanding,
+                        env.board.responses.size(), env.sequencer.queue.size() + env.sequencer.valid));
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", sclk_period));
+    void'($value$plusargs("test=%s", test));
+    void'($value$plusargs("seed=%d", seed));
+    env = new(64'(seed) ^ 64'(name_hash(test)));
+    fork
+      forever #(sclk_period / 2.0) sclk = ~sclk;
+      begin
+        #(0.37);
+        forever #(fclk_period / 2.0) fclk = ~fclk;
+      end
+      watchdog();
+    join_none
+    $display("test %s, seed %0d, sclk period %0.3f ns", test, seed, sclk_period);
+    case (test)
+      "workload": run_workload(0, 8, 8, "fetch_cycles");
+      "gradient": run_workload(100, 4, 16, "gradient_fetch_cycles");
+      "latency": run_latency();
+      "pairs": run_pairs();
+      "stalls": run_stalls();
+      "backpressure": run_backpressure();
+      "ooo": run_ooo();
+      "full": run_full();
+      "config": run_config();
+      "reset_sclk": run_reset_sclk();
+      "reset_fclk": run_reset_fclk();
+      default: fatal({"unknown test ", test});
+    endcase
+    finish_run();
+  end
+
+endmodule
