@@ -1,0 +1,22 @@
+#!/usr/bin/env bash
+# Resets tcs in four-state simulation and fails if a valid or ready output is
+# unknown in any cycle after reset. The SRAM contents start unknown.
+set -euo pipefail
+cd "$(dirname "$0")/../.."
+
+out=build/xcheck
+mkdir -p "$out"
+{
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  ls sim/models/*.v
+  echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo tests/xcheck/tcs_xcheck_tb.sv
+} >"$out/files.f"
+
+status=0
+tools/fourstate_sim.sh tcs_xcheck_tb "$out/files.f" "$out/sim.log" || status=$?
+grep -E '^(XCHECK|checked)' "$out/sim.log" || true
+if [ "$status" -ne 0 ] || ! grep -q '^XCHECK PASS' "$out/sim.log"; then
+  echo "four-state check failed (exit $status), see $out/sim.log"
+  exit 1
+fi

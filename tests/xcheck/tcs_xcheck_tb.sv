@@ -1,0 +1,235 @@
+// Four-state check: no valid or ready output of tcs is unknown after reset
+module tcs_xcheck_tb;
+
+  logic sclk = 0;
+  logic fclk = 0;
+  logic srst_n = 0;
+  logic frst_n = 0;
+
+  logic          seq_in_valid = 0;
+  logic          seq_in_ready;
+  logic [159:0]  seq_in_data = '0;
+  logic          seq_wake_valid;
+  logic [15:0]   seq_wake_data;
+  logic          seq_rsp_valid;
+  logic [31:0]   seq_rsp_data;
+  logic          rf_rd_req_valid;
+  logic          rf_rd_req_ready = 0;
+  logic [16:0]   rf_rd_req_addr;
+  logic          rf_rd_valid = 0;
+  logic [1023:0] rf_rd_data = '0;
+  logic          rf_wr_valid;
+  logic          rf_wr_ready = 0;
+  logic [16:0]   rf_wr_addr;
+  logic [31:0]   rf_wr_mask;
+  logic [1023:0] rf_wr_data;
+  logic          tex_req_valid;
+  logic [1087:0] tex_req_data;
+  logic          tex_credit = 0;
+  logic          tex_ret_valid = 0;
+  logic [1055:0] tex_ret_data = '0;
+  logic [543:0]  fab_in = '0;
+  logic [543:0]  fab_out;
+  logic [31:0]   scan_out;
+
+  tcs dut (
+    .sclk            (sclk),
+    .fclk            (fclk),
+    .srst_n          (srst_n),
+    .frst_n          (frst_n),
+    .seq_in_valid    (seq_in_valid),
+    .seq_in_ready    (seq_in_ready),
+    .seq_in_data     (seq_in_data),
+    .seq_wake_valid  (seq_wake_valid),
+    .seq_wake_data   (seq_wake_data),
+    .seq_rsp_valid   (seq_rsp_valid),
+    .seq_rsp_data    (seq_rsp_data),
+    .rf_rd_req_valid (rf_rd_req_valid),
+    .rf_rd_req_ready (rf_rd_req_ready),
+    .rf_rd_req_addr  (rf_rd_req_addr),
+    .rf_rd_valid     (rf_rd_valid),
+    .rf_rd_data      (rf_rd_data),
+    .rf_wr_valid     (rf_wr_valid),
+    .rf_wr_ready     (rf_wr_ready),
+    .rf_wr_addr      (rf_wr_addr),
+    .rf_wr_mask      (rf_wr_mask),
+    .rf_wr_data      (rf_wr_data),
+    .tex_req_valid   (tex_req_valid),
+    .tex_req_data    (tex_req_data),
+    .tex_credit      (tex_credit),
+    .tex_ret_valid   (tex_ret_valid),
+    .tex_ret_data    (tex_ret_data),
+    .fab_in          (fab_in),
+    .fab_out         (fab_out),
+    .scan_en         (1'b0),
+    .scan_in         ('0),
+    .scan_out        (scan_out)
+  );
+
+  always #0.625 sclk = ~sclk;
+
+  initial begin
+    #0.37;
+    forever #0.5 fclk = ~fclk;
+  end
+
+  int cycle = 0;
+  int checked = 0;
+  int wakes = 0;
+  int responses = 0;
+  int writes = 0;
+  int failures = 0;
+
+  logic [159:0] beats[$];
+  int           answer_due[$];
+  int           credit_due[$];
+  int           return_due[$];
+  logic [7:0]   return_tag[$];
+  logic         return_data[$];
+
+  function automatic logic [159:0] header(int words, int wavefront, logic [15:0] token);
+    logic [159:0] beat = '0;
+    beat[157:155] = 3'(words - 1);
+    beat[154:149] = 6'(wavefront);
+    beat[148:133] = token;
+    beat[63:0] = '1;
+    return beat;
+  endfunction
+
+  function automatic logic [63:0] word(bit gradient, int coordinate, int destination);
+    logic [63:0] fetch = '0;
+    fetch[63] = gradient;
+    fetch[44:37] = 8'(coordinate);
+    fetch[36:29] = 8'(coordinate + 1);
+    fetch[28:21] = 8'(destination);
+    fetch[20:17] = 4'b1111;
+    return fetch;
+  endfunction
+
+  function automatic logic [159:0] config_read(logic [7:0] address);
+    logic [159:0] beat = '0;
+    beat[159:158] = 2'b11;
+    beat[143:136] = address;
+    return beat;
+  endfunction
+
+  function automatic void send_clauses(int first_token);
+    beats.push_back(config_read(8'h04));
+    beats.push_back(header(1, 3, 16'(first_token)));
+    beats.push_back({96'h0, word(0, 10, 20)});
+    beats.push_back(header(2, 4, 16'(first_token + 1)));
+    beats.push_back({32'h0, word(0, 30, 40), word(1, 32, 41)});
+    beats.push_back(config_read(8'h03));
+  endfunction
+
+  // Control outputs, from the fourth edge of the first reset on
+  always @(posedge sclk) begin
+    cycle++;
+    if (cycle >= 4) begin
+      checked++;
+      if ($isunknown({seq_in_ready, rf_rd_req_valid, rf_wr_valid, tex_req_valid, seq_wake_valid, seq_rsp_valid})) begin
+        failures++;
+        $display("XCHECK FAIL at sclk cycle %0d: seq_in_ready %b rf_rd_req_valid %b rf_wr_valid %b tex_req_valid %b seq_wake_valid %b seq_rsp_valid %b",
+                 cycle, seq_in_ready, rf_rd_req_valid, rf_wr_valid, tex_req_valid, seq_wake_valid, seq_rsp_valid);
+        $error("control output unknown after reset");
+      end
+    end
+  end
+
+  // Neighbours: every input is known in every cycle
+  always @(posedge sclk) begin
+    bit taken;
+    bit answer;
+    bit credit;
+    bit returning;
+    logic [7:0] tag;
+    logic flag;
+    taken = seq_in_valid === 1'b1 && seq_in_ready === 1'b1;
+    if (seq_wake_valid === 1'b1)
+      wakes++;
+    if (seq_rsp_valid === 1'b1)
+      responses++;
+    if (rf_wr_valid === 1'b1 && rf_wr_ready)
+      writes++;
+    if (rf_rd_req_valid === 1'b1 && rf_rd_req_ready)
+      answer_due.push_back(cycle + 2);
+    if (tex_req_valid === 1'b1) begin
+      credit_due.push_back(cycle + 3);
+      return_due.push_back(cycle + 6);
+      return_tag.push_back(tex_req_data[1031:1024]);
+      return_data.push_back(tex_req_data[1074]);
+    end
+    answer = answer_due.size() > 0 && answer_due[0] <= cycle + 1;
+    if (answer)
+      void'(answer_due.pop_front());
+    credit = credit_due.size() > 0 && credit_due[0] <= cycle + 1;
+    if (credit)
+      void'(credit_due.pop_front());
+    returning = return_due.size() > 0 && return_due[0] <= cycle + 1;
+    if (returning) begin
+      void'(return_due.pop_front());
+      tag = return_tag.pop_front();
+      flag = return_data.pop_front();
+    end
+    #0.3;
+    if (!srst_n) begin
+      beats.delete();
+      answer_due.delete();
+      credit_due.delete();
+      return_due.delete();
+      return_tag.delete();
+      return_data.delete();
+      taken = 0;
+      answer = 0;
+      credit = 0;
+      returning = 0;
+    end
+    if (taken)
+      void'(beats.pop_front());
+    seq_in_valid = beats.size() > 0;
+    seq_in_data = beats.size() > 0 ? beats[0] : '0;
+    rf_rd_req_ready = srst_n;
+    rf_rd_valid = answer;
+    rf_rd_data = {32{32'(cycle)}};
+    rf_wr_ready = cycle % 3 != 0;
+    tex_credit = credit;
+    tex_ret_valid = returning;
+    tex_ret_data = '0;
+    if (returning) begin
+      tex_ret_data[1023:0] = {32{32'(cycle * 7)}};
+      tex_ret_data[1031:1024] = tag;
+      tex_ret_data[1032] = flag;
+    end
+  end
+
+  always @(posedge fclk)
+    #0.2 fab_in = {17{32'(cycle)}};
+
+  initial begin
+    #12.8;
+    srst_n = 1;
+    frst_n = 1;
+    #1.3;
+    send_clauses(16'h0100);
+    #300;
+    srst_n = 0;
+    frst_n = 0;
+    #7.5;
+    srst_n = 1;
+    #2.1;
+    frst_n = 1;
+    send_clauses(16'h0200);
+    #300;
+    if (wakes < 4 || responses < 4 || writes == 0) begin
+      failures++;
+      $display("XCHECK FAIL: the traffic did not complete (%0d wakes, %0d responses, %0d writes)", wakes, responses,
+               writes);
+      $error("traffic incomplete");
+    end
+    $display("checked %0d cycles, %0d wakes, %0d responses, %0d writes", checked, wakes, responses, writes);
+    if (failures == 0)
+      $display("XCHECK PASS");
+    $finish;
+  end
+
+endmodule
