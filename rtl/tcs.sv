@@ -60,7 +60,7 @@ module tcs #(
   localparam int SCAN_CHAINS = 32;
   localparam int SLOT_W = $clog2(WAVE_SLOTS);
   localparam int DESC_W = 55 + SLOT_W;
-  localparam int DESC_DEPTH = 8;
+  localparam int DESC_DEPTH = 16;
 
   logic srst;
   logic frst;

@@ -5,7 +5,7 @@
 // gradient pair keeps it for both of its beats.
 module tcs_issue #(
   parameter int SLOTS = 32,
-  parameter int DESC_DEPTH = 8,
+  parameter int DESC_DEPTH = 16,
   localparam int SLOT_W = $clog2(SLOTS),
   localparam int DESC_W = 55 + SLOT_W
 ) (

@@ -6,7 +6,7 @@
 // later.
 module tcs_writeback #(
   parameter int SLOTS = 32,
-  parameter int DESC_DEPTH = 8,
+  parameter int DESC_DEPTH = 16,
   localparam int SLOT_W = $clog2(SLOTS),
   localparam int DESC_W = 55 + SLOT_W
 ) (
