@@ -4,6 +4,7 @@ read_db $stage_in
 
 set block [ord::get_db_block]
 set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
 
 # root port of a clock pin, through buffers, inverters and clock gates
 proc clock_root {iterm} {
@@ -83,6 +84,42 @@ foreach inst [$block getInsts] {
 
 # Each chain runs north up one half of a slab of the core and south down the
 # other, so that it starts and ends near the scan ports on the south edge.
+# Within a half it either climbs straight or sweeps across in bands 2 um
+# tall, whichever is shorter: the sclk slabs are narrow, the fclk flops lie
+# in two wide bands.
+proc path_length {flops} {
+  set length 0
+  foreach a [lrange $flops 0 end-1] b [lrange $flops 1 end] {
+    set length [expr {$length + abs([lindex $a 1] - [lindex $b 1]) + abs([lindex $a 2] - [lindex $b 2])}]
+  }
+  return $length
+}
+
+proc climb {flops direction} {
+  global dbu
+  set straight [lsort -integer -index 2 {*}$direction $flops]
+  set band [expr {2 * $dbu}]
+  set swept {}
+  set row {}
+  set row_band ""
+  set east 1
+  foreach flop $straight {
+    set flop_band [expr {[lindex $flop 2] / $band}]
+    if {$row_band ne "" && $flop_band != $row_band} {
+      lappend swept {*}[lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $row]
+      set east [expr {!$east}]
+      set row {}
+    }
+    set row_band $flop_band
+    lappend row $flop
+  }
+  lappend swept {*}[lsort -integer -index 1 [expr {$east ? "-increasing" : "-decreasing"}] $row]
+  if {[path_length $swept] < [path_length $straight]} {
+    return $swept
+  }
+  return $straight
+}
+
 proc order_chains {flops chains} {
   set flops [lsort -integer -index 1 $flops]
   set count [llength $flops]
@@ -91,8 +128,8 @@ proc order_chains {flops chains} {
     set first [expr {$chain * $count / $chains}]
     set last [expr {($chain + 1) * $count / $chains - 1}]
     set half [expr {($first + $last + 1) / 2}]
-    set up [lsort -integer -index 2 [lrange $flops $first [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 2 [lrange $flops $half $last]]
+    set up [climb [lrange $flops $first [expr {$half - 1}]] {}]
+    set down [climb [lrange $flops $half $last] -decreasing]
     lappend ordered [concat $up $down]
   }
   return $ordered
