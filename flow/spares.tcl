@@ -217,18 +217,50 @@ for {set j 0} {$j < $lines} {incr j} {
   }
 }
 
+# points every 27 um or less along each channel between two macros that face
+# each other across less than 30 um
+set macros {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend macros [$inst getBBox]
+  }
+}
+set channel_points {}
+foreach a $macros {
+  foreach b $macros {
+    foreach {along across} {y x x y} {
+      set gap_low [$a ${across}Max]
+      set gap_high [$b ${across}Min]
+      set span_low [expr {max([$a ${along}Min], [$b ${along}Min])}]
+      set span_high [expr {min([$a ${along}Max], [$b ${along}Max])}]
+      if {$gap_high <= $gap_low || $gap_high - $gap_low >= 30 * $dbu || $span_high <= $span_low} {
+        continue
+      }
+      set middle [expr {($gap_low + $gap_high) / 2}]
+      set steps [expr {int(ceil(($span_high - $span_low) / $pitch))}]
+      for {set k 0} {$k < $steps} {incr k} {
+        set position [expr {int($span_low + ($k + 0.5) * ($span_high - $span_low) / $steps)}]
+        set point [expr {$along eq "y" ? [list $middle $position] : [list $position $middle]}]
+        if {[free_spot {*}$point [expr {4 * $site_step}] [expr {6.0 * $dbu}]] ne ""} {
+          lappend channel_points $point
+        }
+      }
+    }
+  }
+}
+
 set copies 2
 set clusters {}
 set number 0
-foreach point $grid {
+foreach point [concat $grid $channel_points] {
   lappend clusters [place_cluster [format spare_c%03d $number] {*}$point $copies 1]
   incr number
 }
-utl::info FLW 21 "[llength $grid] grid clusters of $copies copies of each gate"
+utl::info FLW 21 "[llength $grid] grid and [llength $channel_points] channel clusters of $copies copies of each gate"
 
-# Cover what the grid misses, in macro channels and beside the pass-through
-# bands, with more clusters at the farthest uncovered site. Sites are sampled
-# every 1 um along every second row.
+# Cover what is still missed, such as the corners of the pass-through bands,
+# with more clusters at the farthest uncovered site. Sites are sampled every
+# 1 um along every second row.
 set kinds [concat flop [dict keys $spare_gates]]
 set limit [expr {19.5 * $dbu}]
 set bucket [expr {10 * $dbu}]
@@ -322,7 +354,7 @@ while {1} {
       [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
   }
 }
-utl::info FLW 22 "$added clusters added where the grid left sites uncovered"
+utl::info FLW 22 "$added clusters added where sites were left uncovered"
 
 # A cluster goes beside the credit counter and another beside the
 # free-return-slot count, because the B0 change of the issue loop decodes both
