@@ -730,6 +730,17 @@ module tcs_tb;
 
     env.generator.gradient_percent = 40;
     cycles(500);
+
+    // Issue stopped and started at every phase of a stream of gradient pairs
+    env.generator.gradient_percent = 100;
+    cycles(100);
+    for (int round = 0; round < 12; round++) begin
+      env.sequencer.push_write(REG_CONTROL, 0);
+      cycles(12 + round);
+      env.sequencer.push_write(REG_CONTROL, 1);
+      cycles(9 + (3 * round) % 11);
+    end
+    env.generator.gradient_percent = 40;
     load_credits(CREDITS_MAX);
     cycles(400);
     load_credits(CREDITS_RESET);
@@ -737,6 +748,12 @@ module tcs_tb;
     feeding = 0;
     settle();
     cycles(30);
+
+    // Enabled with every credit home, CREDITS is still ignored
+    env.sequencer.push_write(REG_CREDITS, 8);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(CREDITS_RESET, RET_SLOTS, 0));
+    settle(400);
 
     // One credit too many
     env.texture.extra_credit = 1;
