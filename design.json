@@ -4,7 +4,6 @@
     "rtl/tcs.sv",
     "rtl/tcs_clock_gate.sv",
     "rtl/tcs_config.sv",
-    "rtl/tcs_encoder.sv",
     "rtl/tcs_gather.sv",
     "rtl/tcs_intake.sv",
     "rtl/tcs_issue.sv",
@@ -55,9 +54,19 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 20,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=gradient",
+      "+test=latency",
+      "+test=pairs",
+      "+test=stalls",
+      "+test=backpressure",
+      "+test=ooo",
+      "+test=full",
+      "+test=config",
+      "+test=reset_sclk",
+      "+test=reset_fclk"
     ]
   },
   "spec": "doc/interface.rst",
