@@ -62,9 +62,11 @@ module tcs #(
   localparam int DESC_W = 55 + SLOT_W;
   localparam int DESC_DEPTH = 16;
 
+  logic srst_sync;
   logic srst;
   logic frst;
-  logic srst_hold_q;
+  logic srst_late_q;
+  logic port_late_q;
   logic port_block;
 
   // intake to slots and config
@@ -170,7 +172,7 @@ module tcs #(
   tcs_reset_sync u_sclk_reset (
     .clk         (sclk),
     .reset_n_pin (srst_n),
-    .reset       (srst)
+    .reset       (srst_sync)
   );
 
   tcs_reset_sync u_fclk_reset (
@@ -179,13 +181,17 @@ module tcs #(
     .reset       (frst)
   );
 
-  // Input valid bits stay blocked for one more cycle, so that nothing sampled in the first
-  // cycle after reset is taken.
+  // The sclk domain leaves reset one edge later than the synchronizer, so that no output rises
+  // before the third edge after srst_n is sampled high under either way of counting. Input
+  // valid bits stay blocked for one more cycle, so nothing sampled in the first cycle after
+  // reset is taken.
   always_ff @(posedge sclk) begin
-    srst_hold_q <= srst;
+    srst_late_q <= srst_sync;
+    port_late_q <= srst;
   end
 
-  assign port_block = srst | srst_hold_q;
+  assign srst = srst_sync | srst_late_q;
+  assign port_block = srst | port_late_q;
 
   // Units
 
