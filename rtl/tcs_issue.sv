@@ -79,7 +79,6 @@ module tcs_issue #(
   logic              pair_fits;
 
   logic [SLOTS-1:0]  pair_first;
-  logic [SLOTS-1:0]  fits;
   logic [SLOTS-1:0]  candidate;
   logic [SLOTS-1:0]  grant;
   logic [SLOTS-1:0]  allowed_q;
@@ -94,6 +93,8 @@ module tcs_issue #(
   logic              credit_ok;
   logic              tag_ok;
   logic              send_ok;
+  logic              beat_ok;
+  logic              pair_ok;
   logic              go;
   logic [6:0]        credit_kept;
   logic [6:0]        credit_taken;
@@ -211,9 +212,7 @@ module tcs_issue #(
 
   // Pick
 
-  // Descriptor room for the next cycle is registered. A pair's first beat also needs the
-  // gather SRAMs in the next cycle and room for both descriptors, so that its second beat can
-  // follow at once.
+  // Descriptor room for the next cycle is registered.
   always_ff @(posedge clk) begin
     if (rst) begin
       desc_one_q <= 1'b0;
@@ -224,18 +223,15 @@ module tcs_issue #(
     end
   end
 
-  assign beat_fits = desc_one_q & gather_beat_ok;
-  assign pair_fits = desc_two_q & gather_pair_ok;
   assign pair_first = slot_gradient & ~slot_second;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
-    assign fits[s] = pair_first[s] ? pair_fits : beat_fits;
     assign pick_value[s] = {pair_first[s], issue_row[s], slot_group[s], slot_gradient[s], slot_second[s], SLOT_W'(s)};
   end
 
   // Between the beats of a pair only the slot waiting for its second beat may go. Otherwise
   // allowed_q holds the one slot that keeps the pick, or every slot when none does.
-  assign candidate = issue_ready & fits & (pair_open_q ? slot_second : allowed_q);
+  assign candidate = issue_ready & (pair_open_q ? slot_second : allowed_q);
 
   tcs_rr_arbiter #(
     .WIDTH   (SLOTS),
@@ -253,12 +249,21 @@ module tcs_issue #(
 
   assign {pick_pair, pick_row, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
 
-  // At least one credit and one return slot. B0a raises both to two when pick_pair is set.
+  // Checks on the picked slot. Each side is settled before the pick is known, and pick_pair
+  // only chooses between them. A pair's first beat also needs the gather SRAMs in the next
+  // cycle and room for both descriptors, so that its second beat can follow at once.
+  assign beat_fits = desc_one_q & gather_beat_ok;
+  assign pair_fits = desc_two_q & gather_pair_ok;
+
+  // At least one credit and one return slot on both sides. B0a asks two of each on the pair
+  // side, that is credit_q >= 2 and tag_count_q >= 2 in pair_ok.
   assign credit_ok = credit_q != 7'd0;
   assign tag_ok = tag_count_q != 9'd0;
+  assign beat_ok = beat_fits & credit_ok & tag_ok;
+  assign pair_ok = pair_fits & credit_ok & tag_ok;
 
-  assign send_ok = issue_enable & credit_ok & tag_ok;
-  assign go = picked & send_ok;
+  assign send_ok = pick_pair ? pair_ok : beat_ok;
+  assign go = picked & issue_enable & send_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -278,8 +283,7 @@ module tcs_issue #(
     end
   end
 
-  // A grant bit implies a pick, so the slot table needs no OR over all candidates.
-  assign issue_grant = grant & {SLOTS{send_ok}};
+  assign issue_grant = grant & {SLOTS{go}};
   assign gather_read = go;
   assign gather_read_row = pick_row;
 
