@@ -69,6 +69,7 @@ module tcs_slots #(
 
   logic [SLOTS-1:0]        load_grant;
   logic                    load_start;
+  logic                    load_leaving;
   logic                    load_any;
   logic [SLOTS-1:0][SLOT_W-1:0] slot_index;
   logic [SLOT_W-1:0]       load_slot;
@@ -309,20 +310,19 @@ module tcs_slots #(
     .chosen  (load_slot)
   );
 
-  assign load_start = load_any & ~load_valid_q;
+  // A read waits in this stage while intake writes the fetch-word SRAMs, and the next pick
+  // enters as it leaves, so a slot that finishes a word finds its next one within a few cycles
+  // even when many slots finish together.
+  assign load_leaving = load_valid_q & fetch_granted;
+  assign load_start = load_any & (~load_valid_q | load_leaving);
 
-  // A read waits in this stage while intake writes the fetch-word SRAMs.
   always_ff @(posedge clk) begin
     if (rst) begin
       load_valid_q <= 1'b0;
       capture_valid_q <= 1'b0;
     end else begin
-      if (load_start) begin
-        load_valid_q <= 1'b1;
-      end else if (fetch_granted) begin
-        load_valid_q <= 1'b0;
-      end
-      capture_valid_q <= load_valid_q & fetch_granted;
+      load_valid_q <= load_start | (load_valid_q & ~load_leaving);
+      capture_valid_q <= load_leaving;
     end
   end
 
@@ -331,7 +331,7 @@ module tcs_slots #(
       read_slot_q <= load_slot;
     end
 
-    if (load_valid_q && fetch_granted) begin
+    if (load_leaving) begin
       capture_slot_q <= read_slot_q;
       capture_bank_q <= fetch_bank;
     end
