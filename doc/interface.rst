@@ -14,7 +14,7 @@ Name            Value   Meaning
 =============== ======= ==================================================
 ``WAVE_SLOTS``  32      wavefront slots, that is clauses in flight (24 to 48)
 ``RET_SLOTS``   256     return slots, that is request beats in flight (fixed)
-``SCAN_CHAINS`` 32      scan chains (inputs and outputs)
+``SCAN_CHAINS`` 64      scan chains (inputs and outputs)
 =============== ======= ==================================================
 
 Clocks and resets
@@ -329,8 +329,8 @@ Port             Dir   Width         Description
 ================ ===== ============= ==========================================
 
 The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps
-every flop for a scan flop and stitches the chains. Chains 0 to 28 hold
-``sclk`` flops and chains 29 to 31 ``fclk`` flops, each at most 512 flops long.
+every flop for a scan flop and stitches the chains. Chains 0 to 59 hold
+``sclk`` flops and chains 60 to 63 ``fclk`` flops, each at most 512 flops long.
 ``scan_en`` also holds every clock gate open.
 
 Ordering and conflicts
