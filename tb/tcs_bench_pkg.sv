@@ -862,6 +862,8 @@ package tcs_bench_pkg;
     longint window_start;
     longint window_end;
     int     window_beats;
+    longint window_first;
+    longint window_last;
     int     wake_latency_most;
     int     probes;
 
@@ -894,6 +896,8 @@ package tcs_bench_pkg;
       window_start = NEVER;
       window_end = NEVER;
       window_beats = 0;
+      window_first = NEVER;
+      window_last = NEVER;
       wake_latency_most = -1;
       probes = 0;
       clear();
@@ -1190,8 +1194,12 @@ package tcs_bench_pkg;
       offsets = request_offsets(beat);
       beats++;
       last_activity = now;
-      if (now >= window_start && now < window_end)
+      if (now >= window_start && now < window_end) begin
+        if (window_beats == 0)
+          window_first = now;
+        window_last = now;
         window_beats++;
+      end
       if (!model.enable && now > disable_edge + ISSUE_GRACE)
         bench_error("request beat while CONTROL.enable is 0");
       texture.accept(beat);

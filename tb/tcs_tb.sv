@@ -233,10 +233,14 @@ module tcs_tb;
     env.board.window_end = now + 1 + length;
     env.board.window_beats = 0;
     cycles(length + 1);
-    if (env.board.window_beats == 0)
+
+    // Count from the first beat in the window to the last, so the window's
+    // phase against the beat cadence does not show as lost cycles.
+    if (env.board.window_beats < 2)
       cycles_per_fetch = 1.0e9;
     else
-      cycles_per_fetch = real'(length) * beats_per_fetch / env.board.window_beats;
+      cycles_per_fetch = real'(env.board.window_last - env.board.window_first) * beats_per_fetch
+                         / (env.board.window_beats - 1);
   endtask
 
   task automatic wait_credits_home();
