@@ -263,7 +263,11 @@ module tcs_issue #(
   assign pair_ok = pair_fits & credit_ok & tag_ok;
 
   assign send_ok = pick_pair ? pair_ok : beat_ok;
-  assign go = picked & issue_enable & send_ok;
+
+  // The enable is looked at only between pairs. A pair whose first beat has left sends its
+  // second beat even if issue was disabled in between, since the pair may wait only for a
+  // credit or a return slot.
+  assign go = picked & (issue_enable | pair_open_q) & send_ok;
 
   always_ff @(posedge clk) begin
     if (rst) begin
