@@ -1,6 +1,7 @@
 // Texture-clause fetch sequencer of one shader core.
 module tcs #(
-  parameter int WAVE_SLOTS = 32
+  parameter int WAVE_SLOTS = 32,
+  localparam int SCAN_CHAINS = 64
 ) (
   input  logic          sclk,
   input  logic          fclk,
@@ -52,12 +53,11 @@ module tcs #(
   // scan, stitched by the flow
   input  logic          scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic [31:0]   scan_in,
+  input  logic [SCAN_CHAINS-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [31:0]   scan_out
+  output logic [SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int SCAN_CHAINS = 32;
   localparam int SLOT_W = $clog2(WAVE_SLOTS);
   localparam int DESC_W = 55 + SLOT_W;
   localparam int DESC_DEPTH = 16;
