@@ -150,6 +150,8 @@ module tcs #(
   logic                       returned_valid;
   logic [7:0]                 returned_tag;
   logic                       returned_pop;
+  logic                       tag_take;
+  logic [7:0]                 free_tag;
   logic                       wb_read;
   logic                       ret_enable;
   logic                       ret_write;
@@ -165,7 +167,6 @@ module tcs #(
   logic [DESC_W-1:0]          desc_read_data;
   logic                       done_valid;
   logic [SLOT_W-1:0]          done_slot;
-  logic [7:0]                 done_tag;
 
   // Resets
 
@@ -374,8 +375,9 @@ module tcs #(
     .sent_tag          (sent_tag),
     .sent_desc         (sent_desc),
     .desc_pop          (desc_pop),
-    .tag_free_valid    (done_valid),
-    .tag_free          (done_tag)
+    .tag_take          (tag_take),
+    .free_tag          (free_tag),
+    .tag_free_valid    (done_valid)
   );
 
   tcs_return u_return (
@@ -392,6 +394,8 @@ module tcs #(
     .returned_tag    (returned_tag),
     .returned_pop    (returned_pop),
     .wb_read         (wb_read),
+    .tag_take        (tag_take),
+    .free_tag        (free_tag),
     .sram_enable     (ret_enable),
     .sram_write      (ret_write),
     .sram_address    (ret_address),
@@ -426,8 +430,7 @@ module tcs #(
     .rf_wr_mask      (rf_wr_mask),
     .rf_wr_data      (rf_wr_data),
     .done_valid      (done_valid),
-    .done_slot       (done_slot),
-    .done_tag        (done_tag)
+    .done_slot       (done_slot)
   );
 
   tcs_passthrough u_passthrough (

@@ -54,9 +54,10 @@ module tcs_issue #(
   output logic [DESC_W-1:0]      sent_desc,
   input  logic                   desc_pop,
 
-  // tags freed by write-back
-  input  logic                   tag_free_valid,
-  input  logic [7:0]             tag_free
+  // return-slot tags
+  output logic                   tag_take,
+  input  logic [7:0]             free_tag,
+  input  logic                   tag_free_valid
 );
 
   localparam int ROOM_W = $clog2(DESC_DEPTH) + 1;
@@ -67,12 +68,7 @@ module tcs_issue #(
   logic              credit_full;
   logic              credit_add;
 
-  logic [7:0]        tag_store_q [256];
-  logic [7:0]        tag_read_q;
-  logic [7:0]        tag_write_q;
-  logic              tag_fresh_q;
   logic [8:0]        tag_count_q;
-  logic [7:0]        tag_head;
 
   logic [ROOM_W-1:0] desc_room_q;
   logic              beat_fits;
@@ -157,43 +153,20 @@ module tcs_issue #(
     end
   end
 
-  // Free tags
-
-  // The list starts full. Until the read pointer first wraps, each place still holds its own
-  // index, so the store needs no reset.
-  assign tag_head = tag_fresh_q ? tag_read_q : tag_store_q[tag_read_q];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      tag_read_q <= 8'd0;
-      tag_write_q <= 8'd0;
-      tag_fresh_q <= 1'b1;
-      tag_count_q <= 9'd256;
-    end else begin
-      if (go) begin
-        tag_read_q <= tag_read_q + 8'd1;
-      end
-
-      if (go && tag_read_q == 8'd255) begin
-        tag_fresh_q <= 1'b0;
-      end
-
-      if (tag_free_valid) begin
-        tag_write_q <= tag_write_q + 8'd1;
-      end
-
-      tag_count_q <= go ? tag_count_taken : tag_count_kept;
-    end
-  end
+  // Free return slots
 
   assign tag_count_kept = tag_count_q + 9'(tag_free_valid);
   assign tag_count_taken = tag_count_q + 9'(tag_free_valid) - 9'd1;
 
   always_ff @(posedge clk) begin
-    if (tag_free_valid) begin
-      tag_store_q[tag_write_q] <= tag_free;
+    if (rst) begin
+      tag_count_q <= 9'd256;
+    end else begin
+      tag_count_q <= go ? tag_count_taken : tag_count_kept;
     end
   end
+
+  assign tag_take = go;
 
   // Descriptor-queue room
 
@@ -303,7 +276,7 @@ module tcs_issue #(
 
   always_ff @(posedge clk) begin
     sent_slot_q <= pick_slot;
-    sent_tag_q <= tag_head;
+    sent_tag_q <= free_tag;
     sent_row_q <= pick_row;
     sent_group_q <= pick_group;
     sent_pair_q <= pick_gradient;

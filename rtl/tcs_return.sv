@@ -1,7 +1,8 @@
 // Return. A beat is registered at the pin and its tag is checked against the outstanding tags in
 // the next cycle. A beat for an outstanding tag is written into the return-data SRAMs, clears the
 // tag and joins the returned queue, which write-back drains in arrival order; any other beat is
-// dropped. Write-back reads the return SRAMs only in cycles without a return beat.
+// dropped. Write-back frees tags in the order it picks them, so the places of the returned queue
+// then serve as the free list that issue takes tags from, and one ring of 256 tags holds both.
 module tcs_return (
   input  logic          clk,
   input  logic          rst,
@@ -23,6 +24,10 @@ module tcs_return (
   input  logic          returned_pop,
   input  logic          wb_read,
 
+  // free list
+  input  logic          tag_take,
+  output logic [7:0]    free_tag,
+
   // return-data SRAMs
   output logic          sram_enable,
   output logic          sram_write,
@@ -42,15 +47,15 @@ module tcs_return (
   (* keep *) logic ret_dropped;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [7:0]    queue_store_q [256];
-  logic [7:0]    queue_read_q;
-  logic [7:0]    queue_write_q;
-  logic [8:0]    queue_count_q;
+  logic [7:0]    ring_q [256];
+  logic [7:0]    arrive_q;
+  logic [7:0]    pick_q;
+  logic [7:0]    take_q;
+  logic          wrapped_q;
+  logic [8:0]    count_q;
+  logic [8:0]    remaining;
   logic          head_valid_q;
   logic [7:0]    head_tag_q;
-  logic          head_open;
-  logic          from_store;
-  logic          to_store;
 
   // Pin registers
 
@@ -104,55 +109,65 @@ module tcs_return (
   assign sram_write_data = ret_data;
   assign return_busy = ret_valid_q;
 
-  // Returned queue, with its head in a register
+  // Returned queue
 
-  assign head_open = ~head_valid_q | returned_pop;
-  assign from_store = head_open & (queue_count_q != 9'd0);
-  assign to_store = hit & ~(head_open & (queue_count_q == 9'd0));
+  always_ff @(posedge clk) begin
+    if (hit) begin
+      ring_q[arrive_q] <= ret_tag_q;
+    end
+  end
+
+  assign remaining = count_q - 9'(returned_pop);
 
   always_ff @(posedge clk) begin
     if (rst) begin
+      arrive_q <= 8'd0;
+      pick_q <= 8'd0;
+      wrapped_q <= 1'b0;
+      count_q <= 9'd0;
       head_valid_q <= 1'b0;
-    end else if (head_open) begin
-      head_valid_q <= (queue_count_q != 9'd0) | hit;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (from_store) begin
-      head_tag_q <= queue_store_q[queue_read_q];
-    end else if (head_open) begin
-      head_tag_q <= ret_tag_q;
-    end
-  end
-
-  // The free place at the write pointer takes every beat's tag, and the pointer moves only for
-  // a stored one, which keeps the lookup off the store's enables.
-  always_ff @(posedge clk) begin
-    if (ret_valid_q) begin
-      queue_store_q[queue_write_q] <= ret_tag_q;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      queue_read_q <= 8'd0;
-      queue_write_q <= 8'd0;
-      queue_count_q <= 9'd0;
     end else begin
-      if (from_store) begin
-        queue_read_q <= queue_read_q + 8'd1;
+      if (hit) begin
+        arrive_q <= arrive_q + 8'd1;
       end
 
-      if (to_store) begin
-        queue_write_q <= queue_write_q + 8'd1;
+      if (hit && arrive_q == 8'd255) begin
+        wrapped_q <= 1'b1;
       end
 
-      queue_count_q <= queue_count_q + 9'(to_store) - 9'(from_store);
+      if (returned_pop) begin
+        pick_q <= pick_q + 8'd1;
+      end
+
+      count_q <= remaining + 9'(hit);
+      head_valid_q <= (remaining != 9'd0) | hit;
+    end
+  end
+
+  // The head is a copy of the place at the pick pointer, or the arriving tag when nothing older
+  // is left.
+  always_ff @(posedge clk) begin
+    if (returned_pop || !head_valid_q) begin
+      head_tag_q <= (remaining == 9'd0) ? ret_tag_q : ring_q[pick_q + 8'd1];
     end
   end
 
   assign returned_valid = head_valid_q;
   assign returned_tag = head_tag_q;
+
+  // Free list
+
+  // Every tag is in at most one place, so the free places ahead of the allocation pointer are
+  // never written over. A place that the arrival pointer has not reached since reset still
+  // holds its own index, which makes the list full at reset without resetting the ring.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      take_q <= 8'd0;
+    end else if (tag_take) begin
+      take_q <= take_q + 8'd1;
+    end
+  end
+
+  assign free_tag = (!wrapped_q && take_q >= arrive_q) ? take_q : ring_q[take_q];
 
 endmodule

@@ -3,7 +3,7 @@
 // yet. The next cycle places each thread's vec4 by component mask and return format into the
 // write buffer, whose head is the register-file write port with two places behind it. Every
 // beat that leaves the head, written or empty, frees its tag and counts its slot down a cycle
-// later.
+// later. Tags are freed in the order they were picked, so only the count leaves this unit.
 module tcs_writeback #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
@@ -44,12 +44,11 @@ module tcs_writeback #(
 
   // finished beats
   output logic              done_valid,
-  output logic [SLOT_W-1:0] done_slot,
-  output logic [7:0]        done_tag
+  output logic [SLOT_W-1:0] done_slot
 );
 
   localparam int QUEUE_W = $clog2(DESC_DEPTH);
-  localparam int INFO_W = 1 + SLOT_W + 8 + 17;
+  localparam int INFO_W = 1 + SLOT_W + 17;
 
   logic [DESC_DEPTH-1:0] queue_live_q;
   logic [7:0]            queue_tag_q [DESC_DEPTH];
@@ -70,7 +69,6 @@ module tcs_writeback #(
   logic                  go;
 
   logic                  read_valid_q;
-  logic [7:0]            read_tag_q;
   logic                  read_queued_q;
   logic [DESC_W-1:0]     read_desc_q;
 
@@ -109,7 +107,6 @@ module tcs_writeback #(
 
   logic                  done_valid_q;
   logic [SLOT_W-1:0]     done_slot_q;
-  logic [7:0]            done_tag_q;
 
   // Pick
 
@@ -194,7 +191,6 @@ module tcs_writeback #(
   end
 
   always_ff @(posedge clk) begin
-    read_tag_q <= returned_tag;
     read_queued_q <= match_any;
     read_desc_q <= match_desc;
   end
@@ -240,7 +236,7 @@ module tcs_writeback #(
     end
   end
 
-  assign placed_info = {empty, slot, read_tag_q, wave, dest, group};
+  assign placed_info = {empty, slot, wave, dest, group};
 
   // Write buffer
 
@@ -372,11 +368,9 @@ module tcs_writeback #(
 
   always_ff @(posedge clk) begin
     done_slot_q <= head_info_q[INFO_W-2 -: SLOT_W];
-    done_tag_q <= head_info_q[24:17];
   end
 
   assign done_valid = done_valid_q;
   assign done_slot = done_slot_q;
-  assign done_tag = done_tag_q;
 
 endmodule
