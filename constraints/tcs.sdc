@@ -53,6 +53,14 @@ proc port_budget {outside budget inputs outputs} {
     set_output_delay {*}$outside -min 0 $outputs
 }
 
+proc scan_bits {port first last} {
+    set bits {}
+    for {set chain $first} {$chain <= $last} {incr chain} {
+        lappend bits "$port\[$chain\]"
+    }
+    return [get_ports $bits]
+}
+
 if {$shift} {
     set rf_budget [expr {0.4 * $sclk_period}]
     set seq_budget [expr {0.4 * $sclk_period}]
@@ -81,23 +89,15 @@ port_budget $sclk_outside $tex_budget \
     [get_ports {tex_credit tex_ret_valid tex_ret_data*}] \
     [get_ports {tex_req_valid tex_req_data*}]
 
-# sclk: scan chains 0 to 28
-set sclk_scan_in {}
-set sclk_scan_out {}
-for {set chain 0} {$chain < 29} {incr chain} {
-    lappend sclk_scan_in "scan_in\[$chain\]"
-    lappend sclk_scan_out "scan_out\[$chain\]"
-}
-port_budget $sclk_outside [expr {0.4 * $sclk_period}] [get_ports $sclk_scan_in] [get_ports $sclk_scan_out]
+# sclk: scan chains 0 to 59
+port_budget $sclk_outside [expr {0.4 * $sclk_period}] [scan_bits scan_in 0 59] [scan_bits scan_out 0 59]
 
 # fclk: pass-through, north to south
 set fclk_outside [at_mean_arrival fclk]
 port_budget $fclk_outside $fab_budget [get_ports fab_in*] [get_ports fab_out*]
 
-# fclk: scan chains 29 to 31
-port_budget $fclk_outside [expr {0.4 * $fclk_period}] \
-    [get_ports {scan_in[29] scan_in[30] scan_in[31]}] \
-    [get_ports {scan_out[29] scan_out[30] scan_out[31]}]
+# fclk: scan chains 60 to 63
+port_budget $fclk_outside [expr {0.4 * $fclk_period}] [scan_bits scan_in 60 63] [scan_bits scan_out 60 63]
 
 # scan enable, into both domains
 set_input_delay {*}$sclk_outside -max [expr {0.4 * $sclk_period}] [get_ports scan_en]
