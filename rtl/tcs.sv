@@ -59,7 +59,7 @@ module tcs #(
 );
 
   localparam int SLOT_W = $clog2(WAVE_SLOTS);
-  localparam int DESC_W = 55 + SLOT_W;
+  localparam int DESC_W = 31 + SLOT_W;
   localparam int DESC_DEPTH = 16;
 
   logic srst_sync;

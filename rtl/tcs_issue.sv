@@ -7,7 +7,7 @@ module tcs_issue #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
   localparam int SLOT_W = $clog2(SLOTS),
-  localparam int DESC_W = 55 + SLOT_W
+  localparam int DESC_W = 31 + SLOT_W
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -118,7 +118,7 @@ module tcs_issue #(
   logic [63:0]       exec;
   logic [7:0]        thread_mask;
   logic [3:0]        component;
-  logic [31:0]       write_mask;
+  logic [7:0]        write_threads;
   logic [63:0]       header;
 
   logic              request_valid_q;
@@ -289,9 +289,8 @@ module tcs_issue #(
   assign thread_mask = exec[8 * sent_group_q +: 8];
   assign component = sample[20:17];
 
-  for (genvar t = 0; t < 8; t++) begin : gen_mask
-    assign write_mask[4 * t +: 4] = component & {4{thread_mask[t] & ~sent_second_q}};
-  end
+  // The gradient beat of a pair is answered without data, so its descriptor writes nothing.
+  assign write_threads = thread_mask & {8{~sent_second_q}};
 
   assign header = {
     component,
@@ -308,14 +307,13 @@ module tcs_issue #(
   };
 
   assign sent_desc = {
-    ~|write_mask,
     sent_slot_q,
     wave,
     sample[28:21],
     sent_group_q,
-    component[2:0],
+    component,
     sample[16:15],
-    write_mask
+    write_threads
   };
 
   assign sent_valid = sent_valid_q;

@@ -1,6 +1,6 @@
 // Return-slot descriptors, one per tag: the low 34 bits in macro 0 and the rest in macro 1.
 module tcs_sram_desc #(
-  parameter int WIDTH = 60
+  parameter int WIDTH = 36
 ) (
   input  logic             clk,
   input  logic             enable,

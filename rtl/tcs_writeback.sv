@@ -8,7 +8,7 @@ module tcs_writeback #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
   localparam int SLOT_W = $clog2(SLOTS),
-  localparam int DESC_W = 55 + SLOT_W
+  localparam int DESC_W = 31 + SLOT_W
 ) (
   input  logic              clk,
   input  logic              rst,
@@ -73,9 +73,10 @@ module tcs_writeback #(
   logic [DESC_W-1:0]     read_desc_q;
 
   logic [DESC_W-1:0]     desc;
+  logic [7:0]            threads;
   logic [31:0]           mask;
   logic [1:0]            format;
-  logic [2:0]            component;
+  logic [3:0]            component;
   logic [2:0]            group;
   logic [7:0]            dest;
   logic [5:0]            wave;
@@ -196,14 +197,18 @@ module tcs_writeback #(
   end
 
   assign desc = read_queued_q ? read_desc_q : desc_read_data;
-  assign mask = desc[31:0];
-  assign format = desc[33:32];
-  assign component = desc[36:34];
-  assign group = desc[39:37];
-  assign dest = desc[47:40];
-  assign wave = desc[53:48];
-  assign slot = desc[54 +: SLOT_W];
-  assign empty = desc[DESC_W-1];
+  assign threads = desc[7:0];
+  assign format = desc[9:8];
+  assign component = desc[13:10];
+  assign group = desc[16:14];
+  assign dest = desc[24:17];
+  assign wave = desc[30:25];
+  assign slot = desc[31 +: SLOT_W];
+  assign empty = ~|threads | ~|component;
+
+  for (genvar t = 0; t < 8; t++) begin : gen_mask
+    assign mask[4 * t +: 4] = component & {4{threads[t]}};
+  end
 
   // Component crossbar
 
