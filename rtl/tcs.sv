@@ -120,7 +120,7 @@ module tcs #(
   logic [5:0]                  rows_second;
   logic                        rows_pair;
   logic                        answer_valid;
-  logic [SLOT_W-1:0]           answer_slot;
+  logic [5:0]                  answer_row;
   logic [WAVE_SLOTS-1:0]       issue_ready;
   logic [WAVE_SLOTS-1:0]       slot_second;
   logic [WAVE_SLOTS-1:0][5:0]  issue_row;
@@ -287,7 +287,7 @@ module tcs #(
     .rows_second      (rows_second),
     .rows_pair        (rows_pair),
     .answer_valid     (answer_valid),
-    .answer_slot      (answer_slot),
+    .answer_row       (answer_row),
     .issue_ready      (issue_ready),
     .slot_second      (slot_second),
     .issue_row        (issue_row),
@@ -324,7 +324,7 @@ module tcs #(
     .rows_second      (rows_second),
     .rows_pair        (rows_pair),
     .answer_valid     (answer_valid),
-    .answer_slot      (answer_slot),
+    .answer_row       (answer_row),
     .gather_beat_ok   (gather_beat_ok),
     .gather_pair_ok   (gather_pair_ok),
     .gather_read      (gather_read),

@@ -1,8 +1,9 @@
 // Gather. Each cycle one slot whose next beat has no gather rows yet is picked round-robin. It
 // reserves one row, or two for a gradient pair, and queues one or two register-file reads. The
-// register file answers in request order, so the rows wait in an order queue. Each answer is
-// registered at the pin and waits in one of two places until its row is written; writes give
-// way to issue's reads unless both places are full, so issue knows which cycles it may use.
+// register file answers in request order, which is the order in which rows left the free list,
+// so the list itself tells each answer its row. Each answer is registered at the pin and waits
+// in one of two places until its row is written; writes give way to issue's reads unless both
+// places are full, so issue knows which cycles it may use.
 module tcs_gather #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)
@@ -32,7 +33,7 @@ module tcs_gather #(
   output logic [5:0]             rows_second,
   output logic                   rows_pair,
   output logic                   answer_valid,
-  output logic [SLOT_W-1:0]      answer_slot,
+  output logic [5:0]             answer_row,
 
   // issue
   output logic                   gather_beat_ok,
@@ -85,11 +86,8 @@ module tcs_gather #(
   logic              port_valid_q;
   logic [16:0]       port_addr_q;
 
-  logic [5+SLOT_W:0] order_store_q [ROWS];
   logic [5:0]        order_read_q;
-  logic [5:0]        order_write_q;
   logic [6:0]        order_count_q;
-  logic [5+SLOT_W:0] order_head;
 
   logic              rf_rd_valid_q;
   logic [3:0]        pin_clk;
@@ -101,10 +99,9 @@ module tcs_gather #(
   logic              forced;
   logic              write;
   logic [1:0][5:0]   waiting_row;
-  logic [1:0][SLOT_W-1:0] waiting_slot;
   logic [1:0][1023:0] waiting_data;
   logic              answer_valid_q;
-  logic [SLOT_W-1:0] answer_slot_q;
+  logic [5:0]        answer_row_q;
 
   // Pick
 
@@ -211,15 +208,6 @@ module tcs_gather #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid_q) begin
-      order_store_q[order_write_q] <= {rows_first, stage_slot_q};
-      if (stage_pair_q) begin
-        order_store_q[order_write_q + 6'd1] <= {rows_second, stage_slot_q};
-      end
-    end
-  end
-
   // Request port register
 
   // rf_rd_req_ready acts on the port register in the cycle in which it arrives.
@@ -272,25 +260,20 @@ module tcs_gather #(
 
   // Answers
 
+  // Rows are freed only after their answer has been written, so the free list writes its places
+  // behind the oldest unanswered row and never over it.
   always_ff @(posedge clk) begin
     if (rst) begin
       order_read_q <= 6'd0;
-      order_write_q <= 6'd0;
       order_count_q <= 7'd0;
     end else begin
       if (rf_rd_valid_q) begin
         order_read_q <= order_read_q + 6'd1;
       end
 
-      if (stage_valid_q) begin
-        order_write_q <= order_write_q + (stage_pair_q ? 6'd2 : 6'd1);
-      end
-
       order_count_q <= order_count_q + (stage_valid_q ? (stage_pair_q ? 7'd2 : 7'd1) : 7'd0) - 7'(rf_rd_valid_q);
     end
   end
-
-  assign order_head = order_store_q[order_read_q];
 
   always_ff @(posedge clk) begin
     rf_rd_valid_q <= rf_rd_valid & ~port_block;
@@ -322,9 +305,10 @@ module tcs_gather #(
     end
   end
 
-  // The slot learns of its row a cycle after the write, which keeps the grant off this path.
+  // The slots learn of the written row a cycle after the write, which keeps the grant off this
+  // path.
   always_ff @(posedge clk) begin
-    answer_slot_q <= waiting_slot[waiting_read_q];
+    answer_row_q <= waiting_row[waiting_read_q];
   end
 
   // The pin register only runs while answers are owed.
@@ -349,15 +333,13 @@ module tcs_gather #(
     logic              load;
     logic [3:0]        data_clk;
     logic [5:0]        row_q;
-    logic [SLOT_W-1:0] slot_q;
     logic [1023:0]     data;
 
     assign load = rf_rd_valid_q & (waiting_write_q == 1'(e));
 
     always_ff @(posedge clk) begin
       if (load) begin
-        row_q <= order_head[5+SLOT_W:SLOT_W];
-        slot_q <= order_head[SLOT_W-1:0];
+        row_q <= row_store_q[order_read_q];
       end
     end
 
@@ -379,7 +361,6 @@ module tcs_gather #(
     end
 
     assign waiting_row[e] = row_q;
-    assign waiting_slot[e] = slot_q;
     assign waiting_data[e] = data;
   end
 
@@ -391,7 +372,7 @@ module tcs_gather #(
   assign sram_write_data = waiting_data[waiting_read_q];
 
   assign answer_valid = answer_valid_q;
-  assign answer_slot = answer_slot_q;
+  assign answer_row = answer_row_q;
 
   // A single beat may read unless a write is forced now. A pair also needs the next cycle, so
   // both answers that may arrive by then must find a place.

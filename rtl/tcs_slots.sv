@@ -44,7 +44,7 @@ module tcs_slots #(
   input  logic [5:0]             rows_second,
   input  logic                   rows_pair,
   input  logic                   answer_valid,
-  input  logic [SLOT_W-1:0]      answer_slot,
+  input  logic [5:0]             answer_row,
 
   // issue
   output logic [SLOTS-1:0]       issue_ready,
@@ -134,7 +134,10 @@ module tcs_slots #(
     assign words_here = words_valid & (words_slot == SLOT_W'(s));
     assign load_here = capture_valid_q & (capture_slot_q == SLOT_W'(s));
     assign rows_here = rows_valid & (rows_slot == SLOT_W'(s));
-    assign answer_here = answer_valid & (answer_slot == SLOT_W'(s));
+    // Only the slot that holds a row can be waiting for it, and a plain beat's second row is
+    // not its own.
+    assign answer_here = answer_valid & (rows_wait_q != 2'd0)
+                       & ((answer_row == row_first_q) | (word_q[63] & (answer_row == row_second_q)));
     assign done_here = done_valid & (done_slot == SLOT_W'(s));
     assign issue_here = issue_grant[s];
     assign pair_first = word_q[63] & ~second_q;
