@@ -20,22 +20,44 @@ set core_urx [expr {[$core xMax] / double($dbu)}]
 set gather [macros_of fakeram7_64x256 4]
 set returns [macros_of fakeram_256x128 8]
 
+# Bus ports by name, with their bits in index order
+set buses {}
+foreach bterm [$block getBTerms] {
+    if {[regexp {^(\w+)\[(\d+)\]$} [$bterm getName] -> name index]} {
+        dict lappend buses $name [list $index [$bterm getName]]
+    }
+}
+proc bus_bits {port} {
+    return [lmap pair [lsort -integer -index 0 [dict get $::buses $port]] {lindex $pair 1}]
+}
+
 # Sort keys
-# A data bit sorts by the height of the macro pin that its lane uses, so the
-# lanes and their bits come out along the edge in the order of the macros and
-# their pins. Each gather macro holds two threads (256 bits), each return
-# macro one.
+# A thread data bit sorts by the height of the macro pin that its lane uses,
+# so the lanes and their bits come out along the edge in the order of the
+# macros and their pins. The lanes of one macro row interleave bit by bit.
+# Each gather macro holds two threads (256 bits), each return macro one.
 proc macro_pin_y {inst pin} {
     set box [[$inst findITerm $pin] getBBox]
     return [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
 }
 
-proc lane_keys {port width macros pin} {
-    set bits_per_macro [expr {$width / [llength $macros]}]
+proc lane_keys {port macros pin} {
+    set bits_per_macro [expr {1024 / [llength $macros]}]
     set keys {}
-    for {set bit 0} {$bit < $width} {incr bit} {
+    foreach name [lrange [bus_bits $port] 0 1023] {
+        regexp {\[(\d+)\]} $name -> bit
         set inst [lindex $macros [expr {$bit / $bits_per_macro}]]
-        lappend keys [list "$port\[$bit\]" [macro_pin_y $inst "$pin\[[expr {$bit % $bits_per_macro}]\]"]]
+        lappend keys [list $name [macro_pin_y $inst "$pin\[[expr {$bit % $bits_per_macro}]\]"]]
+    }
+    return $keys
+}
+
+# Keys that keep ports in the given order, from base up
+proc in_order {ports base} {
+    set keys {}
+    foreach port $ports {
+        lappend keys [list $port $base]
+        set base [expr {$base + 1}]
     }
     return $keys
 }
@@ -122,50 +144,34 @@ proc place_edge {interface edge lo hi keys} {
 lassign [group_box $gather] - gather_lly
 set west_split [expr {$gather_lly - $macro_halo}]
 
-set keys [lane_keys rf_rd_data 1024 $gather wd_in]
-foreach port {rf_rd_valid rf_rd_req_valid rf_rd_req_ready} {
-    lappend keys [list $port 0]
-}
-for {set bit 0} {$bit < 17} {incr bit} {
-    lappend keys [list "rf_rd_req_addr\[$bit\]" 0]
-}
+set keys [lane_keys rf_rd_data $gather wd_in]
+lappend keys {*}[in_order [concat rf_rd_valid rf_rd_req_valid rf_rd_req_ready [bus_bits rf_rd_req_addr]] -1e6]
 place_edge rf_read west $west_split $core_ury $keys
 
-set keys [lane_keys rf_wr_data 1024 $returns rd_out]
-for {set bit 0} {$bit < 32} {incr bit} {
-    # component c of thread t sits with its 32 data bits
+set keys [lane_keys rf_wr_data $returns rd_out]
+foreach port [bus_bits rf_wr_mask] {
+    # component c of thread t stands with its 32 data bits
+    regexp {\[(\d+)\]} $port -> bit
     set thread [expr {$bit / 4}]
     set component [expr {$bit % 4}]
-    set y [macro_pin_y [lindex $returns $thread] "rd_out\[[expr {32 * $component + 31}]\]"]
-    lappend keys [list "rf_wr_mask\[$bit\]" $y]
+    lappend keys [list $port [macro_pin_y [lindex $returns $thread] "rd_out\[[expr {32 * $component + 31}]\]"]]
 }
-foreach port {rf_wr_valid rf_wr_ready} {
-    lappend keys [list $port 1e6]
-}
-for {set bit 0} {$bit < 17} {incr bit} {
-    lappend keys [list "rf_wr_addr\[$bit\]" 1e6]
-}
+lappend keys {*}[in_order [concat rf_wr_valid rf_wr_ready [bus_bits rf_wr_addr]] 1e6]
 place_edge rf_write west $core_lly $west_split $keys
 
 # Texture unit, east edge
 # Requests take the height above the return group (the upper 92 um), returns
-# the rest. The header, tag, valid and credit pins meet at the split, beside
+# the rest. The credit, valid, header and tag pins meet at the split, beside
 # the issue loop.
 lassign [group_box $returns] - - - return_ury
 set east_split $return_ury
 
-set keys [lane_keys tex_req_data 1024 $gather rd_out]
-for {set bit 1024} {$bit < 1088} {incr bit} {
-    lappend keys [list "tex_req_data\[$bit\]" [expr {-1e6 + $bit}]]
-}
-lappend keys [list tex_req_valid -2e6] [list tex_credit -3e6]
+set keys [lane_keys tex_req_data $gather rd_out]
+lappend keys {*}[in_order [concat tex_credit tex_req_valid [lrange [bus_bits tex_req_data] 1024 end]] -1e6]
 place_edge tex_request east $east_split $core_ury $keys
 
-set keys [lane_keys tex_ret_data 1024 $returns wd_in]
-for {set bit 1024} {$bit < 1056} {incr bit} {
-    lappend keys [list "tex_ret_data\[$bit\]" [expr {1e6 - $bit}]]
-}
-lappend keys [list tex_ret_valid 2e6]
+set keys [lane_keys tex_ret_data $returns wd_in]
+lappend keys {*}[in_order [concat [lrange [bus_bits tex_ret_data] 1024 end] tex_ret_valid] 1e6]
 place_edge tex_return east $core_lly $east_split $keys
 
 # Pass-through bus, north and south edges
@@ -174,40 +180,25 @@ place_edge tex_return east $core_lly $east_split $keys
 set fence [lindex [[$block findRegion fab_first] getBoundaries] 0]
 set bus_left [expr {[$fence xMin] / double($dbu)}]
 set bus_right [expr {[$fence xMax] / double($dbu)}]
-set in_keys {}
-set out_keys {}
-for {set bit 0} {$bit < 544} {incr bit} {
-    lappend in_keys [list "fab_in\[$bit\]" $bit]
-    lappend out_keys [list "fab_out\[$bit\]" $bit]
-}
-place_edge pass_through north $bus_left $bus_right $in_keys
-place_edge pass_through south $bus_left $bus_right $out_keys
+place_edge pass_through north $bus_left $bus_right [in_order [bus_bits fab_in] 0]
+place_edge pass_through south $bus_left $bus_right [in_order [bus_bits fab_out] 0]
 
 # Sequencer, clocks and resets, north edge east half
 # fclk and its reset come first, nearest the pass-through fences, and sclk
 # with its reset next, near the middle of the block.
-set keys [list [list fclk 0] [list frst_n 1] [list sclk 2] [list srst_n 3] \
-    [list seq_in_valid 4] [list seq_in_ready 5] [list seq_wake_valid 400] [list seq_rsp_valid 500]]
-for {set bit 0} {$bit < 160} {incr bit} {
-    lappend keys [list "seq_in_data\[$bit\]" [expr {10 + $bit}]]
-}
-for {set bit 0} {$bit < 16} {incr bit} {
-    lappend keys [list "seq_wake_data\[$bit\]" [expr {401 + $bit}]]
-}
-for {set bit 0} {$bit < 32} {incr bit} {
-    lappend keys [list "seq_rsp_data\[$bit\]" [expr {501 + $bit}]]
-}
-place_edge sequencer_clocks north $die_middle $core_urx $keys
+set ports [concat fclk frst_n sclk srst_n seq_in_valid seq_in_ready [bus_bits seq_in_data] \
+    seq_wake_valid [bus_bits seq_wake_data] seq_rsp_valid [bus_bits seq_rsp_data]]
+place_edge sequencer_clocks north $die_middle $core_urx [in_order $ports 0]
 
 # Scan, south edge east half
 # scan_en fans out over the whole block, so it stands nearest the middle.
-# The fclk chains (29 to 31) come next, towards the south fence.
-set keys [list [list scan_en 0]]
-for {set chain 31} {$chain >= 0} {incr chain -1} {
-    lappend keys [list "scan_in\[$chain\]" [expr {2 * (32 - $chain)}]]
-    lappend keys [list "scan_out\[$chain\]" [expr {2 * (32 - $chain) + 1}]]
+# The chains follow from the highest number down, since the highest hold the
+# fclk flops, which lie towards the south fence.
+set ports scan_en
+foreach scan_in [lreverse [bus_bits scan_in]] scan_out [lreverse [bus_bits scan_out]] {
+    lappend ports $scan_in $scan_out
 }
-place_edge scan south $die_middle $core_urx $keys
+place_edge scan south $die_middle $core_urx [in_order $ports 0]
 
 # Every port placed
 foreach bterm [$block getBTerms] {
