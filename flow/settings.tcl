@@ -60,8 +60,9 @@ set pin_layers_north_south {M5 M7}
 set power_pin_layer M9
 
 # Power straps by layer: width, spacing between the VDD and VSS strap, pitch
-# of the pair and offset from the core's lower left corner, all in um. The
-# pin stage reads the vertical ones to keep the pass-through bus off them.
+# of the pair, and offset of the first strap's centre from the core's lower
+# left corner, all in um. The pin stage reads the vertical ones to keep the
+# pass-through bus off them.
 set straps {
     M5 {0.12 0.072 5.4 0.3}
     M6 {0.288 0.096 10.8 0.5}
