@@ -76,7 +76,6 @@ module tcs #(
   logic                       header_valid;
   logic [5:0]                 header_wave;
   logic [15:0]                header_token;
-  logic [63:0]                header_exec;
   logic [2:0]                 header_last_word;
   logic                       words_valid;
   logic [SLOT_W-1:0]          words_slot;
@@ -88,13 +87,16 @@ module tcs #(
   logic [31:0]                config_data;
 
   // fetch-word SRAMs
+  logic                       fetch_issue;
+  logic [SLOT_W-1:0]          fetch_issue_slot;
+  logic [2:0]                 fetch_issue_word;
   logic                       fetch_read;
   logic                       fetch_bank;
   logic [7:0]                 fetch_read_address;
   logic                       fetch_granted;
   logic [1:0]                 fetch_enable;
   logic                       fetch_write;
-  logic [7:0]                 fetch_address;
+  logic [1:0][7:0]            fetch_address;
   logic [1:0][63:0]           fetch_write_data;
   logic [1:0][63:0]           fetch_read_data;
 
@@ -124,8 +126,7 @@ module tcs #(
   logic [WAVE_SLOTS-1:0]       issue_ready;
   logic [WAVE_SLOTS-1:0]       slot_second;
   logic [WAVE_SLOTS-1:0][5:0]  issue_row;
-  logic [WAVE_SLOTS-1:0][46:0] slot_sample;
-  logic [WAVE_SLOTS-1:0][63:0] slot_exec;
+  logic [WAVE_SLOTS-1:0][2:0]  slot_word;
   logic [WAVE_SLOTS-1:0]       issue_grant;
 
   // gather buffer
@@ -211,7 +212,6 @@ module tcs #(
     .header_valid       (header_valid),
     .header_wave        (header_wave),
     .header_token       (header_token),
-    .header_exec        (header_exec),
     .header_last_word   (header_last_word),
     .words_valid        (words_valid),
     .words_slot         (words_slot),
@@ -221,6 +221,9 @@ module tcs #(
     .config_write       (config_write),
     .config_address     (config_address),
     .config_data        (config_data),
+    .fetch_issue        (fetch_issue),
+    .fetch_issue_slot   (fetch_issue_slot),
+    .fetch_issue_word   (fetch_issue_word),
     .fetch_read         (fetch_read),
     .fetch_bank         (fetch_bank),
     .fetch_read_address (fetch_read_address),
@@ -264,7 +267,6 @@ module tcs #(
     .header_valid     (header_valid),
     .header_wave      (header_wave),
     .header_token     (header_token),
-    .header_exec      (header_exec),
     .header_last_word (header_last_word),
     .words_valid      (words_valid),
     .words_slot       (words_slot),
@@ -274,7 +276,7 @@ module tcs #(
     .fetch_bank       (fetch_bank),
     .fetch_address    (fetch_read_address),
     .fetch_granted    (fetch_granted),
-    .fetch_data       (fetch_read_data),
+    .fetch_data       ({fetch_read_data[1][63], fetch_read_data[1][44:29], fetch_read_data[0][63], fetch_read_data[0][44:29]}),
     .gather_wanted    (gather_wanted),
     .slot_gradient    (slot_gradient),
     .slot_wave        (slot_wave),
@@ -291,8 +293,7 @@ module tcs #(
     .issue_ready      (issue_ready),
     .slot_second      (slot_second),
     .issue_row        (issue_row),
-    .slot_sample      (slot_sample),
-    .slot_exec        (slot_exec),
+    .slot_word        (slot_word),
     .issue_grant      (issue_grant),
     .done_valid       (done_valid),
     .done_slot        (done_slot),
@@ -361,9 +362,12 @@ module tcs #(
     .issue_row         (issue_row),
     .slot_group        (slot_group),
     .slot_wave         (slot_wave),
-    .slot_sample       (slot_sample),
-    .slot_exec         (slot_exec),
+    .slot_word         (slot_word),
     .issue_grant       (issue_grant),
+    .fetch_issue       (fetch_issue),
+    .fetch_issue_slot  (fetch_issue_slot),
+    .fetch_issue_word  (fetch_issue_word),
+    .fetch_data        (fetch_read_data),
     .gather_beat_ok    (gather_beat_ok),
     .gather_pair_ok    (gather_pair_ok),
     .gather_read       (gather_read),

@@ -1,8 +1,8 @@
 // Sequencer intake. Beats are registered at the pin and decoded one a cycle, from the two-entry
 // skid buffer while it holds any, else straight from the pin register. seq_in_ready falls early
 // enough that every beat still in flight fits the buffer, and a header is let in only while a
-// wavefront slot is free for it. Fetch words go to the fetch-word SRAMs, whose reads by the slot
-// table wait for cycles without a write.
+// wavefront slot is free for it. Fetch words, and each clause's execution mask, go to the
+// fetch-word SRAMs in the cycles that issue and the slot table's word loads leave free.
 module tcs_intake #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)
@@ -23,7 +23,6 @@ module tcs_intake #(
   output logic                  header_valid,
   output logic [5:0]            header_wave,
   output logic [15:0]           header_token,
-  output logic [63:0]           header_exec,
   output logic [2:0]            header_last_word,
   output logic                  words_valid,
   output logic [SLOT_W-1:0]     words_slot,
@@ -37,13 +36,16 @@ module tcs_intake #(
   output logic [31:0]           config_data,
 
   // fetch-word SRAMs
+  input  logic                  fetch_issue,
+  input  logic [SLOT_W-1:0]     fetch_issue_slot,
+  input  logic [2:0]            fetch_issue_word,
   input  logic                  fetch_read,
   input  logic                  fetch_bank,
   input  logic [7:0]            fetch_read_address,
   output logic                  fetch_granted,
   output logic [1:0]            fetch_enable,
   output logic                  fetch_write,
-  output logic [7:0]            fetch_address,
+  output logic [1:0][7:0]       fetch_address,
   output logic [1:0][63:0]      fetch_write_data
 );
 
@@ -67,6 +69,7 @@ module tcs_intake #(
   logic         in_clause;
   logic         is_header;
   logic         is_config;
+  logic         uses_fetch;
   logic         consume;
 
   logic [2:0]        beats_left_q;
@@ -77,6 +80,9 @@ module tcs_intake #(
   logic              odd_present;
   logic [63:0]       even_word;
   logic [63:0]       odd_word;
+  logic [7:0]        shared_address;
+  logic [7:0]        word_address;
+  logic [7:0]        mask_address;
 
   logic         room;
   logic         slot_room;
@@ -114,14 +120,15 @@ module tcs_intake #(
   assign is_header = ~in_clause & (kind == 2'b00);
   assign is_config = ~in_clause & kind[1];
 
-  // A beat of kind 01 outside a clause is consumed and has no effect.
-  assign consume = in_valid & ~(is_header & ~free_any);
+  // A beat of kind 01 outside a clause is consumed and has no effect. Headers and word beats
+  // write the fetch-word SRAMs, so they wait while issue or a word load reads them.
+  assign uses_fetch = is_header | in_clause;
+  assign consume = in_valid & ~(is_header & ~free_any) & ~(uses_fetch & (fetch_issue | fetch_read));
 
   assign header_valid = consume & is_header;
   assign header_last_word = in_beat[152:150];
   assign header_wave = in_beat[149:144];
   assign header_token = in_beat[143:128];
-  assign header_exec = in_beat[63:0];
 
   assign even_word = in_beat[63:0];
   assign odd_word = in_beat[127:64];
@@ -181,15 +188,43 @@ module tcs_intake #(
     end
   end
 
-  // Fetch-word SRAMs; a word beat always wins
+  // Fetch-word SRAMs
 
-  assign fetch_granted = ~words_here;
-  assign fetch_write = words_here;
-  assign fetch_enable[0] = words_here | (fetch_read & ~fetch_bank);
-  assign fetch_enable[1] = words_here ? odd_present : (fetch_read & fetch_bank);
-  assign fetch_address = words_here ? 8'({clause_slot_q, beat_index_q}) : fetch_read_address;
+  // Words sit at {slot, word[2:1]} in the bank of the word's parity. The execution mask of a
+  // slot's clause sits in both banks at 255 - slot, above every word row for up to 51 slots,
+  // so that issue reads a beat's word from one bank and its mask from the other in one cycle.
+  assign word_address = 8'({fetch_issue_slot, fetch_issue_word[2:1]});
+  assign mask_address = ~8'(fetch_issue_slot);
+
+  // Issue comes first and the slot table's word loads next, since a slot without its word holds
+  // up gather. Intake's writes take the cycles left.
+  always_comb begin
+    if (fetch_issue) begin
+      fetch_enable = 2'b11;
+      shared_address = fetch_read_address;
+    end else if (fetch_read) begin
+      fetch_enable = {fetch_bank, ~fetch_bank};
+      shared_address = fetch_read_address;
+    end else if (words_here) begin
+      fetch_enable = {odd_present, 1'b1};
+      shared_address = 8'({clause_slot_q, beat_index_q});
+    end else begin
+      fetch_enable = {2{header_valid}};
+      shared_address = ~8'(free_slot);
+    end
+  end
+
+  assign fetch_granted = ~fetch_issue;
+  assign fetch_write = words_here | header_valid;
+
+  for (genvar b = 0; b < 2; b++) begin : gen_bank
+    assign fetch_address[b] = ~fetch_issue ? shared_address
+                            : (fetch_issue_word[0] == 1'(b)) ? word_address : mask_address;
+  end
+
+  // A header beat carries the execution mask in the bits of the even word.
   assign fetch_write_data[0] = even_word;
-  assign fetch_write_data[1] = odd_word;
+  assign fetch_write_data[1] = words_here ? odd_word : even_word;
 
   // Skid buffer
 

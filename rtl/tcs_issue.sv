@@ -1,8 +1,8 @@
 // Issue loop. Each cycle one ready slot is picked round-robin and, given a texture credit, a free
 // return slot, descriptor-queue room and a gather-SRAM cycle, it takes a tag and reads its gather
-// row in the same cycle. The next cycle builds the header and descriptor, and the beat leaves
-// through the request register. A picked slot keeps the pick until its beat is sent, and a
-// gradient pair keeps it for both of its beats.
+// row, its fetch word and its clause's execution mask in the same cycle. The next cycle builds
+// the header and descriptor, and the beat leaves through the request register. A picked slot
+// keeps the pick until its beat is sent, and a gradient pair keeps it for both of its beats.
 module tcs_issue #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
@@ -35,9 +35,14 @@ module tcs_issue #(
   input  logic [SLOTS-1:0][5:0]  issue_row,
   input  logic [SLOTS-1:0][2:0]  slot_group,
   input  logic [SLOTS-1:0][5:0]  slot_wave,
-  input  logic [SLOTS-1:0][46:0] slot_sample,
-  input  logic [SLOTS-1:0][63:0] slot_exec,
+  input  logic [SLOTS-1:0][2:0]  slot_word,
   output logic [SLOTS-1:0]       issue_grant,
+
+  // fetch-word SRAMs
+  output logic                   fetch_issue,
+  output logic [SLOT_W-1:0]      fetch_issue_slot,
+  output logic [2:0]             fetch_issue_word,
+  input  logic [1:0][63:0]       fetch_data,
 
   // gather buffer
   input  logic                   gather_beat_ok,
@@ -61,7 +66,7 @@ module tcs_issue #(
 );
 
   localparam int ROOM_W = $clog2(DESC_DEPTH) + 1;
-  localparam int PICK_W = 12 + SLOT_W;
+  localparam int PICK_W = 15 + SLOT_W;
 
   logic              credit_in_q;
   logic [6:0]        credit_q;
@@ -81,6 +86,7 @@ module tcs_issue #(
   logic              picked;
   logic              pick_pair;
   logic              pair_open_q;
+  logic              held_pair_q;
   logic              desc_one_q;
   logic              desc_two_q;
   logic [ROOM_W-1:0] desc_room_next;
@@ -101,6 +107,7 @@ module tcs_issue #(
 
   logic [SLOT_W-1:0] pick_slot;
   logic [5:0]        pick_row;
+  logic [2:0]        pick_word;
   logic [2:0]        pick_group;
   logic              pick_gradient;
   logic              pick_second;
@@ -109,13 +116,18 @@ module tcs_issue #(
   logic [SLOT_W-1:0] sent_slot_q;
   logic [7:0]        sent_tag_q;
   logic [5:0]        sent_row_q;
+  logic              sent_bank_q;
   logic [2:0]        sent_group_q;
   logic              sent_pair_q;
   logic              sent_second_q;
 
+  /* verilator lint_off UNUSEDSIGNAL */
+  // the gradient flag and the registers come from the slot table
+  logic [63:0]       word;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [63:0]       exec;
   logic [46:0]       sample;
   logic [5:0]        wave;
-  logic [63:0]       exec;
   logic [7:0]        thread_mask;
   logic [3:0]        component;
   logic [7:0]        write_threads;
@@ -199,7 +211,8 @@ module tcs_issue #(
   assign pair_first = slot_gradient & ~slot_second;
 
   for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
-    assign pick_value[s] = {pair_first[s], issue_row[s], slot_group[s], slot_gradient[s], slot_second[s], SLOT_W'(s)};
+    assign pick_value[s] = {pair_first[s], issue_row[s], slot_word[s], slot_group[s], slot_gradient[s], slot_second[s],
+                            SLOT_W'(s)};
   end
 
   // Between the beats of a pair only the slot waiting for its second beat may go. Otherwise
@@ -220,7 +233,7 @@ module tcs_issue #(
     .chosen  (picked_value)
   );
 
-  assign {pick_pair, pick_row, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
+  assign {pick_pair, pick_row, pick_word, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
 
   // Checks on the picked slot. Each side is settled before the pick is known, and pick_pair
   // only chooses between them. A pair's first beat also needs the gather SRAMs in the next
@@ -264,6 +277,21 @@ module tcs_issue #(
   assign gather_read = go;
   assign gather_read_row = pick_row;
 
+  // The fetch-word SRAMs are read whenever the picked beat could leave, judged without the pick so
+  // that go stays off their enables. A pick that is held is known to be a pair or not, which
+  // leaves the SRAMs to intake and the word loads while a pair waits for its gather cycles.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      held_pair_q <= 1'b0;
+    end else begin
+      held_pair_q <= picked & ~go & pick_pair;
+    end
+  end
+
+  assign fetch_issue = picked & (issue_enable | pair_open_q) & (held_pair_q ? pair_ok : beat_ok);
+  assign fetch_issue_slot = pick_slot;
+  assign fetch_issue_word = pick_word;
+
   // Header and descriptor
 
   always_ff @(posedge clk) begin
@@ -278,14 +306,17 @@ module tcs_issue #(
     sent_slot_q <= pick_slot;
     sent_tag_q <= free_tag;
     sent_row_q <= pick_row;
+    sent_bank_q <= pick_word[0];
     sent_group_q <= pick_group;
     sent_pair_q <= pick_gradient;
     sent_second_q <= pick_second;
   end
 
-  assign sample = slot_sample[sent_slot_q];
+  // The word comes from the bank of its parity and the execution mask from the other.
+  assign word = sent_bank_q ? fetch_data[1] : fetch_data[0];
+  assign exec = sent_bank_q ? fetch_data[0] : fetch_data[1];
+  assign sample = {word[62:45], word[28:0]};
   assign wave = slot_wave[sent_slot_q];
-  assign exec = slot_exec[sent_slot_q];
   assign thread_mask = exec[8 * sent_group_q +: 8];
   assign component = sample[20:17];
 

@@ -1,7 +1,9 @@
 // Wavefront slot table. A header takes the lowest free slot, its word beats add the clause's
-// beat count, and the slot turns active after the last word beat. An active slot loads its
-// current fetch word, then is gathered and issued one beat or gradient pair at a time; write-back
-// counts the beats down, and the last one wakes the clause and frees the slot.
+// beat count, and the slot turns active after the last word beat. An active slot loads what
+// gather needs of its current fetch word (the gradient flag and both registers), then is
+// gathered and issued one beat or gradient pair at a time; issue reads the rest of the word and
+// the execution mask from the fetch-word SRAMs. Write-back counts the beats down, and the last
+// one wakes the clause and frees the slot.
 module tcs_slots #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)
@@ -17,7 +19,6 @@ module tcs_slots #(
   input  logic                   header_valid,
   input  logic [5:0]             header_wave,
   input  logic [15:0]            header_token,
-  input  logic [63:0]            header_exec,
   input  logic [2:0]             header_last_word,
   input  logic                   words_valid,
   input  logic [SLOT_W-1:0]      words_slot,
@@ -29,7 +30,7 @@ module tcs_slots #(
   output logic                   fetch_bank,
   output logic [7:0]             fetch_address,
   input  logic                   fetch_granted,
-  input  logic [1:0][63:0]       fetch_data,
+  input  logic [1:0][16:0]       fetch_data,
 
   // gather
   output logic [SLOTS-1:0]       gather_wanted,
@@ -50,8 +51,7 @@ module tcs_slots #(
   output logic [SLOTS-1:0]       issue_ready,
   output logic [SLOTS-1:0]       slot_second,
   output logic [SLOTS-1:0][5:0]  issue_row,
-  output logic [SLOTS-1:0][46:0] slot_sample,
-  output logic [SLOTS-1:0][63:0] slot_exec,
+  output logic [SLOTS-1:0][2:0]  slot_word,
   input  logic [SLOTS-1:0]       issue_grant,
 
   // write-back
@@ -78,7 +78,7 @@ module tcs_slots #(
   logic                    capture_valid_q;
   logic [SLOT_W-1:0]       capture_slot_q;
   logic                    capture_bank_q;
-  logic [63:0]             captured_word;
+  logic [16:0]             captured_word;
 
   logic [SLOT_W-1:0]       first_free;
   logic [SLOT_W-1:0]       free_slot_q;
@@ -115,9 +115,9 @@ module tcs_slots #(
 
     logic [5:0]  wave_q;
     logic [15:0] token_q;
-    logic [63:0] exec_q;
     logic [2:0]  last_word_q;
-    logic [63:0] word_q;
+    logic        gradient_q;
+    logic [15:0] registers_q;
     logic [2:0]  group_q;
     logic [2:0]  word_index_q;
     logic [5:0]  row_first_q;
@@ -137,10 +137,10 @@ module tcs_slots #(
     // Only the slot that holds a row can be waiting for it, and a plain beat's second row is
     // not its own.
     assign answer_here = answer_valid & (rows_wait_q != 2'd0)
-                       & ((answer_row == row_first_q) | (word_q[63] & (answer_row == row_second_q)));
+                       & ((answer_row == row_first_q) | (gradient_q & (answer_row == row_second_q)));
     assign done_here = done_valid & (done_slot == SLOT_W'(s));
     assign issue_here = issue_grant[s];
-    assign pair_first = word_q[63] & ~second_q;
+    assign pair_first = gradient_q & ~second_q;
     assign step_here = issue_here & ~pair_first;
     assign word_end = group_q == 3'd7;
     assign clause_end = word_end & (word_index_q == last_word_q);
@@ -213,7 +213,6 @@ module tcs_slots #(
     always_ff @(posedge clause_clk) begin
       wave_q <= header_wave;
       token_q <= header_token;
-      exec_q <= header_exec;
       last_word_q <= header_last_word;
     end
 
@@ -226,7 +225,7 @@ module tcs_slots #(
     );
 
     always_ff @(posedge word_clk) begin
-      word_q <= captured_word;
+      {gradient_q, registers_q} <= captured_word;
     end
 
     // Position, rows and count each have their own gate, so that the data inputs do not wait
@@ -285,16 +284,15 @@ module tcs_slots #(
     assign word_index[s] = word_index_q;
 
     assign gather_wanted[s] = word_valid_q & ~reserved_q;
-    assign slot_gradient[s] = word_q[63];
+    assign slot_gradient[s] = gradient_q;
     assign slot_wave[s] = wave_q;
-    assign slot_registers[s] = word_q[44:29];
+    assign slot_registers[s] = registers_q;
     assign slot_group[s] = group_q;
 
     assign issue_ready[s] = ready_q;
     assign slot_second[s] = second_q;
     assign issue_row[s] = second_q ? row_second_q : row_first_q;
-    assign slot_sample[s] = {word_q[62:45], word_q[28:0]};
-    assign slot_exec[s] = exec_q;
+    assign slot_word[s] = word_index_q;
   end
 
   // Fetch-word loads
