@@ -41,6 +41,7 @@ module tcs_config #(
   logic [6:0]  credits_q;
   logic        overflow_q;
   logic        write_control;
+  logic        control_decoded;
   logic        write_credits;
   logic        read_status;
   logic        credits_in_range;
@@ -101,7 +102,11 @@ module tcs_config #(
     end
   end
 
-  assign issue_enable = enable_q;
+  // Issue follows a CONTROL write from the cycle in which intake decodes it, two cycles before the
+  // register holds it, so that only beats already under way leave after it. A gradient pair whose
+  // first beat is sent then may still have to wait for a credit for its second.
+  assign control_decoded = config_valid & config_write & (config_address == ADDR_CONTROL);
+  assign issue_enable = control_decoded ? config_data[0] : (write_control ? command_data_q[0] : enable_q);
   assign credit_limit = credits_q;
   assign credit_load = write_credits;
   assign credit_load_value = command_data_q[6:0];

@@ -156,7 +156,9 @@ module tcs_intake #(
   assign words_last = words_last_q;
   assign words_beats = words_beats_q;
 
-  assign config_valid = consume & is_config;
+  // A configuration packet never waits, and CONTROL reaches issue from here, so its valid is
+  // kept apart from the fetch-word SRAM wait to avoid a loop through issue.
+  assign config_valid = in_valid & is_config;
   assign config_write = ~kind[0];
   assign config_address = in_beat[138:131];
   assign config_data = in_beat[31:0];
