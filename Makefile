@@ -72,3 +72,8 @@ signoff:
 .PHONY: clean
 clean:
 	rm -rf $(FLOW) $(STAMPS)
+
+# Landing checks, as CI runs them
+.PHONY: ci
+ci:
+	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh

@@ -1,0 +1,39 @@
+#!/usr/bin/env bash
+# Landing checks, each in turn; the last line counts them.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+build=${BUILD:-build}
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=""
+
+step() {
+    local name=$1
+    shift
+    echo "=== $name: $*"
+    local start=$SECONDS
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failures="$failures $name"
+        echo "=== $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# function checks on the RTL
+step function signoff run signoff/tcs.toml --only lock,design,bench,mutants -j 4 --out "$build/signoff/ci_function"
+step fourstate tests/xcheck/run.sh
+
+# flow through placement, with its own checks on constraints, macros and supplies
+step place make BUILD="$build" THREADS="$threads" place
+step placed_check make BUILD="$build" THREADS="$threads" check_placed
+step equivalence make BUILD="$build" THREADS="$threads" equiv_placed
+step early signoff run signoff/tcs.toml --early "$build/flow/3_place.def" -j 4 --out "$build/signoff/ci_early"
+
+[ -n "$failures" ] && echo "failed:$failures"
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
