@@ -1,7 +1,7 @@
 // Write-back. In a cycle without a return beat the oldest returned tag reads its data and its
 // descriptor, and takes the descriptor from the queue instead if it has not reached the SRAMs
 // yet. The next cycle places each thread's vec4 by component mask and return format into the
-// write buffer, whose head is the register-file write port with two places behind it. Every
+// write buffer, whose head is the register-file write port with one place behind it. Every
 // beat that leaves the head, written or empty, frees its tag and counts its slot down a cycle
 // later. Tags are freed in the order they were picked, so only the count leaves this unit.
 module tcs_writeback #(
@@ -97,23 +97,21 @@ module tcs_writeback #(
   logic                  head_empty;
   logic                  head_clk;
   logic [7:0]            head_lane_clk;
-  logic                  behind_read_q;
-  logic                  behind_write_q;
-  logic [1:0]            behind_count_q;
-  logic                  behind_any;
-  logic                  behind_push;
-  logic                  behind_pop;
-  logic [1:0]            behind_load;
-  logic [1:0][INFO_W-1:0] behind_info;
+  logic                  behind_valid_q;
+  logic                  behind_load;
+  logic                  behind_clk;
+  logic [INFO_W-1:0]     behind_info_q;
+  logic                  desc_pop_q;
 
   logic                  done_valid_q;
   logic [SLOT_W-1:0]     done_slot_q;
 
   // Pick
 
-  // Room is judged without this cycle's rf_wr_ready, so that the ready input stays off the
-  // SRAM address path. Three places then let a pick go in every free cycle.
-  assign room = (3'(read_valid_q) + 3'(head_valid_q) + 3'(behind_count_q)) <= 3'd2;
+  // A pick needs a place for everything picked before it, counting the head as gone if it leaves
+  // at this edge. rf_wr_ready thus reaches the SRAM enables, which its 765 ps inside the block
+  // allow, and the write buffer needs only one place behind the head.
+  assign room = (3'(read_valid_q) + 3'(head_valid_q) + 3'(behind_valid_q) - 3'(leaving)) <= 3'd1;
   assign go = returned_valid & ~return_busy & room;
   assign returned_pop = go;
   assign wb_read = go;
@@ -128,7 +126,18 @@ module tcs_writeback #(
   assign head_taken = go & match[queue_read_q];
   assign queue_store = queue_present & queue_live_q[queue_read_q] & ~desc_read & ~head_taken;
   assign queue_pop = queue_present & (~queue_live_q[queue_read_q] | ~desc_read);
-  assign desc_pop = queue_pop;
+
+  // Issue learns of a freed queue entry a cycle late, which keeps rf_wr_ready out of the issue
+  // loop.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      desc_pop_q <= 1'b0;
+    end else begin
+      desc_pop_q <= queue_pop;
+    end
+  end
+
+  assign desc_pop = desc_pop_q;
 
   always_comb begin
     match_desc = '0;
@@ -245,38 +254,27 @@ module tcs_writeback #(
 
   // Write buffer
 
-  // The head is the port register, and two places wait behind it in a small ring, so that
-  // no data moves when rf_wr_ready changes; the ready input only opens clock gates.
+  // The head is the port register and one place waits behind it. A beat leaves the head at the
+  // edge at which rf_wr_ready is high, so the ready input opens the head's clock gates and the
+  // pick's room in the same cycle.
   assign head_empty = head_info_q[INFO_W-1];
   assign leaving = head_valid_q & (head_empty | rf_wr_ready);
   assign head_open = ~head_valid_q | leaving;
-  assign behind_any = behind_count_q != 2'd0;
-  assign head_load = head_open & (behind_any | read_valid_q);
-  assign behind_pop = head_open & behind_any;
-  assign behind_push = read_valid_q & ~(head_open & ~behind_any);
+  assign head_load = head_open & (behind_valid_q | read_valid_q);
+  assign behind_load = read_valid_q & ~(head_open & ~behind_valid_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       head_valid_q <= 1'b0;
       wr_valid_q <= 1'b0;
-      behind_read_q <= 1'b0;
-      behind_write_q <= 1'b0;
-      behind_count_q <= 2'd0;
+      behind_valid_q <= 1'b0;
     end else begin
       if (head_open) begin
-        head_valid_q <= behind_any | read_valid_q;
-        wr_valid_q <= behind_any ? ~behind_info[behind_read_q][INFO_W-1] : (read_valid_q & ~empty);
+        head_valid_q <= behind_valid_q | read_valid_q;
+        wr_valid_q <= behind_valid_q ? ~behind_info_q[INFO_W-1] : (read_valid_q & ~empty);
       end
 
-      if (behind_pop) begin
-        behind_read_q <= ~behind_read_q;
-      end
-
-      if (behind_push) begin
-        behind_write_q <= ~behind_write_q;
-      end
-
-      behind_count_q <= behind_count_q + 2'(behind_push) - 2'(behind_pop);
+      behind_valid_q <= behind_load | (behind_valid_q & ~head_open);
     end
   end
 
@@ -288,36 +286,38 @@ module tcs_writeback #(
   );
 
   always_ff @(posedge head_clk) begin
-    head_info_q <= behind_any ? behind_info[behind_read_q] : placed_info;
+    head_info_q <= behind_valid_q ? behind_info_q : placed_info;
   end
 
-  for (genvar e = 0; e < 2; e++) begin : gen_behind
-    logic              load;
-    logic              info_clk;
-    logic [INFO_W-1:0] info_q;
+  tcs_clock_gate u_behind_gate (
+    .clk       (clk),
+    .enable    (behind_load),
+    .scan_en   (scan_en),
+    .gated_clk (behind_clk)
+  );
 
-    assign load = behind_push & (behind_write_q == 1'(e));
-
-    tcs_clock_gate u_info_gate (
-      .clk       (clk),
-      .enable    (load),
-      .scan_en   (scan_en),
-      .gated_clk (info_clk)
-    );
-
-    always_ff @(posedge info_clk) begin
-      info_q <= placed_info;
-    end
-
-    assign behind_info[e] = info_q;
-    assign behind_load[e] = load;
+  always_ff @(posedge behind_clk) begin
+    behind_info_q <= placed_info;
   end
 
   for (genvar t = 0; t < 8; t++) begin : gen_lane
-    logic [3:0]        head_mask_q;
-    logic [127:0]      head_data_q;
-    logic [1:0][3:0]   behind_mask;
-    logic [1:0][127:0] behind_data;
+    logic         behind_lane_clk;
+    logic [3:0]   behind_mask_q;
+    logic [127:0] behind_data_q;
+    logic [3:0]   head_mask_q;
+    logic [127:0] head_data_q;
+
+    tcs_clock_gate u_behind_lane_gate (
+      .clk       (clk),
+      .enable    (behind_load),
+      .scan_en   (scan_en),
+      .gated_clk (behind_lane_clk)
+    );
+
+    always_ff @(posedge behind_lane_clk) begin
+      behind_mask_q <= mask[4 * t +: 4];
+      behind_data_q <= placed[128 * t +: 128];
+    end
 
     tcs_clock_gate u_head_lane_gate (
       .clk       (clk),
@@ -326,30 +326,9 @@ module tcs_writeback #(
       .gated_clk (head_lane_clk[t])
     );
 
-    for (genvar e = 0; e < 2; e++) begin : gen_behind_lane
-      logic         lane_clk;
-      logic [3:0]   mask_q;
-      logic [127:0] data_q;
-
-      tcs_clock_gate u_lane_gate (
-        .clk       (clk),
-        .enable    (behind_load[e]),
-        .scan_en   (scan_en),
-        .gated_clk (lane_clk)
-      );
-
-      always_ff @(posedge lane_clk) begin
-        mask_q <= mask[4 * t +: 4];
-        data_q <= placed[128 * t +: 128];
-      end
-
-      assign behind_mask[e] = mask_q;
-      assign behind_data[e] = data_q;
-    end
-
     always_ff @(posedge head_lane_clk[t]) begin
-      head_mask_q <= behind_any ? behind_mask[behind_read_q] : mask[4 * t +: 4];
-      head_data_q <= behind_any ? behind_data[behind_read_q] : placed[128 * t +: 128];
+      head_mask_q <= behind_valid_q ? behind_mask_q : mask[4 * t +: 4];
+      head_data_q <= behind_valid_q ? behind_data_q : placed[128 * t +: 128];
     end
 
     assign head_mask[4 * t +: 4] = head_mask_q;
