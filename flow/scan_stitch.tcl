@@ -187,17 +187,38 @@ proc connect_scan_out {port net} {
   }
 }
 
-# chains 0 to 28 on sclk, 29 to 31 on fclk
-set chain_ranges {sclk {0 28} fclk {29 31}}
-set chain_file [open [file rootname $stage_out]_chains.txt w]
+# Chains by clock
+# The netlist's scan ports give the chain count. The fclk flops take the
+# highest chains and the sclk flops, spare flops among them, the rest.
+set chains 0
+foreach bterm [$block getBTerms] {
+  if {[string match {scan_in\[*\]} [$bterm getName]]} {
+    incr chains
+    if {[$block findBTerm [string map {scan_in scan_out} [$bterm getName]]] eq "NULL"} {
+      utl::error FLW 36 "[$bterm getName] has no scan_out of the same chain"
+    }
+  }
+}
+set fclk_first [expr {$chains - $scan_fclk_chains}]
+set chain_ranges [list sclk [list 0 [expr {$fclk_first - 1}]] fclk [list $fclk_first [expr {$chains - 1}]]]
 foreach {clock range} $chain_ranges {
   lassign $range first_chain last_chain
+  set room [expr {($last_chain - $first_chain + 1) * $scan_chain_limit}]
   if {![info exists domain_flops($clock)]} {
     utl::error FLW 32 "no scan flops on $clock"
   }
-  set chains [expr {$last_chain - $first_chain + 1}]
+  set count [llength $domain_flops($clock)]
+  if {$count > $room} {
+    utl::error FLW 37 "$count scan flops on $clock do not fit chains $first_chain to $last_chain of $scan_chain_limit"
+  }
+  utl::info FLW 38 "$count scan flops on $clock in chains $first_chain to $last_chain"
+}
+
+set chain_file [open [file rootname $stage_out]_chains.txt w]
+foreach {clock range} $chain_ranges {
+  lassign $range first_chain last_chain
   set chain $first_chain
-  foreach order [order_chains $domain_flops($clock) $chains] {
+  foreach order [order_chains $domain_flops($clock) [expr {$last_chain - $first_chain + 1}]] {
     set insts {}
     foreach flop $order {
       lappend insts [lindex $flop 0]
@@ -223,8 +244,8 @@ foreach {clock range} $chain_ranges {
       puts $chain_file "  [$inst getName]"
     }
     utl::info FLW 33 "chain $chain on $clock: [llength $insts] flops"
-    if {[llength $insts] > 512} {
-      utl::warn FLW 35 "chain $chain holds more than 512 flops"
+    if {[llength $insts] > $scan_chain_limit} {
+      utl::error FLW 35 "chain $chain holds more than $scan_chain_limit flops"
     }
     incr chain
   }

@@ -73,6 +73,11 @@ set straps {
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl $platform_dir/setRC.tcl
 
+# Scan chains
+# The four highest chains hold the fclk flops and the others the sclk flops.
+set scan_fclk_chains 4
+set scan_chain_limit 512
+
 # Stage input and output
 set stage_in $::env(IN)
 set stage_out $::env(OUT)

@@ -244,11 +244,14 @@ first_stages = {name for name, inst in scan_flops.items()
                 if from_port(inst.findITerm("D").getNet(), {"srst_n", "frst_n"})}
 figure("synchronizer_first_stages", len(first_stages), len(first_stages) == 2, "2")
 
+# Chains 0 to 59 hold sclk flops and 60 to 63 fclk flops, at most 512 each.
+chain_count = sum(1 for bterm in block.getBTerms() if re.match(r"scan_in\[\d+\]$", bterm.getName()))
+figure("scan_chains", chain_count, chain_count == 64, "64")
 chain_faults = []
 on_chain = set()
 lengths = []
-for chain in range(32):
-    clock = "sclk" if chain <= 28 else "fclk"
+for chain in range(chain_count):
+    clock = "sclk" if chain < 60 else "fclk"
     net = block.findBTerm(f"scan_in[{chain}]").getNet()
     flops = []
     end = None
