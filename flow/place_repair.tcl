@@ -1,15 +1,9 @@
 # Repair and legalize the placement
 source [file join [file dirname [info script]] settings.tcl]
 
-define_corners ss ff
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $stage_in
-read_sdc constraints/tcs.sdc
+read_constraints $::env(SDC)
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -17,6 +11,7 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
 
 estimate_parasitics -placement
 repair_design
+global_connect
 
 detailed_placement
 optimize_mirroring

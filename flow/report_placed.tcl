@@ -1,16 +1,10 @@
 # Placed timing, congestion and utilization
 source [file join [file dirname [info script]] settings.tcl]
 
-define_corners ss ff
-foreach lib [concat $slow_libs $macro_libs] {
-  read_liberty -corner ss $lib
-}
-foreach lib [concat $fast_libs $macro_libs] {
-  read_liberty -corner ff $lib
-}
+read_corners
 read_db $stage_in
 set ::env(SIGNOFF_MODE) func
-read_sdc constraints/tcs.sdc
+read_constraints $::env(SDC)
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 estimate_parasitics -placement

@@ -78,6 +78,30 @@ set rc_tcl $platform_dir/setRC.tcl
 set scan_fclk_chains 4
 set scan_chain_limit 512
 
+# Timing
+# Setup is timed at SS, hold at SS and FF.
+proc read_corners {} {
+    define_corners ss ff
+    foreach lib [concat $::slow_libs $::macro_libs] {
+        read_liberty -corner ss $lib
+    }
+    foreach lib [concat $::fast_libs $::macro_libs] {
+        read_liberty -corner ff $lib
+    }
+}
+
+# A warning while the SDC is read, such as a port or cell that matches
+# nothing, stops the stage, because the constraint that named it is lost.
+proc read_constraints {sdc} {
+    utl::teeStringBegin
+    read_sdc $sdc
+    set messages [utl::teeStringEnd]
+    set warnings [regexp -all -inline -line {^\[WARNING .*$} $messages]
+    if {$warnings ne {}} {
+        utl::error FLW 40 "[llength $warnings] warnings while reading $sdc"
+    }
+}
+
 # Stage input and output
 set stage_in $::env(IN)
 set stage_out $::env(OUT)
