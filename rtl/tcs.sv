@@ -202,6 +202,7 @@ module tcs #(
   ) u_intake (
     .clk                (sclk),
     .rst                (srst),
+    .scan_en            (scan_en),
     .port_block         (port_block),
     .seq_in_valid       (seq_in_valid),
     .seq_in_ready       (seq_in_ready),

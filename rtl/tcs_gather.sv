@@ -53,7 +53,7 @@ module tcs_gather #(
   localparam int ROWS = 64;
   localparam int REQUEST_DEPTH = 4;
 
-  logic [5:0]        row_store_q [ROWS];
+  logic [5:0]        row_store [ROWS];
   logic [5:0]        row_read_q;
   logic [5:0]        row_write_q;
   logic [6:0]        row_avail_q;
@@ -151,14 +151,22 @@ module tcs_gather #(
 
   // Free rows
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      for (int r = 0; r < ROWS; r++) begin
-        row_store_q[r] <= 6'(r);
-      end
-    end else if (row_free_valid) begin
-      row_store_q[row_write_q] <= row_free_row;
+  for (genvar r = 0; r < ROWS; r++) begin : gen_free_row
+    logic       place_clk;
+    logic [5:0] row_q;
+
+    tcs_clock_gate u_place_gate (
+      .clk       (clk),
+      .enable    (rst | (row_free_valid & (row_write_q == 6'(r)))),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      row_q <= rst ? 6'(r) : row_free_row;
     end
+
+    assign row_store[r] = row_q;
   end
 
   // Rows are counted off at the pick and taken from the list in the next cycle.
@@ -195,8 +203,8 @@ module tcs_gather #(
 
   assign rows_valid = stage_valid_q;
   assign rows_slot = stage_slot_q;
-  assign rows_first = row_store_q[row_read_q];
-  assign rows_second = row_store_q[row_read_q + 6'd1];
+  assign rows_first = row_store[row_read_q];
+  assign rows_second = row_store[row_read_q + 6'd1];
   assign rows_pair = stage_pair_q;
 
   always_ff @(posedge clk) begin
@@ -339,7 +347,7 @@ module tcs_gather #(
 
     always_ff @(posedge clk) begin
       if (load) begin
-        row_q <= row_store_q[order_read_q];
+        row_q <= row_store[order_read_q];
       end
     end
 

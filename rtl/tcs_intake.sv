@@ -9,6 +9,7 @@ module tcs_intake #(
 ) (
   input  logic                  clk,
   input  logic                  rst,
+  input  logic                  scan_en,
   input  logic                  port_block,
 
   // sequencer port; the beat leaves out bits 132:128, which hold no field
@@ -62,6 +63,11 @@ module tcs_intake #(
   logic         buffered;
   logic         push;
   logic         pop;
+  logic         shift;
+  logic         entry0_load;
+  logic         entry1_load;
+  logic         entry0_clk;
+  logic         entry1_clk;
 
   logic         in_valid;
   logic [154:0] in_beat;
@@ -242,16 +248,30 @@ module tcs_intake #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pop && count_q == 2'd2) begin
-      entry0_q <= entry1_q;
-    end else if (push && (count_q == 2'd0 || (count_q == 2'd1 && pop))) begin
-      entry0_q <= pin_beat_q;
-    end
+  assign shift = pop & (count_q == 2'd2);
+  assign entry0_load = shift | (push & ((count_q == 2'd0) | ((count_q == 2'd1) & pop)));
+  assign entry1_load = push & (((count_q == 2'd1) & ~pop) | ((count_q == 2'd2) & pop));
 
-    if (push && ((count_q == 2'd1 && !pop) || (count_q == 2'd2 && pop))) begin
-      entry1_q <= pin_beat_q;
-    end
+  tcs_clock_gate u_entry0_gate (
+    .clk       (clk),
+    .enable    (entry0_load),
+    .scan_en   (scan_en),
+    .gated_clk (entry0_clk)
+  );
+
+  tcs_clock_gate u_entry1_gate (
+    .clk       (clk),
+    .enable    (entry1_load),
+    .scan_en   (scan_en),
+    .gated_clk (entry1_clk)
+  );
+
+  always_ff @(posedge entry0_clk) begin
+    entry0_q <= shift ? entry1_q : pin_beat_q;
+  end
+
+  always_ff @(posedge entry1_clk) begin
+    entry1_q <= pin_beat_q;
   end
 
   // Ready

@@ -47,7 +47,7 @@ module tcs_return (
   (* keep *) logic ret_dropped;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [7:0]    ring_q [256];
+  logic [7:0]    ring [256];
   logic [7:0]    arrive_q;
   logic [7:0]    pick_q;
   logic [7:0]    take_q;
@@ -111,10 +111,24 @@ module tcs_return (
 
   // Returned queue
 
-  always_ff @(posedge clk) begin
-    if (hit) begin
-      ring_q[arrive_q] <= ret_tag_q;
+  // Each place has its own clock gate, which costs less than a hold multiplexer on its eight
+  // flops.
+  for (genvar i = 0; i < 256; i++) begin : gen_place
+    logic       place_clk;
+    logic [7:0] tag_q;
+
+    tcs_clock_gate u_place_gate (
+      .clk       (clk),
+      .enable    (hit & (arrive_q == 8'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (place_clk)
+    );
+
+    always_ff @(posedge place_clk) begin
+      tag_q <= ret_tag_q;
     end
+
+    assign ring[i] = tag_q;
   end
 
   assign remaining = count_q - 9'(returned_pop);
@@ -148,7 +162,7 @@ module tcs_return (
   // is left.
   always_ff @(posedge clk) begin
     if (returned_pop || !head_valid_q) begin
-      head_tag_q <= (remaining == 9'd0) ? ret_tag_q : ring_q[pick_q + 8'd1];
+      head_tag_q <= (remaining == 9'd0) ? ret_tag_q : ring[pick_q + 8'd1];
     end
   end
 
@@ -168,6 +182,6 @@ module tcs_return (
     end
   end
 
-  assign free_tag = (!wrapped_q && take_q >= arrive_q) ? take_q : ring_q[take_q];
+  assign free_tag = (!wrapped_q && take_q >= arrive_q) ? take_q : ring[take_q];
 
 endmodule

@@ -51,8 +51,8 @@ module tcs_writeback #(
   localparam int INFO_W = 1 + SLOT_W + 17;
 
   logic [DESC_DEPTH-1:0] queue_live_q;
-  logic [7:0]            queue_tag_q [DESC_DEPTH];
-  logic [DESC_W-1:0]     queue_desc_q [DESC_DEPTH];
+  logic [7:0]            queue_tag [DESC_DEPTH];
+  logic [DESC_W-1:0]     queue_desc [DESC_DEPTH];
   logic [QUEUE_W-1:0]    queue_read_q;
   logic [QUEUE_W-1:0]    queue_write_q;
   logic [QUEUE_W:0]      queue_count_q;
@@ -142,8 +142,8 @@ module tcs_writeback #(
   always_comb begin
     match_desc = '0;
     for (int i = 0; i < DESC_DEPTH; i++) begin
-      match[i] = queue_live_q[i] & (queue_tag_q[i] == returned_tag);
-      match_desc = match_desc | (queue_desc_q[i] & {DESC_W{match[i]}});
+      match[i] = queue_live_q[i] & (queue_tag[i] == returned_tag);
+      match_desc = match_desc | (queue_desc[i] & {DESC_W{match[i]}});
     end
   end
 
@@ -176,19 +176,33 @@ module tcs_writeback #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sent_valid) begin
-      queue_tag_q[queue_write_q] <= sent_tag;
-      queue_desc_q[queue_write_q] <= sent_desc;
+  for (genvar i = 0; i < DESC_DEPTH; i++) begin : gen_entry
+    logic              entry_clk;
+    logic [7:0]        tag_q;
+    logic [DESC_W-1:0] desc_q;
+
+    tcs_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (sent_valid & (queue_write_q == QUEUE_W'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      tag_q <= sent_tag;
+      desc_q <= sent_desc;
     end
+
+    assign queue_tag[i] = tag_q;
+    assign queue_desc[i] = desc_q;
   end
 
   // Descriptor SRAMs; write-back reads first, and the queue writes in the other cycles
 
   assign desc_enable = desc_read | queue_store;
   assign desc_write = queue_store;
-  assign desc_address = desc_read ? returned_tag : queue_tag_q[queue_read_q];
-  assign desc_write_data = queue_desc_q[queue_read_q];
+  assign desc_address = desc_read ? returned_tag : queue_tag[queue_read_q];
+  assign desc_write_data = queue_desc[queue_read_q];
 
   // Read stage
 
