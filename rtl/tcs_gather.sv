@@ -125,14 +125,16 @@ module tcs_gather #(
     .WIDTH   (SLOTS),
     .VALUE_W (SLOT_W + 1)
   ) u_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (candidate),
-    .value   (pick_value),
-    .advance (picked),
-    .grant   (grant),
-    .any     (picked),
-    .chosen  ({pick_pair, pick_slot})
+    .clk         (clk),
+    .rst         (rst),
+    .request     (candidate),
+    .value       (pick_value),
+    .flag        ('0),
+    .advance     (picked),
+    .grant       (grant),
+    .any         (picked),
+    .chosen      ({pick_pair, pick_slot}),
+    .chosen_flag ()
   );
   assign gather_pick = grant;
 

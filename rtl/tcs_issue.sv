@@ -70,10 +70,12 @@ module tcs_issue #(
 
   logic              credit_in_q;
   logic [6:0]        credit_q;
+  logic              credit_some_q;
   logic              credit_full;
   logic              credit_add;
 
   logic [8:0]        tag_count_q;
+  logic              tag_some_q;
 
   logic [ROOM_W-1:0] desc_room_q;
   logic              beat_fits;
@@ -86,18 +88,18 @@ module tcs_issue #(
   logic              picked;
   logic              pick_pair;
   logic              pair_open_q;
+  logic              pair_open_count_q;
   logic              held_pair_q;
   logic              desc_one_q;
   logic              desc_two_q;
-  logic [ROOM_W-1:0] desc_room_next;
   logic [SLOTS-1:0][PICK_W-1:0] pick_value;
   logic [PICK_W-1:0] picked_value;
-  logic              credit_ok;
-  logic              tag_ok;
-  logic              send_ok;
+  logic [SLOTS-1:0]  sendable;
+  logic              picked_sendable;
   logic              beat_ok;
   logic              pair_ok;
   logic              go;
+  logic              send;
   logic [6:0]        credit_kept;
   logic [6:0]        credit_taken;
   logic [8:0]        tag_count_kept;
@@ -151,62 +153,40 @@ module tcs_issue #(
   assign credit_overflow = credit_in_q & credit_full;
   assign credit_add = credit_in_q & ~credit_full;
 
-  // Both outcomes are ready before the pick, so that go only selects.
-  assign credit_kept = credit_q + 7'(credit_add);
-  assign credit_taken = credit_q + 7'(credit_add) - 7'd1;
+  // Every counter's next value is ready for both outcomes before the pick, reset and load
+  // included, so that the send condition only selects.
+  assign credit_kept = rst ? 7'd32 : credit_load ? credit_load_value : credit_q + 7'(credit_add);
+  assign credit_taken = rst ? 7'd32 : credit_load ? credit_load_value - 7'd1 : credit_q + 7'(credit_add) - 7'd1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      credit_q <= 7'd32;
-    end else if (credit_load) begin
-      credit_q <= credit_load_value;
-    end else begin
-      credit_q <= go ? credit_taken : credit_kept;
-    end
+    credit_q <= send ? credit_taken : credit_kept;
+    credit_some_q <= send ? (credit_taken != 7'd0) : (credit_kept != 7'd0);
   end
 
   // Free return slots
 
-  assign tag_count_kept = tag_count_q + 9'(tag_free_valid);
-  assign tag_count_taken = tag_count_q + 9'(tag_free_valid) - 9'd1;
+  assign tag_count_kept = rst ? 9'd256 : tag_count_q + 9'(tag_free_valid);
+  assign tag_count_taken = rst ? 9'd256 : tag_count_q + 9'(tag_free_valid) - 9'd1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      tag_count_q <= 9'd256;
-    end else begin
-      tag_count_q <= go ? tag_count_taken : tag_count_kept;
-    end
+    tag_count_q <= send ? tag_count_taken : tag_count_kept;
+    tag_some_q <= send ? (tag_count_taken != 9'd0) : (tag_count_kept != 9'd0);
   end
 
   assign tag_take = go;
 
   // Descriptor-queue room
 
-  assign desc_room_kept = desc_room_q + ROOM_W'(desc_pop);
-  assign desc_room_taken = desc_room_q + ROOM_W'(desc_pop) - 1'b1;
-
-  assign desc_room_next = go ? desc_room_taken : desc_room_kept;
+  assign desc_room_kept = rst ? ROOM_W'(DESC_DEPTH) : desc_room_q + ROOM_W'(desc_pop);
+  assign desc_room_taken = rst ? ROOM_W'(DESC_DEPTH) : desc_room_q + ROOM_W'(desc_pop) - 1'b1;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      desc_room_q <= ROOM_W'(DESC_DEPTH);
-    end else begin
-      desc_room_q <= desc_room_next;
-    end
+    desc_room_q <= send ? desc_room_taken : desc_room_kept;
+    desc_one_q <= send ? (desc_room_taken != '0) : (desc_room_kept != '0);
+    desc_two_q <= send ? (desc_room_taken >= ROOM_W'(2)) : (desc_room_kept >= ROOM_W'(2));
   end
 
   // Pick
-
-  // Descriptor room for the next cycle is registered.
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      desc_one_q <= 1'b0;
-      desc_two_q <= 1'b0;
-    end else begin
-      desc_one_q <= desc_room_next != '0;
-      desc_two_q <= desc_room_next >= ROOM_W'(2);
-    end
-  end
 
   assign pair_first = slot_gradient & ~slot_second;
 
@@ -219,47 +199,53 @@ module tcs_issue #(
   // allowed_q holds the one slot that keeps the pick, or every slot when none does.
   assign candidate = issue_ready & (pair_open_q ? slot_second : allowed_q);
 
+  // Checks on a slot's next beat, settled before the pick. A pair's first beat also needs the
+  // gather SRAMs in the next cycle and room for both descriptors, so that its second beat can
+  // follow at once. Both sides need a credit and a return slot. B0a asks two of each on the
+  // pair side, that is credit_q >= 2 and tag_count_q >= 2 in pair_ok.
+  assign beat_fits = desc_one_q & gather_beat_ok;
+  assign pair_fits = desc_two_q & gather_pair_ok;
+  assign beat_ok = beat_fits & credit_some_q & tag_some_q;
+  assign pair_ok = pair_fits & credit_some_q & tag_some_q;
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_sendable
+    assign sendable[s] = pair_first[s] ? pair_ok : beat_ok;
+  end
+
   tcs_rr_arbiter #(
     .WIDTH   (SLOTS),
     .VALUE_W (PICK_W)
   ) u_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (candidate),
-    .value   (pick_value),
-    .advance (go),
-    .grant   (grant),
-    .any     (picked),
-    .chosen  (picked_value)
+    .clk         (clk),
+    .rst         (rst),
+    .request     (candidate),
+    .value       (pick_value),
+    .flag        (sendable),
+    .advance     (go),
+    .grant       (grant),
+    .any         (picked),
+    .chosen      (picked_value),
+    .chosen_flag (picked_sendable)
   );
 
   assign {pick_pair, pick_row, pick_word, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
 
-  // Checks on the picked slot. Each side is settled before the pick is known, and pick_pair
-  // only chooses between them. A pair's first beat also needs the gather SRAMs in the next
-  // cycle and room for both descriptors, so that its second beat can follow at once.
-  assign beat_fits = desc_one_q & gather_beat_ok;
-  assign pair_fits = desc_two_q & gather_pair_ok;
-
-  // At least one credit and one return slot on both sides. B0a asks two of each on the pair
-  // side, that is credit_q >= 2 and tag_count_q >= 2 in pair_ok.
-  assign credit_ok = credit_q != 7'd0;
-  assign tag_ok = tag_count_q != 9'd0;
-  assign beat_ok = beat_fits & credit_ok & tag_ok;
-  assign pair_ok = pair_fits & credit_ok & tag_ok;
-
-  assign send_ok = pick_pair ? pair_ok : beat_ok;
-
   // The enable is looked at only between pairs. A pair whose first beat has left sends its
   // second beat even if issue was disabled in between, since the pair may wait only for a
   // credit or a return slot.
-  assign go = picked & (issue_enable | pair_open_q) & send_ok;
+  assign go = picked_sendable & (issue_enable | pair_open_q);
+
+  // The counters get a send condition of their own from a copy of pair_open_q, so that they do
+  // not wait behind the buffers of go, which fans out to every slot.
+  assign send = picked_sendable & (issue_enable | pair_open_count_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pair_open_q <= 1'b0;
+      pair_open_count_q <= 1'b0;
     end else if (go) begin
       pair_open_q <= pick_pair;
+      pair_open_count_q <= pick_pair;
     end
   end
 

@@ -1,5 +1,5 @@
-// Round-robin arbiter with a one-hot grant and the value carried by the granted requester. The
-// pointer moves past the grant only on advance.
+// Round-robin arbiter with a one-hot grant, and the value and the flag carried by the granted
+// requester. The pointer moves past the grant only on advance.
 module tcs_rr_arbiter #(
   parameter int WIDTH = 32,
   parameter int VALUE_W = 1
@@ -8,10 +8,12 @@ module tcs_rr_arbiter #(
   input  logic                           rst,
   input  logic [WIDTH-1:0]               request,
   input  logic [WIDTH-1:0][VALUE_W-1:0]  value,
+  input  logic [WIDTH-1:0]               flag,
   input  logic                           advance,
   output logic [WIDTH-1:0]               grant,
   output logic                           any,
-  output logic [VALUE_W-1:0]             chosen
+  output logic [VALUE_W-1:0]             chosen,
+  output logic                           chosen_flag
 );
 
   localparam int LEVELS = $clog2(WIDTH);
@@ -53,6 +55,23 @@ module tcs_rr_arbiter #(
     return carried[0];
   endfunction
 
+  // flag of the lowest set bit, by a tree of its own that loads nothing else
+  function automatic logic lowest_flag(input logic [WIDTH-1:0] bits, input logic [WIDTH-1:0] flags);
+    logic [SPAN-1:0] found;
+    logic [SPAN-1:0] carried;
+    found = '0;
+    carried = '0;
+    found[WIDTH-1:0] = bits;
+    carried[WIDTH-1:0] = bits & flags;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int node = 0; node < (SPAN >> (level + 1)); node++) begin
+        carried[node] = carried[2 * node] | (~found[2 * node] & carried[2 * node + 1]);
+        found[node] = found[2 * node] | found[2 * node + 1];
+      end
+    end
+    return carried[0];
+  endfunction
+
   assign upper_request = request & after_last_q;
   assign upper_below = any_below(upper_request);
   assign all_below = any_below(request);
@@ -62,6 +81,7 @@ module tcs_rr_arbiter #(
   // Both halves are resolved in parallel and the choice comes last.
   assign grant = upper_any ? (upper_request & ~upper_below) : (request & ~all_below);
   assign chosen = upper_any ? lowest_value(upper_request, value) : lowest_value(request, value);
+  assign chosen_flag = upper_any ? lowest_flag(upper_request, flag) : lowest_flag(request, flag);
 
   always_ff @(posedge clk) begin
     if (rst) begin

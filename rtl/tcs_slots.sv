@@ -301,14 +301,16 @@ module tcs_slots #(
     .WIDTH   (SLOTS),
     .VALUE_W (SLOT_W)
   ) u_load_arbiter (
-    .clk     (clk),
-    .rst     (rst),
-    .request (load_wanted),
-    .value   (slot_index),
-    .advance (load_start),
-    .grant   (load_grant),
-    .any     (load_any),
-    .chosen  (load_slot)
+    .clk         (clk),
+    .rst         (rst),
+    .request     (load_wanted),
+    .value       (slot_index),
+    .flag        ('0),
+    .advance     (load_start),
+    .grant       (load_grant),
+    .any         (load_any),
+    .chosen      (load_slot),
+    .chosen_flag ()
   );
 
   // A read waits in this stage while intake writes the fetch-word SRAMs, and the next pick
