@@ -52,10 +52,13 @@ module tcs_config #(
   logic        rsp_valid_q;
   logic [31:0] rsp_data_q;
 
-  // B0b puts its sticky spurious-return flag here.
-  (* keep *) logic spurious_return;
+  // STATUS[1] reads zero from a tie cell in A0. B0b rewires the tie cell's loads to its sticky
+  // spurious-return flag, so the cell and the read path behind it must stay in the netlist.
+  logic spurious_return;
 
-  assign spurious_return = 1'b0;
+  TIELOx1_ASAP7_75t_R u_spurious_tie (
+    .L (spurious_return)
+  );
 
   // Command stage
 
