@@ -59,7 +59,7 @@ module tcs #(
 );
 
   localparam int SLOT_W = $clog2(WAVE_SLOTS);
-  localparam int DESC_W = 31 + SLOT_W;
+  localparam int DESC_W = 25 + SLOT_W;
   localparam int DESC_DEPTH = 16;
 
   logic srst_sync;
@@ -429,6 +429,7 @@ module tcs #(
     .desc_address    (desc_address),
     .desc_write_data (desc_write_data),
     .desc_read_data  (desc_read_data),
+    .slot_wave       (slot_wave),
     .rf_wr_ready     (rf_wr_ready),
     .rf_wr_valid     (rf_wr_valid),
     .rf_wr_addr      (rf_wr_addr),
@@ -468,12 +469,17 @@ module tcs #(
   tcs_sram_desc #(
     .WIDTH (DESC_W)
   ) u_sram_desc (
-    .clk        (sclk),
-    .enable     (desc_enable),
-    .write      (desc_write),
-    .address    (desc_address),
-    .write_data (desc_write_data),
-    .read_data  (desc_read_data)
+    .clk             (sclk),
+    .enable          (desc_enable),
+    .write           (desc_write),
+    .address         (desc_address),
+    .write_data      (desc_write_data),
+    .read_data       (desc_read_data),
+    .ring_enable     (1'b0),
+    .ring_write      (1'b0),
+    .ring_address    (6'd0),
+    .ring_write_data (32'd0),
+    .ring_read_data  ()
   );
 
   tcs_sram_ret u_sram_ret (

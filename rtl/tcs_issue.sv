@@ -7,7 +7,7 @@ module tcs_issue #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
   localparam int SLOT_W = $clog2(SLOTS),
-  localparam int DESC_W = 31 + SLOT_W
+  localparam int DESC_W = 25 + SLOT_W
 ) (
   input  logic                   clk,
   input  logic                   rst,
@@ -325,7 +325,6 @@ module tcs_issue #(
 
   assign sent_desc = {
     sent_slot_q,
-    wave,
     sample[28:21],
     sent_group_q,
     component,

@@ -1,40 +1,50 @@
-// Return-slot descriptors, one per tag: the low 34 bits in macro 0 and the rest in macro 1.
+// Descriptor group: one descriptor per tag in macro 0, and the tag ring, four tags a row, in
+// macro 1. Each macro has a port of its own.
 module tcs_sram_desc #(
-  parameter int WIDTH = 36
+  parameter int WIDTH = 30
 ) (
   input  logic             clk,
+
+  // descriptors
   input  logic             enable,
   input  logic             write,
   input  logic [7:0]       address,
   input  logic [WIDTH-1:0] write_data,
-  output logic [WIDTH-1:0] read_data
+  output logic [WIDTH-1:0] read_data,
+
+  // tag ring
+  input  logic             ring_enable,
+  input  logic             ring_write,
+  input  logic [5:0]       ring_address,
+  input  logic [31:0]      ring_write_data,
+  output logic [31:0]      ring_read_data
 );
 
-  logic [33:0] high_write;
   /* verilator lint_off UNUSEDSIGNAL */
-  // bits of macro 1 above the descriptor are spare
-  logic [33:0] high_read;
+  // bits of either macro above what it holds are spare
+  logic [33:0] desc_read;
+  logic [33:0] ring_read;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  assign high_write = 34'(write_data[WIDTH-1:34]);
-  assign read_data[WIDTH-1:34] = high_read[WIDTH-35:0];
+  assign read_data = desc_read[WIDTH-1:0];
+  assign ring_read_data = ring_read[31:0];
 
   fakeram7_256x34 u_desc_sram_0 (
     .clk     (clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
-    .wd_in   (write_data[33:0]),
-    .rd_out  (read_data[33:0])
+    .wd_in   (34'(write_data)),
+    .rd_out  (desc_read)
   );
 
   fakeram7_256x34 u_desc_sram_1 (
     .clk     (clk),
-    .ce_in   (enable),
-    .we_in   (write),
-    .addr_in (address),
-    .wd_in   (high_write),
-    .rd_out  (high_read)
+    .ce_in   (ring_enable),
+    .we_in   (ring_write),
+    .addr_in ({2'b00, ring_address}),
+    .wd_in   ({2'b00, ring_write_data}),
+    .rd_out  (ring_read)
   );
 
 endmodule

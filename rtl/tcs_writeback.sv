@@ -8,43 +8,46 @@ module tcs_writeback #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
   localparam int SLOT_W = $clog2(SLOTS),
-  localparam int DESC_W = 31 + SLOT_W
+  localparam int DESC_W = 25 + SLOT_W
 ) (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              scan_en,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
 
   // returned queue and return-data SRAMs
-  input  logic              returned_valid,
-  input  logic [7:0]        returned_tag,
-  input  logic              return_busy,
-  output logic              returned_pop,
-  output logic              wb_read,
-  input  logic [1023:0]     ret_read_data,
+  input  logic                  returned_valid,
+  input  logic [7:0]            returned_tag,
+  input  logic                  return_busy,
+  output logic                  returned_pop,
+  output logic                  wb_read,
+  input  logic [1023:0]         ret_read_data,
 
   // descriptors of sent beats
-  input  logic              sent_valid,
-  input  logic [7:0]        sent_tag,
-  input  logic [DESC_W-1:0] sent_desc,
-  output logic              desc_pop,
+  input  logic                  sent_valid,
+  input  logic [7:0]            sent_tag,
+  input  logic [DESC_W-1:0]     sent_desc,
+  output logic                  desc_pop,
 
   // descriptor SRAMs
-  output logic              desc_enable,
-  output logic              desc_write,
-  output logic [7:0]        desc_address,
-  output logic [DESC_W-1:0] desc_write_data,
-  input  logic [DESC_W-1:0] desc_read_data,
+  output logic                  desc_enable,
+  output logic                  desc_write,
+  output logic [7:0]            desc_address,
+  output logic [DESC_W-1:0]     desc_write_data,
+  input  logic [DESC_W-1:0]     desc_read_data,
+
+  // slot table
+  input  logic [SLOTS-1:0][5:0] slot_wave,
 
   // register-file write port
-  input  logic              rf_wr_ready,
-  output logic              rf_wr_valid,
-  output logic [16:0]       rf_wr_addr,
-  output logic [31:0]       rf_wr_mask,
-  output logic [1023:0]     rf_wr_data,
+  input  logic                  rf_wr_ready,
+  output logic                  rf_wr_valid,
+  output logic [16:0]           rf_wr_addr,
+  output logic [31:0]           rf_wr_mask,
+  output logic [1023:0]         rf_wr_data,
 
   // finished beats
-  output logic              done_valid,
-  output logic [SLOT_W-1:0] done_slot
+  output logic                  done_valid,
+  output logic [SLOT_W-1:0]     done_slot
 );
 
   localparam int QUEUE_W = $clog2(DESC_DEPTH);
@@ -225,8 +228,10 @@ module tcs_writeback #(
   assign component = desc[13:10];
   assign group = desc[16:14];
   assign dest = desc[24:17];
-  assign wave = desc[30:25];
-  assign slot = desc[31 +: SLOT_W];
+  assign slot = desc[25 +: SLOT_W];
+
+  // The slot stays busy until its last beat is counted here, so it still holds the wavefront.
+  assign wave = slot_wave[slot];
   assign empty = ~|threads | ~|component;
 
   for (genvar t = 0; t < 8; t++) begin : gen_mask
