@@ -39,13 +39,18 @@ pdngen
 
 # Straps clear of the north and south pins
 # The pin stage keeps those pins off the straps by the strap settings, which
-# this confirms against the wires drawn.
+# this confirms against the wires drawn. Only a strap that runs to the pin's
+# edge of the core counts. The grid adds short straps in the channels of the
+# return group, which end well before the north edge.
+set core [$block getCoreArea]
+set reach [expr {[$block getDbUnitsPerMicron] * $row_height}]
 set strap_boxes {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
         foreach wire [$swire getWires] {
             if {![$wire isVia]} {
-                dict lappend strap_boxes [[$wire getTechLayer] getName] [list [$wire xMin] [$wire xMax]]
+                dict lappend strap_boxes [[$wire getTechLayer] getName] \
+                    [list [$wire xMin] [$wire xMax] [$wire yMin] [$wire yMax]]
             }
         }
     }
@@ -57,9 +62,11 @@ foreach bterm [$block getBTerms] {
             if {$layer ni $pin_layers_north_south || ![dict exists $strap_boxes $layer]} {
                 continue
             }
-            foreach span [dict get $strap_boxes $layer] {
-                lassign $span from to
-                if {[$box xMax] > $from && [$box xMin] < $to} {
+            set north [expr {[$box yMin] > [$core yMax]}]
+            foreach strap [dict get $strap_boxes $layer] {
+                lassign $strap from to bottom top
+                set to_edge [expr {$north ? $top >= [$core yMax] - $reach : $bottom <= [$core yMin] + $reach}]
+                if {$to_edge && [$box xMax] > $from && [$box xMin] < $to} {
                     error "pin [$bterm getName] lies under a strap on $layer"
                 }
             }
