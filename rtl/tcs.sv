@@ -153,6 +153,13 @@ module tcs #(
   logic                       returned_pop;
   logic                       tag_take;
   logic [7:0]                 free_tag;
+  logic                       free_ready;
+  logic                       free_next_ready;
+  logic                       ring_enable;
+  logic                       ring_write;
+  logic [5:0]                 ring_address;
+  logic [31:0]                ring_write_data;
+  logic [31:0]                ring_read_data;
   logic                       wb_read;
   logic                       ret_enable;
   logic                       ret_write;
@@ -382,6 +389,8 @@ module tcs #(
     .desc_pop          (desc_pop),
     .tag_take          (tag_take),
     .free_tag          (free_tag),
+    .free_ready        (free_ready),
+    .free_next_ready   (free_next_ready),
     .tag_free_valid    (done_valid)
   );
 
@@ -401,10 +410,17 @@ module tcs #(
     .wb_read         (wb_read),
     .tag_take        (tag_take),
     .free_tag        (free_tag),
+    .free_ready      (free_ready),
+    .free_next_ready (free_next_ready),
     .sram_enable     (ret_enable),
     .sram_write      (ret_write),
     .sram_address    (ret_address),
-    .sram_write_data (ret_write_data)
+    .sram_write_data (ret_write_data),
+    .ring_enable     (ring_enable),
+    .ring_write      (ring_write),
+    .ring_address    (ring_address),
+    .ring_write_data (ring_write_data),
+    .ring_read_data  (ring_read_data)
   );
 
   tcs_writeback #(
@@ -475,11 +491,11 @@ module tcs #(
     .address         (desc_address),
     .write_data      (desc_write_data),
     .read_data       (desc_read_data),
-    .ring_enable     (1'b0),
-    .ring_write      (1'b0),
-    .ring_address    (6'd0),
-    .ring_write_data (32'd0),
-    .ring_read_data  ()
+    .ring_enable     (ring_enable),
+    .ring_write      (ring_write),
+    .ring_address    (ring_address),
+    .ring_write_data (ring_write_data),
+    .ring_read_data  (ring_read_data)
   );
 
   tcs_sram_ret u_sram_ret (

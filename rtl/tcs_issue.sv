@@ -62,6 +62,8 @@ module tcs_issue #(
   // return-slot tags
   output logic                   tag_take,
   input  logic [7:0]             free_tag,
+  input  logic                   free_ready,
+  input  logic                   free_next_ready,
   input  logic                   tag_free_valid
 );
 
@@ -200,11 +202,12 @@ module tcs_issue #(
   assign candidate = issue_ready & (pair_open_q ? slot_second : allowed_q);
 
   // Checks on a slot's next beat, settled before the pick. A pair's first beat also needs the
-  // gather SRAMs in the next cycle and room for both descriptors, so that its second beat can
-  // follow at once. Both sides need a credit and a return slot. B0a asks two of each on the
-  // pair side, that is credit_q >= 2 and tag_count_q >= 2 in pair_ok.
-  assign beat_fits = desc_one_q & gather_beat_ok;
-  assign pair_fits = desc_two_q & gather_pair_ok;
+  // gather SRAMs in the next cycle, room for both descriptors and the tag ring's next place at
+  // hand, so that its second beat can follow at once. Both sides need a credit and a return
+  // slot. B0a asks two of each on the pair side, that is credit_q >= 2 and tag_count_q >= 2 in
+  // pair_ok.
+  assign beat_fits = desc_one_q & gather_beat_ok & free_ready;
+  assign pair_fits = desc_two_q & gather_pair_ok & free_ready & free_next_ready;
   assign beat_ok = beat_fits & credit_some_q & tag_some_q;
   assign pair_ok = pair_fits & credit_some_q & tag_some_q;
 

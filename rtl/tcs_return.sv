@@ -2,7 +2,10 @@
 // the next cycle. A beat for an outstanding tag is written into the return-data SRAMs, clears the
 // tag and joins the returned queue, which write-back drains in arrival order; any other beat is
 // dropped. Write-back frees tags in the order it picks them, so the places of the returned queue
-// then serve as the free list that issue takes tags from, and one ring of 256 tags holds both.
+// then serve as the free list that issue takes tags from, and one ring of 256 places holds both.
+// The ring is kept four places a row in a descriptor macro: arriving tags collect in a row stage
+// that is written when it fills, and the pick and the take pointer each read rows ahead into
+// two row buffers of their own, from which their head registers are loaded.
 module tcs_return (
   input  logic          clk,
   input  logic          rst,
@@ -27,13 +30,25 @@ module tcs_return (
   // free list
   input  logic          tag_take,
   output logic [7:0]    free_tag,
+  output logic          free_ready,
+  output logic          free_next_ready,
 
   // return-data SRAMs
   output logic          sram_enable,
   output logic          sram_write,
   output logic [7:0]    sram_address,
-  output logic [1023:0] sram_write_data
+  output logic [1023:0] sram_write_data,
+
+  // tag ring macro
+  output logic          ring_enable,
+  output logic          ring_write,
+  output logic [5:0]    ring_address,
+  output logic [31:0]   ring_write_data,
+  input  logic [31:0]   ring_read_data
 );
+
+  localparam int PICK = 0;
+  localparam int TAKE = 1;
 
   logic          ret_valid_q;
   logic [7:0]    ret_tag_q;
@@ -47,15 +62,37 @@ module tcs_return (
   (* keep *) logic ret_dropped;
   /* verilator lint_on UNUSEDSIGNAL */
 
-  logic [7:0]    ring [256];
-  logic [7:0]    arrive_q;
-  logic [7:0]    pick_q;
-  logic [7:0]    take_q;
-  logic          wrapped_q;
-  logic [8:0]    count_q;
-  logic [8:0]    remaining;
-  logic          head_valid_q;
-  logic [7:0]    head_tag_q;
+  logic [7:0]         arrive_q;
+  logic [7:0]         pick_q;
+  logic [7:0]         take_q;
+  logic               wrapped_q;
+  logic [8:0]         count_q;
+  logic [8:0]         remaining;
+  logic [2:0][7:0]    stage_q;
+  logic               row_done;
+  logic [31:0]        row_data;
+
+  logic [1:0][7:0]    pointer;
+  logic [1:0][7:0]    lookup_first;
+  logic [1:0][7:0]    lookup_second;
+  logic [1:0][7:0]    first_tag;
+  logic [1:0][7:0]    second_tag;
+  logic [1:0]         first_ready;
+  logic [1:0]         second_ready;
+  logic [1:0]         read_wanted;
+  logic [1:0]         read_urgent;
+  logic [1:0][5:0]    read_row;
+  logic [1:0]         read_buffer;
+  logic [1:0]         read_grant;
+  logic               read_valid_q;
+  logic               read_stream_q;
+  logic               read_buffer_q;
+  logic [5:0]         read_row_q;
+
+  logic               head_valid_q;
+  logic [7:0]         head_tag_q;
+  logic               take_valid_q;
+  logic [7:0]         take_tag_q;
 
   // Pin registers
 
@@ -109,27 +146,7 @@ module tcs_return (
   assign sram_write_data = ret_data;
   assign return_busy = ret_valid_q;
 
-  // Returned queue
-
-  // Each place has its own clock gate, which costs less than a hold multiplexer on its eight
-  // flops.
-  for (genvar i = 0; i < 256; i++) begin : gen_place
-    logic       place_clk;
-    logic [7:0] tag_q;
-
-    tcs_clock_gate u_place_gate (
-      .clk       (clk),
-      .enable    (hit & (arrive_q == 8'(i))),
-      .scan_en   (scan_en),
-      .gated_clk (place_clk)
-    );
-
-    always_ff @(posedge place_clk) begin
-      tag_q <= ret_tag_q;
-    end
-
-    assign ring[i] = tag_q;
-  end
+  // Ring pointers
 
   assign remaining = count_q - 9'(returned_pop);
 
@@ -137,9 +154,9 @@ module tcs_return (
     if (rst) begin
       arrive_q <= 8'd0;
       pick_q <= 8'd0;
+      take_q <= 8'd0;
       wrapped_q <= 1'b0;
       count_q <= 9'd0;
-      head_valid_q <= 1'b0;
     end else begin
       if (hit) begin
         arrive_q <= arrive_q + 8'd1;
@@ -153,35 +170,185 @@ module tcs_return (
         pick_q <= pick_q + 8'd1;
       end
 
+      if (tag_take) begin
+        take_q <= take_q + 8'd1;
+      end
+
       count_q <= remaining + 9'(hit);
-      head_valid_q <= (remaining != 9'd0) | hit;
     end
   end
 
-  // The head is a copy of the place at the pick pointer, or the arriving tag when nothing older
-  // is left.
+  // Row stage
+
+  // Lanes 0 to 2 of the row at the arrival pointer wait here, and the tag for lane 3 writes the
+  // whole row. A place the arrival pointer passed in this lap is read from here until then.
+  always_ff @(posedge clk) begin
+    if (hit && arrive_q[1:0] != 2'd3) begin
+      stage_q[arrive_q[1:0]] <= ret_tag_q;
+    end
+  end
+
+  assign row_done = hit & (arrive_q[1:0] == 2'd3);
+  assign row_data = {ret_tag_q, stage_q[2], stage_q[1], stage_q[0]};
+
+  // Pick and take streams
+
+  // Every tag is in at most one place, so no place ahead of either pointer is written over before
+  // the pointer has passed it. A place that the arrival pointer has not reached since reset still
+  // holds its own index, which makes the list full at reset without a reset of the ring.
+  assign pointer[PICK] = pick_q;
+  assign pointer[TAKE] = take_q;
+
+  for (genvar st = 0; st < 2; st++) begin : gen_stream
+    logic [1:0]       buffer_valid_q;
+    logic [1:0][5:0]  buffer_row_q;
+    logic [1:0][31:0] buffer_data_q;
+    logic [5:0]       near_row;
+    logic [5:0]       far_row;
+    logic             first_kept;
+    logic             near_held;
+    logic             far_held;
+
+    // value of a place, and whether it is at hand
+    function automatic logic [8:0] place(input logic [7:0] index);
+      logic [5:0] row;
+      logic [1:0] lane;
+      row = index[7:2];
+      lane = index[1:0];
+      if (!wrapped_q && index >= arrive_q) begin
+        return {1'b1, index};
+      end else if (row == arrive_q[7:2] && lane < arrive_q[1:0]) begin
+        return {1'b1, stage_q[lane]};
+      end else if (buffer_valid_q[0] && buffer_row_q[0] == row) begin
+        return {1'b1, buffer_data_q[0][8 * lane +: 8]};
+      end else if (buffer_valid_q[1] && buffer_row_q[1] == row) begin
+        return {1'b1, buffer_data_q[1][8 * lane +: 8]};
+      end else if (read_valid_q && read_stream_q == 1'(st) && read_row_q == row) begin
+        return {1'b1, ring_read_data[8 * lane +: 8]};
+      end else begin
+        return 9'd0;
+      end
+    endfunction
+
+    assign lookup_first[st] = pointer[st];
+    assign lookup_second[st] = pointer[st] + 8'd1;
+    assign {first_ready[st], first_tag[st]} = place(lookup_first[st]);
+    assign {second_ready[st], second_tag[st]} = place(lookup_second[st]);
+
+    // The row under the pointer and the row after it are kept at hand. A row that only holds
+    // places not written since reset needs no read.
+    assign near_row = pointer[st][7:2];
+    assign far_row = near_row + 6'd1;
+
+    assign near_held = (buffer_valid_q[0] && buffer_row_q[0] == near_row)
+                     | (buffer_valid_q[1] && buffer_row_q[1] == near_row)
+                     | (read_valid_q && read_stream_q == 1'(st) && read_row_q == near_row)
+                     | (!wrapped_q && {near_row, 2'd0} >= arrive_q);
+    assign far_held = (buffer_valid_q[0] && buffer_row_q[0] == far_row)
+                    | (buffer_valid_q[1] && buffer_row_q[1] == far_row)
+                    | (read_valid_q && read_stream_q == 1'(st) && read_row_q == far_row)
+                    | (!wrapped_q && {far_row, 2'd0} >= arrive_q);
+
+    // A read fills buffer 0 unless that buffer still holds or awaits a wanted row.
+    assign first_kept = (buffer_valid_q[0] && (buffer_row_q[0] == near_row || buffer_row_q[0] == far_row))
+                      | (read_valid_q && read_stream_q == 1'(st) && !read_buffer_q);
+
+    assign read_wanted[st] = ~near_held | ~far_held;
+    assign read_urgent[st] = ~near_held;
+    assign read_row[st] = near_held ? far_row : near_row;
+    assign read_buffer[st] = first_kept;
+
+    // Buffers follow every row write, so a row read before its lanes were written is never
+    // stale.
+    for (genvar b = 0; b < 2; b++) begin : gen_buffer
+      always_ff @(posedge clk) begin
+        if (rst) begin
+          buffer_valid_q[b] <= 1'b0;
+        end else if (read_valid_q && read_stream_q == 1'(st) && read_buffer_q == 1'(b)) begin
+          buffer_valid_q[b] <= 1'b1;
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        if (read_valid_q && read_stream_q == 1'(st) && read_buffer_q == 1'(b)) begin
+          buffer_row_q[b] <= read_row_q;
+          buffer_data_q[b] <= (row_done && arrive_q[7:2] == read_row_q) ? row_data : ring_read_data;
+        end else if (row_done && buffer_row_q[b] == arrive_q[7:2]) begin
+          buffer_data_q[b] <= row_data;
+        end
+      end
+    end
+  end
+
+  // Ring macro
+
+  // A row write always wins, and a stream whose pointer row is missing goes before one that
+  // reads ahead. Read data is used in the cycle after the read and kept from the next.
+  assign read_grant[PICK] = ~row_done & read_wanted[PICK] & (read_urgent[PICK] | ~read_urgent[TAKE]);
+  assign read_grant[TAKE] = ~row_done & read_wanted[TAKE] & ~read_grant[PICK];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_valid_q <= 1'b0;
+    end else begin
+      read_valid_q <= |read_grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_stream_q <= read_grant[TAKE];
+    read_buffer_q <= read_grant[TAKE] ? read_buffer[TAKE] : read_buffer[PICK];
+    read_row_q <= read_grant[TAKE] ? read_row[TAKE] : read_row[PICK];
+  end
+
+  assign ring_enable = row_done | (|read_grant);
+  assign ring_write = row_done;
+  assign ring_address = row_done ? arrive_q[7:2] : read_grant[TAKE] ? read_row[TAKE] : read_row[PICK];
+  assign ring_write_data = row_data;
+
+  // Returned queue head
+
+  // The head holds the place at the pick pointer, or the arriving tag when nothing older is left.
+  // It loads again whenever it is popped or missing.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid_q <= 1'b0;
+    end else if (returned_pop || !head_valid_q) begin
+      head_valid_q <= (remaining == 9'd0) ? hit : (returned_pop ? second_ready[PICK] : first_ready[PICK]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (returned_pop || !head_valid_q) begin
-      head_tag_q <= (remaining == 9'd0) ? ret_tag_q : ring[pick_q + 8'd1];
+      head_tag_q <= (remaining == 9'd0) ? ret_tag_q : (returned_pop ? second_tag[PICK] : first_tag[PICK]);
     end
   end
 
   assign returned_valid = head_valid_q;
   assign returned_tag = head_tag_q;
 
-  // Free list
+  // Free list head
 
-  // Every tag is in at most one place, so the free places ahead of the allocation pointer are
-  // never written over. A place that the arrival pointer has not reached since reset still
-  // holds its own index, which makes the list full at reset without resetting the ring.
+  // Only with every tag outstanding does the take pointer stand on a place that is still to be
+  // written, and the arriving tag is then the one it holds.
   always_ff @(posedge clk) begin
     if (rst) begin
-      take_q <= 8'd0;
+      take_valid_q <= 1'b0;
+      take_tag_q <= 8'd0;
     end else if (tag_take) begin
-      take_q <= take_q + 8'd1;
+      take_valid_q <= (hit && arrive_q == lookup_second[TAKE]) | second_ready[TAKE];
+      take_tag_q <= (hit && arrive_q == lookup_second[TAKE]) ? ret_tag_q : second_tag[TAKE];
+    end else if (hit && arrive_q == take_q) begin
+      take_valid_q <= 1'b1;
+      take_tag_q <= ret_tag_q;
+    end else if (!take_valid_q) begin
+      take_valid_q <= first_ready[TAKE];
+      take_tag_q <= first_tag[TAKE];
     end
   end
 
-  assign free_tag = (!wrapped_q && take_q >= arrive_q) ? take_q : ring[take_q];
+  assign free_tag = take_tag_q;
+  assign free_ready = take_valid_q;
+  assign free_next_ready = second_ready[TAKE];
 
 endmodule
