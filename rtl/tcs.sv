@@ -81,6 +81,8 @@ module tcs #(
   logic [SLOT_W-1:0]          words_slot;
   logic [5:0]                 words_beats;
   logic                       words_last;
+  logic                       words_first;
+  logic [16:0]                words_gather;
   logic                       config_valid;
   logic                       config_write;
   logic [7:0]                 config_address;
@@ -225,6 +227,8 @@ module tcs #(
     .words_slot         (words_slot),
     .words_beats        (words_beats),
     .words_last         (words_last),
+    .words_first        (words_first),
+    .words_gather       (words_gather),
     .config_valid       (config_valid),
     .config_write       (config_write),
     .config_address     (config_address),
@@ -280,6 +284,8 @@ module tcs #(
     .words_slot       (words_slot),
     .words_beats      (words_beats),
     .words_last       (words_last),
+    .words_first      (words_first),
+    .words_gather     (words_gather),
     .fetch_read       (fetch_read),
     .fetch_bank       (fetch_bank),
     .fetch_address    (fetch_read_address),

@@ -29,6 +29,8 @@ module tcs_intake #(
   output logic [SLOT_W-1:0]     words_slot,
   output logic [5:0]            words_beats,
   output logic                  words_last,
+  output logic                  words_first,
+  output logic [16:0]           words_gather,
 
   // configuration packets
   output logic                  config_valid,
@@ -97,6 +99,8 @@ module tcs_intake #(
   logic [SLOT_W-1:0] words_slot_q;
   logic [5:0]        words_beats_q;
   logic              words_last_q;
+  logic              words_first_q;
+  logic [16:0]       words_gather_q;
   logic              words_here;
 
   // Pin registers
@@ -154,6 +158,8 @@ module tcs_intake #(
   always_ff @(posedge clk) begin
     words_slot_q <= clause_slot_q;
     words_last_q <= beats_left_q == 3'd1;
+    words_first_q <= beat_index_q == 2'd0;
+    words_gather_q <= {even_word[63], even_word[44:29]};
     words_beats_q <= (even_word[63] ? 6'd16 : 6'd8) + (odd_present ? (odd_word[63] ? 6'd16 : 6'd8) : 6'd0);
   end
 
@@ -161,6 +167,10 @@ module tcs_intake #(
   assign words_slot = words_slot_q;
   assign words_last = words_last_q;
   assign words_beats = words_beats_q;
+
+  // The slot takes what gather needs of word 0 from here, so a clause starts without a load.
+  assign words_first = words_first_q;
+  assign words_gather = words_gather_q;
 
   // A configuration packet never waits, and CONTROL reaches issue from here, so its valid is
   // kept apart from the fetch-word SRAM wait to avoid a loop through issue.

@@ -24,6 +24,8 @@ module tcs_slots #(
   input  logic [SLOT_W-1:0]      words_slot,
   input  logic [5:0]             words_beats,
   input  logic                   words_last,
+  input  logic                   words_first,
+  input  logic [16:0]            words_gather,
 
   // fetch-word reads
   output logic                   fetch_read,
@@ -92,6 +94,7 @@ module tcs_slots #(
   for (genvar s = 0; s < SLOTS; s++) begin : gen_slot
     logic       header_here;
     logic       words_here;
+    logic       first_here;
     logic       load_here;
     logic       rows_here;
     logic       answer_here;
@@ -132,6 +135,7 @@ module tcs_slots #(
 
     assign header_here = header_valid & (free_slot_q == SLOT_W'(s));
     assign words_here = words_valid & (words_slot == SLOT_W'(s));
+    assign first_here = words_here & words_first;
     assign load_here = capture_valid_q & (capture_slot_q == SLOT_W'(s));
     assign rows_here = rows_valid & (rows_slot == SLOT_W'(s));
     // Only the slot that holds a row can be waiting for it, and a plain beat's second row is
@@ -173,6 +177,10 @@ module tcs_slots #(
 
         if (load_here) begin
           pending_q <= 1'b0;
+          word_valid_q <= 1'b1;
+        end
+
+        if (first_here) begin
           word_valid_q <= 1'b1;
         end
 
@@ -219,13 +227,13 @@ module tcs_slots #(
     // current fetch word
     tcs_clock_gate u_word_gate (
       .clk       (clk),
-      .enable    (load_here),
+      .enable    (load_here | first_here),
       .scan_en   (scan_en),
       .gated_clk (word_clk)
     );
 
     always_ff @(posedge word_clk) begin
-      {gradient_q, registers_q} <= captured_word;
+      {gradient_q, registers_q} <= first_here ? words_gather : captured_word;
     end
 
     // Position, rows and count each have their own gate, so that the data inputs do not wait
@@ -283,7 +291,8 @@ module tcs_slots #(
     assign token[s] = token_q;
     assign word_index[s] = word_index_q;
 
-    assign gather_wanted[s] = word_valid_q & ~reserved_q;
+    // Gather waits for the clause's last word beat, since only then is its beat count whole.
+    assign gather_wanted[s] = active_q & word_valid_q & ~reserved_q;
     assign slot_gradient[s] = gradient_q;
     assign slot_wave[s] = wave_q;
     assign slot_registers[s] = registers_q;
