@@ -54,7 +54,8 @@ figure("core_um", f"{width:.3f}x{height:.3f}")
 figure("aspect_ratio", f"{aspect:.4f}", abs(aspect / 1.25 - 1) <= 0.01, "1.25 within 1%")
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
 utilization = 100.0 * area / (core.dx() * core.dy())
-figure("utilization_pct", f"{utilization:.1f}", True, "about 48 intended")
+# The outline is sized for 48% after routing, which only adds cells.
+figure("utilization_pct", f"{utilization:.1f}", utilization <= 48.0, "<= 48")
 
 # Keep-outs: no standard cell within the macro halo
 halo = round(float(tcl("set macro_halo")) * dbu)
