@@ -1,5 +1,6 @@
-// Gather. Each cycle one slot whose next beat has no gather rows yet is picked round-robin. It
-// reserves one row, or two for a gradient pair, and queues one or two register-file reads. The
+// Gather. Each cycle one slot whose next beat has no gather rows yet is picked round-robin, and
+// the pick is held until it fits. It reserves one row, or two for a gradient pair, and queues one
+// or two register-file reads. The
 // register file answers in request order, which is the order in which rows left the free list,
 // so the list itself tells each answer its row. Each answer is registered at the pin and waits
 // in one of two places until its row is written; writes give way to issue's reads unless both
@@ -61,7 +62,11 @@ module tcs_gather #(
   logic [SLOTS-1:0]  candidate;
   logic [SLOTS-1:0]  grant;
   logic              picked;
+  logic              fits;
+  logic              go;
   logic              pick_pair;
+  logic [SLOTS-1:0]  allowed_q;
+  logic [SLOTS-1:0]  fit;
   logic [SLOT_W-1:0] pick_slot;
   logic [SLOTS-1:0][SLOT_W:0] pick_value;
   logic [6:0]        row_avail_next;
@@ -116,8 +121,12 @@ module tcs_gather #(
     end
   end
 
+  // A slot picked while its rows do not fit keeps the pick, so that single free rows are not
+  // taken one by one by plain beats while a pair waits for two. allowed_q holds that slot, or
+  // every slot when none waits.
   for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
-    assign candidate[s] = gather_wanted[s] & (slot_gradient[s] ? fits_two_q : fits_one_q);
+    assign candidate[s] = gather_wanted[s] & allowed_q[s];
+    assign fit[s] = slot_gradient[s] ? fits_two_q : fits_one_q;
     assign pick_value[s] = {slot_gradient[s], SLOT_W'(s)};
   end
 
@@ -129,20 +138,32 @@ module tcs_gather #(
     .rst         (rst),
     .request     (candidate),
     .value       (pick_value),
-    .flag        ('0),
-    .advance     (picked),
+    .flag        (fit),
+    .advance     (go),
     .grant       (grant),
     .any         (picked),
     .chosen      ({pick_pair, pick_slot}),
-    .chosen_flag ()
+    .chosen_flag (fits)
   );
-  assign gather_pick = grant;
+
+  assign go = fits;
+  assign gather_pick = grant & {SLOTS{go}};
+
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_allowed
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        allowed_q[s] <= 1'b1;
+      end else if (picked) begin
+        allowed_q[s] <= grant[s] | go;
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
       stage_valid_q <= 1'b0;
     end else begin
-      stage_valid_q <= picked;
+      stage_valid_q <= go;
     end
   end
 
@@ -174,7 +195,7 @@ module tcs_gather #(
   // Rows are counted off at the pick and taken from the list in the next cycle.
   always_comb begin
     row_avail_next = row_avail_q + 7'(row_free_valid);
-    if (picked) begin
+    if (go) begin
       row_avail_next = row_avail_next - (pick_pair ? 7'd2 : 7'd1);
     end
   end
@@ -260,7 +281,7 @@ module tcs_gather #(
 
   always_comb begin
     request_room_next = request_room_q + 3'(request_pop);
-    if (picked) begin
+    if (go) begin
       request_room_next = request_room_next - (pick_pair ? 3'd2 : 3'd1);
     end
   end
