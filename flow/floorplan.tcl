@@ -11,11 +11,12 @@ suppress_message ORD 2011
 link_design $design
 
 # Outline
-# 4092 sites by 1023 rows gives 220.968 x 276.21 um, exactly 1.25 tall to wide,
-# and 61,034 um2 for about 9,700 um2 of routed cells and 19,600 um2 of macros.
-# The 2.16 um margin (40 sites, 8 rows) keeps the rows on the die's grid.
-set core_width [expr {4092 * $site_width}]
-set core_height [expr {1023 * $row_height}]
+# 4088 sites by 1022 rows gives 220.752 x 275.94 um, exactly 1.25 tall to
+# wide, and 60,914 um2 for about 9,600 um2 of routed cells and 19,615 um2 of
+# macros. The rows must stay a quarter of the sites to keep the ratio. The
+# 2.16 um margin (40 sites, 8 rows) keeps the rows on the die's grid.
+set core_width [expr {4088 * $site_width}]
+set core_height [expr {1022 * $row_height}]
 set margin 2.16
 set core_llx $margin
 set core_lly $margin
