@@ -1,0 +1,91 @@
+# Procedures shared by the stages from the clock tree on
+
+# Fill every gap in the rows, largest cells first. Each gap takes the fill of
+# its neighbours' threshold voltage.
+proc fill_rows {} {
+  set fillers {}
+  foreach vt $::vt_tags {
+    foreach size {10 6 4 2 1} {
+      lappend fillers DECAPx${size}_ASAP7_75t_$vt
+    }
+    lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  }
+  filler_placement $fillers
+  global_connect
+}
+
+# Stage figures: slack by clock and corner, SLVT share, cell count and area
+
+proc open_figures {path} {
+  set ::figures [open $path w]
+}
+
+proc figure {name value} {
+  puts $::figures "$name $value"
+  puts "figure $name $value"
+}
+
+proc timing_figures {} {
+  foreach {corner delay} {ss max ff max ss min ff min} {
+    set kind [expr {$delay eq "max" ? "setup" : "hold"}]
+    set worst [dict create sclk {} fclk {}]
+    set total [dict create sclk 0.0 fclk 0.0]
+    set failing [dict create sclk 0 fclk 0]
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1] {
+      dict set worst [get_name [get_property $path endpoint_clock]] [get_property $path slack]
+    }
+    foreach path [find_timing_paths -path_delay $delay -corner $corner -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0] {
+      set clock [get_name [get_property $path endpoint_clock]]
+      dict set total $clock [expr {[dict get $total $clock] + [get_property $path slack]}]
+      dict incr failing $clock
+    }
+    foreach clock {sclk fclk} {
+      set value [dict get $worst $clock]
+      figure ${kind}_wns_${clock}_$corner [expr {$value eq "" ? "none" : [format %.1f $value]}]
+      figure ${kind}_tns_${clock}_$corner [format %.1f [dict get $total $clock]]
+      figure ${kind}_failing_${clock}_$corner [dict get $failing $clock]
+    }
+  }
+
+  set issue_registers [get_cells {u_issue.credit_q* u_issue.tag_count_q*}]
+  set issue_slack 1e9
+  foreach direction {-from -to} {
+    set paths [find_timing_paths -path_delay max -corner ss $direction $issue_registers -group_path_count 1]
+    set issue_slack [expr {min($issue_slack, [get_property [lindex $paths 0] slack])}]
+  }
+  figure setup_slack_issue_loop_ss [format %.1f $issue_slack]
+}
+
+proc cell_figures {} {
+  set block [ord::get_db_block]
+  set cells 0
+  set slvt 0
+  set hold_cells 0
+  set area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[regexp {^(FILLER|DECAP)} $name]} {
+      continue
+    }
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+    if {![regexp {_ASAP7_75t_(R|L|SL)$} $name -> vt] || [string match TAPCELL* $name]} {
+      continue
+    }
+    incr cells
+    if {$vt eq "SL"} {
+      incr slvt
+    }
+    if {[string match HB* $name]} {
+      incr hold_cells
+    }
+  }
+  set core [$block getCoreArea]
+  figure cells $cells
+  figure delay_cells $hold_cells
+  set slvt_pct [expr {100.0 * $slvt / $cells}]
+  figure slvt_pct [format %.1f $slvt_pct]
+  figure utilization_pct [format %.1f [expr {100.0 * $area / ([$core dx] * double([$core dy]))}]]
+  return $slvt_pct
+}
