@@ -50,6 +50,7 @@ $(FLOW)/2_4_pdn.odb: $(FLOW)/2_3_tapcell.odb $(call sums,$(LAYOUT_SETTINGS) flow
 # flow/place.mk adds its own stages, from scan swap to placed timing, to place.
 place: $(FLOW)/2_4_pdn.odb
 include flow/place.mk
+include flow/route.mk
 
 # Protocol models, outside CI
 .PHONY: model

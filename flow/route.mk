@@ -1,0 +1,100 @@
+# Clock tree, routing and hand-off stages
+
+# Results repeat exactly only at a fixed thread count, so these stages keep
+# their own, whatever the placement stages use.
+ROUTE_THREADS ?= 4
+
+# Detailed routing starts only from a global route without overflow whose
+# setup slack at SS is no worse than this, in ps.
+ROUTE_SETUP_GATE ?= -30
+
+PYTHON_EXE ?= python3
+
+ROUTE_STAGES := $(FLOW)/4_1_cts.odb $(FLOW)/4_cts.odb $(FLOW)/5_1_grt.odb $(FLOW)/5_2_route.odb \
+	$(FLOW)/5_route.odb $(FLOW)/6_final.odb $(foreach stage,4 6,$(foreach corner,TT SS FF,\
+	$(REPORTS)/$(stage)_clock_$(corner).figures))
+$(ROUTE_STAGES): private THREADS := $(ROUTE_THREADS)
+
+# one stage: $(call route_stage,NAME,SCRIPT) with IN the first prerequisite;
+# its run time goes to the log folder's table, and a failed stage leaves no
+# database behind
+route_stage = IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "$(1) %e s %M kB" \
+	$(call pnr_stage,$(2),$(LOGS)/$(1).log) > /dev/null \
+	|| { tail -n 5 $(LOGS)/$(1).log; rm -f $@; exit 1; }
+
+.PHONY: cts route final gds clock_report check_spares check_spares_test
+cts: $(FLOW)/4_cts.odb $(REPORTS)/4_clock_TT.figures $(REPORTS)/4_clock_SS.figures $(REPORTS)/4_clock_FF.figures
+route: $(FLOW)/5_route.odb
+final: $(FLOW)/6_final.odb clock_report check_spares
+gds: $(FLOW)/6_final.gds
+clock_report: $(REPORTS)/6_clock_TT.figures $(REPORTS)/6_clock_SS.figures $(REPORTS)/6_clock_FF.figures
+check_spares: $(REPORTS)/6_spares.figures
+
+# Clock trees
+$(FLOW)/4_1_cts.odb: $(FLOW)/3_place.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts.tcl $(PLACE_SDC))
+	$(call route_stage,4_1_cts,flow/cts.tcl)
+
+$(FLOW)/4_cts.odb: $(FLOW)/4_1_cts.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts_repair.tcl flow/route_procs.tcl $(PLACE_SDC))
+	$(call route_stage,4_2_cts_repair,flow/cts_repair.tcl)
+	@cat $(FLOW)/4_cts.figures
+
+# skew, insertion and clock-pin slew at one corner; a miss fails the target
+$(REPORTS)/4_clock_%.figures: $(FLOW)/4_cts.odb $(call sums,$(LAYOUT_SETTINGS) scripts/clock_report.tcl $(PLACE_SDC))
+	@mkdir -p $(REPORTS)
+	IN=$< OUT=$@ CORNER=$* $(call pnr_stage,scripts/clock_report.tcl,$(LOGS)/4_clock_$*.log) > /dev/null \
+		|| { grep "^FAIL" $(LOGS)/4_clock_$*.log; rm -f $@; exit 1; }
+
+# Routing
+$(FLOW)/5_1_grt.odb: $(FLOW)/4_cts.odb $(call sums,$(LAYOUT_SETTINGS) flow/global_route.tcl flow/route_procs.tcl $(PLACE_SDC))
+	$(call route_stage,5_1_global_route,flow/global_route.tcl)
+	@cat $(FLOW)/5_1_grt.figures
+
+$(FLOW)/5_2_route.odb: $(FLOW)/5_1_grt.odb $(call sums,$(LAYOUT_SETTINGS) flow/route.tcl flow/route_procs.tcl)
+	@awk -v gate=$(ROUTE_SETUP_GATE) ' \
+		$$1 == "overflow_gcells" && $$2 > 0 { print "global route overflows on " $$2 " gcells"; bad = 1 } \
+		$$1 ~ /^setup_wns_.*_ss$$/ && $$2 != "none" && $$2 < gate { print $$1 " is " $$2 " ps, below " gate; bad = 1 } \
+		END { exit bad }' $(FLOW)/5_1_grt.figures
+	$(call route_stage,5_2_detailed_route,flow/route.tcl)
+
+$(FLOW)/5_route.odb: $(FLOW)/5_2_route.odb $(call sums,$(LAYOUT_SETTINGS) flow/route_repair.tcl flow/route_procs.tcl $(PLACE_SDC))
+	$(call route_stage,5_3_route_repair,flow/route_repair.tcl)
+
+# Final database, DEF, netlist and parasitics
+$(FLOW)/6_final.odb: $(FLOW)/5_route.odb $(call sums,$(LAYOUT_SETTINGS) flow/finish.tcl flow/route_procs.tcl $(PLACE_SDC))
+	$(call route_stage,6_finish,flow/finish.tcl)
+	@cat $(FLOW)/6_final.figures
+
+$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef: $(FLOW)/6_final.odb
+
+$(REPORTS)/6_clock_%.figures: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) scripts/clock_report.tcl $(PLACE_SDC))
+	@mkdir -p $(REPORTS)
+	IN=$< OUT=$@ CORNER=$* SPEF=$(FLOW)/6_final.spef $(call pnr_stage,scripts/clock_report.tcl,$(LOGS)/6_clock_$*.log) > /dev/null \
+		|| { grep "^FAIL" $(LOGS)/6_clock_$*.log; rm -f $@; exit 1; }
+
+# Spare cells on the routed design
+$(REPORTS)/6_spares.figures: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) scripts/check_spares.py)
+	@mkdir -p $(REPORTS)
+	IN=$< OUT=$@ $(OPENROAD) -python -no_init -no_splash -exit scripts/check_spares.py \
+		> $(LOGS)/6_spares.log 2>&1 || { grep -v "^\[\|^read\|^swig" $(LOGS)/6_spares.log; rm -f $@; exit 1; }
+	@grep -v "^\[\|^read\|^swig" $(LOGS)/6_spares.log
+
+# The spare check must fail where one kind is missing from a region. The
+# test renames the NAND2 spares of the first 50 clusters in a copy of the
+# DEF, so that they count as no spares at all.
+check_spares_test: $(FLOW)/6_final.def
+	@mkdir -p $(FLOW)/spares_test
+	sed -E 's/spare_c0([0-4][0-9])_nand2_/moved_c0\1_nand2_/g' $< > $(FLOW)/spares_test/thinned.def
+	@IN=$(FLOW)/spares_test/thinned.def OUT=$(FLOW)/spares_test/thinned.figures \
+		$(OPENROAD) -python -no_init -no_splash -exit scripts/check_spares.py > $(FLOW)/spares_test/thinned.log 2>&1; \
+	grep "^spare_nand2" $(FLOW)/spares_test/thinned.log; \
+	if grep -q "^spare_nand2_reach_um .*FAIL" $(FLOW)/spares_test/thinned.log; then \
+		echo "the spare check fails on the thinned DEF, as it must"; \
+	else \
+		echo "the spare check did not find the gap in the thinned DEF"; exit 1; \
+	fi
+
+# GDS, streamed by KLayout
+$(FLOW)/6_final.gds: $(FLOW)/6_final.def $(call sums,flow/gds.py)
+	IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "6_gds %e s %M kB" \
+		$(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 5 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(LOGS)/6_gds.log

@@ -1,0 +1,51 @@
+# Hold repair on the routed design
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] route_procs.tcl]
+
+define_corners ss ff
+foreach lib [concat $slow_libs $macro_libs] {
+  read_liberty -corner ss $lib
+}
+foreach lib [concat $fast_libs $macro_libs] {
+  read_liberty -corner ff $lib
+}
+read_db $stage_in
+set ::clock_tree_built 1
+read_sdc constraints/tcs.sdc
+source $rc_tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
+
+# Extraction
+# Hold is repaired here alone, against extracted wires. The global route's
+# estimate missed some hold slack by 10 ps and more, and hold cells added
+# against it were partly wasted.
+set spef [file rootname $stage_out]_routed.spef
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
+
+# Hold
+# A port input misses hold by about 30 ps at FF, because its delay counts
+# from the mean arrival while the capture edge takes the late derate, and
+# every SRAM input needs 50 ps. One HB3 or HB4 delay cell (about 30 and
+# 40 ps) covers such a pin, where smaller cells and buffers took two or
+# three, and every instance counts against the spare-cell share. The
+# platform bars the HB cells only by its pattern for the weakest cells. SLVT
+# stays barred, so that hold cells never raise its share.
+remove_fillers
+global_route -start_incremental
+unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
+set_dont_use {BUF* *_ASAP7_75t_SL}
+repair_timing -hold -hold_margin 5
+detailed_placement
+check_placement
+fill_rows
+global_route -end_incremental
+
+# Route the new cells
+set violations [file rootname $stage_out]_drc.rpt
+detailed_route -output_drc $violations -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+save_stage
