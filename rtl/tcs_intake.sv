@@ -7,49 +7,48 @@ module tcs_intake #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)
 ) (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  scan_en,
-  input  logic                  port_block,
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              scan_en,
+  input  logic              port_block,
 
   // sequencer port; the beat leaves out bits 132:128, which hold no field
-  input  logic                  seq_in_valid,
-  output logic                  seq_in_ready,
-  input  logic [154:0]          seq_in_beat,
+  input  logic              seq_in_valid,
+  output logic              seq_in_ready,
+  input  logic [154:0]      seq_in_beat,
 
   // slot table
-  input  logic [SLOT_W-1:0]     free_slot,
-  input  logic                  free_any,
-  input  logic [5:0]            busy_count,
-  output logic                  header_valid,
-  output logic [5:0]            header_wave,
-  output logic [15:0]           header_token,
-  output logic [2:0]            header_last_word,
-  output logic                  words_valid,
-  output logic [SLOT_W-1:0]     words_slot,
-  output logic [5:0]            words_beats,
-  output logic                  words_last,
-  output logic                  words_first,
-  output logic [16:0]           words_gather,
+  input  logic [SLOT_W-1:0] free_slot,
+  input  logic              free_any,
+  input  logic [5:0]        busy_count,
+  output logic              header_valid,
+  output logic [5:0]        header_wave,
+  output logic [15:0]       header_token,
+  output logic [2:0]        header_last_word,
+  output logic              words_valid,
+  output logic [SLOT_W-1:0] words_slot,
+  output logic [5:0]        words_beats,
+  output logic              words_last,
+  output logic              words_first,
+  output logic [16:0]       words_gather,
 
   // configuration packets
-  output logic                  config_valid,
-  output logic                  config_write,
-  output logic [7:0]            config_address,
-  output logic [31:0]           config_data,
+  output logic              config_valid,
+  output logic              config_write,
+  output logic [7:0]        config_address,
+  output logic [31:0]       config_data,
 
   // fetch-word SRAMs
-  input  logic                  fetch_issue,
-  input  logic [SLOT_W-1:0]     fetch_issue_slot,
-  input  logic [2:0]            fetch_issue_word,
-  input  logic                  fetch_read,
-  input  logic                  fetch_bank,
-  input  logic [7:0]            fetch_read_address,
-  output logic                  fetch_granted,
-  output logic [1:0]            fetch_enable,
-  output logic                  fetch_write,
-  output logic [1:0][7:0]       fetch_address,
-  output logic [1:0][63:0]      fetch_write_data
+  input  logic              fetch_issue,
+  input  logic [1:0][7:0]   fetch_issue_address,
+  input  logic              fetch_read,
+  input  logic              fetch_bank,
+  input  logic [7:0]        fetch_read_address,
+  output logic              fetch_granted,
+  output logic [1:0]        fetch_enable,
+  output logic              fetch_write,
+  output logic [1:0][7:0]   fetch_address,
+  output logic [1:0][63:0]  fetch_write_data
 );
 
   logic         pin_valid_q;
@@ -89,8 +88,6 @@ module tcs_intake #(
   logic [63:0]       even_word;
   logic [63:0]       odd_word;
   logic [7:0]        shared_address;
-  logic [7:0]        word_address;
-  logic [7:0]        mask_address;
 
   logic         room;
   logic         slot_room;
@@ -208,12 +205,6 @@ module tcs_intake #(
 
   // Fetch-word SRAMs
 
-  // Words sit at {slot, word[2:1]} in the bank of the word's parity. The execution mask of a
-  // slot's clause sits in both banks at 255 - slot, above every word row for up to 51 slots,
-  // so that issue reads a beat's word from one bank and its mask from the other in one cycle.
-  assign word_address = 8'({fetch_issue_slot, fetch_issue_word[2:1]});
-  assign mask_address = ~8'(fetch_issue_slot);
-
   // Issue comes first and the slot table's word loads next, since a slot without its word holds
   // up gather. Intake's writes take the cycles left.
   always_comb begin
@@ -235,10 +226,11 @@ module tcs_intake #(
   assign fetch_granted = ~fetch_issue;
   assign fetch_write = words_here | header_valid;
 
-  for (genvar b = 0; b < 2; b++) begin : gen_bank
-    assign fetch_address[b] = ~fetch_issue ? shared_address
-                            : (fetch_issue_word[0] == 1'(b)) ? word_address : mask_address;
-  end
+  // Issue reads a word from one bank and an execution mask from the other, so each bank has
+  // its own address. Intake writes a clause's execution mask into both banks at 255 - slot,
+  // above every word row for up to 51 slots.
+  assign fetch_address[0] = fetch_issue ? fetch_issue_address[0] : shared_address;
+  assign fetch_address[1] = fetch_issue ? fetch_issue_address[1] : shared_address;
 
   // A header beat carries the execution mask in the bits of the even word.
   assign fetch_write_data[0] = even_word;

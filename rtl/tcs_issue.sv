@@ -9,66 +9,65 @@ module tcs_issue #(
   localparam int SLOT_W = $clog2(SLOTS),
   localparam int DESC_W = 25 + SLOT_W
 ) (
-  input  logic                   clk,
-  input  logic                   rst,
-  input  logic                   scan_en,
-  input  logic                   port_block,
+  input  logic                  clk,
+  input  logic                  rst,
+  input  logic                  scan_en,
+  input  logic                  port_block,
 
   // texture request port
-  input  logic                   tex_credit,
-  output logic                   tex_req_valid,
-  output logic [1087:0]          tex_req_data,
+  input  logic                  tex_credit,
+  output logic                  tex_req_valid,
+  output logic [1087:0]         tex_req_data,
 
   // configuration
-  input  logic                   issue_enable,
-  input  logic [6:0]             credit_limit,
-  input  logic                   credit_load,
-  input  logic [6:0]             credit_load_value,
-  output logic [6:0]             credit_level,
-  output logic [8:0]             free_tags,
-  output logic                   credit_overflow,
+  input  logic                  issue_enable,
+  input  logic [6:0]            credit_limit,
+  input  logic                  credit_load,
+  input  logic [6:0]            credit_load_value,
+  output logic [6:0]            credit_level,
+  output logic [8:0]            free_tags,
+  output logic                  credit_overflow,
 
   // slot table
-  input  logic [SLOTS-1:0]       issue_ready,
-  input  logic [SLOTS-1:0]       slot_gradient,
-  input  logic [SLOTS-1:0]       slot_second,
-  input  logic [SLOTS-1:0][5:0]  issue_row,
-  input  logic [SLOTS-1:0][2:0]  slot_group,
-  input  logic [SLOTS-1:0][5:0]  slot_wave,
-  input  logic [SLOTS-1:0][2:0]  slot_word,
-  output logic [SLOTS-1:0]       issue_grant,
+  input  logic [SLOTS-1:0]      issue_ready,
+  input  logic [SLOTS-1:0]      slot_gradient,
+  input  logic [SLOTS-1:0]      slot_second,
+  input  logic [SLOTS-1:0][5:0] issue_row,
+  input  logic [SLOTS-1:0][2:0] slot_group,
+  input  logic [SLOTS-1:0][5:0] slot_wave,
+  input  logic [SLOTS-1:0][2:0] slot_word,
+  output logic [SLOTS-1:0]      issue_grant,
 
   // fetch-word SRAMs
-  output logic                   fetch_issue,
-  output logic [SLOT_W-1:0]      fetch_issue_slot,
-  output logic [2:0]             fetch_issue_word,
-  input  logic [1:0][63:0]       fetch_data,
+  output logic                  fetch_issue,
+  output logic [1:0][7:0]       fetch_issue_address,
+  input  logic [1:0][63:0]      fetch_data,
 
   // gather buffer
-  input  logic                   gather_beat_ok,
-  input  logic                   gather_pair_ok,
-  output logic                   gather_read,
-  output logic [5:0]             gather_read_row,
-  input  logic [1023:0]          gather_data,
-  output logic                   row_free_valid,
-  output logic [5:0]             row_free_row,
+  input  logic                  gather_beat_ok,
+  input  logic                  gather_pair_ok,
+  output logic                  gather_read,
+  output logic [5:0]            gather_read_row,
+  input  logic [1023:0]         gather_data,
+  output logic                  row_free_valid,
+  output logic [5:0]            row_free_row,
 
   // sent beats
-  output logic                   sent_valid,
-  output logic [7:0]             sent_tag,
-  output logic [DESC_W-1:0]      sent_desc,
-  input  logic                   desc_pop,
+  output logic                  sent_valid,
+  output logic [7:0]            sent_tag,
+  output logic [DESC_W-1:0]     sent_desc,
+  input  logic                  desc_pop,
 
   // return-slot tags
-  output logic                   tag_take,
-  input  logic [7:0]             free_tag,
-  input  logic                   free_ready,
-  input  logic                   free_next_ready,
-  input  logic                   tag_free_valid
+  output logic                  tag_take,
+  input  logic [7:0]            free_tag,
+  input  logic                  free_ready,
+  input  logic                  free_next_ready,
+  input  logic                  tag_free_valid
 );
 
   localparam int ROOM_W = $clog2(DESC_DEPTH) + 1;
-  localparam int PICK_W = 15 + SLOT_W;
+  localparam int PICK_W = 13 + SLOT_W;
 
   logic              credit_in_q;
   logic [6:0]        credit_q;
@@ -111,7 +110,8 @@ module tcs_issue #(
 
   logic [SLOT_W-1:0] pick_slot;
   logic [5:0]        pick_row;
-  logic [2:0]        pick_word;
+  logic              pick_bank;
+  logic [SLOTS-1:0][1:0][7:0] bank_address;
   logic [2:0]        pick_group;
   logic              pick_gradient;
   logic              pick_second;
@@ -192,14 +192,25 @@ module tcs_issue #(
 
   assign pair_first = slot_gradient & ~slot_second;
 
+  // Each slot's fetch-word SRAM addresses are ready before the pick. The word sits at
+  // {slot, word[2:1]} in the bank of its parity, and the execution mask at 255 - slot in the
+  // other bank.
   for (genvar s = 0; s < SLOTS; s++) begin : gen_candidate
-    assign pick_value[s] = {pair_first[s], issue_row[s], slot_word[s], slot_group[s], slot_gradient[s], slot_second[s],
-                            SLOT_W'(s)};
+    logic [7:0] word_row;
+    logic [7:0] mask_row;
+
+    assign word_row = 8'({SLOT_W'(s), slot_word[s][2:1]});
+    assign mask_row = ~8'(s);
+    assign bank_address[s][0] = slot_word[s][0] ? mask_row : word_row;
+    assign bank_address[s][1] = slot_word[s][0] ? word_row : mask_row;
+
+    assign pick_value[s] = {pair_first[s], issue_row[s], slot_word[s][0], slot_group[s], slot_gradient[s],
+                            slot_second[s], SLOT_W'(s)};
   end
 
-  // Between the beats of a pair only the slot waiting for its second beat may go. Otherwise
-  // allowed_q holds the one slot that keeps the pick, or every slot when none does.
-  assign candidate = issue_ready & (pair_open_q ? slot_second : allowed_q);
+  // allowed_q holds the one slot that keeps the pick, which is also the slot whose pair is half
+  // sent, or every slot when none does. Between the beats of a pair no other slot may go.
+  assign candidate = issue_ready & allowed_q;
 
   // Checks on a slot's next beat, settled before the pick. A pair's first beat also needs the
   // gather SRAMs in the next cycle, room for both descriptors and the tag ring's next place at
@@ -231,7 +242,7 @@ module tcs_issue #(
     .chosen_flag (picked_sendable)
   );
 
-  assign {pick_pair, pick_row, pick_word, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
+  assign {pick_pair, pick_row, pick_bank, pick_group, pick_gradient, pick_second, pick_slot} = picked_value;
 
   // The enable is looked at only between pairs. A pair whose first beat has left sends its
   // second beat even if issue was disabled in between, since the pair may wait only for a
@@ -257,7 +268,7 @@ module tcs_issue #(
       if (rst) begin
         allowed_q[s] <= 1'b1;
       end else if (picked) begin
-        allowed_q[s] <= grant[s] | go;
+        allowed_q[s] <= grant[s] | (go & ~pick_pair);
       end
     end
   end
@@ -278,8 +289,14 @@ module tcs_issue #(
   end
 
   assign fetch_issue = picked & (issue_enable | pair_open_q) & (held_pair_q ? pair_ok : beat_ok);
-  assign fetch_issue_slot = pick_slot;
-  assign fetch_issue_word = pick_word;
+  // The addresses are selected by the one-hot grant, apart from the arbiter's value tree, which
+  // then carries only what the gather SRAM row and the sent stage need.
+  always_comb begin
+    fetch_issue_address = '0;
+    for (int s = 0; s < SLOTS; s++) begin
+      fetch_issue_address = fetch_issue_address | (bank_address[s] & {16{grant[s]}});
+    end
+  end
 
   // Header and descriptor
 
@@ -295,7 +312,7 @@ module tcs_issue #(
     sent_slot_q <= pick_slot;
     sent_tag_q <= free_tag;
     sent_row_q <= pick_row;
-    sent_bank_q <= pick_word[0];
+    sent_bank_q <= pick_bank;
     sent_group_q <= pick_group;
     sent_pair_q <= pick_gradient;
     sent_second_q <= pick_second;

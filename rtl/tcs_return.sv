@@ -93,6 +93,11 @@ module tcs_return (
   logic [7:0]         head_tag_q;
   logic               take_valid_q;
   logic [7:0]         take_tag_q;
+  logic               take_next_valid_q;
+  logic [7:0]         take_next_tag_q;
+  logic [7:0]         lookup_third;
+  logic [7:0]         third_tag;
+  logic               third_ready;
 
   // Pin registers
 
@@ -235,6 +240,11 @@ module tcs_return (
     assign {first_ready[st], first_tag[st]} = place(lookup_first[st]);
     assign {second_ready[st], second_tag[st]} = place(lookup_second[st]);
 
+    if (st == TAKE) begin : gen_third
+      assign lookup_third = pointer[st] + 8'd2;
+      assign {third_ready, third_tag} = place(lookup_third);
+    end
+
     // The row under the pointer and the row after it are kept at hand. A row that only holds
     // places not written since reset needs no read.
     assign near_row = pointer[st][7:2];
@@ -329,26 +339,43 @@ module tcs_return (
 
   // Free list head
 
-  // Only with every tag outstanding does the take pointer stand on a place that is still to be
-  // written, and the arriving tag is then the one it holds.
+  // The head and the place after it are both held, so that a pair's second tag is known before
+  // its first beat leaves. Only with every tag but one outstanding or more does either stand on
+  // a place still to be written, and the arriving tag is then the one it holds.
   always_ff @(posedge clk) begin
     if (rst) begin
       take_valid_q <= 1'b0;
-      take_tag_q <= 8'd0;
+      take_next_valid_q <= 1'b0;
     end else if (tag_take) begin
-      take_valid_q <= (hit && arrive_q == lookup_second[TAKE]) | second_ready[TAKE];
-      take_tag_q <= (hit && arrive_q == lookup_second[TAKE]) ? ret_tag_q : second_tag[TAKE];
-    end else if (hit && arrive_q == take_q) begin
-      take_valid_q <= 1'b1;
-      take_tag_q <= ret_tag_q;
-    end else if (!take_valid_q) begin
-      take_valid_q <= first_ready[TAKE];
-      take_tag_q <= first_tag[TAKE];
+      take_valid_q <= take_next_valid_q | (hit && arrive_q == lookup_second[TAKE]);
+      take_next_valid_q <= third_ready | (hit && arrive_q == lookup_third);
+    end else begin
+      take_valid_q <= take_valid_q | first_ready[TAKE] | (hit && arrive_q == take_q);
+      take_next_valid_q <= take_next_valid_q | second_ready[TAKE] | (hit && arrive_q == lookup_second[TAKE]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (tag_take) begin
+      take_tag_q <= (hit && arrive_q == lookup_second[TAKE]) ? ret_tag_q : take_next_tag_q;
+      take_next_tag_q <= (hit && arrive_q == lookup_third) ? ret_tag_q : third_tag;
+    end else begin
+      if (hit && arrive_q == take_q) begin
+        take_tag_q <= ret_tag_q;
+      end else if (!take_valid_q) begin
+        take_tag_q <= first_tag[TAKE];
+      end
+
+      if (hit && arrive_q == lookup_second[TAKE]) begin
+        take_next_tag_q <= ret_tag_q;
+      end else if (!take_next_valid_q) begin
+        take_next_tag_q <= second_tag[TAKE];
+      end
     end
   end
 
   assign free_tag = take_tag_q;
   assign free_ready = take_valid_q;
-  assign free_next_ready = second_ready[TAKE];
+  assign free_next_ready = take_next_valid_q;
 
 endmodule
