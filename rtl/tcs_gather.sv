@@ -1,10 +1,9 @@
 // Gather. Each cycle one slot whose next beat has no gather rows yet is picked round-robin, and
-// the pick is held until it fits. It reserves one row, or two for a gradient pair, and queues one
-// or two register-file reads. The
-// register file answers in request order, which is the order in which rows left the free list,
-// so the list itself tells each answer its row. Each answer is registered at the pin and waits
-// in one of two places until its row is written; writes give way to issue's reads unless both
-// places are full, so issue knows which cycles it may use.
+// the pick is held until one row, or two for a gradient pair, is free; the slot reserves them
+// and queues one or two register-file reads. The register file answers in request order, which
+// is the order in which rows left the free list, so the list itself tells each answer its row.
+// Each answer is registered at the pin and waits in one of two places until its row is written,
+// and writes give way to issue's reads unless both places are full.
 module tcs_gather #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)

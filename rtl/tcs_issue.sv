@@ -277,9 +277,10 @@ module tcs_issue #(
   assign gather_read = go;
   assign gather_read_row = pick_row;
 
-  // The fetch-word SRAMs are read whenever the picked beat could leave, judged without the pick so
-  // that go stays off their enables. A pick that is held is known to be a pair or not, which
-  // leaves the SRAMs to intake and the word loads while a pair waits for its gather cycles.
+  // The fetch-word SRAMs are read whenever the picked beat may leave, judged without the picked
+  // slot's own check so that go stays off their enables. A held pick is known to be a pair or
+  // not, which leaves the SRAMs to intake and the word loads while a pair waits for its gather
+  // cycles.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_pair_q <= 1'b0;
@@ -289,6 +290,7 @@ module tcs_issue #(
   end
 
   assign fetch_issue = picked & (issue_enable | pair_open_q) & (held_pair_q ? pair_ok : beat_ok);
+
   // The addresses are selected by the one-hot grant, apart from the arbiter's value tree, which
   // then carries only what the gather SRAM row and the sent stage need.
   always_comb begin

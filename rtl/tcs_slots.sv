@@ -1,9 +1,9 @@
 // Wavefront slot table. A header takes the lowest free slot, its word beats add the clause's
-// beat count, and the slot turns active after the last word beat. An active slot loads what
-// gather needs of its current fetch word (the gradient flag and both registers), then is
-// gathered and issued one beat or gradient pair at a time; issue reads the rest of the word and
-// the execution mask from the fetch-word SRAMs. Write-back counts the beats down, and the last
-// one wakes the clause and frees the slot.
+// beat count, and the slot turns active after the last word beat. A slot keeps only what gather
+// needs of its current fetch word (the gradient flag and both registers), taken from the word
+// beat for word 0 and loaded from the fetch-word SRAMs for later words, and is gathered and
+// issued one beat or gradient pair at a time. Write-back counts the beats down, and the last one
+// wakes the clause and frees the slot.
 module tcs_slots #(
   parameter int SLOTS = 32,
   localparam int SLOT_W = $clog2(SLOTS)
@@ -322,7 +322,7 @@ module tcs_slots #(
     .chosen_flag ()
   );
 
-  // A read waits in this stage while intake writes the fetch-word SRAMs, and the next pick
+  // A read waits in this stage while issue reads the fetch-word SRAMs, and the next pick
   // enters as it leaves, so a slot that finishes a word finds its next one within a few cycles
   // even when many slots finish together.
   assign load_leaving = load_valid_q & fetch_granted;
