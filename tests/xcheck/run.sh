@@ -10,6 +10,7 @@ mkdir -p "$out"
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
   ls sim/models/*.v
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+  echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
   echo tests/xcheck/tcs_xcheck_tb.sv
 } >"$out/files.f"
 
