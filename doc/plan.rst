@@ -15,16 +15,19 @@ last result of a clause has been written, the block wakes the ALU clause that
 waits on it. A 544-bit memory-fabric bus to the next core also crosses the
 block from north to south on its own clock, through exactly two flop stages.
 
-The block is one flat level in ASAP7 at 800 MHz, with about 50,000 standard
-cells and 16 SRAM macros. A0 is the first tapeout. B0 is a metal-only respin
-of A0 for the texture unit's next stepping, and both are delivered. What is
-seen at the ports and in the configuration registers is specified in
-Interface of tcs. This plan says how the block is built and why it is built
-that way.
+The block is one flat level in ASAP7 at 800 MHz with 16 SRAM macros. The
+requirements estimated about 50,000 standard cells. Synthesis gives 40,343
+cells at 32 wavefront slots (run record Cell count against WAVE_SLOTS, commit
+d2cb52d), and the placed design holds 50,190 instances once taps, spare cells
+and repair buffers are in (placement of commit 0e72e82). A0 is the first
+tapeout. B0 is a metal-only respin of A0 for the texture unit's next stepping,
+and both are delivered. What is seen at the ports and in the configuration
+registers is specified in Interface of tcs. This plan says how the block is
+built and why.
 
 The block sustains one 64-thread sample fetch every 16 cycles, or one every
-32 cycles for a gradient fetch. It keeps ``WAVE_SLOTS`` clauses in flight (32
-planned, 24 to 48 accepted) and up to 256 request beats.
+32 cycles for a gradient fetch. It keeps ``WAVE_SLOTS`` clauses in flight (32,
+see Wavefront slots below) and up to 256 request beats.
 
 An example clause
 ~~~~~~~~~~~~~~~~~
@@ -61,29 +64,35 @@ all 64 threads active.
 The clause arrives as two beats on ``seq_in``. The header carries the word
 count (one less than two), the wavefront, the wake token and the execution
 mask. The second beat carries word 0 in its low half and word 1 in its high
-half. Intake takes the header once a wavefront slot is free, say slot 3. It
-writes word 0 into fetch-word bank 0 and word 1 into bank 1, both at address
-``{3, 0}``, and loads the slot's beat count with 8 + 16 = 24.
+half. Intake takes the header once a wavefront slot is free, say slot 3, and
+writes the execution mask into both fetch-word banks at row 255 - 3 = 252.
+The word beat writes word 0 into bank 0 and word 1 into bank 1, both at row
+``{3, 0}``, hands the slot word 0's gradient flag and registers, and adds
+8 + 16 = 24 to the slot's beat count.
 
 Gather then walks word 0 over the eight thread groups. For group ``g`` it
 asks the register file for ``{5, 8, g}`` and writes the answer (eight threads
-of vec4 FP32, 1,024 bits) into a free row of the gather buffer. Once the row
-is written the slot is ready, and issue sends the beat with a tag from the
-free list, say tag 40, and one texture credit. The texture unit answers tag
-40 at a time of its choosing. Return writes the 1,024 data bits at address 40
-of the return-data SRAMs. Write-back later reads them together with tag 40's
-descriptor (wavefront 5, register 10, group 0, mask xyzw, format in place),
-writes register ``{5, 10, 0}`` with every component of every active thread,
-puts tag 40 back on the free list and counts slot 3 down to 23.
+of vec4 FP32, 1,024 bits) into a free row of the gather buffer. A cycle after
+the row is written the slot is ready. Issue reads the row, word 0 from bank 0
+and the execution mask from row 252 of bank 1, takes the tag at the head of
+the tag ring (say 40) and a texture credit, and sends the beat. The texture
+unit answers tag 40 at a time of its choosing. Return writes the 1,024 data
+bits at address 40 of the return-data SRAMs and puts 40 into the ring behind
+the tags that arrived before it. Write-back later reads the data together
+with tag 40's descriptor (slot 3, register 10, group 0, the group's eight
+mask bits, mask xyzw, format in place), takes wavefront 5 from slot 3, writes
+register ``{5, 10, 0}`` with every component of every active thread, and
+counts slot 3 down to 23. Tag 40 can then be sent again.
 
-Word 1 is a gradient fetch. For each group, gather reads r9 and then r12 into
-two rows, and issue sends the pair as a coordinate beat and a gradient beat.
-The texture unit answers the coordinate beat with data and the gradient beat
-with a completion that carries none. The data beat writes r14.x and r14.y of
-each active thread (packed format, so x gets ``r[0]`` and y gets ``r[1]``),
-and the completion is counted without a write. When the 24th beat has been
-written or counted, the slot's count is zero, ``seq_wake_valid`` pulses with
-token 0x0123, and slot 3 can take a new header from the next cycle.
+Word 1 is a gradient fetch. The slot loads its gradient flag and registers
+from bank 1 when word 0 is done. For each group, gather reads r9 and then r12
+into two rows, and issue sends the pair as a coordinate beat and a gradient
+beat. The texture unit answers the coordinate beat with data and the gradient
+beat with a completion that carries none. The data beat writes r14.x and
+r14.y of each active thread (packed format, so x gets ``r[0]`` and y gets
+``r[1]``), and the completion is counted without a write. When the 24th beat
+has been written or counted, the slot's count is zero, ``seq_wake_valid``
+pulses with token 0x0123, and slot 3 is free for a new header.
 
 Order within a clause
 ~~~~~~~~~~~~~~~~~~~~~
@@ -147,23 +156,25 @@ Resets
 
 Each domain has its own active-low reset pin (``srst_n`` for ``sclk``,
 ``frst_n`` for ``fclk``). The pin enters a two-flop synchronizer in its own
-domain, and every other flop of that domain takes a synchronous reset from
-the synchronizer's output. We use synchronous resets because the ASAP7 scan
-flops have no asynchronous reset. The exact cycles in which a domain is held
-in reset are given in Interface of tcs, section Clocks and resets.
+domain, and every other flop of that domain takes a synchronous reset from it.
+We use synchronous resets because the ASAP7 scan flops have no asynchronous
+reset. The ``sclk`` domain leaves reset one edge after the synchronizer's
+output falls, and the valid bits of its input registers stay blocked for one
+edge more. That way no output rises before the third edge after ``srst_n`` is
+sampled high, however the edges are counted, and nothing sampled in the first
+cycle after the reset is taken. The exact edges are given in Interface of
+tcs, section Clocks and resets.
 
 A reset of ``sclk`` alone returns every configuration register to its reset
-value, empties every wavefront slot, fills the free list with all 256 tags,
-clears the outstanding bits and the gather rows, and loads the credit counter
-with the reset value of CREDITS. The SRAM contents are not reset. That is
-safe because every location is written before it is read (fetch words at
-intake, gather rows by their answer, return data by its return, descriptors
-through the queue or its bypass). While the domain is in reset and in the
-first cycle after, every valid and ready output of the ``sclk`` interfaces is
-low and every input is ignored. The sequencer, the register file and the
-texture unit share ``srst_n``, so both ends of the credit link restart
-together and no transfer is carried across the reset. The pass-through keeps
-running.
+value, empties every wavefront slot, restarts the tag ring with all 256 tags
+free, clears the outstanding bits and the free-row list, and loads the credit
+counter with the reset value of CREDITS. The SRAM contents are not reset.
+That is safe because every location is written before it is read (fetch words
+and execution masks at intake, gather rows by their answer, return data by
+its return, descriptors through the queue, ring rows by arriving tags). The
+sequencer, the register file and the texture unit share ``srst_n``, so both
+ends of the credit link restart together and no transfer is carried across
+the reset. The pass-through keeps running.
 
 A reset of ``fclk`` alone clears both pass-through stages, so ``fab_out``
 reads zero until new data has passed. Data in flight on the bus is lost. The
@@ -173,71 +184,102 @@ Units and pipeline
 ------------------
 
 The RTL is one module per file. Every SRAM, clock gate and synchronizer sits
-behind a wrapper.
+behind a wrapper, and the round-robin arbiter of gather, issue and the
+fetch-word loads is one shared module.
 
 Intake
 ~~~~~~
 
-``seq_in`` is registered at the pin, and the registered beat enters a
-two-entry skid buffer. ``seq_in_ready`` is a flop, high while the skid buffer
-can take every beat that may still arrive. The decoder takes one beat a cycle
-from the buffer. A header waits until a wavefront slot is free (a bitmap with
-a find-first), then writes the slot's wavefront, wake token and execution mask
-and clears its beat count. Each fetch-word beat writes its two words into the
-two fetch-word SRAMs at the same address, the even word into bank 0 and the
-odd word into bank 1, at address ``{slot, word[2:1]}``. It adds 8 (plain) or
-16 (gradient) to the slot's beat count for each valid word. After the last
-word beat the slot becomes active. Configuration packets go to config.
+``seq_in`` is registered at the pin, and beats are decoded one a cycle, from
+a two-entry skid buffer while it holds any and else straight from the pin
+register. ``seq_in_ready`` is a flop. It falls early enough that every beat
+still in flight fits the buffer, and it also falls when no wavefront slot
+would be left for a header among the two beats that may arrive. With every
+slot busy, intake therefore stops all beats, configuration packets included.
+
+A header waits until a slot is free (a registered find-first over the busy
+bits) and writes the clause's execution mask into both fetch-word banks at
+row 255 - slot. Each fetch-word beat writes its two words at row
+``{slot, word[2:1]}``, the even word into bank 0 and the odd word into bank 1.
+A cycle after it is decoded the slot table adds 8 (plain) or 16 (gradient)
+per valid word to the slot's beat count, and the first word beat also hands
+the slot word 0's gradient flag and registers, so a new clause can start
+gathering without a load from the SRAMs. After the last word beat the slot
+becomes active. A beat of kind 01 outside a clause is consumed and does
+nothing.
+
+The fetch-word SRAMs serve issue first, then the slot table's word loads,
+then intake's writes, so headers and word beats wait while either reads them.
+Configuration packets never wait, and CONTROL reaches issue from the decoder
+in the cycle in which it is decoded.
 
 Slots
 ~~~~~
 
-Each wavefront slot holds its busy and active flags, wavefront, wake token,
-execution mask, word count, current word index, the current fetch word (read
-once from the fetch-word SRAMs when the slot moves to a new word), current
-thread group, gather state, the gather rows of its next beat or pair, and the
-remaining-beat count. The count is loaded at intake with the clause's total
-beats and counted down only at write-back, so the wake can come only after
-the last beat of the last word, however long issue is held up in between.
+A slot keeps its flags (busy, active, word held, load pending, rows reserved,
+rows outstanding, ready, second beat, clause issued), the wavefront, wake
+token and last word index of its clause, the gradient flag and both registers
+of its current fetch word, the current word and thread group, the row numbers
+of its next beat or pair, and the remaining-beat count. The count is loaded at
+intake with the clause's total beats and counted down only at write-back, so
+the wake can come only after the last beat of the last word, however long
+issue is held up in between.
+
+When a slot finishes a word, a round-robin arbiter starts a load of its next
+word from the fetch-word SRAMs. The load waits in a one-entry stage while
+issue reads the SRAMs, and the next load enters as one leaves, so slots that
+finish their words together reload at one word a cycle.
 
 Gather
 ~~~~~~
 
-Gather picks, round-robin, one active slot a cycle whose next beat has no rows
-yet. It reserves one row (plain) or two rows (gradient pair) from the free-row
-list of the 64-row gather buffer and sends one or two register-file read
-requests (coordinate register, then gradient register) through the request
-register. The rows of requests already sent wait in an in-order queue, since
-the register file answers in order. Each answer is registered at the pin,
-staged once more, and written into its row. The extra stage tells issue one
-cycle ahead whether the gather SRAMs are taken by a write. When every row of a
-slot's next beat or pair is written, the slot is ready for issue.
+Gather picks, round-robin, one active slot a cycle whose next beat has no
+rows yet. The pick is held until one row (plain) or two rows (gradient pair)
+are free in the 64-row gather buffer and two places are free in the
+four-entry request queue. Holding it keeps plain beats from taking single
+free rows one by one while a pair waits for two, which starved one clause for
+384 beats at 48 slots. The slot reserves its rows from the free-row list, and
+one or two read requests (coordinate register, then gradient register) go to
+the request queue and on through the port register.
+
+The free-row list is 64 places of 6 bits, each with its own clock gate. The
+register file answers in request order, which is the order in which rows left
+the list, so the list itself tells each answer its row. Each answer is
+registered at the pin and then waits in one of two places until its row is
+written. A write gives way to an issue read in the same cycle unless both
+places are full and another answer sits in the pin register. The slot learns
+of the written row a cycle after the write, which keeps the issue grant off
+that path, and it is ready for issue once every row of its next beat or pair
+is written.
 
 Issue
 ~~~~~
 
-Issue is the one-cycle loop. Each cycle it picks one ready slot round-robin
-and checks, in the same cycle, the enable, a credit, a free return slot, room
-in the descriptor queue, and that no gather write takes the gather SRAMs. It
-then takes the tag from the free list, decrements the credit and free counts,
-reads the gather row and pushes the beat's descriptor. A picked slot keeps the
-pick until its beat has been sent, and the round-robin pointer moves past it
-only then.
+Issue is the one-cycle loop. Each cycle it picks the next ready slot
+round-robin and checks it after, holding the pick until the beat is sent. The
+round-robin pointer moves past the slot only then. Every check comes from a
+register: a credit, a free return slot, room in the 16-entry descriptor queue,
+a gather-SRAM cycle free of a forced answer write, and the ring's head tag at
+hand. Each slot's check is settled before the pick, and only the picked slot's
+result travels through a one-bit tree beside the arbiter. Every counter's next
+value is ready for both outcomes, so the send condition only selects.
 
-A gradient pair is picked only when the gather SRAMs are free in this cycle
-and the next (the staged answer shows it) and two descriptor-queue entries are
-free. The grant then stays on the slot for the second beat in the next cycle.
-In A0 the first beat needs one credit and one free return slot, so the second
-beat can still wait for a credit or a slot while no other slot is picked. B0a
-raises that threshold to two, so that credits and return slots are then the
-only stalls and neither can fall between the beats. Because the pick is held,
-credits and return slots build up to two while a pair waits, and plain beats
-of other slots cannot take them one by one.
+A gradient pair keeps the pick through both of its beats. It is picked only
+when the gather SRAMs are free in this cycle and the next (taken from the
+registered state of the answer places), two descriptor-queue entries are free
+and the ring's next place is at hand too (the second tag is held in a
+register). Credits and return slots are then the only things the second beat
+can wait for. In A0 the first beat needs one credit and one free return slot,
+and the second beat waits for another if none is left. B0a raises the first
+beat's threshold to two of each (see B0a). A pair whose first beat has left
+sends its second beat even if CONTROL.enable falls in between, and a CONTROL
+write acts from the cycle in which intake decodes it.
 
-The credit counter and the free-return-slot count are plain binary registers.
-The free list is a FIFO of tags, full at reset. The row data is read from the
-gather SRAMs, and the next cycle loads it with the header into the request
-register at the pin.
+The credit counter (7 bits) and the free-return-slot count (9 bits) are plain
+binary registers. The fetch-word SRAMs are read for the picked beat whenever
+it may leave, judged without the picked slot's own check, so that the send
+condition stays off their enables. A wasted read only costs intake and the
+word loads that cycle.
 
 .. list-table:: Issue of one beat, counted from the cycle of the pick
    :header-rows: 1
@@ -245,56 +287,108 @@ register at the pin.
    * - Cycle
      - What happens
    * - 0
-     - Pick a ready slot, or keep the held pick. Check the enable, credits,
-       free return slots, descriptor-queue room and that the gather SRAMs are
-       not written. At the closing edge the tag is taken, both counts fall,
-       the gather row is read and the descriptor is pushed.
+     - Pick a ready slot, or keep the held pick, and check it. At the
+       closing edge the tag leaves the ring's head, the credit, return-slot
+       and queue-room counts fall, and the gather row, the fetch word (bank of
+       the word's parity) and the execution mask (the other bank) are read.
    * - 1
-     - Row data leaves the gather SRAMs and is joined with the header. For a
-       pair, the second beat is picked in this cycle under the same grant.
+     - The header is built from the fetch word, the group's eight mask bits
+       and the tag, and joined with the row data. The descriptor is pushed,
+       the tag is marked outstanding and the gather row goes back to the
+       free-row list. For a pair, the second beat is picked in this cycle.
    * - 2
      - ``tex_req_valid`` and ``tex_req_data`` stand at the pins.
 
-Return
-~~~~~~
+Return and the tag ring
+~~~~~~~~~~~~~~~~~~~~~~~
 
-A return beat is registered at the pin. In the next cycle its tag is checked
-against the outstanding bits. An outstanding tag clears its bit, writes its
-data into the eight return-data SRAMs (one per thread) at the tag's address and
-joins the returned queue, which keeps arrival order. A return beat always wins
-its SRAM cycle, since the link cannot be stalled. A tag that is not
-outstanding is dropped, and that condition is a kept net for B0b.
+A return beat is registered at the pin. Its eight data lanes are clocked only
+while some tag is outstanding. In the next cycle its tag is checked against
+256 outstanding bits. An outstanding tag clears its bit, writes its data into
+the eight return-data SRAMs (one per thread) at the tag's address and joins
+the ring. A return beat always wins its SRAM cycle, since the link cannot be
+stalled. A tag that is not outstanding is dropped, and that condition is the
+kept net ``u_return.ret_dropped`` for B0b.
+
+The returned queue and the free list are one ring of 256 places. Write-back
+takes returned tags oldest first, and every beat leaves the write buffer in
+the order it was picked, so tags are freed in the order they arrived. The
+sequence of free tags is therefore the sequence of arrived tags, and one ring
+with three pointers holds both lists. The arrival pointer writes each tag
+that comes back, the pick pointer follows it for write-back, and the take
+pointer follows the pick pointer for issue. The free-return-slot count in
+issue, not the ring, says how many tags may be taken.
+
+The ring sits in descriptor macro 1, four tags a row (64 rows of 32 bits).
+Arriving tags collect in a three-place row stage, and the fourth writes the
+whole row. The pick and take pointers each keep the row under the pointer and
+the row after it in two row buffers of their own, from which their head
+registers load. A row write always wins the macro, and a stream whose pointer
+row is missing reads before one that reads ahead. A place that the arrival
+pointer has not reached since reset reads as its own index, which makes the
+free list full at reset without writing the macro. The take side holds its
+head and the place after it in registers, so a pair's second tag is known
+before its first beat leaves.
 
 Write-back
 ~~~~~~~~~~
 
-In a cycle with no return write, write-back takes the oldest returned tag and
-reads its descriptor and its data in the same cycle. The descriptor comes from
-the descriptor SRAMs, or from the descriptor queue while it is still queued
-there. Write-back has priority on the descriptor SRAMs, and the queue writes in
-the cycles in which write-back does not read. The next cycle the
-component-mask crossbar places each thread's vec4 by component mask and return
-format, and the beat enters a two-entry write buffer whose head is the
-write-port register. Write-back picks only while the buffer has room for
-everything already picked. The head leaves at each edge with ``rf_wr_ready``
-high, and a beat with an empty mask leaves without a write. In both cases the
-tag returns to the free list and the slot's count goes down by one. When the
-count reaches zero the wake register is loaded with the token and the slot is
-freed.
+In a cycle with no return beat, write-back takes the oldest returned tag and
+reads its data and its descriptor in the same cycle, provided the write
+buffer has a place for everything already picked. A head that leaves at this
+edge counts as room, so ``rf_wr_ready`` enters the pick as well as the load
+enable of the write-port register. That lets the write buffer get by with one
+place behind the port register. The path from ``rf_wr_ready`` keeps 173 ps of
+setup slack at SS in the placement of commit 0e72e82.
+
+Descriptors wait in a 16-entry queue between issue and descriptor macro 0.
+The queue writes its head into the macro in any cycle in which write-back
+does not read it. If the returned tag's descriptor is still queued,
+write-back takes it from the queue, the entry is marked dead (so a tag is
+never queued twice) and the macro is left to the queue's head in that cycle.
+Issue learns of a freed queue entry a cycle late, which keeps ``rf_wr_ready``
+out of the issue loop.
+
+.. list-table:: Descriptor, 30 bits at 32 slots
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - ``[7:0]``
+     - thread mask of the group, zero for the gradient beat of a pair
+   * - ``[9:8]``
+     - return format
+   * - ``[13:10]``
+     - component mask
+   * - ``[16:14]``
+     - thread group
+   * - ``[24:17]``
+     - destination register
+   * - ``[29:25]``
+     - wavefront slot (6 bits above 32 slots)
+
+The wavefront comes from the slot table, since the slot stays busy until its
+last beat is counted. The next cycle the crossbar places each thread's vec4
+by component mask and return format, rebuilds the 32-bit write mask from the
+thread and component masks, and loads the write buffer. The head is the
+write-port register and one place waits behind it. The head leaves at each
+edge with ``rf_wr_ready`` high, and a beat with an empty mask leaves without
+waiting. A cycle after a beat leaves, its slot counts down and the
+free-return-slot count goes up. When a slot's count reaches zero the wake
+register is loaded with its token and the slot is freed.
 
 ``rf_wr_ready`` and ``rf_rd_req_ready`` are the only inputs that are not
 registered at the pin. Each drives the load enable of its output register in
-the cycle in which it arrives, so that a beat is never lost or sent twice.
+the cycle in which it arrives, so that a beat is never lost or sent twice
+(Design review of tcs, DR-6).
 
 Wake path
 ~~~~~~~~~
 
-The wake budget is 8 cycles, from the edge that samples the last return beat
+The wake latency is counted from the edge that samples the last return beat
 of a clause at the pins to the edge after which ``seq_wake_valid`` is high,
-with ``rf_wr_ready`` high and no other return waiting. The stages are numbered
-by the edge at which they end. The pick at edge 3 registers the tag that
-addresses both SRAM groups in the next cycle, which the input register has
-already shown to be free of a return write.
+with ``rf_wr_ready`` high and no other return waiting. The stages are
+numbered by the edge at which they end.
 
 .. list-table::
    :header-rows: 1
@@ -304,41 +398,46 @@ already shown to be free of a return write.
    * - 1
      - Input register samples ``tex_ret_valid`` and ``tex_ret_data``
    * - 2
-     - Tag check, return SRAM write, outstanding bit cleared, tag joins the
-       returned queue
+     - Tag check, return SRAM write, outstanding bit cleared, tag into the
+       ring (and straight into the returned head when the ring holds no
+       older return)
    * - 3
-     - Write-back pick of the oldest returned tag
+     - Write-back pick, descriptor and data SRAM read
    * - 4
-     - Descriptor and data SRAM read
-   * - 5
      - Crossbar into the write-port register, ``rf_wr_valid`` high after it
+   * - 5
+     - Write accepted with ``rf_wr_ready`` high
    * - 6
-     - Write accepted with ``rf_wr_ready`` high, count reaches zero
-   * - 7
-     - Wake register loaded, ``seq_wake_valid`` high after it
+     - Count reaches zero, wake register loaded, ``seq_wake_valid`` high
+       after it
 
-Edge 7 comes six cycles after edge 1, which leaves two cycles of the budget
-for a further register stage if an SRAM path or the crossbar does not close
-at 800 MHz. The margin exists only because ``rf_wr_ready`` acts on the
-write-port register directly. A registered ready would cost a cycle here and
-break the valid/ready handshake (Design review of tcs, DR-6).
+Edge 6 comes five cycles after edge 1, and the latency run measures 5 at
+commit 3e03b3b. A return beat that arrives in the cycle of the pick holds the
+return SRAMs and delays the pick by one, which gives 6. The plan had seven
+stages. Taking the pick from the registered head of the ring joined the pick
+and the read into one stage. The three cycles left of the budget in Interface
+of tcs, section Wake, are room for a register stage if an SRAM path or the
+crossbar does not close once routed.
 
 Config
 ~~~~~~
 
-Configuration writes and reads come from intake in order. Reads answer through
-a fixed pipeline into the ``seq_rsp`` register. The registers are listed in
-Interface of tcs, section Configuration.
+Configuration writes and reads come from intake in order. A packet is held in
+a command register for a cycle, and a read answers through a read-data
+register into the ``seq_rsp`` register, three cycles after intake decodes it.
+The registers are listed in Interface of tcs, section Configuration.
 
 CREDITS resets to 32, and the credit counter starts there. Config accepts a
-CREDITS write only while issue is disabled (CONTROL.enable is 0), every credit
-has come back (the counter equals CREDITS) and the value lies from 2 to 64. It
-then sets CREDITS and loads the counter with the new value in the same cycle.
-Any other write to CREDITS is ignored. This way the counter can never disagree
-with the free entries of the texture unit. A credit that arrives while the
-counter already equals CREDITS is not added and sets STATUS[0].
+CREDITS write from the command register only while CONTROL.enable is 0, the
+counter equals CREDITS and the whole 32-bit value lies from 2 to 64. It then
+sets CREDITS and loads the counter with the new value in the same cycle. Any
+other write to CREDITS is ignored. A credit that arrives while the counter
+already equals CREDITS is not added and sets STATUS[0], judged on the count
+before that cycle's beat takes one.
 
-STATUS[1] is reserved for B0b. In A0 it reads as zero from a tie cell.
+STATUS[1] is reserved for B0b. In A0 it reads zero from the instantiated tie
+cell ``u_config.u_spurious_tie``, which synthesis keeps together with the
+gate that joins it into the read-data register.
 
 Pass-through
 ~~~~~~~~~~~~
@@ -362,7 +461,8 @@ Memories
      - ``fakeram_256x64``
      - 2
      - 16.72 x 42.0
-     - fetch words, banked by word parity
+     - fetch words banked by word parity, and each clause's execution mask
+       in both banks
    * - gather
      - ``fakeram7_64x256``
      - 4
@@ -372,30 +472,49 @@ Memories
      - ``fakeram7_256x34``
      - 2
      - 8.93 x 42.0
-     - one 68-bit descriptor per return slot, split in two halves
+     - macro 0: one 30-bit descriptor per tag. Macro 1: the tag ring, four
+       tags a row
    * - ret
      - ``fakeram_256x128``
      - 8
      - 16.72 x 84.0
-     - return data, one macro per thread of the group, 256 return slots
+     - return data, one macro per thread of the group, 256 tags
 
-The macros cover 2 x 702 + 4 x 1,556 + 2 x 375 + 8 x 1,404 = 19,600 um2. All
-their pins sit on the left edge on M4. Their Liberty views are typical only,
-so every timing figure through them is an estimate and carries a 10% derate.
-Every SRAM input needs about 50 ps of hold margin at every corner, and there
-are 2,400 such inputs (148 on the fetch group, 1,056 on gather, 88 on desc
-and 1,104 on ret, clocks left out).
+The macros cover 2 x 702.2 + 4 x 1,556.1 + 2 x 375.1 + 8 x 1,404.5 =
+19,615 um2. All their pins sit on one vertical edge on M4. Their Liberty
+views are typical only, so every timing figure through them is an estimate
+and carries a 10% derate. Every SRAM input needs about 50 ps of hold margin
+at every corner.
 
-A descriptor holds the wavefront slot, the register-file wavefront,
-destination register and thread group, the thread mask, the component mask
-and the return format.
+In the fetch-word banks, word rows take ``{slot, word[2:1]}``, which is rows
+0 to 127 at 32 slots, and the execution masks take rows 255 - slot (224 to
+255). The mask rows stay above every word row for up to 51 slots.
+
+Descriptor macro 1 and the tag ring
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The architecture split a 68-bit descriptor over both descriptor macros and
+kept the returned queue and the free list in flops. That is a departure we
+made to fit the block in its outline (Design review of tcs, C-1). At commit
+af5c124 synthesis gave 67,435 cells and 23,304 registers at 32 slots, about
+10,600 um2 of cells against the 7,500 um2 that the outline was sized for.
+The two tag lists alone were 4,096 flops. Merged into one ring they were
+still 2,048 flops with 256 clock gates and two 256-way multiplexers.
+
+Two steps freed macro 1. The descriptor keeps the 8-bit thread mask and the
+4-bit component mask instead of the 32-bit write mask, which write-back
+rebuilds, and the wavefront comes from the slot table at write-back. The
+descriptor then needs 25 bits plus the slot number, 30 or 31 bits for 24 to
+48 slots, and fits macro 0. Since tags are freed in arrival order, the two
+lists became one ring, which moved into macro 1 with about 250 flops of row
+stage, row buffers and pointers around it.
 
 SRAM access budget
 ~~~~~~~~~~~~~~~~~~
 
 The macros are single-port, so each takes one access a cycle. The macros of
-one group are always accessed together, so each group behaves as one
-single-port memory. Per fetch, the three busy groups see these accesses.
+one group are accessed together, so each group behaves as one single-port
+memory. Per fetch, the groups see these accesses.
 
 .. list-table::
    :header-rows: 1
@@ -415,40 +534,41 @@ single-port memory. Per fetch, the three busy groups see these accesses.
      - write-back
      - 8 + 8 = 16
      - 16 + 16 = 32
-   * - desc
-     - issue, through the queue
+   * - desc macro 0
+     - the descriptor queue
      - write-back
-     - 8 + 8 = 16
-     - 16 + 16 = 32
+     - at most 8 + 8
+     - at most 16 + 16
+   * - desc macro 1 (ring)
+     - a row per four arriving tags
+     - a row per four tags for each of pick and take
+     - 2 + 4
+     - 4 + 8
+   * - fetch
+     - headers and word beats
+     - issue (every beat), word loads
+     - about 10
+     - about 18
 
 A gradient fetch has twice the beats, and the completion beats still take a
-return write and a write-back read, so every group needs exactly 16 or 32
-cycles a fetch. The fetch-word SRAMs see one write and one read per word, so
-they are lightly loaded and set no limit.
+return write and a write-back read, so the gather and return groups need
+exactly 16 or 32 cycles a fetch. A descriptor taken from the queue skips both
+its write and its read, so macro 0 needs at most as many. The ring and the
+fetch-word banks have cycles to spare. Issue reads both fetch-word banks for
+every beat, which is why headers and word beats give way to it.
 
-The rates are reachable only if no group loses a cycle, which is not
-automatic. Two of the writers cannot wait. The register file's answers come
-when it sends them, and return beats come when the texture unit sends them.
-The readers fit around them. Issue learns one cycle ahead, from the staged
-answer, whether the gather SRAMs are free, and reads the gather row in the
-other cycles. Write-back reads the return data in every cycle without a
-return write. The descriptors are the hard part. Write-back reads the
-descriptor and the data in the same cycle, so at full load the descriptor
-SRAMs are free only in the cycles that return writes hold. Issue produces its
-descriptors in its own cycles, which the gather answers set and which have
-nothing to do with the returns. If issue wrote its descriptors directly, issue
-on even cycles and returns on odd ones would leave write-back no cycle at all
-(Design review of tcs, DR-5).
-
-The descriptor queue decouples the two. Issue pushes into it, and the queue
-writes into the descriptor SRAMs in any cycle in which write-back does not
-read. Write-back keeps priority because a cycle it loses is lost to the return
-group as well. When write-back has been reading in every cycle for a while,
-or a return comes back soon after its request, the descriptor of a returned
-tag can still be in the queue. The bypass then gives write-back the queued
-entry. If a bypassed entry stays in the queue, its tag can be freed, issued
-again and queued a second time, and the bypass must then take the younger of
-the two.
+The rates are reachable only if no group loses a cycle. Two of the writers
+cannot wait. The register file's answers come when it sends them, and return
+beats come when the texture unit sends them. The readers fit around them.
+Gather holds up to two answers, so issue can read in the cycles between, and
+write-back reads in every cycle without a return write. Write-back reads the
+descriptor and the data in the same cycle, so at full load macro 0 is free
+only in the cycles that return writes hold. Issue produces its descriptors in
+cycles that the gather answers set, which have nothing to do with the
+returns. If issue wrote its descriptors directly, issue on even cycles and
+returns on odd ones would leave write-back no cycle at all (Design review of
+tcs, DR-5). The queue decouples the two, and sixteen entries absorb bursts
+of returns.
 
 The steady state of a plain stream looks like this, with returns on odd
 cycles. If the returns move to even cycles, write-back and the queue swap
@@ -472,11 +592,61 @@ places, and each queued descriptor waits one cycle.
      - return write
      - write-back read
      - return write
-   * - desc
+   * - desc macro 0
      - write-back read
      - queue write
      - write-back read
      - queue write
+
+Every gather access is used at full rate, so the rate sits on its bound and
+any bubble shows. At commit 3e03b3b the workload run measures 16.01 cycles
+per plain fetch (15.97 and 15.96 at return latencies of 14 and 15 cycles) and
+the gradient run 32.28 per gradient fetch (31.89 at random latencies, 32.15
+at 14). Both are a little over their targets and are listed under Not yet
+done.
+
+Wavefront slots
+---------------
+
+``WAVE_SLOTS`` is 32. The requirements accept 24 to 48, and slots move size
+more than anything else. We synthesized the RTL of commit d2cb52d at three
+counts and placed the two candidates (run record Cell count against
+WAVE_SLOTS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``WAVE_SLOTS``
+     - Cells
+     - Registers
+     - Placed utilization
+     - Setup WNS at SS (ps)
+     - Issue loop at SS (ps)
+   * - 24
+     - 36,839
+     - 12,896
+     - not placed
+     - not placed
+     - not placed
+   * - 32
+     - 40,343
+     - 13,560
+     - 46.2%
+     - 98.3
+     - 145.0
+   * - 48
+     - 46,164
+     - 14,915
+     - 47.9%
+     - -89.9
+     - 87.3
+
+Forty-eight slots come nearest the estimated 50,000 cells, but the
+descriptor read into the write-port register misses setup and the issue loop
+keeps less than the 130 ps that B0a needs, because the pick spans 48 slots.
+At 24 slots each slot holds at most one gradient pair of rows, so no more
+than 48 of the 64 gather rows can be in use and the gather buffer never
+fills. The figures are from placement, without clock trees or hold repair.
 
 Port budgets and pins
 ---------------------
@@ -517,9 +687,9 @@ outside delay and the setup uncertainty.
      - 40% of the period
      - 60% less uncertainty
 
-The 765 ps of the register-file interface also carry the two ready inputs,
-whose load enables fan out to 1,074 flops (write) and 18 flops (read request)
-through a buffer tree.
+The 765 ps of the register-file interface also carry the two ready inputs.
+``rf_wr_ready`` reaches the write-port register's clock gates and, through
+write-back's pick, the return and descriptor SRAM enables.
 
 Pin counts
 ~~~~~~~~~~
@@ -542,13 +712,13 @@ The pin count comes straight from the widths in Interface of tcs.
      - west, upper 128 um
      - 1,044
    * - register-file write (1,024 + 32 + 17, 2 valid and ready)
-     - west, lower 148 um
+     - west, below the reads
      - 1,075
    * - texture request (1,088, valid, credit)
      - east, upper 92 um
      - 1,090
    * - texture return (1,056, valid)
-     - east, lower 184 um
+     - east, below the requests
      - 1,057
    * - pass-through in
      - north, west half
@@ -556,75 +726,67 @@ The pin count comes straight from the widths in Interface of tcs.
    * - pass-through out
      - south, west half
      - 544
-   * - scan (enable, 32 in, 32 out)
+   * - scan (enable, 64 in, 64 out)
      - south, east half
-     - 65
+     - 129
 
-The ``sclk`` interfaces have 212 + 1,044 + 1,075 + 1,090 + 1,057 = 4,478
-ports, and with the 1,088 ports of the pass-through the block has about 5,500
-data ports. With clocks, resets and scan there are 5,635 pins. The west edge
-carries 2,119, the east edge 2,147, the north edge 760 and the south edge 609.
+That is 5,699 pins: 2,119 on the west edge, 2,147 on the east, 760 on the
+north and 673 on the south. Pins on the west and east edges alternate
+between M4 and M6, the horizontal layers, and pins on the north and south
+edges between M5 and M7, the vertical ones. The pin stage spreads each
+interface evenly over its segment, in the order of the macro pins that its
+bits use, and keeps north and south pins two tracks clear of the M5 and M7
+straps. In the ASAP7 technology LEF, M4 and M5 have a pitch of 0.048 um and
+M6 and M7 one of 0.064 um.
 
-Pins on the west and east edges go on M4 and M6, the horizontal layers, and
-pins on the north and south edges on M5 and M7, the vertical ones. In the
-ASAP7 technology LEF, M4 and M5 have a pitch of 0.048 um and M6 and M7 a pitch
-of 0.064 um, so each um of edge offers 20.8 + 15.6 = 36.5 tracks on its two
-layers. We take the edge lengths as the core's, which is conservative.
-
-.. list-table::
+.. list-table:: Pin spacing on each layer, from the pin stage of commit 0e72e82
    :header-rows: 1
 
    * - Segment
-     - Length (um)
-     - Tracks
      - Pins
-     - Share of tracks
+     - Spacing (um)
+     - M4 or M5 tracks
+     - M6 or M7 tracks
    * - west, register-file read
-     - 128
-     - 4,667
      - 1,044
-     - 22%
+     - 0.245
+     - 5.1
+     - 3.8
    * - west, register-file write
-     - 148
-     - 5,396
      - 1,075
-     - 20%
+     - 0.275
+     - 5.7
+     - 4.3
    * - east, texture request
-     - 92
-     - 3,354
      - 1,090
-     - 32%
+     - 0.168
+     - 3.5
+     - 2.6
    * - east, texture return
-     - 184
-     - 6,708
      - 1,057
-     - 16%
-   * - north, west half
-     - 110.5
-     - 4,029
-     - 544
-     - 14%
-   * - north, east half
-     - 110.5
-     - 4,029
+     - 0.348
+     - 7.3
+     - 5.4
+   * - north and south, pass-through
+     - 544 each
+     - 0.33
+     - 6.9
+     - 5.2
+   * - north, sequencer, clocks and resets
      - 216
-     - 5%
-   * - south, west half
-     - 110.5
-     - 4,029
-     - 544
-     - 14%
-   * - south, east half
-     - 110.5
-     - 4,029
-     - 65
-     - 2%
+     - 1.02
+     - 21
+     - 16
+   * - south, scan
+     - 129
+     - 1.7
+     - 35
+     - 27
 
-The texture-request segment is the densest. Even with a free track between
-neighbouring pins it is at 65%. On M4 alone, with a free track between pins,
-it would offer only 958 places for 1,090 pins, which is why the side edges
-use both M4 and M6. The pin order is the design's own, written once by the
-pin script and delivered as a table.
+The texture-request segment is the densest, with a pin every 3.5 M4 tracks
+and every 2.6 M6 tracks. On M4 alone it would need a pin every 1.75 tracks,
+which is why the side edges use two layers. The pin order is the design's
+own, written once by the pin stage and delivered as a table.
 
 Floorplan
 ---------
@@ -634,71 +796,112 @@ Outline
 
 The outline is a rectangle 1.25 times as tall as wide at 48% utilization, and
 it is fixed at RTL freeze, so we size it from the cell area we expect after
-routing rather than from synthesis. Sizing from synthesis would put the
-routed design at 49 to 55% (Design review of tcs, DR-2).
+routing rather than from synthesis (Design review of tcs, DR-2). The cell
+area comes from the placement of commit 0e72e82, and the growth to routing
+from the first trial through routing, recorded with the same commit, which
+went from 9,459.6 to 10,568.5 um2 (+11.7%: hold buffers 804 um2, clock trees
+266 um2, repair 39 um2). The routed figure stays an estimate until the final
+RTL is routed.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - synthesized cells with scan
-     - 7,500
-   * - tap cells
-     - about 260
+   * - logic after placement, with scan
+     - 7,503.5
+   * - repair buffers at placement
+     - 572.7
    * - spare cells
-     - about 210
-   * - hold buffers on the 2,400 SRAM inputs
-     - 350 to 870
-   * - timing repair, 8 to 24% of cell area
-     - 600 to 1,800
-   * - expected routed cell area
-     - 8,900 to 10,600, planned at 9,700
+     - 161.8
+   * - tap cells
+     - 346.6
+   * - placed standard cells
+     - 8,584.6
+   * - expected after routing, 12% more (estimate)
+     - 9,615
    * - macros
-     - 19,600
+     - 19,615
 
-At 48%, (9,700 + 19,600) / 0.48 = 61,000 um2. With a height of 1.25 times the
-width, the width is the square root of 61,000 / 1.25, so the core is 221 x 276
-um. The first placement confirms the cell area before the outline is frozen.
+At 48%, (9,615 + 19,615) / 0.48 = 60,895 um2. With a height of 1.25 times
+the width, the width is the square root of 60,895 / 1.25, or 220.7 um. On the
+site grid that becomes 4,088 sites of 0.054 um, 220.752 um, and the height
+1,022 rows of 0.27 um, 275.94 um. Because 1.25 x 0.054 x 4 = 0.27, the ratio
+is exact as long as the rows are a quarter of the sites. The core is
+220.752 x 275.94 um (60,914 um2). A margin of 2.16 um (40 sites, 8 rows) on
+every side keeps the rows on the die's grid, so the die is
+225.072 x 280.26 um. The placement fills 46.3% of the core.
+
+Bands and strips
+~~~~~~~~~~~~~~~~
+
+The floorplan follows the data flow, and each SRAM group sits on the side
+where its data arrives. Around the groups we keep these bands and strips,
+with every macro inside a 2.16 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size
+     - Holds
+   * - north band
+     - 14.04 um (52 rows)
+     - first pass-through stage, in the west half
+   * - south band
+     - 12.15 um (45 rows)
+     - second pass-through stage, in the west half
+   * - west strip
+     - 10.8 um
+     - register-file read staging (upper part), write-port register (lower
+       part)
+   * - east strip
+     - 8.0 um
+     - return input register beside the return group
 
 Macro groups
 ~~~~~~~~~~~~
 
-The plan follows the data flow, and each SRAM group sits on the side where its
-data arrives. The gather and return macros keep their pin edges to the west,
-and the upper row of each group is mirrored (MX) so that the control pins of
-both rows meet in the gap between them.
+Every macro has its pin edge to the west, except the two fetch-word SRAMs,
+which face each other across a 10 um channel. The upper row of the gather and
+return groups is mirrored, so the address and control pins of both rows meet
+between them. Soft blockages cover the channels inside each group, so that
+only buffers from repair and legalization go there. Positions below are in
+um from the die's lower-left corner, as placed at commit 0e72e82.
 
-The gather group stands in the north-west corner under a 14 um band for the
-first pass-through stage. It is two rows of two macros with the columns 20 um
-apart, so that the east column's pins can be reached on M4 from the channel
-between the columns. That is 2 x 33.25 + 20 = 86.5 um, about 90 um wide with
-the keep-outs. The group fills the 114 um between the north band and the foot
-of the read-pin segment, and its two rows of 46.8 um leave about 20 um of that
-height for the gap between them and the keep-outs. Register-file read data is
-staged in a strip along the upper west edge and written into the group. The
-gather rows are read and carried east, above the return group, to the request
-register along the upper east edge. The upper 128 um of the west edge (114 um
-of group and the 14 um band) hold the read pins.
+The gather group stands in the north-west corner under the north band. It is
+two rows of two macros with the columns 20 um apart, so that the east
+column's pins can be reached on M4 from the channel between the columns.
+That is 2 x 33.25 + 20 = 86.5 um wide, from x = 15.1 to 101.6. The rows stand
+at y = 152.3 to 199.1 and 215.1 to 261.9, with 16 um between them, and the
+group's halo ends at the foot of the read-pin segment. The upper 128 um of
+the west edge (the group and the north band) hold the read pins.
+Register-file read data is staged in the west strip and written into the
+group. The gather rows are read and carried east, above the return group, to
+the request register along the upper east edge.
 
-The return group stands in the south-east above a 12 um band for the second
-pass-through stage. It is two rows of four macros with an 8 um channel at
-each column, so 4 x (16.72 + 8) = 99 um wide and 2 x 84 + 4 = 172 um tall.
-Return beats are registered along the east edge beside it and written in.
-The read data is carried west to the component-mask crossbar and the
-write-port register in a strip along the lower west edge, and the descriptor
-SRAMs sit beside the crossbar, since their read feeds it.
+The return group stands in the south-east above the south band. It is two
+rows of four macros with an 8 um channel between columns, so
+4 x 16.72 + 3 x 8 = 90.9 um wide, from x = 124.0 to 214.9 against the east
+strip. The rows stand at y = 14.4 to 98.4 and 102.3 to 186.3. Return beats
+are registered in the east strip and written in. The read data is carried
+west to the crossbar and the write-port register in the lower west strip.
 
-The fetch-word SRAMs, intake, slot table, issue loop, credits, free list,
-config and wake fill the north-east region above the return group. The issue
-loop sits at the east edge beside ``tex_credit`` and the request register.
-That region is 276 - 12 - 172 = 92 um tall, which is where the texture
-request pins go.
+The two descriptor macros stand in the lower west, beside the write strip,
+whose crossbar their read feeds. They are stacked at x = 15.1, from y = 32.2
+to 74.2 (macro 0) and 78.2 to 120.2 (macro 1), around the middle of the
+write-pin segment. The fetch-word SRAMs stand side by side at the top of the
+north-east region, at x = 151.8 and 178.5 and y = 219.9 to 261.9, and intake
+writes into their channel while issue and the slot loads read from it.
+Intake, the slot table, the issue loop, the credits, the tag ring's logic,
+config and wake fill that region. The region is 278.1 - 186.3 = 91.8 um tall,
+which is where the texture-request pins go, and the issue loop sits at its
+east edge beside ``tex_credit`` and the request register.
 
-The gather group spans 148 to 262 um in height and the return group 12 to
-184 um, so they stand side by side over 36 um. There the west strip (about
-10 um), the gather group (90 um), the return group (99 um) and the east strip
-(about 8 um) take 207 of the 221 um.
+The two groups stand side by side from y = 152.3 to 186.3, 34 um. There the
+west strip and halo (13 um), the gather group (86.5 um), the gap to the
+return group (22.4 um), the return group (90.9 um) and the east strip (8 um)
+take the whole 220.75 um.
 
 Wires through the macro groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -711,58 +914,134 @@ In the return group, a cut with ``m`` macro columns to its west carries
 ``m`` x 256 write bits and (4 - ``m``) x 256 read bits.
 
 Over a macro only M6 is free for these horizontal wires, since M1 to M4 are
-blocked and M8 carries power. The return group's 172 um offer 172 / 0.064 =
-2,690 M6 tracks, so the bus takes 38% of them. The gather group's 114 um offer
-1,780 M6 tracks, which would be 58%. The 20 um of that height that is not
-macro (the gap between the rows and the keep-outs) adds about 20 / 0.048 = 416
-M4 tracks and brings the share to 47%. The power straps on M6 take some of
-these tracks too. The global-route congestion map judges the channel widths.
+blocked by the macro and M8 carries power. The return group's 172 um offer
+172 / 0.064 = 2,690 M6 tracks, so the bus takes 38% of them. The gather
+group's 109.6 um offer 1,710 M6 tracks, and its 16 um gap adds 330 M4
+tracks, so the bus takes 50% there. The M6 straps take about 5% of M6. The
+global route of the placement at commit 0e72e82 has no overflow. Its busiest
+horizontal spot, at 97%, lies at (123.7, 150.5) um, just west of the return
+group at the foot of the gather group, where both buses turn. That figure
+rests on placement and is an estimate.
 
 Pass-through bands
 ~~~~~~~~~~~~~~~~~~
 
 The pass-through bus runs straight down the west half from ``fab_in`` to
-``fab_out`` on M5 and M7, over the gather group. Its two stages are exclusive
-placement regions in the north band (14 um) and the south band (12 um). The
-544 scan flops of a stage take about 200 um2 of the 1,300 to 1,500 um2 of its
-band in the west half. Cells cannot sit on the gather macros, so any repeater
+``fab_out`` on M5 and M7, over the gather group. Bit ``i`` of both ports
+stands at the same x, spread over the span of the stage regions. The two
+stages are exclusive placement regions in the north and south bands over
+that span, and the floorplan finds their flops from the ports and checks that
+each stage has 544. Cells cannot sit on the gather macros, so any repeater
 the bus needs goes in the rows south of the gather group.
+
+Layout checks
+~~~~~~~~~~~~~
+
+The flow through placement stops on a warning while the constraints are
+read, on an unconstrained endpoint in the flow's own timing and in the
+``func`` and ``shift`` modes, on an illegal or overlapping macro and on an
+unconnected supply. The placed-design check then holds the placement and the
+flow's settings to the floorplan and scan targets. At commit 0e72e82 every
+check passed.
+
+.. list-table:: Placement of commit 0e72e82 (func mode, wires estimated from placement, ideal clocks)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - core and aspect ratio
+     - 220.752 x 275.94 um, 1.2500
+   * - utilization
+     - 46.3%
+   * - cells in a macro halo, misplaced pins, misoriented macros
+     - 0, 0, 0
+   * - signal layers, pin layers
+     - M2 to M7, M4 to M7
+   * - ``sclk`` setup WNS at SS
+     - +37.1 ps
+   * - ``sclk`` hold WNS at SS and FF, before hold repair
+     - -7.5 ps and -9.0 ps
+   * - ``fclk`` setup WNS at SS
+     - +320.2 ps
+   * - issue loop setup slack at SS
+     - 173.1 ps
+   * - SLVT share
+     - 3.8%
+   * - global-route overflow
+     - 0
+
+Hold is repaired after the clock trees, so the negative hold figures are
+expected here. Every timing figure through an SRAM is an estimate.
 
 Power grid
 ----------
 
-The grid has M1 rails along the rows, straps on M5 and M6 that also tie the
-macros' M4 supply pins, and straps on M8 and M9. The block's supply pins are
-on M9. Signal routing uses M2 to M7.
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Direction
+     - Straps
+   * - M1, M2
+     - east-west
+     - rails along the rows, 0.018 um
+   * - M5
+     - north-south
+     - 0.12 um, a VDD and VSS pair every 5.4 um, also taking the macros' M4
+       supply pins
+   * - M6
+     - east-west
+     - 0.288 um, a pair every 10.8 um
+   * - M7
+     - north-south
+     - 0.544 um, a pair every 21.6 um
+   * - M8
+     - east-west
+     - 1.6 um, a pair every 21.6 um
+   * - M9
+     - north-south
+     - 1.6 um, a pair every 21.6 um, the block's supply pins
+
+The plan named straps on M5, M6, M8 and M9 only. M6 and M8 both run east to
+west, so without M7 the upper straps never cross the lower ones and the grid
+falls apart in two (Design review of tcs, C-6). The M7 pair joins them and
+takes about 8% of the M7 tracks, which are otherwise signal tracks. The V6
+and V8 cuts are placed at pitches of 0.078 um and 0.114 um to keep them as
+far apart as the kit's deck wants. The power stage checks that each supply is
+one connected grid and that no north or south pin lies under a strap that
+reaches its edge.
 
 The static IR drop at the typical corner must stay within 2% on each rail,
 which is 14 mV of the 0.70 V supply. The block is one flat level, so the 2% is
 not shared with a lower level and is counted from its M9 pins. The shader
-core's grid budgets its own drop on top. The macros draw 8 x 1.6 =
-12.8 mW in the return group and 8 x 0.9 = 7.2 mW in the others, 20 mW or
-about 29 mA in all. The return group is the densest load, with 18 mA in
-99 x 172 um. The cell power comes from the workload run's activity and is not
-known yet. Over the macro groups the M6 strap pitch must leave the 1,024
-crossing wires their tracks, so the grid there should lean on the M5 straps,
-which the crossing wires do not use.
+core's grid budgets its own drop on top. The macros draw 8 x 1.6 = 12.8 mW in
+the return group and 8 x 0.9 = 7.2 mW in the others, 20 mW or about 29 mA in
+all. The return group is the densest load, with 18 mA in 91 x 172 um. The
+cell power comes from the workload run's activity once the final netlist
+exists, and the IR drop has not been analysed yet.
 
 Clock trees
 -----------
 
-``sclk`` has one tree for every ``sclk`` flop, clock gate and SRAM. The port
-budgets count from the mean clock arrival at the port registers, so the
-insertion delay does not cut into them, but the skew between port registers
-and the flops behind them does. Port registers lie along all four edges, so
-the tree is balanced across the whole core and the skew at port registers is
-measured by our own script. The SRAM clock pins hang on the same tree as the
-flops that feed them. A separate macro tree would clock the SRAMs well ahead
-of their flops and turn the 50 ps hold margin of every SRAM input into a large
-number of hold buffers.
+``sclk`` has one tree for every ``sclk`` flop, clock gate and SRAM, built of
+buffers only, so every net keeps the polarity of its root. The port budgets
+count from the mean clock arrival at the port registers, so the insertion
+delay does not cut into them, but the skew between port registers and the
+flops behind them does. Port registers lie along all four edges, so the tree
+is balanced across the whole core and the clock stage's report fails on skew
+at the port registers or on clock-pin slew beyond the limits, at each corner.
+
+Left to itself, the tree builder gives the SRAMs a tree of their own that
+arrives well apart from their registers, which would turn the 50 ps hold
+margin of every SRAM input into a large number of hold buffers. The SRAM
+clock pins are therefore taken off during the build and hung back one level
+ahead of their nearest register leaf. ``scan_en`` is rebuilt as a four-level
+buffer tree.
 
 ``fclk`` has a small tree of its own for the two pass-through stages and its
-synchronizer, about 1,090 flops in two bands 250 um apart. Its only internal
-path is from the first stage to the second, so the skew between the bands
-comes straight out of that path's 1 ns.
+synchronizer, 1,090 flops in two bands 250 um apart. Its only internal path is
+from the first stage to the second, so the skew between the bands comes
+straight out of that path's 1 ns.
 
 Scan, clock gating and spare cells
 ----------------------------------
@@ -771,44 +1050,65 @@ Scan
 ~~~~
 
 Every flop is a scan flop. The chains hold one clock domain each and are at
-most 512 flops long. Chains 0 to 28 hold ``sclk`` flops and chains 29 to 31
-the ``fclk`` flops. The ``fclk`` domain has 2 x 544 stage flops plus its
-synchronizer, which needs three chains of about 364, since two chains would
-exceed 512. The 29 ``sclk`` chains hold at most 29 x 512 = 14,848 flops.
+most 512 flops long. We set the count at 64 when synthesis at commit af5c124
+gave 23,304 registers, about 22,000 of them on ``sclk``, which 29 chains of
+512 could not hold (Design review of tcs, C-4). Chains 0 to 59 hold ``sclk``
+flops and chains 60 to 63 the ``fclk`` flops. The flops have since been cut,
+but the count stays as the interface gives it, and the flow takes it from the
+netlist's scan ports.
+
 Scan is swapped in after the floorplan and stitched by location after the
-first global placement. ``scan_en`` gets its own buffer tree.
+first global placement, sweeping across wide slabs of the core. At commit
+0e72e82 the placement holds 13,663 scan flops: 12,573 on ``sclk`` (112 of
+them spare flops) in chains of 209 or 210, and 1,090 on ``fclk``
+(2 x 544 stage flops and the synchronizer's two) in chains of 272 or 273.
 
 Clock gating
 ~~~~~~~~~~~~
 
-Clock gates with a test enable (``ICGx*``, SE tied to ``scan_en``) gate the
-wide data registers and each wavefront slot's state, so ``scan_en`` holds
-every gate open in shift. The Vt mix is chosen by slack, with SLVT at most 28%
-of cells.
+Clock gates with a test enable (``ICGx1``, SE tied to ``scan_en``) gate the
+wide data registers, each place of the descriptor queue, the free-row list
+and the skid buffer, and each wavefront slot's fields, so ``scan_en`` holds every gate open in shift. A place with its own
+gate costs less than a hold multiplexer on every flop. The Vt mix is chosen by
+slack, with SLVT at most 28% of cells.
 
 Spare cells
 ~~~~~~~~~~~
 
-A0 carries spare NAND2, NOR2, INV, MUX2, XOR2 and AOI22 gates, and spare scan
-flops on existing clock leaves and chains. They make up at least 2.5% of
-instances, which is about 1,250 cells at 50,000. Every type must lie within
-20 um of any row site.
+A0 carries spare NAND2, NOR2, INV, MUX2, XOR2 and AOI22 gates and spare scan
+flops, at least 2.5% of instances, with every type within 20 um of any row
+site. ASAP7 has no MUX2 cell, so an AO22 with the cluster's inverter on the
+select stands in for one.
 
-Clusters are placed by query on free row sites, on a grid of at most 27 um
-pitch outside the macro groups. A site halfway between four grid points is
-half a diagonal away from each, 27 x 0.707 = 19.1 um, which leaves almost a
-micron of the 20 um for the cluster's own extent. The outermost grid lines lie
-at most 13.5 um from the core edge, so sites at the edge are covered too. A
-uniform grid misses sites in the macro channels, because grid points that fall
-on a macro are lost (Design review of tcs, DR-10), so clusters are also placed
-every 27 um along each macro channel. A site in an 8 um channel is then at
-most 13.5 um along the channel and 8 um across it from a cluster, about 16 um.
+Clusters are placed by query on free row sites. Each holds two of each gate,
+one scan flop on the ``sclk`` root and the ``scan_en`` net, and a tie cell
+that holds every spare input, so that an ECO rewires them on M2 and above.
+The grid points are at most 27 um apart. A site halfway between four of them
+is 27 x 0.707 = 19.1 um from each, which leaves almost a micron of the 20 um
+for the cluster's own extent. Grid points that fall on a macro are lost, so
+clusters also stand every 27 um along each channel narrower than 30 um
+between two macros (Design review of tcs, DR-10). A last pass adds clusters
+at the farthest site that is still uncovered, such as the corners of the
+pass-through bands. Two more clusters stand beside the issue loop's
+counters for B0a.
 
-The grid and the channels give roughly 100 clusters. For 1,250 spares that is
-about 13 cells a cluster, for example two of each gate type and one scan flop.
-One more cluster of every type sits inside the issue-loop region, within 5 um
-of the credit and free-count logic, for B0a. Spare inputs are tied to tie
-cells, so that an ECO rewires them on M2 and above.
+.. list-table:: Spare cells in the placement of commit 0e72e82
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - NAND2, NOR2, INV, MUX2, XOR2, AOI22
+     - 227 each
+   * - scan flops
+     - 112
+   * - share of instances
+     - 2.94% of 50,190
+   * - worst distance from a row site to a spare of each type
+     - 17.6 to 17.8 um
+   * - distance from the credit counter to a spare of each type
+     - 0.6 to 1.3 um
+   * - distance from the free-return-slot count to a spare of each type
+     - 1.4 to 1.9 um
 
 B0 respin
 ---------
@@ -829,34 +1129,36 @@ B0a
 ~~~
 
 In B0a the first beat of a gradient pair waits for two credits and two free
-return slots instead of one. A0 already issues both beats of a pair under one
-grant and picks a pair only when the gather SRAMs are free for both cycles
-and two descriptor-queue entries are free. B0a therefore changes only the
-threshold. The credit counter (7 bits) and the free-return-slot count (9
-bits) are plain binary registers, so "two or more" is an OR of all bits but
-the lowest, about 14 spare gates for both. A MUX2 on the send condition then
-picks the new check for the first beat of a pair and the old one otherwise,
-so B0a needs about 15 to 20 of its 30 gates. Because the pick is held, the
-credits and return slots build up to two while the pair waits, and the pair
-cannot starve. The smallest configurable credit count is 2, so a gradient
-fetch can never hang.
+return slots instead of one. A0 already holds the pick through both beats and
+picks a pair only when the gather SRAMs are free for both cycles, two
+descriptor-queue entries are free and the ring's next tag is at hand, so B0a
+changes only the threshold on the pair side of the send check. The new
+condition is the OR of ``u_issue.credit_q[6:1]`` and the OR of
+``u_issue.tag_count_q[8:1]``, ANDed into the pair check in place of
+``credit_some_q`` and ``tag_some_q``. That is about 15 to 20 of the 30 gates.
+Because the pick is held, the credits and return slots build up to two while
+the pair waits, and the pair cannot starve. The smallest configurable credit
+count is 2, so a gradient fetch can never hang.
 
-B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid can be 19
-to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
-(Design review of tcs, DR-9). That is why the issue-loop cluster sits within
-5 um of the credit and free-count logic, and why the issue loop keeps 130 ps
-of setup slack at SS in A0 until B0a has been routed.
+B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
+19 to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
+(Design review of tcs, DR-9). That is why a cluster stands beside each
+counter, and why the issue loop must keep 130 ps of setup slack at SS in A0
+until B0a has been routed. The placed issue loop keeps 145 ps at commit
+d2cb52d and 173.1 ps in the placement of commit 0e72e82.
 
 B0b
 ~~~
 
 B0b adds a sticky status bit, set by a return to a tag with nothing
 outstanding and read and cleared by a configuration read of STATUS. The
-dropped-return condition of the return unit is a kept net in A0, so it
-survives synthesis and can be tapped. The bit is a spare scan flop on an
-existing ``sclk`` leaf and chain. Its next state is the dropped-return net OR
-the bit held while no STATUS read clears it, a handful of gates. Its output
-replaces the tie cell on the reserved STATUS[1] input of the read path.
+dropped-return condition is the kept net ``u_return.ret_dropped``. The bit is
+a spare scan flop on the ``sclk`` root and an existing chain. Its next state
+is the dropped-return net OR the bit held while no STATUS read clears it, a
+handful of gates. STATUS[1] reads zero in A0 from the tie cell
+``u_config.u_spurious_tie`` (``TIELOx1``), which drives one input of an AO32
+gate on the path into ``u_config.read_data_q[1]``. B0b rewires that gate's
+pin from the tie cell to the new flag.
 
 Verification
 ------------
@@ -865,140 +1167,146 @@ Testbench
 ~~~~~~~~~
 
 The self-checking top-level testbench is written from this plan and the
-interface by someone other than the RTL's author. It drives the block through
+interface. It drives the block through
 its ports only, with protocol models of its neighbours, and checks it against
-a reference model.
+a transaction-level reference model.
 
-The reference model works at the transaction level. For each clause taken it
-predicts every register-file write (address, mask and data after the return
-format) and the wake token, and for each configuration read the response.
-Writes of one clause may come in any order, so the checker matches each write
-against the clause's outstanding set and accepts the wake only when the set is
-empty.
+For each clause taken, the model predicts every register-file write (address,
+mask and data after the return format) and the wake token, and for each
+configuration read the response. Writes of one clause may come in any order,
+so the checker matches each write against the clause's outstanding set and
+accepts the wake only when the set is empty. The sequencer model keeps the
+rule of Order within a clause. The register-file model answers reads in order
+after a random delay and drives both ready inputs in random patterns. The
+texture model keeps CREDITS entries, answers beats in random order and
+latency (down to one cycle), answers the second beat of a pair with a
+completion, and can send a spurious return or an extra credit. The fabric
+model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-The sequencer model sends clauses and configuration packets and keeps the
-rule of Order within a clause. The register-file model answers read requests
-in order after a random delay, holds the register contents, and drives both
-ready inputs in random patterns. The texture model keeps CREDITS entries,
-returns credits, answers beats in random order and latency (down to one
-cycle), answers the second beat of a pair with a completion, and can send a
-spurious return or an extra credit. It asserts that no beat is sent without a
-credit, that no tag is reused while outstanding, and that no beat of another
-slot comes between the two beats of a pair. The fabric model drives random
-``fab_in`` values on ``fclk`` and checks ``fab_out`` two cycles later.
+All eleven runs pass at commit 3e03b3b.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Stimulus
-     - Checks
+     - Checks and result at commit 3e03b3b
    * - ``+test=workload``
-     - Sustained plain clauses over all slots, returns at random latencies of
-       both parities, ports ready
-     - Prints ``FIGURE fetch_cycles``, steady-state cycles per plain fetch, at
-       most 16. Gives the activity for power.
+     - Sustained plain clauses over all slots, at random return latencies,
+       then at 14 and at 15 cycles, ports ready
+     - ``FIGURE fetch_cycles``, the worst of the three, at most 16. Gives the
+       activity for power. 16.01
    * - ``+test=gradient``
-     - Sustained gradient clauses
-     - Prints ``FIGURE gradient_fetch_cycles``, at most 32
+     - Sustained gradient clauses, latencies as in ``workload``
+     - ``FIGURE gradient_fetch_cycles``, at most 32. 32.28
    * - ``+test=latency``
-     - One clause alone, ``rf_wr_ready`` high
-     - Prints ``FIGURE wake_latency_cycles``, at most 8
+     - Six probe clauses alone, last return held back and released,
+       ``rf_wr_ready`` high
+     - ``FIGURE wake_latency_cycles``, at most 8. 5
    * - ``+test=pairs``
-     - Gradient pairs against plain slots, credits and return slots held at 1
-       and 2, register-file answers and a nearly full descriptor queue around
-       each pick
-     - No beat of another slot between a pair. In B0, the two beats in
-       consecutive cycles and no wait between them.
+     - Gradient pairs against plain slots, credits at 1 and 2, return slots
+       run out, answers back to back, bursts of returns filling the
+       descriptor queue, credits one every two cycles
+     - No beat of another slot between a pair, and no wait between its beats
+       but for a credit or a return slot. 600 pairs, 214 of them waited
    * - ``+test=stalls``
      - ``rf_rd_req_ready`` low and credits withheld for hundreds of cycles in
-       mid-clause
+       mid-clause and between words
      - No wake before the last beat of the clause is written
    * - ``+test=backpressure``
      - Random patterns on ``rf_rd_req_ready``, ``rf_wr_ready`` and
        ``seq_in_valid``
-     - Every beat once and in order
+     - Every beat once and in order, ``seq_in_ready`` holds beats back
    * - ``+test=ooo``
-     - Returns in random order, latency down to one cycle, spurious returns
-     - Writes match the model. Spurious returns change nothing (in B0 they set
-       STATUS[1]).
+     - The directed clauses of ``tests/cases``, then returns in random order
+       down to one cycle, with duplicate, repeated and never-sent spurious
+       returns
+     - Writes match the model, and the model itself finds the register-rule
+       conflicts. Spurious returns change nothing
    * - ``+test=full``
-     - All wavefront slots busy, all 256 return slots out, gather buffer full,
-       64 credits
-     - ``seq_in_ready`` low until a wake, no deadlock, no tag reuse
+     - All wavefront slots busy, all 256 tags out at 64 credits, more
+       clauses waiting, then a gradient pair in every slot with slow answers
+     - ``seq_in_ready`` low until a wake, no deadlock, no tag reuse, 64 reads
+       outstanding
    * - ``+test=config``
      - Every register, CREDITS writes inside and outside the allowed state
-       and range, one credit too many, a STATUS read meeting a new event
+       and range, issue stopped and started at every phase of a stream of
+       gradient pairs, one credit too many, a STATUS read meeting a new event
      - Values and responses as specified, ignored writes change nothing
    * - ``+test=reset_sclk``
-     - ``srst_n`` in mid-traffic with the neighbour models reset with it, and
-       a transfer in the first cycle after the reset ends
-     - Outputs low in reset and the cycle after, clean restart, pass-through
+     - ``srst_n`` for 6, 1 and 30 cycles in mid-traffic with the neighbour
+       models reset with it, and a transfer in the first cycle after
+     - Outputs low through the reset window, clean restart, pass-through
        unaffected
    * - ``+test=reset_fclk``
-     - ``frst_n`` in mid-traffic, and new data in the first cycle after
+     - ``frst_n`` for 1 to 20 cycles in mid-traffic, and new data in the
+       first cycle after
      - ``fab_out`` zero until new data has passed, ``sclk`` side unaffected
 
-The same runs are used on the synthesized and final netlists, and the sign-off
-command adds its coverage and mutant checks. B0 runs the same testbench on the
-patched RTL.
+The workload and gradient runs carry the case of DR-5, with return latencies
+of both parities, and the worst of their three windows is the figure. The
+``ooo`` run carries the register-rule case of R2-3. The config run keeps
+half the slots free, because with issue disabled a header can fill every slot
+and block the write that enables issue again (Interface of tcs, section
+Configuration).
+
+The same runs are meant for the synthesized and final netlists, and the
+sign-off command adds its coverage and mutant checks. B0 runs the same
+testbench on the patched RTL.
 
 Other checks
 ~~~~~~~~~~~~
 
-A short four-state simulation checks that no control output (every valid and
-ready output, ``seq_wake_valid`` and ``seq_rsp_valid``) is unknown after
-either reset, with the SRAM contents left unknown. A scan shift simulation on
-the stitched netlist shifts a pattern through every chain in ``shift`` mode
-and checks each chain's length. The equivalence check proves the synthesized
-and the routed netlist equal to the RTL, and B0's routed netlist equal to the
-patched RTL. Our own scripts measure utilization, aspect ratio, SLVT share,
-spare-cell spacing, port-register skew and insertion delay, the scan chains
-and flat timing, and the placed-design check holds the layout to the
-floorplan (utilization, keep-outs, pin sides, macro orientation, chains,
-routing layers).
+A short four-state simulation checks that no valid or ready output is unknown
+after either reset, with the SRAM contents left unknown. It passes at commit
+3b1c668, which has the RTL of 3e03b3b. The equivalence check proves the
+placed, scan-stitched netlist equal to the RTL with ``scan_en`` held at 0, and
+passes at commit 0e72e82. It will do the same for the routed netlist, and for
+B0's routed netlist against the patched RTL. The placed-design check measures
+utilization, aspect ratio, keep-outs, pin sides and layers, macro
+orientation, the scan chains and the spare cells, and the placement report
+gives the SLVT share and the issue loop's slack. The clock stage reports
+port-register skew and insertion delay, and the spare-cell check runs again
+on the routed design.
 
 Protocol models
 ~~~~~~~~~~~~~~~
 
 The credit link and the tagged out-of-order return are a main job of the
-block, so they are model-checked before the issue, return and write-back RTL
-is written. One Murphi model covers the messages between the block and the
-texture unit (requests, credits, returns, completions), and another covers the
-issue, return and write-back pipeline cycle by cycle with the slot table, the
-free list, the descriptor queue and its bypass, and the clause counts. Both run
-at the smallest size at which requests collide, with ``make model``, and each
-counterexample becomes a directed case in one of the testbench runs.
+block, so they are model-checked. One Murphi model covers the messages
+between the block and the texture unit (requests, credits, returns,
+completions), and another covers the issue, return and write-back pipeline
+cycle by cycle with the slot table, the tag ring, the descriptor queue and
+its bypass, and the clause counts. Both run at the smallest size at which
+requests collide, with ``make model``, and each counterexample becomes a
+directed case in one of the testbench runs.
 
 Not yet done
 ------------
 
-Nothing in this plan has been measured yet. The cell area, the utilization
-and the wake and throughput figures are estimates until the first synthesis,
-placement and testbench runs, and every timing figure through an SRAM stays an
-estimate because of the typical-only models. The protocol models have not
-been written or run, so what they find and what their writer decides is not
-in this plan yet. The cell power, and with it the IR drop, waits for the
-workload run.
+The clock trees, routing and sign-off have not been run on the final RTL.
+The clock-tree and routing stages exist, but the figures in this plan come
+from placement, so every timing figure is before hold repair and with ideal
+clocks. The routed cell area is an estimate from one earlier trial, and the
+IR drop and cell power wait for a routed netlist.
 
-A count of the registers that this plan names gives about 18,000 ``sclk``
-flops: 4,476 port registers, 320 in the skid buffer, 2,100 in the gather
-staging and the second write-buffer entry, about 5,900 in the slot table,
-4,100 in the free list and the returned queue (256 entries of 8 bits each),
-and about 1,400 more in the gather lists, the outstanding bits, the
-descriptor queue and config. That is more than the 14,848 that 29 chains of
-512 can hold, and at 0.36 um2 a scan flop it is about 6,600 um2, most of the
-7,500 um2 we planned for all synthesized cells. The first synthesis must
-settle both figures before RTL freeze. If the count holds, either the large
-queues become cheaper structures or the chain count and the outline grow.
+The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28 at
+commit 3e03b3b, against targets of 16 and 32. Every gather access is used at
+full rate, so small bubbles show, and neither target is met yet.
+
+``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
+50,000 cells, because 48 misses setup and the issue loop's 130 ps at
+placement.
+
+The mutant check of the sign-off command caught 23 of 30 mutants (76.7%, at
+least 85% needed) in a run on the RTL of commit 3e03b3b, so the testbench
+needs sharper checks, mostly around the tag ring's row buffers.
+
+The scan shift simulation through every chain is not written yet, and the
+testbench has not been run on a netlist. The protocol models are not in the
+repository at commit 3e03b3b, so what they find is not in this plan yet. B0
+has not been built.
 
 The revision that the ID register reports in B0 is not specified. A0 reports
-0xA0, and a new value in B0 would be a third metal change, rewiring tie cells,
-which the respin does not list.
-
-Interface of tcs, section Texture request interface, says that the two beats
-of a pair leave in consecutive cycles. That holds in B0. In A0 the second beat
-can still wait for a credit or a return slot, as Issue above describes, and
-only the rule that no beat of another slot comes between them holds. Until
-the interface is corrected, the testbench checks consecutive cycles in B0
-only.
+0xA0, and a new value in B0 would be a third metal change, rewiring tie
+cells, which the respin does not list.
