@@ -31,16 +31,18 @@ Port        Dir   Description
 
 Each reset pin goes through a two-flop synchronizer in its own domain, and
 every other flop of that domain is reset synchronously from the synchronizer
-output. Both edges of a reset pin can come at any time. The domain is held in
-reset from the third rising edge of its clock after the pin is sampled low
-until the third rising edge after the pin is sampled high. The other domain
+output. Both edges of a reset pin can come at any time. The other domain
 keeps running.
 
-While the ``sclk`` domain is in reset, and in the first cycle after, these
-outputs are low: ``seq_in_ready``, ``rf_rd_req_valid``, ``rf_wr_valid``,
-``tex_req_valid``, ``seq_wake_valid`` and ``seq_rsp_valid``. Inputs that
-arrive in that time (``seq_in_valid``, ``rf_rd_valid``, ``tex_credit``,
-``tex_ret_valid``) are ignored. An ``sclk`` reset returns every configuration
+For ``sclk``, number the rising edges from the one that first samples
+``srst_n`` low as edge 0. From then on these outputs are low after edge 3 at
+the latest: ``seq_in_ready``, ``rf_rd_req_valid``, ``rf_wr_valid``,
+``tex_req_valid``, ``seq_wake_valid`` and ``seq_rsp_valid``. A transfer at
+edge 0 or later is lost, and inputs (``seq_in_valid``, ``rf_rd_valid``,
+``tex_credit``, ``tex_ret_valid``) are ignored. Numbering again from the edge
+that first samples ``srst_n`` high as edge 0, the outputs stay low until
+edge 3, at which they may first rise, and the first input that is taken is
+the one sampled at edge 4. An ``sclk`` reset returns every configuration
 register to its reset value, empties every slot and returns every credit.
 ``srst_n`` is the shader core's ``sclk`` reset, so the sequencer, the register
 file and the texture unit are reset with the block and no transfer is carried
@@ -97,8 +99,10 @@ fetch words whatever its code, so configuration packets must not be placed
 inside a clause. Configuration packets take effect in the order in which they
 are taken, after every beat taken before them.
 
-A header is taken only when a wavefront slot is free, so with all
-``WAVE_SLOTS`` slots busy ``seq_in_ready`` falls until a clause completes.
+A header is taken only when a wavefront slot is free. With every slot busy,
+``seq_in_ready`` stays low until a clause completes, except for the word
+beats of a clause already taken, so configuration packets wait as well. A
+beat of kind ``01`` outside a clause is taken and ignored.
 
 Fetch word
 ~~~~~~~~~~
@@ -138,10 +142,11 @@ Configuration
 ~~~~~~~~~~~~~
 
 Each configuration read gives exactly one response: ``seq_rsp_valid`` is high
-for one cycle, 3 to 6 cycles after the packet is taken, with the data on
-``seq_rsp_data``. Responses come in the order of the reads. A read of an
-address that is not listed returns zero. A write to a read-only or unlisted
-address is ignored.
+for one cycle with the data on ``seq_rsp_data``. It comes 3 cycles after the
+packet is taken when no beat waits ahead of it in intake, and at most 6
+cycles after while fewer than ``WAVE_SLOTS`` clauses are in flight.
+Responses come in the order of the reads. A read of an address that is not
+listed returns zero. A write to a read-only or unlisted address is ignored.
 
 ======= ========== ====== ======= ==============================================
 Address Name       Access Reset   Fields
@@ -159,15 +164,26 @@ Address Name       Access Reset   Fields
 
 Other bits read as zero. CONTROL.enable stops issue when 0. Intake, gather,
 return and write-back keep running, so a disabled block still accepts clauses
-and drains its returns.
+and drains its returns. A write that clears the enable stops issue from the
+cycle in which intake decodes it. Beats picked before then still leave, and
+so does the second beat of a gradient pair whose first beat has left. While
+credits and return slots are available, the last of them leaves within 12
+cycles of the write being taken.
+
+While issue is disabled, no clause with beats left can complete, so headers
+can fill every wavefront slot. ``seq_in_ready`` then stays low, and the write
+that sets the enable again can never be taken. Software must keep slots free
+while issue is disabled, for example by sending fewer than ``WAVE_SLOTS``
+clauses until it has written CONTROL to 1 again.
 
 CREDITS holds the number of request entries of the texture unit. The credit
 counter starts at the reset value. A write to CREDITS takes effect only while
 CONTROL.enable is 0 and every credit has returned (LEVELS.credits equals
-CREDITS), and only with a value from 2 to 64. It then sets CREDITS and loads
-the credit counter with the new value in the same cycle. Any other write to
-CREDITS is ignored, so the count can never disagree with the texture unit's
-free entries. Software that wants a new count writes CONTROL to 0, waits for
+CREDITS), and only when the whole data word ``[31:0]`` lies from 2 to 64, so
+bits ``[31:7]`` must be zero. It then stores bits ``[6:0]`` in CREDITS and
+loads the credit counter with the new value in the same cycle. Any other
+write to CREDITS is ignored, so the count can never disagree with the texture
+unit's free entries. Software that wants a new count writes CONTROL to 0, waits for
 LEVELS.credits to equal CREDITS, writes CREDITS, reads it back and writes
 CONTROL to 1. The smallest count is 2 so that a gradient pair never waits
 forever.
@@ -251,30 +267,32 @@ Port              Dir   Width  Description
 There is no ready. The block sends a beat only while it holds a credit, and
 each beat takes one. At most one beat leaves per cycle.
 
-============= ===== ===========================================================
-Bits          Width Field
-============= ===== ===========================================================
-``[1023:0]``  1024  thread data: coordinates, or gradients in a gradient beat
-``[1031:1024]`` 8   tag (return slot)
-``[1036:1032]`` 5   texture operation
-``[1044:1037]`` 8   resource
-``[1049:1045]`` 5   sampler
-``[1064:1050]`` 15  texel offsets
-``[1072:1065]`` 8   thread mask of the group
-``[1073]``    1     gradient pair
-``[1074]``    1     second beat of a gradient pair (the gradient beat)
-``[1080:1075]`` 6   register-file wavefront
-``[1083:1081]`` 3   thread group
-``[1087:1084]`` 4   component mask
-============= ===== ===========================================================
+=============== ===== ========================================================
+Bits            Width Field
+=============== ===== ========================================================
+``[1023:0]``    1024  thread data: coordinates, or gradients in a gradient beat
+``[1031:1024]`` 8     tag (return slot)
+``[1036:1032]`` 5     texture operation
+``[1044:1037]`` 8     resource
+``[1049:1045]`` 5     sampler
+``[1064:1050]`` 15    texel offsets
+``[1072:1065]`` 8     thread mask of the group
+``[1073]``      1     gradient pair
+``[1074]``      1     second beat of a gradient pair (the gradient beat)
+``[1080:1075]`` 6     register-file wavefront
+``[1083:1081]`` 3     thread group
+``[1087:1084]`` 4     component mask
+=============== ===== ========================================================
 
 A plain fetch word sends eight beats, one per thread group in order 0 to 7. A
 gradient fetch word sends eight pairs, the coordinate beat and then the
 gradient beat of each group. No beat of another slot comes between the two
 beats of a pair. In A0 the second beat can wait for a credit or a free return
-slot, since the first beat needs only one of each. In B0 the first beat waits
-for two of each, so the two beats leave in consecutive cycles. The texture unit
-answers the second beat of a pair with a completion that carries no data.
+slot, since the first beat needs only one of each. It waits for nothing else,
+and it is sent even if CONTROL.enable has been cleared since the first beat.
+In B0 the first beat waits for two of each, so the two beats leave in
+consecutive cycles. The texture unit answers the second beat of a pair with a
+completion that carries no data.
 
 Texture return interface (east)
 -------------------------------
@@ -351,8 +369,13 @@ Where two requests can meet on one slot, tag, row or port, the outcome is:
   return order.
 - A credit that arrives in the cycle in which a beat is sent is counted, and
   the beat takes one. The overflow check uses the count before that cycle.
-- A tag freed by write-back in a cycle is available for issue from the next
-  cycle. A wavefront slot freed by a wake is available for a header from the
-  next cycle.
-- A configuration write to CONTROL or CREDITS acts from the next cycle. A read
-  of STATUS that meets a new event in the same cycle leaves the new bit set.
+- A credit sampled on ``tex_credit``, and a tag whose return has left the
+  write port or been counted, can be used by issue within 4 cycles. A
+  gradient pair whose second beat waits for one of them sends it within 8
+  cycles after that.
+- A wavefront slot freed by a wake is available for a header from the next
+  cycle.
+- A write to CONTROL acts on issue as described under Configuration. A write
+  to CREDITS is judged a cycle after intake decodes it. A packet taken after
+  either write sees its effect. A read of STATUS that meets a new event in
+  the same cycle leaves the new bit set.
