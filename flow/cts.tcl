@@ -122,7 +122,9 @@ foreach {sram root} $srams {
 # scan_en reaches every scan flop and clock gate. Placement repair leaves it
 # as chains of buffers grown along its worst paths, so those are taken out
 # and the net is rebuilt as a tree: a leaf buffer for each small cluster of
-# SE pins, then buffers over ever wider tiles up to the port.
+# SE pins, then buffers over ever wider tiles up to the port. The tree is
+# kept from later repair, which would grow the chains again, and its delay
+# covers hold at every SE pin.
 set scan_net [[$block findBTerm scan_en] getNet]
 set sinks {}
 set repeaters {}
@@ -135,10 +137,11 @@ while {[llength $queue]} {
       continue
     }
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master]} {
+    set cell [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
+    set inverter [get_property $cell is_inverter]
+    if {$inverter || [get_property $cell is_buffer]} {
       lappend repeaters $inst
-      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ [string match INV* $master]}]]
+      lappend queue [list [[$inst findITerm Y] getNet] [expr {$inverted ^ $inverter}]]
     } elseif {$inverted} {
       utl::error FLW 32 "[$inst getName] takes scan_en inverted"
     } else {
@@ -170,6 +173,7 @@ set tree_levels {
   {BUFx12f_ASAP7_75t_R 12}
   {BUFx16f_ASAP7_75t_R 16}
 }
+set scan_tree {}
 set tile 12.0
 set level 0
 while {1} {
@@ -188,9 +192,9 @@ while {1} {
     set size [expr {int(ceil([llength $members] / double($groups)))}]
     for {set first 0} {$first < [llength $members]} {incr first $size} {
       set group [lrange $members $first [expr {$first + $size - 1}]]
-      set name scan_en_l${level}_$number
-      set buffer [odb::dbInst_create $block $master $name]
-      set net [odb::dbNet_create $block $name]
+      set buffer [odb::dbInst_create $block $master scan_en_buf_l${level}_$number]
+      set net [odb::dbNet_create $block scan_en_l${level}_$number]
+      lappend scan_tree $buffer $net
       [$buffer findITerm Y] connect $net
       set sum_x 0
       set sum_y 0
@@ -220,6 +224,9 @@ while {1} {
 [lindex $loads 0 2] connect $scan_net
 
 global_connect
+foreach object $scan_tree {
+  $object setDoNotTouch 1
+}
 detailed_placement
 check_placement
 

@@ -20,6 +20,12 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
 
+# Port buffers
+# Ports that meet logic get a buffer now, ahead of routing, since a late
+# buffer beside a row of pins cost the router ten minutes. Ports that meet
+# registers alone wait for the hold repair.
+buffer_bare_ports 1
+
 estimate_parasitics -placement
 repair_design
 

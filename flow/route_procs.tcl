@@ -14,6 +14,42 @@ proc fill_rows {} {
   global_connect
 }
 
+# Put a buffer on every port whose net meets anything but buffers and
+# inverters, as sign-off wants, clock ports aside. With spare_registers 1, a
+# port whose net meets registers too is left for the hold repair, which puts
+# a delay cell there, since every input misses hold by itself.
+proc buffer_bare_ports {spare_registers} {
+  set block [ord::get_db_block]
+  set bare {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in {sclk fclk}} {
+      continue
+    }
+    set kinds {}
+    foreach iterm [$net getITerms] {
+      set cell [lindex [get_lib_cells */[[[$iterm getInst] getMaster] getName]] 0]
+      if {$cell eq "" || [get_property $cell is_memory] || [get_property $cell is_macro]} {
+        dict set kinds other 1
+      } elseif {[get_property $cell is_buffer] || [get_property $cell is_inverter]} {
+        dict set kinds buffer 1
+      } elseif {[get_property $cell is_sequential]} {
+        dict set kinds register 1
+      } else {
+        dict set kinds other 1
+      }
+    }
+    if {[dict exists $kinds other] || (!$spare_registers && [dict exists $kinds register])} {
+      lappend bare [$net getName]
+    }
+  }
+  foreach name $bare {
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets [string map {[ \\[ ] \\]} $name]] \
+      -buffer_name port_buffer -net_name port_net
+  }
+  utl::info FLW 42 "[llength $bare] ports given a buffer"
+}
+
 # Stage figures: slack by clock and corner, SLVT share, cell count and area
 
 proc open_figures {path} {

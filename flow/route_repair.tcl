@@ -39,6 +39,13 @@ global_route -start_incremental
 unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set_dont_use {BUF* *_ASAP7_75t_SL}
 repair_timing -hold -hold_margin 5
+
+# Port buffers
+# The ports left without a buffer or delay cell, those whose register had
+# hold slack to spare, get one now.
+unset_dont_use [get_lib_cells BUFx2_ASAP7_75t_R]
+buffer_bare_ports 0
+
 detailed_placement
 check_placement
 fill_rows
