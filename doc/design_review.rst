@@ -5,15 +5,18 @@ The plan was reviewed before any design work by working concrete cases
 through it and recomputing its budgets. Each finding below comes with the
 case that fails, and the plan was fixed before the RTL started. Rows DR-1 to
 DR-10 come from the first review of the plan, and rows R2-1 to R2-4 from a
-second review of the fixed plan. The Result column is filled in from the runs
-in ``runs/`` once they exist.
+second review of the fixed plan. Rows C-1 to C-6 record the changes to the
+architecture that were made while the RTL and the layout were built, each
+with the case that drove it. Plan of tcs describes the block with these
+changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
-named as the sign-off command reports them.
+named as the sign-off command reports them. The Result column gives what has
+been run, with the commit of the run, and says "not run yet" for the rest.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 20 6
+   :widths: 6 26 7 26 18 17
 
    * - ID
      - Failing case
@@ -27,23 +30,23 @@ named as the sign-off command reports them.
        303.6 um in a 268 um core.
      - serious
      - The gather group goes to the north-west corner and the return group to
-       the south-east, side by side over only 36 um of height, where the
-       strips and both groups take 207 of the 221 um. The pins follow the
-       groups.
+       the south-east, side by side over only 34 um of height, where the
+       strips, the groups and the gap between them take the 220.75 um. The
+       pins follow the groups.
      - The floorplan script and the placed-design check (macros inside the
-       core, no overlap, pin sides), and the first placement's picture
-     - not run yet
+       core, no overlap, orientation, pin sides), and the first placement's
+       picture
+     - passes at commit 0e72e82
    * - DR-2
      - An outline sized from the synthesized area (47.3% before taps, spares,
        hold buffers and repair) comes to 49 to 55% after routing, and it
        cannot grow after RTL freeze.
      - serious
-     - The outline is sized from the expected routed cell area of about
-       9,700 um2, giving 221 x 276 um, and the first placement confirms it
-       before the freeze.
+     - The outline is sized from the placed cell area of 8,584.6 um2 and 12%
+       growth to routing, giving a core of 220.752 x 275.94 um for 48%.
      - The placed-design check on utilization, and ``signoff run`` placement
        (utilization of the routed design)
-     - not run yet
+     - 46.3% placed at commit 0e72e82. Routed utilization not run yet
    * - DR-3
      - In B0 with two credits, slot A sends the coordinate beat of a gradient
        pair, round-robin moves on, a plain beat of another slot takes the last
@@ -51,12 +54,12 @@ named as the sign-off command reports them.
        forbids, and a lock across the 32-slot arbiter does not fit in 30
        gates.
      - serious
-     - A0 issues both beats of a pair under one grant, a pair is ready only
+     - A0 keeps the pick on a pair through both beats, a pair is ready only
        when both rows are gathered, and the smallest credit count is 2. B0a
        then changes only the threshold.
      - ``+test=pairs`` in A0 (no beat of another slot between the beats) and
        in B0 (no wait between the beats)
-     - not run yet
+     - A0 passes at commit 3e03b3b. B0 testbench not run yet
    * - DR-4
      - A one-word clause issues beat 0, then ``rf_rd_req_ready`` stays low
        for 400 cycles. Beat 0 is written back, the outstanding count falls to
@@ -66,7 +69,7 @@ named as the sign-off command reports them.
        (8 per plain word, 16 per gradient word), counted down at write-back,
        and the wake fires at zero.
      - ``+test=stalls``
-     - not run yet
+     - passes at commit 3e03b3b
    * - DR-5
      - A plain fetch fills the descriptor SRAMs at one fetch per 16 cycles.
        With issue on even cycles and returns on odd ones, write-back never
@@ -74,11 +77,12 @@ named as the sign-off command reports them.
        falls to one fetch per 24 to 32 cycles.
      - serious
      - Write-back has priority on the descriptor SRAMs. Issue's descriptors
-       wait in a queue that writes in the cycles write-back leaves, and a
-       write-back of a still-queued descriptor takes it from the queue.
+       wait in a 16-entry queue that writes in the cycles write-back leaves,
+       and a write-back of a still-queued descriptor takes it from the queue.
      - ``+test=workload`` (``fetch_cycles`` at most 16, returns of both
        parities), ``+test=gradient``, and the pipeline model
-     - not run yet
+     - ``fetch_cycles`` 16.01 and ``gradient_fetch_cycles`` 32.28 at commit
+       3e03b3b, both missed (open). Pipeline model not run yet
    * - DR-6
      - With ``rf_wr_ready`` registered at its pin, the block learns one cycle
        late whether beat A was taken. Keeping A writes it twice, loading B
@@ -88,7 +92,7 @@ named as the sign-off command reports them.
        directly, within the 765 ps left inside the block. ``seq_in_ready`` is
        registered, with a two-entry skid buffer.
      - ``+test=backpressure`` and ``+test=latency``
-     - not run yet
+     - both pass at commit 3e03b3b, wake latency 5
    * - DR-7
      - At the fast corner a port register clocked at the mean arrival, with
        a minimum input delay of 0 and about 2 ps of pin wire, has about
@@ -98,7 +102,7 @@ named as the sign-off command reports them.
      - Hold delay cells, and the reset gate of a valid bit, may stand between
        pin and register. No functional logic may.
      - ``signoff run`` slack (hold in every mode at every corner)
-     - not run yet
+     - not run yet (hold at every corner in sign-off)
    * - DR-8
      - Sixteen beats are outstanding when ``srst_n`` pulses. The counter
        reloads and the free list restarts while the texture unit still holds
@@ -109,18 +113,19 @@ named as the sign-off command reports them.
        sequencer, the register file and the texture unit. A credit beyond the
        configured count is not added and sets STATUS[0].
      - ``+test=reset_sclk`` and ``+test=config`` (one credit too many)
-     - not run yet
+     - both pass at commit 3e03b3b
    * - DR-9
      - On a 27 um spare grid, B0a's spare gates can be 19 to 27 um away. The
        extra wire and two gates cost 110 to 125 ps at SS against the 80 ps
        then kept in the issue loop.
      - serious
-     - A spare cluster of every type sits within 5 um of the credit and
-       free-count logic, and the issue loop keeps 130 ps of setup slack at SS
-       until B0a is routed.
+     - A spare cluster of every type sits beside the credit counter and the
+       free-return-slot count, and the issue loop keeps 130 ps of setup slack
+       at SS until B0a is routed.
      - The spare-cell spacing script (distance from the issue-loop registers
        to each type), and B0's ``signoff run`` slack
-     - not run yet
+     - spares 0.6 to 1.9 um from the counters and issue loop 173.1 ps at
+       commit 0e72e82. B0 sign-off not run yet
    * - DR-10
      - A row site in the channel between the gather columns, at mid-height of
        a macro, is more than 23 um from any grid point that is not on a
@@ -128,8 +133,10 @@ named as the sign-off command reports them.
      - minor
      - Clusters are placed by query on free row sites, on the grid outside
        the macro groups and every 27 um along each macro channel.
-     - The spare-cell spacing script in the placed-design check
-     - not run yet
+     - The spare-cell spacing script in the placed-design check, and again
+       on the routed design
+     - worst distance 17.6 to 17.8 um on the placement of commit 0e72e82.
+       Spacing script on the routed design not run yet
    * - R2-1
      - In B0, a register-file answer that takes the gather SRAMs, or a full
        descriptor queue, in the cycle after the first beat of a pair would
@@ -141,7 +148,8 @@ named as the sign-off command reports them.
        and return slots are then the only stalls, and B0a covers both.
      - ``+test=pairs`` (answers and a nearly full queue around each pick), in
        A0 and in B0
-     - not run yet
+     - fixed, ``+test=pairs`` passes in A0 at commit 3e03b3b. B0 not built
+       yet
    * - R2-2
      - In B0 a gradient pair waits for two credits. If round-robin moves on,
        plain beats of other slots take each credit as it returns, and the
@@ -151,7 +159,8 @@ named as the sign-off command reports them.
        round-robin pointer moves only then. Credits and return slots build up
        to two while the pair waits.
      - ``+test=pairs`` in B0 with plain slots contending at two credits
-     - not run yet
+     - fixed in A0, where ``+test=pairs`` passes at commit 3e03b3b. B0 not
+       built yet
    * - R2-3
      - Word 0 of a clause writes r10 and word 1 takes its coordinates from
        r10. Word 1's gather can run before or after word 0's write-back, so
@@ -164,7 +173,7 @@ named as the sign-off command reports them.
        later clause.
      - The testbench's clause generator keeps the rule in every run, and the
        reference model checks every write in ``+test=ooo``
-     - not run yet
+     - already handled, ``+test=ooo`` passes at commit 3e03b3b
    * - R2-4
      - Software writes CREDITS while beats are outstanding. The counter is
        reloaded and then disagrees with the texture unit's free entries, so
@@ -175,4 +184,119 @@ named as the sign-off command reports them.
        returned, and only with a value from 2 to 64. Any other write is
        ignored.
      - ``+test=config``
+     - fixed, ``+test=config`` passes at commit 3e03b3b
+   * - C-1
+     - At commit af5c124 synthesis gave 67,435 cells and 23,304 registers at
+       32 slots, about 10,600 um2 of cells against the 7,500 um2 that the
+       outline was sized for. The returned queue and the free list alone were
+       4,096 flops.
+     - serious
+     - The descriptor keeps the thread and component masks instead of the
+       write mask, and the wavefront comes from the slot table, so its 30 bits
+       fit descriptor macro 0. Tags are freed in arrival order, so the two
+       lists become one ring of 256 tags, kept four a row in descriptor
+       macro 1 with a row stage and row buffers in flops. This departs from
+       the architecture's memory plan, which split a 68-bit descriptor over
+       both macros.
+     - ``+test=ooo``, ``+test=full`` (every tag out, no reuse),
+       ``+test=pairs``, and the cell count runs
+     - all pass at commit 3e03b3b. 40,343 cells at commit d2cb52d
+   * - C-2
+     - With write-back's room counted only from the places held at the start
+       of the cycle, the write buffer needed two places behind the
+       write-port register to keep up with the return group, 1,079 flops
+       more.
+     - minor
+     - A head that leaves at this edge counts as room, so ``rf_wr_ready``
+       also enters write-back's pick, besides driving the port register's
+       load enable directly (DR-6). Issue sees freed queue entries a cycle
+       late, so ``rf_wr_ready`` stays out of the issue loop.
+     - ``+test=backpressure``, ``+test=latency``, and placed timing from
+       ``rf_wr_ready``
+     - both pass at commit 3e03b3b. 173 ps setup slack at SS on the
+       placement of commit 0e72e82
+   * - C-3
+     - With one staging stage, every register-file answer writes its row in
+       the cycle after it arrives. Answers in back-to-back cycles then hold
+       the gather SRAMs for the whole burst, issue reads no row meanwhile, and
+       a pair that needs two free cycles waits until the burst ends.
+     - serious
+     - Answers wait in the pin register and two places, and a write gives way
+       to an issue read unless both places are full and another answer is in
+       the pin register. Issue takes its gather checks from registers, and a
+       slot is ready a cycle after its row is written. Each answer finds its
+       row in the free-row list, which replaces a 704-flop order queue.
+     - ``+test=pairs`` (answers back to back), ``+test=full`` (gather buffer
+       full), ``+test=workload`` and ``+test=gradient``
+     - pairs and full pass at commit 3e03b3b. Rates 16.01 and 32.28, missed
+       (open)
+   * - C-4
+     - At commit af5c124 the block had about 22,000 ``sclk`` flops, more than
+       the 29 x 512 = 14,848 that the planned 29 ``sclk`` chains hold.
+     - serious
+     - 64 chains, 0 to 59 on ``sclk`` and 60 to 63 on ``fclk``, in the
+       interface and the constraints. The flow takes the chain count from the
+       netlist's scan ports.
+     - The placed-design check (chains, lengths, faults) and the scan shift
+       simulation
+     - 64 chains of 209 to 273 flops, no faults, at commit 0e72e82. Scan
+       shift simulation not written yet
+   * - C-5
+     - At 48 slots, the count nearest the estimated 50,000 cells, placement
+       at commit d2cb52d misses setup by 89.9 ps and leaves the issue loop
+       87.3 ps against 130. At 24 slots no more than 48 of the 64 gather rows
+       can be in use, so the gather buffer never fills.
+     - minor
+     - ``WAVE_SLOTS`` stays at 32, inside the accepted 24 to 48.
+     - The cell count runs and the two placements, and ``+test=full``
+     - 32 slots place with +98.3 ps and a 145.0 ps issue loop at commit
+       d2cb52d. The 50,000-cell estimate is not reached (open)
+   * - C-6
+     - The planned grid has straps on M5, M6, M8 and M9. M6 and M8 both run
+       east to west, so the upper straps have no crossing with the M6 straps
+       to put a via on.
+     - serious
+     - A 0.544 um VDD and VSS pair on M7 every 21.6 um joins M6 and M8. It
+       takes about 8% of the M7 tracks, and north and south pins keep clear
+       of it.
+     - The power stage's connectivity and pin checks, the flow's check on
+       unconnected supplies, and routing
+     - passes through placement at commit 0e72e82. Routing not run yet
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Result
+   * - testbench: ``workload``, ``gradient``, ``latency``, ``pairs``,
+       ``stalls``, ``backpressure``, ``ooo``, ``full``, ``config``,
+       ``reset_sclk``, ``reset_fclk``
+     - 3e03b3b
+     - all eleven pass. ``fetch_cycles`` 16.01 and
+       ``gradient_fetch_cycles`` 32.28 miss their 16 and 32,
+       ``wake_latency_cycles`` 5
+   * - four-state check after both resets
+     - 3b1c668 (RTL of 3e03b3b)
+     - passes
+   * - flow through placement with its floorplan, constraint, macro and
+       supply checks, and the placed-design check
+     - 0e72e82
+     - passes
+   * - equivalence of the placed, scan-stitched netlist with the RTL
+     - 0e72e82
+     - passes
+   * - early sign-off on the placed DEF
+     - 0e72e82
+     - PARTIAL, with lock, placement, sdc, constrained and exceptions
+       passing
+   * - mutant check of the testbench
+     - 3e03b3b
+     - fails, 23 of 30 mutants caught (76.7%, at least 85%)
+   * - hold at every corner in sign-off, B0 testbench, B0 sign-off, spare
+       spacing on the routed design, scan shift simulation
+     - none
      - not run yet
