@@ -1300,7 +1300,8 @@ placement.
 
 The mutant check of the sign-off command caught 23 of 30 mutants (76.7%, at
 least 85% needed) in a run on the RTL of commit 3e03b3b, so the testbench
-needs sharper checks, mostly around the tag ring's row buffers.
+needs sharper checks. Half of the surviving mutants sit in the tag ring's row
+buffers and head registers.
 
 The scan shift simulation through every chain is not written yet, and the
 testbench has not been run on a netlist. The protocol models are not in the
