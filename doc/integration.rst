@@ -2,14 +2,14 @@ Integrating tcs
 ===============
 
 ``tcs`` is delivered as one flat hard block, placed once in every shader core.
-The core is 221 x 276 um, and with a margin of about 2 um on every side the
-outline is about 225 x 281 um, fixed at RTL freeze. The register file lies to
-the west, the texture unit to the east and the clause sequencer to the north.
-The memory-fabric bus to the next core enters on the north edge and leaves
-on the south edge. Signals are routed on M2 to M7 inside the block, and its
-power grid uses M8 and M9. The ports are
-specified in Interface of tcs. Sizes, budgets and pin counts are derived in
-Plan of tcs.
+The core is 220.752 x 275.94 um, and with a margin of 2.16 um on every side
+the outline is 225.072 x 280.26 um, fixed at RTL freeze. The register file
+lies to the west, the texture unit to the east and the clause sequencer to
+the north. The memory-fabric bus to the next core enters on the north edge
+and leaves on the south edge. Signals are routed on M2 to M7 inside the
+block. The power grid has rails on M1 and M2 and straps on M5 to M9, M7
+included. The ports are specified in Interface of tcs. Sizes, budgets and pin
+counts are derived in Plan of tcs.
 
 Clocks
 ------
@@ -63,10 +63,12 @@ within its 450 ps like every other input. The pass-through has exactly two
 Pins
 ----
 
-Pins sit on M4 and M6 on the west and east edges and on M5 and M7 on the north
-and south edges. The pin order is the block's own and is delivered as a table
-with each revision. The neighbours should take their pins in the same order
-to keep the wide buses straight.
+Pins alternate between M4 and M6 on the west and east edges and between M5
+and M7 on the north and south edges. The pin order is the block's own and is
+delivered as a table with each revision, giving each pin's interface, edge,
+layer and centre. The neighbours should take their pins in the same order to
+keep the wide buses straight. The figures below are from the pin stage of
+commit 0e72e82.
 
 .. list-table::
    :header-rows: 1
@@ -76,34 +78,40 @@ to keep the wide buses straight.
      - Contents, from north to south or west to east
    * - west
      - 2,119
-     - register-file read in the upper 128 um, register-file write below
+     - register-file read in the upper 128 um (a pin every 0.245 um on each
+       layer), register-file write below (every 0.275 um)
    * - east
      - 2,147
-     - texture request in the upper 92 um, texture return below
+     - texture request in the upper 92 um (every 0.168 um), texture return
+       below (every 0.348 um)
    * - north
      - 760
-     - ``fab_in`` in the west half, sequencer ports, clocks and resets in the
-       east half
+     - ``fab_in`` in the west half (every 0.33 um), sequencer ports, clocks
+       and resets in the east half (every 1.02 um)
    * - south
-     - 609
-     - ``fab_out`` in the west half, scan in the east half
+     - 673
+     - ``fab_out`` in the west half, each bit at the same x as its
+       ``fab_in`` bit, and scan in the east half (every 1.7 um)
 
 Scan
 ----
 
-The block has 32 scan chains of at most 512 flops. Chains 0 to 28 are clocked
-by ``sclk`` and chains 29 to 31 by ``fclk``. ``scan_en`` selects shift and
-holds every clock gate open. The chain lengths are delivered with the netlist.
+The block has 64 scan chains of at most 512 flops. Chains 0 to 59 are clocked
+by ``sclk`` and chains 60 to 63 by ``fclk``. In the placement of commit
+0e72e82 the ``sclk`` chains hold 209 or 210 flops and the ``fclk`` chains 272
+or 273. ``scan_en`` selects shift and holds every clock gate open. The chain
+lengths are delivered with the netlist.
 
 Power
 -----
 
-The supply pins ``VDD`` and ``VSS`` are on M9. The static IR drop inside the
-block is held within 2% of the supply on each rail, counted from those pins
-at the typical corner. The parent's own grid drop adds to it, so the parent
-must keep its share of the core's budget separately. The 16 SRAM macros draw
-20 mW. The standard-cell power is measured on the final netlist with the
-activity of the testbench's workload run.
+The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
+a pair every 21.6 um. The static IR drop inside the block must stay within 2%
+of the supply on each rail, counted from those pins at the typical corner.
+The parent's own grid drop adds to it, so the parent must keep its share of
+the core's budget separately. The 16 SRAM macros draw 20 mW. The
+standard-cell power will be measured on the final netlist with the activity
+of the testbench's workload run, and the IR drop has not been analysed yet.
 
 Hand-off views
 --------------
