@@ -413,9 +413,9 @@ numbered by the edge at which they end.
 
 Edge 6 comes five cycles after edge 1, and the latency run measures 5 at
 commit 3e03b3b. A return beat that arrives in the cycle of the pick holds the
-return SRAMs and delays the pick by one, which gives 6. The plan had seven
-stages. Taking the pick from the registered head of the ring joined the pick
-and the read into one stage. The three cycles left of the budget in Interface
+return SRAMs and delays the pick by one, which gives 6. The architecture
+planned seven stages. Taking the pick from the registered head of the ring
+joined the pick and the read into one stage. The three cycles left of the budget in Interface
 of tcs, section Wake, are room for a register stage if an SRAM path or the
 crossbar does not close once routed.
 
@@ -427,12 +427,10 @@ a command register for a cycle, and a read answers through a read-data
 register into the ``seq_rsp`` register, three cycles after intake decodes it.
 The registers are listed in Interface of tcs, section Configuration.
 
-CREDITS resets to 32, and the credit counter starts there. Config accepts a
-CREDITS write from the command register only while CONTROL.enable is 0, the
-counter equals CREDITS and the whole 32-bit value lies from 2 to 64. It then
-sets CREDITS and loads the counter with the new value in the same cycle. Any
-other write to CREDITS is ignored. A credit that arrives while the counter
-already equals CREDITS is not added and sets STATUS[0], judged on the count
+CREDITS resets to 32, and the credit counter starts there. Config judges a
+CREDITS write in the command register, by the rule of Interface of tcs,
+section Configuration, and an accepted write loads the counter in the same
+cycle. The credit overflow into STATUS[0] is judged in issue on the count
 before that cycle's beat takes one.
 
 STATUS[1] is reserved for B0b. In A0 it reads zero from the instantiated tie
