@@ -1,0 +1,25 @@
+Runs
+====
+
+One row per run that decided something. Slack in ps at the slow corner (SS)
+for setup and the fast corner (FF) for hold, func mode. Placement figures use
+wires estimated from placement and ideal clocks, so hold before the clock tree
+and hold repair says little. Every figure through an SRAM rests on its
+typical-only view with the 10% derate, so it is an estimate.
+
+========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
+Run                       Commit   Stage        WNS sclk   TNS sclk   Hold sclk    Overflow   DRC   Area (um2)    Record
+========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
+first synthesis           e3e7daa  synthesis    -188       -15,754    not timed    --         --    30,238        `first_synthesis.rst`_
+cell count at 24/32/48    d2cb52d  placement    98.3       0          not timed    0          --    25,651        `cell_count.rst`_
+landing checks (CI)       665dabc  placement    98.3       0          -8.7         0          --    25,651        `placement.rst`_
+========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
+
+Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
+their Liberty views). DRC counts router markers and is empty until a run has
+been routed. The synthesis row's slack comes from the synthesis timing report
+(ideal clocks, wires by fan-out).
+
+.. _first_synthesis.rst: first_synthesis.rst
+.. _cell_count.rst: cell_count.rst
+.. _placement.rst: placement.rst
