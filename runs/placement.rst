@@ -64,7 +64,8 @@ group. Over the return macros the horizontal tracks are nearly all M6.
 What the run changed
 --------------------
 
-Before the flop cut (commit af5c124) the same flow read 55.1% utilization and
+Before the flop cut, a working-tree snapshot of the RTL between commits
+774775c and af5c124 (67,274 cells, no commit of its own) read 55.1% utilization and
 770 flops in each of 29 ``sclk`` chains, and the issue loop kept 104 ps. The
 RTL was changed (`first_synthesis.rst <first_synthesis.rst>`_) and the issue
 loop's next values were precomputed so the send condition only selects. The
@@ -72,7 +73,7 @@ outline was then sized for 48% on the expected routed area, as the
 specification derives.
 
 ============================ =========== ===========
-Figure                       af5c124     665dabc
+Figure                       snapshot    665dabc
 ============================ =========== ===========
 Utilization                  55.1%       46.2%
 sclk chain length            770         209 to 210
