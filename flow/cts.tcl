@@ -75,10 +75,10 @@ proc ungated_leaf_buffers {root} {
 # The tree keeps every ungated leaf within its skew of the registers that
 # feed an SRAM, so the SRAM takes the leaf nearest its clock pin. It gets a
 # buffer of its own, fed from the net that feeds that leaf's parent buffer.
-# That keeps its 25 fF pin off the registers' leaf and clocks it one level
-# ahead of them, 5 to 45 ps at TT. Every SRAM input needs 50 ps of hold, which
-# the early edge partly covers, and the read paths gain the same time, while
-# the writes keep over 100 ps of setup slack.
+# That keeps its 25 fF pin off the registers' leaf and clocks it up to one
+# level ahead of them, 0 to 45 ps at TT. Every SRAM input needs 50 ps of
+# hold, which the early edge partly covers, and the read paths gain the same
+# time, while the writes keep over 100 ps of setup slack.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set number 0
 foreach {sram root} $srams {

@@ -29,9 +29,9 @@ buffer_bare_ports 1
 estimate_parasitics -placement
 repair_design
 
-# Setup only. Hold is repaired once, on the routed and extracted design,
-# where it takes about 2,000 delay cells fewer than repairs at the tree and
-# at the global route together.
+# Setup only. Hold is repaired once, on the routed and extracted design.
+# Repairs here and at the global route, against estimates, had added about
+# 3,000 more delay cells in all.
 repair_timing -setup -setup_margin 10
 
 detailed_placement
