@@ -93,6 +93,13 @@ check_spares_test: $(FLOW)/6_final.def
 		echo "the spare check did not find the gap in the thinned DEF"; exit 1; \
 	fi
 
+# Equivalence of the final netlist with the RTL
+.PHONY: equiv_final
+equiv_final: $(FLOW)/equiv_final.pass
+$(FLOW)/equiv_final.pass: $(FLOW)/6_final.v $(FLOW)/1_synth.v $(addprefix $(BUILD)/stamp/,$(addsuffix .sum,$(EQUIV_INPUTS)))
+	@$(call equiv_job,final,$(FLOW)/6_final.v)
+	touch $@
+
 # GDS, streamed by KLayout
 $(FLOW)/6_final.gds: $(FLOW)/6_final.def $(call sums,flow/gds.py)
 	IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "6_gds %e s %M kB" \
