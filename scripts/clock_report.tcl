@@ -52,7 +52,12 @@ foreach port [get_ports -filter "direction == output"] {
 # Latency of each register: midway between its early and late rising
 # arrival, as sign-off takes it. SRAMs and clock gates are no sinks.
 set failed {}
+set block [ord::get_db_block]
 foreach clock {sclk fclk} {
+  set root_pins [llength [[[$block findBTerm $clock] getNet] getITerms]]
+  if {$root_pins > 64} {
+    lappend failed "$clock drives $root_pins pins from its port, with no tree between"
+  }
   set period [get_property [get_clocks $clock] period]
   set latency {}
   set slews {}
