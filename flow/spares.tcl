@@ -391,10 +391,12 @@ proc count_spares {} {
   return $spares
 }
 
-# Top up with gates to 3% of instances, which leaves room for the clock tree
-# and hold buffers still to come against the 2.5% asked for. The top-ups take
-# no flop, since the chains have little room left.
-set spare_share 0.03
+# Top up with gates to 3.3% of instances, which leaves room for the clock tree
+# and hold buffers still to come against the 2.5% asked for. A routed trial
+# added about 9,700 instances after placement (7,539 of them hold cells) and
+# left 3% at placement at 2.47%. The top-ups take no flop, since the chains
+# have little room left.
+set spare_share 0.033
 set number 0
 while {[count_spares] < $spare_share * ($instances + [count_spares])} {
   lassign [lindex $clusters [expr {$number % [llength $clusters]}] 0] kind x y
