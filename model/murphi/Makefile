@@ -9,7 +9,7 @@ MODEL_THREADS := 2
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 MODEL_LIMIT   := 300
 
-MODELS := link
+MODELS := link pipeline
 
 .PHONY: all check broken clean $(addprefix check-,$(MODELS))
 .SECONDARY:
@@ -36,9 +36,10 @@ $(addprefix check-,$(MODELS)): check-%: $(MODEL_BUILD)/%.bin
 	    exit 1; \
 	fi
 
-# Each property once more against a copy with a bug put in
+# Each property once more against a copy with a bug put in. One thread
+# keeps the search breadth-first, so each trace is a shortest one.
 broken:
-	./broken.sh $(MODEL_BUILD)/broken "$(RUMUR) --threads $(MODEL_THREADS)" \
+	./broken.sh $(MODEL_BUILD)/broken "$(RUMUR) --threads 1" \
 	    "$(MODEL_CC) $(MODEL_CFLAGS)" $(MODEL_LIMIT)
 
 clean:
