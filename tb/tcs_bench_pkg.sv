@@ -21,6 +21,12 @@ package tcs_bench_pkg;
   // takes the return SRAMs from write-back, so only such cycles count.
   localparam int SILENT_SLACK = 16;
 
+  // Edges after the last return beat, with rf_wr_ready high, before
+  // write-back must send a beat at every edge. The beat holds the return
+  // SRAMs in the cycle after it is sampled, and a pick reaches the write port
+  // two edges later.
+  localparam int DRAIN_LAG = 3;
+
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   longint      now;
@@ -612,6 +618,7 @@ package tcs_bench_pkg;
     int         duplicates;
     int         answered_again;
     int         never_sent;
+    int         sweep_left;
 
     function new(tcs_random random, tcs_predictor predictor);
       this.random = random;
@@ -642,6 +649,7 @@ package tcs_bench_pkg;
       extra_credit = 0;
       drove_extra = 0;
       drove_spurious = 0;
+      sweep_left = 0;
     endfunction
 
     function void accept(request_t beat);
@@ -718,6 +726,15 @@ package tcs_bench_pkg;
       logic [7:0] tag;
       if (hold_returns)
         return;
+      // A sweep returns every tag once, in order, while none is outstanding.
+      if (sweep_left > 0) begin
+        ret_valid = 1;
+        drove_spurious = 1;
+        drove_tag = 8'(RET_SLOTS - sweep_left);
+        ret_data[1031:1024] = drove_tag;
+        sweep_left--;
+        return;
+      end
       quiet = now - last_request_edge >= 40;
       if (free_slot_target > 0 && !quiet && pending.size() < RET_SLOTS + 1 - free_slot_target)
         return;
@@ -798,12 +815,14 @@ package tcs_bench_pkg;
     write_t     expected;
     tcs_flight  flight;
     longint     head_since;
+    bit         counted;
   endclass
 
   class tcs_response;
     read_expect_t expected;
     longint       taken;
     bit           timed;
+    bit           prompt;
   endclass
 
   // Checks every port of the block against the model, edge by edge
@@ -836,6 +855,7 @@ package tcs_bench_pkg;
 
     longint    credit_edges[$];
     longint    quiet_return_cycles;
+    int        drain_edges;
 
     bit        pair_open;
     tcs_flight pair_flight;
@@ -913,6 +933,7 @@ package tcs_bench_pkg;
       end
       credit_edges.delete();
       quiet_return_cycles = 0;
+      drain_edges = 0;
       return_order.delete();
       pending_writes = 0;
       read_need.delete();
@@ -1017,6 +1038,7 @@ package tcs_bench_pkg;
       check_response(s);
       check_request(s);
       check_write(s);
+      drain(s);
       take_return(s);
       check_read(s);
       check_intake(s);
@@ -1118,10 +1140,15 @@ package tcs_bench_pkg;
       end
       response = responses.pop_front();
       value = s.seq_rsp_data;
+      // Counted to the edge that samples the response, one more than to the
+      // edge after which it is high, which is how the interface counts.
       latency = int'(now - response.taken);
-      if (latency < 3 || (response.timed && latency > 6))
+      if (latency < 4 || (response.timed && latency > 6))
         bench_error($sformatf("response to a read of %h came %0d cycles after the read was taken",
-                              response.expected.address, latency));
+                              response.expected.address, latency - 1));
+      else if (response.prompt && latency != 4)
+        bench_error($sformatf("response to a read of %h came %0d cycles after the read was taken, not 3, with no beat waiting ahead of it",
+                              response.expected.address, latency - 1));
       if (((value ^ response.expected.value) & response.expected.care) != 0)
         bench_error($sformatf("read of register %h gave %h, expected %h under mask %h", response.expected.address,
                               value, response.expected.value, response.expected.care));
@@ -1323,6 +1350,30 @@ package tcs_bench_pkg;
       end
     endfunction
 
+    // With no return beat and rf_wr_ready high, write-back takes the oldest
+    // return at every edge. A return that writes nothing leaves the write
+    // port idle for that one edge.
+    function void drain(sample_t s);
+      if (s.tex_ret_valid || !s.rf_wr_ready) begin
+        drain_edges = 0;
+        return;
+      end
+      drain_edges++;
+      if (drain_edges <= DRAIN_LAG || s.rf_wr_valid)
+        return;
+      foreach (return_order[i]) begin
+        if (return_order[i].writes) begin
+          bench_error($sformatf("write port idle with the return of tag %h waiting, %0d edges after the last return beat with rf_wr_ready high",
+                                return_order[i].tag, drain_edges));
+          return;
+        end
+        if (!return_order[i].counted) begin
+          return_order[i].counted = 1;
+          return;
+        end
+      end
+    endfunction
+
     function void take_return(sample_t s);
       tcs_return_entry entry;
       tcs_tag_record record;
@@ -1480,6 +1531,9 @@ package tcs_bench_pkg;
       end
       response.taken = now;
       response.timed = model.wave_slots == 0 || clauses_in_flight < model.wave_slots;
+      // With no clause in flight every beat taken before the read was a
+      // configuration packet, and those never wait in intake.
+      response.prompt = clauses_in_flight == 0;
       responses.push_back(response);
     endfunction
 

@@ -206,9 +206,21 @@ module tcs_tb;
       fatal("ID was not read back");
   endtask
 
+  // A return of a tag that is not outstanding is dropped and changes
+  // nothing, so with the block idle every tag is returned once. A tag taken
+  // as outstanding would show as a write, a count or a wrong LEVELS read.
+  task automatic sweep_returns();
+    if (!env.board.idle())
+      bench_error("the block was not idle before the sweep of spurious returns");
+    env.texture.sweep_left = RET_SLOTS;
+    while (env.texture.sweep_left > 0)
+      cycles(1);
+  endtask
+
   task automatic finish_quiet();
     feeding = 0;
     settle();
+    sweep_returns();
     cycles(40);
     env.sequencer.push_read(REG_LEVELS, 1, levels(env.model.credits, RET_SLOTS, 0));
     env.sequencer.push_read(REG_STATUS);
