@@ -66,7 +66,8 @@
       "+test=full",
       "+test=config",
       "+test=reset_sclk",
-      "+test=reset_fclk"
+      "+test=reset_fclk",
+      "+test=burst"
     ]
   },
   "spec": "doc/interface.rst",

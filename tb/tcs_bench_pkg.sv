@@ -969,6 +969,13 @@ package tcs_bench_pkg;
              && pending_writes == 0;
     endfunction
 
+    function bit all_sent();
+      foreach (flights[token])
+        if (flights[token].next_beat < flights[token].beats_total)
+          return 0;
+      return 1;
+    endfunction
+
     function credit_state_t credit_state();
       if (texture.entries_used == 0 && !model.enable && now - disable_edge >= 24
           && now - texture.last_credit_edge >= 8 && now - texture.last_request_edge >= 8)

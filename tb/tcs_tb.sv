@@ -805,6 +805,101 @@ module tcs_tb;
     finish_quiet();
   endtask
 
+  // Issue picks a ready slot in every cycle. With every clause's next beat or
+  // pair gathered while issue was disabled, the read port stopped so that no
+  // answer takes the gather SRAMs, and credits, return slots and descriptor
+  // room to spare, the beats leave in consecutive cycles once it is enabled.
+  // Returns held back until then arrive in every cycle of the burst, and so
+  // keep write-back off the descriptor SRAMs.
+  task automatic issue_burst(int clause_count, int held_clauses);
+    tcs_flight flight;
+    int word;
+    int group;
+    bit second;
+    int expected;
+    int reads_before;
+    int span;
+
+    // Clauses whose returns are held
+    env.texture.hold_returns = held_clauses > 0;
+    for (int i = 0; i < held_clauses; i++)
+      env.sequencer.push_clause(env.generator.make());
+    for (int i = 0; i < 2000 && (env.sequencer.busy() || !env.board.all_sent()); i++)
+      cycles(1);
+    if (!env.board.all_sent())
+      fatal("the clauses with held returns were not sent");
+
+    // Clauses gathered with issue disabled
+    env.sequencer.push_write(REG_CONTROL, 0);
+    for (int i = 0; i < clause_count; i++)
+      env.sequencer.push_clause(env.generator.make());
+    for (int i = 0; i < 600 && (env.sequencer.busy() || env.board.flights.num() < clause_count + held_clauses); i++)
+      cycles(1);
+    reads_before = -1;
+    for (int i = 0; i < 30 && (env.board.reads != reads_before || env.board.reads_outstanding > 0); i++) begin
+      reads_before = env.board.reads;
+      cycles(20);
+    end
+    if (env.board.flights.num() != clause_count + held_clauses || env.board.reads_outstanding > 0)
+      fatal("the clauses of the issue burst were not taken and gathered");
+
+    expected = 0;
+    foreach (env.board.flights[token]) begin
+      flight = env.board.flights[token];
+      if (flight.next_beat == flight.beats_total)
+        continue;
+      flight.clause.locate(flight.next_beat, word, group, second);
+      expected += flight.clause.words[word].gradient ? 2 : 1;
+    end
+
+    // Burst
+    env.register_file.read_stall_until = now + 300;
+    env.board.window_start = now + 1;
+    env.board.window_end = now + 1 + expected + 40;
+    env.board.window_beats = 0;
+    env.texture.hold_returns = 0;
+    env.sequencer.push_write(REG_CONTROL, 1);
+    cycles(expected + 41);
+    span = int'(env.board.window_last - env.board.window_first) + 1;
+    if (env.board.window_beats != expected)
+      bench_error($sformatf("%0d beats left in the issue burst, not the %0d gathered", env.board.window_beats, expected));
+    else if (span != expected)
+      bench_error($sformatf("the %0d beats of the issue burst took %0d cycles", expected, span));
+    env.register_file.read_stall_until = now;
+  endtask
+
+  task automatic run_burst();
+    cycle_limit = 8000;
+    start();
+    load_credits(CREDITS_MAX);
+
+    // Enough traffic that every tag after it comes from the ring macro
+    env.generator.gradient_percent = 30;
+    env.generator.words_min = 1;
+    env.generator.words_max = 4;
+    env.texture.latency_min = 2;
+    env.texture.latency_max = 20;
+    live_limit = 6;
+    feeding = 1;
+    cycles(800);
+    feeding = 0;
+    settle();
+    if (env.board.beats < RET_SLOTS)
+      bench_error($sformatf("only %0d beats were sent before the issue bursts", env.board.beats));
+
+    // The bursts' own returns come long after them.
+    env.generator.words_max = 1;
+    for (int round = 0; round < 3; round++) begin
+      env.texture.latency_min = 120;
+      env.texture.latency_max = 160;
+      issue_burst(env.model.wave_slots - 8 - 8 * round, 8 * round);
+      env.texture.latency_min = 2;
+      env.texture.latency_max = 20;
+      settle();
+    end
+    finish_quiet();
+  endtask
+
   task automatic pulse_sclk_reset(int low_cycles);
     feeding = 0;
     srst_n = 0;
@@ -905,6 +1000,7 @@ module tcs_tb;
       "config": run_config();
       "reset_sclk": run_reset_sclk();
       "reset_fclk": run_reset_fclk();
+      "burst": run_burst();
       default: fatal({"unknown test ", test});
     endcase
     finish_run();
