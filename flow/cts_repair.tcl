@@ -40,6 +40,7 @@ estimate_parasitics -placement
 
 open_figures [file rootname $stage_out].figures
 timing_figures
+electrical_figures
 cell_figures
 close $::figures
 

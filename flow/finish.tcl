@@ -44,6 +44,7 @@ read_spef [file rootname $stage_out].spef
 # Figures
 open_figures [file rootname $stage_out].figures
 timing_figures
+electrical_figures
 set slvt_pct [cell_figures]
 set markers 0
 if {[file exists $final_drc]} {

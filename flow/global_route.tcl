@@ -43,6 +43,7 @@ if {$antennas} {
 estimate_parasitics -global_routing
 open_figures [file rootname $stage_out].figures
 timing_figures
+electrical_figures
 cell_figures
 set overflow 0
 if {[file exists $congestion]} {

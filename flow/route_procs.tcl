@@ -93,6 +93,14 @@ proc timing_figures {} {
   figure setup_slack_issue_loop_ss [format %.1f $issue_slack]
 }
 
+# Pins over the libraries' slew and capacitance limits
+proc electrical_figures {} {
+  foreach kind {slew capacitance} {
+    with_output_to_variable report {report_check_types -max_$kind -violators}
+    figure ${kind}_violations [regexp -all -line {\(VIOLATED\)} $report]
+  }
+}
+
 proc cell_figures {} {
   set block [ord::get_db_block]
   set cells 0

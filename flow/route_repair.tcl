@@ -38,6 +38,7 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set_dont_use {BUF* *_ASAP7_75t_SL}
+set_max_transition 220 [current_design]
 repair_timing -hold -hold_margin 5
 
 # Port buffers
@@ -45,6 +46,25 @@ repair_timing -hold -hold_margin 5
 # hold slack to spare, get one now.
 unset_dont_use [get_lib_cells BUFx2_ASAP7_75t_R]
 buffer_bare_ports 0
+
+# Slew and load
+# A delay cell drives weakly, and where it stands at the near end of a long
+# wire its slew passed the library's 320 ps at SS on some 40 pins. The wires
+# of new cells are only estimated here and came out longer once routed, so
+# this session holds slew to 220 ps. The delay cells are kept as they are
+# meanwhile, since one sized up to a buffer loses the hold it was put in for.
+set delay_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match HB* [[$inst getMaster] getName]]} {
+    lappend delay_cells $inst
+    $inst setDoNotTouch 1
+  }
+}
+unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+repair_design
+foreach inst $delay_cells {
+  $inst setDoNotTouch 0
+}
 
 detailed_placement
 check_placement
