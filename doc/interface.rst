@@ -181,8 +181,11 @@ counter starts at the reset value. A write to CREDITS takes effect only while
 CONTROL.enable is 0 and every credit has returned (LEVELS.credits equals
 CREDITS), and only when the whole data word ``[31:0]`` lies from 2 to 64, so
 bits ``[31:7]`` must be zero. It then stores bits ``[6:0]`` in CREDITS and
-loads the credit counter with the new value in the same cycle. Any other
-write to CREDITS is ignored, so the count can never disagree with the texture
+loads the credit counter with the new value in the same cycle. A beat that
+issue still held when the write was taken can leave in that same cycle (the
+second beat of a gradient pair, which may leave while issue is disabled), and
+it then takes its credit from the new value, so the counter is loaded with the
+new value less one. Any other write to CREDITS is ignored, so the count can never disagree with the texture
 unit's free entries. Software that wants a new count writes CONTROL to 0, waits for
 LEVELS.credits to equal CREDITS, writes CREDITS, reads it back and writes
 CONTROL to 1. The smallest count is 2 so that a gradient pair never waits
@@ -320,6 +323,13 @@ is outstanding until a return with its tag arrives, and is free again once the
 return has been written back or counted. A tag is never reused before that. A
 return whose tag is not outstanding (never sent, already answered, or freed)
 is dropped and changes nothing. In B0 it also sets STATUS[1].
+
+A tag counts as outstanding from the rising edge that loads its beat into the
+request register, which is one cycle before the beat is at the pins. A return
+on that tag sampled in that one cycle cannot be an answer, but it is taken as
+one. The texture unit must not look up its own entries by tag either: a tag
+can be sent again while the texture unit still holds the credit of its earlier
+request, since credits may come back after their answers.
 
 Pass-through (north to south)
 -----------------------------
