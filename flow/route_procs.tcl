@@ -93,9 +93,15 @@ proc timing_figures {} {
   figure setup_slack_issue_loop_ss [format %.1f $issue_slack]
 }
 
-# Pins over the libraries' slew and capacitance limits
+# Worst slack against the libraries' slew and capacitance limits, and the
+# pins over them
 proc electrical_figures {} {
+  set unit {slew ps capacitance fF}
   foreach kind {slew capacitance} {
+    with_output_to_variable worst {report_check_types -max_$kind}
+    if {[regexp -line {^\S+\s+\S+\s+\S+\s+(-?[0-9.]+) \((MET|VIOLATED)\)} $worst -> slack]} {
+      figure ${kind}_worst_slack_[dict get $unit $kind] $slack
+    }
     with_output_to_variable report {report_check_types -max_$kind -violators}
     figure ${kind}_violations [regexp -all -line {\(VIOLATED\)} $report]
   }

@@ -38,7 +38,6 @@ remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set_dont_use {BUF* *_ASAP7_75t_SL}
-set_max_transition 220 [current_design]
 repair_timing -hold -hold_margin 5
 
 # Port buffers
@@ -47,12 +46,17 @@ repair_timing -hold -hold_margin 5
 unset_dont_use [get_lib_cells BUFx2_ASAP7_75t_R]
 buffer_bare_ports 0
 
+detailed_placement
+global_route -end_incremental
+
 # Slew and load
 # A delay cell drives weakly, and where it stands at the near end of a long
-# wire its slew passed the library's 320 ps at SS on some 40 pins. The wires
-# of new cells are only estimated here and came out longer once routed, so
-# this session holds slew to 220 ps. The delay cells are kept as they are
-# meanwhile, since one sized up to a buffer loses the hold it was put in for.
+# wire its slew passed the library's 320 ps at SS on some 40 pins. Placement
+# estimates put the new wires at a third of their extracted load, so slew is
+# repaired against the global routes, with 20% of the limit in hand. The
+# delay cells are kept as they are meanwhile, since one sized up to a buffer
+# loses the hold it was put in for.
+estimate_parasitics -global_routing
 set delay_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match HB* [[$inst getMaster] getName]]} {
@@ -60,12 +64,12 @@ foreach inst [[ord::get_db_block] getInsts] {
     $inst setDoNotTouch 1
   }
 }
+global_route -start_incremental
 unset_dont_use [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
-repair_design
+repair_design -slew_margin 20
 foreach inst $delay_cells {
   $inst setDoNotTouch 0
 }
-
 detailed_placement
 check_placement
 fill_rows
