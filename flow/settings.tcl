@@ -67,8 +67,8 @@ set straps {
     M5 {0.12 0.072 5.4 0.3}
     M6 {0.288 0.096 10.8 0.5}
     M7 {0.544 0.48 21.6 13.5}
-    M8 {1.6 2.0 21.6 5.4}
-    M9 {1.6 2.0 21.6 2.7}
+    M8 {1.6 2.0 10.8 5.4}
+    M9 {1.6 2.0 10.8 2.7}
 }
 set tracks_tcl $platform_dir/openRoad/make_tracks.tcl
 set rc_tcl $platform_dir/setRC.tcl
