@@ -13,13 +13,18 @@ Run                       Commit   Stage        WNS sclk   TNS sclk   Hold sclk 
 first synthesis           e3e7daa  synthesis    -188       -15,754    not timed    --         --    30,238        `first_synthesis.rst`_
 cell count at 24/32/48    d2cb52d  placement    98.3       0          not timed    0          --    25,651        `cell_count.rst`_
 landing checks (CI)       665dabc  placement    98.3       0          -8.7         0          --    25,651        `placement.rst`_
+first full sign-off       6cb5523  sign-off     +111.3     0          +1.6         0          0     28,762        `signoff_a0_first.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
-their Liberty views). DRC counts router markers and is empty until a run has
+their Liberty views), except for sign-off rows, where it is the placed cell
+area and the macro area (19,615 um2) that sign-off reports. Sign-off rows give
+the worst slack over modes and corners from extracted parasitics, and DRC
+counts the markers that the sign-off deck judges. DRC is empty until a run has
 been routed. The synthesis row's slack comes from the synthesis timing report
 (ideal clocks, wires by fan-out).
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _cell_count.rst: cell_count.rst
 .. _placement.rst: placement.rst
+.. _signoff_a0_first.rst: signoff_a0_first.rst
