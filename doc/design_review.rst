@@ -46,7 +46,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
        growth to routing, giving a core of 220.752 x 275.94 um for 48%.
      - The placed-design check on utilization, and ``signoff run`` placement
        (utilization of the routed design)
-     - 46.3% placed at commit 0e72e82. Routed utilization not run yet
+     - 46.3% placed at commit 0e72e82; 47.8% routed in the first full
+       ``signoff run`` (layout of commit 6cb5523), placement passes
    * - DR-3
      - In B0 with two credits, slot A sends the coordinate beat of a gradient
        pair, round-robin moves on, a plain beat of another slot takes the last
@@ -82,7 +83,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - ``+test=workload`` (``fetch_cycles`` at most 16, returns of both
        parities), ``+test=gradient``, and the pipeline model
      - ``fetch_cycles`` 16.01 and ``gradient_fetch_cycles`` 32.28 at commit
-       3e03b3b, both missed (open). Pipeline model not run yet
+       3e03b3b and again in the first full ``signoff run``, both missed
+       (open). The pipeline model passes (``make model``, commit 5ee5598)
    * - DR-6
      - With ``rf_wr_ready`` registered at its pin, the block learns one cycle
        late whether beat A was taken. Keeping A writes it twice, loading B
@@ -102,7 +104,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - Hold delay cells, and the reset gate of a valid bit, may stand between
        pin and register. No functional logic may.
      - ``signoff run`` slack (hold in every mode at every corner)
-     - not run yet (hold at every corner in sign-off)
+     - passes in the first full ``signoff run`` (layout of commit 6cb5523):
+       worst hold +1.6 ps at FF, 7,214 hold cells
    * - DR-8
      - Sixteen beats are outstanding when ``srst_n`` pulses. The counter
        reloads and the free list restarts while the texture unit still holds
@@ -135,8 +138,9 @@ been run, with the commit of the run, and says "not run yet" for the rest.
        the macro groups and every 27 um along each macro channel.
      - The spare-cell spacing script in the placed-design check, and again
        on the routed design
-     - worst distance 17.6 to 17.8 um on the placement of commit 0e72e82.
-       Spacing script on the routed design not run yet
+     - worst distance 17.6 to 17.8 um on the placement of commit 0e72e82,
+       and 17.5 to 17.8 um on the routed design of commit 6cb5523 (spare
+       check of the routed design)
    * - R2-1
      - In B0, a register-file answer that takes the gather SRAMs, or a full
        descriptor queue, in the cycle after the first beat of a pair would
@@ -261,7 +265,11 @@ been run, with the commit of the run, and says "not run yet" for the rest.
        of it.
      - The power stage's connectivity and pin checks, the flow's check on
        unconnected supplies, and routing
-     - passes through placement at commit 0e72e82. Routing not run yet
+     - passes through placement at commit 0e72e82. The first full
+       ``signoff run`` (layout of commit 6cb5523) passes grid and routing
+       and reads 2.15% of static drop, over the 2% limit at the east edge.
+       The M8 and M9 straps then went to a 10.8 um pitch (commit b8b153b),
+       and a trial layout reads 1.65%
 
 Runs
 ----
@@ -296,6 +304,19 @@ Runs
    * - mutant check of the testbench
      - 3e03b3b
      - fails, 23 of 30 mutants caught (76.7%, at least 85%)
+   * - mutant check after the testbench's new checks and ``burst`` run
+     - bcb41a8
+     - passes, 27 of 30 (90%) and 15 of 20 in control logic (75%)
+   * - protocol models (``make model``)
+     - 5ee5598
+     - both pass (link 704,806 states, pipeline 267,993 states), and each
+       of 18 broken variants fails
+   * - first full ``signoff run`` on the routed layout
+     - 6cb5523
+     - FAIL with 24 checks passing, among them slack at every corner,
+       clocks, DRC, LVS, routing, gate simulation and coverage. Failed: IR
+       drop (2.15%), slew at 7 hold-cell outputs, a stale pending row, and the
+       two throughput goals. Record in the runs folder
    * - hold at every corner in sign-off, B0 testbench, B0 sign-off, spare
        spacing on the routed design, scan shift simulation
      - none
