@@ -1282,29 +1282,30 @@ directed case in one of the testbench runs.
 Not yet done
 ------------
 
-The clock trees, routing and sign-off have not been run on the final RTL.
-The clock-tree and routing stages exist, but the figures in this plan come
-from placement, so every timing figure is before hold repair and with ideal
-clocks. The routed cell area is an estimate from one earlier trial, and the
-IR drop and cell power wait for a routed netlist.
+A0 has been routed and run through the whole sign-off once (layout of commit
+6cb5523, run record in the runs folder). Slack at every corner in both modes,
+the clock trees, DRC, LVS, routing, gate simulation, equivalence and coverage
+passed. The static drop (2.15%), the slew at seven hold-cell outputs, and the
+two throughput goals failed. The grid and the route repair were changed for
+the first two, and a second full run is the next record.
 
-The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28 at
-commit 3e03b3b, against targets of 16 and 32. Every gather access is used at
-full rate, so small bubbles show, and neither target is met yet.
+The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28,
+against targets of 16 and 32. Every gather access is used at full rate, so
+small bubbles show, and neither target is met yet. Both stand in the pending
+list.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at
 placement.
 
-The mutant check of the sign-off command caught 23 of 30 mutants (76.7%, at
-least 85% needed) in a run on the RTL of commit 3e03b3b, so the testbench
-needs sharper checks. Half of the surviving mutants sit in the tag ring's row
-buffers and head registers.
+The mutant check passes at 27 of 30 over all modules and 15 of 20 in control
+logic on the default draw, but a third draw (``--seed 3``) caught only 25 of
+30. Its survivors sit in arbiter order and held picks, which the interface
+leaves free, so a sharper check would have to rest on the round-robin rule of
+this plan.
 
-The scan shift simulation through every chain is not written yet, and the
-testbench has not been run on a netlist. The protocol models are not in the
-repository at commit 3e03b3b, so what they find is not in this plan yet. B0
-has not been built.
+The scan shift simulation through every chain is not written yet. RTL freeze
+has not been declared, so the outline can still move. B0 has not been built.
 
 The revision that the ID register reports in B0 is not specified. A0 reports
 0xA0, and a new value in B0 would be a third metal change, rewiring tie
