@@ -33,12 +33,13 @@ read_spef $spef
 # and 40 ps at FF), the repair takes 12% fewer cells than with the smaller
 # ones and buffers, and every instance counts against the spare-cell share.
 # The platform bars the HB cells only by its pattern for the weakest cells.
-# SLVT stays barred, so that hold cells never raise its share.
+# SLVT stays barred, so that hold cells never raise its share. Sign-off's
+# own extraction read hold about 3 ps worse than this one, hence the margin.
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set_dont_use {BUF* *_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin 8
 
 # Port buffers
 # The ports left without a buffer or delay cell, those whose register had
