@@ -14,6 +14,7 @@ first synthesis           e3e7daa  synthesis    -188       -15,754    not timed 
 cell count at 24/32/48    d2cb52d  placement    98.3       0          not timed    0          --    25,651        `cell_count.rst`_
 landing checks (CI)       665dabc  placement    98.3       0          -8.7         0          --    25,651        `placement.rst`_
 first full sign-off       6cb5523  sign-off     +111.3     0          +1.6         0          0     28,762        `signoff_a0_first.rst`_
+second full sign-off      aa59ec1  sign-off     +86.3      0          +1.5         0          0     28,753        `signoff_a0_second.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -28,3 +29,7 @@ been routed. The synthesis row's slack comes from the synthesis timing report
 .. _cell_count.rst: cell_count.rst
 .. _placement.rst: placement.rst
 .. _signoff_a0_first.rst: signoff_a0_first.rst
+.. _signoff_a0_second.rst: signoff_a0_second.rst
+
+``signoff.csv`` holds the main figures of the second full run, written by the
+sign-off command's record option.
