@@ -14,24 +14,24 @@ early sign-off.
 Figures
 -------
 
-=============================== ============== =================
-Figure                          Value          Target
-=============================== ============== =================
-Core                            220.752 x 275.940 um  1.25 tall to wide
-Utilization (placed)            46.2%          48% after routing
-sclk setup WNS, SS              +98.3 ps       about -60 or better
-fclk setup WNS, SS              +305.0 ps      met
-Issue loop setup slack, SS      145.0 ps       130 kept for B0a
-sclk hold WNS, FF               -8.7 ps        repaired after the tree
-Global-route overflow           0 gcells       0
-SLVT share                      3.9%           at most 28%
-Scan chains                     64, 209 to 273 flops   at most 512
-Spare share                     2.94%          at least 2.5%
-Farthest row site from a spare  17.8 um        20 um
-Issue-loop spares to counters   0.6 to 1.4 um  5 um
-Equivalence of placed netlist   EQUIVALENT     proof
-Early sign-off                  5 of 5 passed  PARTIAL at best
-=============================== ============== =================
+============================== ==================== =======================
+Figure                         Value                Target
+============================== ==================== =======================
+Core                           220.752 x 275.940 um 1.25 tall to wide
+Utilization (placed)           46.2%                48% after routing
+sclk setup WNS, SS             +98.3 ps             about -60 or better
+fclk setup WNS, SS             +305.0 ps            met
+Issue loop setup slack, SS     145.0 ps             130 kept for B0a
+sclk hold WNS, FF              -8.7 ps              repaired after the tree
+Global-route overflow          0 gcells             0
+SLVT share                     3.9%                 at most 28%
+Scan chains                    64, 209 to 273 flops at most 512
+Spare share                    2.94%                at least 2.5%
+Farthest row site from a spare 17.8 um              20 um
+Issue-loop spares to counters  0.6 to 1.4 um        5 um
+Equivalence of placed netlist  EQUIVALENT           proof
+Early sign-off                 5 of 5 passed        PARTIAL at best
+============================== ==================== =======================
 
 The timing figures use placement parasitics and ideal clocks, and paths
 through the SRAMs rest on their typical-only views with the 10% derate, so all
