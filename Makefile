@@ -63,12 +63,12 @@ model:
 	fi
 
 # Sign-off
-# This needs what the flow does not make yet: the routed database and its
-# DEF, the GDS, the final netlist and the parasitics that signoff/tcs.toml
-# names, for A0 and for the B0 respin. Until then the run fails on them.
+# The whole A0 flow to GDS with the project's own checks, then the command.
+# B0 has no flow yet, so this covers A0 alone.
 .PHONY: signoff
-signoff:
-	signoff run signoff/tcs.toml
+signoff: place check_placed final gds equiv_final
+	tests/xcheck/run.sh
+	signoff run signoff/tcs.toml -j $(THREADS)
 
 .PHONY: clean
 clean:
