@@ -317,6 +317,11 @@ Runs
        clocks, DRC, LVS, routing, gate simulation and coverage. Failed: IR
        drop (2.15%), slew at 7 hold-cell outputs, a stale pending row, and the
        two throughput goals. Record in the runs folder
+   * - second full ``signoff run`` on the routed layout, after the grid and
+       slew fixes
+     - aa59ec1
+     - OPEN with 27 checks passing (IR drop 1.65%, no slew miss, worst setup
+       +86.3 ps and hold +1.5 ps). Only the two throughput goals are open
    * - hold at every corner in sign-off, B0 testbench, B0 sign-off, spare
        spacing on the routed design, scan shift simulation
      - none

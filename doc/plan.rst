@@ -1287,7 +1287,9 @@ A0 has been routed and run through the whole sign-off once (layout of commit
 the clock trees, DRC, LVS, routing, gate simulation, equivalence and coverage
 passed. The static drop (2.15%), the slew at seven hold-cell outputs, and the
 two throughput goals failed. The grid and the route repair were changed for
-the first two, and a second full run is the next record.
+the first two, and a second full run (layout of commit aa59ec1) gave
+``SIGNOFF OPEN`` with 27 checks passing and only the two throughput goals
+open.
 
 The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28,
 against targets of 16 and 32. Every gather access is used at full rate, so
