@@ -22,13 +22,14 @@ route_stage = IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "$(1) %e s %
 	$(call pnr_stage,$(2),$(LOGS)/$(1).log) > /dev/null \
 	|| { tail -n 5 $(LOGS)/$(1).log; rm -f $@; exit 1; }
 
-.PHONY: cts route final gds clock_report check_spares check_spares_test
+.PHONY: cts route final gds clock_report check_spares check_spares_test check_routed
 cts: $(FLOW)/4_cts.odb $(REPORTS)/4_clock_TT.figures $(REPORTS)/4_clock_SS.figures $(REPORTS)/4_clock_FF.figures
 route: $(FLOW)/5_route.odb
-final: $(FLOW)/6_final.odb clock_report check_spares
+final: $(FLOW)/6_final.odb clock_report check_spares check_routed
 gds: $(FLOW)/6_final.gds
 clock_report: $(REPORTS)/6_clock_TT.figures $(REPORTS)/6_clock_SS.figures $(REPORTS)/6_clock_FF.figures
 check_spares: $(REPORTS)/6_spares.figures
+check_routed: $(REPORTS)/6_check.figures
 
 # Clock trees
 $(FLOW)/4_1_cts.odb: $(FLOW)/3_place.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts.tcl $(PLACE_SDC))
@@ -71,6 +72,34 @@ $(REPORTS)/6_clock_%.figures: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS)
 	IN=$< OUT=$@ CORNER=$* SPEF=$(FLOW)/6_final.spef $(call pnr_stage,scripts/clock_report.tcl,$(LOGS)/6_clock_$*.log) > /dev/null \
 		|| { grep "^FAIL" $(LOGS)/6_clock_$*.log; rm -f $@; exit 1; }
 
+# The placed-design check again on the routed design: outline, SLVT share,
+# keep-outs, pins, chains and spare share
+$(REPORTS)/6_check.figures: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) scripts/check_placed.py)
+	@mkdir -p $(REPORTS)
+	IN=$< OUT=$@ STAGE=routed $(OPENROAD) -python -no_init -no_splash -exit scripts/check_placed.py \
+		> $(LOGS)/6_check.log 2>&1 || { grep -v "^\[\|^read\|^swig" $(LOGS)/6_check.log; rm -f $@; exit 1; }
+	@grep -v "^\[\|^read\|^swig" $(LOGS)/6_check.log
+
+# The check must fail on an outline cut short and on cells turned SLVT: the
+# test drops the rows above y = 240 um from one copy of the DEF, and renames
+# every RVT cell to its SLVT twin in another.
+.PHONY: check_routed_test
+check_routed_test: $(FLOW)/6_final.def
+	@mkdir -p $(FLOW)/check_test
+	awk '$$1 == "ROW" && $$5 > 240000 { next } { print }' $< > $(FLOW)/check_test/short.def
+	sed -E 's/ ([A-Za-z0-9]+)_ASAP7_75t_R / \1_ASAP7_75t_SL /' $< > $(FLOW)/check_test/slvt.def
+	@for case in short:aspect_ratio slvt:slvt_share_pct; do \
+		name=$${case%%:*}; figure=$${case#*:}; \
+		IN=$(FLOW)/check_test/$$name.def OUT=$(FLOW)/check_test/$$name.figures STAGE=routed \
+			$(OPENROAD) -python -no_init -no_splash -exit scripts/check_placed.py > $(FLOW)/check_test/$$name.log 2>&1; \
+		grep "^$$figure " $(FLOW)/check_test/$$name.log; \
+		if grep -q "^$$figure .*FAIL" $(FLOW)/check_test/$$name.log; then \
+			echo "the check fails on $$name.def, as it must"; \
+		else \
+			echo "the check did not find the fault in $$name.def"; exit 1; \
+		fi; \
+	done
+
 # Spare cells on the routed design
 $(REPORTS)/6_spares.figures: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) scripts/check_spares.py)
 	@mkdir -p $(REPORTS)
@@ -105,3 +134,24 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def $(call sums,flow/gds.py)
 	IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "6_gds %e s %M kB" \
 		$(PYTHON_EXE) flow/gds.py > $(LOGS)/6_gds.log 2>&1 || { tail -n 5 $(LOGS)/6_gds.log; rm -f $@; exit 1; }
 	@tail -n 1 $(LOGS)/6_gds.log
+
+# Scan shift simulation through every chain, of the placed and the final
+# netlist. The test bypasses one flop of chain 5 in a copy of the final
+# netlist, and the simulation must fail on it.
+.PHONY: scan_placed scan_final scan_test
+SCAN_CHAINS := $(FLOW)/3_4_stitch_chains.txt
+
+scan_placed: $(FLOW)/3_place.v
+	tests/scan/run.sh $< $(SCAN_CHAINS) $(FLOW)/scan_placed
+
+scan_final: $(FLOW)/6_final.v
+	tests/scan/run.sh $< $(SCAN_CHAINS) $(FLOW)/scan_final
+
+scan_test: $(FLOW)/6_final.v
+	@mkdir -p $(FLOW)/scan_test
+	$(PYTHON_EXE) tests/scan/break_chain.py $< $(SCAN_CHAINS) 5 100 $(FLOW)/scan_test/broken.v
+	@if tests/scan/run.sh $(FLOW)/scan_test/broken.v $(SCAN_CHAINS) $(FLOW)/scan_test; then \
+		echo "the scan simulation passed a chain with a flop bypassed"; exit 1; \
+	else \
+		echo "the scan simulation fails on the broken chain, as it must"; \
+	fi

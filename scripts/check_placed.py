@@ -1,4 +1,4 @@
-# Placed design against the floorplan and scan targets (make check_placed)
+# Placed or routed design against the floorplan and scan targets
 
 import math
 import os
@@ -52,10 +52,23 @@ height = um(core.dy())
 aspect = height / width
 figure("core_um", f"{width:.3f}x{height:.3f}")
 figure("aspect_ratio", f"{aspect:.4f}", abs(aspect / 1.25 - 1) <= 0.01, "1.25 within 1%")
-area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts)
+# Fill and decap cells of the routed design do not count.
+area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
+           if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
 utilization = 100.0 * area / (core.dx() * core.dy())
-# The outline is sized for 48% after routing, which only adds cells.
-figure("utilization_pct", f"{utilization:.1f}", utilization <= 48.0, "<= 48")
+# The outline is sized for 48% after routing, which only adds cells, so a
+# placement stays at or below it and a routed design rounds to it.
+if os.environ.get("STAGE") == "routed":
+    figure("utilization_pct", f"{utilization:.2f}", abs(utilization - 48.0) < 0.5, "48 +- 0.5")
+else:
+    figure("utilization_pct", f"{utilization:.2f}", utilization <= 48.0, "<= 48")
+
+# Threshold voltage: SLVT at most 28% of the standard cells
+vt_cells = [inst for inst in logic if re.search(r"_ASAP7_75t_(R|L|SL)$", inst.getMaster().getName())]
+slvt = sum(1 for inst in vt_cells if inst.getMaster().getName().endswith("_SL"))
+slvt_share = 100.0 * slvt / max(len(vt_cells), 1)
+figure("vt_cells", len(vt_cells), len(vt_cells) > 0, "> 0")
+figure("slvt_share_pct", f"{slvt_share:.2f}", bool(vt_cells) and slvt_share <= 28.0, "<= 28")
 
 # Keep-outs: no standard cell within the macro halo
 halo = round(float(tcl("set macro_halo")) * dbu)

@@ -25,13 +25,15 @@ step() {
 }
 
 # function checks on the RTL
-step function signoff run signoff/tcs.toml --only lock,design,bench,mutants -j 4 --out "$build/signoff/ci_function"
+step function signoff run signoff/tcs.toml --only lock,design,bench,mutants,coverage -j 4 --out "$build/signoff/ci_function"
 step fourstate tests/xcheck/run.sh
 
-# flow through placement, with its own checks on constraints, macros and supplies
+# flow through placement, with its own checks on constraints, macros and
+# supplies, and a scan shift through every chain of the placed netlist
 step place make BUILD="$build" THREADS="$threads" place
 step placed_check make BUILD="$build" THREADS="$threads" check_placed
 step equivalence make BUILD="$build" THREADS="$threads" equiv_placed
+step scan make BUILD="$build" THREADS="$threads" scan_placed
 step early signoff run signoff/tcs.toml --early "$build/flow/3_place.def" -j 4 --out "$build/signoff/ci_early"
 
 [ -n "$failures" ] && echo "failed:$failures"

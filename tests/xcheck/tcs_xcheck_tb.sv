@@ -30,7 +30,7 @@ module tcs_xcheck_tb;
   logic [1055:0] tex_ret_data = '0;
   logic [543:0]  fab_in = '0;
   logic [543:0]  fab_out;
-  logic [31:0]   scan_out;
+  logic [63:0]   scan_out;
 
   tcs dut (
     .sclk            (sclk),
