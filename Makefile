@@ -63,10 +63,12 @@ model:
 	fi
 
 # Sign-off
-# The whole A0 flow to GDS with the project's own checks, then the command.
-# B0 has no flow yet, so this covers A0 alone.
+# The whole A0 flow to GDS and the hand-off views, with the project's own
+# checks and their tests on bad inputs, then the command. B0 has no flow yet,
+# so this covers A0 alone.
 .PHONY: signoff
-signoff: place check_placed final gds equiv_final
+signoff: place check_placed final gds equiv_final views scan_final
+	$(MAKE) scan_test check_routed_test check_spares_test
 	tests/xcheck/run.sh
 	signoff run signoff/tcs.toml -j $(THREADS)
 

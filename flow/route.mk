@@ -155,3 +155,43 @@ scan_test: $(FLOW)/6_final.v
 	else \
 		echo "the scan simulation fails on the broken chain, as it must"; \
 	fi
+
+# Hand-off views
+# The LEF abstract and a timing view at each corner, from the final
+# database, and beside them the netlist, parasitics, constraints, GDS and pin
+# order that go with them.
+VIEWS := $(FLOW)/views
+VIEW_CORNERS := SS TT FF
+.PHONY: views
+views: $(VIEWS)/tcs.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcs_$(corner).lib) \
+	$(VIEWS)/tcs.v $(VIEWS)/tcs.spef $(VIEWS)/tcs.sdc $(VIEWS)/tcs.gds $(VIEWS)/pin_order.csv
+
+$(VIEWS)/tcs.lef: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) flow/abstract.tcl)
+	@mkdir -p $(VIEWS)
+	IN=$< OUT=$@ $(call pnr_stage,flow/abstract.tcl,$(LOGS)/7_abstract.log) > /dev/null \
+		|| { tail -n 5 $(LOGS)/7_abstract.log; rm -f $@; exit 1; }
+
+$(VIEWS)/tcs_%.lib: $(FLOW)/6_final.odb $(FLOW)/6_final.spef $(call sums,$(LAYOUT_SETTINGS) flow/views.tcl $(PLACE_SDC))
+	@mkdir -p $(VIEWS)
+	IN=$< OUT=$@ CORNER=$* SPEF=$(FLOW)/6_final.spef $(call pnr_stage,flow/views.tcl,$(LOGS)/7_view_$*.log) > /dev/null \
+		|| { tail -n 5 $(LOGS)/7_view_$*.log; rm -f $@; exit 1; }
+
+$(VIEWS)/tcs.v: $(FLOW)/6_final.v
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/tcs.spef: $(FLOW)/6_final.spef
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/tcs.gds: $(FLOW)/6_final.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+$(VIEWS)/tcs.sdc: $(call sums,$(PLACE_SDC))
+	@mkdir -p $(VIEWS)
+	cp $(PLACE_SDC) $@
+
+$(VIEWS)/pin_order.csv: $(FLOW)/2_2_pins.odb
+	@mkdir -p $(VIEWS)
+	cp doc/pin_order.csv $@
