@@ -47,7 +47,10 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - The placed-design check on utilization, and ``signoff run`` placement
        (utilization of the routed design)
      - 46.3% placed at commit 0e72e82; 47.8% routed in the first full
-       ``signoff run`` (layout of commit 6cb5523), placement passes
+       ``signoff run`` (layout of commit 6cb5523). At RTL freeze the outline
+       was sized again from the routed cell area (commit 4daffd8): 46.4%
+       placed and 48.2% routed in the third full ``signoff run``, placement
+       passes
    * - DR-3
      - In B0 with two credits, slot A sends the coordinate beat of a gradient
        pair, round-robin moves on, a plain beat of another slot takes the last
@@ -83,8 +86,11 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - ``+test=workload`` (``fetch_cycles`` at most 16, returns of both
        parities), ``+test=gradient``, and the pipeline model
      - ``fetch_cycles`` 16.01 and ``gradient_fetch_cycles`` 32.28 at commit
-       3e03b3b and again in the first full ``signoff run``, both missed
-       (open). The pipeline model passes (``make model``, commit 5ee5598)
+       3e03b3b and in every full ``signoff run`` up to the third (commit
+       4daffd8), both missed (open). A trace at 4daffd8 shows the gather
+       SRAMs busy in every cycle of the windows, so write-back's priority
+       costs no gather cycle. The pipeline model passes (``make model``,
+       commit 5ee5598)
    * - DR-6
      - With ``rf_wr_ready`` registered at its pin, the block learns one cycle
        late whether beat A was taken. Keeping A writes it twice, loading B
@@ -105,7 +111,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
        pin and register. No functional logic may.
      - ``signoff run`` slack (hold in every mode at every corner)
      - passes in the first full ``signoff run`` (layout of commit 6cb5523):
-       worst hold +1.6 ps at FF, 7,214 hold cells
+       worst hold +1.6 ps at FF, 7,214 hold cells. The third run (commit
+       4daffd8) reads +7.3 ps at FF with 8,325 delay cells
    * - DR-8
      - Sixteen beats are outstanding when ``srst_n`` pulses. The counter
        reloads and the free list restarts while the texture unit still holds
@@ -128,7 +135,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - The spare-cell spacing script (distance from the issue-loop registers
        to each type), and B0's ``signoff run`` slack
      - spares 0.6 to 1.9 um from the counters and issue loop 173.1 ps at
-       commit 0e72e82. B0 sign-off not run yet
+       commit 0e72e82; 0.9 to 1.6 um and 145.0 ps on the frozen outline
+       (commit 4daffd8). B0 sign-off not run yet
    * - DR-10
      - A row site in the channel between the gather columns, at mid-height of
        a macro, is more than 23 um from any grid point that is not on a
@@ -139,8 +147,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - The spare-cell spacing script in the placed-design check, and again
        on the routed design
      - worst distance 17.6 to 17.8 um on the placement of commit 0e72e82,
-       and 17.5 to 17.8 um on the routed design of commit 6cb5523 (spare
-       check of the routed design)
+       and 17.5 to 17.8 um on the routed designs of commits 6cb5523 and
+       4daffd8 (spare check of the routed design)
    * - R2-1
      - In B0, a register-file answer that takes the gather SRAMs, or a full
        descriptor queue, in the cycle after the first beat of a pair would
@@ -243,8 +251,10 @@ been run, with the commit of the run, and says "not run yet" for the rest.
        netlist's scan ports.
      - The placed-design check (chains, lengths, faults) and the scan shift
        simulation
-     - 64 chains of 209 to 273 flops, no faults, at commit 0e72e82. Scan
-       shift simulation not written yet
+     - 64 chains of 209 to 273 flops, no faults, at commit 0e72e82. The
+       scan shift simulation passes on the final netlist of commit 4daffd8
+       (every chain, each clock alone, 22,614 bits compared) and fails on a
+       copy with one flop bypassed
    * - C-5
      - At 48 slots, the count nearest the estimated 50,000 cells, placement
        at commit d2cb52d misses setup by 89.9 ps and leaves the issue loop
@@ -268,8 +278,9 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - passes through placement at commit 0e72e82. The first full
        ``signoff run`` (layout of commit 6cb5523) passes grid and routing
        and reads 2.15% of static drop, over the 2% limit at the east edge.
-       The M8 and M9 straps then went to a 10.8 um pitch (commit b8b153b),
-       and a trial layout reads 1.65%
+       The M8 and M9 straps then went to a 10.8 um pitch (commit b8b153b):
+       1.65% in the second run, and 1.63% (VDD) and 1.71% (VSS) in the
+       third, on the frozen outline (commit 4daffd8)
 
 Runs
 ----
@@ -322,7 +333,20 @@ Runs
      - aa59ec1
      - OPEN with 27 checks passing (IR drop 1.65%, no slew miss, worst setup
        +86.3 ps and hold +1.5 ps). Only the two throughput goals are open
-   * - hold at every corner in sign-off, B0 testbench, B0 sign-off, spare
-       spacing on the routed design, scan shift simulation
+   * - third full ``signoff run``, on the frozen outline
+     - 4daffd8
+     - FAIL with 27 checks passing (worst setup +122.8 ps, hold +7.3 ps,
+       IR drop 1.71%). The record check failed on the second run's setup
+       figure, and the two throughput goals are open
+   * - project scripts on the routed design: placed and routed design
+       checks, clock report at SS, TT and FF, spare check, scan shift
+       simulation, each also on a bad input
+     - 4daffd8
+     - all pass, and each fails on its bad input
+   * - trace of every gather access in the throughput windows
+     - 4daffd8
+     - the gather SRAMs alternate a write and a read in every cycle; the
+       excess over 16 and 32 is rows written in a window and read after it
+   * - B0 testbench, B0 sign-off
      - none
      - not run yet

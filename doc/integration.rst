@@ -2,8 +2,8 @@ Integrating tcs
 ===============
 
 ``tcs`` is delivered as one flat hard block, placed once in every shader core.
-The core is 220.752 x 275.94 um, and with a margin of 2.16 um on every side
-the outline is 225.072 x 280.26 um, fixed at RTL freeze. The register file
+The core is 220.32 x 275.4 um, and with a margin of 2.16 um on every side
+the outline is 224.64 x 279.72 um (62,836 um2), fixed at RTL freeze. The register file
 lies to the west, the texture unit to the east and the clause sequencer to
 the north. The memory-fabric bus to the next core enters on the north edge
 and leaves on the south edge. Signals are routed on M2 to M7 inside the

@@ -793,42 +793,40 @@ Outline
 ~~~~~~~
 
 The outline is a rectangle 1.25 times as tall as wide at 48% utilization, and
-it is fixed at RTL freeze, so we size it from the cell area we expect after
-routing rather than from synthesis (Design review of tcs, DR-2). The cell
-area comes from the placement of commit 0e72e82, and the growth to routing
-from the first trial through routing, recorded with the same commit, which
-went from 9,459.6 to 10,568.5 um2 (+11.7%: hold buffers 804 um2, clock trees
-266 um2, repair 39 um2). The routed figure stays an estimate until the final
-RTL is routed.
+it is fixed at RTL freeze, so we size it from the cell area after routing
+rather than from synthesis (Design review of tcs, DR-2). Utilization here is
+the area of every cell and macro, fill and decap cells aside, over the core.
+
+We first sized the core from the placed cell area of commit 0e72e82 and the
+growth to routing seen in the first trial (+11.7%), which gave 220.752 x
+275.94 um. At RTL freeze (commit 4daffd8) we took the routed cell area of
+the layout of commit aa59ec1 instead, the last RTL routed on that core.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
      - Area (um2)
-   * - logic after placement, with scan
-     - 7,503.5
-   * - repair buffers at placement
-     - 572.7
-   * - spare cells
-     - 161.8
-   * - tap cells
-     - 346.6
-   * - placed standard cells
-     - 8,584.6
-   * - expected after routing, 12% more (estimate)
-     - 9,615
+   * - standard cells after routing, with taps, spares, clock trees and hold
+       buffers (layout of aa59ec1)
+     - 9,484.9
    * - macros
-     - 19,615
+     - 19,614.8
+   * - sum
+     - 29,099.7
 
-At 48%, (9,615 + 19,615) / 0.48 = 60,895 um2. With a height of 1.25 times
-the width, the width is the square root of 60,895 / 1.25, or 220.7 um. On the
-site grid that becomes 4,088 sites of 0.054 um, 220.752 um, and the height
-1,022 rows of 0.27 um, 275.94 um. Because 1.25 x 0.054 x 4 = 0.27, the ratio
-is exact as long as the rows are a quarter of the sites. The core is
-220.752 x 275.94 um (60,914 um2). A margin of 2.16 um (40 sites, 8 rows) on
-every side keeps the rows on the die's grid, so the die is
-225.072 x 280.26 um. The placement fills 46.3% of the core.
+At 48%, 29,099.7 / 0.48 = 60,624 um2. With a height of 1.25 times the width,
+the width is the square root of 60,624 / 1.25, or 220.23 um. Because 1.25 x
+0.054 x 4 = 0.27, the ratio is exact when the rows are a quarter of the sites,
+so we take the next multiple of four sites: 4,080 sites of 0.054 um
+(220.32 um) and 1,020 rows of 0.27 um (275.4 um), 60,676 um2. A margin of
+2.16 um (40 sites, 8 rows) on every side keeps the rows on the die's grid, so
+the die is 224.64 x 279.72 um (62,836 um2).
+
+Rebuilt on this outline, the placement fills 46.4% of the core and the routed
+design 48.2% (9,637.9 um2 of cells), a little above the figure it was sized
+for, because hold repair added about 1,500 more delay cells than on the
+larger core.
 
 Bands and strips
 ~~~~~~~~~~~~~~~~
@@ -865,13 +863,14 @@ which face each other across a 10 um channel. The upper row of the gather and
 return groups is mirrored, so the address and control pins of both rows meet
 between them. Soft blockages cover the channels inside each group, so that
 only buffers from repair and legalization go there. Positions below are in
-um from the die's lower-left corner, as placed at commit 0e72e82.
+um from the die's lower-left corner, as placed at commit 4daffd8 (the frozen
+outline).
 
 The gather group stands in the north-west corner under the north band. It is
 two rows of two macros with the columns 20 um apart, so that the east
 column's pins can be reached on M4 from the channel between the columns.
 That is 2 x 33.25 + 20 = 86.5 um wide, from x = 15.1 to 101.6. The rows stand
-at y = 152.3 to 199.1 and 215.1 to 261.9, with 16 um between them, and the
+at y = 151.7 to 198.5 and 214.6 to 261.4, with 16 um between them, and the
 group's halo ends at the foot of the read-pin segment. The upper 128 um of
 the west edge (the group and the north band) hold the read pins.
 Register-file read data is staged in the west strip and written into the
@@ -880,26 +879,26 @@ the request register along the upper east edge.
 
 The return group stands in the south-east above the south band. It is two
 rows of four macros with an 8 um channel between columns, so
-4 x 16.72 + 3 x 8 = 90.9 um wide, from x = 124.0 to 214.9 against the east
+4 x 16.72 + 3 x 8 = 90.9 um wide, from x = 123.6 to 214.5 against the east
 strip. The rows stand at y = 14.4 to 98.4 and 102.3 to 186.3. Return beats
 are registered in the east strip and written in. The read data is carried
 west to the crossbar and the write-port register in the lower west strip.
 
 The two descriptor macros stand in the lower west, beside the write strip,
-whose crossbar their read feeds. They are stacked at x = 15.1, from y = 32.2
-to 74.2 (macro 0) and 78.2 to 120.2 (macro 1), around the middle of the
+whose crossbar their read feeds. They are stacked at x = 15.1, from y = 31.9
+to 73.9 (macro 0) and 77.9 to 119.9 (macro 1), around the middle of the
 write-pin segment. The fetch-word SRAMs stand side by side at the top of the
-north-east region, at x = 151.8 and 178.5 and y = 219.9 to 261.9, and intake
+north-east region, at x = 151.3 and 178.0 and y = 219.4 to 261.4, and intake
 writes into their channel while issue and the slot loads read from it.
 Intake, the slot table, the issue loop, the credits, the tag ring's logic,
-config and wake fill that region. The region is 278.1 - 186.3 = 91.8 um tall,
+config and wake fill that region. The region is 277.6 - 186.3 = 91.3 um tall,
 which is where the texture-request pins go, and the issue loop sits at its
 east edge beside ``tex_credit`` and the request register.
 
 The two groups stand side by side from y = 152.3 to 186.3, 34 um. There the
 west strip and halo (13 um), the gather group (86.5 um), the gap to the
-return group (22.4 um), the return group (90.9 um) and the east strip (8 um)
-take the whole 220.75 um.
+return group (22.0 um), the return group (90.9 um) and the east strip (8 um)
+take the whole 220.32 um.
 
 Wires through the macro groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -916,9 +915,9 @@ blocked by the macro and M8 carries power. The return group's 172 um offer
 172 / 0.064 = 2,690 M6 tracks, so the bus takes 38% of them. The gather
 group's 109.6 um offer 1,710 M6 tracks, and its 16 um gap adds 330 M4
 tracks, so the bus takes 50% there. The M6 straps take about 5% of M6. The
-global route of the placement at commit 0e72e82 has no overflow. Its busiest
-horizontal spot, at 97%, lies at (123.7, 150.5) um, just west of the return
-group at the foot of the gather group, where both buses turn. That figure
+global route of the placement at commit 4daffd8 has no overflow. Its busiest
+horizontal spot, at 97.5%, lies at (130.5, 163.0) um, over the west column of
+the return group beside the foot of the gather group, where both buses turn. That figure
 rests on placement and is an estimate.
 
 Pass-through bands
@@ -939,32 +938,32 @@ The flow through placement stops on a warning while the constraints are
 read, on an unconstrained endpoint in the flow's own timing and in the
 ``func`` and ``shift`` modes, on an illegal or overlapping macro and on an
 unconnected supply. The placed-design check then holds the placement and the
-flow's settings to the floorplan and scan targets. At commit 0e72e82 every
+flow's settings to the floorplan and scan targets. At commit 4daffd8 every
 check passed.
 
-.. list-table:: Placement of commit 0e72e82 (func mode, wires estimated from placement, ideal clocks)
+.. list-table:: Placement of commit 4daffd8 (func mode, wires estimated from placement, ideal clocks)
    :header-rows: 1
 
    * - Figure
      - Value
    * - core and aspect ratio
-     - 220.752 x 275.94 um, 1.2500
+     - 220.32 x 275.4 um, 1.2500
    * - utilization
-     - 46.3%
+     - 46.4%
    * - cells in a macro halo, misplaced pins, misoriented macros
      - 0, 0, 0
    * - signal layers, pin layers
      - M2 to M7, M4 to M7
    * - ``sclk`` setup WNS at SS
-     - +37.1 ps
+     - +98.3 ps
    * - ``sclk`` hold WNS at SS and FF, before hold repair
-     - -7.5 ps and -9.0 ps
+     - -6.5 ps and -8.7 ps
    * - ``fclk`` setup WNS at SS
-     - +320.2 ps
+     - +305.0 ps
    * - issue loop setup slack at SS
-     - 173.1 ps
+     - 145.0 ps
    * - SLVT share
-     - 3.8%
+     - 3.9%
    * - global-route overflow
      - 0
 
@@ -1057,7 +1056,7 @@ netlist's scan ports.
 
 Scan is swapped in after the floorplan and stitched by location after the
 first global placement, sweeping across wide slabs of the core. At commit
-0e72e82 the placement holds 13,663 scan flops: 12,573 on ``sclk`` (112 of
+4daffd8 the placement holds 13,678 scan flops: 12,588 on ``sclk`` (118 of
 them spare flops) in chains of 209 or 210, and 1,090 on ``fclk``
 (2 x 544 stage flops and the synchronizer's two) in chains of 272 or 273.
 
@@ -1090,23 +1089,27 @@ at the farthest site that is still uncovered, such as the corners of the
 pass-through bands. Two more clusters stand beside the issue loop's
 counters for B0a.
 
-.. list-table:: Spare cells in the placement of commit 0e72e82
+.. list-table:: Spare cells in the placement of commit 4daffd8
    :header-rows: 1
 
    * - Figure
      - Value
    * - NAND2, NOR2, INV, MUX2, XOR2, AOI22
-     - 227 each
+     - 250 each
    * - scan flops
-     - 112
+     - 118
    * - share of instances
-     - 2.94% of 50,190
+     - 3.23% of 50,031
    * - worst distance from a row site to a spare of each type
-     - 17.6 to 17.8 um
+     - 17.5 to 17.8 um
    * - distance from the credit counter to a spare of each type
-     - 0.6 to 1.3 um
+     - 0.9 to 1.6 um
    * - distance from the free-return-slot count to a spare of each type
-     - 1.4 to 1.9 um
+     - 1.0 to 1.6 um
+
+Routing adds hold and clock buffers but no spare, so in the routed layout of
+the same commit the 1,618 spares make 2.69% of the instances. None of them
+moved, and each type is still within 17.8 um of every row site.
 
 B0 respin
 ---------
@@ -1282,32 +1285,34 @@ directed case in one of the testbench runs.
 Not yet done
 ------------
 
-A0 has been routed and run through the whole sign-off once (layout of commit
-6cb5523, run record in the runs folder). Slack at every corner in both modes,
-the clock trees, DRC, LVS, routing, gate simulation, equivalence and coverage
-passed. The static drop (2.15%), the slew at seven hold-cell outputs, and the
-two throughput goals failed. The grid and the route repair were changed for
-the first two, and a second full run (layout of commit aa59ec1) gave
-``SIGNOFF OPEN`` with 27 checks passing and only the two throughput goals
-open.
+RTL freeze is declared at commit 4daffd8, and the outline above is fixed
+there. A0 has been routed on it and run through the whole sign-off (third
+full run, record in the runs folder): every check passed in both modes at
+SS, TT and FF except the two throughput goals, which stay open, and the
+check of the recorded figures, which still held the figures of the larger
+core. The project's own scripts (placed and routed design checks, clock
+report, spare check, scan shift simulation and four-state check) passed on
+the same layout.
 
 The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28,
-against targets of 16 and 32. Every gather access is used at full rate, so
-small bubbles show, and neither target is met yet. Both stand in the pending
-list.
+against targets of 16 and 32. A trace of every gather access showed that the
+gather SRAMs alternate a write and a read in every cycle of the measured
+windows, so the schedule is at its bound, and the excess is rows written in
+a window and read after it. The gradient slots also finish their words in
+step, so the ready pairs drain and refill about every 1,050 cycles. Both
+goals stand in the pending list after four attempts (runs folder, the
+throughput record).
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at
 placement.
 
 The mutant check passes at 27 of 30 over all modules and 15 of 20 in control
-logic on the default draw, but a third draw (``--seed 3``) caught only 25 of
-30. Its survivors sit in arbiter order and held picks, which the interface
-leaves free, so a sharper check would have to rest on the round-robin rule of
-this plan.
+logic on the default draw, and a third draw (``--seed 3``) caught 25 of 30.
+Each survivor still has to be answered with a better test, or shown to
+change nothing that this specification fixes.
 
-The scan shift simulation through every chain is not written yet. RTL freeze
-has not been declared, so the outline can still move. B0 has not been built.
+B0 has not been built.
 
 The revision that the ID register reports in B0 is not specified. A0 reports
 0xA0, and a new value in B0 would be a third metal change, rewiring tie

@@ -15,6 +15,9 @@ cell count at 24/32/48    d2cb52d  placement    98.3       0          not timed 
 landing checks (CI)       665dabc  placement    98.3       0          -8.7         0          --    25,651        `placement.rst`_
 first full sign-off       6cb5523  sign-off     +111.3     0          +1.6         0          0     28,762        `signoff_a0_first.rst`_
 second full sign-off      aa59ec1  sign-off     +86.3      0          +1.5         0          0     28,753        `signoff_a0_second.rst`_
+frozen outline, routed     4daffd8  routing      +60.6      0          +8.3         0          0     29,253        `rtl_freeze.rst`_
+third full sign-off       4daffd8  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
+throughput trace          4daffd8  simulation   --         --         --           --         --    --            `throughput.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -23,13 +26,18 @@ area and the macro area (19,615 um2) that sign-off reports. Sign-off rows give
 the worst slack over modes and corners from extracted parasitics, and DRC
 counts the markers that the sign-off deck judges. DRC is empty until a run has
 been routed. The synthesis row's slack comes from the synthesis timing report
-(ideal clocks, wires by fan-out).
+(ideal clocks, wires by fan-out). The routed row gives the flow's own timing
+after the final extraction and the router's violation count, with the routed
+cell area and the macros.
 
 .. _first_synthesis.rst: first_synthesis.rst
 .. _cell_count.rst: cell_count.rst
 .. _placement.rst: placement.rst
 .. _signoff_a0_first.rst: signoff_a0_first.rst
 .. _signoff_a0_second.rst: signoff_a0_second.rst
+.. _rtl_freeze.rst: rtl_freeze.rst
+.. _signoff_a0_third.rst: signoff_a0_third.rst
+.. _throughput.rst: throughput.rst
 
 ``signoff.csv`` holds the main figures of the second full run, written by the
 sign-off command's record option.

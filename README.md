@@ -10,48 +10,55 @@ block from north to south on its own clock through exactly two flop stages.
 The block is built in ASAP7 at 800 MHz as one flat level with 16 SRAM macros.
 A0 is the first tapeout; B0 is a metal-only respin of A0.
 
-![Placement of A0](runs/place_665dabc.png)
+![Placement density of A0 on the frozen outline](runs/place_4daffd8.png)
 
 ## Status
 
-Not signed off. The second full `signoff run` on the routed A0 layout gave
-`SIGNOFF OPEN`: 27 checks pass, and the two throughput goals stay open in
-`signoff/pending` (16.01 and 32.28 cycles against 16 and 32). RTL freeze has
-not been declared, the scan shift simulation is not written, and B0 has not
-been built.
+Not signed off. RTL freeze is declared at commit 4daffd8, with the outline
+fixed at 224.64 x 279.72 um (die area 62,836 um2; core 220.32 x 275.4 um),
+sized for 48% utilization on the routed cell area at 1.25 tall to wide
+(`runs/rtl_freeze.rst`). Every later RTL change needs a reason from a report,
+a review or a failing test, written in its commit.
+
+The third full `signoff run`, on the layout of the frozen outline, passed 27
+checks in both modes at SS, TT and FF. The two throughput goals stay open in
+`signoff/pending` (16.01 and 32.28 cycles against 16 and 32): the gather
+schedule already runs at the SRAM bound and four attempts did not move the
+worst window (`runs/throughput.rst`). B0 has not been built.
 
 ## Targets and measured results
 
-"Sign-off" is the second full `signoff run` on the layout built at commit
-aa59ec1 (`runs/signoff_a0_second.rst`). "Landing checks" is `make ci` in a
-clean clone of commit 6239c41. Figures through the SRAMs, the power and the IR
-drop rest on the SRAMs' typical-only views and stated powers, so they are
-estimates. The block is one flat level, so the sign-off timing is its flat
-timing.
+"Sign-off" is the third full `signoff run`, on the layout built at commit
+4daffd8 (`runs/signoff_a0_third.rst`). "Routed checks" are the project's own
+scripts on that layout (`make final scan_final`), and "landing checks" is
+`make ci`. Figures through the SRAMs, the power and the IR drop rest on the
+SRAMs' typical-only views and stated powers, so they are estimates. The block
+is one flat level, so the sign-off timing is its flat timing.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Plain fetch throughput | at most 16 cycles | 16.01 (missed, open) | aa59ec1 | sign-off, bench `+test=workload` |
-| Gradient fetch throughput | at most 32 cycles | 32.28 (missed, open) | aa59ec1 | sign-off, bench `+test=gradient` |
-| Wake latency | at most 8 cycles | 5 | aa59ec1 | sign-off, bench `+test=latency` |
-| Setup at SS, sclk 800 MHz and fclk 1.0 GHz, both modes | slack at least 0 | +86.3 ps worst (func, SS) | aa59ec1 | sign-off, slack |
-| Hold at every corner | slack at least 0 | +1.5 ps worst (func, FF) | aa59ec1 | sign-off, slack |
-| Clock-pin slew at TT | at most 60 ps | 47.0 ps | aa59ec1 | sign-off, clocks |
-| Port-register skew | within 5% of the period or 30 ps | 21.7 ps | aa59ec1 | sign-off, clocks |
-| Issue-loop setup slack kept for B0a | 130 ps | 158.4 ps placed; 233.7 ps routed (flow's own timing) | 6239c41; aa59ec1 | landing checks; final layout report |
-| Utilization | 48% | 47.8% routed | aa59ec1 | sign-off, placement |
-| Aspect ratio | 1.25 | 1.2500 (220.752 x 275.940 um core) | 6239c41 | landing checks, placed-design check |
-| Signal layers | M2 to M7 | M2 to M7, 0 router violations | aa59ec1 | sign-off, routing |
-| DRC and LVS | no error beyond a stock block's | pass, pass | aa59ec1 | sign-off, drc and lvs |
-| Static IR drop | within 2% per rail | 1.65% | aa59ec1 | sign-off, ir |
-| SLVT share | at most 28% | 3.9% placed | 6239c41 | landing checks, placed timing |
-| Spare cells | at least 2.5% of instances | 3.24% placed | 6239c41 | landing checks, placed-design check |
-| Spare reach | every type within 20 um | 17.8 um | 6239c41 | landing checks, placed-design check |
-| Scan chain length | at most 512 | 209 to 273 in 64 chains | 6239c41 | landing checks, placed-design check |
-| Standard cells | about 50,000 | 40,343 at 32 slots | d2cb52d | synthesis, `runs/cell_count.rst` |
-| Coverage | 90% of lines and branches | 100% and 99.1% | aa59ec1 | sign-off, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 75% | aa59ec1 | sign-off, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (goals) | aa59ec1 | sign-off |
+| Plain fetch throughput | at most 16 cycles | 16.01 (missed, open) | 4daffd8 | sign-off, bench `+test=workload` |
+| Gradient fetch throughput | at most 32 cycles | 32.28 (missed, open) | 4daffd8 | sign-off, bench `+test=gradient` |
+| Wake latency | at most 8 cycles | 5 | 4daffd8 | sign-off, bench `+test=latency` |
+| Setup at SS, sclk 800 MHz and fclk 1.0 GHz, both modes | slack at least 0 | +122.8 ps worst (func, SS) | 4daffd8 | sign-off, slack |
+| Hold at every corner | slack at least 0 | +7.3 ps worst (func, FF) | 4daffd8 | sign-off, slack |
+| Clock-pin slew at TT | at most 60 ps | 42.8 ps | 4daffd8 | sign-off, clocks |
+| Port-register skew | within 5% of the period or 30 ps | 31.8 ps (sclk, SS; window 62.5 ps) | 4daffd8 | sign-off, clocks |
+| Issue-loop setup slack kept for B0a | 130 ps | 145.0 ps placed; 233.7 ps routed (flow's own timing) | 4daffd8 | placed report; final layout report |
+| Utilization | 48% | 48.2% routed | 4daffd8 | sign-off, placement figures |
+| Aspect ratio | 1.25 | 1.2500 (220.32 x 275.4 um core) | 4daffd8 | routed checks |
+| Die area (outline, fixed at RTL freeze) | -- | 62,836 um2 (224.64 x 279.72 um) | 4daffd8 | sign-off, placement figures |
+| Signal layers | M2 to M7 | M2 to M7, 0 router violations | 4daffd8 | sign-off, routing |
+| DRC and LVS | no error beyond a stock block's | pass, pass | 4daffd8 | sign-off, drc and lvs |
+| Static IR drop | within 2% per rail | 1.63% VDD, 1.71% VSS | 4daffd8 | sign-off, ir |
+| SLVT share | at most 28% | 1.74% routed | 4daffd8 | routed checks |
+| Spare cells | at least 2.5% of instances | 2.69% routed (1,618) | 4daffd8 | routed checks |
+| Spare reach | every type within 20 um | 17.8 um routed | 4daffd8 | routed checks |
+| Scan chains | every chain shifts, at most 512 flops | 64 chains of 209 to 273, all shift | 4daffd8 | routed checks, scan shift simulation |
+| Standard cells | about 50,000 | 40,327 synthesized, 60,100 routed, at 32 slots | 4daffd8 | sign-off, size and placement figures |
+| Coverage | 90% of lines and branches | 100% and 99.1% | 4daffd8 | sign-off, coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 75% (eight survivors to answer) | 4daffd8 | sign-off, mutants |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale record) and goals open | 4daffd8 | sign-off |
 
 ## Building
 
@@ -64,7 +71,10 @@ Verilator and OpenROAD for pictures.
 | `make ci` | the landing checks (the test command) |
 | `make place` | synthesis and layout through the placed database |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
-| `make signoff` | the full sign-off run |
+| `make final` | routing, the final database and the routed checks |
+| `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS, pin order |
+| `make scan_final` | the scan shift simulation of the final netlist |
+| `make signoff` | A0 to GDS with the project's checks, then the full sign-off run |
 
 Test command: `make ci`.
 
