@@ -68,7 +68,7 @@ model:
 # so this covers A0 alone.
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views scan_final
-	$(MAKE) scan_test check_routed_test check_spares_test
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test
 	tests/xcheck/run.sh
 	signoff run signoff/tcs.toml -j $(THREADS)
 
@@ -80,3 +80,18 @@ clean:
 .PHONY: ci
 ci:
 	BUILD=$(BUILD) THREADS=$(THREADS) scripts/ci.sh
+
+# The four-state check must fail on RTL that leaves the wake valid register
+# without its reset value.
+.PHONY: xcheck_test
+xcheck_test:
+	@mkdir -p $(BUILD)/xcheck_test/rtl
+	sed '/^      wake_valid_q <= 1.b0;$$/d' rtl/tcs_slots.sv > $(BUILD)/xcheck_test/rtl/tcs_slots.sv
+	@if cmp -s rtl/tcs_slots.sv $(BUILD)/xcheck_test/rtl/tcs_slots.sv; then \
+		echo "the wake valid reset was not found in rtl/tcs_slots.sv"; exit 1; \
+	fi
+	@if tests/xcheck/run.sh $(BUILD)/xcheck_test/rtl; then \
+		echo "the four-state check passed RTL without the wake valid reset"; exit 1; \
+	else \
+		echo "the four-state check fails without the wake valid reset, as it must"; \
+	fi

@@ -100,6 +100,19 @@ check_routed_test: $(FLOW)/6_final.def
 		fi; \
 	done
 
+# The clock report must fail on a design without clock trees: the test runs
+# it on the placed database.
+.PHONY: clock_report_test
+clock_report_test: $(FLOW)/3_place.odb
+	@mkdir -p $(FLOW)/clock_test
+	@if IN=$< OUT=$(FLOW)/clock_test/3_clock_TT.figures CORNER=TT \
+		$(call pnr_stage,scripts/clock_report.tcl,$(FLOW)/clock_test/3_clock_TT.log) > /dev/null; then \
+		echo "the clock report passed a design without clock trees"; exit 1; \
+	else \
+		grep "^FAIL" $(FLOW)/clock_test/3_clock_TT.log; \
+		echo "the clock report fails without clock trees, as it must"; \
+	fi
+
 # Spare cells on the routed design
 $(REPORTS)/6_spares.figures: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) scripts/check_spares.py)
 	@mkdir -p $(REPORTS)
@@ -107,9 +120,10 @@ $(REPORTS)/6_spares.figures: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) 
 		> $(LOGS)/6_spares.log 2>&1 || { grep -v "^\[\|^read\|^swig" $(LOGS)/6_spares.log; rm -f $@; exit 1; }
 	@grep -v "^\[\|^read\|^swig" $(LOGS)/6_spares.log
 
-# The spare check must fail where one kind is missing from a region. The
-# test renames the NAND2 spares of the first 50 clusters in a copy of the
-# DEF, so that they count as no spares at all.
+# The spare check must fail where one kind is missing from a region, and
+# where too few spares are left. The tests rename, in copies of the DEF, the
+# NAND2 spares of the first 50 clusters, and every spare of the clusters from
+# 50 on, so that they count as no spares at all.
 check_spares_test: $(FLOW)/6_final.def
 	@mkdir -p $(FLOW)/spares_test
 	sed -E 's/spare_c0([0-4][0-9])_nand2_/moved_c0\1_nand2_/g' $< > $(FLOW)/spares_test/thinned.def
@@ -120,6 +134,15 @@ check_spares_test: $(FLOW)/6_final.def
 		echo "the spare check fails on the thinned DEF, as it must"; \
 	else \
 		echo "the spare check did not find the gap in the thinned DEF"; exit 1; \
+	fi
+	sed -E 's/spare_c(0[5-9][0-9]|1[0-9][0-9])_/moved_c\1_/g' $< > $(FLOW)/spares_test/few.def
+	@IN=$(FLOW)/spares_test/few.def OUT=$(FLOW)/spares_test/few.figures \
+		$(OPENROAD) -python -no_init -no_splash -exit scripts/check_spares.py > $(FLOW)/spares_test/few.log 2>&1; \
+	grep "^spare_share_pct" $(FLOW)/spares_test/few.log; \
+	if grep -q "^spare_share_pct .*FAIL" $(FLOW)/spares_test/few.log; then \
+		echo "the spare check fails with the clusters from 50 on renamed, as it must"; \
+	else \
+		echo "the spare check did not find the low share"; exit 1; \
 	fi
 
 # Equivalence of the final netlist with the RTL

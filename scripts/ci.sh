@@ -27,6 +27,7 @@ step() {
 # function checks on the RTL
 step function signoff run signoff/tcs.toml --only lock,design,bench,mutants,coverage -j 4 --out "$build/signoff/ci_function"
 step fourstate tests/xcheck/run.sh
+step fourstate_test make BUILD="$build" xcheck_test
 
 # flow through placement, with its own checks on constraints, macros and
 # supplies, and a scan shift through every chain of the placed netlist

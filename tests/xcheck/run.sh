@@ -4,10 +4,20 @@
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
-out=build/xcheck
+# An optional folder holds RTL files that stand in for those of the same name,
+# for the check's own test.
+overrides=${1:-}
+out=build/xcheck${overrides:+_test}
 mkdir -p "$out"
 {
-  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))'
+  python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
+    while read -r file; do
+      if [ -n "$overrides" ] && [ -f "$overrides/$(basename "$file")" ]; then
+        echo "$overrides/$(basename "$file")"
+      else
+        echo "$file"
+      fi
+    done
   ls sim/models/*.v
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo "${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
