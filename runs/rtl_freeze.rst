@@ -71,8 +71,10 @@ of a global route of the placed cells (both from the placed DEF of commit
 New checks
 ----------
 
-Three project scripts were added or widened at freeze, and each was run once
-on a bad input made from the routed DEF or netlist of commit 4daffd8.
+The project's scripts were added or widened at freeze, and each was run once
+on a bad input, made from the routed DEF or netlist of commit 4daffd8 or from
+the RTL (``make scan_test check_routed_test check_spares_test
+clock_report_test xcheck_test``).
 
 ================================ ======================== ==================================
 Check                            On the routed design     On the bad input
@@ -85,6 +87,13 @@ outline aspect ratio             1.2500                   rows above y = 240 um 
 (``make check_routed``)                                   1.0797, FAIL
 spare reach                      17.5 to 17.8 um          NAND2 spares of 50 clusters
 (``make check_spares``)                                   renamed: 141.94 um, FAIL
+spare share                      2.69%                    clusters from 50 on renamed:
+(``make check_spares``)                                   1.26%, FAIL
+clock skew, insertion, port      pass at SS, TT and FF    the placed design, without
+registers and pin slew                                    clock trees: FAIL on every
+(``make clock_report``)                                   clock
+four-state check of the RTL      XCHECK PASS              wake valid register without
+(``tests/xcheck/run.sh``)                                 its reset: XCHECK FAIL
 ================================ ======================== ==================================
 
 The scan shift runs the netlist with the kit's cell models from an unknown
