@@ -97,21 +97,25 @@ Scan
 ----
 
 The block has 64 scan chains of at most 512 flops. Chains 0 to 59 are clocked
-by ``sclk`` and chains 60 to 63 by ``fclk``. In the placement of commit
-0e72e82 the ``sclk`` chains hold 209 or 210 flops and the ``fclk`` chains 272
-or 273. ``scan_en`` selects shift and holds every clock gate open. The chain
-lengths are delivered with the netlist.
+by ``sclk`` and chains 60 to 63 by ``fclk``. In the layout of commit 4daffd8
+the ``sclk`` chains hold 209 or 210 flops and the ``fclk`` chains 272 or 273.
+``scan_en`` selects shift and holds every clock gate open. Every flop drives
+the chain from its inverted output, so a chain of odd length returns the
+complement of what was shifted in. The chain list, in shift order, is
+delivered with the netlist.
 
 Power
 -----
 
 The supply pins ``VDD`` and ``VSS`` are the block's M9 straps, 1.6 um wide,
-a pair every 21.6 um. The static IR drop inside the block must stay within 2%
+a pair every 10.8 um. The static IR drop inside the block must stay within 2%
 of the supply on each rail, counted from those pins at the typical corner.
 The parent's own grid drop adds to it, so the parent must keep its share of
-the core's budget separately. The 16 SRAM macros draw 20 mW. The
-standard-cell power will be measured on the final netlist with the activity
-of the testbench's workload run, and the IR drop has not been analysed yet.
+the core's budget separately. The 16 SRAM macros are taken at their stated
+20 mW. With the activity of the testbench's workload run on the final
+netlist at the typical corner the block draws 92.0 mW, and the static drop is
+1.63% on VDD and 1.71% on VSS (third full sign-off run, layout of commit
+4daffd8). Both rest on the SRAMs' stated powers and are estimates.
 
 Hand-off views
 --------------
@@ -128,21 +132,26 @@ Both revisions are delivered with the same set of views.
    * - LEF
      - the abstract, with pins and blockages
    * - Liberty
-     - timing views at the slow and the fast corner
+     - timing views at SS, TT and FF, each written in a session of its own
+       and timed without the constraints' driving cell
    * - netlist
-     - the final netlist with scan, and the chain lengths
+     - the final netlist with scan, and the chain list
    * - SPEF
      - parasitics extracted from the final layout
    * - SDC
-     - one per mode (``func`` and ``shift``)
+     - one file for both modes; the environment variable ``SIGNOFF_MODE``
+       selects ``func`` or ``shift``. The port budgets are set through the
+       sign-off command's SDC helper, which the file sources
    * - pin order
      - the table of pins by edge and position
    * - spare cells
      - the spare cells of A0, and for B0 which of them the changes use and
        which are left
 
-The SRAMs have typical-only timing models, so every timing figure through
-them, in the Liberty views too, is an estimate with a 10% derate.
+``make views`` writes them into ``build/flow/views``. The spare-cell list
+comes with B0, which is not built yet. The SRAMs have typical-only timing
+models, so every timing figure through them, in the Liberty views too, is an
+estimate with a 10% derate.
 
 B0
 --

@@ -187,7 +187,8 @@ VIEWS := $(FLOW)/views
 VIEW_CORNERS := SS TT FF
 .PHONY: views
 views: $(VIEWS)/tcs.lef $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/tcs_$(corner).lib) \
-	$(VIEWS)/tcs.v $(VIEWS)/tcs.spef $(VIEWS)/tcs.sdc $(VIEWS)/tcs.gds $(VIEWS)/pin_order.csv
+	$(VIEWS)/tcs.v $(VIEWS)/tcs.spef $(VIEWS)/tcs.sdc $(VIEWS)/tcs.gds $(VIEWS)/pin_order.csv \
+	$(VIEWS)/scan_chains.txt
 
 $(VIEWS)/tcs.lef: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) flow/abstract.tcl)
 	@mkdir -p $(VIEWS)
@@ -214,6 +215,10 @@ $(VIEWS)/tcs.gds: $(FLOW)/6_final.gds
 $(VIEWS)/tcs.sdc: $(call sums,$(PLACE_SDC))
 	@mkdir -p $(VIEWS)
 	cp $(PLACE_SDC) $@
+
+$(VIEWS)/scan_chains.txt: $(SCAN_CHAINS)
+	@mkdir -p $(VIEWS)
+	cp $< $@
 
 $(VIEWS)/pin_order.csv: $(FLOW)/2_2_pins.odb
 	@mkdir -p $(VIEWS)
