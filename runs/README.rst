@@ -17,6 +17,7 @@ first full sign-off       6cb5523  sign-off     +111.3     0          +1.6      
 second full sign-off      aa59ec1  sign-off     +86.3      0          +1.5         0          0     28,753        `signoff_a0_second.rst`_
 frozen outline, routed     4daffd8  routing      +60.6      0          +8.3         0          0     29,253        `rtl_freeze.rst`_
 third full sign-off       4daffd8  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
+fourth full sign-off      0b15751  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
 throughput trace          4daffd8  simulation   --         --         --           --         --    --            `throughput.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
@@ -39,5 +40,5 @@ cell area and the macros.
 .. _signoff_a0_third.rst: signoff_a0_third.rst
 .. _throughput.rst: throughput.rst
 
-``signoff.csv`` holds the main figures of the second full run, written by the
+``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.

@@ -69,3 +69,21 @@ routed design checks, the clock report at SS, TT and FF, the spare check, the
 scan shift simulation of the final netlist and the four-state check of the
 RTL. Each was also seen to fail on a bad input (``rtl_freeze.rst``). B0 was
 not built or checked.
+
+Fourth run, with the record renewed
+-----------------------------------
+
+The SDC change for the hand-off views (commit 0b15751) made the flow rebuild
+from synthesis, and the placed and final DEF and netlists came out
+byte-identical to those of commit 4daffd8. ``signoff run signoff/tcs.toml
+-j 8 --record`` then ran every check on that layout again (about 40 minutes)
+and wrote its figures to ``runs/signoff.csv``. Every figure equals the third
+run's, and the verdict is ``SIGNOFF OPEN``: 27 checks passed and only the two
+throughput goals are open.
+
+::
+
+    OPEN  goals        1 of 3 items passed, 0 s
+    N/A   record       16 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN tcs (not signed off): 27 passed; open: goals; not applicable:
+    frozen, antenna, rebuilt, levels, faults, record

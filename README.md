@@ -20,16 +20,20 @@ sized for 48% utilization on the routed cell area at 1.25 tall to wide
 (`runs/rtl_freeze.rst`). Every later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
-The third full `signoff run`, on the layout of the frozen outline, passed 27
-checks in both modes at SS, TT and FF. The two throughput goals stay open in
+The fourth full `signoff run`, on the layout of the frozen outline, gave
+`SIGNOFF OPEN`: 27 checks passed in both modes at SS, TT and FF, and the
+scan shift simulation and the project's other scripts passed on the same
+layout. The two throughput goals stay open in
 `signoff/pending` (16.01 and 32.28 cycles against 16 and 32): the gather
 schedule already runs at the SRAM bound and four attempts did not move the
 worst window (`runs/throughput.rst`). B0 has not been built.
 
 ## Targets and measured results
 
-"Sign-off" is the third full `signoff run`, on the layout built at commit
-4daffd8 (`runs/signoff_a0_third.rst`). "Routed checks" are the project's own
+"Sign-off" is the fourth full `signoff run` (commit 0b15751, whose layout is
+byte-identical to that of commit 4daffd8, `runs/signoff_a0_third.rst`, figures
+in `runs/signoff.csv`); the third run on the same layout gave the same
+figures. "Routed checks" are the project's own
 scripts on that layout (`make final scan_final`), and "landing checks" is
 `make ci`. Figures through the SRAMs, the power and the IR drop rest on the
 SRAMs' typical-only views and stated powers, so they are estimates. The block
@@ -58,7 +62,7 @@ is one flat level, so the sign-off timing is its flat timing.
 | Standard cells | about 50,000 | 40,327 synthesized, 60,100 routed, at 32 slots | 4daffd8 | sign-off, size and placement figures |
 | Coverage | 90% of lines and branches | 100% and 99.1% | 4daffd8 | sign-off, coverage |
 | Mutants caught | 85% of 30, 70% of 20 | 90%, 75% (eight survivors to answer) | 4daffd8 | sign-off, mutants |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (stale record) and goals open | 4daffd8 | sign-off |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (the two throughput goals) | 0b15751 | sign-off |
 
 ## Building
 
