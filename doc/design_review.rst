@@ -338,6 +338,11 @@ Runs
      - FAIL with 27 checks passing (worst setup +122.8 ps, hold +7.3 ps,
        IR drop 1.71%). The record check failed on the second run's setup
        figure, and the two throughput goals are open
+   * - fourth full ``signoff run``, with the record renewed, on the same
+       layout
+     - 0b15751
+     - OPEN with 27 checks passing and the same figures. Only the two
+       throughput goals are open
    * - project scripts on the routed design: placed and routed design
        checks, clock report at SS, TT and FF, spare check, scan shift
        simulation, each also on a bad input

@@ -1286,13 +1286,12 @@ Not yet done
 ------------
 
 RTL freeze is declared at commit 4daffd8, and the outline above is fixed
-there. A0 has been routed on it and run through the whole sign-off (third
-full run, record in the runs folder): every check passed in both modes at
-SS, TT and FF except the two throughput goals, which stay open, and the
-check of the recorded figures, which still held the figures of the larger
-core. The project's own scripts (placed and routed design checks, clock
-report, spare check, scan shift simulation and four-state check) passed on
-the same layout.
+there. A0 has been routed on it and run through the whole sign-off twice
+(third and fourth full runs, record in the runs folder). The fourth gives
+``SIGNOFF OPEN``: every check passed in both modes at SS, TT and FF, and only
+the two throughput goals stay open. The project's own scripts (placed and
+routed design checks, clock report, spare check, scan shift simulation and
+four-state check) passed on the same layout, and each fails on a bad input.
 
 The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28,
 against targets of 16 and 32. A trace of every gather access showed that the
