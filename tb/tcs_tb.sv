@@ -805,21 +805,56 @@ module tcs_tb;
     finish_quiet();
   endtask
 
-  // Issue picks a ready slot in every cycle. With every clause's next beat or
-  // pair gathered while issue was disabled, the read port stopped so that no
-  // answer takes the gather SRAMs, and credits, return slots and descriptor
-  // room to spare, the beats leave in consecutive cycles once it is enabled.
-  // Returns held back until then arrive in every cycle of the burst, and so
-  // keep write-back off the descriptor SRAMs.
-  task automatic issue_burst(int clause_count, int held_clauses);
+  // Waits until no read has been taken for 20 cycles and every answer is in,
+  // which with issue disabled means that every slot holds the rows of its
+  // next beat or pair.
+  task automatic wait_gathered();
+    int reads_before = -1;
+    for (int i = 0; i < 30 && (env.board.reads != reads_before || env.board.reads_outstanding > 0); i++) begin
+      reads_before = env.board.reads;
+      cycles(20);
+    end
+  endtask
+
+  // Beats that the clauses in flight send next: one, or two for a pair
+  function automatic int next_beats();
     tcs_flight flight;
     int word;
     int group;
     bit second;
-    int expected;
-    int reads_before;
-    int span;
+    int count = 0;
+    foreach (env.board.flights[token]) begin
+      flight = env.board.flights[token];
+      if (flight.next_beat == flight.beats_total)
+        continue;
+      flight.clause.locate(flight.next_beat, word, group, second);
+      count += flight.clause.words[word].gradient ? 2 : 1;
+    end
+    return count;
+  endfunction
 
+  // Issue picks a ready slot in every cycle. With every clause's next beat or
+  // pair gathered while issue was disabled, the read port stopped so that no
+  // answer takes the gather SRAMs, and credits, return slots and descriptor
+  // room to spare, the beats leave in consecutive cycles once it is enabled.
+  task automatic send_gathered(int expected);
+    int span;
+    env.register_file.read_stall_until = now + 300;
+    env.board.window_start = now + 1;
+    env.board.window_end = now + 1 + expected + 40;
+    env.board.window_beats = 0;
+    env.sequencer.push_write(REG_CONTROL, 1);
+    cycles(expected + 41);
+    span = int'(env.board.window_last - env.board.window_first) + 1;
+    if (env.board.window_beats != expected)
+      bench_error($sformatf("%0d beats left in the issue burst, not the %0d gathered", env.board.window_beats, expected));
+    else if (span != expected)
+      bench_error($sformatf("the %0d beats of the issue burst took %0d cycles", expected, span));
+  endtask
+
+  // Returns held back until the burst arrive in every cycle of it, and so
+  // keep write-back off the descriptor SRAMs.
+  task automatic issue_burst(int clause_count, int held_clauses);
     // Clauses whose returns are held
     env.texture.hold_returns = held_clauses > 0;
     for (int i = 0; i < held_clauses; i++)
@@ -835,41 +870,83 @@ module tcs_tb;
       env.sequencer.push_clause(env.generator.make());
     for (int i = 0; i < 600 && (env.sequencer.busy() || env.board.flights.num() < clause_count + held_clauses); i++)
       cycles(1);
-    reads_before = -1;
-    for (int i = 0; i < 30 && (env.board.reads != reads_before || env.board.reads_outstanding > 0); i++) begin
-      reads_before = env.board.reads;
-      cycles(20);
-    end
+    wait_gathered();
     if (env.board.flights.num() != clause_count + held_clauses || env.board.reads_outstanding > 0)
       fatal("the clauses of the issue burst were not taken and gathered");
 
-    expected = 0;
-    foreach (env.board.flights[token]) begin
-      flight = env.board.flights[token];
-      if (flight.next_beat == flight.beats_total)
-        continue;
-      flight.clause.locate(flight.next_beat, word, group, second);
-      expected += flight.clause.words[word].gradient ? 2 : 1;
-    end
-
-    // Burst
-    env.register_file.read_stall_until = now + 300;
-    env.board.window_start = now + 1;
-    env.board.window_end = now + 1 + expected + 40;
-    env.board.window_beats = 0;
     env.texture.hold_returns = 0;
-    env.sequencer.push_write(REG_CONTROL, 1);
-    cycles(expected + 41);
-    span = int'(env.board.window_last - env.board.window_first) + 1;
-    if (env.board.window_beats != expected)
-      bench_error($sformatf("%0d beats left in the issue burst, not the %0d gathered", env.board.window_beats, expected));
-    else if (span != expected)
-      bench_error($sformatf("the %0d beats of the issue burst took %0d cycles", expected, span));
+    send_gathered(next_beats());
     env.register_file.read_stall_until = now;
   endtask
 
+  task automatic push_words(int words);
+    env.generator.words_min = words;
+    env.generator.words_max = words;
+    env.sequencer.push_clause(env.generator.make());
+  endtask
+
+  task automatic wait_taken(int count);
+    for (int i = 0; i < 800 && (env.sequencer.busy() || env.board.flights.num() < count); i++)
+      cycles(1);
+    if (env.board.flights.num() != count)
+      fatal($sformatf("%0d clauses were taken, not %0d", env.board.flights.num(), count));
+  endtask
+
+  // Every clause with beats left sends its next beat or pair in one burst,
+  // so that clauses taken together stay in step from burst to burst.
+  task automatic issue_round();
+    env.register_file.read_stall_until = now;
+    wait_gathered();
+    send_gathered(next_beats());
+    env.sequencer.push_write(REG_CONTROL, 0);
+    cycles(20);
+  endtask
+
+  // Word loads asked for by many slots at once. Headers take the lowest free
+  // slot, so a clause's slot is its place in the order sent. Slot first is
+  // gathered while the slots below it still hold clauses that have sent every
+  // beat, so issue keeps its pick. Clauses in every slot below it then join,
+  // and all move in step, one burst each, starting at slot first and wrapping
+  // round to slot 0. In the eighth burst slot first, the low ten slots and
+  // slot other end their first word. The load of slot first waits for the
+  // fetch-word SRAMs until the burst is over, and the others ask for theirs
+  // behind it, below the load pointer.
+  task automatic word_loads_together();
+    int slots = env.model.wave_slots;
+    int first = slots - 4;
+    int other = slots - 6;
+    env.generator.gradient_percent = 0;
+    env.generator.full_mask_percent = 100;
+    env.texture.latency_min = 30;
+    env.texture.latency_max = 50;
+
+    env.texture.hold_returns = 1;
+    for (int s = 0; s < first; s++)
+      push_words(1);
+    wait_taken(first);
+    for (int i = 0; i < 3000 && !env.board.all_sent(); i++)
+      cycles(1);
+    env.sequencer.push_write(REG_CONTROL, 0);
+    push_words(2);
+    push_words(1);
+    wait_taken(first + 2);
+    wait_gathered();
+    env.texture.hold_returns = 0;
+    for (int i = 0; i < 3000 && env.board.flights.num() > 2; i++)
+      cycles(1);
+
+    for (int s = 0; s < first; s++)
+      push_words(s < 10 || s == other ? 2 : 1);
+    wait_taken(first + 2);
+    for (int round = 0; round < 8; round++)
+      issue_round();
+    env.sequencer.push_write(REG_CONTROL, 1);
+    env.register_file.read_stall_until = now;
+    settle();
+  endtask
+
   task automatic run_burst();
-    cycle_limit = 8000;
+    cycle_limit = 12000;
     start();
     load_credits(CREDITS_MAX);
 
@@ -897,6 +974,8 @@ module tcs_tb;
       env.texture.latency_max = 20;
       settle();
     end
+
+    word_loads_together();
     finish_quiet();
   endtask
 
