@@ -992,8 +992,56 @@ module tcs_tb;
       cycles(1);
   endtask
 
+  task automatic sclk_reset_alone(int low_cycles);
+    feeding = 0;
+    srst_n = 0;
+    cycles(low_cycles);
+    srst_n = 1;
+    while (env.board.in_reset)
+      cycles(1);
+  endtask
+
+  // Clauses whose returns are held until every beat has left, and then
+  // arrive in consecutive cycles
+  task automatic returned_together(int clause_count, int words);
+    env.texture.hold_returns = 1;
+    for (int i = 0; i < clause_count; i++)
+      push_words(words);
+    wait_taken(clause_count);
+    for (int i = 0; i < 4000 && !env.board.all_sent(); i++)
+      cycles(1);
+    if (!env.board.all_sent())
+      fatal("the clauses with held returns were not sent");
+    env.texture.hold_returns = 0;
+  endtask
+
+  // A reset while write-back works through the last row of the tag ring,
+  // with every tag returned in one burst since the reset before. After it,
+  // the eight returns of one word arrive together, so write-back falls a row
+  // behind the arriving tags before it has read any row of the ring.
+  task automatic reset_in_last_ring_row();
+    int writes_before;
+    env.generator.gradient_percent = 0;
+    env.generator.full_mask_percent = 100;
+    env.generator.empty_components_percent = 0;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 1;
+    sclk_reset_alone(3);
+    writes_before = env.board.writes;
+    returned_together(RET_SLOTS / 64, 8);
+    for (int i = 0; i < 2000 && env.board.writes - writes_before < RET_SLOTS - 4; i++)
+      cycles(1);
+    if (env.board.writes - writes_before < RET_SLOTS - 4)
+      fatal("the returned tags were not written back");
+    env.register_file.write_stall_until = now + 1000;
+    cycles(10);
+    sclk_reset_alone(3);
+    returned_together(1, 1);
+    settle(400);
+  endtask
+
   task automatic run_reset_sclk();
-    cycle_limit = 8000;
+    cycle_limit = 10000;
     start();
     load_credits(16);
     env.generator.gradient_percent = 30;
@@ -1014,9 +1062,12 @@ module tcs_tb;
     env.register_file.write_ready.set(100, 1);
     feeding = 1;
     cycles(400);
+    feeding = 0;
+    settle();
+    reset_in_last_ring_row();
     finish_quiet();
-    if (env.board.resets != 4)
-      bench_error($sformatf("%0d sclk resets seen, not 4", env.board.resets));
+    if (env.board.resets != 6)
+      bench_error($sformatf("%0d sclk resets seen, not 6", env.board.resets));
   endtask
 
   task automatic run_reset_fclk();
