@@ -945,6 +945,44 @@ module tcs_tb;
     settle();
   endtask
 
+  // Write-back works through a backlog of returns while sixteen beats leave
+  // in a burst, so it reads the descriptor SRAMs in every cycle and all
+  // sixteen descriptors wait in the queue. The return of one beat of the
+  // burst then comes at once, and write-back takes its descriptor from the
+  // queue with older entries still waiting ahead of it.
+  task automatic descriptor_from_queue(int early);
+    int returns_before;
+    env.generator.gradient_percent = 0;
+    env.generator.full_mask_percent = 100;
+    env.texture.manual = 1;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 1;
+
+    returned_together(5, 1);
+    env.sequencer.push_write(REG_CONTROL, 0);
+    for (int i = 0; i < 16; i++)
+      push_words(1);
+    wait_taken(21);
+    wait_gathered();
+
+    returns_before = env.board.returns;
+    foreach (env.texture.pending[i])
+      env.texture.pending[i].released = 1;
+    for (int i = 0; i < 200 && env.board.returns - returns_before < 40; i++)
+      cycles(1);
+    env.register_file.read_stall_until = now + 300;
+    env.sequencer.push_write(REG_CONTROL, 1);
+    for (int i = 0; i < 100 && env.texture.pending.size() < 16; i++)
+      cycles(1);
+    if (env.texture.pending.size() != 16)
+      fatal("the burst behind the backlog of returns was not sent");
+    env.texture.pending[early - 1].released = 1;
+    cycles(60);
+    env.texture.manual = 0;
+    env.register_file.read_stall_until = now;
+    settle();
+  endtask
+
   task automatic run_burst();
     cycle_limit = 12000;
     start();
@@ -976,6 +1014,8 @@ module tcs_tb;
     end
 
     word_loads_together();
+    descriptor_from_queue(10);
+    descriptor_from_queue(10);
     finish_quiet();
   endtask
 
