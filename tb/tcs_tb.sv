@@ -920,12 +920,7 @@ module tcs_tb;
     env.texture.latency_min = 30;
     env.texture.latency_max = 50;
 
-    env.texture.hold_returns = 1;
-    for (int s = 0; s < first; s++)
-      push_words(1);
-    wait_taken(first);
-    for (int i = 0; i < 3000 && !env.board.all_sent(); i++)
-      cycles(1);
+    send_holding_returns(first, 1);
     env.sequencer.push_write(REG_CONTROL, 0);
     push_words(2);
     push_words(1);
@@ -934,6 +929,8 @@ module tcs_tb;
     env.texture.hold_returns = 0;
     for (int i = 0; i < 3000 && env.board.flights.num() > 2; i++)
       cycles(1);
+    if (env.board.flights.num() != 2)
+      fatal("the clauses below slot first did not complete with issue disabled");
 
     for (int s = 0; s < first; s++)
       push_words(s < 10 || s == other ? 2 : 1);
@@ -958,7 +955,8 @@ module tcs_tb;
     env.texture.latency_min = 1;
     env.texture.latency_max = 1;
 
-    returned_together(5, 1);
+    send_holding_returns(5, 1);
+    env.texture.hold_returns = 0;
     env.sequencer.push_write(REG_CONTROL, 0);
     for (int i = 0; i < 16; i++)
       push_words(1);
@@ -970,6 +968,8 @@ module tcs_tb;
       env.texture.pending[i].released = 1;
     for (int i = 0; i < 200 && env.board.returns - returns_before < 40; i++)
       cycles(1);
+    if (env.board.returns - returns_before != 40)
+      fatal("the backlog of returns did not arrive");
     env.register_file.read_stall_until = now + 300;
     env.sequencer.push_write(REG_CONTROL, 1);
     for (int i = 0; i < 100 && env.texture.pending.size() < 16; i++)
@@ -1014,6 +1014,11 @@ module tcs_tb;
     end
 
     word_loads_together();
+
+    // The return of the tenth beat lets the queue write its head once, so
+    // eight live entries stand ahead of the one taken. Each case sends 56
+    // beats, so the second finds the queue head in the other half of the
+    // queue.
     descriptor_from_queue(10);
     descriptor_from_queue(10);
     finish_quiet();
@@ -1041,9 +1046,9 @@ module tcs_tb;
       cycles(1);
   endtask
 
-  // Clauses whose returns are held until every beat has left, and then
-  // arrive in consecutive cycles
-  task automatic returned_together(int clause_count, int words);
+  // Clauses sent in full with their returns held. Released together, the
+  // returns arrive in consecutive cycles.
+  task automatic send_holding_returns(int clause_count, int words);
     env.texture.hold_returns = 1;
     for (int i = 0; i < clause_count; i++)
       push_words(words);
@@ -1052,7 +1057,6 @@ module tcs_tb;
       cycles(1);
     if (!env.board.all_sent())
       fatal("the clauses with held returns were not sent");
-    env.texture.hold_returns = 0;
   endtask
 
   // A reset while write-back works through the last row of the tag ring,
@@ -1068,7 +1072,8 @@ module tcs_tb;
     env.texture.latency_max = 1;
     sclk_reset_alone(3);
     writes_before = env.board.writes;
-    returned_together(RET_SLOTS / 64, 8);
+    send_holding_returns(RET_SLOTS / 64, 8);
+    env.texture.hold_returns = 0;
     for (int i = 0; i < 2000 && env.board.writes - writes_before < RET_SLOTS - 4; i++)
       cycles(1);
     if (env.board.writes - writes_before < RET_SLOTS - 4)
@@ -1076,7 +1081,8 @@ module tcs_tb;
     env.register_file.write_stall_until = now + 1000;
     cycles(10);
     sclk_reset_alone(3);
-    returned_together(1, 1);
+    send_holding_returns(1, 1);
+    env.texture.hold_returns = 0;
     settle(400);
   endtask
 
