@@ -352,6 +352,10 @@ Runs
      - 4daffd8
      - the gather SRAMs alternate a write and a read in every cycle; the
        excess over 16 and 32 is rows written in a window and read after it
+   * - mutant check after new cases in the burst and reset_sclk runs
+     - d4d0199
+     - passes, 27 of 30 and 16 of 20 on the default draw, 27 of 30 and 18
+       of 20 with ``--seed 3``; each survivor's reason is in the runs folder
    * - B0 testbench, B0 sign-off
      - none
      - not run yet

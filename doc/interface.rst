@@ -327,7 +327,7 @@ is dropped and changes nothing. In B0 it also sets STATUS[1].
 A tag counts as outstanding from the rising edge that loads its beat into the
 request register, which is one cycle before the beat is at the pins. A return
 on that tag sampled in that one cycle cannot be an answer, but it is taken as
-one. The texture unit must not look up its own entries by tag either: a tag
+one, and the data that write-back then writes for it is undefined. The texture unit must not look up its own entries by tag either: a tag
 can be sent again while the texture unit still holds the credit of its earlier
 request, since credits may come back after their answers.
 

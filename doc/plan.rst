@@ -1184,7 +1184,9 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All eleven runs pass at commit 3e03b3b.
+All twelve runs pass at commit d4d0199, which has the RTL of commit
+d2cb52d. The figures in the table below come from commit 3e03b3b and are
+unchanged since.
 
 .. list-table::
    :header-rows: 1
@@ -1236,13 +1238,24 @@ All eleven runs pass at commit 3e03b3b.
      - Values and responses as specified, ignored writes change nothing
    * - ``+test=reset_sclk``
      - ``srst_n`` for 6, 1 and 30 cycles in mid-traffic with the neighbour
-       models reset with it, and a transfer in the first cycle after
+       models reset with it, and a transfer in the first cycle after. Then a
+       reset while write-back is in the last row of the tag ring, followed by
+       eight returns together
      - Outputs low through the reset window, clean restart, pass-through
-       unaffected
+       unaffected, every return written and the clauses drained after the
+       last reset
    * - ``+test=reset_fclk``
      - ``frst_n`` for 1 to 20 cycles in mid-traffic, and new data in the
        first cycle after
      - ``fab_out`` zero until new data has passed, ``sclk`` side unaffected
+   * - ``+test=burst``
+     - Every clause's next beat gathered while issue is disabled and the
+       read port stopped, then issue enabled, alone and with held returns
+       arriving in every cycle. Then eleven slots that end their first word
+       in one burst while another slot's word load waits, and sixteen beats
+       queued in the descriptor queue with the tenth answered at once, twice
+     - Beats sent in consecutive cycles, every word load served, every
+       descriptor written where it belongs
 
 The workload and gradient runs carry the case of DR-5, with return latencies
 of both parities, and the worst of their three windows is the figure. The
@@ -1260,10 +1273,12 @@ Other checks
 
 A short four-state simulation checks that no valid or ready output is unknown
 after either reset, with the SRAM contents left unknown. It passes at commit
-3b1c668, which has the RTL of 3e03b3b. The equivalence check proves the
-placed, scan-stitched netlist equal to the RTL with ``scan_en`` held at 0, and
-passes at commit 0e72e82. It will do the same for the routed netlist, and for
-B0's routed netlist against the patched RTL. The placed-design check measures
+4daffd8 and fails on RTL without the wake valid reset. The equivalence check
+proves the placed, scan-stitched netlist and the final netlist equal to the
+RTL with ``scan_en`` held at 0, and passes at commit 4daffd8. It will do the
+same for B0's routed netlist against the patched RTL. A scan shift
+simulation of the placed and the final netlist shifts every chain with its
+own clock alone and compares what comes out with what went in. The placed-design check measures
 utilization, aspect ratio, keep-outs, pin sides and layers, macro
 orientation, the scan chains and the spare cells, and the placement report
 gives the SLVT share and the issue loop's slack. The clock stage reports
@@ -1306,10 +1321,15 @@ throughput record).
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at
 placement.
 
-The mutant check passes at 27 of 30 over all modules and 15 of 20 in control
-logic on the default draw, and a third draw (``--seed 3``) caught 25 of 30.
-Each survivor still has to be answered with a better test, or shown to
-change nothing that this specification fixes.
+The mutant check passes at 27 of 30 over all modules and 16 of 20 in control
+logic on the default draw, and at 27 of 30 and 18 of 20 on a third draw
+(``--seed 3``), after new cases in the burst and reset runs (commit d4d0199).
+Each remaining survivor either changes an order or a timing that the
+interface leaves free (the gather pick and the tag ring's read timing), or
+changes nothing that the simulator can see: an index out of range that
+Verilator wraps to the same word, a hold value used only when every slot is
+allowed, and the data written for a return sampled in the cycle its tag
+becomes outstanding, which the interface leaves undefined.
 
 B0 has not been built.
 

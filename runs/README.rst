@@ -19,6 +19,7 @@ frozen outline, routed     4daffd8  routing      +60.6      0          +8.3     
 third full sign-off       4daffd8  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
 fourth full sign-off      0b15751  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
 throughput trace          4daffd8  simulation   --         --         --           --         --    --            `throughput.rst`_
+mutant survivors          d4d0199  simulation   --         --         --           --         --    --            `mutants.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -39,6 +40,7 @@ cell area and the macros.
 .. _rtl_freeze.rst: rtl_freeze.rst
 .. _signoff_a0_third.rst: signoff_a0_third.rst
 .. _throughput.rst: throughput.rst
+.. _mutants.rst: mutants.rst
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.

@@ -61,7 +61,7 @@ is one flat level, so the sign-off timing is its flat timing.
 | Scan chains | every chain shifts, at most 512 flops | 64 chains of 209 to 273, all shift | 4daffd8 | routed checks, scan shift simulation |
 | Standard cells | about 50,000 | 40,327 synthesized, 60,100 routed, at 32 slots | 4daffd8 | sign-off, size and placement figures |
 | Coverage | 90% of lines and branches | 100% and 99.1% | 4daffd8 | sign-off, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 75% (eight survivors to answer) | 4daffd8 | sign-off, mutants |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 80% (default draw); 90%, 90% (`--seed 3`) | d4d0199 | partial sign-off, mutants (`runs/mutants.rst`) |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN (the two throughput goals) | 0b15751 | sign-off |
 
 ## Building
