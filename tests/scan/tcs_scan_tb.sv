@@ -1,8 +1,10 @@
 // Scan shift through every chain of a tcs netlist
 //
-// Each clock shifts its own chains while the other clock stands still, so a
-// chain that mixes clocks, is cut, or has the wrong length fails. With QN
-// outputs every flop inverts, so a chain of odd length gives the complement.
+// The ports are held as the shift mode holds them: scan_en high and both
+// resets inactive. Each clock shifts its own chains while the other clock
+// stands still, so a chain that mixes clocks, is cut, or has the wrong length
+// fails. With QN outputs every flop inverts, so a chain of odd length gives
+// the complement.
 `timescale 1ns / 1ps
 
 module tcs_scan_tb;
@@ -32,8 +34,8 @@ module tcs_scan_tb;
   tcs dut (
     .sclk            (sclk),
     .fclk            (fclk),
-    .srst_n          (1'b0),
-    .frst_n          (1'b0),
+    .srst_n          (1'b1),
+    .frst_n          (1'b1),
     .seq_in_valid    (1'b0),
     .seq_in_ready    (seq_in_ready),
     .seq_in_data     (160'h0),
