@@ -13,6 +13,9 @@ changes in.
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
 been run, with the commit of the run, and says "not run yet" for the rest.
+Every testbench run named below passes again at commit d4d0199, on the RTL
+and, in gate simulation, on the synthesized and final netlists of the frozen
+outline (partial sign-off: bench, coverage, mutants and gatesim).
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +39,8 @@ been run, with the commit of the run, and says "not run yet" for the rest.
      - The floorplan script and the placed-design check (macros inside the
        core, no overlap, orientation, pin sides), and the first placement's
        picture
-     - passes at commit 0e72e82
+     - passes at commit 0e72e82, and on the placed and routed designs of
+       the frozen outline (commit 4daffd8)
    * - DR-2
      - An outline sized from the synthesized area (47.3% before taps, spares,
        hold buffers and repair) comes to 49 to 55% after routing, and it
@@ -356,6 +360,10 @@ Runs
      - d4d0199
      - passes, 27 of 30 and 16 of 20 on the default draw, 27 of 30 and 18
        of 20 with ``--seed 3``; each survivor's reason is in the runs folder
+   * - fifth full ``signoff run``, after the new testbench cases
+     - d59a28c
+     - OPEN with 28 checks passing, the record among them. Only the two
+       throughput goals are open
    * - B0 testbench, B0 sign-off
      - none
      - not run yet

@@ -1301,10 +1301,10 @@ Not yet done
 ------------
 
 RTL freeze is declared at commit 4daffd8, and the outline above is fixed
-there. A0 has been routed on it and run through the whole sign-off twice
-(third and fourth full runs, record in the runs folder). The fourth gives
-``SIGNOFF OPEN``: every check passed in both modes at SS, TT and FF, and only
-the two throughput goals stay open. The project's own scripts (placed and
+there. A0 has been routed on it and run through the whole sign-off three
+times (third to fifth full runs, record in the runs folder). The fifth, at
+commit d59a28c, gives ``SIGNOFF OPEN``: every check passed in both modes at
+SS, TT and FF, and only the two throughput goals stay open. The project's own scripts (placed and
 routed design checks, clock report, spare check, scan shift simulation and
 four-state check) passed on the same layout, and each fails on a bad input.
 

@@ -87,3 +87,20 @@ throughput goals are open.
     N/A   record       16 figures were written to runs/signoff.csv, not compared
     SIGNOFF OPEN tcs (not signed off): 27 passed; open: goals; not applicable:
     frozen, antenna, rebuilt, levels, faults, record
+
+Fifth run, at the landing commit
+--------------------------------
+
+After the new testbench cases (``mutants.rst``) a last full run was made at
+commit d59a28c on the same layout, without ``--record``, so that the record
+was compared. Every figure equals the fourth run's, the mutant check reads 27
+of 30 and 16 of 20, and the verdict is ``SIGNOFF OPEN``: 28 checks passed,
+the record among them, and only the two throughput goals are open.
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1131 s
+    OPEN  goals        1 of 3 items passed, 0 s
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF OPEN tcs (not signed off): 28 passed; open: goals; not applicable:
+    frozen, antenna, rebuilt, levels, faults

@@ -20,8 +20,9 @@ sized for 48% utilization on the routed cell area at 1.25 tall to wide
 (`runs/rtl_freeze.rst`). Every later RTL change needs a reason from a report,
 a review or a failing test, written in its commit.
 
-The fourth full `signoff run`, on the layout of the frozen outline, gave
-`SIGNOFF OPEN`: 27 checks passed in both modes at SS, TT and FF, and the
+The fifth full `signoff run` (commit d59a28c), on the layout of the frozen
+outline, gave `SIGNOFF OPEN`: 28 checks passed in both modes at SS, TT and
+FF, and the
 scan shift simulation and the project's other scripts passed on the same
 layout. The two throughput goals stay open in
 `signoff/pending` (16.01 and 32.28 cycles against 16 and 32): the gather
@@ -30,10 +31,10 @@ worst window (`runs/throughput.rst`). B0 has not been built.
 
 ## Targets and measured results
 
-"Sign-off" is the fourth full `signoff run` (commit 0b15751, whose layout is
-byte-identical to that of commit 4daffd8, `runs/signoff_a0_third.rst`, figures
-in `runs/signoff.csv`); the third run on the same layout gave the same
-figures. "Routed checks" are the project's own
+"Sign-off" is the fifth full `signoff run` (commit d59a28c), on the layout
+built at commit 4daffd8, which the rebuilds at later commits reproduce byte
+for byte (`runs/signoff_a0_third.rst`; figures in `runs/signoff.csv`, written
+by the fourth run and matched by the fifth). "Routed checks" are the project's own
 scripts on that layout (`make final scan_final`), and "landing checks" is
 `make ci`. Figures through the SRAMs, the power and the IR drop rest on the
 SRAMs' typical-only views and stated powers, so they are estimates. The block
@@ -41,28 +42,28 @@ is one flat level, so the sign-off timing is its flat timing.
 
 | Target | Specification | Measured | Commit | Run |
 |---|---|---|---|---|
-| Plain fetch throughput | at most 16 cycles | 16.01 (missed, open) | 4daffd8 | sign-off, bench `+test=workload` |
-| Gradient fetch throughput | at most 32 cycles | 32.28 (missed, open) | 4daffd8 | sign-off, bench `+test=gradient` |
-| Wake latency | at most 8 cycles | 5 | 4daffd8 | sign-off, bench `+test=latency` |
-| Setup at SS, sclk 800 MHz and fclk 1.0 GHz, both modes | slack at least 0 | +122.8 ps worst (func, SS) | 4daffd8 | sign-off, slack |
-| Hold at every corner | slack at least 0 | +7.3 ps worst (func, FF) | 4daffd8 | sign-off, slack |
-| Clock-pin slew at TT | at most 60 ps | 42.8 ps | 4daffd8 | sign-off, clocks |
-| Port-register skew | within 5% of the period or 30 ps | 31.8 ps (sclk, SS; window 62.5 ps) | 4daffd8 | sign-off, clocks |
+| Plain fetch throughput | at most 16 cycles | 16.01 (missed, open) | d59a28c | sign-off, bench `+test=workload` |
+| Gradient fetch throughput | at most 32 cycles | 32.28 (missed, open) | d59a28c | sign-off, bench `+test=gradient` |
+| Wake latency | at most 8 cycles | 5 | d59a28c | sign-off, bench `+test=latency` |
+| Setup at SS, sclk 800 MHz and fclk 1.0 GHz, both modes | slack at least 0 | +122.8 ps worst (func, SS) | d59a28c | sign-off, slack |
+| Hold at every corner | slack at least 0 | +7.3 ps worst (func, FF) | d59a28c | sign-off, slack |
+| Clock-pin slew at TT | at most 60 ps | 42.8 ps | d59a28c | sign-off, clocks |
+| Port-register skew | within 5% of the period or 30 ps | 31.8 ps (sclk, SS; window 62.5 ps) | d59a28c | sign-off, clocks |
 | Issue-loop setup slack kept for B0a | 130 ps | 145.0 ps placed; 233.7 ps routed (flow's own timing) | 4daffd8 | placed report; final layout report |
-| Utilization | 48% | 48.2% routed | 4daffd8 | sign-off, placement figures |
+| Utilization | 48% | 48.2% routed | d59a28c | sign-off, placement figures |
 | Aspect ratio | 1.25 | 1.2500 (220.32 x 275.4 um core) | 4daffd8 | routed checks |
-| Die area (outline, fixed at RTL freeze) | -- | 62,836 um2 (224.64 x 279.72 um) | 4daffd8 | sign-off, placement figures |
-| Signal layers | M2 to M7 | M2 to M7, 0 router violations | 4daffd8 | sign-off, routing |
-| DRC and LVS | no error beyond a stock block's | pass, pass | 4daffd8 | sign-off, drc and lvs |
-| Static IR drop | within 2% per rail | 1.63% VDD, 1.71% VSS | 4daffd8 | sign-off, ir |
+| Die area (outline, fixed at RTL freeze) | -- | 62,836 um2 (224.64 x 279.72 um) | d59a28c | sign-off, placement figures |
+| Signal layers | M2 to M7 | M2 to M7, 0 router violations | d59a28c | sign-off, routing |
+| DRC and LVS | no error beyond a stock block's | pass, pass | d59a28c | sign-off, drc and lvs |
+| Static IR drop | within 2% per rail | 1.63% VDD, 1.71% VSS | d59a28c | sign-off, ir |
 | SLVT share | at most 28% | 1.74% routed | 4daffd8 | routed checks |
 | Spare cells | at least 2.5% of instances | 2.69% routed (1,618) | 4daffd8 | routed checks |
 | Spare reach | every type within 20 um | 17.8 um routed | 4daffd8 | routed checks |
 | Scan chains | every chain shifts, at most 512 flops | 64 chains of 209 to 273, all shift | 4daffd8 | routed checks, scan shift simulation |
-| Standard cells | about 50,000 | 40,327 synthesized, 60,100 routed, at 32 slots | 4daffd8 | sign-off, size and placement figures |
-| Coverage | 90% of lines and branches | 100% and 99.1% | 4daffd8 | sign-off, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 80% (default draw); 90%, 90% (`--seed 3`) | d4d0199 | partial sign-off, mutants (`runs/mutants.rst`) |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (the two throughput goals) | 0b15751 | sign-off |
+| Standard cells | about 50,000 | 40,327 synthesized, 60,100 routed, at 32 slots | d59a28c | sign-off, size and placement figures |
+| Coverage | 90% of lines and branches | 100% and 99.1% | d59a28c | sign-off, coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 80% (default draw); 90%, 90% (`--seed 3`, partial run at d4d0199) | d59a28c | sign-off, mutants (`runs/mutants.rst`) |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (the two throughput goals) | d59a28c | sign-off |
 
 ## Building
 
