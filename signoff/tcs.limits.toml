@@ -98,3 +98,9 @@ max = 32.0
 [[goal]]
 figure = "bench_wake_latency_cycles"
 max = 8.0
+
+# Outline, fixed at RTL freeze: 224.64 x 279.72 um die, 1.25 tall to wide at 48% utilization
+
+[[goal]]
+figure = "die_area_um2"
+max = 62837.0
