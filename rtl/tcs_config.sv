@@ -43,7 +43,8 @@ module tcs_config #(
   logic        write_control;
   logic        control_decoded;
   logic        write_credits;
-  logic        read_status;
+  // B0b clears its flag on this decode, so the net keeps its name for the change to find.
+  (* keep *) logic read_status;
   logic        credits_in_range;
 
   logic        read_valid_q;
@@ -59,6 +60,21 @@ module tcs_config #(
   TIELOx1_ASAP7_75t_R u_spurious_tie (
     .L (spurious_return)
   );
+
+  // Revision bits, one tie cell each, so that a later revision changes them in metal only
+  logic [7:0] revision;
+
+  for (genvar b = 0; b < 8; b++) begin : gen_revision
+    if (REVISION[b]) begin : gen_high
+      TIEHIx1_ASAP7_75t_R u_revision_tie (
+        .H (revision[b])
+      );
+    end else begin : gen_low
+      TIELOx1_ASAP7_75t_R u_revision_tie (
+        .L (revision[b])
+      );
+    end
+  end
 
   // Command stage
 
@@ -123,7 +139,7 @@ module tcs_config #(
       ADDR_CREDITS: read_data[6:0] = credits_q;
       ADDR_STATUS: read_data[1:0] = {spurious_return, overflow_q};
       ADDR_LEVELS: read_data = {2'b0, busy_count, 7'b0, free_tags, 1'b0, credit_level};
-      ADDR_ID: read_data[15:0] = {REVISION, 8'(SLOTS)};
+      ADDR_ID: read_data[15:0] = {revision, 8'(SLOTS)};
       default: read_data = '0;
     endcase
   end

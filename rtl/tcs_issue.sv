@@ -98,7 +98,8 @@ module tcs_issue #(
   logic [SLOTS-1:0]  sendable;
   logic              picked_sendable;
   logic              beat_ok;
-  logic              pair_ok;
+  // B0a gates this net, so it keeps its name for the change to find.
+  (* keep *) logic   pair_ok;
   logic              go;
   logic              send;
   logic [6:0]        credit_kept;
