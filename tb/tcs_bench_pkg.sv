@@ -27,6 +27,20 @@ package tcs_bench_pkg;
   // two edges later.
   localparam int DRAIN_LAG = 3;
 
+  // Gather-SRAM work seen at the ports. A request beat at the pins read its
+  // gather row exactly GATHER_READ_LEAD edges before. An answer sampled at the
+  // pin writes its row GATHER_WRITE_LAG or more edges later, and at any edge at
+  // most GATHER_BACKLOG answers sampled that long ago are still unwritten.
+  localparam int GATHER_READ_LEAD = 2;
+  localparam int GATHER_WRITE_LAG = 2;
+  localparam int GATHER_BACKLOG = 2;
+
+  // Figures print to 0.01. A sustained window runs this many cycles for each
+  // cycle of the bound, which keeps the GATHER_BACKLOG error under half of
+  // that while under 4% of the window is idle.
+  localparam real FIGURE_RESOLUTION = 0.01;
+  localparam int  SUSTAINED_WINDOW_PER_CYCLE = 440;
+
   localparam longint NEVER = 64'h3FFF_FFFF_FFFF_FFFF;
 
   longint      now;
@@ -887,6 +901,12 @@ package tcs_bench_pkg;
     int     wake_latency_most;
     int     probes;
 
+    // Gather-SRAM work over the edges (gather_from, gather_to]
+    longint gather_from;
+    longint gather_to;
+    int     gather_writes;
+    int     gather_reads;
+
     function new(tcs_model model, tcs_predictor predictor, tcs_clause_generator generator,
                  tcs_sequencer sequencer, tcs_register_file register_file, tcs_texture_unit texture);
       this.model = model;
@@ -920,6 +940,10 @@ package tcs_bench_pkg;
       window_last = NEVER;
       wake_latency_most = -1;
       probes = 0;
+      gather_from = NEVER;
+      gather_to = NEVER;
+      gather_writes = 0;
+      gather_reads = 0;
       clear();
     endfunction
 
@@ -1234,6 +1258,8 @@ package tcs_bench_pkg;
         window_last = now;
         window_beats++;
       end
+      if (now - GATHER_READ_LEAD > gather_from && now - GATHER_READ_LEAD <= gather_to)
+        gather_reads++;
       if (!model.enable && now > disable_edge + ISSUE_GRACE)
         bench_error("request beat while CONTROL.enable is 0");
       texture.accept(beat);
@@ -1303,22 +1329,25 @@ package tcs_bench_pkg;
     // fewer than WAVE_SLOTS clauses taken before it are still in flight.
     function void fairness(tcs_flight flight);
       int limit;
-      int earlier;
+      int unsigned serials[$];
+      int unsigned first_waiting;
+      tcs_flight other;
       limit = FAIRNESS_BEATS_PER_SLOT * (model.wave_slots > 0 ? model.wave_slots : 32);
       flight.others_since_beat = 0;
+      foreach (flights[token])
+        serials.push_back(flights[token].clause.serial);
+      serials.sort();
+      first_waiting = serials.size() > model.wave_slots ? serials[model.wave_slots] : '1;
       foreach (flights[token]) begin
-        if (flights[token] == flight || flights[token].next_beat >= flights[token].beats_total)
+        other = flights[token];
+        if (other == flight || other.next_beat >= other.beats_total)
           continue;
-        earlier = 0;
-        foreach (flights[other])
-          if (flights[other].clause.serial < flights[token].clause.serial)
-            earlier++;
-        if (earlier >= model.wave_slots) begin
-          flights[token].others_since_beat = 0;
+        if (other.clause.serial >= first_waiting) begin
+          other.others_since_beat = 0;
           continue;
         end
-        flights[token].others_since_beat++;
-        if (flights[token].others_since_beat == limit + 1)
+        other.others_since_beat++;
+        if (other.others_since_beat == limit + 1)
           bench_error($sformatf("clause %h has waited through %0d beats of other clauses", token, limit));
       end
     endfunction
@@ -1417,6 +1446,8 @@ package tcs_bench_pkg;
 
     function void check_read(sample_t s);
       rf_address_t address;
+      if (s.rf_rd_valid && now + GATHER_WRITE_LAG > gather_from && now + GATHER_WRITE_LAG <= gather_to)
+        gather_writes++;
       if (s.rf_rd_valid) begin
         reads_outstanding--;
         if (reads_outstanding < 0)

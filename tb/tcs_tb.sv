@@ -239,20 +239,37 @@ module tcs_tb;
     $finish;
   endtask
 
-  // Cycles per fetch word over a window of steady traffic
-  task automatic measure(int length, int beats_per_fetch, output real cycles_per_fetch);
-    env.board.window_start = now + 1;
-    env.board.window_end = now + 1 + length;
-    env.board.window_beats = 0;
-    cycles(length + 1);
+  // Every cycle of a window is a gather row write, a beat's row read or idle,
+  // and a fetch needs bound of them, so the window holds length / bound fetch
+  // times. The ports give the work within GATHER_BACKLOG accesses, which sets
+  // the error printed beside the figure.
+  task automatic measure(string condition, int length, int bound, output real figure);
+    int work;
+    int idle;
+    real error;
+    env.board.gather_from = now + GATHER_WRITE_LAG;
+    env.board.gather_to = env.board.gather_from + length;
+    env.board.gather_writes = 0;
+    env.board.gather_reads = 0;
+    cycles(length + GATHER_WRITE_LAG + GATHER_READ_LEAD);
 
-    // Count from the first beat in the window to the last, so the window's
-    // phase against the beat cadence does not show as lost cycles.
-    if (env.board.window_beats < 2)
-      cycles_per_fetch = 1.0e9;
-    else
-      cycles_per_fetch = real'(env.board.window_last - env.board.window_first) * beats_per_fetch
-                         / (env.board.window_beats - 1);
+    work = env.board.gather_writes + env.board.gather_reads;
+    idle = length - work;
+    if (work <= GATHER_BACKLOG) begin
+      figure = 1.0e9;
+      bench_error($sformatf("%s: no gather work in the %0d-cycle window", condition, length));
+      return;
+    end
+    figure = real'(bound) * length / work;
+    error = real'(bound) * length * GATHER_BACKLOG / (real'(work) * (work - GATHER_BACKLOG));
+    $display("%s: %0.2f cycles per fetch (within %0.4f), %0d row writes, %0d beat reads, %0d to %0d idle gather cycles, in %0d cycles",
+             condition, figure, error, env.board.gather_writes, env.board.gather_reads,
+             idle > GATHER_BACKLOG ? idle - GATHER_BACKLOG : 0, idle + GATHER_BACKLOG, length);
+    if (work > length + GATHER_BACKLOG)
+      bench_error($sformatf("%s: %0d gather accesses in %0d cycles of a single-port SRAM", condition, work, length));
+    if (error >= FIGURE_RESOLUTION / 2)
+      bench_error($sformatf("%s: the window leaves the figure %0.4f uncertain, not under half of %0.2f", condition,
+                            error, FIGURE_RESOLUTION));
   endtask
 
   task automatic wait_credits_home();
@@ -274,13 +291,14 @@ module tcs_tb;
 
   // Runs
 
-  // Plain fetches at random latencies, then at one even and one odd latency
-  task automatic run_workload(int gradient_percent, int words, int beats_per_fetch, string figure);
+  // Sustained fetches at random latencies, then at one even and one odd latency
+  task automatic run_workload(int gradient_percent, int words, int bound, string figure);
     real random_latency;
     real even_latency;
     real odd_latency;
     real worst;
-    cycle_limit = 10000;
+    int length = bound * SUSTAINED_WINDOW_PER_CYCLE;
+    cycle_limit = 3 * length + 6000;
     start();
     env.generator.gradient_percent = gradient_percent;
     env.generator.words_min = words / 2;
@@ -292,27 +310,25 @@ module tcs_tb;
     env.texture.credit_delay_max = 6;
     feeding = 1;
     cycles(500);
-    measure(1500, beats_per_fetch, random_latency);
+    measure("random return latencies", length, bound, random_latency);
 
     env.texture.latency_min = 14;
     env.texture.latency_max = 14;
     env.texture.credit_delay_min = 3;
     env.texture.credit_delay_max = 3;
     cycles(300);
-    measure(1500, beats_per_fetch, even_latency);
+    measure("return latency 14", length, bound, even_latency);
 
     env.texture.latency_min = 15;
     env.texture.latency_max = 15;
     cycles(300);
-    measure(1500, beats_per_fetch, odd_latency);
+    measure("return latency 15", length, bound, odd_latency);
 
     worst = random_latency;
     if (even_latency > worst)
       worst = even_latency;
     if (odd_latency > worst)
       worst = odd_latency;
-    $display("cycles per fetch: %0.2f at random return latencies, %0.2f at latency 14, %0.2f at latency 15",
-             random_latency, even_latency, odd_latency);
     finish_quiet();
     $display("FIGURE %s %0.2f", figure, worst);
   endtask
@@ -1165,8 +1181,8 @@ module tcs_tb;
     join_none
     $display("test %s, seed %0d, sclk period %0.3f ns", test, seed, sclk_period);
     case (test)
-      "workload": run_workload(0, 8, 8, "fetch_cycles");
-      "gradient": run_workload(100, 4, 16, "gradient_fetch_cycles");
+      "workload": run_workload(0, 8, 16, "fetch_cycles");
+      "gradient": run_workload(100, 4, 32, "gradient_fetch_cycles");
       "latency": run_latency();
       "pairs": run_pairs();
       "stalls": run_stalls();
