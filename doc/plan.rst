@@ -597,11 +597,12 @@ places, and each queued descriptor waits one cycle.
      - queue write
 
 Every gather access is used at full rate, so the rate sits on its bound and
-any bubble shows. At commit 3e03b3b the workload run measures 16.01 cycles
-per plain fetch (15.97 and 15.96 at return latencies of 14 and 15 cycles) and
-the gradient run 32.28 per gradient fetch (31.89 at random latencies, 32.15
-at 14). Both are a little over their targets and are listed under Not yet
-done.
+any bubble shows. The testbench therefore measures the rate as the gather
+group's work (see Sustained runs under Verification). At commit 16ea18e the
+workload run measures 16.00 cycles per plain fetch under every return-latency
+condition, with no idle gather cycle, and the gradient run 32.06 per gradient
+fetch, with 26 to 30 idle gather cycles in its worst window. The gradient
+figure is over its target and is listed under Not yet done.
 
 Wavefront slots
 ---------------
@@ -1184,9 +1185,10 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All twelve runs pass at commit d4d0199, which has the RTL of commit
-d2cb52d. The figures in the table below come from commit 3e03b3b and are
-unchanged since.
+All twelve runs pass at commit 16ea18e, which has the RTL of commit
+b7887f1. The figures in the table below come from commit 3e03b3b and are
+unchanged since, except those of the two sustained runs, which come from
+commit 16ea18e.
 
 .. list-table::
    :header-rows: 1
@@ -1196,12 +1198,14 @@ unchanged since.
      - Checks and result at commit 3e03b3b
    * - ``+test=workload``
      - Sustained plain clauses over all slots, at random return latencies,
-       then at 14 and at 15 cycles, ports ready
+       then at 14 and at 15 cycles, ports ready, a window of 7,040 cycles
+       each
      - ``FIGURE fetch_cycles``, the worst of the three, at most 16. Gives the
-       activity for power. 16.01
+       activity for power. 16.00
    * - ``+test=gradient``
-     - Sustained gradient clauses, latencies as in ``workload``
-     - ``FIGURE gradient_fetch_cycles``, at most 32. 32.28
+     - Sustained gradient clauses, latencies as in ``workload``, windows of
+       14,080 cycles
+     - ``FIGURE gradient_fetch_cycles``, at most 32. 32.06
    * - ``+test=latency``
      - Six probe clauses alone, last return held back and released,
        ``rf_wr_ready`` high
@@ -1268,6 +1272,68 @@ The same runs are meant for the synthesized and final netlists, and the
 sign-off command adds its coverage and mutant checks. B0 runs the same
 testbench on the patched RTL.
 
+Sustained runs
+~~~~~~~~~~~~~~
+
+The gather SRAMs set the rate (SRAM access budget), so the workload and
+gradient runs count the gather group's work rather than request beats. In
+every cycle the group takes a row write, a row read for a request beat, or
+nothing. A plain fetch needs 8 writes and 8 reads and a gradient fetch 16 of
+each, so the bound ``B`` (16 or 32 cycles) is also the number of accesses per
+fetch. A window of ``N`` cycles with ``W`` writes and ``R`` reads holds
+``(W + R) / B`` fetches, and the figure is
+
+   ``B x N / (W + R) = B x (1 + idle / (W + R))``
+
+It is exactly ``B`` when no cycle of the window is idle, however many
+gathered rows wait at its edges. The old measurement counted request beats
+from the first to the last in a window of 1,500 cycles. The backlog of
+gathered rows at the window's edges moves by about five rows either way,
+which moved that figure by about 0.05 cycles per fetch, so a schedule without
+an idle cycle read anything from 15.95 to 16.03 (runs folder, the throughput
+record).
+
+The testbench sees only the ports, and takes ``W`` and ``R`` from them:
+
+- Only issue reads the group, once for each request beat, and a beat is at
+  the pins exactly two edges after the edge that reads its row (Issue, the
+  table of one beat). ``R`` is the number of beats at the pins over the
+  window shifted two edges later, with no error.
+- Only register-file answers write the group, one row each. An answer
+  sampled at the pin moves into one of the two answer places at the next
+  edge, so its row is written two edges after it is sampled or later. At
+  every edge the places hold at most two answers, so at most two answers
+  sampled two or more edges earlier are still unwritten. The answers sampled
+  over the window shifted two edges earlier therefore give ``W`` to within
+  two, and only the backlog in the places at the window's two edges makes
+  the difference.
+
+With ``M`` accesses counted, the true figure lies within
+``B x N x 2 / (M (M - 2))`` of the printed one. Each window is
+``N = 440 x B`` cycles (7,040 for plain fetches and 14,080 for gradient
+fetches), which makes that ``2 / 440 = 0.0045`` when no cycle is idle, and
+keeps it under 0.005, half the printed resolution of 0.01, while under 4.6%
+of the window is idle. A schedule that loses no gather cycle then prints 16.00
+or 32.00, and one that loses a cycle in 500 prints 16.03. The idle count is
+printed as the range that the two answers leave, never below zero. For
+example, the first plain window at seed 1 prints::
+
+   random return latencies: 16.00 cycles per fetch (within 0.0045), 3522 row writes, 3518 beat reads, 0 to 2 idle gather cycles, in 7040 cycles
+
+Each run measures three windows, at random return latencies from 6 to 40
+cycles and then at 14 and at 15 cycles, after 500 and 300 cycles of settling,
+and prints the worst as its figure. A run fails when a window's error reaches
+0.005 or its counts exceed what a single-port memory can do in the window,
+since the figure would then not mean what it says. A figure over its bound
+does not fail the run. The sign-off goals judge the ``FIGURE`` lines.
+
+``make throughput_test`` copies the RTL into the build folder, changes the
+gather unit so that every 500 cycles the next cycle without a forced answer
+write is left idle, and passes only if the plain run then reads above 16. It
+reads 16.03 at commit 16ea18e, with 12 to 16 idle cycles in each window. The
+two sustained runs make the twelve runs take 11.6 s of simulation together
+in sign-off, against 10.2 s before.
+
 Other checks
 ~~~~~~~~~~~~
 
@@ -1308,14 +1374,13 @@ SS, TT and FF, and only the two throughput goals stay open. The project's own sc
 routed design checks, clock report, spare check, scan shift simulation and
 four-state check) passed on the same layout, and each fails on a bad input.
 
-The bench's ``fetch_cycles`` is 16.01 and ``gradient_fetch_cycles`` 32.28,
-against targets of 16 and 32. A trace of every gather access showed that the
-gather SRAMs alternate a write and a read in every cycle of the measured
-windows, so the schedule is at its bound, and the excess is rows written in
-a window and read after it. The gradient slots also finish their words in
-step, so the ready pairs drain and refill about every 1,050 cycles. Both
-goals stand in the pending list after four attempts (runs folder, the
-throughput record).
+Measured as gather work (Sustained runs, commit 16ea18e), the bench's
+``fetch_cycles`` is 16.00, on its target, and ``gradient_fetch_cycles``
+32.06 against 32. The plain schedule loses no gather cycle. The gradient
+schedule loses 26 to 30 cycles in 14,080 in its worst window at seed 1,
+which the earlier trace of the gather accesses put down to a pair waiting for
+two free descriptor-queue entries while no answer is waiting. That goal stays
+in the pending list (runs folder, the throughput record).
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at

@@ -95,3 +95,79 @@ buffer straight to the request register, a 1,024-bit multiplexer, which the
 frozen outline cannot hold. Both goals stay open in the pending list with
 this cause, after four attempts. The bench and its measurement were left as
 they are.
+
+The measurement itself
+----------------------
+
+The worst-of-three figure above rested on 1,500-cycle windows that counted
+request beats from the first to the last. The backlog of gathered rows at a
+window's edges moves that count by about five rows either way, about 0.05
+cycles per fetch, which is as large as the misses themselves. A schedule
+that loses no gather cycle read 15.95 to 16.03 over seeds 1 to 6, and the
+16.01 at seed 1 came from a window with 748 reads, 748 writes and no idle
+cycle. The figure could not tell a perfect schedule from one that loses a
+cycle in 300.
+
+The sustained runs now count the gather group's work at the ports: request
+beats (each reads one row two edges earlier) and register-file answers (each
+writes one row two or more edges later). The figure is the bound times the
+window's cycles over its writes and reads, which is exactly the bound when no
+cycle is idle. The port counts are within two accesses of the SRAM's, and
+windows of 440 cycles per cycle of the bound keep that under 0.005 cycles
+per fetch. Plan of tcs, section Sustained runs, gives the derivation. A
+scratch copy of the bench that also counted the SRAM enables inside the
+block agreed with the port counts to within one write in every window of
+seeds 1 to 3.
+
+Both measurements were run on the RTL of commit b7887f1, unchanged up to
+commit 16ea18e: the old one with the bench of b7887f1 and the new one with
+the bench of 16ea18e, both in Verilator as sign-off builds it. Figures are
+cycles per fetch for the windows at random return latencies, at latency 14
+and at latency 15, and the run's figure is the worst. Idle gather cycles are
+the range that the port counts leave.
+
+==== ===================== ===== ===================== ===== ===============
+Seed Old plain             Old   New plain             New   New idle cycles
+     (random/14/15)        worst (random/14/15)        worst (random/14/15)
+==== ===================== ===== ===================== ===== ===============
+1    16.01 / 15.97 / 15.96 16.01 16.00 / 16.00 / 16.00 16.00 0-2 / 0-1 / 0-2
+2    16.00 / 16.00 / 16.01 16.01 16.00 / 16.00 / 16.00 16.00 0-2 / 0-2 / 0-1
+3    15.99 / 16.00 / 16.01 16.01 16.00 / 16.00 / 16.00 16.00 0-2 / 0-3 / 0-2
+4    15.96 / 15.95 / 15.96 15.96 16.00 / 16.00 / 16.00 16.00 0-1 / 0-3 / 0-1
+5    15.96 / 15.96 / 16.03 16.03 16.00 / 16.00 / 16.00 16.00 0-2 / 0-1 / 0-1
+6    15.97 / 15.96 / 16.01 16.01 16.00 / 16.00 / 16.00 16.00 0-3 / 0-3 / 0-2
+==== ===================== ===== ===================== ===== ===============
+
+==== ===================== ===== ===================== ===== =====================
+Seed Old gradient          Old   New gradient          New   New idle cycles
+     (random/14/15)        worst (random/14/15)        worst (random/14/15)
+==== ===================== ===== ===================== ===== =====================
+1    31.89 / 32.15 / 32.28 32.28 32.06 / 32.00 / 32.02 32.06 26-30 / 0-2 / 6-10
+2    31.81 / 31.96 / 32.24 32.24 32.06 / 32.02 / 32.03 32.06 23-27 / 7-11 / 13-17
+3    32.11 / 31.89 / 32.30 32.30 32.03 / 32.03 / 32.04 32.04 13-17 / 9-13 / 15-19
+4    32.35 / 32.02 / 32.45 32.45 32.10 / 32.00 / 32.03 32.10 44-48 / 0-4 / 9-13
+5    32.02 / 32.00 / 32.41 32.41 32.07 / 32.02 / 32.03 32.07 27-31 / 7-11 / 9-13
+6    31.91 / 32.09 / 32.19 32.19 32.07 / 32.03 / 32.03 32.07 29-33 / 12-16 / 13-17
+==== ===================== ===== ===================== ===== =====================
+
+The plain schedule loses no gather cycle on any seed, so the plain goal is
+met at 16.00. The gradient schedule loses 0 to 48 cycles per window of
+14,080, and every seed reads over 32, so that goal stays open with a cause
+that the old figure hid: idle gather cycles, not the backlog. The worst new
+gradient figure at seed 1 is the random-latency window, where the old one
+was the latency-15 window. The first window at seed 1 prints::
+
+   random return latencies: 32.06 cycles per fetch (within 0.0046), 7025 row writes, 7027 beat reads, 26 to 30 idle gather cycles, in 14080 cycles
+
+On the bad input of ``make throughput_test`` (an RTL copy that leaves one
+gather cycle in 500 idle), the new measurement reads 16.03 in every window
+of seeds 1 to 3, with 11 to 17 idle cycles, and the target passes. The old
+measurement read 16.08, 16.08 and 16.03 on the same copy at seeds 1 to 3,
+but its window at latency 14 and seed 1 read 16.00 with the cycles lost.
+
+The two sustained runs now take 2.6 s and 4.6 s of the 11.6 s that the
+twelve runs take in sign-off (commit 16ea18e), against 1.8 s and 1.3 s of
+10.2 s before. The bench runs ``design`` and ``bench`` pass there, with
+``bench_fetch_cycles=16`` and ``bench_gradient_fetch_cycles=32.06``. The
+mutant and gate-level checks, which repeat every run, were not run with the
+longer windows.
