@@ -102,7 +102,9 @@ are taken, after every beat taken before them.
 A header is taken only when a wavefront slot is free. With every slot busy,
 ``seq_in_ready`` stays low until a clause completes, except for the word
 beats of a clause already taken, so configuration packets wait as well. A
-beat of kind ``01`` outside a clause is taken and ignored.
+beat of kind ``01`` outside a clause is taken and ignored, whatever its other
+bits hold. It is no configuration read, so it gives no response on
+``seq_rsp``, and it writes no fetch word and changes no register.
 
 Fetch word
 ~~~~~~~~~~

@@ -1238,8 +1238,11 @@ commit 16ea18e.
    * - ``+test=config``
      - Every register, CREDITS writes inside and outside the allowed state
        and range, issue stopped and started at every phase of a stream of
-       gradient pairs, one credit too many, a STATUS read meeting a new event
-     - Values and responses as specified, ignored writes change nothing
+       gradient pairs, one credit too many, a STATUS read meeting a new event,
+       three word beats between clauses in mid-traffic, each naming a
+       register, with reads after them
+     - Values and responses as specified, ignored writes change nothing, a
+       word beat outside a clause gives no response
    * - ``+test=reset_sclk``
      - ``srst_n`` for 6, 1 and 30 cycles in mid-traffic with the neighbour
        models reset with it, and a transfer in the first cycle after. Then a
@@ -1263,7 +1266,11 @@ commit 16ea18e.
 
 The workload and gradient runs carry the case of DR-5, with return latencies
 of both parities, and the worst of their three windows is the figure. The
-``ooo`` run carries the register-rule case of R2-3. The config run keeps
+``ooo`` run carries the register-rule case of R2-3. The word beats between
+clauses in the config run fail the run on an RTL copy that takes them as
+configuration reads (an extra response comes two cycles after the read of
+CONTROL behind them is taken), and on a model that predicts a response for
+them. The config run keeps
 half the slots free, because with issue disabled a header can fill every slot
 and block the write that enables issue again (Interface of tcs, section
 Configuration).

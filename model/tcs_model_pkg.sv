@@ -49,7 +49,7 @@ package tcs_model_pkg;
     logic [31:0] care;
   } read_expect_t;
 
-  typedef enum {INTAKE_HEADER, INTAKE_WORDS, INTAKE_CLAUSE, INTAKE_WRITE, INTAKE_READ} intake_kind_t;
+  typedef enum {INTAKE_HEADER, INTAKE_WORDS, INTAKE_CLAUSE, INTAKE_WRITE, INTAKE_READ, INTAKE_IGNORED} intake_kind_t;
   typedef enum {CREDITS_HOME, CREDITS_AWAY, CREDITS_UNKNOWN} credit_state_t;
   typedef enum {WRITE_APPLIED, WRITE_IGNORED, WRITE_UNDETERMINED} write_outcome_t;
 
@@ -340,6 +340,7 @@ package tcs_model_pkg;
     endfunction
 
     // Until a clause has all its word beats, every beat is taken as words.
+    // Outside a clause a word beat (kind 01) is taken and ignored.
     function intake_kind_t take(intake_t beat, output tcs_clause clause, output logic [7:0] address,
                                 output logic [31:0] data);
       clause = null;
@@ -371,7 +372,8 @@ package tcs_model_pkg;
           return INTAKE_HEADER;
         end
         2'b10: return INTAKE_WRITE;
-        default: return INTAKE_READ;
+        2'b11: return INTAKE_READ;
+        default: return INTAKE_IGNORED;
       endcase
     endfunction
 

@@ -448,6 +448,16 @@ package tcs_bench_pkg;
       push(beat);
     endfunction
 
+    // A word beat outside a clause, with a register address where a read
+    // has one
+    function void push_stray(logic [7:0] address);
+      intake_t beat;
+      beat = random.intake();
+      beat[159:158] = 2'b01;
+      beat[143:136] = address;
+      push(beat);
+    endfunction
+
     function void push_read(logic [7:0] address, bit has_expect = 0, logic [31:0] value = '0,
                             logic [31:0] care = '1);
       intake_t beat;
@@ -889,6 +899,8 @@ package tcs_bench_pkg;
     int pairs;
     int pair_gaps;
     int resets;
+    int strays;
+    int strays_in_traffic;
     int most_clauses_in_flight;
     int most_reads_outstanding;
     longint last_activity;
@@ -931,6 +943,8 @@ package tcs_bench_pkg;
       pairs = 0;
       pair_gaps = 0;
       resets = 0;
+      strays = 0;
+      strays_in_traffic = 0;
       most_clauses_in_flight = 0;
       most_reads_outstanding = 0;
       window_start = NEVER;
@@ -1494,6 +1508,11 @@ package tcs_bench_pkg;
         INTAKE_CLAUSE: admit(clause);
         INTAKE_WRITE: configure(address, data);
         INTAKE_READ: read_later(address);
+        INTAKE_IGNORED: begin
+          strays++;
+          if (clauses_in_flight > 0)
+            strays_in_traffic++;
+        end
         default: ;
       endcase
     endfunction

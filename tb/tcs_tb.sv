@@ -725,6 +725,20 @@ module tcs_tb;
     env.sequencer.push_read(REG_CREDITS);
     cycles(200);
 
+    // Word beats between clauses, with clauses in flight, are taken and
+    // ignored. Each names a register, so one taken as a read would answer
+    // ahead of the reads after it.
+    env.sequencer.push_stray(REG_ID);
+    env.sequencer.push_read(REG_CONTROL);
+    env.sequencer.push_stray(REG_STATUS);
+    env.sequencer.push_stray(REG_CREDITS);
+    env.sequencer.push_read(REG_CREDITS);
+    env.sequencer.push_read(REG_ID);
+    cycles(100);
+    if (env.board.strays_in_traffic != 3)
+      bench_error($sformatf("%0d of 3 word beats outside a clause were taken with clauses in flight",
+                            env.board.strays_in_traffic));
+
     // Disabled with credits held: CREDITS ignored, clauses still taken and
     // returns still written
     env.texture.latency_min = 100;
