@@ -153,13 +153,13 @@ Address Name       Access Reset   Fields
 ======= ========== ====== ======= ==============================================
 0x00    CONTROL    R/W    0x1     ``[0]`` issue enable
 0x01    CREDITS    R/W    32      ``[6:0]`` configured texture credit count
-0x02    STATUS     RC     0x0     ``[0]`` credit overflow, ``[1]`` reserved
-                                  (spurious return in B0, reads zero in A0)
+0x02    STATUS     RC     0x0     ``[0]`` credit overflow, ``[1]`` spurious
+                                  return in B0, reads zero in A0
 0x03    LEVELS     R      ---     ``[6:0]`` available credits,
                                   ``[16:8]`` free return slots,
                                   ``[29:24]`` busy wavefront slots
 0x04    ID         R      ---     ``[7:0]`` ``WAVE_SLOTS``, ``[15:8]`` revision
-                                  (0xA0 for A0)
+                                  (0xA0 in A0, 0xB0 in B0)
 ======= ========== ====== ======= ==============================================
 
 Other bits read as zero. CONTROL.enable stops issue when 0. Intake, gather,
@@ -389,3 +389,74 @@ Where two requests can meet on one slot, tag, row or port, the outcome is:
   to CREDITS is judged a cycle after intake decodes it. A packet taken after
   either write sees its effect. A read of STATUS that meets a new event in
   the same cycle leaves the new bit set.
+
+Revision B0
+-----------
+
+B0 is A0 with three changes made in metal only. Everything above holds for
+B0 as well, apart from what this section changes.
+
+============================== ========================== ===========================
+Item                           A0                         B0
+============================== ========================== ===========================
+first beat of a gradient pair  one credit and one free    two credits and two free
+                               return slot                return slots
+STATUS[1]                      reads zero                 spurious return, sticky
+ID[15:8]                       0xA0                       0xB0
+============================== ========================== ===========================
+
+Gradient pairs
+~~~~~~~~~~~~~~
+
+The first beat of a gradient pair is sent only in a cycle in which the
+available credits and the free return slots, the two counts that LEVELS
+reports, are both at least 2. A credit sampled in the same cycle is counted
+from the next one, as in A0. The second beat then always leaves in the cycle
+after the first, so the two beats of a pair are sent in consecutive cycles and
+never split across a stall. A plain beat still needs one of each, and a pair
+still waits for nothing else that is seen at the ports.
+
+A slot that holds the pick keeps it until its beat is sent, so while a pair
+waits for its credits or return slots no beat of another slot is sent, and
+every credit and return slot that comes back in the meantime stays for it.
+Before the pair holds the pick, each other slot sends at most one beat or one
+pair ahead of it. A pair that waits only for credits or return slots sends its
+first beat within 4 cycles after the credit sampled on ``tex_credit``, or the
+tag whose return has left the write port or been counted, that brings the
+later of the two counts to 2. That is the bound of section Ordering and
+conflicts for any beat. Its second beat follows in the next cycle. Because
+CREDITS is at least 2, the wait ends once the texture unit has returned two
+credits and answered two of the beats it holds.
+
+Spurious-return flag
+~~~~~~~~~~~~~~~~~~~~
+
+STATUS[1] is set by a return beat whose tag is not outstanding (section
+Return slots). The beat is still dropped and changes nothing else. Several
+such returns before a read show as one bit. Like STATUS[0], the bit is sticky,
+and a configuration read of STATUS returns it and clears it. An event in the
+cycle of the read that clears it stays set for the next read.
+
+The cycle of a read is its command stage. Number the rising edges so that
+``seq_rsp_valid`` is high with the read's response after edge R. The command
+stage is the cycle from edge R-2 to edge R-1, and a return beat sampled at
+edge k is judged in the cycle from edge k to edge k+1. A spurious return
+sampled at edge R-3 or earlier therefore shows in this read, and one sampled at
+edge R-2 or later shows in the next read of STATUS. When no beat waits ahead
+of the read in intake, R is 3 edges after the edge that takes the read, so a
+spurious return sampled at that same edge shows in the read and one sampled
+an edge later shows in the next read.
+
+A reset of ``sclk`` alone clears STATUS[1], and a reset of ``fclk`` leaves it
+as it is. Return beats sampled while the ``sclk`` domain is in reset are
+ignored and set nothing. The first read that can follow a reset is taken at
+edge 4 of section Clocks and resets, and it returns STATUS[1] = 0 unless a
+return beat is sampled at that same edge 4. No tag is outstanding after a
+reset, so that beat is dropped and the read returns STATUS[1] = 1. STATUS[0]
+behaves alike for a credit sampled at edge 4, since the credit count already
+equals CREDITS.
+
+Revision
+~~~~~~~~
+
+ID[15:8] reads 0xB0. ID[7:0] and every other register read as in A0.

@@ -1114,11 +1114,11 @@ moved, and each type is still within 17.8 um of every row site.
 B0 respin
 ---------
 
-B0 is A0 with two changes made in metal only. No cell is added, moved or
-resized, every layer through M1 matches A0, and each change uses at most 30
-spare gates. Each change is a script on A0's routed database. The frozen A0
-RTL and scripts stay as they are, so that make rebuilds that database. Any
-RTL or test change for B0 is a patch in ``eco/`` that make applies to a copy.
+B0 is A0 with two changes and a new revision number, all made in metal only.
+No cell is added, moved or resized, every layer through M1 matches A0, and
+each change uses at most 30 spare gates. Each change is a script on A0's
+routed database. The frozen A0 RTL and scripts stay as they are, so that make
+rebuilds that database. Any RTL or test change for B0 is a patch in ``eco/`` that make applies to a copy.
 The script finds its spare cells by query, disconnects their inputs from the
 tie cells, connects them to the nets of the change, and reroutes only the
 touched nets. B0 has its own sign-off configuration with the same limits and
@@ -1160,6 +1160,21 @@ handful of gates. STATUS[1] reads zero in A0 from the tie cell
 ``u_config.u_spurious_tie`` (``TIELOx1``), which drives one input of an AO32
 gate on the path into ``u_config.read_data_q[1]``. B0b rewires that gate's
 pin from the tie cell to the new flag.
+
+The patched RTL drops the tie cell, since nothing reads it any more. The
+routed B0 database still holds it, unloaded. A tie cell that drives nothing
+has no function to compare, so the equivalence check passes with or without
+it in the RTL.
+
+Revision
+~~~~~~~~
+
+ID[15:8] reads 0xB0 in B0. Each revision bit comes from a tie cell of its own
+(``u_config.gen_revision[b].gen_low.u_revision_tie`` for a zero), and 0xA0 and 0xB0 differ in
+bit 4 alone. The change drives that bit from a spare inverter whose input
+stays on the cluster's low tie, and the A0 tie cell of bit 4 is left
+unloaded. In the patched RTL the revision is 0xB0, so bit 4 comes from a high
+tie cell there.
 
 Verification
 ------------
@@ -1332,7 +1347,3 @@ allowed, and the data written for a return sampled in the cycle its tag
 becomes outstanding, which the interface leaves undefined.
 
 B0 has not been built.
-
-The revision that the ID register reports in B0 is not specified. A0 reports
-0xA0, and a new value in B0 would be a third metal change, rewiring tie
-cells, which the respin does not list.
