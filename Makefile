@@ -51,6 +51,7 @@ $(FLOW)/2_4_pdn.odb: $(FLOW)/2_3_tapcell.odb $(call sums,$(LAYOUT_SETTINGS) flow
 place: $(FLOW)/2_4_pdn.odb
 include flow/place.mk
 include flow/route.mk
+include eco/eco.mk
 
 # Protocol models, outside CI
 .PHONY: model

@@ -1118,10 +1118,12 @@ B0 is A0 with two changes and a new revision number, all made in metal only.
 No cell is added, moved or resized, every layer through M1 matches A0, and
 each change uses at most 30 spare gates. Each change is a script on A0's
 routed database. The frozen A0 RTL and scripts stay as they are, so that make
-rebuilds that database. Any RTL or test change for B0 is a patch in ``eco/`` that make applies to a copy.
-The script finds its spare cells by query, disconnects their inputs from the
-tie cells, connects them to the nets of the change, and reroutes only the
-touched nets. B0 has its own sign-off configuration with the same limits and
+rebuilds that database. Any RTL or test change for B0 is a patch in
+``eco/b0``, and ``make b0_sources`` applies every such patch in name order to
+a copy of the RTL, testbench, model and tests in the build folder, with a
+``design.json`` that names the copied files. The script finds its spare
+cells by query, disconnects their inputs from the tie cells, connects them to
+the nets of the change, and reroutes only the touched nets. B0 has its own sign-off configuration with the same limits and
 a frozen table that holds the cells and the layers through M1 to A0. The
 routed B0 netlist is proved equivalent to the patched RTL, and an XOR of B0's
 layers through M1 against A0 must be empty.
