@@ -1,39 +1,39 @@
 #!/usr/bin/env bash
-# Builds the testbench of a source tree and runs it: run.sh SOURCE OUT [RUN ...]
-# SOURCE holds design.json with the RTL, model, testbench and test cases it
-# names. Each RUN is one plusargs entry; without any, every run of design.json
-# is made. A run passes when its last line is BENCH PASS.
+# Builds a testbench and runs it from the project root: run.sh DESIGN OUT [RUN ...]
+# DESIGN is a design.json whose paths lead from the project root to the RTL,
+# model and testbench. Each RUN is one plusargs entry, and without any, every
+# run that DESIGN lists is made. A run passes when its last verdict is
+# BENCH PASS and nothing failed.
 set -euo pipefail
-root=$(cd "$(dirname "$0")/../.." && pwd)
-source=$(cd "$1" && pwd)
-out=$(mkdir -p "$2" && cd "$2" && pwd)
+cd "$(dirname "$0")/../.."
+design=$1
+out=$2
 shift 2
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
+mkdir -p "$out"
 
 # Sources
-cd "$source"
-python3 - "$out/files.f" "$out/top" "$out/period" "$out/runs" <<'PY'
+python3 - "$design" "$out" <<'PY'
 import json, sys
-design = json.load(open("design.json"))
+design = json.load(open(sys.argv[1]))
+out = sys.argv[2]
 bench = design["bench"]
-with open(sys.argv[1], "w") as listing:
-    for name in bench["inc"] + design["inc"]:
-        listing.write(f"+incdir+{name}\n")
+with open(f"{out}/files.f", "w") as listing:
+    for folder in design["inc"] + bench["inc"]:
+        listing.write(f"+incdir+{folder}\n")
     for name in design["files"] + bench["files"]:
         listing.write(name + "\n")
-open(sys.argv[2], "w").write(bench["top"] + "\n")
-open(sys.argv[3], "w").write(f'{design["clocks"][0]["period_ns"]}\n')
-open(sys.argv[4], "w").write("\n".join(bench["plusargs"]) + "\n")
+open(f"{out}/top", "w").write(bench["top"] + "\n")
+open(f"{out}/period", "w").write(f'{design["clocks"][0]["period_ns"]}\n')
+open(f"{out}/runs", "w").write("\n".join(bench["plusargs"]) + "\n")
 PY
 {
-  ls "$root"/sim/models/*.v
+  ls sim/models/*.v
   echo "$cells/asap7sc7p5t_SEQ_RVT_TT_220101.v"
   echo "$cells/asap7sc7p5t_SIMPLE_RVT_TT_201020.v"
-  echo "+incdir+$source/model"
-  echo "+incdir+$source/tb"
 } >>"$out/files.f"
 
-if ! "$root/tools/bench_sim.sh" "$(cat "$out/top")" "$out/files.f" "$out"; then
+if ! tools/bench_sim.sh "$(cat "$out/top")" "$out/files.f" "$out"; then
   tail -n 20 "$out/build.log"
   echo "the testbench did not build, see $out/build.log"
   exit 1
@@ -72,6 +72,7 @@ while read -r args; do
   grep -h '^FIGURE' "$log" || true
   if grep -qE '^BENCH FAIL|%Error|Assertion failed' "$log" || [ "$verdict" != "BENCH PASS" ]; then
     echo "$args: ${verdict:-no verdict}, see $log"
+    grep -m 3 '^BENCH FAIL' "$log" || true
     failed=$((failed + 1))
   else
     echo "$args: BENCH PASS"

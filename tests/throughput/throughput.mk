@@ -5,14 +5,17 @@ THROUGHPUT_TEST := $(BUILD)/throughput_test
 .PHONY: throughput_test
 throughput_test:
 	rm -rf $(THROUGHPUT_TEST)
-	mkdir -p $(THROUGHPUT_TEST)/tests
-	cp -r rtl model tb design.json $(THROUGHPUT_TEST)/
-	cp -r tests/cases $(THROUGHPUT_TEST)/tests/
-	patch -d $(THROUGHPUT_TEST) -p1 --no-backup-if-mismatch < tests/throughput/waste_cycle.patch
+	mkdir -p $(THROUGHPUT_TEST)
+	cp -r rtl $(THROUGHPUT_TEST)/
+	patch -d $(THROUGHPUT_TEST) -p1 --batch --no-backup-if-mismatch < tests/throughput/waste_cycle.patch
 	@if ! grep -q waste_due_q $(THROUGHPUT_TEST)/rtl/tcs_gather.sv; then \
 		echo "the lost gather cycle was not patched into the RTL copy"; exit 1; \
 	fi
-	@tests/bench/run.sh $(THROUGHPUT_TEST) $(THROUGHPUT_TEST)/bench +test=workload | tee $(THROUGHPUT_TEST)/result.txt
+	sed -E 's#"rtl/#"$(THROUGHPUT_TEST)/rtl/#' design.json > $(THROUGHPUT_TEST)/design.json
+	@grep -q '"$(THROUGHPUT_TEST)/rtl/tcs_gather.sv"' $(THROUGHPUT_TEST)/design.json || \
+		{ echo "design.json of the copy does not name the copied RTL"; exit 1; }
+	@tests/bench/run.sh $(THROUGHPUT_TEST)/design.json $(THROUGHPUT_TEST)/bench +test=workload \
+		| tee $(THROUGHPUT_TEST)/result.txt
 	@awk '$$1 == "FIGURE" && $$2 == "fetch_cycles" { seen = 1; if ($$3 > 16) over = 1 } \
 		END { \
 			if (!seen) { print "the sustained run printed no fetch_cycles figure"; exit 1 } \
