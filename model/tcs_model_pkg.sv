@@ -3,7 +3,6 @@ package tcs_model_pkg;
 
   localparam int RET_SLOTS     = 256;
   localparam int GATHER_ROWS   = 64;
-  localparam int REVISION      = 'hA0;
   localparam int CREDITS_RESET = 32;
   localparam int CREDITS_MIN   = 2;
   localparam int CREDITS_MAX   = 64;
@@ -51,6 +50,7 @@ package tcs_model_pkg;
 
   typedef enum {INTAKE_HEADER, INTAKE_WORDS, INTAKE_CLAUSE, INTAKE_WRITE, INTAKE_READ, INTAKE_IGNORED} intake_kind_t;
   typedef enum {CREDITS_HOME, CREDITS_AWAY, CREDITS_UNKNOWN} credit_state_t;
+  typedef enum {REVISION_A0, REVISION_B0} revision_t;
   typedef enum {WRITE_APPLIED, WRITE_IGNORED, WRITE_UNDETERMINED} write_outcome_t;
 
   // Request header fields
@@ -315,8 +315,16 @@ package tcs_model_pkg;
     return "";
   endfunction
 
-  // Intake decoding and the configuration registers
+  function automatic logic [7:0] revision_code(revision_t revision);
+    return revision == REVISION_B0 ? 8'hB0 : 8'hA0;
+  endfunction
+
+  // Intake decoding and the configuration registers. In B0 a gradient pair
+  // leaves only with two credits and two return slots, and STATUS[1] holds
+  // the spurious-return flag, whose value depends on the cycle of the read
+  // and is settled by the scoreboard.
   class tcs_model;
+    revision_t   revision;
     bit          enable;
     int          credits;
     bit          overflow;
@@ -325,7 +333,8 @@ package tcs_model_pkg;
     int          words_taken;
     int unsigned serial;
 
-    function new();
+    function new(revision_t revision = REVISION_A0);
+      this.revision = revision;
       serial = 0;
       wave_slots = 0;
       reset();
@@ -410,11 +419,13 @@ package tcs_model_pkg;
         REG_CREDITS: result.value = credits;
         REG_STATUS: begin
           result.value = {30'h0, 1'b0, overflow};
+          if (revision == REVISION_B0)
+            result.care[1] = 0;
           overflow = 0;
         end
         REG_LEVELS: result.care = LEVELS_ZERO_BITS;
         REG_ID: begin
-          result.value = {16'h0, 8'(REVISION), 8'(wave_slots)};
+          result.value = {16'h0, revision_code(revision), 8'(wave_slots)};
           if (wave_slots == 0)
             result.care = 32'hFFFF_FF00;
         end

@@ -10,6 +10,15 @@ package tcs_bench_pkg;
   // visible to the issue loop yet.
   localparam int ISSUE_LAG = 4;
 
+  // With two credits and two return slots free, a held beat or pair leaves
+  // this many cycles after the credit or freed tag that brought the later
+  // count to two, at the latest.
+  localparam int ISSUE_WAIT = 4;
+
+  // A return sampled this many edges or more before the edge that samples a
+  // STATUS response shows in that response, and a later one in the next.
+  localparam int STATUS_READ_CUT = 4;
+
   // Beats that a clause with work left may see other clauses send, per slot
   localparam int FAIRNESS_BEATS_PER_SLOT = 8;
 
@@ -624,6 +633,8 @@ package tcs_bench_pkg;
     int credit_gap = 1;
     int credit_limit = -1;
     bit hold_credits;
+    int credit_allowance = -1;
+    longint spurious_edge = -1;
     bit hold_returns;
     bit burst_returns;
     int free_slot_target = 0;
@@ -669,6 +680,8 @@ package tcs_bench_pkg;
       last_request_edge = now;
       bursting = 0;
       hold_credits = 0;
+      credit_allowance = -1;
+      spurious_edge = -1;
       hold_returns = 0;
       extra_credit = 0;
       drove_extra = 0;
@@ -720,7 +733,7 @@ package tcs_bench_pkg;
         extra_credit = 0;
         return;
       end
-      if (hold_credits || owed.size() == 0 || now + 1 - last_credit_edge < credit_gap)
+      if (hold_credits || credit_allowance == 0 || owed.size() == 0 || now + 1 - last_credit_edge < credit_gap)
         return;
       if (credit_limit >= 0 && capacity - entries_used + 1 > credit_limit)
         return;
@@ -733,6 +746,8 @@ package tcs_bench_pkg;
       owed.delete(earliest);
       credit = 1;
       last_credit_edge = now + 1;
+      if (credit_allowance > 0)
+        credit_allowance--;
     endfunction
 
     function int due_count();
@@ -748,6 +763,15 @@ package tcs_bench_pkg;
       bit quiet;
       tcs_texture_entry entry;
       logic [7:0] tag;
+      // A return of a tag that is not outstanding at a chosen edge, with the
+      // block idle or just out of reset
+      if (now + 1 == spurious_edge) begin
+        ret_valid = 1;
+        drove_spurious = 1;
+        drove_tag = 8'h3C;
+        ret_data[1031:1024] = drove_tag;
+        return;
+      end
       if (hold_returns)
         return;
       // A sweep returns every tag once, in order, while none is outstanding.
@@ -878,6 +902,13 @@ package tcs_bench_pkg;
     longint          disable_edge;
 
     longint    credit_edges[$];
+    longint    drop_edges[$];
+    longint    last_read_taken;
+    longint    first_read_taken;
+    longint    last_beat_edge;
+    longint    two_of_each_since;
+    bit        gathered[logic [15:0]];
+    bit        wait_watch;
     longint    quiet_return_cycles;
     int        drain_edges;
 
@@ -970,6 +1001,13 @@ package tcs_bench_pkg;
         tags[i].freed = -NEVER;
       end
       credit_edges.delete();
+      drop_edges.delete();
+      last_read_taken = -NEVER;
+      first_read_taken = -NEVER;
+      last_beat_edge = now;
+      two_of_each_since = NEVER;
+      gathered.delete();
+      wait_watch = 0;
       quiet_return_cycles = 0;
       drain_edges = 0;
       return_order.delete();
@@ -1089,6 +1127,7 @@ package tcs_bench_pkg;
       check_intake(s);
       holds(s);
       pair_wait(s);
+      issue_wait(s);
       previous = s;
       have_previous = 1;
     endfunction
@@ -1185,6 +1224,8 @@ package tcs_bench_pkg;
       end
       response = responses.pop_front();
       value = s.seq_rsp_data;
+      if (response.expected.address == REG_STATUS)
+        status_drops(response.expected);
       // Counted to the edge that samples the response, one more than to the
       // edge after which it is high, which is how the interface counts.
       latency = int'(now - response.taken);
@@ -1209,6 +1250,61 @@ package tcs_bench_pkg;
           bench_error($sformatf("ID gives %0d wavefront slots, outside 24 to 48", model.wave_slots));
       end
       responses_checked++;
+    endfunction
+
+    // Dropped returns sampled up to STATUS_READ_CUT edges before the
+    // response show in STATUS[1] in B0 and are cleared by the read. A0 reads
+    // zero there.
+    function void status_drops(ref read_expect_t expected);
+      bit dropped = 0;
+      while (drop_edges.size() > 0 && drop_edges[0] <= now - STATUS_READ_CUT) begin
+        dropped = 1;
+        void'(drop_edges.pop_front());
+      end
+      expected.value[1] = model.revision == REVISION_B0 && dropped;
+      expected.care[1] = 1;
+    endfunction
+
+    // Every clause with beats left has its next beat or pair gathered.
+    function void watch_gathered();
+      gathered.delete();
+      foreach (flights[token])
+        if (flights[token].next_beat < flights[token].beats_total)
+          gathered[token] = 1;
+      two_of_each_since = NEVER;
+      last_beat_edge = now;
+    endfunction
+
+    // Tags that the block may count as free: neither outstanding nor waiting
+    // for write-back. Counted returns are taken as free at once.
+    function int free_upper();
+      int count = RET_SLOTS;
+      foreach (tags[i])
+        if (tags[i].state == TAG_OUT || tags[i].state == TAG_WRITE_PENDING)
+          count--;
+      return count;
+    endfunction
+
+    // While wait_watch is set, every clause in gathered has its next beat or
+    // pair gathered and nothing else is, so issue always holds a pick. Once
+    // two credits and two return slots are free as seen here, that beat or
+    // pair must be at the pins ISSUE_WAIT edges later at the latest, plain or
+    // pair alike. A credit counts from the edge that samples it, a freed tag
+    // only ISSUE_LAG edges after, which leaves the check looser there.
+    function void issue_wait(sample_t s);
+      bit two_of_each;
+      if (!wait_watch)
+        return;
+      two_of_each = texture.capacity - texture.entries_used >= 2 && RET_SLOTS - tags_in_use() >= 2;
+      if (!two_of_each)
+        two_of_each_since = NEVER;
+      else if (two_of_each_since == NEVER)
+        two_of_each_since = now;
+      if (gathered.num() == 0 || s.tex_req_valid || two_of_each_since == NEVER)
+        return;
+      if (now - (last_beat_edge > two_of_each_since ? last_beat_edge : two_of_each_since) == ISSUE_WAIT)
+        bench_error($sformatf("no beat within %0d cycles of two credits and two return slots coming free, with %0d gathered clauses waiting",
+                              ISSUE_WAIT, gathered.num()));
     endfunction
 
     function int tags_in_use();
@@ -1259,6 +1355,8 @@ package tcs_bench_pkg;
       int named_word;
       bit second;
       string why;
+      int entries_free;
+      int slots_free;
       if (!s.tex_req_valid)
         return;
       beat = s.tex_req_data;
@@ -1276,6 +1374,8 @@ package tcs_bench_pkg;
         gather_reads++;
       if (!model.enable && now > disable_edge + ISSUE_GRACE)
         bench_error("request beat while CONTROL.enable is 0");
+      entries_free = texture.capacity - texture.entries_used;
+      slots_free = free_upper();
       texture.accept(beat);
 
       record = tags[tag];
@@ -1322,6 +1422,15 @@ package tcs_bench_pkg;
       end else if (second)
         bench_error($sformatf("gradient beat of clause %h without its coordinate beat before it",
                               flight.clause.token));
+      // In B0 the block counted two of each before the first beat of a pair,
+      // and the texture unit's free entries and the free tags seen here can
+      // only be more.
+      if (request_pair(beat) && !second && model.revision == REVISION_B0 && (entries_free < 2 || slots_free < 2))
+        bench_error($sformatf("gradient pair of clause %h sent with %0d texture entries and at most %0d return slots free",
+                              flight.clause.token, entries_free, slots_free));
+      last_beat_edge = now;
+      if (!(request_pair(beat) && !second))
+        gathered.delete(flight.clause.token);
       if (request_pair(beat) && !second) begin
         pair_open = 1;
         pair_flight = flight;
@@ -1432,6 +1541,7 @@ package tcs_bench_pkg;
         return;
       if (texture.drove_spurious) begin
         spurious++;
+        drop_edges.push_back(now);
         return;
       end
       tag = texture.drove_tag;
@@ -1587,6 +1697,9 @@ package tcs_bench_pkg;
         response.expected.care = sequencer.current.care;
       end
       response.taken = now;
+      last_read_taken = now;
+      if (first_read_taken == -NEVER)
+        first_read_taken = now;
       response.timed = model.wave_slots == 0 || clauses_in_flight < model.wave_slots;
       // With no clause in flight every beat taken before the read was a
       // configuration packet, and those never wait in intake.
@@ -1626,6 +1739,12 @@ package tcs_bench_pkg;
         void'(credit_edges.pop_front());
       if (!pair_open)
         return;
+      if (model.revision == REVISION_B0 && now > pair_edge && !s.tex_req_valid) begin
+        bench_error($sformatf("gradient pair of clause %h, group %0d, split: no second beat in the cycle after the first",
+                              pair_flight.clause.token, pair_group));
+        pair_open = 0;
+        return;
+      end
       if (stalled())
         last_stall_edge = now;
       if (now > pair_edge && !s.tex_req_valid && now - last_stall_edge > PAIR_STALL_SLACK)
@@ -1735,10 +1854,10 @@ package tcs_bench_pkg;
     tcs_scoreboard       board;
     tcs_passthrough      passthrough;
 
-    function new(logic [63:0] seed);
+    function new(logic [63:0] seed, revision_t revision);
       tcs_random stream;
       random = new(seed);
-      model = new();
+      model = new(revision);
       predictor = new(random.next());
       stream = new({random.next(), random.next()});
       generator = new(stream);

@@ -6,6 +6,7 @@ module tcs_tb;
   real    sclk_period = 1.25;
   real    fclk_period = 1.0;
   string  test = "workload";
+  string  revision = "A0";
   longint seed = 1;
   longint cycle_limit = 12000;
 
@@ -397,8 +398,55 @@ module tcs_tb;
     $display("FIGURE wake_latency_cycles %0d", env.board.wake_latency_most);
   endtask
 
+  // Every clause's next beat or pair gathered with issue disabled, then the
+  // read port stopped and the credits returned one at a time at the smallest
+  // CREDITS, so the count sits at 0, 1 and 2 while plain beats and pairs
+  // compete for each credit. The watch starts with the first beat, once issue
+  // is surely enabled.
+  task automatic credits_one_at_a_time();
+    int clause_count = env.model.wave_slots / 2;
+    int beats_before;
+    feeding = 0;
+    settle();
+    load_credits(CREDITS_MIN);
+    env.sequencer.push_write(REG_CONTROL, 0);
+    env.generator.gradient_percent = 50;
+    env.generator.words_min = 1;
+    env.generator.words_max = 2;
+    for (int i = 0; i < clause_count; i++)
+      env.sequencer.push_clause(env.generator.make());
+    wait_taken(clause_count);
+    wait_gathered();
+    env.register_file.read_stall_until = now + 100000;
+    env.texture.credit_allowance = 0;
+    env.board.watch_gathered();
+    if (env.board.gathered.num() != clause_count)
+      fatal($sformatf("%0d of %0d clauses were gathered for the credit trickle", env.board.gathered.num(), clause_count));
+
+    beats_before = env.board.beats;
+    env.sequencer.push_write(REG_CONTROL, 1);
+    for (int i = 0; i < 100 && env.board.beats == beats_before; i++)
+      cycles(1);
+    env.board.wait_watch = 1;
+    for (int i = 0; i < 200 && env.board.gathered.num() > 0; i++) begin
+      cycles(12);
+      env.texture.credit_allowance++;
+    end
+    if (env.board.gathered.num() > 0)
+      bench_error($sformatf("%0d gathered clauses did not send as credits came back one at a time",
+                            env.board.gathered.num()));
+    env.board.wait_watch = 0;
+    env.texture.credit_allowance = -1;
+    env.register_file.read_stall_until = now;
+    settle();
+  endtask
+
+  // In B0 a pair needs two credits and two return slots, so the texture
+  // model never holds the block to fewer than two credits there, and a pair
+  // waiting at the pick keeps the last return slot free.
   task automatic run_pairs();
-    cycle_limit = 9000;
+    int fewest_credits = env.model.revision == REVISION_B0 ? CREDITS_MIN : 1;
+    cycle_limit = 10000;
     start();
     env.generator.gradient_percent = 50;
     env.generator.words_min = 1;
@@ -407,7 +455,7 @@ module tcs_tb;
     env.texture.latency_max = 30;
     feeding = 1;
 
-    env.texture.credit_limit = 1;
+    env.texture.credit_limit = fewest_credits;
     cycles(700);
     env.texture.credit_limit = 2;
     cycles(700);
@@ -419,8 +467,8 @@ module tcs_tb;
     env.generator.words_max = 8;
     env.texture.free_slot_target = 1;
     cycles(900);
-    if (env.texture.most_pending < RET_SLOTS)
-      bench_error($sformatf("return slots never ran out: at most %0d beats were outstanding", env.texture.most_pending));
+    if (env.texture.most_pending < RET_SLOTS - fewest_credits + 1)
+      bench_error($sformatf("return slots never ran down: at most %0d beats were outstanding", env.texture.most_pending));
     env.texture.free_slot_target = 2;
     cycles(700);
 
@@ -439,13 +487,15 @@ module tcs_tb;
     // Credits one every two cycles, with plain slots taking each as it comes
     env.texture.burst_returns = 0;
     env.texture.credit_gap = 2;
-    env.texture.credit_limit = 1;
+    env.texture.credit_limit = fewest_credits;
     env.generator.gradient_percent = 15;
     env.generator.words_min = 2;
     env.generator.words_max = 8;
     cycles(900);
     env.texture.credit_gap = 1;
     env.texture.credit_limit = -1;
+
+    credits_one_at_a_time();
     finish_quiet();
     $display("gradient pairs: %0d, of which %0d waited between their beats for a credit or a return slot",
              env.board.pairs, env.board.pair_gaps);
@@ -832,6 +882,34 @@ module tcs_tb;
                                 seen_first ? "both" : "neither"));
       end
     end
+
+    // A return of a tag that is not outstanding, from three edges before the
+    // edge that takes a STATUS read to three after it. In B0 it shows in that
+    // read up to the edge of the read and in the next read after it, and each
+    // read clears it. A0 reads zero in both.
+    env.sequencer.idle_percent = 0;
+    for (int offset = -3; offset <= 3; offset++) begin
+      longint taken;
+      env.board.captured.delete();
+      taken = now + 6;
+      env.texture.spurious_edge = taken + offset;
+      cycles(4);
+      env.sequencer.push_read(REG_STATUS, 1, 0, 32'hFFFF_FFFD);
+      while (env.sequencer.busy())
+        cycles(1);
+      if (env.board.last_read_taken != taken)
+        bench_error($sformatf("the STATUS read was taken at edge %0d, not at edge %0d", env.board.last_read_taken, taken));
+      cycles(10);
+      env.sequencer.push_read(REG_STATUS, 1, 0, 32'hFFFF_FFFD);
+      settle(400);
+      if (env.board.captured.size() != 2)
+        bench_error("STATUS reads around a spurious return were not captured");
+      else if (env.board.captured[0][1] != (env.model.revision == REVISION_B0 && offset <= 0)
+               || env.board.captured[1][1] != (env.model.revision == REVISION_B0 && offset > 0))
+        bench_error($sformatf("a spurious return %0d edges from a STATUS read gave STATUS[1] %b and then %b", offset,
+                              env.board.captured[0][1], env.board.captured[1][1]));
+    end
+    env.sequencer.idle_percent = 10;
     finish_quiet();
   endtask
 
@@ -1054,17 +1132,38 @@ module tcs_tb;
     finish_quiet();
   endtask
 
-  task automatic pulse_sclk_reset(int low_cycles);
+  // Spurious returns in mid-traffic, which set STATUS[1] in B0, then an sclk
+  // reset alone, which clears it, and a STATUS read in the first cycle after
+  // the reset, at edge 4 after srst_n is first sampled high. A spurious return
+  // sampled at that same edge shows in the read.
+  task automatic pulse_sclk_reset(int low_cycles, bit drop_at_first_edge);
+    int spurious_before = env.board.spurious;
+    longint first_edge;
+    env.texture.spurious_percent = 30;
+    cycles(60);
+    env.texture.spurious_percent = 0;
+    if (env.board.spurious == spurious_before)
+      bench_error("no spurious return came before the sclk reset");
     feeding = 0;
     srst_n = 0;
     cycles(low_cycles);
     srst_n = 1;
+    first_edge = now + 5;
+    env.sequencer.idle_percent = 0;
+    env.sequencer.push_read(REG_STATUS, 1, 0, 32'hFFFF_FFFD);
+    if (drop_at_first_edge)
+      env.texture.spurious_edge = first_edge;
     env.sequencer.push_clause(env.generator.make());
     env.sequencer.push_read(REG_CONTROL);
     env.sequencer.push_read(REG_CREDITS);
     env.sequencer.push_read(REG_STATUS);
     while (env.board.in_reset)
       cycles(1);
+    cycles(2);
+    env.sequencer.idle_percent = 10;
+    if (env.board.first_read_taken != first_edge)
+      bench_error($sformatf("the first read after the sclk reset was taken at edge %0d, not in the first cycle at edge %0d",
+                            env.board.first_read_taken, first_edge));
   endtask
 
   task automatic sclk_reset_alone(int low_cycles);
@@ -1126,15 +1225,15 @@ module tcs_tb;
     env.register_file.write_ready.set(60, 3);
     feeding = 1;
     cycles(600);
-    pulse_sclk_reset(6);
+    pulse_sclk_reset(6, 0);
     env.register_file.write_ready.set(60, 3);
     feeding = 1;
     cycles(500);
-    pulse_sclk_reset(1);
+    pulse_sclk_reset(1, 1);
     env.register_file.write_ready.set(20, 10);
     feeding = 1;
     cycles(500);
-    pulse_sclk_reset(30);
+    pulse_sclk_reset(30, 0);
     env.register_file.write_ready.set(100, 1);
     feeding = 1;
     cycles(400);
@@ -1184,7 +1283,8 @@ module tcs_tb;
     void'($value$plusargs("period_ns=%f", sclk_period));
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
-    env = new(64'(seed) ^ 64'(name_hash(test)));
+    void'($value$plusargs("revision=%s", revision));
+    env = new(64'(seed) ^ 64'(name_hash(test)), revision == "B0" ? REVISION_B0 : REVISION_A0);
     fork
       forever #(sclk_period / 2.0) sclk = ~sclk;
       begin
@@ -1193,7 +1293,9 @@ module tcs_tb;
       end
       watchdog();
     join_none
-    $display("test %s, seed %0d, sclk period %0.3f ns", test, seed, sclk_period);
+    $display("test %s, seed %0d, revision %s, sclk period %0.3f ns", test, seed, revision, sclk_period);
+    if (revision != "A0" && revision != "B0")
+      fatal({"unknown revision ", revision});
     case (test)
       "workload": run_workload(0, 8, 16, "fetch_cycles");
       "gradient": run_workload(100, 4, 32, "gradient_fetch_cycles");
