@@ -671,6 +671,17 @@ module tcs_tb;
     env.texture.credit_limit = 0;
     cycles(400);
     env.texture.credit_limit = -1;
+
+    // Issue disabled, for the same reason. In B0 a pair can hold the pick
+    // with one credit left, which keeps the block from ever running dry above.
+    // Half the slots stay free, so that the write enabling issue is taken.
+    live_limit = env.model.wave_slots / 2;
+    for (int i = 0; i < 2000 && env.generator.live.size() > live_limit; i++)
+      cycles(1);
+    env.sequencer.push_write(REG_CONTROL, 0);
+    cycles(300);
+    env.sequencer.push_write(REG_CONTROL, 1);
+    live_limit = 0;
     env.texture.latency_min = 1;
     env.texture.latency_max = 4;
     cycles(600);
