@@ -53,6 +53,7 @@ include flow/place.mk
 include flow/route.mk
 include tests/throughput/throughput.mk
 include eco/eco.mk
+include tests/b0/b0.mk
 
 # Protocol models, outside CI
 .PHONY: model
