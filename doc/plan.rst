@@ -1230,9 +1230,12 @@ commit 16ea18e.
    * - ``+test=pairs``
      - Gradient pairs against plain slots, credits at 1 and 2, return slots
        run out, answers back to back, bursts of returns filling the
-       descriptor queue, credits one every two cycles
+       descriptor queue, credits one every two cycles. Then CREDITS at 2,
+       every next beat gathered and the credits returned one at a time
      - No beat of another slot between a pair, and no wait between its beats
-       but for a credit or a return slot. 600 pairs, 214 of them waited
+       but for a credit or a return slot. A held beat leaves within 4 cycles
+       of two credits and two return slots coming free. 600 pairs, 214 of
+       them waited
    * - ``+test=stalls``
      - ``rf_rd_req_ready`` low and credits withheld for hundreds of cycles in
        mid-clause and between words
@@ -1244,7 +1247,7 @@ commit 16ea18e.
    * - ``+test=ooo``
      - The directed clauses of ``tests/cases``, then returns in random order
        down to one cycle, with duplicate, repeated and never-sent spurious
-       returns
+       returns, the last with no credits and then with issue disabled
      - Writes match the model, and the model itself finds the register-rule
        conflicts. Spurious returns change nothing
    * - ``+test=full``
@@ -1257,14 +1260,17 @@ commit 16ea18e.
        and range, issue stopped and started at every phase of a stream of
        gradient pairs, one credit too many, a STATUS read meeting a new event,
        three word beats between clauses in mid-traffic, each naming a
-       register, with reads after them
+       register, with reads after them, a spurious return from three edges
+       before to three after the edge that takes a STATUS read
      - Values and responses as specified, ignored writes change nothing, a
-       word beat outside a clause gives no response
+       word beat outside a clause gives no response, STATUS[1] as the
+       revision gives it
    * - ``+test=reset_sclk``
-     - ``srst_n`` for 6, 1 and 30 cycles in mid-traffic with the neighbour
-       models reset with it, and a transfer in the first cycle after. Then a
-       reset while write-back is in the last row of the tag ring, followed by
-       eight returns together
+     - ``srst_n`` for 6, 1 and 30 cycles in mid-traffic after spurious
+       returns, with the neighbour models reset with it, and a STATUS read in
+       the first cycle after, once with a spurious return at that edge. Then
+       a reset while write-back is in the last row of the tag ring, followed
+       by eight returns together
      - Outputs low through the reset window, clean restart, pass-through
        unaffected, every return written and the clauses drained after the
        last reset
@@ -1293,8 +1299,57 @@ and block the write that enables issue again (Interface of tcs, section
 Configuration).
 
 The same runs are meant for the synthesized and final netlists, and the
-sign-off command adds its coverage and mutant checks. B0 runs the same
-testbench on the patched RTL.
+sign-off command adds its coverage and mutant checks.
+
+B0 testbench
+~~~~~~~~~~~~
+
+B0 runs the same twelve runs on the patched RTL. The model and the
+testbench take the revision, A0 unless ``+revision=B0`` is given, and
+``eco/b0/tb.patch`` makes B0 the default in the B0 copy of the sources.
+``make b0_bench`` builds that copy and runs every run of its design.json,
+and fails on any ``BENCH FAIL``. The revision changes these expectations,
+each from Interface of tcs, section Revision B0:
+
+- ID[15:8] reads 0xB0 (0xA0 in A0).
+- Every gradient pair leaves in consecutive cycles, and its first beat
+  finds at least two free texture entries and two tags neither outstanding
+  nor waiting for write-back. The block counted two of each when it picked
+  the beat, and what the ports show can only be more.
+- STATUS[1] follows the dropped returns. The testbench keeps the edge of
+  every return of a tag that is not outstanding, and a STATUS response
+  sampled at edge ``S`` shows those sampled at edge ``S - 4`` or earlier
+  and clears them. An sclk reset clears them too. A0 reads zero there.
+
+The cases that exercise them run in both revisions, and A0 must pass them
+too. In ``pairs``, CREDITS is set to its smallest value of 2, every clause's
+next beat or pair is gathered with issue disabled, the read port is stopped
+and credits come back one every 12 cycles, so the count sits at 0, 1 and 2
+while plain beats and pairs compete. Every clause then holds a ready beat,
+so issue always holds a pick, and once two credits and two return slots are
+free the beat must be at the pins within 4 cycles. That is the wait that
+review case R2-2 bounds, where the pair keeps the pick and the credits build
+up for it. The bench takes a credit from the edge that samples it, and in B0
+the pairs leave exactly 4 cycles after the second credit. In ``config``, a
+spurious return comes from three edges before to three after the edge that
+takes a STATUS read, and the next read must show it if the first did not.
+In ``reset_sclk``, spurious returns come in mid-traffic before each sclk
+reset, and the first beat after the reset is a STATUS read taken in the
+first cycle, at edge 4. It reads zero in A0, and in B0 too unless a
+spurious return is sampled at that same edge. Because a pair in B0 does not leave with one
+credit, the texture model never holds the block to fewer than two credits
+there.
+
+``make b0_bench_test`` runs the B0 testbench on the A0 RTL with its
+revision number set to 0xB0, so that the ID check lets the runs go on, and
+passes only if all four of ``pairs``, ``config``, ``ooo`` and
+``reset_sclk`` fail. At commit de295e4 the first three fail on a split pair
+and ``reset_sclk`` on STATUS[1] reading zero after the spurious return at the
+first edge. By hand, copies of the B0 RTL whose spurious flag is not reset,
+or not cleared by a read, fail ``reset_sclk`` and ``config``, and one whose
+pair needs three credits fails ``pairs`` on the 4-cycle wait. With that wait
+shortened to 3 cycles the testbench fails on the B0 RTL, so the bound is met
+exactly.
 
 Sustained runs
 ~~~~~~~~~~~~~~
@@ -1355,8 +1410,8 @@ does not fail the run. The sign-off goals judge the ``FIGURE`` lines.
 gather unit so that every 500 cycles the next cycle without a forced answer
 write is left idle, and passes only if the plain run then reads above 16. It
 reads 16.03 at commit 16ea18e, with 12 to 16 idle cycles in each window. The
-two sustained runs make the twelve runs take 11.6 s of simulation together
-in sign-off, against 10.2 s before.
+two sustained runs make the twelve runs take 11.8 s of simulation together
+in sign-off at commit de295e4, against 10.2 s before.
 
 Other checks
 ~~~~~~~~~~~~
@@ -1420,4 +1475,6 @@ Verilator wraps to the same word, a hold value used only when every slot is
 allowed, and the data written for a return sampled in the cycle its tag
 becomes outstanding, which the interface leaves undefined.
 
-B0 has not been built.
+B0 has not been built. Its testbench passes all twelve runs on the patched
+RTL at commit de295e4 (``make b0_bench``), and B0's sign-off has not been
+run.

@@ -21,6 +21,8 @@ fourth full sign-off      0b15751  sign-off     +122.8     0          +7.3      
 throughput trace          4daffd8  simulation   --         --         --           --         --    --            `throughput.rst`_
 mutant survivors          d4d0199  simulation   --         --         --           --         --    --            `mutants.rst`_
 fifth full sign-off       d59a28c  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
+gather-work throughput    16ea18e  simulation   --         --         --           --         --    --            `throughput.rst`_
+B0 testbench              de295e4  simulation   --         --         --           --         --    --            `b0_testbench.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -42,6 +44,7 @@ cell area and the macros.
 .. _signoff_a0_third.rst: signoff_a0_third.rst
 .. _throughput.rst: throughput.rst
 .. _mutants.rst: mutants.rst
+.. _b0_testbench.rst: b0_testbench.rst
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.
