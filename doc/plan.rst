@@ -1202,7 +1202,7 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All twelve runs pass at commit 16ea18e, which has the RTL of commit
+All twelve runs pass at commit de295e4, which has the RTL of commit
 b7887f1. The figures in the table below come from commit 3e03b3b and are
 unchanged since, except those of the two sustained runs, which come from
 commit 16ea18e.
