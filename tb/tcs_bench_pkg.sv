@@ -1372,7 +1372,7 @@ package tcs_bench_pkg;
       end
       if (now - GATHER_READ_LEAD > gather_from && now - GATHER_READ_LEAD <= gather_to)
         gather_reads++;
-      if (!model.enable && now > disable_edge + ISSUE_GRACE)
+      if (!model.enable && now > disable_edge + ISSUE_GRACE && !(pair_open && request_second(beat)))
         bench_error("request beat while CONTROL.enable is 0");
       entries_free = texture.capacity - texture.entries_used;
       slots_free = free_upper();

@@ -752,6 +752,40 @@ module tcs_tb;
     finish_quiet();
   endtask
 
+  // Three credits and two gradient clauses, with no credit returned: in A0
+  // the second pair's first beat takes the last credit and its second beat
+  // waits. Issue is disabled while it waits, and once credits come back the
+  // second beat must still leave, and nothing after it. A B0 pair never
+  // splits, so there the pair waits whole and leaves after issue is enabled.
+  task automatic disable_inside_pair();
+    bit split = 0;
+    load_credits(3);
+    settle(400);
+    env.texture.hold_credits = 1;
+    env.generator.gradient_percent = 100;
+    env.generator.full_mask_percent = 100;
+    push_words(1);
+    push_words(1);
+    for (int i = 0; i < 300 && !split; i++) begin
+      cycles(1);
+      split = env.board.pair_open && now - env.board.pair_edge >= 3;
+    end
+    if (split != (env.model.revision == REVISION_A0))
+      bench_error($sformatf("with one credit left a gradient pair %s", split ? "split" : "did not split"));
+    env.sequencer.push_write(REG_CONTROL, 0);
+    while (env.sequencer.busy())
+      cycles(1);
+    cycles(ISSUE_GRACE + 10);
+    env.texture.hold_credits = 0;
+    cycles(40);
+    if (env.board.pair_open)
+      bench_error("the second beat of a pair did not leave after issue was disabled between its beats");
+    env.sequencer.push_write(REG_CONTROL, 1);
+    settle();
+    load_credits(CREDITS_RESET);
+    settle(400);
+  endtask
+
   task automatic run_config();
     int writes_before;
     int clauses_before;
@@ -855,6 +889,7 @@ module tcs_tb;
     feeding = 0;
     settle();
     cycles(30);
+    disable_inside_pair();
 
     // Enabled with every credit home, CREDITS is still ignored
     env.sequencer.push_write(REG_CREDITS, 8);
