@@ -1202,7 +1202,7 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All twelve runs pass at commit de295e4, which has the RTL of commit
+All twelve runs pass at commit 3482340, which has the RTL of commit
 b7887f1. The figures in the table below come from commit 3e03b3b and are
 unchanged since, except those of the two sustained runs, which come from
 commit 16ea18e.
@@ -1264,7 +1264,8 @@ commit 16ea18e.
        before to three after the edge that takes a STATUS read
      - Values and responses as specified, ignored writes change nothing, a
        word beat outside a clause gives no response, STATUS[1] as the
-       revision gives it
+       revision gives it. Issue disabled while the second beat of a pair
+       waits for a credit, which still leaves
    * - ``+test=reset_sclk``
      - ``srst_n`` for 6, 1 and 30 cycles in mid-traffic after spurious
        returns, with the neighbour models reset with it, and a STATUS read in
@@ -1468,7 +1469,13 @@ placement.
 The mutant check passes at 27 of 30 over all modules and 16 of 20 in control
 logic on the default draw, and at 27 of 30 and 18 of 20 on a third draw
 (``--seed 3``), after new cases in the burst and reset runs (commit d4d0199).
-Each remaining survivor either changes an order or a timing that the
+With the longer sustained runs and the new config, pairs and reset cases it
+passes again at 27 of 30 and 16 of 20 on the default draw (commit 3482340),
+with the same seven survivors. The new config steps had first moved the
+phase of issue being disabled between the beats of a pair, and two mutants
+of the pair's open flag survived, so a case now disables issue while the
+second beat of an A0 pair waits for a credit. Coverage stays at 100% of lines
+and 99.1% of branches. Each remaining survivor either changes an order or a timing that the
 interface leaves free (the gather pick and the tag ring's read timing), or
 changes nothing that the simulator can see: an index out of range that
 Verilator wraps to the same word, a hold value used only when every slot is
