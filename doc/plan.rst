@@ -281,6 +281,19 @@ it may leave, judged without the picked slot's own check, so that the send
 condition stays off their enables. A wasted read only costs intake and the
 word loads that cycle.
 
+The second beat of a pair reads only its gather row. Its fetch word and
+execution mask are the first beat's, and so is every field of its header but
+the tag and the second-beat flag. The request register still holds the first
+beat's header when the second is built, because no other beat can come
+between them, so the second header is taken from there. The fetch-word SRAMs
+are then read once a pair, and in a run of pairs at one beat a cycle the word
+loads get every other cycle (see Throughput of gradient streams below).
+
+Every beat takes one place in the count of the descriptor queue, and a pair
+still needs two free places before it is picked. The second beat's
+descriptor joins the entry of the first (see Write-back), so its place comes
+back at the edge that pushes it.
+
 .. list-table:: Issue of one beat, counted from the cycle of the pick
    :header-rows: 1
 
@@ -291,11 +304,14 @@ word loads that cycle.
        closing edge the tag leaves the ring's head, the credit, return-slot
        and queue-room counts fall, and the gather row, the fetch word (bank of
        the word's parity) and the execution mask (the other bank) are read.
+       A pair's second beat reads the gather row alone.
    * - 1
      - The header is built from the fetch word, the group's eight mask bits
-       and the tag, and joined with the row data. The descriptor is pushed,
-       the tag is marked outstanding and the gather row goes back to the
-       free-row list. For a pair, the second beat is picked in this cycle.
+       and the tag, and joined with the row data. A second beat's header is
+       the first beat's from the request register with its own tag. The
+       descriptor is pushed, the tag is marked outstanding and the gather row
+       goes back to the free-row list. For a pair, the second beat is picked
+       in this cycle.
    * - 2
      - ``tex_req_valid`` and ``tex_req_data`` stand at the pins.
 
@@ -348,6 +364,18 @@ write-back takes it from the queue, the entry is marked dead (so a tag is
 never queued twice) and the macro is left to the queue's head in that cycle.
 Issue learns of a freed queue entry a cycle late, which keeps ``rf_wr_ready``
 out of the issue loop.
+
+The descriptor of a pair's second beat is the first beat's with a thread mask
+of zero, so the two share one entry. The first beat's push writes the
+descriptor and its tag and marks the entry as waiting for a second tag, and
+the second beat's push adds that tag to the same entry. At the head the entry
+writes the first descriptor, then the second (the first with the thread mask
+cleared) at the second tag, and leaves once both are written or taken by
+write-back. Write-back matches its tag against both tags of every entry. An
+entry waits at the head while its second tag is still to come. That only
+happens in A0 while a second beat waits for a credit or a return slot, and
+write-back goes on meanwhile, since it finds every descriptor either in the
+macro or among the queue's live entries.
 
 .. list-table:: Descriptor, 30 bits at 32 slots
    :header-rows: 1
@@ -544,16 +572,17 @@ memory. Per fetch, the groups see these accesses.
      - 4 + 8
    * - fetch
      - headers and word beats
-     - issue (every beat), word loads
+     - issue (each plain beat and the first beat of each pair), word loads
      - about 10
-     - about 18
+     - about 10
 
 A gradient fetch has twice the beats, and the completion beats still take a
 return write and a write-back read, so the gather and return groups need
 exactly 16 or 32 cycles a fetch. A descriptor taken from the queue skips both
 its write and its read, so macro 0 needs at most as many. The ring and the
 fetch-word banks have cycles to spare. Issue reads both fetch-word banks for
-every beat, which is why headers and word beats give way to it.
+each beat that needs a fetch word, which is why headers and word beats give
+way to it.
 
 The rates are reachable only if no group loses a cycle. Two of the writers
 cannot wait. The register file's answers come when it sends them, and return
@@ -602,6 +631,49 @@ per plain fetch (15.97 and 15.96 at return latencies of 14 and 15 cycles) and
 the gradient run 32.28 per gradient fetch (31.89 at random latencies, 32.15
 at 14). Both are a little over their targets and are listed under Not yet
 done.
+
+Throughput of gradient streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the bound every cycle of the gather SRAMs is a row write or a beat read.
+A cycle with neither is lost for good, and it can only come when no answer
+waits for its row and issue cannot send. In a trace of the gradient run at
+the RTL of commit 4a04c24 (a scratch copy of the testbench that counts every
+gather cycle), all 63 such cycles over seeds 1 to 6 were a pair waiting for
+two free places in the descriptor queue. Two things lead there.
+
+First, gradient slots finish their words in step, and each then loads its
+next word through the one-entry load stage, which waits while issue reads the
+fetch-word SRAMs. Issue used to read them for every beat, the second beat of
+a pair included, so a run of pairs at one beat a cycle blocked the loads
+altogether (64 to 96 blocked cycles in each window). A slot without its word
+asks for no rows, so the answers stop, the ready rows drain at one beat a
+cycle and the descriptor queue fills. With one read a pair, the loads get
+every other cycle of such a run. In the same trace the blocked cycles fell to
+4 to 8 a window and the lost cycles from 63 to 5, all five in seed 6.
+
+Second, the queue drains slowly just when issue runs fastest. The return
+group is as full as the gather group: each beat takes a return write and a
+write-back read, completions included, so once write-back has fallen a few
+tags behind after a burst of returns, it has no spare cycle to catch up and
+reads macro 0 in every cycle without a return beat. The queue then writes
+only in the cycles with a return beat, one entry per return, and holds about
+as many entries as there are beats at the texture unit. A run of beats at one
+a cycle adds one entry a cycle and takes off one every other cycle. In the
+trace, a 32-place queue reached 17 places in the worst window (seed 6), so 16
+places cannot absorb it. The count is also conservative by one place, since
+issue sees a freed entry a cycle late. Telling issue in their own cycle of
+the frees that do not depend on ``rf_wr_ready`` saved only 22 of the 63 lost
+cycles, so we kept the late count. The second beat's descriptor carries
+nothing of its own but its tag, so the pair now takes one entry. The same
+worst window then needs 9 entries, and no cycle is lost on seeds 1 to 6. The
+pair check is unchanged: it still asks for two free places, so the second beat
+never waits for the queue (Design review of tcs, R2-1).
+
+The entry grows by the second tag and two flags, 160 flops at 16 entries, and
+write-back compares 16 more tags. A 32-entry queue would have cost 624 flops,
+and skipping the completions' return writes, which would give the return
+group room to catch up, a flag for each of the 256 tags.
 
 Wavefront slots
 ---------------
