@@ -147,6 +147,8 @@ module tcs #(
   logic                       sent_valid;
   logic [7:0]                 sent_tag;
   logic [DESC_W-1:0]          sent_desc;
+  logic                       sent_pair;
+  logic                       sent_second;
   logic                       desc_pop;
   logic                       return_busy;
   logic                       returned_valid;
@@ -389,6 +391,8 @@ module tcs #(
     .sent_valid          (sent_valid),
     .sent_tag            (sent_tag),
     .sent_desc           (sent_desc),
+    .sent_pair           (sent_pair),
+    .sent_second         (sent_second),
     .desc_pop            (desc_pop),
     .tag_take            (tag_take),
     .free_tag            (free_tag),
@@ -442,6 +446,8 @@ module tcs #(
     .sent_valid      (sent_valid),
     .sent_tag        (sent_tag),
     .sent_desc       (sent_desc),
+    .sent_pair       (sent_pair),
+    .sent_second     (sent_second),
     .desc_pop        (desc_pop),
     .desc_enable     (desc_enable),
     .desc_write      (desc_write),

@@ -2,7 +2,8 @@
 // return slot, descriptor-queue room and a gather-SRAM cycle, it takes a tag and reads its gather
 // row, its fetch word and its clause's execution mask in the same cycle. The next cycle builds
 // the header and descriptor, and the beat leaves through the request register. A picked slot
-// keeps the pick until its beat is sent, and a gradient pair keeps it for both of its beats.
+// keeps the pick until its beat is sent, and a gradient pair keeps it for both of its beats; the
+// second beat reads only its gather row and takes its header from the first beat's.
 module tcs_issue #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
@@ -56,6 +57,8 @@ module tcs_issue #(
   output logic                  sent_valid,
   output logic [7:0]            sent_tag,
   output logic [DESC_W-1:0]     sent_desc,
+  output logic                  sent_pair,
+  output logic                  sent_second,
   input  logic                  desc_pop,
 
   // return-slot tags
@@ -79,6 +82,7 @@ module tcs_issue #(
   logic              tag_some_q;
 
   logic [ROOM_W-1:0] desc_room_q;
+  logic              desc_joined;
   logic              beat_fits;
   logic              pair_fits;
 
@@ -135,8 +139,9 @@ module tcs_issue #(
   logic [5:0]        wave;
   logic [7:0]        thread_mask;
   logic [3:0]        component;
-  logic [7:0]        write_threads;
   logic [63:0]       header;
+  logic [63:0]       first_header;
+  logic [63:0]       second_header;
 
   logic              request_valid_q;
   logic [63:0]       request_header_q;
@@ -180,8 +185,12 @@ module tcs_issue #(
 
   // Descriptor-queue room
 
-  assign desc_room_kept = rst ? ROOM_W'(DESC_DEPTH) : desc_room_q + ROOM_W'(desc_pop);
-  assign desc_room_taken = rst ? ROOM_W'(DESC_DEPTH) : desc_room_q + ROOM_W'(desc_pop) - 1'b1;
+  // Every beat takes a place. The gradient beat's descriptor joins the entry of the pair's first
+  // beat, so its place comes back at the edge that pushes it.
+  assign desc_joined = sent_valid_q & sent_second_q;
+  assign desc_room_kept = rst ? ROOM_W'(DESC_DEPTH) : desc_room_q + ROOM_W'(desc_pop) + ROOM_W'(desc_joined);
+  assign desc_room_taken = rst ? ROOM_W'(DESC_DEPTH)
+                         : desc_room_q + ROOM_W'(desc_pop) + ROOM_W'(desc_joined) - 1'b1;
 
   always_ff @(posedge clk) begin
     desc_room_q <= send ? desc_room_taken : desc_room_kept;
@@ -281,7 +290,8 @@ module tcs_issue #(
   // The fetch-word SRAMs are read whenever the picked beat may leave, judged without the picked
   // slot's own check so that go stays off their enables. A held pick is known to be a pair or
   // not, which leaves the SRAMs to intake and the word loads while a pair waits for its gather
-  // cycles.
+  // cycles. The second beat of a pair never reads them, so that word loads get every other cycle
+  // of a run of pairs.
   always_ff @(posedge clk) begin
     if (rst) begin
       held_pair_q <= 1'b0;
@@ -290,7 +300,7 @@ module tcs_issue #(
     end
   end
 
-  assign fetch_issue = picked & (issue_enable | pair_open_q) & (held_pair_q ? pair_ok : beat_ok);
+  assign fetch_issue = picked & issue_enable & ~pair_open_q & (held_pair_q ? pair_ok : beat_ok);
 
   // The addresses are selected by the one-hot grant, apart from the arbiter's value tree, which
   // then carries only what the gather SRAM row and the sent stage need.
@@ -329,14 +339,11 @@ module tcs_issue #(
   assign thread_mask = exec[8 * sent_group_q +: 8];
   assign component = sample[20:17];
 
-  // The gradient beat of a pair is answered without data, so its descriptor writes nothing.
-  assign write_threads = thread_mask & {8{~sent_second_q}};
-
-  assign header = {
+  assign first_header = {
     component,
     sent_group_q,
     wave,
-    sent_second_q,
+    1'b0,
     sent_pair_q,
     thread_mask,
     sample[14:0],
@@ -346,17 +353,25 @@ module tcs_issue #(
     sent_tag_q
   };
 
+  // The second beat differs from the first only in its tag and its second-beat flag, and the
+  // request register still holds the first beat's header when it is built.
+  assign second_header = {request_header_q[63:51], 1'b1, request_header_q[49:8], sent_tag_q};
+  assign header = sent_second_q ? second_header : first_header;
+
+  // Write-back takes the second beat's descriptor from the first's, with no thread active.
   assign sent_desc = {
     sent_slot_q,
     sample[28:21],
     sent_group_q,
     component,
     sample[16:15],
-    write_threads
+    thread_mask
   };
 
   assign sent_valid = sent_valid_q;
   assign sent_tag = sent_tag_q;
+  assign sent_pair = sent_pair_q;
+  assign sent_second = sent_second_q;
   assign row_free_valid = sent_valid_q;
   assign row_free_row = sent_row_q;
 

@@ -1,9 +1,9 @@
 // Write-back. In a cycle without a return beat the oldest returned tag reads its data and its
-// descriptor, and takes the descriptor from the queue instead if it has not reached the SRAMs
-// yet. The next cycle places each thread's vec4 by component mask and return format into the
-// write buffer, whose head is the register-file write port with one place behind it. Every
-// beat that leaves the head, written or empty, frees its tag and counts its slot down a cycle
-// later. Tags are freed in the order they were picked, so only the count leaves this unit.
+// descriptor, or takes the descriptor from the queue if it has not reached the SRAMs yet; the
+// queue keeps both descriptors of a gradient pair in one entry. The next cycle places each
+// thread's vec4 by component mask and return format into the write buffer, whose head is the
+// register-file write port with one place behind it. Every beat that leaves the head, written or
+// empty, frees its tag and counts its slot down a cycle later, in the order the tags were picked.
 module tcs_writeback #(
   parameter int SLOTS = 32,
   parameter int DESC_DEPTH = 16,
@@ -26,6 +26,8 @@ module tcs_writeback #(
   input  logic                  sent_valid,
   input  logic [7:0]            sent_tag,
   input  logic [DESC_W-1:0]     sent_desc,
+  input  logic                  sent_pair,
+  input  logic                  sent_second,
   output logic                  desc_pop,
 
   // descriptor SRAMs
@@ -54,7 +56,10 @@ module tcs_writeback #(
   localparam int INFO_W = 1 + SLOT_W + 17;
 
   logic [DESC_DEPTH-1:0] queue_live_q;
+  logic [DESC_DEPTH-1:0] second_live_q;
+  logic [DESC_DEPTH-1:0] second_wait_q;
   logic [7:0]            queue_tag [DESC_DEPTH];
+  logic [7:0]            second_tag [DESC_DEPTH];
   logic [DESC_W-1:0]     queue_desc [DESC_DEPTH];
   logic [QUEUE_W-1:0]    queue_read_q;
   logic [QUEUE_W-1:0]    queue_write_q;
@@ -63,8 +68,15 @@ module tcs_writeback #(
   logic                  queue_store;
   logic                  desc_read;
   logic                  head_taken;
+  logic                  head_first;
+  logic                  head_second;
+  logic                  first_left;
+  logic                  second_left;
+  logic                  push_first;
+  logic                  push_second;
   logic                  queue_pop;
   logic [DESC_DEPTH-1:0] match;
+  logic [DESC_DEPTH-1:0] second_match;
   logic                  match_any;
   logic [DESC_W-1:0]     match_desc;
 
@@ -121,14 +133,28 @@ module tcs_writeback #(
 
   // Descriptor queue
 
+  // The gradient beat's descriptor is its first beat's with no thread active, so it joins the
+  // first beat's entry with its own tag, and the entry leaves the head once both descriptors are
+  // written or taken. A gradient stream then needs half the entries, which matters because the
+  // queue writes only in cycles that write-back leaves.
+  assign push_first = sent_valid & ~sent_second;
+  assign push_second = sent_valid & sent_second;
   assign queue_present = queue_count_q != '0;
+  assign head_first = queue_live_q[queue_read_q];
+  assign head_second = second_live_q[queue_read_q] & ~head_first;
+
   // A pick whose descriptor is still queued takes it from the queue and leaves the SRAMs to
-  // the queue's head in the same cycle. An entry taken that way is dropped when it reaches
-  // the head.
+  // the queue's head in the same cycle.
   assign desc_read = go & ~match_any;
-  assign head_taken = go & match[queue_read_q];
-  assign queue_store = queue_present & queue_live_q[queue_read_q] & ~desc_read & ~head_taken;
-  assign queue_pop = queue_present & (~queue_live_q[queue_read_q] | ~desc_read);
+  assign head_taken = go & (head_first ? match[queue_read_q] : second_match[queue_read_q]);
+  assign queue_store = queue_present & (head_first | head_second) & ~desc_read & ~head_taken;
+
+  // what the head entry still holds after this cycle
+  assign first_left = queue_live_q[queue_read_q] & ~(go & match[queue_read_q])
+                    & ~(queue_store & head_first);
+  assign second_left = second_live_q[queue_read_q] & ~(go & second_match[queue_read_q])
+                     & ~(queue_store & head_second);
+  assign queue_pop = queue_present & ~second_wait_q[queue_read_q] & ~first_left & ~second_left;
 
   // Issue learns of a freed queue entry a cycle late, which keeps rf_wr_ready out of the issue
   // loop.
@@ -146,28 +172,44 @@ module tcs_writeback #(
     match_desc = '0;
     for (int i = 0; i < DESC_DEPTH; i++) begin
       match[i] = queue_live_q[i] & (queue_tag[i] == returned_tag);
-      match_desc = match_desc | (queue_desc[i] & {DESC_W{match[i]}});
+      second_match[i] = second_live_q[i] & (second_tag[i] == returned_tag);
+      match_desc[DESC_W-1:8] = match_desc[DESC_W-1:8]
+                             | (queue_desc[i][DESC_W-1:8] & {(DESC_W - 8){match[i] | second_match[i]}});
+      match_desc[7:0] = match_desc[7:0] | (queue_desc[i][7:0] & {8{match[i]}});
     end
   end
 
-  assign match_any = |match;
+  assign match_any = |{match, second_match};
 
   always_ff @(posedge clk) begin
     if (rst) begin
       queue_live_q <= '0;
+      second_live_q <= '0;
+      second_wait_q <= '0;
       queue_read_q <= '0;
       queue_write_q <= '0;
       queue_count_q <= '0;
     end else begin
       for (int i = 0; i < DESC_DEPTH; i++) begin
-        if (sent_valid && queue_write_q == QUEUE_W'(i)) begin
+        if (push_first && queue_write_q == QUEUE_W'(i)) begin
           queue_live_q[i] <= 1'b1;
-        end else if ((queue_pop && queue_read_q == QUEUE_W'(i)) || (go && match[i])) begin
+          second_wait_q[i] <= sent_pair;
+        end else if ((queue_store && head_first && queue_read_q == QUEUE_W'(i))
+                     || (go && match[i])) begin
           queue_live_q[i] <= 1'b0;
+        end
+
+        if (push_second && queue_write_q == QUEUE_W'(i)) begin
+          second_live_q[i] <= 1'b1;
+          second_wait_q[i] <= 1'b0;
+        end else if ((queue_store && head_second && queue_read_q == QUEUE_W'(i))
+                     || (go && second_match[i])) begin
+          second_live_q[i] <= 1'b0;
         end
       end
 
-      if (sent_valid) begin
+      // The write pointer stays on a pair's entry until the pair's second tag has joined it.
+      if (push_second || (push_first && !sent_pair)) begin
         queue_write_q <= queue_write_q + 1'b1;
       end
 
@@ -175,18 +217,20 @@ module tcs_writeback #(
         queue_read_q <= queue_read_q + 1'b1;
       end
 
-      queue_count_q <= queue_count_q + (QUEUE_W + 1)'(sent_valid) - (QUEUE_W + 1)'(queue_pop);
+      queue_count_q <= queue_count_q + (QUEUE_W + 1)'(push_first) - (QUEUE_W + 1)'(queue_pop);
     end
   end
 
   for (genvar i = 0; i < DESC_DEPTH; i++) begin : gen_entry
     logic              entry_clk;
+    logic              second_clk;
     logic [7:0]        tag_q;
+    logic [7:0]        second_tag_q;
     logic [DESC_W-1:0] desc_q;
 
     tcs_clock_gate u_entry_gate (
       .clk       (clk),
-      .enable    (sent_valid & (queue_write_q == QUEUE_W'(i))),
+      .enable    (push_first & (queue_write_q == QUEUE_W'(i))),
       .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
@@ -196,7 +240,19 @@ module tcs_writeback #(
       desc_q <= sent_desc;
     end
 
+    tcs_clock_gate u_second_gate (
+      .clk       (clk),
+      .enable    (push_second & (queue_write_q == QUEUE_W'(i))),
+      .scan_en   (scan_en),
+      .gated_clk (second_clk)
+    );
+
+    always_ff @(posedge second_clk) begin
+      second_tag_q <= sent_tag;
+    end
+
     assign queue_tag[i] = tag_q;
+    assign second_tag[i] = second_tag_q;
     assign queue_desc[i] = desc_q;
   end
 
@@ -204,8 +260,10 @@ module tcs_writeback #(
 
   assign desc_enable = desc_read | queue_store;
   assign desc_write = queue_store;
-  assign desc_address = desc_read ? returned_tag : queue_tag[queue_read_q];
-  assign desc_write_data = queue_desc[queue_read_q];
+  assign desc_address = desc_read ? returned_tag
+                      : head_first ? queue_tag[queue_read_q] : second_tag[queue_read_q];
+  assign desc_write_data = {queue_desc[queue_read_q][DESC_W-1:8],
+                            queue_desc[queue_read_q][7:0] & {8{head_first}}};
 
   // Read stage
 
