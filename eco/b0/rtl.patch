@@ -9,7 +9,7 @@ diff -ruN a/rtl/tcs.sv b/rtl/tcs.sv
  
    // slot table
    logic [WAVE_SLOTS-1:0]       gather_wanted;
-@@ -257,6 +258,7 @@
+@@ -259,6 +260,7 @@
      .free_tags         (free_tags),
      .busy_count        (busy_count),
      .credit_overflow   (credit_overflow),
@@ -17,7 +17,7 @@ diff -ruN a/rtl/tcs.sv b/rtl/tcs.sv
      .issue_enable      (issue_enable),
      .credit_limit      (credit_limit),
      .credit_load       (credit_load),
-@@ -411,6 +413,7 @@
+@@ -415,6 +417,7 @@
      .returned_tag    (returned_tag),
      .returned_pop    (returned_pop),
      .wb_read         (wb_read),
@@ -104,8 +104,8 @@ diff -ruN a/rtl/tcs_config.sv b/rtl/tcs_config.sv
 diff -ruN a/rtl/tcs_issue.sv b/rtl/tcs_issue.sv
 --- a/rtl/tcs_issue.sv
 +++ b/rtl/tcs_issue.sv
-@@ -81,6 +81,8 @@
-   logic [ROOM_W-1:0] desc_room_q;
+@@ -85,6 +85,8 @@
+   logic              desc_joined;
    logic              beat_fits;
    logic              pair_fits;
 +  logic              credit_two;
@@ -113,7 +113,7 @@ diff -ruN a/rtl/tcs_issue.sv b/rtl/tcs_issue.sv
  
    logic [SLOTS-1:0]  pair_first;
    logic [SLOTS-1:0]  candidate;
-@@ -215,13 +217,14 @@
+@@ -224,13 +226,14 @@
  
    // Checks on a slot's next beat, settled before the pick. A pair's first beat also needs the
    // gather SRAMs in the next cycle, room for both descriptors and the tag ring's next place at
