@@ -57,7 +57,7 @@ module tcs_writeback #(
 
   logic [DESC_DEPTH-1:0] queue_live_q;
   logic [DESC_DEPTH-1:0] second_live_q;
-  logic [DESC_DEPTH-1:0] second_wait_q;
+  logic                  second_wait_q;
   logic [7:0]            queue_tag [DESC_DEPTH];
   logic [7:0]            second_tag [DESC_DEPTH];
   logic [DESC_W-1:0]     queue_desc [DESC_DEPTH];
@@ -70,6 +70,7 @@ module tcs_writeback #(
   logic                  head_taken;
   logic                  head_first;
   logic                  head_second;
+  logic                  head_waiting;
   logic                  first_left;
   logic                  second_left;
   logic                  push_first;
@@ -143,6 +144,9 @@ module tcs_writeback #(
   assign head_first = queue_live_q[queue_read_q];
   assign head_second = second_live_q[queue_read_q] & ~head_first;
 
+  // Only the newest entry can wait for its second tag, since the pick stays on the pair.
+  assign head_waiting = second_wait_q & (queue_read_q == queue_write_q);
+
   // A pick whose descriptor is still queued takes it from the queue and leaves the SRAMs to
   // the queue's head in the same cycle.
   assign desc_read = go & ~match_any;
@@ -154,7 +158,7 @@ module tcs_writeback #(
                     & ~(queue_store & head_first);
   assign second_left = second_live_q[queue_read_q] & ~(go & second_match[queue_read_q])
                      & ~(queue_store & head_second);
-  assign queue_pop = queue_present & ~second_wait_q[queue_read_q] & ~first_left & ~second_left;
+  assign queue_pop = queue_present & ~head_waiting & ~first_left & ~second_left;
 
   // Issue learns of a freed queue entry a cycle late, which keeps rf_wr_ready out of the issue
   // loop.
@@ -185,7 +189,7 @@ module tcs_writeback #(
     if (rst) begin
       queue_live_q <= '0;
       second_live_q <= '0;
-      second_wait_q <= '0;
+      second_wait_q <= 1'b0;
       queue_read_q <= '0;
       queue_write_q <= '0;
       queue_count_q <= '0;
@@ -193,7 +197,6 @@ module tcs_writeback #(
       for (int i = 0; i < DESC_DEPTH; i++) begin
         if (push_first && queue_write_q == QUEUE_W'(i)) begin
           queue_live_q[i] <= 1'b1;
-          second_wait_q[i] <= sent_pair;
         end else if ((queue_store && head_first && queue_read_q == QUEUE_W'(i))
                      || (go && match[i])) begin
           queue_live_q[i] <= 1'b0;
@@ -201,7 +204,6 @@ module tcs_writeback #(
 
         if (push_second && queue_write_q == QUEUE_W'(i)) begin
           second_live_q[i] <= 1'b1;
-          second_wait_q[i] <= 1'b0;
         end else if ((queue_store && head_second && queue_read_q == QUEUE_W'(i))
                      || (go && second_match[i])) begin
           second_live_q[i] <= 1'b0;
@@ -211,6 +213,12 @@ module tcs_writeback #(
       // The write pointer stays on a pair's entry until the pair's second tag has joined it.
       if (push_second || (push_first && !sent_pair)) begin
         queue_write_q <= queue_write_q + 1'b1;
+      end
+
+      if (push_first) begin
+        second_wait_q <= sent_pair;
+      end else if (push_second) begin
+        second_wait_q <= 1'b0;
       end
 
       if (queue_pop) begin
