@@ -21,6 +21,8 @@ fourth full sign-off      0b15751  sign-off     +122.8     0          +7.3      
 throughput trace          4daffd8  simulation   --         --         --           --         --    --            `throughput.rst`_
 mutant survivors          d4d0199  simulation   --         --         --           --         --    --            `mutants.rst`_
 fifth full sign-off       d59a28c  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
+synthesis, pair entries   9a864c8  synthesis    -125       -12,719    not timed    --         --    25,787        `throughput.rst`_
+idle gather cycles        db822f6  simulation   --         --         --           --         --    --            `throughput.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in

@@ -95,3 +95,129 @@ buffer straight to the request register, a 1,024-bit multiplexer, which the
 frozen outline cannot hold. Both goals stay open in the pending list with
 this cause, after four attempts. The bench and its measurement were left as
 they are.
+
+Idle gather cycles
+------------------
+
+The testbench's figure is being changed to count the gather work of each
+window, figure = bound x (1 + idle / (writes + reads)), so the block sits on
+its bound exactly when the gather SRAMs have no idle cycle. We counted, in a
+scratch copy of the testbench (not committed), every gather write, read and
+idle cycle of the three windows of ``+test=workload`` and ``+test=gradient``
+on seeds 1 to 6, and sorted each idle cycle by what held it: no answer
+waiting, and then the check that stopped the picked beat (descriptor-queue
+room, gather cycles, tag ring, credit, return slot, issue enable), or why no
+slot was ready (answers owed, requests queued, word loads, no active slot).
+
+At the RTL of commit 4a04c24 the plain windows had no idle cycle. The
+gradient windows had 63, in 13 of 18 windows, and every one was the same:
+a pair waiting for two free descriptor-queue places while no answer waited
+for the gather SRAMs. Credits, return slots, the tag ring, word loads and
+write-back never held the SRAMs idle themselves. These lines of the trace
+(seed 6, latency 14) show one, with the queue count ``q``, issue's room
+``room``, the write-back pick ``wb`` and the return beat ``ret``:
+
+::
+
+   T 4136 g.R i:p.2G room1 q14 st0 rd1 m0 | ret0 rv1 wb1 ...
+   T 4137 gW. i:pP.. room0 q15 st0 rd1 m0 | ret0 rv1 wb1 ...
+   T 4138 g.. i:pP.. room0 q16 st1 rd0 m0 | ret1 rv1 wb0 ...
+   T 4139 g.. i:pP.. room1 q15 st1 rd0 m0 | ret1 rv1 wb0 ...
+
+Cause and fix
+~~~~~~~~~~~~~
+
+Issue read both fetch-word SRAMs for every beat, the second beat of a pair
+included, so in a run of pairs at one beat a cycle the word loads found no
+cycle (27 to 96 blocked cycles a window). Gradient slots end their words
+together, and a slot without its next word asks for no rows, so the answers
+stopped and issue drained the ready rows at one beat a cycle. Each of those
+beats pushes a descriptor, while the queue writes only in the cycles that
+write-back leaves. Write-back had fallen about 20 tags behind and, with the
+return SRAMs fully used, never caught up, so it took descriptor macro 0 in
+every cycle without a return beat, and the queue drained at one entry every
+other cycle. The derivation is in Plan of tcs, section Throughput of
+gradient streams.
+
+Commit 9a864c8 builds the second beat's header from the first beat's in the
+request register and reads no fetch word for it, and keeps both descriptors
+of a pair in one queue entry; the pair still asks for two free places.
+Commit db822f6 replaces the per-entry waiting flags by one. Word loads are
+now blocked for 1 to 8 cycles a window, the gradient queue holds at most 9
+entries, and no window has an idle cycle. The plain runs do not change.
+
+Scratch variants on the way, each over the same 36 windows:
+
+========================================================= ===========
+Variant (RTL of 4a04c24 plus)                             Idle cycles
+========================================================= ===========
+nothing                                                   63
+issue told at once of queue frees that need no            41
+``rf_wr_ready``
+second beat without a fetch-word read                     5
+both of the above                                         6
+second beat without a read, 32-entry queue                0 (17 places
+                                                          at most)
+completions skip their return write (a flag per tag)      88
+second beat without a read, completions skip their        0
+return write
+second beat without a read, pair in one entry (commit     0 (9 entries
+9a864c8)                                                  at most)
+========================================================= ===========
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+Idle cycles and the figure by the new count, before (commit 4a04c24) and
+after (commit db822f6), with the present testbench's own figure in the last
+columns. The plain runs have no idle cycle on any seed before or after, and
+their figure by the new count is 16.00 in every window.
+
+==== ======= ============= ============= ============= =====================
+Seed Latency Idle before / Figure before Figure after  Testbench figure
+             after                       (new count)   before / after
+==== ======= ============= ============= ============= =====================
+1    random  0 / 0         32.00         32.00         31.89 / 31.94
+1    14      9 / 0         32.19         32.00         32.15 / 32.04
+1    15      0 / 0         32.00         32.00         32.28 / 32.59
+2    random  5 / 0         32.11         32.00         31.81 / 31.51
+2    14      1 / 0         32.02         32.00         31.96 / 32.02
+2    15      6 / 0         32.13         32.00         32.24 / 32.11
+3    random  5 / 0         32.11         32.00         32.11 / 31.87
+3    14      0 / 0         32.00         32.00         31.89 / 31.98
+3    15      0 / 0         32.00         32.00         32.30 / 32.32
+4    random  15 / 0        32.32         32.00         32.35 / 31.49
+4    14      1 / 0         32.02         32.00         32.02 / 31.98
+4    15      10 / 0        32.21         32.00         32.45 / 32.24
+5    random  0 / 0         32.00         32.00         32.02 / 32.02
+5    14      2 / 0         32.04         32.00         32.00 / 31.87
+5    15      1 / 0         32.02         32.00         32.41 / 32.48
+6    random  2 / 0         32.04         32.00         31.91 / 31.91
+6    14      6 / 0         32.13         32.00         32.09 / 31.98
+6    15      0 / 0         32.00         32.00         32.19 / 32.32
+==== ======= ============= ============= ============= =====================
+
+The present testbench's figure still moves with the rows written in a window
+and read after it, so it reads 32.59 on seed 1 at latency 15 with no idle
+cycle. ``signoff run --only design,bench`` at commit db822f6 passes all twelve
+runs (``bench_fetch_cycles=16.01``, ``bench_gradient_fetch_cycles=32.59``), and
+so does the four-state check.
+
+Cost and what was not checked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Synthesis of commit 9a864c8 against 4a04c24 gives 160 more registers, 1,148
+more cells and 143.9 um2 more area (25,643.4 to 25,787.3 um2 with the
+macros). Commit db822f6 removes 15 of those flops, about 6 um2, and was not
+synthesized again. The scan swap adds about 0.07 um2 a flop, so the layout
+should grow by about 150 um2, which takes the routed utilization from 48.2%
+to about 48.45%, close to the 48.5% that the routed design check allows.
+Static timing of the two synthesized netlists with ideal clocks and no wires
+gives the issue loop 333.5 ps before and 342.3 ps after, and the descriptor
+queue's count 245.8 ps before and 221.6 ps after. No layout was run, so the
+issue loop's 130 ps for B0a and the utilization are still to be confirmed on
+a placed and routed design.
+
+Write-back still runs about 20 tags behind in the gradient windows, since the
+return SRAMs stay fully used. That no longer costs a gather cycle, but it
+keeps slots busy longer.
