@@ -281,6 +281,19 @@ it may leave, judged without the picked slot's own check, so that the send
 condition stays off their enables. A wasted read only costs intake and the
 word loads that cycle.
 
+The second beat of a pair reads only its gather row. Its fetch word and
+execution mask are the first beat's, and so is every field of its header but
+the tag and the second-beat flag. The request register still holds the first
+beat's header when the second is built, because no other beat can come
+between them, so the second header is taken from there. The fetch-word SRAMs
+are then read once a pair, and in a run of pairs at one beat a cycle the word
+loads get every other cycle (see Throughput of gradient streams below).
+
+Every beat takes one place in the count of the descriptor queue, and a pair
+still needs two free places before it is picked. The second beat's
+descriptor joins the entry of the first (see Write-back), so its place comes
+back at the edge that pushes it.
+
 .. list-table:: Issue of one beat, counted from the cycle of the pick
    :header-rows: 1
 
@@ -291,11 +304,14 @@ word loads that cycle.
        closing edge the tag leaves the ring's head, the credit, return-slot
        and queue-room counts fall, and the gather row, the fetch word (bank of
        the word's parity) and the execution mask (the other bank) are read.
+       A pair's second beat reads the gather row alone.
    * - 1
      - The header is built from the fetch word, the group's eight mask bits
-       and the tag, and joined with the row data. The descriptor is pushed,
-       the tag is marked outstanding and the gather row goes back to the
-       free-row list. For a pair, the second beat is picked in this cycle.
+       and the tag, and joined with the row data. A second beat's header is
+       the first beat's from the request register with its own tag. The
+       descriptor is pushed, the tag is marked outstanding and the gather row
+       goes back to the free-row list. For a pair, the second beat is picked
+       in this cycle.
    * - 2
      - ``tex_req_valid`` and ``tex_req_data`` stand at the pins.
 
@@ -348,6 +364,18 @@ write-back takes it from the queue, the entry is marked dead (so a tag is
 never queued twice) and the macro is left to the queue's head in that cycle.
 Issue learns of a freed queue entry a cycle late, which keeps ``rf_wr_ready``
 out of the issue loop.
+
+The descriptor of a pair's second beat is the first beat's with a thread mask
+of zero, so the two share one entry. The first beat's push writes the
+descriptor and its tag and marks the entry as waiting for a second tag, and
+the second beat's push adds that tag to the same entry. At the head the entry
+writes the first descriptor, then the second (the first with the thread mask
+cleared) at the second tag, and leaves once both are written or taken by
+write-back. Write-back matches its tag against both tags of every entry. An
+entry waits at the head while its second tag is still to come. That only
+happens in A0 while a second beat waits for a credit or a return slot, and
+write-back goes on meanwhile, since it finds every descriptor either in the
+macro or among the queue's live entries.
 
 .. list-table:: Descriptor, 30 bits at 32 slots
    :header-rows: 1
@@ -544,16 +572,17 @@ memory. Per fetch, the groups see these accesses.
      - 4 + 8
    * - fetch
      - headers and word beats
-     - issue (every beat), word loads
+     - issue (each plain beat and the first beat of each pair), word loads
      - about 10
-     - about 18
+     - about 10
 
 A gradient fetch has twice the beats, and the completion beats still take a
 return write and a write-back read, so the gather and return groups need
 exactly 16 or 32 cycles a fetch. A descriptor taken from the queue skips both
 its write and its read, so macro 0 needs at most as many. The ring and the
 fetch-word banks have cycles to spare. Issue reads both fetch-word banks for
-every beat, which is why headers and word beats give way to it.
+each beat that needs a fetch word, which is why headers and word beats give
+way to it.
 
 The rates are reachable only if no group loses a cycle. Two of the writers
 cannot wait. The register file's answers come when it sends them, and return
@@ -598,11 +627,59 @@ places, and each queued descriptor waits one cycle.
 
 Every gather access is used at full rate, so the rate sits on its bound and
 any bubble shows. The testbench therefore measures the rate as the gather
-group's work (see Sustained runs under Verification). At commit 16ea18e the
-workload run measures 16.00 cycles per plain fetch under every return-latency
-condition, with no idle gather cycle, and the gradient run 32.06 per gradient
-fetch, with 26 to 30 idle gather cycles in its worst window. The gradient
-figure is over its target and is listed under Not yet done.
+group's work (see Sustained runs under Verification). With the RTL of commit
+db822f6 and the testbench of commit 9ff672e the workload run measures 16.00
+cycles per plain fetch and the gradient run 32.00 per gradient fetch under
+every return-latency condition, with no idle gather cycle within the
+measurement's error.
+
+Throughput of gradient streams
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+At the bound every cycle of the gather SRAMs is a row write or a beat read.
+A cycle with neither is lost for good, and it can only come when no answer
+waits for its row and issue cannot send. In a trace of the gradient run at
+the RTL of commit 4a04c24 (a scratch copy of the testbench that counts every
+gather cycle), all 63 such cycles over seeds 1 to 6 were a pair waiting for
+two free places in the descriptor queue. Two things lead there.
+
+First, gradient slots finish their words in step, and each then loads its
+next word through the one-entry load stage, which waits while issue reads the
+fetch-word SRAMs. Issue used to read them for every beat, the second beat of
+a pair included, so a run of pairs at one beat a cycle blocked the loads
+altogether (64 to 96 blocked cycles in each window). A slot without its word
+asks for no rows, so the answers stop, the ready rows drain at one beat a
+cycle and the descriptor queue fills. With one read a pair, the loads get
+every other cycle of such a run. In the same trace the blocked cycles fell to
+4 to 8 a window and the lost cycles from 63 to 5, all five in seed 6.
+
+Second, the queue drains slowly just when issue runs fastest. The return
+group is as full as the gather group: each beat takes a return write and a
+write-back read, completions included, so once write-back has fallen a few
+tags behind after a burst of returns, it has no spare cycle to catch up and
+reads macro 0 in every cycle without a return beat. The queue then writes
+only in the cycles with a return beat, one entry per return, and holds about
+as many entries as there are beats at the texture unit. A run of beats at one
+a cycle adds one entry a cycle and takes off one every other cycle. In the
+trace, a 32-place queue reached 17 places in the worst window (seed 6), so 16
+places cannot absorb it. The count is also conservative by one place, since
+issue sees a freed entry a cycle late. Telling issue in their own cycle of
+the frees that do not depend on ``rf_wr_ready`` saved only 22 of the 63 lost
+cycles, so we kept the late count. The second beat's descriptor carries
+nothing of its own but its tag, so the pair now takes one entry. The same
+worst window then needs 9 entries, and at commit db822f6 no cycle is lost on
+seeds 1 to 6. The
+pair check is unchanged: it still asks for two free places, so the second beat
+never waits for the queue (Design review of tcs, R2-1).
+
+Each entry grows by the second tag and a flag, and one more flag marks the
+newest entry while it waits for its second tag: 145 flops, and write-back
+compares 16 more tags. Synthesis gives about 144 um2 more with the macros
+(commit 9a864c8, before the waiting flags became one). A 32-entry queue would
+have cost 624 flops, and skipping the completions' return writes, which
+would give the return group room to catch up, a flag for each of the 256
+tags. Write-back still runs about 20 tags behind in a gradient stream, which
+keeps slots busy longer but costs no gather cycle.
 
 Wavefront slots
 ---------------
@@ -1202,10 +1279,10 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All twelve runs pass at commit 3482340, which has the RTL of commit
-b7887f1. The figures in the table below come from commit 3e03b3b and are
-unchanged since, except those of the two sustained runs, which come from
-commit 16ea18e.
+All twelve runs pass with the testbench of commit 9ff672e on the RTL of
+commit db822f6. The figures in the table below come from commit 3e03b3b and
+are unchanged since, except those of the two sustained runs, which come from
+that pair of commits.
 
 .. list-table::
    :header-rows: 1
@@ -1222,7 +1299,7 @@ commit 16ea18e.
    * - ``+test=gradient``
      - Sustained gradient clauses, latencies as in ``workload``, windows of
        14,080 cycles
-     - ``FIGURE gradient_fetch_cycles``, at most 32. 32.06
+     - ``FIGURE gradient_fetch_cycles``, at most 32. 32.00
    * - ``+test=latency``
      - Six probe clauses alone, last return held back and released,
        ``rf_wr_ready`` high
@@ -1454,13 +1531,16 @@ SS, TT and FF, and only the two throughput goals stay open. The project's own sc
 routed design checks, clock report, spare check, scan shift simulation and
 four-state check) passed on the same layout, and each fails on a bad input.
 
-Measured as gather work (Sustained runs, commit 16ea18e), the bench's
-``fetch_cycles`` is 16.00, on its target, and ``gradient_fetch_cycles``
-32.06 against 32. The plain schedule loses no gather cycle. The gradient
-schedule loses 26 to 30 cycles in 14,080 in its worst window at seed 1,
-which the earlier trace of the gather accesses put down to a pair waiting for
-two free descriptor-queue entries while no answer is waiting. That goal stays
-in the pending list (runs folder, the throughput record).
+Measured as gather work (Sustained runs), with the RTL of commit db822f6 and
+the testbench of commit 9ff672e, the bench's ``fetch_cycles`` is 16.00 and
+``gradient_fetch_cycles`` 32.00, both on their targets, since commit 9a864c8
+took away the 63 idle cycles that gradient pairs lost to the descriptor queue
+(runs folder, the throughput record). The old count read 16.01 and 32.59 at
+commit db822f6, because it moved with the rows written in a window and read
+after it. The RTL change adds about 150 um2 of cells to the frozen outline,
+which should take the routed utilization to about 48.45% of the 48.5%
+allowed, and it has not been placed and routed yet, so the issue loop's
+130 ps is still to be confirmed.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at

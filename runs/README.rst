@@ -23,6 +23,8 @@ mutant survivors          d4d0199  simulation   --         --         --        
 fifth full sign-off       d59a28c  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
 gather-work throughput    16ea18e  simulation   --         --         --           --         --    --            `throughput.rst`_
 B0 testbench              de295e4  simulation   --         --         --           --         --    --            `b0_testbench.rst`_
+synthesis, pair entries   9a864c8  synthesis    -125       -12,719    not timed    --         --    25,787        `throughput.rst`_
+idle gather cycles        db822f6  simulation   --         --         --           --         --    --            `throughput.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
