@@ -356,9 +356,12 @@ while {1} {
 }
 utl::info FLW 22 "$added clusters added where sites were left uncovered"
 
-# A cluster goes beside the credit counter and another beside the
-# free-return-slot count, because the B0 change of the issue loop decodes both
-# and cannot afford a longer wire. Placement may keep the two counters apart.
+# B0a decodes two or more credits and two or more return slots from the
+# counter bits into the pair check, inside the one-cycle issue loop. A first
+# trial on spares 10 to 20 um away lost about 300 ps, so a cluster goes beside
+# each counter with four copies of each gate, enough for its half of the
+# decode (a NAND2 per two bits, then NOR2s), and a third beside the gate that
+# drives the pair check, for the AOI22 that joins the halves.
 foreach {name pattern} {spare_issue_credit u_issue.credit_q* spare_issue_count u_issue.tag_count_q*} {
   set registers {}
   foreach inst [$block getInsts] {
@@ -377,8 +380,24 @@ foreach {name pattern} {spare_issue_credit u_issue.credit_q* spare_issue_count u
     set sum_y [expr {$sum_y + [$box yCenter]}]
   }
   set count [llength $registers]
-  lappend clusters [place_cluster $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] 1 1]
+  lappend clusters [place_cluster $name [expr {$sum_x / $count}] [expr {$sum_y / $count}] 4 1]
 }
+
+set pair_check {}
+foreach net [$block getNets] {
+  if {[$net getName] eq "u_issue.pair_ok"} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend pair_check [$iterm getInst]
+      }
+    }
+  }
+}
+if {[llength $pair_check] != 1} {
+  utl::error FLW 26 "the net u_issue.pair_ok has [llength $pair_check] drivers, not one"
+}
+set box [[lindex $pair_check 0] getBBox]
+lappend clusters [place_cluster spare_issue_pair [$box xCenter] [$box yCenter] 2 0]
 
 proc count_spares {} {
   global block
