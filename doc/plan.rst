@@ -1213,20 +1213,34 @@ In B0a the first beat of a gradient pair waits for two credits and two free
 return slots instead of one. A0 already holds the pick through both beats and
 picks a pair only when the gather SRAMs are free for both cycles, two
 descriptor-queue entries are free and the ring's next tag is at hand, so B0a
-changes only the threshold on the pair side of the send check. The new
-condition is the OR of ``u_issue.credit_q[6:1]`` and the OR of
-``u_issue.tag_count_q[8:1]``, ANDed into the pair check in place of
-``credit_some_q`` and ``tag_some_q``. That is about 15 to 20 of the 30 gates.
-Because the pick is held, the credits and return slots build up to two while
-the pair waits, and the pair cannot starve. The smallest configurable credit
-count is 2, so a gradient fetch can never hang.
+changes only the threshold on the pair side of the send check. Because the
+pick is held, the credits and return slots build up to two while the pair
+waits, and the pair cannot starve. The smallest configurable credit count is
+2, so a gradient fetch can never hang.
+
+The two counters sit near the east edge, about 80 um from the gate that
+drives the pair check (``u_issue.pair_ok``), which stands among the slot
+logic. A first trial decoded the counter bits combinationally on the way,
+with spare gates 10 to 20 um apart, and lost about 300 ps: the issue loop
+read -64 ps at SS. B0a therefore registers the two flags. Each is decoded
+from its counter's next value, the D pins of ``u_issue.credit_q[6:1]`` and
+``u_issue.tag_count_q[8:1]``, by spare gates beside the counter (a NOR2 per
+two bits, a NAND2 per four, and an AO22 wired as an OR), into one of the
+cluster's spare scan flops. The flops' outputs run to a NOR2 beside the pair
+check, which takes the place of the AND of ``credit_some_q`` and
+``tag_some_q`` at that gate's input. That is 14 gates and two flops. The
+decode adds three gate delays to the counters' own next-value paths, and the
+long wire sits at the start of the loop, where a flop drives it, which is
+about what A0 spends on ``credit_some_q``.
 
 B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
 19 to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
 (Design review of tcs, DR-9). That is why a cluster stands beside each
-counter, and why the issue loop must keep 130 ps of setup slack at SS in A0
-until B0a has been routed. The placed issue loop keeps 145 ps at commit
-d2cb52d and 173.1 ps in the placement of commit 0e72e82.
+counter, with four copies of each gate and a spare flop, and a cluster of two
+copies beside the pair check's driver, and why the issue loop must keep 130
+ps of setup slack at SS in A0 until B0a has been routed. The placed issue
+loop keeps 145 ps at commit d2cb52d and 173.1 ps in the placement of commit
+0e72e82.
 
 B0b
 ~~~

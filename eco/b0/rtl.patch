@@ -108,12 +108,27 @@ diff -ruN a/rtl/tcs_issue.sv b/rtl/tcs_issue.sv
    logic              desc_joined;
    logic              beat_fits;
    logic              pair_fits;
-+  logic              credit_two;
-+  logic              tag_two;
++  logic              credit_two_q;
++  logic              tag_two_q;
  
    logic [SLOTS-1:0]  pair_first;
    logic [SLOTS-1:0]  candidate;
-@@ -224,13 +226,14 @@
+@@ -171,6 +173,14 @@
+     credit_some_q <= send ? (credit_taken != 7'd0) : (credit_kept != 7'd0);
+   end
+ 
++  // Two or more of each, for the pair check
++  // Each flag is decoded from its counter's next value and registered, because the counters sit
++  // far from the pair check and a decode of the counter bits on the way would not fit the loop.
++  always_ff @(posedge clk) begin
++    credit_two_q <= (send ? credit_taken : credit_kept) >= 7'd2;
++    tag_two_q <= (send ? tag_count_taken : tag_count_kept) >= 9'd2;
++  end
++
+   // Free return slots
+ 
+   assign tag_count_kept = rst ? 9'd256 : tag_count_q + 9'(tag_free_valid);
+@@ -224,13 +234,11 @@
  
    // Checks on a slot's next beat, settled before the pick. A pair's first beat also needs the
    // gather SRAMs in the next cycle, room for both descriptors and the tag ring's next place at
@@ -121,14 +136,11 @@ diff -ruN a/rtl/tcs_issue.sv b/rtl/tcs_issue.sv
 -  // slot. B0a asks two of each on the pair side, that is credit_q >= 2 and tag_count_q >= 2 in
 -  // pair_ok.
 +  // hand, and two credits and two return slots, so that its second beat always follows at once.
-+  // The two-or-more decodes read the counter bits alone, as the metal change builds them.
-+  assign credit_two = |credit_q[6:1];
-+  assign tag_two = |tag_count_q[8:1];
    assign beat_fits = desc_one_q & gather_beat_ok & free_ready;
    assign pair_fits = desc_two_q & gather_pair_ok & free_ready & free_next_ready;
    assign beat_ok = beat_fits & credit_some_q & tag_some_q;
 -  assign pair_ok = pair_fits & credit_some_q & tag_some_q;
-+  assign pair_ok = pair_fits & credit_two & tag_two;
++  assign pair_ok = pair_fits & credit_two_q & tag_two_q;
  
    for (genvar s = 0; s < SLOTS; s++) begin : gen_sendable
      assign sendable[s] = pair_first[s] ? pair_ok : beat_ok;
