@@ -172,6 +172,8 @@ package tcs_bench_pkg;
     int share_percent = 10;
     int reuse_percent = 30;
     int wavefronts = 64;
+    // "g" or "p" for each word, in order, where a directed case needs them
+    string word_kinds = "";
 
     function new(tcs_random random);
       this.random = random;
@@ -243,7 +245,10 @@ package tcs_bench_pkg;
               read[live[i].words[w].gradient_register] = 1;
           end
       for (int w = 0; w < clause.word_count; w++) begin
-        fetch.gradient = random.chance(gradient_percent);
+        if (w < word_kinds.len())
+          fetch.gradient = word_kinds[w] == "g";
+        else
+          fetch.gradient = random.chance(gradient_percent);
         fetch.operation = 5'(random.next());
         fetch.resource = 8'(random.next());
         fetch.sampler = 5'(random.next());
@@ -725,6 +730,23 @@ package tcs_bench_pkg;
           pending[i].released = 1;
     endfunction
 
+    // The coordinate beat of a pair answered before its gradient beat is
+    // sent, with the gradients that the register file holds. Returns 0 when
+    // no such beat waits on the tag.
+    function bit answer_early(logic [7:0] tag, lanes_t gradients);
+      foreach (pending[i])
+        if (pending[i].tag == tag && pending[i].waiting) begin
+          pending[i].gradients = gradients;
+          pending[i].waiting = 0;
+          pending[i].released = 1;
+          if (pending[i].due <= now)
+            pending[i].due = now + 1;
+          partner = null;
+          return 1;
+        end
+      return 0;
+    endfunction
+
     function void credit_step();
       int earliest;
       if (extra_credit) begin
@@ -848,6 +870,7 @@ package tcs_bench_pkg;
     bit         probe;
     int         read_need[rf_address_t];
     logic [7:0] tags[$];
+    longint     edges[$];
   endclass
 
   class tcs_tag_record;
@@ -932,6 +955,7 @@ package tcs_bench_pkg;
     int resets;
     int strays;
     int strays_in_traffic;
+    int intake_in_split;
     int most_clauses_in_flight;
     int most_reads_outstanding;
     longint last_activity;
@@ -941,6 +965,7 @@ package tcs_bench_pkg;
     int     window_beats;
     longint window_first;
     longint window_last;
+    int     window_intake;
     int     wake_latency_most;
     int     probes;
 
@@ -976,11 +1001,13 @@ package tcs_bench_pkg;
       resets = 0;
       strays = 0;
       strays_in_traffic = 0;
+      intake_in_split = 0;
       most_clauses_in_flight = 0;
       most_reads_outstanding = 0;
       window_start = NEVER;
       window_end = NEVER;
       window_beats = 0;
+      window_intake = 0;
       window_first = NEVER;
       window_last = NEVER;
       wake_latency_most = -1;
@@ -1445,6 +1472,7 @@ package tcs_bench_pkg;
       record.expected = predictor.expected_write(flight.clause, word, group, second);
       flight.next_beat++;
       flight.tags.push_back(tag);
+      flight.edges.push_back(now);
       fairness(flight);
     endfunction
 
@@ -1605,6 +1633,10 @@ package tcs_bench_pkg;
       last_activity = now;
       if (s.seq_in_data != sequencer.data)
         bench_error("the sequencer model changed its beat while it was offered");
+      if (pair_open && now > pair_edge)
+        intake_in_split++;
+      if (now >= window_start && now < window_end)
+        window_intake++;
       kind = model.take(s.seq_in_data, clause, address, data);
       case (kind)
         INTAKE_HEADER: begin

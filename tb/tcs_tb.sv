@@ -441,12 +441,297 @@ module tcs_tb;
     settle();
   endtask
 
+  // Shared descriptor-queue entries
+
+  // Tags of filler beats whose returns are held, so that every return slot
+  // is out and each one released lets exactly one beat leave
+  logic [7:0] fillers[$];
+
+  function automatic int credits_free();
+    return env.texture.capacity - env.texture.entries_used;
+  endfunction
+
+  // Tags neither at the texture unit nor waiting for write-back. In B0 the
+  // tag of P in stale_second_tag stays free after that case.
+  function automatic int free_tags();
+    return RET_SLOTS - env.texture.pending.size() - env.board.return_order.size();
+  endfunction
+
+  function automatic tcs_clause directed_clause(string kinds);
+    tcs_clause clause;
+    env.generator.words_min = kinds.len();
+    env.generator.words_max = kinds.len();
+    env.generator.word_kinds = kinds;
+    env.generator.full_mask_percent = 100;
+    env.generator.empty_components_percent = 0;
+    clause = env.generator.make();
+    env.generator.word_kinds = "";
+    return clause;
+  endfunction
+
+  task automatic take_directed(tcs_clause clause);
+    env.sequencer.push_clause(clause);
+    for (int i = 0; i < 400 && (env.sequencer.busy() || !env.board.flights.exists(clause.token)); i++)
+      cycles(1);
+    if (!env.board.flights.exists(clause.token))
+      fatal("a directed clause was not taken");
+  endtask
+
+  // Every return slot out on plain filler beats, their returns held and
+  // every credit home. Credits then come back only when granted.
+  task automatic hold_every_tag();
+    feeding = 0;
+    settle();
+    env.texture.manual = 1;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 1;
+    env.texture.credit_delay_min = 1;
+    env.texture.credit_delay_max = 3;
+    env.generator.gradient_percent = 0;
+    env.generator.full_mask_percent = 100;
+    env.generator.empty_components_percent = 0;
+    for (int i = 0; i < RET_SLOTS / 32; i++)
+      push_words(4);
+    for (int i = 0; i < 3000 && env.texture.pending.size() < RET_SLOTS; i++)
+      cycles(1);
+    if (env.texture.pending.size() != RET_SLOTS)
+      fatal($sformatf("only %0d filler beats went out, not %0d", env.texture.pending.size(), RET_SLOTS));
+    for (int i = 0; i < 100 && env.texture.entries_used > 0; i++)
+      cycles(1);
+    env.texture.credit_allowance = 0;
+    cycles(ISSUE_LAG + 2);
+    fillers.delete();
+    foreach (env.texture.pending[i])
+      fillers.push_back(env.texture.pending[i].tag);
+  endtask
+
+  // Credits granted one at a time until the block holds count of them
+  task automatic credits_up_to(int count);
+    if (credits_free() >= count)
+      return;
+    env.texture.credit_allowance = count - credits_free();
+    for (int i = 0; i < 100 && env.texture.credit_allowance > 0; i++)
+      cycles(1);
+    if (env.texture.credit_allowance > 0)
+      fatal($sformatf("the texture model could not return credits up to %0d", count));
+    cycles(ISSUE_LAG + 2);
+  endtask
+
+  // Filler returns released, each freeing one tag, and exactly count beats
+  // must leave on them
+  task automatic send_on_fillers(int tags, int count, string what);
+    int target = env.board.beats + count;
+    for (int i = 0; i < tags; i++)
+      env.texture.release_tag(fillers.pop_front());
+    // One slot gathers one beat or pair at a time, so a run of beats of one
+    // clause takes about ten cycles a beat.
+    for (int i = 0; i < 60 + 16 * tags && env.board.beats < target; i++)
+      cycles(1);
+    cycles(12);
+    if (env.board.beats != target)
+      fatal($sformatf("%s: %0d beats left, not %0d", what, env.board.beats - target + count, count));
+  endtask
+
+  // The last beat at the pins was the second beat of a pair of flight
+  function automatic bit after_pair(tcs_flight flight);
+    return flight.edges.size() > 0 && flight.next_beat % 2 == 0 && env.board.last_beat_edge == flight.edges[$];
+  endfunction
+
+  task automatic release_every_tag();
+    env.texture.manual = 0;
+    env.texture.credit_allowance = -1;
+    fillers.delete();
+    settle();
+  endtask
+
+  // A pair's first beat takes the last free tag T and, in A0, its second
+  // beat waits for a tag. The texture unit answers T first, write-back frees
+  // it, and the second beat takes T, so the entry holds T twice. The
+  // completion on T must count as the second beat's and write nothing. In B0
+  // the pair waits whole for two tags.
+  task automatic pair_on_one_tag();
+    tcs_clause clause;
+    tcs_flight flight;
+    logic [7:0] tag;
+    $display("case pair_on_one_tag at sclk cycle %0d", now);
+    clause = directed_clause("g");
+    take_directed(clause);
+    wait_gathered();
+    flight = env.board.flights[clause.token];
+    credits_up_to(2);
+    if (env.model.revision == REVISION_B0) begin
+      send_on_fillers(1, 0, "B0 pair with one free tag");
+      send_on_fillers(1, 2, "B0 pair with two free tags");
+    end else begin
+      send_on_fillers(1, 1, "pair on the last free tag");
+      tag = flight.tags[0];
+      if (!env.board.pair_open)
+        fatal("the pair on the last free tag did not split");
+      if (!env.texture.answer_early(tag, env.predictor.register_value(clause.gradient_address(0, 0))))
+        fatal("the first beat of the split pair was not waiting at the texture unit");
+      for (int i = 0; i < 60 && flight.next_beat < 2; i++)
+        cycles(1);
+      if (flight.next_beat != 2 || flight.tags[1] != tag)
+        fatal($sformatf("the second beat did not take the first beat's tag %h once it was freed", tag));
+      if (flight.writes_done != 1)
+        bench_error("the first beat of the pair on one tag was not written before its tag came back");
+      $display("pair on tag %h twice, completion released at sclk cycle %0d", tag, now);
+      env.texture.release_tag(tag);
+      cycles(30);
+      if (flight.returns != 2 || flight.writes_done != 1)
+        bench_error($sformatf("after the completion on tag %h, %0d returns and %0d writes, not 2 and 1",
+                              tag, flight.returns, flight.writes_done));
+    end
+    // In A0 the completion's tag already took the next pair's first beat.
+    credits_up_to(14);
+    if (env.model.revision == REVISION_B0)
+      send_on_fillers(14, 14, "the rest of the pair-on-one-tag word");
+    else
+      send_on_fillers(13, 13, "the rest of the pair-on-one-tag word");
+  endtask
+
+  // Entry places are reused in ring order. A clause of a gradient, a plain
+  // and a gradient word puts pair A in some place, the plain beat P after it
+  // and pair B sixteen entries after A, in A's place. P takes A's second tag
+  // and is answered while B's entry holds that tag as its stale second tag,
+  // and in A0 while B's second beat waits for a credit. P must be written as
+  // its own, and B's clause must complete.
+  task automatic stale_second_tag();
+    tcs_clause clause;
+    tcs_flight flight;
+    logic [7:0] second;
+    int pair_credits;
+    int writes_before;
+    $display("case stale_second_tag at sclk cycle %0d", now);
+    clause = directed_clause("gpg");
+    take_directed(clause);
+    wait_gathered();
+    flight = env.board.flights[clause.token];
+    credits_up_to(17);
+    send_on_fillers(16, 16, "the first gradient word");
+    second = flight.tags[15];
+    cycles(10);
+
+    // A's completion frees its second tag for P
+    env.texture.release_tag(second);
+    for (int i = 0; i < 40 && flight.next_beat < 17; i++)
+      cycles(1);
+    if (flight.next_beat != 17 || flight.tags[16] != second)
+      fatal($sformatf("the plain beat after pair A did not take A's second tag %h", second));
+
+    // Fifteen entries after A, then B
+    pair_credits = env.model.revision == REVISION_B0 ? 2 : 1;
+    credits_up_to(21 + pair_credits);
+    if (credits_free() != 21 + pair_credits)
+      fatal($sformatf("%0d credits free before the entries up to pair B, not %0d", credits_free(), 21 + pair_credits));
+    send_on_fillers(21, 21, "the entries between pairs A and B");
+    if (env.model.revision == REVISION_B0)
+      send_on_fillers(2, 2, "pair B");
+    else begin
+      send_on_fillers(1, 1, "pair B on the last credit");
+      if (!env.board.pair_open)
+        fatal("pair B did not wait for a credit");
+    end
+
+    $display("pair A on tags %h and %h, P on %h, pair B on %h, return of P released at sclk cycle %0d",
+             flight.tags[14], flight.tags[15], flight.tags[16], flight.tags[38], now);
+    writes_before = flight.writes_done;
+    env.texture.release_tag(second);
+    for (int i = 0; i < 40 && flight.writes_done == writes_before; i++)
+      cycles(1);
+    if (flight.writes_done != writes_before + 1)
+      bench_error($sformatf("the return of P on tag %h was not written", second));
+    if (env.model.revision == REVISION_A0) begin
+      if (!env.board.pair_open)
+        fatal("pair B left before the return of P");
+      credits_up_to(1);
+      for (int i = 0; i < 40 && flight.next_beat < 40; i++)
+        cycles(1);
+      if (flight.next_beat != 40)
+        fatal("the second beat of pair B did not leave");
+    end
+  endtask
+
+  // The last beat of a plain word is followed by a pair, whose second beat in
+  // A0 waits for a credit while the word load of the plain slot and a new
+  // clause's header and word beat reach the fetch-word SRAMs. The second
+  // header must still be the first's. Round-robin between two slots
+  // alternates, and the gradient clause has sixteen pairs, so the plain
+  // slot's eighth beat is always followed by a pair.
+  task automatic second_header_under_loads();
+    tcs_clause plain;
+    tcs_clause gradient;
+    tcs_flight plain_flight;
+    tcs_flight gradient_flight;
+    int pair_credits;
+    int intake_before;
+    int gradient_before;
+    int beats_before;
+    int beats_start;
+    $display("case second_header_under_loads at sclk cycle %0d", now);
+    beats_start = env.board.beats;
+    plain = directed_clause("pp");
+    gradient = directed_clause("gg");
+    take_directed(plain);
+    take_directed(gradient);
+    wait_gathered();
+    plain_flight = env.board.flights[plain.token];
+    gradient_flight = env.board.flights[gradient.token];
+    // The first beat or pair, whichever round-robin takes. A pair takes two
+    // tags before it is whole, and in B0 the tag of P is still free here.
+    beats_before = -1;
+    for (int step = 0; step < 6 && (env.board.beats == beats_start || env.board.pair_open || free_tags() > 0); step++) begin
+      credits_up_to(2);
+      if (free_tags() == 0 || env.board.beats == beats_before)
+        env.texture.release_tag(fillers.pop_front());
+      beats_before = env.board.beats;
+      cycles(25);
+    end
+
+    // Then the clauses alternate.
+    for (int step = 0; step < 30 && !(plain_flight.next_beat == 7 && after_pair(gradient_flight)); step++) begin
+      credits_up_to(2);
+      if (after_pair(gradient_flight))
+        send_on_fillers(1, 1, "a plain beat between pairs");
+      else
+        send_on_fillers(2, 2, "a pair between plain beats");
+    end
+    if (!(plain_flight.next_beat == 7 && after_pair(gradient_flight)))
+      fatal("the plain slot's last beat of its first word was not next after a pair");
+
+    pair_credits = env.model.revision == REVISION_B0 ? 2 : 1;
+    credits_up_to(1 + pair_credits);
+    intake_before = env.board.intake_in_split;
+    gradient_before = gradient_flight.next_beat;
+    send_on_fillers(2 + pair_credits - 1, 1 + pair_credits, "the plain word's last beat and a pair");
+    if (plain_flight.edges[7] > gradient_flight.edges[gradient_before])
+      fatal("the pair left before the plain word's last beat");
+    env.sequencer.push_clause(directed_clause("p"));
+    cycles(30);
+    if (env.model.revision == REVISION_A0) begin
+      if (!env.board.pair_open)
+        fatal("the pair after the plain word's last beat did not wait for a credit");
+      if (env.board.intake_in_split == intake_before)
+        fatal("no intake beat was taken while the pair waited");
+      credits_up_to(1);
+      send_on_fillers(1, 1, "the second beat after the word load");
+    end
+  endtask
+
+  task automatic shared_entry_cases();
+    hold_every_tag();
+    pair_on_one_tag();
+    stale_second_tag();
+    second_header_under_loads();
+    release_every_tag();
+  endtask
+
   // In B0 a pair needs two credits and two return slots, so the texture
   // model never holds the block to fewer than two credits there, and a pair
   // waiting at the pick keeps the last return slot free.
   task automatic run_pairs();
     int fewest_credits = env.model.revision == REVISION_B0 ? CREDITS_MIN : 1;
-    cycle_limit = 10000;
+    cycle_limit = 14000;
     start();
     env.generator.gradient_percent = 50;
     env.generator.words_min = 1;
@@ -495,6 +780,7 @@ module tcs_tb;
     env.texture.credit_gap = 1;
     env.texture.credit_limit = -1;
 
+    shared_entry_cases();
     credits_one_at_a_time();
     finish_quiet();
     $display("gradient pairs: %0d, of which %0d waited between their beats for a credit or a return slot",
@@ -1137,6 +1423,92 @@ module tcs_tb;
     settle();
   endtask
 
+  // Gradient pairs queued behind a backlog of returns, as above. The credits
+  // run out inside the eleventh pair, so in A0 the newest entry waits for its
+  // second tag behind older queued entries while write-back goes on, and a
+  // clause's header and word beat are taken during the run of pairs. The
+  // completion of the fourth pair and the answer of the sixth pair's first
+  // beat then come at once, and write-back takes both from the queue.
+  task automatic pairs_from_queue();
+    int clause_count = 12;
+    int sent_beats;
+    int span;
+    int writes_before;
+    tcs_clause clauses[$];
+    tcs_flight fourth;
+    tcs_flight sixth;
+    $display("case pairs_from_queue at sclk cycle %0d", now);
+    env.generator.gradient_percent = 0;
+    env.generator.full_mask_percent = 100;
+    env.generator.empty_components_percent = 0;
+    env.texture.manual = 1;
+    env.texture.latency_min = 1;
+    env.texture.latency_max = 1;
+    env.texture.credit_allowance = 0;
+
+    // Sixty-four held returns, and every credit taken by them
+    send_holding_returns(8, 1);
+    env.texture.hold_returns = 0;
+    env.sequencer.push_write(REG_CONTROL, 0);
+    for (int i = 0; i < clause_count; i++) begin
+      clauses.push_back(directed_clause("g"));
+      env.sequencer.push_clause(clauses[i]);
+    end
+    wait_taken(8 + clause_count);
+    wait_gathered();
+
+    foreach (env.texture.pending[i])
+      env.texture.pending[i].released = 1;
+    for (int i = 0; i < 200 && env.texture.pending.size() > 0; i++)
+      cycles(1);
+    if (env.texture.pending.size() != 0)
+      fatal("the backlog of returns did not arrive");
+    credits_up_to(21);
+    if (credits_free() != 21)
+      fatal($sformatf("%0d credits free before the run of pairs, not 21", credits_free()));
+
+    sent_beats = env.model.revision == REVISION_B0 ? 20 : 21;
+    env.register_file.read_stall_until = now + 300;
+    env.board.window_start = now + 1;
+    env.board.window_end = now + 1 + sent_beats + 30;
+    env.board.window_beats = 0;
+    env.board.window_intake = 0;
+    env.sequencer.push_write(REG_CONTROL, 1);
+    env.sequencer.push_clause(directed_clause("pp"));
+    for (int i = 0; i < sent_beats + 30 && env.board.window_beats < sent_beats; i++)
+      cycles(1);
+
+    // Released while write-back still works through the backlog
+    writes_before = env.board.writes;
+    fourth = env.board.flights[clauses[3].token];
+    sixth = env.board.flights[clauses[5].token];
+    $display("completion of the fourth pair on %h and answer of the sixth pair on %h released at sclk cycle %0d",
+             fourth.tags[1], sixth.tags[0], now);
+    env.texture.release_tag(fourth.tags[1]);
+    env.texture.release_tag(sixth.tags[0]);
+    cycles(20);
+    if (env.board.writes == writes_before)
+      bench_error("write-back stopped after the run of pairs, with the newest queue entry short of its second tag in A0");
+
+    while (now < env.board.window_end)
+      cycles(1);
+    span = int'(env.board.window_last - env.board.window_first) + 1;
+    if (env.board.window_beats != sent_beats)
+      fatal($sformatf("%0d beats left in the run of pairs, not %0d", env.board.window_beats, sent_beats));
+    if (span != sent_beats)
+      bench_error($sformatf("the %0d beats of the run of pairs took %0d cycles", sent_beats, span));
+    if (env.board.window_intake < 2)
+      fatal("no header and word beat were taken during the run of pairs");
+    if (env.model.revision == REVISION_A0 && !env.board.pair_open)
+      fatal("the eleventh pair did not wait for a credit");
+
+    credits_up_to(1);
+    env.texture.manual = 0;
+    env.texture.credit_allowance = -1;
+    env.register_file.read_stall_until = now;
+    settle();
+  endtask
+
   task automatic run_burst();
     cycle_limit = 12000;
     start();
@@ -1175,6 +1547,7 @@ module tcs_tb;
     // queue.
     descriptor_from_queue(10);
     descriptor_from_queue(10);
+    pairs_from_queue();
     finish_quiet();
   endtask
 
