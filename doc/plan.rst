@@ -1279,7 +1279,7 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All twelve runs pass with the testbench of commit 9ff672e on the RTL of
+All twelve runs pass with the testbench of commit 1a1469c on the RTL of
 commit db822f6. The figures in the table below come from commit 3e03b3b and
 are unchanged since, except those of the two sustained runs, which come from
 that pair of commits.
@@ -1307,12 +1307,19 @@ that pair of commits.
    * - ``+test=pairs``
      - Gradient pairs against plain slots, credits at 1 and 2, return slots
        run out, answers back to back, bursts of returns filling the
-       descriptor queue, credits one every two cycles. Then CREDITS at 2,
-       every next beat gathered and the credits returned one at a time
+       descriptor queue, credits one every two cycles. Then every return
+       slot held on filler beats and freed one at a time, for the shared
+       queue entry: a pair whose beats take one tag twice, a plain beat on
+       the second tag of a pair whose queue place a later, waiting pair
+       reuses, and a pair whose second beat waits through a word load and
+       intake writes. Then CREDITS at 2, every next beat gathered and the
+       credits returned one at a time
      - No beat of another slot between a pair, and no wait between its beats
        but for a credit or a return slot. A held beat leaves within 4 cycles
-       of two credits and two return slots coming free. 600 pairs, 214 of
-       them waited
+       of two credits and two return slots coming free. The completion on a
+       tag that both beats took counts once, the plain beat is written as its
+       own, and every header is the predicted one. 600 pairs, 214 of them
+       waited
    * - ``+test=stalls``
      - ``rf_rd_req_ready`` low and credits withheld for hundreds of cycles in
        mid-clause and between words
@@ -1361,12 +1368,25 @@ that pair of commits.
        read port stopped, then issue enabled, alone and with held returns
        arriving in every cycle. Then eleven slots that end their first word
        in one burst while another slot's word load waits, and sixteen beats
-       queued in the descriptor queue with the tenth answered at once, twice
+       queued in the descriptor queue with the tenth answered at once, twice.
+       Then twelve gradient pairs queued behind 64 returns, credits running
+       out inside the eleventh, a header and word beat taken during the run,
+       and a completion and a first beat's answer taken from the queue
      - Beats sent in consecutive cycles, every word load served, every
-       descriptor written where it belongs
+       descriptor written where it belongs, write-back going on while the
+       newest entry waits for its second tag
 
 The workload and gradient runs carry the case of DR-5, with return latencies
 of both parities, and the worst of their three windows is the figure. The
+pairs and burst runs carry the four failing cases of the review of the shared
+descriptor-queue entry. They arrange queue places and tags from the order
+that this plan gives (tags are taken in the order they were freed, and every
+plain beat or pair takes the next queue place), and a scratch copy of the
+testbench that printed the queue confirmed each state (runs folder, the
+record of the shared-entry cases). A pair waits between its beats only in A0,
+so the stale second tag of a waiting entry, a pair whose beats take one tag,
+and a second beat waiting through fetch-word accesses happen only there. The
+cases run in B0 too, where the pair leaves whole. The
 ``ooo`` run carries the register-rule case of R2-3. The word beats between
 clauses in the config run fail the run on an RTL copy that takes them as
 configuration reads (an extra response comes two cycles after the read of

@@ -25,6 +25,7 @@ gather-work throughput    16ea18e  simulation   --         --         --        
 B0 testbench              de295e4  simulation   --         --         --           --         --    --            `b0_testbench.rst`_
 synthesis, pair entries   9a864c8  synthesis    -125       -12,719    not timed    --         --    25,787        `throughput.rst`_
 idle gather cycles        db822f6  simulation   --         --         --           --         --    --            `throughput.rst`_
+shared-entry cases        1a1469c  simulation   --         --         --           --         --    --            `shared_entry_cases.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -47,6 +48,7 @@ cell area and the macros.
 .. _throughput.rst: throughput.rst
 .. _mutants.rst: mutants.rst
 .. _b0_testbench.rst: b0_testbench.rst
+.. _shared_entry_cases.rst: shared_entry_cases.rst
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.
