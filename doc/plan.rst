@@ -1282,8 +1282,8 @@ model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 All twelve runs pass with the testbench of commit 1a1469c on the RTL of
 commit db822f6. The figures in the table below come from commit 3e03b3b and
 are unchanged since, except those of the two sustained runs, which come from
-that pair of commits, and the count of pairs, which comes from commit
-1a1469c.
+that pair of commits, and the count of pairs, which comes from sign-off's
+bench at commit 1a1469c.
 
 .. list-table::
    :header-rows: 1
@@ -1319,7 +1319,7 @@ that pair of commits, and the count of pairs, which comes from commit
        but for a credit or a return slot. A held beat leaves within 4 cycles
        of two credits and two return slots coming free. The completion on a
        tag that both beats took counts once, the plain beat is written as its
-       own, and every header is the predicted one. 792 pairs, 286 of them
+       own, and every header is the predicted one. 744 pairs, 264 of them
        waited
    * - ``+test=stalls``
      - ``rf_rd_req_ready`` low and credits withheld for hundreds of cycles in
