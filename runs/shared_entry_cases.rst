@@ -32,7 +32,11 @@ interface allows returns in any order.
 We confirmed each state with a scratch copy of the testbench (not committed,
 since the bench must not look inside the block) that printed every push,
 write-back pick, queue store and fetch-word access together with the queue's
-live bits and tags. Cycles are sclk cycles of seed 1 in A0.
+live bits and tags. Cycles are sclk cycles of seed 1 in A0, built by the
+project's bench script. Sign-off builds the bench with its own simulator
+command, where unknown values start differently, so its tags and cycles
+differ (pair A on 8f and 89, for example), but a trace built that way showed
+every case reaching the same entries and states.
 
 =================================== =========== ========= ==================================================================
 Case                                Run         Revisions State seen in the scratch trace
@@ -145,7 +149,8 @@ Not reached or not checked
   was not reached. P's descriptor went through the macro, never the queue.
 - In case 2 the second descriptor reached the macro before the completion
   came, so the completion did not find the entry in the queue.
-- The trace confirmed the states at seed 1 only. The other seeds pass the
-  setup checks, which see the tags and beat counts but not the queue places.
+- The traces confirmed the states at seed 1 only, in both builds. The other
+  seeds pass the setup checks, which see the tags and beat counts but not
+  the queue places.
 - The faults were planted in the A0 RTL only, and the B0 bench was not run
   on them.
