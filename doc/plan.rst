@@ -1572,7 +1572,8 @@ logic on the default draw, and at 27 of 30 and 18 of 20 on a third draw
 (``--seed 3``), after new cases in the burst and reset runs (commit d4d0199).
 With the longer sustained runs and the new config, pairs and reset cases it
 passes again at 27 of 30 and 16 of 20 on the default draw (commit 3482340),
-with the same seven survivors. The new config steps had first moved the
+with the same seven survivors, and so it does with the shared-entry cases
+(commit 1a1469c). The new config steps had first moved the
 phase of issue being disabled between the beats of a pair, and two mutants
 of the pair's open flag survived, so a case now disables issue while the
 second beat of an A0 pair waits for a credit. Coverage stays at 100% of lines
