@@ -94,36 +94,36 @@ Fault                                           Old bench  New bench  Directed c
 =============================================== ========== ========== ==========================================================
 F1 second tag matched without its live bit      12         12         every case, on the first return of tag 00, which matches
                                                                       second tags never written since reset
-F1b second tag matched while the entry is in    11         11         case 1 at P's return (the write port idles with P's
+F2 second tag matched while the entry is in     11         11         case 1 at P's return (the write port idles with P's
 use                                                                   return waiting), and case 2
-F1d second tag matched by the waiting newest    4          4          case 1 at P's return, and case 2
+F3 second tag matched by the waiting newest     4          4          case 1 at P's return, and case 2
 entry
-F2 first tag matched without its live bit       0          1          case 2 at the completion on the shared tag (a write with no
+F4 first tag matched without its live bit       0          1          case 2 at the completion on the shared tag (a write with no
                                                                       return waiting, the first beat's data written twice)
-F3 second header rebuilt from the fetch-word    10         10         case 3 at the second beat, and case 4
+F5 second header rebuilt from the fetch-word    10         10         case 3 at the second beat, and case 4
 SRAM output, held after every access
-F3b the same, held after reads only             10         10         case 3 alone, at the second beat after the word load
-F4 entry popped after its first descriptor      9          9          cases 1 and 3, when the held returns drain after them
-F5 a completion taken from the queue keeps the  6          7          case 4 (a write for the completion)
+F6 the same, held after reads only              10         10         case 3 alone, at the second beat after the word load
+F7 entry popped after its first descriptor      9          9          cases 1 and 3, when the held returns drain after them
+F8 a completion taken from the queue keeps the  6          7          case 4 (a write for the completion)
 thread mask
-F7 a completion taken from the queue clears     2          3          case 4 (the first beat's write never comes)
+F9 a completion taken from the queue clears     2          3          case 4 (the first beat's write never comes)
 the first beat's live bit
-F8 a completion taken from the queue leaves     0          0          none
+F10 a completion taken from the queue leaves    0          0          none
 its live bit set
 =============================================== ========== ========== ==========================================================
 
 Lines from the logs of the new bench::
 
-   F2   +test=pairs: BENCH FAIL at sclk cycle 7051: write to 12cb8 with mask 99999999, but no return waits for write-back
-   F1d  (case 1 alone) BENCH FAIL at sclk cycle 1016: write port idle with the return of tag 0f waiting, 4 edges after the last return beat with rf_wr_ready high
-   F3b  (case 3 alone) BENCH FAIL at sclk cycle 1021: request beat 15 of clause 0109 (word 0, group 7,   gradient beat): header 6e2e560122fcab, expected 6e2ffe0122fcab
+   F4   +test=pairs: BENCH FAIL at sclk cycle 7051: write to 12cb8 with mask 99999999, but no return waits for write-back
+   F3   (case 1 alone) BENCH FAIL at sclk cycle 1016: write port idle with the return of tag 0f waiting, 4 edges after the last return beat with rf_wr_ready high
+   F6   (case 3 alone) BENCH FAIL at sclk cycle 1021: request beat 15 of clause 0109 (word 0, group 7,   gradient beat): header 6e2e560122fcab, expected 6e2ffe0122fcab
 
-F2 is the one fault that only the new cases catch. The other faults also
+F4 is the one fault that only the new cases catch. The other faults also
 break the random traffic of several runs, because second tags left at zero
 after reset, word loads between the beats of a pair and completions taken
 from the queue are common there.
 
-F8 survives. Its stale live bit only makes the head write an empty
+F10 survives. Its stale live bit only makes the head write an empty
 descriptor at the completion's tag once more, and the tag's next beat always
 sits in a later entry, so its descriptor is written after that. It would show
 only if the tag were reissued and answered while the old entry was still
@@ -134,8 +134,9 @@ Cost
 ----
 
 ``signoff run --only design,bench`` passes at commit 1a1469c with the twelve
-runs taking 14.95 s of simulation, against 14.36 s at commit c9a3a96 on the
-same machine under the same load. The pairs run grows from about 8,200 to
+runs taking 14.95 s of simulation, against 14.36 s for commit c9a3a96 on the
+same machine. Both were taken while the machine was shared with other work,
+which is why they exceed the 11.8 s of the plan. The pairs run grows from about 8,200 to
 10,600 sclk cycles and the burst run from 7,500 to 8,300. ``make b0_bench``
 passes all twelve runs at commit 1a1469c. The pairs and burst runs pass in
 both revisions at seeds 1 to 6.
