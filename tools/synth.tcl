@@ -19,8 +19,10 @@ foreach macro {fakeram_256x64 fakeram7_64x256 fakeram7_256x34 fakeram_256x128} {
 }
 
 # The platform's bars, then every flop without a scan twin of the same kind. What is left is DFFHQNx1 to x3,
-# which the layout swaps for SDFHx1 to x3. The clock gates that the RTL places stay despite ICG*.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN*}
+# which the layout swaps for SDFHx1 to x3. The clock gates that the RTL places stay despite ICG*. The RVT XOR2
+# and XNOR2 cells are barred as in the layout (flow/settings.tcl), since their FF view has arcs that the SS and
+# TT views lack.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DFFASRHQN* XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R}
 
 # Every register of the RTL keeps its name and polarity, so that the equivalence and RTL checks pair them.
 set_register_policy keep
