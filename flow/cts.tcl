@@ -13,7 +13,7 @@ read_sdc constraints/tcs.sdc
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
+set_dont_use $dont_use_cells
 
 # The platform estimates clock wires at the average of all layers, about
 # three times the resistance of the M5 and M6 wires that the tree gets.
@@ -36,9 +36,12 @@ foreach inst [$block getInsts] {
 
 # Trees
 # Buffers only, so that every net of a tree keeps the polarity of its root.
+# The slew aim stays 10 ps under the 60 ps limit at TT, because routing adds
+# to the estimate: an fclk leaf of 52 flops aimed at 60 ps read 63.5 ps once
+# routed.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
-  -max_skew 40 -max_slew 60
+  -max_skew 40 -max_slew 50
 
 # Leaf buffers of the ungated part of a tree: those that drive register
 # clock pins and are reached from the root through buffers alone

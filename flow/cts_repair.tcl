@@ -18,7 +18,7 @@ source $rc_tcl
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
+set_dont_use $dont_use_cells
 
 # Port buffers
 # Ports that meet logic get a buffer now, ahead of routing, since a late

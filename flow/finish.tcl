@@ -17,6 +17,7 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 global_connect
 check_placement -verbose
+check_cell_views
 
 # Final checks
 set final_drc [file rootname $stage_out]_drc.rpt

@@ -3,11 +3,12 @@ source [file join [file dirname [info script]] settings.tcl]
 
 read_corners
 read_db $stage_in
+check_cell_views
 read_constraints $::env(SDC)
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
+set_dont_use $dont_use_cells
 
 # Of target densities from 0.45 to 0.70, 0.55 left the most slack in the
 # issue loop and on sclk at placement, with no global-route overflow at any.

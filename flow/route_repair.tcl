@@ -15,7 +15,7 @@ read_sdc constraints/tcs.sdc
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
+set_dont_use $dont_use_cells
 
 # Extraction
 # Hold is repaired here alone, against extracted wires. The global route's

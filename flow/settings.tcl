@@ -38,6 +38,33 @@ proc corner_libs {corner} {
 set slow_libs [corner_libs SS]
 set fast_libs [corner_libs FF]
 
+# Cells kept out of the design
+# The FF view of the RVT SIMPLE cells is a later release than the SS and TT
+# views (the kit's _211120 name links to its _250407 file), and only there do
+# the XOR2, XNOR2 and HAxp5 cells carry a non-unate arc beside their
+# conditional ones. A session that reads both corners links every cell to its
+# SS view, so its FF corner drops that arc, while sign-off reads one corner a
+# session and times it. We keep those cells out, so that every cell in the
+# design is timed from exactly one view at each corner in every session. The
+# LVT ones serve instead.
+set mixed_view_cells {XOR2*_ASAP7_75t_R XNOR2*_ASAP7_75t_R HAxp5_ASAP7_75t_R}
+set dont_use_cells [concat {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*} $mixed_view_cells]
+
+proc check_cell_views {} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        foreach pattern $::mixed_view_cells {
+            if {[string match $pattern $master]} {
+                dict incr found $master
+            }
+        }
+    }
+    if {[dict size $found]} {
+        utl::error FLW 43 "the design holds cells whose views differ between corners: $found"
+    }
+}
+
 # SRAM macros
 # Their Liberty views are typical only, so the same file serves every corner.
 set macro_masters {fakeram_256x64 fakeram7_64x256 fakeram7_256x34 fakeram_256x128}

@@ -7,10 +7,13 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 
 # ASAP7 has no MUX2 cell. AO22x1 with the cluster's inverter on the select
-# makes one.
-set spare_gates {nand2 NAND2xp5 nor2 NOR2xp33 inv INVx1 mux2 AO22x1 xor2 XOR2xp5 aoi22 AOI22xp5}
-set spare_flop SDFHx1
-set vt _ASAP7_75t_R
+# makes one. The XOR2 is LVT, because the RVT one is kept out of the design
+# (flow/settings.tcl).
+set spare_gates {
+    nand2 NAND2xp5_ASAP7_75t_R nor2 NOR2xp33_ASAP7_75t_R inv INVx1_ASAP7_75t_R
+    mux2 AO22x1_ASAP7_75t_R xor2 XOR2xp5_ASAP7_75t_L aoi22 AOI22xp5_ASAP7_75t_R
+}
+set spare_flop SDFHx1_ASAP7_75t_R
 
 # free row sites
 array set segments {}
@@ -132,7 +135,7 @@ set sclk_root [[$block findBTerm sclk] getNet]
 # one cluster: copies of each gate, scan flops and a tie cell, packed around
 # the point; returns the kind and centre of every cell
 proc place_cluster {name target_x target_y copies flops} {
-  global block db dbu vt spare_gates spare_flop scan_enable sclk_root taken row_orient fences
+  global block db dbu spare_gates spare_flop scan_enable sclk_root taken row_orient fences
   set tie_net [odb::dbNet_create $block ${name}_tie]
   set cells {}
   for {set copy 0} {$copy < $flops} {incr copy} {
@@ -143,11 +146,11 @@ proc place_cluster {name target_x target_y copies flops} {
       lappend cells $kind $master $copy
     }
   }
-  lappend cells tie TIELOx1 0
+  lappend cells tie TIELOx1_ASAP7_75t_R 0
 
   set placed {}
   foreach {kind master_name copy} $cells {
-    set master [$db findMaster $master_name$vt]
+    set master [$db findMaster $master_name]
     set spot [free_spot $target_x $target_y [$master getWidth] [expr {30 * $dbu}]]
     if {$spot eq ""} {
       utl::error FLW 20 [format "no free site for %s near %.2f %.2f" $name \

@@ -15,7 +15,7 @@ KINDS = {
     "nor2": "NOR2xp33_ASAP7_75t_R",
     "inv": "INVx1_ASAP7_75t_R",
     "mux2": "AO22x1_ASAP7_75t_R",
-    "xor2": "XOR2xp5_ASAP7_75t_R",
+    "xor2": "XOR2xp5_ASAP7_75t_L",
     "aoi22": "AOI22xp5_ASAP7_75t_R",
     "flop": "SDFH",
 }
