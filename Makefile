@@ -68,7 +68,7 @@ model:
 # so this covers A0 alone.
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views scan_final
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test hold_cells_test
 	tests/xcheck/run.sh
 	signoff run signoff/tcs.toml -j $(THREADS)
 

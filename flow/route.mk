@@ -22,10 +22,10 @@ route_stage = IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "$(1) %e s %
 	$(call pnr_stage,$(2),$(LOGS)/$(1).log) > /dev/null \
 	|| { tail -n 5 $(LOGS)/$(1).log; rm -f $@; exit 1; }
 
-.PHONY: cts route final gds clock_report check_spares check_spares_test check_routed
+.PHONY: cts route final gds clock_report check_spares check_spares_test check_routed hold_cells hold_cells_test
 cts: $(FLOW)/4_cts.odb $(REPORTS)/4_clock_TT.figures $(REPORTS)/4_clock_SS.figures $(REPORTS)/4_clock_FF.figures
 route: $(FLOW)/5_route.odb
-final: $(FLOW)/6_final.odb clock_report check_spares check_routed
+final: $(FLOW)/6_final.odb clock_report check_spares check_routed hold_cells
 gds: $(FLOW)/6_final.gds
 clock_report: $(REPORTS)/6_clock_TT.figures $(REPORTS)/6_clock_SS.figures $(REPORTS)/6_clock_FF.figures
 check_spares: $(REPORTS)/6_spares.figures
@@ -71,6 +71,30 @@ $(REPORTS)/6_clock_%.figures: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS)
 	@mkdir -p $(REPORTS)
 	IN=$< OUT=$@ CORNER=$* SPEF=$(FLOW)/6_final.spef $(call pnr_stage,scripts/clock_report.tcl,$(LOGS)/6_clock_$*.log) > /dev/null \
 		|| { grep "^FAIL" $(LOGS)/6_clock_$*.log; rm -f $@; exit 1; }
+
+# Hold cells of the routed design by the endpoint class that they serve, at FF
+hold_cells: $(REPORTS)/6_hold_cells_FF.figures
+$(REPORTS)/6_hold_cells_%.figures: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) scripts/hold_cells.tcl $(PLACE_SDC))
+	@mkdir -p $(REPORTS)
+	IN=$< OUT=$@ CORNER=$* SPEF=$(FLOW)/6_final.spef \
+		$(call pnr_stage,scripts/hold_cells.tcl,$(LOGS)/6_hold_cells_$*.log) > /dev/null \
+		|| { grep "^FAIL\|ERROR" $(LOGS)/6_hold_cells_$*.log; rm -f $@; exit 1; }
+	@sed -n '/^Hold cells at/,/^mean arrival of the fclk/p' $(LOGS)/6_hold_cells_$*.log
+
+# The breakdown must fail where it cannot place a cell: the test leaves the
+# output of one hold cell open in a copy of the final database.
+hold_cells_test: $(FLOW)/6_final.odb
+	@mkdir -p $(FLOW)/hold_test
+	IN=$< OUT=$(FLOW)/hold_test/unhooked.odb \
+		$(call pnr_stage,tests/hold_cells/unhook.tcl,$(FLOW)/hold_test/unhook.log) > /dev/null
+	@if IN=$(FLOW)/hold_test/unhooked.odb OUT=$(FLOW)/hold_test/6_hold_cells_FF.figures CORNER=FF \
+		SPEF=$(FLOW)/6_final.spef $(call pnr_stage,scripts/hold_cells.tcl,$(FLOW)/hold_test/hold_cells.log) \
+		> /dev/null; then \
+		echo "the breakdown passed a hold cell with its output open"; exit 1; \
+	else \
+		grep "^FAIL" $(FLOW)/hold_test/hold_cells.log; \
+		echo "the breakdown fails on a hold cell with its output open, as it must"; \
+	fi
 
 # The placed-design check again on the routed design: outline, SLVT share,
 # keep-outs, pins, chains and spare share
