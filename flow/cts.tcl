@@ -77,11 +77,13 @@ proc ungated_leaf_buffers {root} {
 # SRAM clock pins on the register tree
 # The tree keeps every ungated leaf within its skew of the registers that
 # feed an SRAM, so the SRAM takes the leaf nearest its clock pin. It gets a
-# buffer of its own, fed from the net that feeds that leaf's parent buffer.
-# That keeps its 25 fF pin off the registers' leaf and clocks it up to one
-# level ahead of them, 0 to 45 ps at TT. Every SRAM input needs 50 ps of
-# hold, which the early edge partly covers, and the read paths gain the same
-# time, while the writes keep over 100 ps of setup slack.
+# buffer of its own, fed from the net that feeds the buffer two levels above
+# that leaf. That keeps its 25 fF pin off the registers' leaf and clocks it
+# ahead of them. Every SRAM input needs 50 ps of hold, which the early edge
+# partly covers, and the read paths gain the same time. Fed one level lower,
+# the SRAM buffer's own delay left the SRAMs only about 18 ps ahead of the
+# registers that feed them at FF, and their inputs took 2,073 hold cells,
+# while the writes had 99 ps of setup slack or more at SS.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set number 0
 foreach {sram root} $srams {
@@ -102,11 +104,14 @@ foreach {sram root} $srams {
     utl::error FLW 30 "no ungated leaf of [$root getName] for [$sram getName]"
   }
 
-  set parent [[[$best findITerm A] getNet] getFirstOutput]
-  if {$parent eq "NULL"} {
-    utl::error FLW 34 "[$best getName] hangs from the root of [$root getName]"
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent [$feed getFirstOutput]
+    if {$parent eq "NULL"} {
+      utl::error FLW 34 "[$best getName] lies too close to the root of [$root getName]"
+    }
+    set feed [[[$parent getInst] findITerm A] getNet]
   }
-  set feed [[[$parent getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $sram_buffer [format clkbuf_sram_%02d $number]]
   set sram_clock [odb::dbNet_create $block [format clknet_sram_%02d $number]]
   $sram_clock setSigType CLOCK
