@@ -1067,7 +1067,10 @@ Clock gates with a test enable (``ICGx1``, SE tied to ``scan_en``) gate the
 wide data registers, each place of the descriptor queue, the free-row list
 and the skid buffer, and each wavefront slot's fields, so ``scan_en`` holds every gate open in shift. A place with its own
 gate costs less than a hold multiplexer on every flop. The Vt mix is chosen by
-slack, with SLVT at most 28% of cells.
+slack, with SLVT at most 28% of cells. The RVT XOR2, XNOR2 and HAxp5 cells
+are not used, because the kit's FF view of them has timing arcs that its SS
+and TT views lack, so they are LVT wherever they occur, the spare XOR2 too
+(``runs/fast_corner_views.rst``).
 
 Spare cells
 ~~~~~~~~~~~
