@@ -51,6 +51,7 @@ $(FLOW)/2_4_pdn.odb: $(FLOW)/2_3_tapcell.odb $(call sums,$(LAYOUT_SETTINGS) flow
 place: $(FLOW)/2_4_pdn.odb
 include flow/place.mk
 include flow/route.mk
+include flow/views.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -68,7 +69,7 @@ model:
 # so this covers A0 alone.
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views scan_final
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test hold_cells_test
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test hold_cells_test view_sdc_test
 	tests/xcheck/run.sh
 	signoff run signoff/tcs.toml -j $(THREADS)
 

@@ -120,38 +120,74 @@ netlist at the typical corner the block draws 92.0 mW, and the static drop is
 Hand-off views
 --------------
 
-Both revisions are delivered with the same set of views.
+Both revisions are delivered with the same set of views, each in a folder of
+its own.
 
 .. list-table::
    :header-rows: 1
 
    * - View
+     - Files
      - Contents
    * - GDS
+     - ``tcs.gds``
      - the routed block, macros merged
    * - LEF
+     - ``tcs.lef``
      - the abstract, with pins and blockages
    * - Liberty
-     - timing views at SS, TT and FF, each written in a session of its own
-       and timed without the constraints' driving cell
+     - ``tcs_SS.lib``, ``tcs_TT.lib``, ``tcs_FF.lib``
+     - timing views, each written in a session of its own and timed without
+       the constraints' driving cell
    * - netlist
-     - the final netlist with scan, and the chain list
+     - ``tcs.v``, ``scan_chains.txt``
+     - the final netlist with scan, and the chains in shift order
    * - SPEF
+     - ``tcs.spef``
      - parasitics extracted from the final layout
    * - SDC
-     - one file for both modes; the environment variable ``SIGNOFF_MODE``
-       selects ``func`` or ``shift``. The port budgets are set through the
-       sign-off command's SDC helper, which the file sources
+     - ``tcs_func_SS.sdc`` to ``tcs_shift_FF.sdc``
+     - one file for each mode (``func``, ``shift``) and corner, which sources
+       nothing
    * - pin order
+     - ``pin_order.csv``
      - the table of pins by edge and position
    * - spare cells
-     - the spare cells of A0, and for B0 which of them the changes use and
-       which are left
+     - ``spares.txt``
+     - the spare cells that the revision's changes use and those left, where
+       its flow folder holds the list
 
-``make views`` writes them into ``build/flow/views``. The spare-cell list
-comes with B0, which is not built yet. The SRAMs have typical-only timing
-models, so every timing figure through them, in the Liberty views too, is an
-estimate with a 10% derate.
+``make views`` writes A0's views into ``build/views/a0`` and, once B0's
+routed database is in ``build/b0/flow``, B0's into ``build/views/b0``.
+``make views_b0`` builds B0's alone and fails while that database is missing.
+B0 keeps every flop and chain of A0, so it takes A0's chain list unless its
+flow folder holds one of its own. The SRAMs have typical-only timing models,
+so every timing figure through them, in the Liberty views too, is an estimate
+with a 10% derate.
+
+The block's own constraints count every port budget from the mean clock
+arrival at the registers, and they find that arrival with a procedure of the
+sign-off command. The view SDC is written from them on the routed netlist and
+parasitics, one mode and one corner at a time, and needs nothing beside the
+netlist and the kit's libraries. It holds the clocks with their uncertainty,
+the derates, the mode's case analysis, the exceptions, the input drive, the
+output load and every port delay. Each port delay names the register whose
+clock arrives nearest the mean at that corner. In A0's ``func`` file at FF
+(layout of commit 6a59c90) the 450 ps budget of ``rf_rd_data[5]`` reads::
+
+    set_input_delay 450.0000 -clock [get_clocks {sclk}] -max -add_delay \
+        -reference_pin [get_pins {u_issue.allowed_q[30]$_SDFFE_PP1P_/CLK}] \
+        [get_ports {rf_rd_data[5]}]
+
+That register differs from corner to corner and between the modes, so each
+mode and corner has its own file. Times are in ps and loads in fF. ``make views`` reads every file in an
+OpenROAD session with only the kit's LEF and Liberty at that corner and the
+view's netlist and SPEF, and fails unless the file sources nothing and gives
+the same setup and hold slack at every endpoint as the block's own
+constraints in the same setting. Note that in ``shift`` mode the kit's
+clock-gate view passes no clock edge while ``scan_en`` holds its scan enable
+at 1, so OpenROAD leaves the registers behind the clock gates unclocked, and
+the shift files name the reference register that it sees.
 
 B0
 --

@@ -23,6 +23,7 @@ mutant survivors          d4d0199  simulation   --         --         --        
 fifth full sign-off       d59a28c  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
 A0 at four threads        b7887f1  routing      +57.8      0          +5.2         0          0     29,207        `fast_corner_views.rst`_
 RVT XOR2 and XNOR2 barred 9824cd3  routing      +87.4      0          +8.0         0          0     29,300        `fast_corner_views.rst`_
+hand-off SDC check, A0    6a59c90  views        --         --         --           --         --    --            `view_sdc.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -45,6 +46,7 @@ cell area and the macros.
 .. _throughput.rst: throughput.rst
 .. _mutants.rst: mutants.rst
 .. _fast_corner_views.rst: fast_corner_views.rst
+.. _view_sdc.rst: view_sdc.rst
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.

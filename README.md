@@ -69,7 +69,7 @@ is one flat level, so the sign-off timing is its flat timing.
 
 The project needs the sign-off command `signoff` and the tools listed in
 `tools/README.rst` (synthesis, place and route, simulation, equivalence), plus
-Verilator and OpenROAD for pictures.
+Verilator, and OpenROAD for pictures and the hand-off SDC.
 
 | Command | What it does |
 |---|---|
@@ -77,7 +77,8 @@ Verilator and OpenROAD for pictures.
 | `make place` | synthesis and layout through the placed database |
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 | `make final` | routing, the final database and the routed checks |
-| `make views` | the hand-off views: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS, pin order |
+| `make views` | the hand-off views of A0, and of B0 once its database is built: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner, GDS, pin order |
+| `make views_b0` | B0's views alone |
 | `make scan_final` | the scan shift simulation of the final netlist |
 | `make signoff` | A0 to GDS with the project's checks, then the full sign-off run |
 
