@@ -77,7 +77,10 @@ def main():
         if cell.cell_index() != top.cell_index():
             cell.prune_cell()
 
-    layout.write(str(gds_path))
+    # Without the time of writing, the same layout streams to the same bytes.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(str(gds_path), options)
     print(f"{gds_path}: {drawn} cell layouts, {black_boxes} black boxes, "
           f"{top.child_instances()} instances in {DESIGN}")
 
