@@ -180,14 +180,16 @@ clock arrives nearest the mean at that corner. In A0's ``func`` file at FF
         [get_ports {rf_rd_data[5]}]
 
 That register differs from corner to corner and between the modes, so each
-mode and corner has its own file. Times are in ps and loads in fF. ``make views`` reads every file in an
-OpenROAD session with only the kit's LEF and Liberty at that corner and the
-view's netlist and SPEF, and fails unless the file sources nothing and gives
-the same setup and hold slack at every endpoint as the block's own
-constraints in the same setting. Note that in ``shift`` mode the kit's
-clock-gate view passes no clock edge while ``scan_en`` holds its scan enable
-at 1, so OpenROAD leaves the registers behind the clock gates unclocked, and
-the shift files name the reference register that it sees.
+mode and corner has its own file. Times are in ps and loads in fF.
+
+``make views`` reads every file in an OpenROAD session with only the kit's
+LEF and Liberty at that corner and the view's netlist and SPEF, and fails
+unless the file sources nothing and gives the same setup and hold slack at
+every endpoint as the block's own constraints in the same setting. Note that
+in ``shift`` mode the kit's clock-gate view passes no clock edge while
+``scan_en`` holds its scan enable at 1, so OpenROAD leaves the registers
+behind the clock gates unclocked, and the shift files name the reference
+register that it sees.
 
 B0
 --
