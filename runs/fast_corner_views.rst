@@ -65,9 +65,9 @@ stage (``dont_use_cells`` in ``flow/settings.tcl``), and the spare XOR2 is
 now LVT. ``HAxp5`` was already barred with every ``xp`` cell. Every cell in
 the design then has exactly one view at each corner in every session, and
 each is the file that sign-off reads. The warnings still name the barred
-cells, since the libraries are read whole. The stages from global placement
-on, and the final stage, stop if the design holds one of them. Given the
-placed netlist of b7887f1, global placement stopped::
+cells, since the libraries are read whole. Global placement and the final
+stage stop if the design holds one of them. Given the scan-swapped netlist
+of b7887f1, global placement stopped::
 
     [ERROR FLW-0043] the design holds cells whose views differ between
     corners: XOR2x2_ASAP7_75t_R 162 XNOR2x2_ASAP7_75t_R 108
