@@ -1031,9 +1031,13 @@ at the port registers or on clock-pin slew beyond the limits, at each corner.
 Left to itself, the tree builder gives the SRAMs a tree of their own that
 arrives well apart from their registers, which would turn the 50 ps hold
 margin of every SRAM input into a large number of hold buffers. The SRAM
-clock pins are therefore taken off during the build and hung back one level
-ahead of their nearest register leaf. ``scan_en`` is rebuilt as a four-level
-buffer tree.
+clock pins are therefore taken off during the build and hung back on a
+buffer of their own, fed from the net two buffers above their nearest
+register leaf. That clocks the SRAMs 8 to 37 ps ahead of the registers that
+feed them at FF, which saves some 1,600 hold cells against one buffer above
+(``runs/hold_cells.rst``). The tree aims at 50 ps of clock-pin slew, 10 ps
+under the limit, because routing adds to its estimate. ``scan_en`` is
+rebuilt as a four-level buffer tree.
 
 ``fclk`` has a small tree of its own for the two pass-through stages and its
 synchronizer, 1,090 flops in two bands 250 um apart. Its only internal path is

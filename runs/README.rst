@@ -23,6 +23,9 @@ mutant survivors          d4d0199  simulation   --         --         --        
 fifth full sign-off       d59a28c  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
 A0 at four threads        b7887f1  routing      +57.8      0          +5.2         0          0     29,207        `fast_corner_views.rst`_
 RVT XOR2 and XNOR2 barred 9824cd3  routing      +87.4      0          +8.0         0          0     29,300        `fast_corner_views.rst`_
+slack check, A0           b7887f1  sign-off     +110.7     0          +3.1         --         --    --            `hold_cells.rst`_
+SRAM clock lead           6a59c90  routing      +84.0      0          +10.2        0          0     29,174        `hold_cells.rst`_
+slack check, SRAM lead    6a59c90  sign-off     +129.0     0          +5.7         --         --    --            `hold_cells.rst`_
 hand-off SDC check, A0    6a59c90  views        --         --         --           --         --    --            `view_sdc.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
@@ -47,6 +50,11 @@ cell area and the macros.
 .. _mutants.rst: mutants.rst
 .. _fast_corner_views.rst: fast_corner_views.rst
 .. _view_sdc.rst: view_sdc.rst
+.. _hold_cells.rst: hold_cells.rst
+
+The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
+on the flow's layout at four threads; both passed slack and electrical, and
+neither finished its clocks check within the command's time limit.
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.

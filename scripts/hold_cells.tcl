@@ -17,8 +17,8 @@ set failed {}
 
 # Hold cells
 # The hold repair names every cell it inserts hold<N>, delay cell or buffer.
-# A delay cell under any other name is counted too, because only the hold
-# repair may place one.
+# A delay cell under another name is counted too, since the slew repair that
+# follows the hold repair may size a buffer into one.
 set hold_cells {}
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
