@@ -54,6 +54,7 @@ include flow/route.mk
 include tests/throughput/throughput.mk
 include eco/eco.mk
 include tests/b0/b0.mk
+include flow/views.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -71,7 +72,8 @@ model:
 # so this covers A0 alone.
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views scan_final
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test throughput_test b0_bench_test
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test throughput_test b0_bench_test \
+		hold_cells_test view_sdc_test
 	tests/xcheck/run.sh
 	signoff run signoff/tcs.toml -j $(THREADS)
 

@@ -13,7 +13,7 @@ read_sdc constraints/tcs.sdc
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFF* ICG*}
+set_dont_use $dont_use_cells
 
 # The platform estimates clock wires at the average of all layers, about
 # three times the resistance of the M5 and M6 wires that the tree gets.
@@ -36,9 +36,12 @@ foreach inst [$block getInsts] {
 
 # Trees
 # Buffers only, so that every net of a tree keeps the polarity of its root.
+# The slew aim stays 10 ps under the 60 ps limit at TT, because routing adds
+# to the estimate: an fclk leaf of 52 flops aimed at 60 ps read 63.5 ps once
+# routed.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
-  -max_skew 40 -max_slew 60
+  -max_skew 40 -max_slew 50
 
 # Leaf buffers of the ungated part of a tree: those that drive register
 # clock pins and are reached from the root through buffers alone
@@ -74,11 +77,13 @@ proc ungated_leaf_buffers {root} {
 # SRAM clock pins on the register tree
 # The tree keeps every ungated leaf within its skew of the registers that
 # feed an SRAM, so the SRAM takes the leaf nearest its clock pin. It gets a
-# buffer of its own, fed from the net that feeds that leaf's parent buffer.
-# That keeps its 25 fF pin off the registers' leaf and clocks it up to one
-# level ahead of them, 0 to 45 ps at TT. Every SRAM input needs 50 ps of
-# hold, which the early edge partly covers, and the read paths gain the same
-# time, while the writes keep over 100 ps of setup slack.
+# buffer of its own, fed from the net that feeds the buffer two levels above
+# that leaf. That keeps its 25 fF pin off the registers' leaf and clocks it
+# ahead of them. Every SRAM input needs 50 ps of hold, which the early edge
+# partly covers, and the read paths gain the same time. Fed one level lower,
+# the SRAM buffer's own delay left the SRAMs only about 18 ps ahead of the
+# registers that feed them at FF, and their inputs took 2,073 hold cells,
+# while the writes had 99 ps of setup slack or more at SS.
 set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set number 0
 foreach {sram root} $srams {
@@ -99,11 +104,14 @@ foreach {sram root} $srams {
     utl::error FLW 30 "no ungated leaf of [$root getName] for [$sram getName]"
   }
 
-  set parent [[[$best findITerm A] getNet] getFirstOutput]
-  if {$parent eq "NULL"} {
-    utl::error FLW 34 "[$best getName] hangs from the root of [$root getName]"
+  set feed [[$best findITerm A] getNet]
+  for {set level 0} {$level < 2} {incr level} {
+    set parent [$feed getFirstOutput]
+    if {$parent eq "NULL"} {
+      utl::error FLW 34 "[$best getName] lies too close to the root of [$root getName]"
+    }
+    set feed [[[$parent getInst] findITerm A] getNet]
   }
-  set feed [[[$parent getInst] findITerm A] getNet]
   set buffer [odb::dbInst_create $block $sram_buffer [format clkbuf_sram_%02d $number]]
   set sram_clock [odb::dbNet_create $block [format clknet_sram_%02d $number]]
   $sram_clock setSigType CLOCK

@@ -26,6 +26,12 @@ B0 testbench              de295e4  simulation   --         --         --        
 synthesis, pair entries   9a864c8  synthesis    -125       -12,719    not timed    --         --    25,787        `throughput.rst`_
 idle gather cycles        db822f6  simulation   --         --         --           --         --    --            `throughput.rst`_
 shared-entry cases        1a1469c  simulation   --         --         --           --         --    --            `shared_entry_cases.rst`_
+A0 at four threads        b7887f1  routing      +57.8      0          +5.2         0          0     29,207        `fast_corner_views.rst`_
+RVT XOR2 and XNOR2 barred 9824cd3  routing      +87.4      0          +8.0         0          0     29,300        `fast_corner_views.rst`_
+slack check, A0           b7887f1  sign-off     +110.7     0          +3.1         --         --    --            `hold_cells.rst`_
+SRAM clock lead           6a59c90  routing      +84.0      0          +10.2        0          0     29,174        `hold_cells.rst`_
+slack check, SRAM lead    6a59c90  sign-off     +129.0     0          +5.7         --         --    --            `hold_cells.rst`_
+hand-off SDC check, A0    6a59c90  views        --         --         --           --         --    --            `view_sdc.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -49,6 +55,13 @@ cell area and the macros.
 .. _mutants.rst: mutants.rst
 .. _b0_testbench.rst: b0_testbench.rst
 .. _shared_entry_cases.rst: shared_entry_cases.rst
+.. _fast_corner_views.rst: fast_corner_views.rst
+.. _view_sdc.rst: view_sdc.rst
+.. _hold_cells.rst: hold_cells.rst
+
+The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
+on the flow's layout at four threads; both passed slack and electrical, and
+neither finished its clocks check within the command's time limit.
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.
