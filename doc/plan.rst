@@ -285,7 +285,10 @@ The second beat of a pair reads only its gather row. Its fetch word and
 execution mask are the first beat's, and so is every field of its header but
 the tag and the second-beat flag. The request register still holds the first
 beat's header when the second is built, because no other beat can come
-between them, so the second header is taken from there. The fetch-word SRAMs
+between them, so the second header is taken from there. The header register
+is clocked only in the cycle after a beat is sent (its clock gate opens on
+the sent stage's valid), so a word load or an intake write that reads or
+writes the fetch-word SRAMs while the second beat waits cannot change it. The fetch-word SRAMs
 are then read once a pair, and in a run of pairs at one beat a cycle the word
 loads get every other cycle (see Throughput of gradient streams below).
 
@@ -371,7 +374,13 @@ descriptor and its tag and marks the entry as waiting for a second tag, and
 the second beat's push adds that tag to the same entry. At the head the entry
 writes the first descriptor, then the second (the first with the thread mask
 cleared) at the second tag, and leaves once both are written or taken by
-write-back. Write-back matches its tag against both tags of every entry. An
+write-back. Write-back matches its tag against an entry's first tag only
+while the first descriptor is live (pushed and neither written nor taken),
+and against the second tag only from the second push until that descriptor
+is written or taken. A stale tag left in an entry place from an earlier pair,
+or a second tag equal to the first after the first was answered and freed,
+therefore never matches. The second tag has a clock gate of its own, so the
+second push leaves the first descriptor as it is. An
 entry waits at the head while its second tag is still to come. That only
 happens in A0 while a second beat waits for a credit or a return slot, and
 write-back goes on meanwhile, since it finds every descriptor either in the
