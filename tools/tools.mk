@@ -24,6 +24,11 @@ SYNTH_SDC := constraints/tcs.sdc
 SYNTH_RTL = $(sort $(wildcard rtl/*.sv))
 SYNTH_INPUTS = tools/synth.tcl $(SYNTH_SDC) $(SYNTH_RTL)
 
+# synthesis of other sources into another folder, as for a respin: $(call synth_job,FOLDER,FILES)
+synth_job = mkdir -p $(1)/logs; \
+	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(1) $(SYNTH_SDC) $(2) \
+		> $(1)/logs/1_synth.log 2>&1 || { tail -n 30 $(1)/logs/1_synth.log; exit 1; }
+
 $(FLOW)/1_synth.v: $(addprefix $(BUILD)/stamp/,$(addsuffix .sum,$(SYNTH_INPUTS)))
 	@mkdir -p $(FLOW)/logs
 	SYNTH_THREADS=$(SYNTH_THREADS) $(SYNTH_TOOL) tools/synth.tcl $(FLOW) $(SYNTH_SDC) $(SYNTH_RTL) \
