@@ -52,6 +52,7 @@ place: $(FLOW)/2_4_pdn.odb
 include flow/place.mk
 include flow/route.mk
 include eco/eco.mk
+include flow/eco.mk
 
 # Protocol models, outside CI
 .PHONY: model

@@ -1,0 +1,68 @@
+# B0 respin: metal-only changes on A0's routed database
+# Each change is a stage that reads the database before it, takes spare
+# gates and routes only the nets it touched. A0's synthesized netlist tells
+# the stages which pins a tie cell drove before layout copied it. The final stage and the GDS are
+# A0's own scripts, run on B0's folder.
+
+B0_FLOW := $(BUILD)/b0/flow
+B0_RTL := $(addprefix $(B0_SOURCES)/,$(SYNTH_RTL))
+ECO_PROCS := flow/eco_procs.tcl flow/route_procs.tcl
+
+B0_STAGES := $(B0_FLOW)/6_1_b0a.odb $(B0_FLOW)/6_2_b0b.odb $(B0_FLOW)/6_3_revision.odb $(B0_FLOW)/6_final.odb
+$(B0_STAGES): private THREADS := $(ROUTE_THREADS)
+$(B0_STAGES): private LOGS := $(B0_FLOW)/logs
+
+.PHONY: b0 b0_gds
+b0: $(B0_FLOW)/6_final.odb
+b0_gds: $(B0_FLOW)/6_final.gds
+
+# Changes
+$(B0_FLOW)/6_1_b0a.odb: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) flow/eco_b0a.tcl $(ECO_PROCS) $(PLACE_SDC))
+	@mkdir -p $(B0_FLOW)/logs
+	$(call route_stage,6_1_b0a,flow/eco_b0a.tcl)
+	@grep -h "^spare_gates\|^nets_touched\|^other_nets_rerouted\|^setup_slack_issue_loop_ss" $(B0_FLOW)/6_1_b0a.figures
+
+$(B0_FLOW)/6_2_b0b.odb: $(B0_FLOW)/6_1_b0a.odb $(FLOW)/1_synth.v $(call sums,$(LAYOUT_SETTINGS) flow/eco_b0b.tcl $(ECO_PROCS) $(PLACE_SDC))
+	SYNTH_NETLIST=$(FLOW)/1_synth.v $(call route_stage,6_2_b0b,flow/eco_b0b.tcl)
+	@grep -h "^spare_gates\|^nets_touched\|^other_nets_rerouted" $(B0_FLOW)/6_2_b0b.figures
+
+$(B0_FLOW)/6_3_revision.odb: $(B0_FLOW)/6_2_b0b.odb $(FLOW)/1_synth.v $(call sums,$(LAYOUT_SETTINGS) flow/eco_revision.tcl $(ECO_PROCS) $(PLACE_SDC))
+	SYNTH_NETLIST=$(FLOW)/1_synth.v $(call route_stage,6_3_revision,flow/eco_revision.tcl)
+	@grep -h "^spare_gates\|^nets_touched\|^other_nets_rerouted" $(B0_FLOW)/6_3_revision.figures
+
+# Final database, DEF, netlist and parasitics, as for A0
+$(B0_FLOW)/6_final.odb: $(B0_FLOW)/6_3_revision.odb $(call sums,$(LAYOUT_SETTINGS) flow/finish.tcl flow/route_procs.tcl $(PLACE_SDC))
+	$(call route_stage,6_finish,flow/finish.tcl)
+	@cat $(B0_FLOW)/6_final.figures
+
+$(B0_FLOW)/6_final.def $(B0_FLOW)/6_final.v $(B0_FLOW)/6_final.spef: $(B0_FLOW)/6_final.odb
+
+$(B0_FLOW)/6_final.gds: $(B0_FLOW)/6_final.def $(call sums,flow/gds.py)
+	IN=$< OUT=$@ /usr/bin/time -a -o $(B0_FLOW)/logs/times.txt -f "6_gds %e s %M kB" \
+		$(PYTHON_EXE) flow/gds.py > $(B0_FLOW)/logs/6_gds.log 2>&1 || { tail -n 5 $(B0_FLOW)/logs/6_gds.log; rm -f $@; exit 1; }
+	@tail -n 1 $(B0_FLOW)/logs/6_gds.log
+
+# Synthesis of the patched RTL
+# B0's layout is not built from it. It is the synthesized netlist that
+# sign-off compares B0's final netlist with, and its stages guide the
+# equivalence check.
+.PHONY: b0_synth
+b0_synth: $(B0_FLOW)/1_synth.v
+$(B0_FLOW)/1_synth.v: $(BUILD)/b0/sources.done $(call sums,tools/synth.tcl $(SYNTH_SDC))
+	$(call synth_job,$(B0_FLOW),$(B0_RTL))
+	@cat $(B0_FLOW)/reports/synth_vt.txt
+
+# Equivalence of B0's final netlist with the patched RTL
+.PHONY: equiv_b0
+equiv_b0: $(B0_FLOW)/equiv_final.pass
+$(B0_FLOW)/equiv_final.pass: private FLOW := $(B0_FLOW)
+$(B0_FLOW)/equiv_final.pass: private SYNTH_RTL := $(B0_RTL)
+$(B0_FLOW)/equiv_final.pass: $(B0_FLOW)/6_final.v $(B0_FLOW)/1_synth.v $(call sums,tools/equiv.yaml tools/drop_ports.py)
+	@$(call equiv_job,final,$(B0_FLOW)/6_final.v)
+	touch $@
+
+# Scan shift simulation through every chain of B0's final netlist. The
+# changes keep every chain as A0 stitched it.
+.PHONY: scan_b0
+scan_b0: $(B0_FLOW)/6_final.v
+	tests/scan/run.sh $< $(SCAN_CHAINS) $(B0_FLOW)/scan_final

@@ -1,0 +1,106 @@
+# B0b: a sticky flag in STATUS[1], set by a return to a tag with nothing outstanding
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] route_procs.tcl]
+source [file join [file dirname [info script]] eco_procs.tcl]
+
+read_corners
+read_db $stage_in
+set ::clock_tree_built 1
+read_sdc constraints/tcs.sdc
+source $rc_tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+begin_change b0b
+set block [ord::get_db_block]
+
+# Nets of the change
+set dropped [net_named u_return.ret_dropped]
+set read_status [net_named u_config.read_status]
+set tie [$block findInst u_config.u_spurious_tie]
+if {$tie eq "NULL"} {
+  utl::error FLW 80 "no tie cell u_config.u_spurious_tie"
+}
+set flag [new_net u_config.spurious_flag]
+set moved [move_pins [synthesized_tie_loads $tie] $flag]
+if {$moved == 0} {
+  utl::error FLW 81 "u_config.u_spurious_tie drives nothing"
+}
+utl::info FLW 82 "$moved loads of u_config.u_spurious_tie and its copies moved to the flag"
+
+# Flag register
+# A spare scan flop keeps its clock leaf and its place in the chain. It goes
+# near the middle of the returns' drop decode, the STATUS read decode and
+# the read path that shows the flag.
+set anchors [list [center [[driver_of $dropped] getInst]] [center [[driver_of $read_status] getInst]]]
+foreach iterm [loads_of $flag] {
+  lappend anchors [center [$iterm getInst]]
+}
+set next [new_net u_config.spurious_next]
+set flop [place_gate "flag register" flop [list $next] "" [centroid $anchors]]
+set flag_n [[$flop findITerm QN] getNet]
+place_gate "flag" inv [list $flag_n] $flag
+
+# Reset of the sclk domain
+# The register clears with the same synchronous reset as the other
+# configuration registers. Its copies are the inputs of the gates before
+# those registers that follow srst_n alone: each is found by evaluating its
+# cone with the pin held at each level, flops taken as settled.
+set reset_port srst_n
+
+set reset_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![string match u_config.* [$inst getName]] || ![[$inst getMaster] isSequential]} {
+    continue
+  }
+  set data [driver_of [[$inst findITerm D] getNet]]
+  while {$data ne "" && [regexp {^(BUF|HB)} [[[$data getInst] getMaster] getName]]} {
+    set data [driver_of [[[$data getInst] findITerm A] getNet]]
+  }
+  if {$data eq ""} {
+    continue
+  }
+  foreach iterm [[$data getInst] getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} {
+      continue
+    }
+    set asserted [logic_value $net [list $reset_port 0] 1]
+    set released [logic_value $net [list $reset_port 1] 1]
+    if {$asserted ne "" && $released ne "" && $asserted != $released} {
+      dict set reset_nets [$net getName] [list $net $asserted]
+    }
+  }
+}
+if {[dict size $reset_nets] == 0} {
+  utl::error FLW 83 "no copy of the reset found before the configuration registers"
+}
+set reset ""
+set best 1e18
+lassign [center $flop] fx fy
+dict for {name entry} $reset_nets {
+  lassign [center [[driver_of [lindex $entry 0]] getInst]] x y
+  if {hypot($x - $fx, $y - $fy) < $best} {
+    set best [expr {hypot($x - $fx, $y - $fy)}]
+    set reset $entry
+  }
+}
+lassign $reset reset_net active_high
+utl::info FLW 84 [format "%d reset copies found, %s (active %s) used" [dict size $reset_nets] \
+  [$reset_net getName] [expr {$active_high ? "high" : "low"}]]
+
+# Next state
+# The flag is set by a dropped return, kept while no STATUS read clears it,
+# and cleared by the reset: next = ~rst & (dropped | (flag & ~read_status)).
+set held [new_net u_config.spurious_held]
+place_gate "flag held" nor2 [list $flag_n $read_status] $held
+if {$active_high} {
+  set clear [new_net u_config.spurious_clear]
+  place_gate "flag set or held, inverted" nor2 [list $dropped $held] $clear
+  place_gate "flag next" nor2 [list $reset_net $clear] $next
+} else {
+  place_gate "flag next" ao22 [list $reset_net $dropped $reset_net $held] $next
+}
+
+route_change
+end_change
+save_stage
