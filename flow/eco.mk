@@ -66,3 +66,26 @@ $(B0_FLOW)/equiv_final.pass: $(B0_FLOW)/6_final.v $(B0_FLOW)/1_synth.v $(call su
 .PHONY: scan_b0
 scan_b0: $(B0_FLOW)/6_final.v
 	tests/scan/run.sh $< $(SCAN_CHAINS) $(B0_FLOW)/scan_final
+
+# XOR of B0's GDS against A0's on every layer through M1. The test must see
+# it fail on copies of B0's GDS with one cell moved by a site, with one M1
+# rail moved, and without the LVT layer.
+.PHONY: xor_b0 xor_test
+xor_b0: $(B0_FLOW)/xor.txt
+$(B0_FLOW)/xor.txt: $(FLOW)/6_final.gds $(B0_FLOW)/6_final.gds $(call sums,scripts/xor_gds.py)
+	$(PYTHON_EXE) scripts/xor_gds.py $(FLOW)/6_final.gds $(B0_FLOW)/6_final.gds $@.new > $(B0_FLOW)/logs/xor.log 2>&1 \
+		|| { grep "FAIL" $(B0_FLOW)/logs/xor.log; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	@tail -n 1 $@
+
+xor_test: $(FLOW)/6_final.gds $(B0_FLOW)/6_final.gds
+	@mkdir -p $(B0_FLOW)/xor_test
+	@for fault in moved m1 no_layer; do \
+		$(PYTHON_EXE) tests/xor/bad_gds.py $(B0_FLOW)/6_final.gds $(B0_FLOW)/xor_test/$$fault.gds $$fault || exit 1; \
+		if $(PYTHON_EXE) scripts/xor_gds.py $(FLOW)/6_final.gds $(B0_FLOW)/xor_test/$$fault.gds \
+			$(B0_FLOW)/xor_test/$$fault.txt > $(B0_FLOW)/xor_test/$$fault.log 2>&1; then \
+			echo "the XOR passed the copy with the fault $$fault"; exit 1; \
+		fi; \
+		grep -m 3 "^FAIL" $(B0_FLOW)/xor_test/$$fault.log; \
+		echo "the XOR fails on the fault $$fault, as it must"; \
+	done
