@@ -89,3 +89,11 @@ xor_test: $(FLOW)/6_final.gds $(B0_FLOW)/6_final.gds
 		grep -m 3 "^FAIL" $(B0_FLOW)/xor_test/$$fault.log; \
 		echo "the XOR fails on the fault $$fault, as it must"; \
 	done
+
+# Spare cells that each change took, and those left with their reach. The
+# summary is committed in runs/.
+.PHONY: spares_b0
+spares_b0: $(B0_FLOW)/spares.txt
+$(B0_FLOW)/spares.txt: $(FLOW)/6_final.def $(B0_FLOW)/6_final.odb $(call sums,scripts/spare_list.py)
+	COMMIT=$$(git rev-parse --short HEAD) $(PYTHON_EXE) scripts/spare_list.py $(FLOW)/6_final.def b0a=$(B0_FLOW)/6_1_b0a.def \
+		b0b=$(B0_FLOW)/6_2_b0b.def revision=$(B0_FLOW)/6_3_revision.def $@ runs/b0_spares.txt
