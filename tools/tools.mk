@@ -42,6 +42,8 @@ $(FLOW)/1_synth.sdc: $(FLOW)/1_synth.v
 # equivalence of a netlist with the RTL: $(call equiv_job,NAME,NETLIST)
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level below. scan_out is taken off both sides, since the RTL ties it low.
+# EQUIV_RENAMES (NET=REGISTER ...) gives the flop on each D net its register's name from synthesis in the
+# checker's copy, for registers that a metal change builds from spare flops.
 EQUIV_THREADS ?= 4
 comma := ,
 EQUIV_LIBS = $(subst ' ','$(comma) ',$(patsubst %,'%',$(SS_CELL_LIBS) $(SRAM_LIBS)))
@@ -52,6 +54,7 @@ equiv_job = set -e; \
 		--findings $$work/in/ref.findings -o $$work/in/ref.v $(SYNTH_RTL) > $$work/ref.log 2>&1 \
 		|| { tail -n 20 $$work/ref.log; exit 1; }; \
 	python3 tools/drop_ports.py $(2) $$work/in/tcs.v tcs scan_out; \
+	$(if $(EQUIV_RENAMES),python3 tools/rename_register.py $$work/in/tcs.v $(FLOW)/1_synth.v $(EQUIV_RENAMES);) \
 	cp -r $(FLOW)/1_synth_stages $$work/in/stages; \
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBS)|" \
 		-e "s|@THREADS@|$(EQUIV_THREADS)|" tools/equiv.yaml > $$work/job.yaml; \
