@@ -53,11 +53,15 @@ $(B0_FLOW)/1_synth.v: $(BUILD)/b0/sources.done $(call sums,tools/synth.tcl $(SYN
 	@cat $(B0_FLOW)/reports/synth_vt.txt
 
 # Equivalence of B0's final netlist with the patched RTL
+# The flag register of B0b is a spare flop, which the check pairs with
+# u_config.spurious_q of the patched RTL by the name that synthesis gave it.
 .PHONY: equiv_b0
 equiv_b0: $(B0_FLOW)/equiv_final.pass
 $(B0_FLOW)/equiv_final.pass: private FLOW := $(B0_FLOW)
 $(B0_FLOW)/equiv_final.pass: private SYNTH_RTL := $(B0_RTL)
-$(B0_FLOW)/equiv_final.pass: $(B0_FLOW)/6_final.v $(B0_FLOW)/1_synth.v $(call sums,tools/equiv.yaml tools/drop_ports.py)
+$(B0_FLOW)/equiv_final.pass: private EQUIV_RENAMES := u_config.spurious_next=u_config.spurious_q
+$(B0_FLOW)/equiv_final.pass: $(B0_FLOW)/6_final.v $(B0_FLOW)/1_synth.v \
+	$(call sums,tools/equiv.yaml tools/drop_ports.py tools/rename_register.py)
 	@$(call equiv_job,final,$(B0_FLOW)/6_final.v)
 	touch $@
 
