@@ -21,6 +21,8 @@ fourth full sign-off      0b15751  sign-off     +122.8     0          +7.3      
 throughput trace          4daffd8  simulation   --         --         --           --         --    --            `throughput.rst`_
 mutant survivors          d4d0199  simulation   --         --         --           --         --    --            `mutants.rst`_
 fifth full sign-off       d59a28c  sign-off     +122.8     0          +7.3         0          0     28,906        `signoff_a0_third.rst`_
+B0 metal changes          ee9a3b8  routing      -64.3      -2,858.6   +5.2         --         0     --            `b0_eco.rst`_
+B0 partial sign-off       ee9a3b8  sign-off     -41.0      -816.3     +3.1         --         --    --            `b0_eco.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -42,6 +44,11 @@ cell area and the macros.
 .. _signoff_a0_third.rst: signoff_a0_third.rst
 .. _throughput.rst: throughput.rst
 .. _mutants.rst: mutants.rst
+.. _b0_eco.rst: b0_eco.rst
+
+The B0 rows are on A0 as rebuilt at commit 62e3f1d, with its cells and
+macros unchanged, so they give no area. The partial sign-off ran the frozen,
+equivalence, slack and electrical checks alone.
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.
