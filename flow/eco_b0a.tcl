@@ -140,7 +140,7 @@ set decode [place_gate "fewer than two" ao22 $halves $short [gate_target $halves
 # The decode arrives about 200 ps after the pair check, so the AND goes a
 # third of the way from the check's loads toward the counters, and the INV
 # beside it: that shortens the decode's wire by more than it lengthens the
-# pair's. On A0 as built at commit 62e3f1d this gave -64 ps of setup slack against
+# pair's. On A0 as built at commit b7887f1 this gave -64 ps of setup slack against
 # -100 beside the loads and -66 halfway.
 lassign [gate_target [list $pair_ok] $pair_ok_new] load_x load_y
 lassign [center $decode] decode_x decode_y

@@ -46,7 +46,7 @@ cell area and the macros.
 .. _mutants.rst: mutants.rst
 .. _b0_eco.rst: b0_eco.rst
 
-The B0 rows are on A0 as rebuilt at commit 62e3f1d, with its cells and
+The B0 rows are on A0 as rebuilt at commit b7887f1, with its cells and
 macros unchanged, so they give no area. The partial sign-off ran the frozen,
 equivalence, slack and electrical checks alone.
 

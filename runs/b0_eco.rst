@@ -1,10 +1,9 @@
 B0 on A0's routed database
 ==========================
 
-A0 was rebuilt at commit 62e3f1d (the RTL and layout scripts of commit
-b7887f1, with the B0 hooks) with ``make THREADS=4 final gds``, and ``make b0``
-then ran the three change stages and A0's finish stage on it at commit
-ee9a3b8. Each stage took 20 to 25 s. The figures below are the flow's own
+A0 was rebuilt at commit b7887f1, the RTL with the B0 hooks, with
+``make THREADS=4 final gds``. Its inputs are the same at commit ee9a3b8, where
+``make b0`` ran the three change stages and A0's finish stage on it. Each stage took 20 to 25 s. The figures below are the flow's own
 timing after extraction, unless a line says sign-off.
 
 Note that this A0 is not the layout of the A0 sign-off runs. The hooks
@@ -80,6 +79,10 @@ Checks
     the XOR fails on the fault moved, as it must
     the XOR fails on the fault m1, as it must
     the XOR fails on the fault no_layer, as it must
+
+Each stage counts its spare cells and stops above 30. With the limit set to
+10 for a trial, B0a stopped with ``[ERROR FLW-0066] b0a takes 14 spare gates,
+over 10`` and wrote no database.
 
 The equivalence check needed the spare flop renamed, in the checker's copy,
 to ``u_config.spurious_q$_SDFF_PP0_``. Without it the check ended with no
