@@ -1,9 +1,6 @@
 # Procedures shared by the B0 change stages
 
-# Each stage opens a change with begin_change, takes spare gates with
-# place_gate, routes with route_change and writes its figures with
-# end_change. Spare gates are only rewired: no cell is added, moved or
-# resized.
+# Spare gates that one change may take
 set eco_gate_limit 30
 
 # Spare gates that can serve each function, with the pins that take each of
