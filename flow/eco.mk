@@ -1,8 +1,4 @@
 # B0 respin: metal-only changes on A0's routed database
-# Each change is a stage that reads the database before it, takes spare
-# gates and routes only the nets it touched. A0's synthesized netlist tells
-# the stages which pins a tie cell drove before layout copied it. The final stage and the GDS are
-# A0's own scripts, run on B0's folder.
 
 B0_FLOW := $(BUILD)/b0/flow
 B0_RTL := $(addprefix $(B0_SOURCES)/,$(SYNTH_RTL))
@@ -17,6 +13,9 @@ b0: $(B0_FLOW)/6_final.odb
 b0_gds: $(B0_FLOW)/6_final.gds
 
 # Changes
+# Each change reads the database before it, takes spare gates and routes only
+# the nets it touched. A0's synthesized netlist tells B0b and the revision
+# which pins a tie cell drove before layout gave some of them copies.
 $(B0_FLOW)/6_1_b0a.odb: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) flow/eco_b0a.tcl $(ECO_PROCS) $(PLACE_SDC))
 	@mkdir -p $(B0_FLOW)/logs
 	$(call route_stage,6_1_b0a,flow/eco_b0a.tcl)
@@ -30,7 +29,7 @@ $(B0_FLOW)/6_3_revision.odb: $(B0_FLOW)/6_2_b0b.odb $(FLOW)/1_synth.v $(call sum
 	SYNTH_NETLIST=$(FLOW)/1_synth.v $(call route_stage,6_3_revision,flow/eco_revision.tcl)
 	@grep -h "^spare_gates\|^nets_touched\|^other_nets_rerouted" $(B0_FLOW)/6_3_revision.figures
 
-# Final database, DEF, netlist and parasitics, as for A0
+# Final database, DEF, netlist, parasitics and GDS, by A0's own scripts
 $(B0_FLOW)/6_final.odb: $(B0_FLOW)/6_3_revision.odb $(call sums,$(LAYOUT_SETTINGS) flow/finish.tcl flow/route_procs.tcl $(PLACE_SDC))
 	$(call route_stage,6_finish,flow/finish.tcl)
 	@cat $(B0_FLOW)/6_final.figures
