@@ -55,6 +55,7 @@ include tests/throughput/throughput.mk
 include eco/eco.mk
 include tests/b0/b0.mk
 include flow/views.mk
+include flow/eco.mk
 
 # Protocol models, outside CI
 .PHONY: model

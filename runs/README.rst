@@ -32,6 +32,8 @@ slack check, A0           b7887f1  sign-off     +110.7     0          +3.1      
 SRAM clock lead           6a59c90  routing      +84.0      0          +10.2        0          0     29,174        `hold_cells.rst`_
 slack check, SRAM lead    6a59c90  sign-off     +129.0     0          +5.7         --         --    --            `hold_cells.rst`_
 hand-off SDC check, A0    6a59c90  views        --         --         --           --         --    --            `view_sdc.rst`_
+B0 metal changes          ee9a3b8  routing      -64.3      -2,858.6   +5.2         --         0     --            `b0_eco.rst`_
+B0 partial sign-off       ee9a3b8  sign-off     -41.0      -816.3     +3.1         --         --    --            `b0_eco.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -62,6 +64,11 @@ cell area and the macros.
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
 neither finished its clocks check within the command's time limit.
+.. _b0_eco.rst: b0_eco.rst
+
+The B0 rows are on A0 as rebuilt at commit b7887f1, with its cells and
+macros unchanged, so they give no area. The partial sign-off ran the frozen,
+equivalence, slack and electrical checks alone.
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
 sign-off command's record option.
