@@ -68,15 +68,22 @@ model:
 	fi
 
 # Sign-off
-# The whole A0 flow to GDS and the hand-off views, with the project's own
-# checks and their tests on bad inputs, then the command. B0 has no flow yet,
-# so this covers A0 alone.
+# Both revisions to GDS, A0 by the flow and B0 by its metal-only stages on
+# A0's routed database, with the hand-off views, the project's own checks and
+# their tests on bad inputs, then the command on each revision. B0's run goes
+# ahead even when A0's fails, so that one pass shows both.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
-signoff: place check_placed final gds equiv_final views scan_final
+signoff: place check_placed final gds equiv_final views_a0 scan_final \
+		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 views_b0
 	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test throughput_test b0_bench_test \
-		hold_cells_test view_sdc_test
+		hold_cells_test view_sdc_test xor_test b0_bench
 	tests/xcheck/run.sh
-	signoff run signoff/tcs.toml -j $(THREADS)
+	status=0; \
+	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/tcs_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	exit $$status
 
 .PHONY: clean
 clean:

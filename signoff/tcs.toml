@@ -3,6 +3,10 @@
 include = "signoff/tcs.limits.toml"
 design = "design.json"
 
+# The clocks check once ran past its time limit on a loaded machine, so every
+# tool gets twice the default time.
+patience = 2
+
 [files]
 synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"

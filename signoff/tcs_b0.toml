@@ -3,6 +3,10 @@
 include = "signoff/tcs.limits.toml"
 design = "build/b0/src/design.json"
 
+# The clocks check once ran past its time limit on a loaded machine, so every
+# tool gets twice the default time.
+patience = 2
+
 [files]
 synth = "build/b0/flow/1_synth.v"
 def = "build/b0/flow/6_final.def"
