@@ -7,8 +7,13 @@ case that fails, and the plan was fixed before the RTL started. Rows DR-1 to
 DR-10 come from the first review of the plan, and rows R2-1 to R2-4 from a
 second review of the fixed plan. Rows C-1 to C-6 record the changes to the
 architecture that were made while the RTL and the layout were built, each
-with the case that drove it. Plan of tcs describes the block with these
-changes in.
+with the case that drove it. Rows R3-1 to R3-7 come from a third review, which
+read the landed records of A0 (the throughput record, the testbench, the
+sign-off records and the run notes) rather than the plan. The fix of R3-2
+changed the issue rule and the descriptor path, so it went through a review of
+its own from the specification and the plan alone, which gave rows R3-2a to
+R3-2d. Row C-7 records the change of B0a's build after its first trial. Plan
+of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
@@ -285,6 +290,166 @@ outline (partial sign-off: bench, coverage, mutants and gatesim).
        The M8 and M9 straps then went to a 10.8 um pitch (commit b8b153b):
        1.65% in the second run, and 1.63% (VDD) and 1.71% (VSS) in the
        third, on the frozen outline (commit 4daffd8)
+   * - R3-1
+     - The sustained runs took the worst of three 1,500-cycle windows and
+       counted request beats from the first to the last. At the gather
+       SRAMs' bound the backlog of gathered rows at a window's edges moves
+       the figure by about 0.05 cycles per fetch. Plain stream, seed 1,
+       random latencies: 748 reads, 748 writes, no idle cycle, figure 16.01.
+     - serious
+     - The runs count the gather group's work seen at the ports: figure =
+       bound x cycles / (writes + reads), exact at the window edges except
+       for the two answer places, over windows of 440 x bound cycles, so the
+       error stays under half the printed 0.01 (Plan of tcs, Verification,
+       Sustained runs). Idle gather cycles are printed beside each figure.
+     - ``+test=workload`` and ``+test=gradient``; ``make throughput_test``
+       (an RTL copy that wastes one gather cycle in 500)
+     - old and new figures side by side at the RTL of b7887f1 (throughput
+       record): plain 15.95 to 16.03 before, 16.00 in every window after.
+       ``throughput_test`` reads 16.03 on the bad copy and fails the bound,
+       as it must (commit 16ea18e)
+   * - R3-2
+     - Gradient stream, seed 1, latency 14: 9 idle gather cycles (32.15 on
+       the old count). Over seeds 1 to 6, 63 idle cycles, each a pair waiting
+       for two free descriptor-queue places with no register-file answer
+       waiting. The second beat's fetch-word read blocked the word loads, the
+       answers stopped, and issue ran pairs at a beat a cycle into a queue
+       that drained every other cycle.
+     - serious
+     - The second beat of a pair reads no fetch word and takes the first
+       beat's header from the request register with its own tag, and a
+       pair's two descriptors share one queue entry. The pair still asks two
+       free places, so R2-1 holds. About 150 um2 of cells (commits 4a12b15,
+       9a864c8, db822f6).
+     - ``+test=gradient`` and ``+test=workload`` by idle gather cycles, seeds
+       1 to 6, three latency conditions; ``+test=pairs`` and ``+test=burst``
+     - 0 idle cycles in all 36 windows at commit db822f6 (throughput
+       record); the bench reads 16.00 and 32.00 and both goals pass at
+       commit c9a3a96
+   * - R3-2a
+     - An entry place once held pair A (tags 10 and 11) and now holds pair
+       B's first beat while B's second beat waits for a credit; tag 11 comes
+       back for a plain beat and matches the stale second tag. Or the first
+       tag of a pair is answered and freed and the waiting second beat takes
+       the same tag, so the completion matches both.
+     - serious
+     - Write-back matches the first tag only while the first descriptor is
+       live and the second only from the second push until that descriptor
+       is written or taken, as the RTL of commit 9a864c8 does (plan text
+       made exact)
+     - ``+test=pairs`` cases ``stale_second_tag`` and ``pair_on_one_tag``;
+       the pipeline model
+     - both pass in A0 and B0 (commit 1a1469c). RTL copies with the second
+       tag matched without its live bit, while the entry is in use, or by
+       the waiting entry, and with the first tag matched without its live
+       bit, each fail (shared-entry record). A completion taken from the
+       queue that leaves its live bit set is caught by no case (open)
+   * - R3-2b
+     - While the second beat waits for a credit, a word load reads the
+       fetch-word SRAMs. If the request register loaded on the "may leave"
+       condition, the second header would take another word's fields.
+     - minor
+     - The header register loads only in the cycle after a sent beat (its
+       clock gate opens on the sent stage's valid), as built
+     - ``+test=pairs`` case ``second_header_under_loads``, and the bench's
+       check of every header field
+     - passes (commit 1a1469c); RTL copies that take the second header from
+       the fetch-word SRAM output fail it
+   * - R3-2c
+     - If the second push opened the entry's own clock gate, the
+       descriptor would be rewritten with an empty thread mask and the
+       coordinate beat's data never written.
+     - minor
+     - The second tag has its own clock gate per entry, as built. The area
+       was costed from synthesis: +143.9 um2 at commit 9a864c8
+     - ``+test=burst`` (pairs taken from the queue) and ``+test=pairs``;
+       the routed utilization
+     - passes (commit 1a1469c); 48.25% routed on the frozen outline (layout
+       of commit ab1711d)
+   * - R3-2d
+     - The plan did not say that the change moves A0 after RTL freeze, kept
+       the old figures in Not yet done and the bench table, and did not
+       bring the pipeline model up to the shared entry.
+     - minor
+     - The plan and the README say what changed after freeze and why, the
+       figures come from the new runs, and the pipeline model takes the
+       shared entry
+     - A0 rebuilt and signed off again; ``make model``
+     - see the Runs table below
+   * - R3-3
+     - The reference model took a beat of kind 01 outside a clause as a
+       configuration read while the RTL ignored it, and no run sent one.
+     - minor
+     - Interface of tcs keeps the rule that such a beat is taken and
+       ignored, and says it gives no response; the model follows it
+     - ``+test=config`` sends three such beats between clauses in
+       mid-traffic, each naming a register, with reads behind them
+     - passes on the RTL (commit 28166c6); fails against the old model and
+       against an RTL copy that takes the beat as a read
+   * - R3-4
+     - The flow's FF corner read two Liberty versions of the SIMPLE RVT
+       cells (STA-1122 warnings), so hold repair at FF might time cells
+       against the wrong view.
+     - minor
+     - Partly wrong: no stage loads two files. The kit's FF file of the
+       SIMPLE RVT cells is a newer release whose XOR2, XNOR2 and HAxp5 carry
+       an extra group that the SS and TT files lack, and a session with both
+       corners drops it at FF. Those cells are kept out of synthesis and
+       every layout stage, and the spare XOR2 is LVT, so each cell is timed
+       from the view that sign-off reads (commits 0e22b8d, 9824cd3)
+     - Global placement and the final stage stop on such a cell; FF hold
+       with both corners and with FF alone
+     - FF hold 5.219 ps both ways at commit b7887f1, so no delay cell had
+       been placed against the wrong view (fast-corner record)
+   * - R3-5
+     - The routed layout carried 8,325 delay cells among 60,100 instances.
+     - minor
+     - A breakdown by endpoint class at FF (``make hold_cells``). The SRAM
+       clock buffers hung too close to the register leaves, so the SRAMs
+       were clocked only 0 to 16 ps ahead; fed one level higher they lead by
+       8 to 37 ps. Input-port and pass-through cells stay: the port
+       registers sit at the mean arrival as the budgets assume, and derates,
+       uncertainty and hold time leave each input about 30 ps short
+     - ``make hold_cells`` and its bad input; ``signoff run`` slack and
+       clocks
+     - SRAM-input cells 2,073 to 468, delay cells 8,371 to 7,218 (commit
+       6a59c90, hold-cell record); 6,422 delay cells in the layout of commit
+       ab1711d
+   * - R3-6
+     - The ID register's B0 revision was unspecified, and the revision came
+       from a parameter that synthesis folds into the read logic.
+     - minor
+     - ID[15:8] reads 0xB0 in B0 (Interface of tcs, Revision B0). Each
+       revision bit comes from a tie cell of its own (commit b7887f1), and B0
+       drives bit 4 from a spare inverter whose input stays tied low
+     - ``+test=config`` reads ID in both revisions; B0's equivalence check
+       and XOR through M1
+     - see the Runs table below
+   * - R3-7
+     - The hand-off SDC sourced the sign-off command's helper from its
+       installed path, so a chip team without the command could not read it.
+     - serious
+     - The views carry an SDC per mode and corner written from the routed
+       netlist, with the port delays in the reference-pin form and nothing
+       sourced; a check reads each one in a plain session and compares every
+       endpoint's slack with the flow SDC's (commit 01374e3)
+     - ``make views`` and ``make view_sdc_test``
+     - all six A0 files give the flow SDC's slack at every endpoint, and the
+       test fails on the flow SDC and on a copy with one input delay moved by
+       1 ps (hand-off SDC record)
+   * - C-7
+     - B0a's first trial decoded two or more credits and return slots from
+       the counter bits on spare gates 10 to 20 um apart, about 110 um from
+       the pair check: the issue loop read -64 ps at SS in the flow and
+       -41 ps at sign-off.
+     - serious
+     - B0 registers both flags from the counters' next values in two spare
+       scan flops beside the counters, and a NOR2 beside the pair check
+       takes the place of the one-credit, one-slot input. A0 places four
+       copies of each spare gate beside each counter and a cluster beside
+       the pair check's driver (commits aac30d8, 967e3d3)
+     - B0's ``signoff run`` slack, and the B0 testbench
+     - see the Runs table below
 
 Runs
 ----
