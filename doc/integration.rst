@@ -194,14 +194,37 @@ register that it sees.
 B0
 --
 
-B0 has the outline, pins, LEF and every layer through M1 of A0, so it drops
-into the same place. Its GDS above M1, netlist, SPEF and Liberty differ. It
-behaves differently in two ways. The first beat of a gradient pair waits for
-two texture credits and two return slots, so the two beats of a pair are
-never split by a stall, which the next stepping of the texture unit needs.
-STATUS[1] is set by a return whose tag has nothing outstanding, and a read of
-STATUS clears it. In A0 that bit reads zero. The smallest credit count is 2
-in both revisions.
+B0 is A0 with three changes made in metal only, for the texture unit's next
+stepping. A0 ships with the current texture unit, so both are delivered.
 
-Neither revision is signed off yet. The run records in ``runs/`` say what has
-been run and what has passed.
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - A0
+     - B0
+   * - first beat of a gradient pair
+     - needs one texture credit and one free return slot
+     - needs two of each, so the pair's two beats leave in consecutive
+       cycles and are never split by a stall
+   * - STATUS[1]
+     - reads zero
+     - sticky spurious-return flag, set by a return whose tag has nothing
+       outstanding and cleared by a read of STATUS
+   * - ID[15:8]
+     - 0xA0
+     - 0xB0
+
+Interface of tcs, section Revision B0, gives the exact timing of the flag
+against a read and after a reset. Software tells the revisions apart by
+ID[15:8]. The smallest credit count is 2 in both revisions, which B0 needs.
+
+What stays: the outline, the pins and their order, the cells and their
+places, every layer through M1, the clock trees, the power grid, the scan
+chains and their order (the flop that holds B0's flag was a spare flop in a
+chain already), and the ports' timing budgets. What differs: the wiring above
+M1 on the nets that the changes touch and a few of their neighbours, and so
+the GDS, the netlist, the SPEF and the timing views. The views of each
+revision are in its own folder, ``build/views/a0`` and ``build/views/b0``,
+and must not be mixed. B0's folder also holds ``spares.txt``, the spare cells
+that each change used and those left.
