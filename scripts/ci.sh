@@ -24,8 +24,9 @@ step() {
     fi
 }
 
-# function checks on the RTL
+# function checks on the RTL of both revisions
 step function signoff run signoff/tcs.toml --only lock,design,bench,mutants,coverage -j 4 --out "$build/signoff/ci_function"
+step b0_function bash -c "make BUILD='$build' b0_sources && signoff run signoff/tcs_b0.toml --only lock,design,bench -j 4 --out '$build/signoff/ci_b0_function'"
 step fourstate tests/xcheck/run.sh
 step fourstate_test make BUILD="$build" xcheck_test
 
