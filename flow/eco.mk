@@ -19,7 +19,7 @@ b0_gds: $(B0_FLOW)/6_final.gds
 $(B0_FLOW)/6_1_b0a.odb: $(FLOW)/6_final.odb $(call sums,$(LAYOUT_SETTINGS) flow/eco_b0a.tcl $(ECO_PROCS) $(PLACE_SDC))
 	@mkdir -p $(B0_FLOW)/logs
 	$(call route_stage,6_1_b0a,flow/eco_b0a.tcl)
-	@grep -h "^spare_gates\|^nets_touched\|^other_nets_rerouted\|^setup_slack_issue_loop_ss" $(B0_FLOW)/6_1_b0a.figures
+	@grep -h "^spare_gates\|^nets_touched\|^other_nets_rerouted\|^setup_slack_issue_loop_ss\|_flags_" $(B0_FLOW)/6_1_b0a.figures
 
 $(B0_FLOW)/6_2_b0b.odb: $(B0_FLOW)/6_1_b0a.odb $(FLOW)/1_synth.v $(call sums,$(LAYOUT_SETTINGS) flow/eco_b0b.tcl $(ECO_PROCS) $(PLACE_SDC))
 	SYNTH_NETLIST=$(FLOW)/1_synth.v $(call route_stage,6_2_b0b,flow/eco_b0b.tcl)
@@ -52,13 +52,15 @@ $(B0_FLOW)/1_synth.v: $(BUILD)/b0/sources.done $(call sums,tools/synth.tcl $(SYN
 	@cat $(B0_FLOW)/reports/synth_vt.txt
 
 # Equivalence of B0's final netlist with the patched RTL
-# The flag register of B0b is a spare flop, which the check pairs with
-# u_config.spurious_q of the patched RTL by the name that synthesis gave it.
+# The two flag registers of B0a and the flag register of B0b are spare flops,
+# which the check pairs with the registers of the patched RTL by the names
+# that synthesis gave those registers.
 .PHONY: equiv_b0
 equiv_b0: $(B0_FLOW)/equiv_final.pass
 $(B0_FLOW)/equiv_final.pass: private FLOW := $(B0_FLOW)
 $(B0_FLOW)/equiv_final.pass: private SYNTH_RTL := $(B0_RTL)
-$(B0_FLOW)/equiv_final.pass: private EQUIV_RENAMES := u_config.spurious_next=u_config.spurious_q
+$(B0_FLOW)/equiv_final.pass: private EQUIV_RENAMES := u_issue.credit_two_next=u_issue.credit_two_q \
+	u_issue.tag_two_next=u_issue.tag_two_q u_config.spurious_next=u_config.spurious_q
 $(B0_FLOW)/equiv_final.pass: $(B0_FLOW)/6_final.v $(B0_FLOW)/1_synth.v \
 	$(call sums,tools/equiv.yaml tools/drop_ports.py tools/rename_register.py)
 	@$(call equiv_job,final,$(B0_FLOW)/6_final.v)

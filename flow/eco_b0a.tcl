@@ -13,22 +13,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 begin_change b0a
 set block [ord::get_db_block]
 
-# Counter bits
-# The registers have QN alone, so a count of two or more is a NAND of the
-# QN of every bit but the lowest.
-proc count_bits {counter bits} {
+# Counters' next values
+# The D pin of each counter register takes send ? taken : kept, reset
+# included, so bits 1 and up of the D nets say whether the next count is two
+# or more. The registers' centre is where the spare stage put the counter's
+# own cluster.
+proc next_bits {counter bits} {
   set found [dict create]
+  set points {}
   foreach inst [$::eco_block getInsts] {
     if {[regexp "^u_issue\\.${counter}\\\\?\\\[(\\d+)\\\\?\\\]" [$inst getName] -> bit]
         && [[$inst getMaster] isSequential]} {
       if {[dict exists $found $bit]} {
         utl::error FLW 70 "two registers for $counter bit $bit"
       }
-      set output [$inst findITerm QN]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} {
-        utl::error FLW 71 "[$inst getName] drives no QN"
+      set data [$inst findITerm D]
+      if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+        utl::error FLW 71 "[$inst getName] has no D net"
       }
-      dict set found $bit [$output getNet]
+      dict set found $bit [$data getNet]
+      lappend points [center $inst]
     }
   }
   set nets {}
@@ -39,17 +43,64 @@ proc count_bits {counter bits} {
     lappend nets [dict get $found $bit]
   }
   utl::info FLW 73 "$counter: [dict size $found] bits found"
-  return $nets
+  return [list $nets [centroid $points]]
 }
-set credit_low [count_bits credit_q {1 2 3 4 5 6}]
-set tag_low [count_bits tag_count_q {1 2 3 4 5 6 7 8}]
+lassign [next_bits credit_q {1 2 3 4 5 6}] credit_bits credit_point
+lassign [next_bits tag_count_q {1 2 3 4 5 6 7 8}] tag_bits tag_point
+
+# Two or more, registered
+# A NOR2 per two bits, a NAND2 per two NORs or an INV on a NOR left alone,
+# and an AO22 wired as an OR, all from the cluster beside the counter, into
+# the cluster's spare flop. The flop holds the flag itself and its QN the
+# complement, as the register of synthesis does.
+proc two_or_more {name bits point} {
+  set nones {}
+  foreach {low high} $bits {
+    set net [new_net u_issue.${name}_none_[llength $nones]]
+    place_gate "$name bits" nor2 [list $low $high] $net $point
+    lappend nones $net
+  }
+  set somes {}
+  foreach {low high} $nones {
+    set net [new_net u_issue.${name}_some_[llength $somes]]
+    if {$high eq ""} {
+      place_gate "$name bits set" inv [list $low] $net $point
+    } else {
+      place_gate "$name bits set" nand2 [list $low $high] $net $point
+    }
+    lappend somes $net
+  }
+  if {[llength $somes] != 2} {
+    utl::error FLW 79 "$name: [llength $somes] partial ORs, not two"
+  }
+  set next [new_net u_issue.${name}_two_next]
+  place_gate "$name two or more" or2 $somes $next $point
+  set flop [place_gate "$name register" flop [list $next] "" $point]
+
+  # The decode is checked on every value of the bits, so that the flop
+  # cannot hold the complement or a wrong count.
+  set count [llength $bits]
+  for {set value 0} {$value < (1 << $count)} {incr value} {
+    set values [dict create]
+    for {set bit 0} {$bit < $count} {incr bit} {
+      dict set values [[lindex $bits $bit] getName] [expr {($value >> $bit) & 1}]
+    }
+    set got [logic_value $next $values 0 8]
+    if {$got ne [expr {$value != 0}]} {
+      utl::error FLW 85 "$name: the flop's D reads '$got' for bits 1 and up of $value"
+    }
+  }
+  utl::info FLW 86 "$name: the decode gives two or more on all [expr {1 << $count}] values of its bits"
+  return $flop
+}
+set credit_two [two_or_more credit $credit_bits $credit_point]
+set tag_two [two_or_more tag $tag_bits $tag_point]
 
 # Pair check
 # A0's check ANDs the pair's gather and queue checks with one credit and one
-# return slot, an input that credit_some_q and tag_some_q alone drive. B0a
-# wants two of each in its place. That input goes over to another input of
-# the same AND, which drops it, and a new AND after the check takes the
-# two-of-each decode, placed below.
+# return slot, an input that credit_some_q and tag_some_q alone drive. That
+# input, and not its net, which the single-beat check may share, moves to an
+# AND of the two flags beside the check.
 proc registers_named {pattern} {
   set found {}
   foreach inst [$::eco_block getInsts] {
@@ -73,7 +124,6 @@ if {![regexp {^[A-Za-z0-9_*() ]+$} $function]} {
   utl::error FLW 77 "[$check getName] computes $function, not an AND"
 }
 set one_each ""
-set others {}
 foreach iterm [$check getITerms] {
   if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
     continue
@@ -84,70 +134,52 @@ foreach iterm [$check getITerms] {
       lappend table [logic_value [$iterm getNet] [list $credit_some $credit $tag_some $tag] 0 8]
     }
   }
-  if {$table eq {0 0 0 1} && $one_each eq ""} {
+  if {$table eq {0 0 0 1}} {
     set one_each $iterm
-  } else {
-    lappend others $iterm
+    break
   }
 }
-if {$one_each eq "" || $others eq {}} {
+if {$one_each eq ""} {
   utl::error FLW 76 "no input of [$check getName] is the AND of $credit_some and $tag_some alone"
 }
-set kept [[lindex $others 0] getNet]
-utl::info FLW 74 "[$check getName]/[[$one_each getMTerm] getName] moves from the AND of\
-  $credit_some and $tag_some to [$kept getName]"
+
+# Each flop drives the 120 um to the check through a spare INVx1 beside it.
+# Driven by the flop's QN alone, the wire had a 300 ps slew and the worst
+# path through it 29 ps less slack. A second INV halfway made that path
+# 110 ps worse than this.
+set two_each [new_net u_issue.pair_two_each]
+set flags {}
+foreach flop [list $credit_two $tag_two] name {credit tag} {
+  set net [new_net u_issue.${name}_two]
+  place_gate "$name flag driver" inv [list [[$flop findITerm QN] getNet]] $net [center $flop]
+  lappend flags $net
+}
+place_gate "two of each" and2 $flags $two_each [center $check]
+utl::info FLW 74 "[$check getName]/[[$one_each getMTerm] getName] moves from [[$one_each getNet] getName],\
+  the AND of $credit_some and $tag_some, to [$two_each getName]"
 touch [$one_each getNet]
 $one_each disconnect
-$one_each connect $kept
-touch $kept
-
-set pair_ok_new [new_net u_issue.pair_ok_b0]
-set moved [move_loads $pair_ok $pair_ok_new]
-utl::info FLW 78 "$moved loads of u_issue.pair_ok moved"
-set two_free [new_net u_issue.pair_two_free]
-
-# Counts of two or more
-# Each NAND is the OR of two bits, and the NORs and the INV give the halves
-# of each count that hold no bit. These spares are weak, so all of them stay
-# beside the counters, and the AO22, the strongest spare, drives the long
-# way to an INV beside the new AND.
-proc none_set {name bits} {
-  set pairs {}
-  foreach {low high} $bits {
-    set net [new_net u_issue.${name}_pair_[llength $pairs]]
-    place_gate "$name bits" nand2 [list $low $high] $net
-    lappend pairs $net
-  }
-  set halves {}
-  foreach {low high} $pairs {
-    set net [new_net u_issue.${name}_none_[llength $halves]]
-    if {$high eq ""} {
-      place_gate "$name half" inv [list $low] $net
-    } else {
-      place_gate "$name half" nor2 [list $low $high] $net
-    }
-    lappend halves $net
-  }
-  return $halves
-}
-set credit_none [none_set credit $credit_low]
-set tag_none [none_set tag $tag_low]
-set short [new_net u_issue.pair_short]
-set halves [concat $credit_none $tag_none]
-set decode [place_gate "fewer than two" ao22 $halves $short [gate_target $halves ""]]
-
-# New AND
-# The decode arrives about 200 ps after the pair check, so the AND goes a
-# third of the way from the check's loads toward the counters, and the INV
-# beside it: that shortens the decode's wire by more than it lengthens the
-# pair's. On A0 as built at commit b7887f1 this gave -64 ps of setup slack against
-# -100 beside the loads and -66 halfway.
-lassign [gate_target [list $pair_ok] $pair_ok_new] load_x load_y
-lassign [center $decode] decode_x decode_y
-set point [list [expr {$load_x + ($decode_x - $load_x) / 3.0}] [expr {$load_y + ($decode_y - $load_y) / 3.0}]]
-set pair_check [place_gate "pair check" and2 [list $pair_ok $two_free] $pair_ok_new $point]
-place_gate "two of each" inv [list $short] $two_free [center $pair_check]
+$one_each connect $two_each
 
 route_change
 end_change
+
+# Timing of the two flags: setup at SS into their D pins and out of their
+# QN pins, and hold at FF into their D pins
+set ::figures [open [file rootname $::stage_out].figures a]
+set flag_cells [list $credit_two $tag_two]
+set flag_names [lmap inst $flag_cells {$inst getName}]
+set flag_d [get_pins [lmap name $flag_names {string cat $name /D}]]
+set flag_qn [get_pins [lmap name $flag_names {string cat $name /QN}]]
+set paths [find_timing_paths -path_delay max -corner ss -to $flag_d -group_path_count 1]
+figure setup_slack_flags_d_ss [format %.1f [get_property [lindex $paths 0] slack]]
+set paths [find_timing_paths -path_delay max -corner ss -through $flag_qn -group_path_count 1]
+figure setup_slack_flags_qn_ss [format %.1f [get_property [lindex $paths 0] slack]]
+set paths [find_timing_paths -path_delay min -corner ff -to $flag_d -group_path_count 1]
+figure hold_slack_flags_d_ff [format %.1f [get_property [lindex $paths 0] slack]]
+close $::figures
+report_checks -path_delay max -corner ss -through $flag_qn -fields {fanout cap slew} -digits 1
+report_checks -path_delay max -corner ss -to $flag_d -fields {fanout cap slew} -digits 1
+report_checks -path_delay min -corner ff -to $flag_d -digits 1
+
 save_stage

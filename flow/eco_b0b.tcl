@@ -28,17 +28,37 @@ if {$moved == 0} {
 utl::info FLW 82 "$moved loads of u_config.u_spurious_tie and its copies moved to the flag"
 
 # Flag register
-# A spare scan flop keeps its clock leaf and its place in the chain. It goes
-# near the middle of the returns' drop decode, the STATUS read decode and
-# the read path that shows the flag.
-set anchors [list [center [[driver_of $dropped] getInst]] [center [[driver_of $read_status] getInst]]]
+# A spare scan flop keeps its clock leaf and its place in the chain. The
+# flop and its next-state gates stand beside the STATUS read decode and the
+# read path that shows the flag, where the reset copies are too, so that
+# only the dropped-return net comes from afar.
+set anchors [list [center [[driver_of $read_status] getInst]]]
 foreach iterm [loads_of $flag] {
   lappend anchors [center [$iterm getInst]]
 }
+set point [centroid $anchors]
 set next [new_net u_config.spurious_next]
-set flop [place_gate "flag register" flop [list $next] "" [centroid $anchors]]
+set flop [place_gate "flag register" flop [list $next] "" $point]
 set flag_n [[$flop findITerm QN] getNet]
-place_gate "flag" inv [list $flag_n] $flag
+place_gate "flag" inv [list $flag_n] $flag $point
+
+# Dropped return
+# On the A0 of commit ab1711d the return unit's drop decode stands about
+# 240 um from the STATUS decode. With the gates spread between the two, a
+# NOR2xp33 drove 100 um and the flag missed setup by 160 ps with a 910 ps
+# slew. The net now crosses on spare INVx1 pairs, one INV every 80 um or so.
+set from [center [[driver_of $dropped] getInst]]
+set span [expr {(abs([lindex $from 0] - [lindex $point 0]) + abs([lindex $from 1] - [lindex $point 1])) / $::eco_dbu}]
+set repeaters [expr {2 * int(ceil($span / 240.0))}]
+for {set step 1} {$step <= $repeaters} {incr step} {
+  set share [expr {double($step) / ($repeaters + 1)}]
+  set at [list [expr {[lindex $from 0] + $share * ([lindex $point 0] - [lindex $from 0])}] \
+    [expr {[lindex $from 1] + $share * ([lindex $point 1] - [lindex $from 1])}]]
+  set net [new_net u_return.ret_dropped_$step]
+  place_gate "dropped return, repeater $step" inv [list $dropped] $net $at
+  set dropped $net
+}
+utl::info FLW 87 [format "dropped return: %.0f um, %d repeaters" $span $repeaters]
 
 # Reset of the sclk domain
 # The register clears with the same synchronous reset as the other
@@ -92,13 +112,13 @@ utl::info FLW 84 [format "%d reset copies found, %s (active %s) used" [dict size
 # The flag is set by a dropped return, kept while no STATUS read clears it,
 # and cleared by the reset: next = ~rst & (dropped | (flag & ~read_status)).
 set held [new_net u_config.spurious_held]
-place_gate "flag held" nor2 [list $flag_n $read_status] $held
+place_gate "flag held" nor2 [list $flag_n $read_status] $held $point
 if {$active_high} {
   set clear [new_net u_config.spurious_clear]
-  place_gate "flag set or held, inverted" nor2 [list $dropped $held] $clear
-  place_gate "flag next" nor2 [list $reset_net $clear] $next
+  place_gate "flag set or held, inverted" nor2 [list $dropped $held] $clear $point
+  place_gate "flag next" nor2 [list $reset_net $clear] $next $point
 } else {
-  place_gate "flag next" ao22 [list $reset_net $dropped $reset_net $held] $next
+  place_gate "flag next" ao22 [list $reset_net $dropped $reset_net $held] $next $point
 }
 
 route_change

@@ -6,12 +6,14 @@ set eco_gate_limit 30
 # Spare gates that can serve each function, with the pins that take each of
 # its inputs. Pins left out stay on the tie net, low: an AOI22 with one pair
 # low is a NAND2, and an AO22 with one pair low an AND2. An AOI22 with each
-# pair on one input is a NOR2 that drives harder than the spare NOR2.
+# pair on one input is a NOR2 that drives harder than the spare NOR2, and an
+# AO22 so wired is an OR2.
 set eco_functions {
   nand2 {NAND2xp5 {A B} AOI22xp5 {A1 A2}}
   nor2  {AOI22xp5 {{A1 A2} {B1 B2}} NOR2xp33 {A B}}
   inv   {INVx1 {A}}
   and2  {AO22x1 {A1 A2}}
+  or2   {AO22x1 {{A1 A2} {B1 B2}}}
   ao22  {AO22x1 {A1 A2 B1 B2}}
   aoi22 {AOI22xp5 {A1 A2 B1 B2}}
   flop  {SDFHx1 {D}}
@@ -80,7 +82,8 @@ proc tied_low {net} {
 }
 
 # Value of a net for given values of registers (by instance name, their
-# stored value) and ports, from the Liberty functions of the cells between.
+# stored value), ports and nets, from the Liberty functions of the cells
+# between.
 # With settle set, other flops pass D on, as after many cycles of the same
 # inputs. Empty when the net depends on anything else.
 proc pin_function {master pin} {
@@ -95,6 +98,9 @@ proc logic_value {net values settle {depth 40}} {
   set key "$values $settle [$net getName]"
   if {[info exists ::logic_values($key)]} {
     return $::logic_values($key)
+  }
+  if {[dict exists $values [$net getName]]} {
+    return [dict get $values [$net getName]]
   }
   set value ""
   foreach bterm [$net getBTerms] {
