@@ -34,6 +34,8 @@ slack check, SRAM lead    6a59c90  sign-off     +129.0     0          +5.7      
 hand-off SDC check, A0    6a59c90  views        --         --         --           --         --    --            `view_sdc.rst`_
 B0 metal changes          ee9a3b8  routing      -64.3      -2,858.6   +5.2         --         0     --            `b0_eco.rst`_
 B0 partial sign-off       ee9a3b8  sign-off     -41.0      -816.3     +3.1         --         --    --            `b0_eco.rst`_
+B0, registered flags      8803a97  routing      +53.6      0          +8.1         --         0     --            `b0_eco.rst`_
+B0 partial, registered    8803a97  sign-off     +76.6      0          +1.3         --         --    --            `b0_eco.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -60,14 +62,15 @@ cell area and the macros.
 .. _fast_corner_views.rst: fast_corner_views.rst
 .. _view_sdc.rst: view_sdc.rst
 .. _hold_cells.rst: hold_cells.rst
+.. _b0_eco.rst: b0_eco.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
 neither finished its clocks check within the command's time limit.
-.. _b0_eco.rst: b0_eco.rst
 
-The B0 rows are on A0 as rebuilt at commit b7887f1, with its cells and
-macros unchanged, so they give no area. The partial sign-off ran the frozen,
+The first two B0 rows are on A0 as rebuilt at commit b7887f1, and the
+registered-flag rows on A0 as rebuilt at commit ab1711d. B0 keeps A0's cells
+and macros, so these rows give no area. The partial sign-off ran the frozen,
 equivalence, slack and electrical checks alone.
 
 ``signoff.csv`` holds the main figures of the fourth full run, written by the
