@@ -1241,13 +1241,16 @@ with spare gates 10 to 20 um apart, and lost about 300 ps: the issue loop
 read -64 ps at SS. B0a therefore registers the two flags. Each is decoded
 from its counter's next value, the D pins of ``u_issue.credit_q[6:1]`` and
 ``u_issue.tag_count_q[8:1]``, by spare gates beside the counter (a NOR2 per
-two bits, a NAND2 per four, and an AO22 wired as an OR), into one of the
-cluster's spare scan flops. The flops' outputs run to a NOR2 beside the pair
-check, which takes the place of the AND of ``credit_some_q`` and
-``tag_some_q`` at that gate's input. That is 14 gates and two flops. The
-decode adds three gate delays to the counters' own next-value paths, and the
-long wire sits at the start of the loop, where a flop drives it, which is
-about what A0 spends on ``credit_some_q``.
+two bits, a NAND2 per four or an INV for the last two credit bits, and an
+AO22 wired as an OR), into one of the cluster's spare scan flops. Each
+flop's QN drives a spare INVx1 beside it, and the two INVs drive the 120 um
+to an AND2 (an AO22 with one pair low) beside the pair check, which takes
+the place of the AND of ``credit_some_q`` and ``tag_some_q`` at that gate's
+input. That is 16 gates and two flops. The decode adds three gate delays to
+the counters' own next-value paths, and the long wire sits at the start of
+the loop, behind the flop and its INV, which is about what A0 spends on
+``credit_some_q``. The flop's QN alone would drive that wire with a 300 ps
+slew (``runs/b0_eco.rst``).
 
 B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
 19 to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
@@ -1266,7 +1269,11 @@ outstanding and read and cleared by a configuration read of STATUS. The
 dropped-return condition is the kept net ``u_return.ret_dropped``. The bit is
 a spare scan flop on the ``sclk`` root and an existing chain. Its next state
 is the dropped-return net OR the bit held while no STATUS read clears it, a
-handful of gates. STATUS[1] reads zero in A0 from the tie cell
+handful of gates. The flop and those gates stand beside the STATUS read
+decode, where the read path and the reset copies are. The return unit's
+drop decode can be far from there (272 um in A0 of commit ab1711d), so the
+dropped-return net crosses on pairs of spare INVx1, one pair for every 240 um
+or part of it. STATUS[1] reads zero in A0 from the tie cell
 ``u_config.u_spurious_tie`` (``TIELOx1``), which drives one input of an AO32
 gate on the path into ``u_config.read_data_q[1]``. B0b rewires that gate's
 pin from the tie cell to the new flag.
