@@ -73,7 +73,7 @@ Checks
 
 ::
 
-    EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    make equiv_b0: proved equivalent (exit 0)
     SCAN PASS 64 chains, 22614 bits compared at scan_out
     XOR PASS                      (21 layer/datatype pairs through M1 compared, none differs)
     the XOR fails on the fault moved, as it must
@@ -228,7 +228,7 @@ Checks
 
 ::
 
-    EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode replace
+    make equiv_b0: proved equivalent (exit 0)
     SCAN PASS 64 chains, 22661 bits compared at scan_out
     XOR PASS                      (21 layer/datatype pairs through M1 compared, none differs)
     the XOR fails on the fault moved, as it must
