@@ -1180,8 +1180,9 @@ for the cluster's own extent. Grid points that fall on a macro are lost, so
 clusters also stand every 27 um along each channel narrower than 30 um
 between two macros (Design review of tcs, DR-10). A last pass adds clusters
 at the farthest site that is still uncovered, such as the corners of the
-pass-through bands. Two more clusters stand beside the issue loop's
-counters for B0a.
+pass-through bands. For B0a, a cluster with four of each gate and a scan
+flop stands beside each of the issue loop's counters, and one with two of
+each gate beside the gate that drives the pair check (section B0a).
 
 .. list-table:: Spare cells in the placement of commit 4daffd8
    :header-rows: 1
