@@ -1184,27 +1184,24 @@ pass-through bands. For B0a, a cluster with four of each gate and a scan
 flop stands beside each of the issue loop's counters, and one with two of
 each gate beside the gate that drives the pair check (section B0a).
 
-.. list-table:: Spare cells in the placement of commit 4daffd8
+.. list-table:: Spare cells in the routed layout of commit ab1711d (spare check)
    :header-rows: 1
 
    * - Figure
      - Value
    * - NAND2, NOR2, INV, MUX2, XOR2, AOI22
-     - 250 each
+     - 256 each
    * - scan flops
      - 118
    * - share of instances
-     - 3.23% of 50,031
+     - 2.80% (1,654 spares)
    * - worst distance from a row site to a spare of each type
      - 17.5 to 17.8 um
-   * - distance from the credit counter to a spare of each type
-     - 0.9 to 1.6 um
-   * - distance from the free-return-slot count to a spare of each type
-     - 1.0 to 1.6 um
 
-Routing adds hold and clock buffers but no spare, so in the routed layout of
-the same commit the 1,618 spares make 2.69% of the instances. None of them
-moved, and each type is still within 17.8 um of every row site.
+Routing adds hold and clock buffers but no spare, so the share falls from
+about 3.3% at placement to 2.8%. None of the spares moves after placement.
+What B0 takes from them, and what it leaves, is in the B0 spare list
+(``make spares_b0``, summary in the runs folder).
 
 B0 respin
 ---------
