@@ -60,6 +60,12 @@ port is registered at the pin. The two ready inputs ``rf_rd_req_ready`` and
 within its 450 ps like every other input. The pass-through has exactly two
 ``fclk`` flop stages inside the block.
 
+The thinnest hold margin at sign-off is +2.1 ps in A0 and +1.3 ps in B0, at
+FF from ``tex_ret_data[113]`` into a return lane register (release sign-off
+record). A parent that times the block flat, with its own wires and driver on
+that port, may read a few ps less, so the texture unit's return data should
+leave its flops with at least 10 ps of hold margin at FF.
+
 Pins
 ----
 
