@@ -22,11 +22,12 @@ route_stage = IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "$(1) %e s %
 	$(call pnr_stage,$(2),$(LOGS)/$(1).log) > /dev/null \
 	|| { tail -n 5 $(LOGS)/$(1).log; rm -f $@; exit 1; }
 
-.PHONY: cts route final gds clock_report check_spares check_spares_test check_routed hold_cells hold_cells_test
+.PHONY: cts route final gds final_picture clock_report check_spares check_spares_test check_routed hold_cells hold_cells_test
 cts: $(FLOW)/4_cts.odb $(REPORTS)/4_clock_TT.figures $(REPORTS)/4_clock_SS.figures $(REPORTS)/4_clock_FF.figures
 route: $(FLOW)/5_route.odb
 final: $(FLOW)/6_final.odb clock_report check_spares check_routed hold_cells
 gds: $(FLOW)/6_final.gds
+final_picture: $(FLOW)/6_final.png
 clock_report: $(REPORTS)/6_clock_TT.figures $(REPORTS)/6_clock_SS.figures $(REPORTS)/6_clock_FF.figures
 check_spares: $(REPORTS)/6_spares.figures
 check_routed: $(REPORTS)/6_check.figures
@@ -202,3 +203,7 @@ scan_test: $(FLOW)/6_final.v
 	else \
 		echo "the scan simulation fails on the broken chain, as it must"; \
 	fi
+
+$(FLOW)/6_final.png: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) flow/picture_final.tcl)
+	IN=$< OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture_final.tcl \
+		> $(LOGS)/6_picture.log 2>&1 || { tail -n 20 $(LOGS)/6_picture.log; exit 1; }
