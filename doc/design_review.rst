@@ -18,9 +18,9 @@ of tcs describes the block with these changes in.
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
 been run, with the commit of the run, and says "not run yet" for the rest.
-Every testbench run named below passes again at commit d4d0199, on the RTL
-and, in gate simulation, on the synthesized and final netlists of the frozen
-outline (partial sign-off: bench, coverage, mutants and gatesim).
+Every testbench run named below passes again in the release run at commit
+470d902, on the RTL of both revisions and, in gate simulation, on the final
+netlists of A0 and B0 (release sign-off record).
 
 .. list-table::
    :header-rows: 1
@@ -375,7 +375,10 @@ outline (partial sign-off: bench, coverage, mutants and gatesim).
        figures come from the new runs, and the pipeline model takes the
        shared entry
      - A0 rebuilt and signed off again; ``make model``
-     - see the Runs table below
+     - A0 signed off from a clean checkout (SIGNOFF PASS, commit 470d902,
+       release sign-off record); the pipeline model follows the shared entry
+       at two entries and three tags (commit dbc18ac), and the three-entry
+       configuration is not run because it exceeds the model's time limit
    * - R3-3
      - The reference model took a beat of kind 01 outside a clause as a
        configuration read while the RTL ignored it, and no run sent one.
@@ -424,7 +427,8 @@ outline (partial sign-off: bench, coverage, mutants and gatesim).
        drives bit 4 from a spare inverter whose input stays tied low
      - ``+test=config`` reads ID in both revisions; B0's equivalence check
        and XOR through M1
-     - see the Runs table below
+     - passes in both revisions (commit 470d902); B0's equivalence passes
+       and its XOR through M1 is empty (release sign-off record)
    * - R3-7
      - The hand-off SDC sourced the sign-off command's helper from its
        installed path, so a chip team without the command could not read it.
@@ -449,7 +453,9 @@ outline (partial sign-off: bench, coverage, mutants and gatesim).
        copies of each spare gate beside each counter and a cluster beside
        the pair check's driver (commits aac30d8, 967e3d3)
      - B0's ``signoff run`` slack, and the B0 testbench
-     - see the Runs table below
+     - B0 slack +76.6 ps setup and +1.3 ps hold, issue loop +168.3 ps at
+       SS after B0a, B0 testbench passes (commit 470d902, release sign-off
+       record)
 
 Runs
 ----
@@ -529,6 +535,29 @@ Runs
      - d59a28c
      - OPEN with 28 checks passing, the record among them. Only the two
        throughput goals are open
-   * - B0 testbench, B0 sign-off
-     - none
-     - not run yet
+   * - B0 testbench (``make b0_bench``) on the patched RTL
+     - de295e4
+     - all twelve runs pass; they fail on the A0 RTL
+   * - gather-work throughput and shared queue entry
+     - db822f6
+     - ``fetch_cycles`` 16.00, ``gradient_fetch_cycles`` 32.00, no idle
+       gather cycle; the measurement fails on an RTL copy that wastes one
+       gather cycle in 500
+   * - A0 candidate, full ``signoff run`` without record
+     - ab1711d
+     - FAIL only on the record check (setup +76.6 ps against the recorded
+       +122.8 ps); 28 checks pass, goals 4 of 4
+   * - B0 partial sign-off (frozen, equiv, slack, electrical)
+     - 8803a97
+     - equiv, slack and electrical pass; frozen fails on 52 V1 vias at M1
+       pins (tool row)
+   * - release run: ``make signoff`` from a clean checkout, both
+       revisions, with record
+     - 470d902
+     - A0 SIGNOFF PASS, 28 checks; B0 SIGNOFF OPEN with 28 checks passing
+       and only the frozen M1 item open (tool row); every bad-input test of
+       the project's scripts fails as it must
+   * - protocol models after the shared queue entry
+     - dbc18ac
+     - pipeline model passes at two entries and three tags (258,949
+       states); three entries and four tags not run (over the time limit)

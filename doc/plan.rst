@@ -1576,49 +1576,41 @@ its bypass, and the clause counts. Both run at the smallest size at which
 requests collide, with ``make model``, and each counterexample becomes a
 directed case in one of the testbench runs.
 
-Not yet done
-------------
+Status
+------
 
 RTL freeze is declared at commit 4daffd8, and the outline above is fixed
-there. A0 has been routed on it and run through the whole sign-off three
-times (third to fifth full runs, record in the runs folder). The fifth, at
-commit d59a28c, gives ``SIGNOFF OPEN``: every check passed in both modes at
-SS, TT and FF, and only the two throughput goals stay open. The project's own scripts (placed and
-routed design checks, clock report, spare check, scan shift simulation and
-four-state check) passed on the same layout, and each fails on a bad input.
+there. Two RTL changes came after freeze. The shared descriptor-queue entry of
+gradient pairs (commits 9a864c8, db822f6) took away the idle gather cycles
+that pairs lost to the queue, which the throughput record showed. The revision
+bits moved onto tie cells of their own (commit b7887f1), so that B0 can change
+them in metal. Both changed A0's layout, and A0 was rebuilt on the same
+outline.
 
-Measured as gather work (Sustained runs), with the RTL of commit db822f6 and
-the testbench of commit 9ff672e, the bench's ``fetch_cycles`` is 16.00 and
-``gradient_fetch_cycles`` 32.00, both on their targets, since commit 9a864c8
-took away the 63 idle cycles that gradient pairs lost to the descriptor queue
-(runs folder, the throughput record). The old count read 16.01 and 32.59 at
-commit db822f6, because it moved with the rows written in a window and read
-after it. The RTL change adds about 150 um2 of cells to the frozen outline,
-which should take the routed utilization to about 48.45% of the 48.5%
-allowed, and it has not been placed and routed yet, so the issue loop's
-130 ps is still to be confirmed.
+The release run, one ``make signoff`` from a clean checkout of commit 470d902,
+gives ``SIGNOFF PASS`` on A0 with every check and the two throughput goals met
+(16.00 and 32.00 cycles, measured as gather work, section Sustained runs), and
+``SIGNOFF OPEN`` on B0. B0 fails only the frozen M1 item, because the sign-off
+command counts every V1 via added on a cell's M1 pin as a change on M1. That
+row stays pending as a tool row, and the XOR of B0's GDS against A0's through
+M1 is empty. The issue loop keeps 175.1 ps in A0 and 168.3 ps after B0a at
+SS, against the 130 ps that B0a needs. Figures are in the release sign-off
+record.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at
 placement.
 
 The mutant check passes at 27 of 30 over all modules and 16 of 20 in control
-logic on the default draw, and at 27 of 30 and 18 of 20 on a third draw
-(``--seed 3``), after new cases in the burst and reset runs (commit d4d0199).
-With the longer sustained runs and the new config, pairs and reset cases it
-passes again at 27 of 30 and 16 of 20 on the default draw (commit 3482340),
-with the same seven survivors, and so it does with the shared-entry cases
-(commit 1a1469c). The new config steps had first moved the
-phase of issue being disabled between the beats of a pair, and two mutants
-of the pair's open flag survived, so a case now disables issue while the
-second beat of an A0 pair waits for a credit. Coverage stays at 100% of lines
-and 99.1% of branches. Each remaining survivor either changes an order or a timing that the
-interface leaves free (the gather pick and the tag ring's read timing), or
-changes nothing that the simulator can see: an index out of range that
-Verilator wraps to the same word, a hold value used only when every slot is
-allowed, and the data written for a return sampled in the cycle its tag
-becomes outstanding, which the interface leaves undefined.
+logic in both revisions. Each remaining survivor either changes an order or a
+timing that the interface leaves free (the gather pick and the tag ring's read
+timing), or changes nothing that the simulator can see: an index out of range
+that Verilator wraps to the same word, a hold value used only when every slot
+is allowed, and the data written for a return sampled in the cycle its tag
+becomes outstanding, which the interface leaves undefined. Coverage is 100% of
+lines and 99.1% of branches in A0, 98.8% in B0.
 
-B0 has not been built. Its testbench passes all twelve runs on the patched
-RTL at commit de295e4 (``make b0_bench``), and B0's sign-off has not been
-run.
+The pipeline protocol model follows the shared queue entry at two entries and
+three tags. Its configuration at three entries and four tags does not finish
+within the model's time limit and is not run. What else stays open is listed
+in the release notes.

@@ -36,6 +36,9 @@ B0 metal changes          ee9a3b8  routing      -64.3      -2,858.6   +5.2      
 B0 partial sign-off       ee9a3b8  sign-off     -41.0      -816.3     +3.1         --         --    --            `b0_eco.rst`_
 B0, registered flags      8803a97  routing      +53.6      0          +8.1         --         0     --            `b0_eco.rst`_
 B0 partial, registered    8803a97  sign-off     +76.6      0          +1.3         --         --    --            `b0_eco.rst`_
+A0 candidate sign-off     ab1711d  sign-off     +76.6      0          +2.1         0          0     28,994        `signoff_release.rst`_
+release run, A0           470d902  sign-off     +76.6      0          +2.1         0          0     28,994        `signoff_release.rst`_
+release run, B0           470d902  sign-off     +76.6      0          +1.3         0          0     28,994        `signoff_release.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -63,6 +66,7 @@ cell area and the macros.
 .. _view_sdc.rst: view_sdc.rst
 .. _hold_cells.rst: hold_cells.rst
 .. _b0_eco.rst: b0_eco.rst
+.. _signoff_release.rst: signoff_release.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
@@ -73,5 +77,5 @@ registered-flag rows on A0 as rebuilt at commit ab1711d. B0 keeps A0's cells
 and macros, so these rows give no area. The partial sign-off ran the frozen,
 equivalence, slack and electrical checks alone.
 
-``signoff.csv`` holds the main figures of the fourth full run, written by the
-sign-off command's record option.
+``signoff.csv`` holds the main figures of the release run, A0 as ``tcs`` and
+B0 as ``tcs_b0``, written by the sign-off command's record option.

@@ -103,3 +103,13 @@ with its input delayed by the listed length, inverted for an odd length. A
 chain that is cut, too long or too short, or clocked by both clocks fails, and
 so does a chain whose last flop is a synchronizer's first stage. The
 simulation takes about a second, so CI runs it on the placed netlist too.
+
+Changes after freeze
+--------------------
+
+Two RTL changes came after the freeze, each with its reason in its commit.
+The shared descriptor-queue entry of gradient pairs (commits 9a864c8 and
+db822f6) answers the idle gather cycles in the throughput record, and the
+revision bits on tie cells (commit b7887f1) let B0 set its revision in metal.
+A0 was laid out again on the same outline after both, at 48.36% routed
+utilization (release sign-off record).
