@@ -15,6 +15,11 @@ cell count, slack and spare figures, and B0's spare list differs only in its
 header line. The sign-off figures below were written to ``signoff.csv`` by
 this run.
 
+An earlier full ``signoff run`` of A0 alone on the candidate layout, without
+the record option, failed only on the record check, since the recorded setup
+slack was still the fifth run's +122.8 ps against +76.6 ps now. Every other
+check passed with the figures below.
+
 Result
 ------
 
