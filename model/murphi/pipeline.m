@@ -1,6 +1,9 @@
 -- Issue, return and write-back pipeline of tcs, one rule firing per sclk cycle
 
+-- make model also runs a copy at three queue entries and four tags, with
+-- QUEUE_RUN true and a smaller environment
 const
+  QUEUE_RUN: false;
   SLOTS: 2;
   TAGS: 3;
   QUEUE: 2;
@@ -14,6 +17,8 @@ type
   Tag: scalarset(TAGS);
   TagIndex: 0..TAGS-1;
   TagCount: 0..TAGS;
+  QueueIndex: 0..QUEUE-1;
+  QueueCount: 0..QUEUE;
   Credit: 0..CREDITS_MAX;
   CreditSetting: CREDITS_MIN..CREDITS_MAX;
   Beat: 0..BEATS-1;
@@ -69,10 +74,14 @@ type
     data: Data;
   end;
 
-  QueuedDescriptor: record
-    tag: Tag;
-    descriptor: Descriptor;
-    dead: boolean;
+  -- A plain beat's descriptor, or both of a pair's: the second is the
+  -- first with no thread active, written at its own tag
+  QueueEntry: record
+    first_tag: Tag;
+    second_tag: Tag;
+    descriptor: Token;
+    first_live: boolean;
+    second_live: boolean;
   end;
 
 var
@@ -98,9 +107,14 @@ var
   free_list: array [TagIndex] of Tag;
   free_count: TagCount;
   outstanding: array [Tag] of boolean;
-  queue: array [0..QUEUE-1] of QueuedDescriptor;
-  queue_count: 0..QUEUE;
+  -- The ring is kept turned so that its head is place 0
+  queue: array [QueueIndex] of QueueEntry;
+  queue_write: QueueIndex;
+  queue_count: QueueCount;
+  second_wait: boolean;
+  queue_room: QueueCount;
   queue_freed_late: 0..1;
+  queue_joined_late: 0..1;
   descriptor_ram: array [Tag] of Descriptor;
 
   -- Return
@@ -122,7 +136,10 @@ var
   users: array [Tag] of 0..2;
   pins_next: array [Slot] of BeatCount;
   pins_pair_open: boolean;
-  pins_pair_slot: Slot;
+
+  -- The request register's header, kept from a pair's first beat for its
+  -- second
+  pair_header: Token;
 
 
 -- Beat layout of a clause
@@ -174,7 +191,20 @@ begin
   return s;
 end;
 
--- The next beat or pair of a slot waits for its gather rows
+-- An entry that holds a plain beat, or a pair's first beat alone, and a
+-- second tag left from the pair that held it before
+function stale_second(i: QueueIndex; t: Tag): boolean;
+begin
+  alias e: queue[i] do
+    return e.first_live & !e.second_live & !isundefined(e.second_tag)
+           & e.second_tag = t
+           & (second_wait & i = queue_write
+              | !pair_first(clauses[e.descriptor.slot].shape, e.descriptor.beat));
+  end;
+end;
+
+-- The next beat or pair of a slot waits for its gather rows, which the
+-- queue run has at hand at once
 procedure start_next_beat(s: Slot);
 begin
   alias c: clauses[s] do
@@ -182,6 +212,10 @@ begin
     if c.sent < c.total then
       if pair_first(c.shape, c.sent) then c.rows_needed := 2; else c.rows_needed := 1; end;
       c.rows_missing := c.rows_needed;
+      if QUEUE_RUN then
+        c.rows := c.rows_needed;
+        c.rows_missing := 0;
+      end;
     else
       undefine c.rows_needed;
       c.rows_missing := 0;
@@ -206,6 +240,7 @@ end;
 procedure reset_all();
 var n: 0..TAGS;
 begin
+
   enable := true;
   credits_setting := CREDITS_MIN;
 
@@ -238,8 +273,16 @@ begin
   end;
   free_count := TAGS;
   undefine queue;
+  for i: QueueIndex do
+    queue[i].first_live := false;
+    queue[i].second_live := false;
+  end;
+  queue_write := 0;
   queue_count := 0;
+  second_wait := false;
+  queue_room := QUEUE;
   queue_freed_late := 0;
+  queue_joined_late := 0;
 
   undefine returned;
   returned_count := 0;
@@ -249,13 +292,13 @@ begin
 
   texture_entries := 0;
   pins_pair_open := false;
-  undefine pins_pair_slot;
+  undefine pair_header;
 end;
 
 ruleset r: Revision do
   startstate "reset"
   begin
-    revision := r;
+    if QUEUE_RUN then revision := A0; else revision := r; end;
     reset_all();
   end;
 end;
@@ -280,6 +323,7 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
                     & clauses[answer_slot(sequencer, slot)].rows_missing > 0)
     & (sequencer = 0 | sequencer > 2 -> rf_answer | slot = issue_pointer)
     & (sequencer = 4 -> revision = A0)
+    & (QUEUE_RUN -> (sequencer = 0 | sequencer = 2) & (credit_in -> texture_entries > 0))
   ==>
   var
     return_write: boolean;
@@ -290,10 +334,20 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
     head: WriteBeat;
     forced_write: boolean;
     pair_gather_free: boolean;
-    queue_room: 0..QUEUE;
     enable_now: boolean;
-    queue_freed: 0..1;
-    bypass: boolean;
+    first_match: array [QueueIndex] of boolean;
+    second_match: array [QueueIndex] of boolean;
+    matches: 0..QUEUE;
+    desc_read: boolean;
+    head_first: boolean;
+    head_second: boolean;
+    head_waiting: boolean;
+    head_taken: boolean;
+    store: boolean;
+    first_left: boolean;
+    second_left: boolean;
+    pop: boolean;
+    left: QueueEntry;
     issue_slot: Slot;
     issue_candidate: boolean;
     issue_go: boolean;
@@ -301,7 +355,7 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
     issue_first: boolean;
     issue_tag: Tag;
     issue_beat: Beat;
-    issue_descriptor: Descriptor;
+    issue_token: Token;
     credit_added: boolean;
     credit_owed: boolean;
     credits_write: boolean;
@@ -334,9 +388,6 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
     forced_write := place_count = 2 & answer_pin.valid;
     pair_gather_free := place_count + (answer_pin.valid ? 1 : 0) <= 1;
 
-    -- Issue learns of a freed queue entry a cycle late
-    queue_room := QUEUE - queue_count - queue_freed_late;
-
     -- A CONTROL write acts on the pick in the cycle it is decoded
     enable_now := enable;
     if sequencer = 3 then enable_now := !enable; end;
@@ -366,7 +417,8 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       issue_beat := clauses[issue_slot].sent;
       issue_second := pair_second(clauses[issue_slot].shape, issue_beat);
       if issue_second then
-        issue_go := credits >= 1 & free_count >= 1 & !forced_write;
+        issue_go := credits >= 1 & free_count >= 1
+                    & queue_room >= 1 & !forced_write;
       else
         issue_first := pair_first(clauses[issue_slot].shape, issue_beat);
         if issue_first then
@@ -391,7 +443,7 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
         if credits >= 1 & free_count >= 1 then
           error "gradient beat waits for more than a credit or a return slot";
         end;
-      elsif !issue_second | issue_slot != pins_pair_slot then
+      elsif !issue_second | issue_slot != pair_header.slot then
         error "gradient pair split by another slot's beat";
       end;
     end;
@@ -411,10 +463,14 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       if !clauses[s].busy then
         error "write for a clause that is not in flight";
       end;
-      if !head.descriptor.empty then
-        if !head.data.valid | head.data.token != head.descriptor.token then
-          error "written beat carries another request's data";
-        end;
+      if head.data.valid & head.descriptor.empty then
+        error "data beat written as a completion";
+      end;
+      if !head.data.valid & !head.descriptor.empty then
+        error "completion written as a data beat";
+      end;
+      if head.data.token != head.descriptor.token then
+        error "written beat carries another request's data";
       end;
       if arrival[head.tag] != clauses[s].written then
         error "writes of a clause out of return order";
@@ -445,23 +501,34 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       end;
     end;
 
-    -- Pick the oldest returned tag and read its descriptor and data. A
-    -- descriptor still queued is taken from the queue and its entry marked
-    -- dead, and the macro is then left to the queue's head.
-    bypass := false;
+    -- Pick the oldest returned tag and match it against both tags of every
+    -- entry, each under its own live bit. A descriptor still queued is taken
+    -- from the queue, and the macro is then left to the queue's head.
+    matches := 0;
+    for i: QueueIndex do
+      first_match[i] := pick & queue[i].first_live & queue[i].first_tag = returned[0];
+      second_match[i] := pick & queue[i].second_live & queue[i].second_tag = returned[0];
+    end;
     if pick then
       picked_tag := returned[0];
       pop_tag(returned, returned_count);
-      for i: 0..QUEUE-1 do
-        if !bypass & i < queue_count then
-          if !queue[i].dead & queue[i].tag = picked_tag then
-            bypass := true;
-            picked_descriptor := queue[i].descriptor;
-            queue[i].dead := true;
-          end;
+      for i: QueueIndex do
+        if first_match[i] | second_match[i] then
+          matches := matches + 1;
+          picked_descriptor.token := queue[i].descriptor;
+          picked_descriptor.empty := !first_match[i];
         end;
       end;
-      if !bypass then
+      if matches > 1 then
+        error "returned tag matches more than one queued descriptor";
+      end;
+      -- Reached only in the queue run, so the main run counts it as hit
+      cover "a stale second tag meets its tag again"
+        !QUEUE_RUN | exists i: QueueIndex do stale_second(i, picked_tag) end;
+      if matches = 0 then
+        if isundefined(descriptor_ram[picked_tag].empty) then
+          error "descriptor read before it was written";
+        end;
         picked_descriptor := descriptor_ram[picked_tag];
       end;
 
@@ -472,20 +539,68 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       undefine return_ram[picked_tag];
       undefine descriptor_ram[picked_tag];
     end;
+    desc_read := pick & matches = 0;
 
-    -- The queue's head writes the descriptor macro, or leaves unwritten when
-    -- dead, in any cycle in which write-back does not read the macro
-    queue_freed := 0;
-    if (!pick | bypass) & queue_count > 0 then
-      if !queue[0].dead then
-        descriptor_ram[queue[0].tag] := queue[0].descriptor;
+    -- The queue's head writes its first descriptor, then its second, in any
+    -- cycle in which write-back does not read the macro, and leaves once
+    -- both are written or taken. An entry that waits for its second tag
+    -- stays at the head.
+    head_first := queue[0].first_live;
+    head_second := queue[0].second_live & !head_first;
+    head_waiting := second_wait & queue_write = 0;
+    if head_first then
+      head_taken := first_match[0];
+    else
+      head_taken := second_match[0];
+    end;
+    store := queue_count > 0 & (head_first | head_second) & !desc_read & !head_taken;
+    first_left := queue[0].first_live & !first_match[0] & !(store & head_first);
+    second_left := queue[0].second_live & !second_match[0] & !(store & head_second);
+    pop := queue_count > 0 & !head_waiting & !first_left & !second_left;
+
+    cover "write-back takes one descriptor as the head writes the other"
+      !QUEUE_RUN | store & head_first & second_match[0];
+    cover "write-back goes on while the head waits for a second tag"
+      revision = A0 & pins_pair_open & !issue_go & queue_count > 0 & head_waiting & pick;
+
+    if store then
+      alias e: queue[0] do
+        if head_first then
+          descriptor_ram[e.first_tag].token := e.descriptor;
+          descriptor_ram[e.first_tag].empty := false;
+        else
+          descriptor_ram[e.second_tag].token := e.descriptor;
+          descriptor_ram[e.second_tag].empty := true;
+          cover "the second descriptor is written at the first one's tag"
+            e.second_tag = e.first_tag;
+        end;
       end;
+    end;
+
+    for i: QueueIndex do
+      if first_match[i] | (store & head_first & i = 0) then
+        queue[i].first_live := false;
+      end;
+      if second_match[i] | (store & head_second & i = 0) then
+        queue[i].second_live := false;
+      end;
+    end;
+
+    -- A free entry goes to the back. Its second tag stays, as in the flops,
+    -- since the next push does not write it, but only the queue run keeps it.
+    if pop then
+      assert !queue[0].first_live & !queue[0].second_live
+             "queue entry freed with a live descriptor";
+      left := queue[0];
+      undefine left.descriptor;
+      undefine left.first_tag;
+      if !QUEUE_RUN then undefine left.second_tag; end;
       for j: 0..QUEUE-2 do
-        if j + 1 < queue_count then queue[j] := queue[j + 1]; end;
+        if j + 1 < QUEUE then queue[j] := queue[j + 1]; end;
       end;
+      queue[QUEUE - 1] := left;
+      queue_write := (queue_write + QUEUE - 1) % QUEUE;
       queue_count := queue_count - 1;
-      undefine queue[queue_count];
-      queue_freed := 1;
     end;
 
     ----------------------------------------------------------------
@@ -543,21 +658,45 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
 
       assert !forced_write "gather RAM read and written in one cycle";
 
-      issue_descriptor.token.slot := issue_slot;
-      issue_descriptor.token.beat := issue_beat;
-      issue_descriptor.empty := issue_second;
+      issue_token.slot := issue_slot;
+      issue_token.beat := issue_beat;
       assert ready(issue_slot) "beat sent before its rows were written";
-      assert queue_count < QUEUE "descriptor queue overfilled";
-      queue[queue_count].tag := issue_tag;
-      queue[queue_count].descriptor := issue_descriptor;
-      queue[queue_count].dead := false;
-      queue_count := queue_count + 1;
 
-      -- The texture unit holds the request from the next cycle
+      -- The second beat adds its tag to its pair's entry, which stays the
+      -- newest until then
+      if issue_second then
+        assert second_wait "gradient beat without an entry waiting for it";
+        cover "a second beat takes its first beat's tag"
+          issue_tag = queue[queue_write].first_tag;
+        queue[queue_write].second_tag := issue_tag;
+        queue[queue_write].second_live := true;
+        second_wait := false;
+        queue_write := (queue_write + 1) % QUEUE;
+      else
+        assert queue_count < QUEUE "descriptor queue overfilled";
+        assert !queue[queue_write].first_live & !queue[queue_write].second_live
+               "live queue entry overwritten";
+        queue[queue_write].first_tag := issue_tag;
+        queue[queue_write].descriptor := issue_token;
+        queue[queue_write].first_live := true;
+        queue_count := queue_count + 1;
+        if issue_first then
+          second_wait := true;
+        else
+          queue_write := (queue_write + 1) % QUEUE;
+        end;
+      end;
+
+      -- The texture unit holds the request from the next cycle. The second
+      -- beat's header is the first's, from the request register.
       texture_waiting[issue_tag] := true;
       texture_entries := texture_entries + 1;
       texture_data[issue_tag].valid := !issue_second;
-      texture_data[issue_tag].token := issue_descriptor.token;
+      if issue_second then
+        texture_data[issue_tag].token := pair_header;
+      else
+        texture_data[issue_tag].token := issue_token;
+      end;
 
       -- Order at the pins
       if issue_beat != pins_next[issue_slot] then
@@ -565,8 +704,8 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       end;
       pins_next[issue_slot] := issue_beat + 1;
       pins_pair_open := issue_first;
-      undefine pins_pair_slot;
-      if pins_pair_open then pins_pair_slot := issue_slot; end;
+      undefine pair_header;
+      if issue_first then pair_header := issue_token; end;
 
       clauses[issue_slot].sent := issue_beat + 1;
       if !issue_first then
@@ -586,7 +725,14 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       picked := true;
       picked_slot := issue_slot;
     end;
-    queue_freed_late := queue_freed;
+
+    -- Issue's count of queue room takes a place for every beat, gets the
+    -- second beat's back a cycle after its push, and learns of a freed entry a
+    -- cycle late
+    queue_room := queue_room + queue_freed_late + queue_joined_late
+                  - (issue_go ? 1 : 0);
+    queue_freed_late := (pop ? 1 : 0);
+    queue_joined_late := (issue_go & issue_second ? 1 : 0);
 
     ----------------------------------------------------------------
     -- Credits: an arriving credit is judged on the count before the cycle
@@ -648,8 +794,54 @@ invariant "free list holds exactly the unused tags"
 cover "in A0 an open gradient pair waits for a credit or a return slot"
   revision = A0 & pins_pair_open & (credits = 0 | free_count = 0);
 
-cover "descriptor queue full"
-  queue_count = QUEUE;
+invariant "issue's count of queue room adds up"
+  queue_room + queue_count + queue_freed_late + queue_joined_late = QUEUE;
+
+invariant "queue pointers agree with the count"
+  (queue_count - (second_wait ? 1 : 0)) % QUEUE = queue_write;
+
+invariant "only entries in the queue hold live descriptors"
+  forall i: QueueIndex do
+    (queue[i].first_live | queue[i].second_live)
+    -> i < queue_count
+  end;
+
+invariant "only the newest entry waits for its second tag"
+  second_wait -> queue_count > 0 & !queue[queue_write].second_live;
+
+invariant "a live queued descriptor's tag is in use"
+  forall i: QueueIndex do
+    (queue[i].first_live -> outstanding[queue[i].first_tag] | users[queue[i].first_tag] = 1)
+    & (queue[i].second_live -> outstanding[queue[i].second_tag] | users[queue[i].second_tag] = 1)
+  end;
+
+invariant "a sent descriptor is in exactly one place"
+  forall t: Tag do
+    (exists i: TagIndex do i < returned_count & returned[i] = t end | outstanding[t])
+    = (!isundefined(descriptor_ram[t].empty)
+       | exists i: QueueIndex do
+           queue[i].first_live & queue[i].first_tag = t
+           | queue[i].second_live & queue[i].second_tag = t
+         end)
+  end;
+
+invariant "no tag is in two live places"
+  forall t: Tag do
+    forall i: QueueIndex do
+      forall j: QueueIndex do
+        (queue[i].first_live & queue[i].first_tag = t
+         -> isundefined(descriptor_ram[t].empty)
+            & !(queue[j].second_live & queue[j].second_tag = t)
+            & (j != i -> !(queue[j].first_live & queue[j].first_tag = t)))
+        & (queue[i].second_live & queue[i].second_tag = t
+           -> isundefined(descriptor_ram[t].empty)
+              & (j != i -> !(queue[j].second_live & queue[j].second_tag = t)))
+      end
+    end
+  end;
+
+cover "descriptor queue holds two entries"
+  queue_count >= 2;
 
 cover "write buffer full"
   write_count = BUFFER;
