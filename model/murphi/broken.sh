@@ -97,6 +97,14 @@ variant pipeline-enable-splits-pair pipeline 'B0 gradient pair split by a stall|
 variant pipeline-one-credit pipeline '"every clause is woken" violated' \
     -e 's/^  CREDITS_MIN: 2;/  CREDITS_MIN: 1;/'
 
+# Shared queue entry of a gradient pair
+variant pipeline-freed-second-live pipeline 'queue entry freed with a live descriptor' \
+    -e 's/^    pop := queue_count > 0 & !head_waiting & !first_left & !second_left;/    pop := queue_count > 0 \& !head_waiting \& !first_left;/'
+variant pipeline-head-clears-both pipeline 'a sent descriptor is in exactly one place' \
+    -e 's/^    head_second := queue\[0\].second_live & !head_first;/    head_second := queue[0].second_live;/'
+variant pipeline-pair-first-kept pipeline 'no tag is in two live places' \
+    -e 's/^      if first_match\[i\] | (store & head_first & i = 0) then/      if first_match[i] | (store \& head_first \& i = 0 \& !pair_first(clauses[queue[i].descriptor.slot].shape, queue[i].descriptor.beat)) then/'
+
 if [ "$failures" -ne 0 ]; then
     echo "$failures broken variants were not caught"
     exit 1

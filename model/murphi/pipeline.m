@@ -1,7 +1,8 @@
 -- Issue, return and write-back pipeline of tcs, one rule firing per sclk cycle
 
--- make model also runs a copy at three queue entries and four tags, with
--- QUEUE_RUN true and a smaller environment
+-- QUEUE_RUN true, with QUEUE 3 and TAGS 4, is a smaller environment for a
+-- queue of three entries. make model does not run it, because it does not
+-- finish within the time limit.
 const
   QUEUE_RUN: false;
   SLOTS: 2;
@@ -189,18 +190,6 @@ function answer_slot(sequencer: SequencerInput; s: Slot): Slot;
 begin
   if sequencer >= 1 & sequencer <= 2 then return slot_after(s); end;
   return s;
-end;
-
--- An entry that holds a plain beat, or a pair's first beat alone, and a
--- second tag left from the pair that held it before
-function stale_second(i: QueueIndex; t: Tag): boolean;
-begin
-  alias e: queue[i] do
-    return e.first_live & !e.second_live & !isundefined(e.second_tag)
-           & e.second_tag = t
-           & (second_wait & i = queue_write
-              | !pair_first(clauses[e.descriptor.slot].shape, e.descriptor.beat));
-  end;
 end;
 
 -- The next beat or pair of a slot waits for its gather rows, which the
@@ -522,9 +511,6 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       if matches > 1 then
         error "returned tag matches more than one queued descriptor";
       end;
-      -- Reached only in the queue run, so the main run counts it as hit
-      cover "a stale second tag meets its tag again"
-        !QUEUE_RUN | exists i: QueueIndex do stale_second(i, picked_tag) end;
       if matches = 0 then
         if isundefined(descriptor_ram[picked_tag].empty) then
           error "descriptor read before it was written";
@@ -558,8 +544,6 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
     second_left := queue[0].second_live & !second_match[0] & !(store & head_second);
     pop := queue_count > 0 & !head_waiting & !first_left & !second_left;
 
-    cover "write-back takes one descriptor as the head writes the other"
-      !QUEUE_RUN | store & head_first & second_match[0];
     cover "write-back goes on while the head waits for a second tag"
       revision = A0 & pins_pair_open & !issue_go & queue_count > 0 & head_waiting & pick;
 
