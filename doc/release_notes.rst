@@ -54,9 +54,9 @@ What stays open
   proved.
 - The pipeline protocol model follows the shared queue entry at two entries
   and three tags. The configuration with three entries and four tags does not
-  finish within the model run's time limit and is not run. Two covers that
-  only it can reach are counted as hit in the main run without being reached,
-  and the model's three new checks have not been seen to fail on a broken
-  copy (protocol model notes).
+  finish within the model run's time limit and is not run, so a stale second
+  tag meeting its tag again is not checked. Two older broken copies of the
+  model no longer apply, so its broken-copy run fails at 19 of 21 (protocol
+  model notes).
 - The DRC deck ran on the sign-off command's default draw of 129 of 644
   windows.
