@@ -77,7 +77,7 @@ variant link-texture-entries-by-tag link 'texture unit holds an entry for this t
 variant pipeline-tag-twice pipeline 'free list holds exactly the unused tags|tag taken while another request holds it' \
     -e 's/^      issue_tag := free_list\[0\];/      issue_tag := free_list[free_count - 1];/'
 variant pipeline-queue-wrong-entry pipeline "written beat carries another request's data" \
-    -e 's/^        descriptor_ram\[queue\[0\].tag\] := queue\[0\].descriptor;/        descriptor_ram[queue[0].tag] := queue[queue_count - 1].descriptor;/'
+    -e 's/^\(          descriptor_ram\[e\.[a-z]*_tag\]\.token := \)e\.descriptor;/\1queue[queue_count - 1].descriptor;/'
 variant pipeline-newest-first pipeline 'writes of a clause out of return order' \
     -e 's/^      picked_tag := returned\[0\];/      picked_tag := returned[returned_count - 1];/' \
     -e 's/^      pop_tag(returned, returned_count);/      returned_count := returned_count - 1;/'
@@ -93,7 +93,7 @@ variant pipeline-credits-busy pipeline 'credits are conserved' \
 variant pipeline-credits-held-pick pipeline 'credits are conserved' \
     -e 's/^                     & !picked;/                     ;/'
 variant pipeline-enable-splits-pair pipeline 'B0 gradient pair split by a stall|gradient beat waits for more than a credit or a return slot' \
-    -e 's/^        issue_go := credits >= 1 & free_count >= 1 & !forced_write;/        issue_go := enable_now \& credits >= 1 \& free_count >= 1 \& !forced_write;/'
+    -e '/^      if issue_second then$/{n;s/^        issue_go := credits >= 1/        issue_go := enable_now \& credits >= 1/}'
 variant pipeline-one-credit pipeline '"every clause is woken" violated' \
     -e 's/^  CREDITS_MIN: 2;/  CREDITS_MIN: 1;/'
 
