@@ -83,7 +83,7 @@ variant pipeline-newest-first pipeline 'writes of a clause out of return order' 
     -e 's/^      pop_tag(returned, returned_count);/      returned_count := returned_count - 1;/'
 variant pipeline-grant-dropped pipeline "gradient pair split by another slot's beat|gradient beat waits for more than a credit or a return slot" \
     -e '/-- The grant stays on the slot/{n;s/if issue_first then/if false then/}' \
-    -e 's/^    revision := r;/    revision := A0;/'
+    -e 's/^\(    if QUEUE_RUN then revision := A0; else revision := \)r;/\1A0;/'
 variant pipeline-early-wake pipeline 'clause woken before its last beat was written' \
     -e 's/^      if clauses\[s\].remaining = 0 then/      if clauses[s].remaining = 1 then/'
 variant pipeline-overflow-added pipeline 'credits never exceed CREDITS|credits are conserved' \
@@ -92,8 +92,9 @@ variant pipeline-credits-busy pipeline 'credits are conserved' \
     -e 's/^    credits_write := sequencer = 4 & !enable & credits = credits_setting$/    credits_write := sequencer = 4 \& !enable/'
 variant pipeline-credits-held-pick pipeline 'credits are conserved' \
     -e 's/^                     & !picked;/                     ;/'
-variant pipeline-enable-splits-pair pipeline 'B0 gradient pair split by a stall|gradient beat waits for more than a credit or a return slot' \
-    -e '/^      if issue_second then$/{n;s/^        issue_go := credits >= 1/        issue_go := enable_now \& credits >= 1/}'
+variant pipeline-enable-splits-pair pipeline 'B0 gradient pair split by a stall' \
+    -e '/^      if issue_second then$/{n;s/^        issue_go := credits >= 1/        issue_go := enable_now \& credits >= 1/}' \
+    -e 's/^\(    if QUEUE_RUN then revision := A0; else revision := \)r;/\1B0;/'
 variant pipeline-one-credit pipeline '"every clause is woken" violated' \
     -e 's/^  CREDITS_MIN: 2;/  CREDITS_MIN: 1;/'
 
