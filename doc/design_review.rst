@@ -561,3 +561,7 @@ Runs
      - dbc18ac
      - pipeline model passes at two entries and three tags (258,949
        states); three entries and four tags not run (over the time limit)
+   * - broken copies of the protocol models after the shared queue entry
+     - e48be7a
+     - each of 21 broken copies fails on its expected property, and 35 of the
+       models' 53 checks have no copy yet (protocol model notes)
