@@ -22,7 +22,7 @@ $(FLOW)/3_3_spares.odb: $(FLOW)/3_2_place_gp.odb $(call sums,$(LAYOUT_SETTINGS) 
 	IN=$< OUT=$@ $(call pnr_stage,flow/spares.tcl,$(LOGS)/3_3_spares.log)
 
 # The stitch also writes the chains in order, beside its database.
-$(FLOW)/3_4_stitch.odb: $(FLOW)/3_3_spares.odb $(call sums,$(LAYOUT_SETTINGS) flow/scan_stitch.tcl)
+$(FLOW)/3_4_stitch.odb: $(FLOW)/3_3_spares.odb $(call sums,$(LAYOUT_SETTINGS) flow/scan_stitch.tcl flow/scan_procs.tcl)
 	IN=$< OUT=$@ $(call pnr_stage,flow/scan_stitch.tcl,$(LOGS)/3_4_stitch.log)
 
 # The placed database comes with its DEF and its netlist for the equivalence check.

@@ -10,7 +10,7 @@ ROUTE_SETUP_GATE ?= -30
 
 PYTHON_EXE ?= python3
 
-ROUTE_STAGES := $(FLOW)/4_1_cts.odb $(FLOW)/4_cts.odb $(FLOW)/5_1_grt.odb $(FLOW)/5_2_route.odb \
+ROUTE_STAGES := $(FLOW)/4_1_cts.odb $(FLOW)/4_2_scan.odb $(FLOW)/4_cts.odb $(FLOW)/5_1_grt.odb $(FLOW)/5_2_route.odb \
 	$(FLOW)/5_route.odb $(FLOW)/6_final.odb $(foreach stage,4 6,$(foreach corner,TT SS FF,\
 	$(REPORTS)/$(stage)_clock_$(corner).figures))
 $(ROUTE_STAGES): private THREADS := $(ROUTE_THREADS)
@@ -36,8 +36,14 @@ check_routed: $(REPORTS)/6_check.figures
 $(FLOW)/4_1_cts.odb: $(FLOW)/3_place.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts.tcl $(PLACE_SDC))
 	$(call route_stage,4_1_cts,flow/cts.tcl)
 
-$(FLOW)/4_cts.odb: $(FLOW)/4_1_cts.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts_repair.tcl flow/route_procs.tcl $(PLACE_SDC))
-	$(call route_stage,4_2_cts_repair,flow/cts_repair.tcl)
+# The chains again, in the order of the trees; the stage writes them beside its database.
+$(FLOW)/4_2_scan.odb: $(FLOW)/4_1_cts.odb $(call sums,$(LAYOUT_SETTINGS) flow/scan_reorder.tcl flow/scan_procs.tcl)
+	$(call route_stage,4_2_scan_reorder,flow/scan_reorder.tcl)
+
+$(FLOW)/4_2_scan_chains.txt: $(FLOW)/4_2_scan.odb
+
+$(FLOW)/4_cts.odb: $(FLOW)/4_2_scan.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts_repair.tcl flow/route_procs.tcl $(PLACE_SDC))
+	$(call route_stage,4_3_cts_repair,flow/cts_repair.tcl)
 	@cat $(FLOW)/4_cts.figures
 
 # skew, insertion and clock-pin slew at one corner; a miss fails the target
@@ -187,10 +193,11 @@ $(FLOW)/6_final.gds: $(FLOW)/6_final.def $(call sums,flow/gds.py)
 # netlist. The test bypasses one flop of chain 5 in a copy of the final
 # netlist, and the simulation must fail on it.
 .PHONY: scan_placed scan_final scan_test
-SCAN_CHAINS := $(FLOW)/3_4_stitch_chains.txt
+STITCH_CHAINS := $(FLOW)/3_4_stitch_chains.txt
+SCAN_CHAINS := $(FLOW)/4_2_scan_chains.txt
 
 scan_placed: $(FLOW)/3_place.v
-	tests/scan/run.sh $< $(SCAN_CHAINS) $(FLOW)/scan_placed
+	tests/scan/run.sh $< $(STITCH_CHAINS) $(FLOW)/scan_placed
 
 scan_final: $(FLOW)/6_final.v
 	tests/scan/run.sh $< $(SCAN_CHAINS) $(FLOW)/scan_final

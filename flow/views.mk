@@ -29,7 +29,7 @@ VIEW_SDCS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),tcs_$
 # A metal-only respin keeps every flop and chain, so B0 takes A0's chain list
 # unless its folder holds one of its own. A revision's folder may also hold
 # spares.txt, the spare cells that its changes use and leave.
-VIEW_CHAINS := $(firstword $(wildcard $(VIEW_SOURCE)/3_4_stitch_chains.txt) $(SCAN_CHAINS))
+VIEW_CHAINS := $(firstword $(wildcard $(VIEW_SOURCE)/4_2_scan_chains.txt) $(SCAN_CHAINS))
 VIEW_SPARES := $(wildcard $(VIEW_SOURCE)/spares.txt)
 
 view_set: $(addprefix $(VIEW_DIR)/,tcs.gds tcs.lef tcs.v tcs.spef pin_order.csv scan_chains.txt \
