@@ -10,8 +10,6 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
 read_db $stage_in
-set ::clock_tree_built 1
-read_sdc constraints/tcs.sdc
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -40,7 +38,10 @@ write_verilog -remove_cells $physical [file rootname $stage_out].v
 
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef [file rootname $stage_out].spef
-read_spef [file rootname $stage_out].spef
+read_spef -corner ss [file rootname $stage_out].spef
+read_spef -corner ff [file rootname $stage_out].spef
+set ::clock_tree_built 1
+read_sdc constraints/tcs.sdc
 
 # Figures
 open_figures [file rootname $stage_out].figures

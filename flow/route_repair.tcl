@@ -10,8 +10,6 @@ foreach lib [concat $fast_libs $macro_libs] {
   read_liberty -corner ff $lib
 }
 read_db $stage_in
-set ::clock_tree_built 1
-read_sdc constraints/tcs.sdc
 source $rc_tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -24,7 +22,15 @@ set_dont_use $dont_use_cells
 set spef [file rootname $stage_out]_routed.spef
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $spef
-read_spef $spef
+read_spef -corner ss $spef
+read_spef -corner ff $spef
+
+# The SDC comes after the parasitics, as sign-off reads it. Its port delays
+# count from the register nearest the mean arrival, and picked on ideal wires
+# that register lay up to 20 ps from the mean once extracted, which moved
+# every input's hold need by as much from one layout to the next.
+set ::clock_tree_built 1
+read_sdc constraints/tcs.sdc
 
 # Hold
 # A port input misses hold by about 30 ps at FF, because its delay counts
@@ -35,11 +41,14 @@ read_spef $spef
 # The platform bars the HB cells only by its pattern for the weakest cells.
 # SLVT stays barred, so that hold cells never raise its share. Sign-off's
 # own extraction read hold about 3 ps worse than this one, hence the margin.
+# The repair pads only the ends that miss the margin, and only up to it. By
+# default it also padded ends that met the margin narrowly and aimed past it,
+# which took two or three delay cells on many inputs where one would do.
 remove_fillers
 global_route -start_incremental
 unset_dont_use [get_lib_cells {HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}]
 set_dont_use {BUF* *_ASAP7_75t_SL}
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 8 -hold_missed_only -hold_beyond 0
 
 # Port buffers
 # The ports left without a buffer or delay cell, those whose register had
