@@ -102,6 +102,14 @@ hold_cells_test: $(FLOW)/6_final.odb
 		grep "^FAIL" $(FLOW)/hold_test/hold_cells.log; \
 		echo "the breakdown fails on a hold cell with its output open, as it must"; \
 	fi
+	@if IN=$< OUT=$(FLOW)/hold_test/limit.figures CORNER=FF HOLD_CELL_LIMIT=100 \
+		SPEF=$(FLOW)/6_final.spef $(call pnr_stage,scripts/hold_cells.tcl,$(FLOW)/hold_test/limit.log) \
+		> /dev/null; then \
+		echo "the breakdown passed a design over a budget of 100 hold cells"; exit 1; \
+	else \
+		grep "^FAIL.*budget" $(FLOW)/hold_test/limit.log; \
+		echo "the breakdown fails over its hold-cell budget, as it must"; \
+	fi
 
 # The placed-design check again on the routed design: outline, SLVT share,
 # keep-outs, pins, chains and spare share

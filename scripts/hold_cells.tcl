@@ -9,9 +9,11 @@ read_db $stage_in
 
 # The flow's own mode, with scan_en free, is the one that hold was repaired
 # in, so the shift paths stay timed.
+# The SDC follows the parasitics, as sign-off reads them, so that the port
+# delays count from the register nearest the extracted mean.
+read_spef $::env(SPEF)
 set ::clock_tree_built 1
 read_constraints constraints/tcs.sdc
-read_spef $::env(SPEF)
 
 set failed {}
 
@@ -219,6 +221,13 @@ foreach clock {sclk fclk} {
   figure ${clock}_mean_arrival_ps [format %.1f [mean_clock_arrival $clock]]
 }
 close $figures
+
+# The block is placed 48 times on the chip, so its hold cells are held to a
+# budget. HOLD_CELL_LIMIT replaces it only for the script's own test.
+set hold_cell_limit [expr {[info exists ::env(HOLD_CELL_LIMIT)] ? $::env(HOLD_CELL_LIMIT) : 4500}]
+if {[dict size $hold_cells] > $hold_cell_limit} {
+  lappend failed "[dict size $hold_cells] hold cells, over the budget of $hold_cell_limit"
+}
 
 if {$total + [llength $unplaced] != [dict size $hold_cells]} {
   lappend failed "$total of [dict size $hold_cells] hold cells were counted in a class"
