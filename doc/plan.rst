@@ -1115,21 +1115,90 @@ flops behind them does. Port registers lie along all four edges, so the tree
 is balanced across the whole core and the clock stage's report fails on skew
 at the port registers or on clock-pin slew beyond the limits, at each corner.
 
+Of the 12,733 ``sclk`` flops, 10,948 (86%) sit behind one of the RTL's 301
+clock gates, from 6 to 256 flops a gate. The tree builder treats each gate's
+clock pin as a sink, builds a subtree under each gated net and balances the
+gated branches against the free ones. The tree has 1,069 buffers in six to
+eight levels and some 38 mm of wire.
+
 Left to itself, the tree builder gives the SRAMs a tree of their own that
 arrives well apart from their registers, which would turn the 50 ps hold
 margin of every SRAM input into a large number of hold buffers. The SRAM
 clock pins are therefore taken off during the build and hung back on a
 buffer of their own, fed from the net two buffers above their nearest
-register leaf. That clocks the SRAMs 8 to 37 ps ahead of the registers that
-feed them at FF, which saves some 1,600 hold cells against one buffer above
-(``runs/hold_cells.rst``). The tree aims at 50 ps of clock-pin slew, 10 ps
-under the limit, because routing adds to its estimate. ``scan_en`` is
-rebuilt as a four-level buffer tree.
+register leaf. That clocks the SRAMs ahead of the registers that feed them
+(the clock stage reports each SRAM's offset from the mean), which saves some
+1,600 hold cells against one buffer above (``runs/hold_cells.rst``). The
+tree aims at 50 ps of clock-pin slew, 10 ps under the limit, because routing
+adds to its estimate. ``scan_en`` is rebuilt as a four-level buffer tree.
 
 ``fclk`` has a small tree of its own for the two pass-through stages and its
 synchronizer, 1,090 flops in two bands 250 um apart. Its only internal path is
 from the first stage to the second, so the skew between the bands comes
 straight out of that path's 1 ns.
+
+.. list-table:: Clock trees of the routed A0 at commit 415545c (clock stage report, extracted wires)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``sclk`` insertion, mean (min to max)
+     - 293.9 ps (278.9 to 318.5)
+     - 218.8 ps (205.2 to 244.6)
+     - 177.1 ps (164.1 to 203.7)
+   * - ``sclk`` skew
+     - 39.6 ps
+     - 39.5 ps
+     - 39.6 ps
+   * - ``sclk`` port registers, farthest from the mean
+     - 16.2 ps
+     - 13.6 ps
+     - 13.0 ps
+   * - ``fclk`` insertion, mean
+     - 222.8 ps
+     - 171.6 ps
+     - 143.3 ps
+   * - clock-pin slew, worst
+     - 55.5 ps
+     - 44.0 ps
+     - 39.3 ps
+
+Why the tree is not shallower
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An input's hold check launches at the early edge of the register nearest the
+mean and captures at the late edge of the port register, with no common path
+credited, so every picosecond of insertion costs 0.1 ps of hold at each input
+through the 5% derates. We tried a trunk of our own for release 1.1: a large
+buffer at the pin, one at the centre of the flops, four quarters and sixteen
+regions of equal flop counts, with the builder under each region and each
+gated net. It failed at the clock stage. Unbuffered, the trunk's long M5
+wires alone took the earliest register to 158 ps at FF, and the builder,
+given each net by itself, balanced none of them against the others, so the
+registers spread over 174 ps and 424 port registers lay outside the port
+window (``runs/release_1_1_closure.rst``). Sizing the 301 clock gates up to
+the strongest gate of the same function took 319 buffers out of the tree,
+but the builder spent the time it gained elsewhere (mean 180.0 ps against
+186.9 ps at FF after the tree) and the SRAMs lost their lead, so the routed
+layouts took 200 to 800 more hold cells and 0.2 mW more power. Both were
+reverted. What the paths do show is that the gated branches, a gate and up
+to three levels below it, set the latency of the whole tree, so a
+shallower tree would have to start with the RTL's gates.
+
+Hold repair
+~~~~~~~~~~~
+
+Hold is repaired once, on the routed and extracted design, at SS and FF in
+one session, with 8 ps of margin. Each corner reads the SPEF by name, and
+the SDC is read after the parasitics, as sign-off reads it, because the
+reference register of the port delays is picked when the SDC is read: picked
+on ideal wires, it lay up to 14 ps early once extracted, and the repair
+padded every input by as much. The repair pads only the ends that miss the
+margin, and only up to it. Release 1.0 used the repair's default, which
+also padded ends that already met the margin and aimed past it. The hold
+cells by class are in ``runs/release_1_1_closure.rst``.
 
 Scan, clock gating and spare cells
 ----------------------------------
@@ -1150,6 +1219,18 @@ first global placement, sweeping across wide slabs of the core. At commit
 4daffd8 the placement holds 13,678 scan flops: 12,588 on ``sclk`` (118 of
 them spare flops) in chains of 209 or 210, and 1,090 on ``fclk``
 (2 x 544 stage flops and the synchronizer's two) in chains of 272 or 273.
+
+Stitched by location, a flop often fed a neighbour on another leaf of the
+tree that captured ahead of it, and release 1.0 carried 2,642 hold cells on
+scan inputs. Once the trees are built, the chains are therefore taken apart
+and stitched again in the order of each domain's tree: below every clock
+net the deeper branches come first and the net's own flops last, each group
+in a nearest-neighbour tour, and the run is cut into the domain's chains
+again (60 of 212 or 213 on ``sclk``, 4 of 272 or 273 on ``fclk``). A flop then
+mostly feeds one on its own leaf, or one clocked no later than itself. No
+chain ends on a synchronizer's first stage. The reorder stage writes the
+chain list of record, and the scan shift simulation of the final netlist
+runs from it. Scan inputs took 35 hold cells at commit 415545c.
 
 Clock gating
 ~~~~~~~~~~~~

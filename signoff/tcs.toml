@@ -12,6 +12,12 @@ synth = "build/flow/1_synth.v"
 def = "build/flow/6_final.def"
 gds = "build/flow/6_final.gds"
 
+# Power at TT on the workload run. The block is placed 48 times on the chip,
+# so release 1.1 holds it 2 mW under the 93.4 mW of release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 91.4
+
 # modes
 # One SDC serves both. SIGNOFF_MODE selects the periods, the port budgets and the case analysis.
 

@@ -39,6 +39,12 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Power at TT on the workload run. The block is placed 48 times on the chip,
+# so release 1.1 holds it 2 mW under the 93.4 mW of release 1.0.
+[[goal]]
+figure = "power_mw"
+max = 91.4
+
 # modes
 # One SDC serves both. SIGNOFF_MODE selects the periods, the port budgets and the case analysis.
 
