@@ -63,7 +63,20 @@ variant link-credits-busy link 'credits are conserved' \
 variant link-one-credit link '"every clause is woken" violated' \
     -e 's/^  CREDITS_MIN: 2;/  CREDITS_MIN: 1;/'
 
-# A texture unit that keeps its entries by tag, as decision 4 forbids
+variant link-b0-pair-one-credit link 'in B0 an open pair never waits' \
+    -e 's/^  if revision = B0 then return 2; else return 1; end;/  return 1;/'
+variant link-second-reuses-tag link 'tag taken while another request holds it' \
+    -e 's/^  pair_slot: Slot;/&\n  pair_tag: Tag;/' \
+    -e 's/^    t := free_list\[0\];/    if pair_open then t := pair_tag; else t := free_list[0]; end;/' \
+    -e 's/^      pair_slot := s;/&\n      pair_tag := t;/'
+variant link-last-credit-resent link 'beats of a clause out of order' \
+    -e 's/^    clauses\[s\].sent := b + 1;/    if credits > 0 | request.pair then clauses[s].sent := b + 1; end;/'
+variant link-pair-both-completions link 'completion and data beat confused' \
+    -e 's/^    descriptors\[t\].second := request.second;/    descriptors[t].second := request.pair;/'
+variant link-wake-at-send link 'write-back for a clause that is not in flight' \
+    -e 's/^    clauses\[s\].sent := b + 1;/&\n    if b + 1 = clauses[s].total then clauses[s].busy := false; end;/'
+
+# A texture unit that keeps its entries by tag, as decision 2 forbids
 variant link-texture-entries-by-tag link 'texture unit holds an entry for this tag' \
     -e '/^  texture_entries: Credit;/a\  entry_of: array [Tag] of boolean;' \
     -e '/^  texture_entries := 0;/a\  for t: Tag do entry_of[t] := false; end;' \
@@ -72,6 +85,12 @@ variant link-texture-entries-by-tag link 'texture unit holds an entry for this t
     -e 's/^  texture_entries > held_coordinates()/  entry_of[t] \& !(texture[t].waiting \& texture[t].hold)/' \
     -e '/^  texture_entries := texture_entries - 1;/i\  entry_of[t] := false;' \
     -e '/^  credit_arrives();/{n;s/^end;/end; end;/}'
+
+# A texture unit that misbehaves
+variant link-credit-twice link 'credit beyond the configured count' \
+    -e '/^rule "texture returns credit"/,/^end;/s/^  credit_arrives();/&\n&/'
+variant link-answer-kept link 'return on a tag with nothing outstanding' \
+    -e '/^  rule "texture answers"/,/^  end;/{/^    undefine texture\[t\];/d;/^    texture\[t\].waiting := false;/d}'
 
 # Issue, return and write-back pipeline
 variant pipeline-tag-twice pipeline 'free list holds exactly the unused tags|tag taken while another request holds it' \
@@ -97,6 +116,21 @@ variant pipeline-enable-splits-pair pipeline 'B0 gradient pair split by a stall'
     -e 's/^\(    if QUEUE_RUN then revision := A0; else revision := \)r;/\1B0;/'
 variant pipeline-one-credit pipeline '"every clause is woken" violated' \
     -e 's/^  CREDITS_MIN: 2;/  CREDITS_MIN: 1;/'
+variant pipeline-second-reuses-tag pipeline 'tag taken while another request holds it' \
+    -e 's/^      issue_tag := free_list\[0\];/      if issue_second then issue_tag := queue[queue_write].first_tag; else issue_tag := free_list[0]; end;/'
+variant pipeline-outstanding-at-write pipeline 'a tag is outstanding exactly while its answer is owed' \
+    -e '/^      outstanding\[return_tag\] := false;/d' \
+    -e 's/^      users\[head.tag\] := users\[head.tag\] - 1;/&\n      outstanding[head.tag] := false;/'
+variant pipeline-drop-when-buffer-full pipeline 'return on a tag with nothing outstanding' \
+    -e 's/^    return_write := return_in & outstanding\[return_tag\];/    return_write := return_in \& outstanding[return_tag] \& write_count < BUFFER;/'
+variant pipeline-pick-on-answers pipeline 'picked slot is not ready' \
+    -e '/^      for i: Slot do/,/^      end;/s/^        if !issue_candidate & ready(s) then/        if !issue_candidate \& clauses[s].busy \& clauses[s].sent < clauses[s].total \& clauses[s].rows_missing = 0 then/'
+variant pipeline-pair-preempted pipeline "gradient pair split by another slot's beat" \
+    -e 's/^    if picked then$/    if picked \& !(enable_now \& ready(slot_after(picked_slot))) then/'
+variant pipeline-beat-from-written pipeline 'beats of a clause out of order' \
+    -e 's/^      issue_beat := clauses\[issue_slot\].sent;/      issue_beat := clauses[issue_slot].written;/'
+variant pipeline-wake-at-send pipeline 'write for a clause that is not in flight' \
+    -e 's/^      clauses\[issue_slot\].sent := issue_beat + 1;/&\n      if issue_beat + 1 = clauses[issue_slot].total then clauses[issue_slot].busy := false; end;/'
 
 # Shared queue entry of a gradient pair
 variant pipeline-freed-second-live pipeline 'queue entry freed with a live descriptor' \
@@ -105,6 +139,27 @@ variant pipeline-head-clears-both pipeline 'a sent descriptor is in exactly one 
     -e 's/^    head_second := queue\[0\].second_live & !head_first;/    head_second := queue[0].second_live;/'
 variant pipeline-pair-first-kept pipeline 'no tag is in two live places' \
     -e 's/^      if first_match\[i\] | (store & head_first & i = 0) then/      if first_match[i] | (store \& head_first \& i = 0 \& !pair_first(clauses[queue[i].descriptor.slot].shape, queue[i].descriptor.beat)) then/'
+variant pipeline-room-second-kept pipeline "issue's count of queue room adds up" \
+    -e 's/^    queue_joined_late := (issue_go & issue_second ? 1 : 0);/    queue_joined_late := 0;/'
+variant pipeline-second-pointer-stuck pipeline 'queue pointers agree with the count' \
+    -e '/^        second_wait := false;/{n;/^        queue_write := (queue_write + 1) % QUEUE;/d}'
+variant pipeline-second-after-advance pipeline 'only entries in the queue hold live descriptors' \
+    -e '/^        queue\[queue_write\].second_tag := issue_tag;/{N;N;N;s/^\(.*\)\n\(.*\)\n\(.*\)\n\(.*\)$/\4\n\1\n\2\n\3/}'
+variant pipeline-pair-pushed-second-live pipeline 'only the newest entry waits for its second tag' \
+    -e 's/^        queue\[queue_write\].first_live := true;/&\n        if issue_first then queue[queue_write].second_live := true; end;/'
+variant pipeline-pair-pushed-plain pipeline 'gradient beat without an entry waiting for it' \
+    -e '/^        queue_count := queue_count + 1;/{n;s/^        if issue_first then/        if false then/}'
+variant pipeline-completion-free-at-return pipeline "a live queued descriptor's tag is in use" \
+    -e 's/^      outstanding\[return_tag\] := false;/&\n      if !texture_data[return_tag].valid then\n        users[return_tag] := users[return_tag] - 1;\n        free_list[free_count] := return_tag;\n        free_count := free_count + 1;\n      end;/' \
+    -e 's/^      users\[head.tag\] := users\[head.tag\] - 1;/      if !head.descriptor.empty then\n&/' \
+    -e 's/^      free_count := free_count + 1;/&\n      end;/'
+variant pipeline-no-bypass pipeline 'descriptor read before it was written' \
+    -e 's/^      first_match\[i\] := pick & /      first_match[i] := false \& /' \
+    -e 's/^      second_match\[i\] := pick & /      second_match[i] := false \& /'
+variant pipeline-first-written-empty pipeline 'data beat written as a completion' \
+    -e 's/^          descriptor_ram\[e.first_tag\].empty := false;/          descriptor_ram[e.first_tag].empty := e.second_live;/'
+variant pipeline-second-written-full pipeline 'completion written as a data beat' \
+    -e 's/^          descriptor_ram\[e.second_tag\].empty := true;/          descriptor_ram[e.second_tag].empty := false;/'
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures broken variants were not caught"
