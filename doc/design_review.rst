@@ -562,6 +562,7 @@ Runs
      - pipeline model passes at two entries and three tags (258,949
        states); three entries and four tags not run (over the time limit)
    * - broken copies of the protocol models after the shared queue entry
-     - e48be7a
-     - each of 21 broken copies fails on its expected property, and 35 of the
-       models' 53 checks have no copy yet (protocol model notes)
+     - 4d0727a
+     - each of 44 broken copies fails on its expected property, and 12 of the
+       models' 53 checks are not shown to fail, with reasons (protocol model
+       notes)

@@ -55,9 +55,9 @@ What stays open
 - The pipeline protocol model follows the shared queue entry at two entries
   and three tags. The configuration with three entries and four tags does not
   finish within the model run's time limit and is not run, so a stale second
-  tag meeting its tag again is not checked. Every one of the 21 broken copies
-  of the two models fails on its expected property, but 35 of the models' 53
-  checks have no broken copy yet and are not shown to fail (protocol model
-  notes).
+  tag meeting its tag again is not checked. Every one of the 44 broken copies
+  of the two models fails on its expected property, but 12 of the models' 53
+  checks are not shown to fail, each for a reason given in the protocol model
+  notes.
 - The DRC deck ran on the sign-off command's default draw of 129 of 644
   windows.
