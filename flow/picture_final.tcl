@@ -1,4 +1,4 @@
-# Picture of the routed layout, drawn from the final DEF
+# Picture of the routed wires, drawn from the final DEF
 source [file join [file dirname [info script]] settings.tcl]
 
 read_lef $tech_lef

@@ -27,7 +27,7 @@ cts: $(FLOW)/4_cts.odb $(REPORTS)/4_clock_TT.figures $(REPORTS)/4_clock_SS.figur
 route: $(FLOW)/5_route.odb
 final: $(FLOW)/6_final.odb clock_report check_spares check_routed hold_cells
 gds: $(FLOW)/6_final.gds
-final_picture: $(FLOW)/6_final.png
+final_picture: $(FLOW)/6_final.png $(FLOW)/6_final_routed.png
 clock_report: $(REPORTS)/6_clock_TT.figures $(REPORTS)/6_clock_SS.figures $(REPORTS)/6_clock_FF.figures
 check_spares: $(REPORTS)/6_spares.figures
 check_routed: $(REPORTS)/6_check.figures
@@ -219,6 +219,13 @@ scan_test: $(FLOW)/6_final.v
 		echo "the scan simulation fails on the broken chain, as it must"; \
 	fi
 
-$(FLOW)/6_final.png: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) flow/picture_final.tcl)
+# Two pictures of the final layout: the floorplan (cells, SRAMs and pins) and
+# the routed wires.
+$(FLOW)/6_final.png: $(FLOW)/6_final.def $(call sums,flow/picture_floorplan.py)
+	IN=$< OUT=$@ $(PYTHON_EXE) flow/picture_floorplan.py > $(LOGS)/6_picture.log 2>&1 \
+		|| { tail -n 5 $(LOGS)/6_picture.log; rm -f $@; exit 1; }
+	@tail -n 1 $(LOGS)/6_picture.log
+
+$(FLOW)/6_final_routed.png: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) flow/picture_final.tcl)
 	IN=$< OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture_final.tcl \
-		> $(LOGS)/6_picture.log 2>&1 || { tail -n 20 $(LOGS)/6_picture.log; exit 1; }
+		> $(LOGS)/6_picture_routed.log 2>&1 || { tail -n 20 $(LOGS)/6_picture_routed.log; exit 1; }

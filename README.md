@@ -83,7 +83,7 @@ Verilator, and OpenROAD for pictures and the hand-off SDC.
 | `make signoff` | A0 and B0 to GDS with the project's checks and their bad inputs, then both sign-off runs |
 | `make b0` | B0's metal stages on A0's routed database |
 | `make xor_b0` | the XOR of B0's GDS against A0's through M1 |
-| `make final_picture` | the routed layout picture |
+| `make final_picture` | two pictures of the final layout: the floorplan (cells, named SRAMs, pins) and the routed wires |
 
 Test command: `make ci`.
 
