@@ -17,7 +17,7 @@ of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
-been run, with the commit of the run, and says "not run yet" for the rest.
+been run, with the commit of the run.
 Every testbench run named below passes again in the release run at commit
 470d902, on the RTL of both revisions and, in gate simulation, on the final
 netlists of A0 and B0 (release sign-off record).
@@ -59,7 +59,7 @@ netlists of A0 and B0 (release sign-off record).
        ``signoff run`` (layout of commit 6cb5523). At RTL freeze the outline
        was sized again from the routed cell area (commit 4daffd8): 46.4%
        placed and 48.2% routed in the third full ``signoff run``, placement
-       passes
+       passes. 48.36% routed in the release run (commit 470d902)
    * - DR-3
      - In B0 with two credits, slot A sends the coordinate beat of a gradient
        pair, round-robin moves on, a plain beat of another slot takes the last
@@ -72,7 +72,8 @@ netlists of A0 and B0 (release sign-off record).
        then changes only the threshold.
      - ``+test=pairs`` in A0 (no beat of another slot between the beats) and
        in B0 (no wait between the beats)
-     - A0 passes at commit 3e03b3b. B0 testbench not run yet
+     - A0 passes at commit 3e03b3b. B0 passes in the B0 testbench (commit
+       de295e4) and in the release run (commit 470d902)
    * - DR-4
      - A one-word clause issues beat 0, then ``rf_rd_req_ready`` stays low
        for 400 cycles. Beat 0 is written back, the outstanding count falls to
@@ -96,10 +97,12 @@ netlists of A0 and B0 (release sign-off record).
        parities), ``+test=gradient``, and the pipeline model
      - ``fetch_cycles`` 16.01 and ``gradient_fetch_cycles`` 32.28 at commit
        3e03b3b and in every full ``signoff run`` up to the third (commit
-       4daffd8), both missed (open). A trace at 4daffd8 shows the gather
+       4daffd8), both missed. A trace at 4daffd8 shows the gather
        SRAMs busy in every cycle of the windows, so write-back's priority
        costs no gather cycle. The pipeline model passes (``make model``,
-       commit 5ee5598)
+       commit 5ee5598). Met at 16.00 and 32.00 since the gather-work
+       measurement and the shared queue entry (R3-1, R3-2), and in the
+       release run (commit 470d902)
    * - DR-6
      - With ``rf_wr_ready`` registered at its pin, the block learns one cycle
        late whether beat A was taken. Keeping A writes it twice, loading B
@@ -145,7 +148,9 @@ netlists of A0 and B0 (release sign-off record).
        to each type), and B0's ``signoff run`` slack
      - spares 0.6 to 1.9 um from the counters and issue loop 173.1 ps at
        commit 0e72e82; 0.9 to 1.6 um and 145.0 ps on the frozen outline
-       (commit 4daffd8). B0 sign-off not run yet
+       (commit 4daffd8). In the release run (commit 470d902) the issue
+       loop keeps 175.1 ps in A0 and 168.3 ps after B0a, and B0 passes
+       slack (see C-7)
    * - DR-10
      - A row site in the channel between the gather columns, at mid-height of
        a macro, is more than 23 um from any grid point that is not on a
@@ -169,8 +174,8 @@ netlists of A0 and B0 (release sign-off record).
        and return slots are then the only stalls, and B0a covers both.
      - ``+test=pairs`` (answers and a nearly full queue around each pick), in
        A0 and in B0
-     - fixed, ``+test=pairs`` passes in A0 at commit 3e03b3b. B0 not built
-       yet
+     - fixed, ``+test=pairs`` passes in A0 at commit 3e03b3b, and in B0
+       from commit de295e4 (B0 testbench) and in the release run
    * - R2-2
      - In B0 a gradient pair waits for two credits. If round-robin moves on,
        plain beats of other slots take each credit as it returns, and the
@@ -180,8 +185,9 @@ netlists of A0 and B0 (release sign-off record).
        round-robin pointer moves only then. Credits and return slots build up
        to two while the pair waits.
      - ``+test=pairs`` in B0 with plain slots contending at two credits
-     - fixed in A0, where ``+test=pairs`` passes at commit 3e03b3b. B0 not
-       built yet
+     - fixed in A0, where ``+test=pairs`` passes at commit 3e03b3b. In B0
+       the pairs wait exactly 4 cycles after the second credit and pass
+       from commit de295e4 (B0 testbench) and in the release run
    * - R2-3
      - Word 0 of a clause writes r10 and word 1 takes its coordinates from
        r10. Word 1's gather can run before or after word 0's write-back, so
@@ -235,7 +241,9 @@ netlists of A0 and B0 (release sign-off record).
      - ``+test=backpressure``, ``+test=latency``, and placed timing from
        ``rf_wr_ready``
      - both pass at commit 3e03b3b. 173 ps setup slack at SS on the
-       placement of commit 0e72e82
+       placement of commit 0e72e82. In the release run (commit 470d902)
+       the path from ``rf_wr_ready`` to the write-back queue count is the
+       block's worst, +76.6 ps at SS
    * - C-3
      - With one staging stage, every register-file answer writes its row in
        the cycle after it arrives. Answers in back-to-back cycles then hold
@@ -249,8 +257,9 @@ netlists of A0 and B0 (release sign-off record).
        row in the free-row list, which replaces a 704-flop order queue.
      - ``+test=pairs`` (answers back to back), ``+test=full`` (gather buffer
        full), ``+test=workload`` and ``+test=gradient``
-     - pairs and full pass at commit 3e03b3b. Rates 16.01 and 32.28, missed
-       (open)
+     - pairs and full pass at commit 3e03b3b. Rates 16.01 and 32.28 there,
+       missed. 16.00 and 32.00 since commit db822f6 (R3-2) and in the
+       release run (commit 470d902)
    * - C-4
      - At commit af5c124 the block had about 22,000 ``sclk`` flops, more than
        the 29 x 512 = 14,848 that the planned 29 ``sclk`` chains hold.
@@ -289,7 +298,8 @@ netlists of A0 and B0 (release sign-off record).
        and reads 2.15% of static drop, over the 2% limit at the east edge.
        The M8 and M9 straps then went to a 10.8 um pitch (commit b8b153b):
        1.65% in the second run, and 1.63% (VDD) and 1.71% (VSS) in the
-       third, on the frozen outline (commit 4daffd8)
+       third, on the frozen outline (commit 4daffd8). 1.46% (VDD) and 1.49%
+       (VSS) in the release run (commit 470d902)
    * - R3-1
      - The sustained runs took the worst of three 1,500-cycle windows and
        counted request beats from the first to the last. At the gather
@@ -448,8 +458,11 @@ netlists of A0 and B0 (release sign-off record).
        -41 ps at sign-off.
      - serious
      - B0 registers both flags from the counters' next values in two spare
-       scan flops beside the counters, and a NOR2 beside the pair check
-       takes the place of the one-credit, one-slot input. A0 places four
+       scan flops beside the counters. Each flop drives a spare INVx1 beside
+       it, and an AND2 (an AO22 with one pair low) beside the pair check
+       takes the place of the one-credit, one-slot input. A NOR2 of both
+       flops' QN there was tried and kept 43.6 ps through the flags against
+       72.2 ps (run record B0 on A0's routed database). A0 places four
        copies of each spare gate beside each counter and a cluster beside
        the pair check's driver (commits aac30d8, 967e3d3)
      - B0's ``signoff run`` slack, and the B0 testbench

@@ -119,9 +119,9 @@ of the supply on each rail, counted from those pins at the typical corner.
 The parent's own grid drop adds to it, so the parent must keep its share of
 the core's budget separately. The 16 SRAM macros are taken at their stated
 20 mW. With the activity of the testbench's workload run on the final
-netlist at the typical corner the block draws 92.0 mW, and the static drop is
-1.63% on VDD and 1.71% on VSS (third full sign-off run, layout of commit
-4daffd8). Both rest on the SRAMs' stated powers and are estimates.
+netlist at the typical corner the block draws 93.4 mW, and the static drop is
+1.46% on VDD and 1.49% on VSS in both revisions (release sign-off record,
+commit 470d902). Both rest on the SRAMs' stated powers and are estimates.
 
 Hand-off views
 --------------

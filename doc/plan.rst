@@ -16,12 +16,12 @@ waits on it. A 544-bit memory-fabric bus to the next core also crosses the
 block from north to south on its own clock, through exactly two flop stages.
 
 The block is one flat level in ASAP7 at 800 MHz with 16 SRAM macros. The
-requirements estimated about 50,000 standard cells. Synthesis gives 40,343
-cells at 32 wavefront slots (run record Cell count against WAVE_SLOTS, commit
-d2cb52d), and the placed design holds 50,190 instances once taps, spare cells
-and repair buffers are in (placement of commit 0e72e82). A0 is the first
-tapeout. B0 is a metal-only respin of A0 for the texture unit's next stepping,
-and both are delivered. What is seen at the ports and in the configuration
+requirements estimated about 50,000 standard cells. In the release run
+(commit 470d902) synthesis gives 40,981 cells at 32 wavefront slots, and the
+routed design holds 59,058 once spare cells, clock trees and repair buffers
+are in (release sign-off record, and the routed checks of that build). A0 is
+the first tapeout. B0 is a metal-only respin of A0 for the texture unit's
+next stepping, and both are delivered. What is seen at the ports and in the configuration
 registers is specified in Interface of tcs. This plan says how the block is
 built and why.
 
@@ -357,8 +357,9 @@ reads its data and its descriptor in the same cycle, provided the write
 buffer has a place for everything already picked. A head that leaves at this
 edge counts as room, so ``rf_wr_ready`` enters the pick as well as the load
 enable of the write-port register. That lets the write buffer get by with one
-place behind the port register. The path from ``rf_wr_ready`` keeps 173 ps of
-setup slack at SS in the placement of commit 0e72e82.
+place behind the port register. The path from ``rf_wr_ready`` to the
+write-back queue count is the block's worst setup path in the release run,
+with +76.6 ps at SS (release sign-off record).
 
 Descriptors wait in a 16-entry queue between issue and descriptor macro 0.
 The queue writes its head into the macro in any cycle in which write-back
@@ -449,12 +450,14 @@ numbered by the edge at which they end.
        after it
 
 Edge 6 comes five cycles after edge 1, and the latency run measures 5 at
-commit 3e03b3b. A return beat that arrives in the cycle of the pick holds the
-return SRAMs and delays the pick by one, which gives 6. The architecture
+commit 3e03b3b and again in the release run. A return beat that arrives in
+the cycle of the pick holds the return SRAMs and delays the pick by one,
+which gives 6. The architecture
 planned seven stages. Taking the pick from the registered head of the ring
-joined the pick and the read into one stage. The three cycles left of the budget in Interface
-of tcs, section Wake, are room for a register stage if an SRAM path or the
-crossbar does not close once routed.
+joined the pick and the read into one stage. The three cycles left of the
+budget in Interface of tcs, section Wake, were kept as room for a register
+stage in case an SRAM path or the crossbar did not close once routed. The
+routed layout closes without one (release sign-off record).
 
 Config
 ~~~~~~
@@ -1081,15 +1084,18 @@ Power grid
      - 0.544 um, a pair every 21.6 um
    * - M8
      - east-west
-     - 1.6 um, a pair every 21.6 um
+     - 1.6 um, a pair every 10.8 um
    * - M9
      - north-south
-     - 1.6 um, a pair every 21.6 um, the block's supply pins
+     - 1.6 um, a pair every 10.8 um, the block's supply pins
 
 The plan named straps on M5, M6, M8 and M9 only. M6 and M8 both run east to
 west, so without M7 the upper straps never cross the lower ones and the grid
 falls apart in two (Design review of tcs, C-6). The M7 pair joins them and
-takes about 8% of the M7 tracks, which are otherwise signal tracks. The V6
+takes about 8% of the M7 tracks, which are otherwise signal tracks. The M8
+and M9 pairs stood every 21.6 um until the first full sign-off run read 2.15%
+of static drop at the east edge. At 10.8 um the second run read 1.65%
+(Design review of tcs, C-6). The V6
 and V8 cuts are placed at pitches of 0.078 um and 0.114 um to keep them as
 far apart as the kit's deck wants. The power stage checks that each supply is
 one connected grid and that no north or south pin lies under a strap that
@@ -1100,9 +1106,11 @@ which is 14 mV of the 0.70 V supply. The block is one flat level, so the 2% is
 not shared with a lower level and is counted from its M9 pins. The shader
 core's grid budgets its own drop on top. The macros draw 8 x 1.6 = 12.8 mW in
 the return group and 8 x 0.9 = 7.2 mW in the others, 20 mW or about 29 mA in
-all. The return group is the densest load, with 18 mA in 91 x 172 um. The
-cell power comes from the workload run's activity once the final netlist
-exists, and the IR drop has not been analysed yet.
+all. The return group is the densest load, with 18 mA in 91 x 172 um. With the
+workload run's activity on the final netlist, the block draws 93.4 mW at TT,
+and the static drop is 1.46% on VDD and 1.49% on VSS in both revisions
+(release sign-off record). Both figures rest on the SRAMs' stated powers and
+are estimates.
 
 Clock trees
 -----------
@@ -1254,10 +1262,11 @@ B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
 19 to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
 (Design review of tcs, DR-9). That is why a cluster stands beside each
 counter, with four copies of each gate and a spare flop, and a cluster of two
-copies beside the pair check's driver, and why the issue loop must keep 130
-ps of setup slack at SS in A0 until B0a has been routed. The placed issue
-loop keeps 145 ps at commit d2cb52d and 173.1 ps in the placement of commit
-0e72e82.
+copies beside the pair check's driver, and why the issue loop had to keep 130
+ps of setup slack at SS in A0 until B0a was routed. The placed issue loop
+kept 145 ps at commit d2cb52d and 173.1 ps in the placement of commit
+0e72e82. In the release run the issue loop keeps 175.1 ps in A0 and 168.3 ps
+after B0a (flow timing at SS, release sign-off record).
 
 B0b
 ~~~
@@ -1432,8 +1441,10 @@ half the slots free, because with issue disabled a header can fill every slot
 and block the write that enables issue again (Interface of tcs, section
 Configuration).
 
-The same runs are meant for the synthesized and final netlists, and the
-sign-off command adds its coverage and mutant checks.
+The sign-off command runs the same twelve runs on the RTL of both revisions
+and, in gate simulation, on the final netlists of A0 and B0, and adds its
+coverage and mutant checks. All of them pass in the release run (release
+sign-off record).
 
 B0 testbench
 ~~~~~~~~~~~~
@@ -1552,10 +1563,11 @@ Other checks
 
 A short four-state simulation checks that no valid or ready output is unknown
 after either reset, with the SRAM contents left unknown. It passes at commit
-4daffd8 and fails on RTL without the wake valid reset. The equivalence check
-proves the placed, scan-stitched netlist and the final netlist equal to the
-RTL with ``scan_en`` held at 0, and passes at commit 4daffd8. It will do the
-same for B0's routed netlist against the patched RTL. A scan shift
+4daffd8 and in the release run, and fails on RTL without the wake valid
+reset. The equivalence check proves the placed, scan-stitched netlist and the
+final netlist equal to the RTL with ``scan_en`` held at 0, and B0's routed
+netlist equal to the patched RTL. All three pass in the release run (release
+sign-off record). A scan shift
 simulation of the placed and the final netlist shifts every chain with its
 own clock alone and compares what comes out with what went in. The placed-design check measures
 utilization, aspect ratio, keep-outs, pin sides and layers, macro
