@@ -1136,7 +1136,7 @@ clock pins are therefore taken off during the build and hung back on a
 buffer of their own, fed from the net two buffers above their nearest
 register leaf. That clocks the SRAMs ahead of the registers that feed them
 (the clock stage reports each SRAM's offset from the mean), which saves some
-1,600 hold cells against one buffer above (``runs/hold_cells.rst``). The
+1,600 hold cells against one buffer above (hold-cell record). The
 tree aims at 50 ps of clock-pin slew, 10 ps under the limit, because routing
 adds to its estimate. ``scan_en`` is rebuilt as a four-level buffer tree.
 
@@ -1186,7 +1186,7 @@ gated net. It failed at the clock stage. Unbuffered, the trunk's long M5
 wires alone took the earliest register to 158 ps at FF, and the builder,
 given each net by itself, balanced none of them against the others, so the
 registers spread over 174 ps and 424 port registers lay outside the port
-window (``runs/release_1_1_closure.rst``). Sizing the 301 clock gates up to
+window (Hold cells, clock trees and power for release 1.1). Sizing the 301 clock gates up to
 the strongest gate of the same function took 319 buffers out of the tree,
 but the builder spent the time it gained elsewhere (mean 180.0 ps against
 186.9 ps at FF after the tree) and the SRAMs lost their lead, so the routed
@@ -1206,7 +1206,8 @@ on ideal wires, it lay up to 14 ps early once extracted, and the repair
 padded every input by as much. The repair pads only the ends that miss the
 margin, and only up to it. Release 1.0 used the repair's default, which
 also padded ends that already met the margin and aimed past it. The hold
-cells by class are in ``runs/release_1_1_closure.rst``.
+cells by class are in the release 1.1 closure record (Hold cells, clock
+trees and power for release 1.1).
 
 Scan, clock gating and spare cells
 ----------------------------------
@@ -1250,7 +1251,7 @@ gate costs less than a hold multiplexer on every flop. The Vt mix is chosen by
 slack, with SLVT at most 28% of cells. The RVT XOR2, XNOR2 and HAxp5 cells
 are not used, because the kit's FF view of them has timing arcs that its SS
 and TT views lack, so they are LVT wherever they occur, the spare XOR2 too
-(``runs/fast_corner_views.rst``).
+(fast-corner view record).
 
 Spare cells
 ~~~~~~~~~~~
@@ -1337,7 +1338,7 @@ input. That is 16 gates and two flops. The decode adds three gate delays to
 the counters' own next-value paths, and the long wire sits at the start of
 the loop, behind the flop and its INV, which is about what A0 spends on
 ``credit_some_q``. The flop's QN alone would drive that wire with a 300 ps
-slew (``runs/b0_eco.rst``).
+slew (B0 run record).
 
 B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
 19 to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
