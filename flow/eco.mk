@@ -102,3 +102,12 @@ spares_b0: $(B0_FLOW)/spares.txt
 $(B0_FLOW)/spares.txt: $(FLOW)/6_final.def $(B0_FLOW)/6_final.odb $(call sums,scripts/spare_list.py)
 	COMMIT=$$(git rev-parse --short HEAD) $(PYTHON_EXE) scripts/spare_list.py $(FLOW)/6_final.def b0a=$(B0_FLOW)/6_1_b0a.def \
 		b0b=$(B0_FLOW)/6_2_b0b.def revision=$(B0_FLOW)/6_3_revision.def $@ runs/b0_spares.txt
+
+# B0's shapes on M1, V1 vias included, against A0's, each sorted by the pin
+# that it lands on
+.PHONY: m1_b0
+m1_b0: $(B0_FLOW)/m1_changes.txt
+$(B0_FLOW)/m1_changes.txt: $(FLOW)/6_final.def $(B0_FLOW)/6_final.def $(call sums,scripts/m1_changes.py)
+	$(PYTHON_EXE) scripts/m1_changes.py $(FLOW)/6_final.def $(B0_FLOW)/6_final.def \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --report $@
