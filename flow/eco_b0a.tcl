@@ -157,7 +157,7 @@ foreach flop [list $credit_two $tag_two] name {credit tag} {
 place_gate "two of each" and2 $flags $two_each [center $check]
 utl::info FLW 74 "[$check getName]/[[$one_each getMTerm] getName] moves from [[$one_each getNet] getName],\
   the AND of $credit_some and $tag_some, to [$two_each getName]"
-touch [$one_each getNet]
+lose [$one_each getNet] $one_each
 $one_each disconnect
 $one_each connect $two_each
 
