@@ -39,6 +39,7 @@ B0 partial, registered    8803a97  sign-off     +76.6      0          +1.3      
 A0 candidate sign-off     ab1711d  sign-off     +76.6      0          +2.1         0          0     28,994        `signoff_release.rst`_
 release run, A0           470d902  sign-off     +76.6      0          +2.1         0          0     28,994        `signoff_release.rst`_
 release run, B0           470d902  sign-off     +76.6      0          +1.3         0          0     28,994        `signoff_release.rst`_
+B0 keeps touched wires    7c4996f  routing      +53.6      0          +8.1         --         0     --            `b0_reroute.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -67,6 +68,7 @@ cell area and the macros.
 .. _hold_cells.rst: hold_cells.rst
 .. _b0_eco.rst: b0_eco.rst
 .. _signoff_release.rst: signoff_release.rst
+.. _b0_reroute.rst: b0_reroute.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
