@@ -76,9 +76,9 @@ SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final \
-		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 views_b0
+		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
 	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test throughput_test b0_bench_test \
-		hold_cells_test view_sdc_test xor_test b0_bench
+		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
 	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

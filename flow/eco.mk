@@ -111,3 +111,19 @@ $(B0_FLOW)/m1_changes.txt: $(FLOW)/6_final.def $(B0_FLOW)/6_final.def $(call sum
 	$(PYTHON_EXE) scripts/m1_changes.py $(FLOW)/6_final.def $(B0_FLOW)/6_final.def \
 		$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 		$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --report $@
+
+# The sort must fail where it cannot read B0's DEF: the test cuts a copy
+# short in the middle of its nets.
+.PHONY: m1_b0_test
+m1_b0_test: $(FLOW)/6_final.def $(B0_FLOW)/6_final.def
+	@mkdir -p $(B0_FLOW)/m1_test
+	head -c $$(( $$(stat -c %s $(B0_FLOW)/6_final.def) * 9 / 10 )) $(B0_FLOW)/6_final.def > $(B0_FLOW)/m1_test/cut.def
+	@if $(PYTHON_EXE) scripts/m1_changes.py $(FLOW)/6_final.def $(B0_FLOW)/m1_test/cut.def \
+		$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,R L SL,$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		--report $(B0_FLOW)/m1_test/report.txt > $(B0_FLOW)/m1_test/log.txt 2>&1; then \
+		echo "the M1 sort passed a DEF cut short"; exit 1; \
+	else \
+		tail -n 1 $(B0_FLOW)/m1_test/log.txt; \
+		echo "the M1 sort fails on a DEF cut short, as it must"; \
+	fi
