@@ -12,8 +12,12 @@ read the landed records of A0 (the throughput record, the testbench, the
 sign-off records and the run notes) rather than the plan. The fix of R3-2
 changed the issue rule and the descriptor path, so it went through a review of
 its own from the specification and the plan alone, which gave rows R3-2a to
-R3-2d. Row C-7 records the change of B0a's build after its first trial. Plan
-of tcs describes the block with these changes in.
+R3-2d. Row C-7 records the change of B0a's build after its first trial. Rows
+R5-1 to R5-7 come from the review of release 1.0, which read its release
+record, views and pictures. Release 1.1 reworked the clocking, so its clock
+plan went through a review of its own from the specification and the clock
+plan alone, which gave rows CK-1 to CK-12. Plan of tcs describes the block
+with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
@@ -469,6 +473,244 @@ netlists of A0 and B0 (release sign-off record).
      - B0 slack +76.6 ps setup and +1.3 ps hold, issue loop +168.3 ps at
        SS after B0a, B0 testbench passes (commit 470d902, release sign-off
        record)
+   * - R5-1a
+     - The ``sclk`` tree was left to the builder over the whole core: about
+       180 ps of insertion at FF and 296 ps at SS, derated on both sides of
+       every input's hold check, and 6,612 hold cells in the release 1.0
+       layout (rebuilt at 470d902).
+     - serious
+     - A trunk of our own to sixteen regions was built and failed at the
+       clock stage (174 ps of skew, 424 port registers outside the window);
+       sizing up the 301 clock gates took 319 buffers out but moved the SRAMs'
+       lead and drew more power. Both were reverted. The hold cells came from
+       the repair: the SDC was read before the parasitics, so the port
+       delays' reference register lay up to 14 ps early once extracted, and
+       the repair padded ends that already met its margin. The SDC now follows
+       the parasitics and only missing ends are padded (commit 5b1d263)
+     - clock stage report at SS, TT and FF; ``make hold_cells``; the release
+       1.1 closure record; release run 1.1
+     - insertion unchanged (mean 177.1, 218.8 and 293.9 ps at FF, TT and SS),
+       1,129 clock buffers, clock network 4.74 mW; 4,044 hold cells;
+       sign-off hold +4.9 ps at FF, +10.3 ps at TT and +11.5 ps at SS (release run 1.1)
+   * - R5-1b
+     - The chains were stitched by location before the tree existed, so
+       neighbours on different leaves met across the tree and 2,642 scan
+       inputs took a hold cell.
+     - serious
+     - After the tree, the chains are stitched again in the order of each
+       domain's tree, leaf by leaf and deeper branches first, keeping 60 and
+       4 chains of at most 512 (commit 0abb741). The chain list of record is
+       the reorder stage's
+     - ``make scan_final`` and ``make scan_test``; the placed-design check on
+       the routed design; ``make hold_cells``
+     - all 64 chains shift in the final netlists of A0 and B0; scan inputs
+       take 35 hold cells (release run 1.1)
+   * - R5-1c
+     - Input-port registers needed about 4,300 hold cells, about two an
+       input.
+     - serious
+     - The cause was the repair's reference register and padding (R5-1a), not
+       the port registers' place, flop or branch, so those stay. The budgets
+       are unchanged
+     - ``make hold_cells``; sign-off slack at FF
+     - 3,489 cells on 2,119 input endpoints, least slack at FF 9.0 ps
+       in the flow; sign-off hold sign-off hold +4.9 ps at FF, +10.3 ps at TT and +11.5 ps at SS (release run 1.1)
+   * - R5-1d
+     - 93.4 mW at TT in the workload run, 62.0 mW in the macros.
+     - serious
+     - Fewer hold cells, sized clock gates and a 60 ps slew aim moved the
+       power by -0.25 to +0.16 mW. The macros' clock pins draw 34.5 mW in
+       every cycle; the fetch and ring SRAMs are idle 45% and 64% of the
+       workload's cycles, and gating their clocks with their enables would
+       save about 3.3 mW, but the equivalence check compares a macro's clock
+       pin, so the gates belong in the SRAM wrappers' RTL, which this release
+       keeps frozen
+     - sign-off power; the release 1.1 closure record
+     - open: 93.5 mW against the goal of 91.4 mW, listed in the pending
+       list (release run 1.1)
+   * - R5-2
+     - B0's stages rerouted every net that they touched: the frozen check
+       counted 62 nets rerouted and 52 nets with M1 changes, some of them
+       V1 vias of existing nets.
+     - serious
+     - Each touched net keeps its wire and only the new branch is routed;
+       nets that lose a pin are cut back to the junction, and the other nets
+       of the cells a change wires to are held during the route (commit
+       7c4996f). ``make m1_b0`` sorts every change by the pin it lands on
+     - frozen check of B0; ``make m1_b0`` and ``make m1_b0_test``;
+       ``make xor_b0``
+     - frozen check of B0: 49 nets with M1 changes, all V1 vias; 47 nets have a changed via on a spare cell's pin, and two only off the spares (``_016364_``, whose pin B0a moves to a new net, and the revision tie ``_030235_``); 59 nets rerouted, 0 cells added, removed, resized or moved; no M1 wire or patch changes and the XOR through M1 is empty;
+       the tool row stays with this breakdown (release run 1.1)
+   * - R5-3
+     - The release ran the DRC deck on 129 of the 644 windows.
+     - minor
+     - Four more draws of windows (``--seed 1`` to ``4``) on each revision,
+       each in its own output folder
+     - ``signoff run ... --only drc --seed N``
+     - no marker in a judged rule in any draw of 129 windows on either revision; with the release run's own draw, 330 of the 644 windows of A0 were checked (release 1.1 sign-off record)
+   * - R5-4
+     - At README size the routed picture showed a sheet of wires, not the
+       macros, pin sides or cell density.
+     - minor
+     - The README shows a floorplan picture (macros outlined and named,
+       cells shaded by density, pins on their edges, no wires); the routed
+       picture is kept in the runs folder
+     - ``make final_picture``
+     - both pictures drawn from the release 1.1 build
+   * - R5-5
+     - Plan of tcs still said that the IR drop had not been analysed.
+     - minor
+     - The documents were swept for statements that later runs had outdated
+       (IR drop, strap pitch, cell counts, the worst setup path, wake latency,
+       B0a's margin, review rows that said "not run yet"), each fixed with the
+       run that supersedes it
+     - reading of the documents against the release records
+     - fixed in the plan, this table, Integrating tcs and the tools notes
+   * - R5-6
+     - Two broken copies of the pipeline protocol model no longer applied,
+       so the broken-copy run failed at 19 of 21.
+     - minor
+     - The two copies were rewritten for the shared queue entry, and 23 more
+       copies were added so that more checks are seen to fail
+     - ``make -C model/murphi broken``
+     - all 44 copies fail on their expected check; 41 of the 53 checks are
+       seen to fail and each of the other 12 is listed with its reason in the
+       protocol model notes (commit 4d0727a)
+   * - R5-7
+     - Bad input F10 (a completion taken from the queue with its live bit left
+       set) is caught by no bench run.
+     - minor
+     - None in this release: the testbench is locked. The stale live bit only
+       makes the head write an empty descriptor once more at that tag, and it
+       would show only if the tag were reissued and answered while the old
+       entry was still queued, which no case reaches
+     - shared-entry case record
+     - open
+   * - CK-1
+     - The plan called the first-to-second stage path the only internal
+       ``fclk`` path, left out the synchronizer and the reset to the 1,088
+       stage flops, and gave no band offsets or slack for either.
+     - serious
+     - The plan gives the ``fclk`` bands and their slack. At FF the north
+       band arrives at 154.9 ps and the south band at 152.1 ps (latest
+       arrival, means); the stage-to-stage path has +270.9 ps of setup at SS
+       and +101.2 ps of hold at FF, since each bit crosses some 250 um of
+       wire (flow timing, commit 415545c). The reset fan-out is timed with
+       every other path
+     - sign-off slack in both modes at SS, TT and FF; ``+test=reset_fclk``
+     - A0 setup +70.9 ps at SS and hold +4.9 ps at FF in both modes (release run 1.1)
+   * - CK-2
+     - The plan said nothing about the reset reaching flops behind the 301
+       clock gates.
+     - serious
+     - The gated registers hold data words without a reset; the control
+       state that says whether they hold anything is reset on free clocks,
+       and the free-row list's gate is opened by the reset itself (Plan of
+       tcs, section Clock gating). The reset's paths are timed like every
+       other path
+     - four-state check (no control output unknown after reset);
+       ``+test=reset_sclk`` and ``+test=reset_fclk`` on the RTL and, in gate
+       simulation, on the final netlists; sign-off slack
+     - the four-state check passes; the bench and its 24 gate simulations pass on A0 (release run 1.1)
+   * - CK-3
+     - The same-cycle ready inputs ``rf_wr_ready`` and ``rf_rd_req_ready``
+       reach registers and gate enables through logic, which the port
+       register figures do not cover.
+     - serious
+     - Both are budgeted like every input (450 ps, Integrating tcs, Port
+       timing). In the flow ``rf_wr_ready`` into
+       ``u_writeback.queue_count_q[4]`` is the block's worst setup path,
+       +63.0 ps at SS, and its hold +30.3 ps at FF; ``rf_rd_req_ready`` has
+       +184.5 ps and +49.0 ps (commit 415545c)
+     - sign-off slack
+     - A0 setup +70.9 ps at SS and hold +4.9 ps at FF in both modes (release run 1.1)
+   * - CK-4
+     - The port window was not given, and the plan placed ``sclk`` port
+       registers on all four edges.
+     - minor
+     - The window is 5% of the period: 62.5 ps for ``sclk`` (4,608 port
+       registers) and 50 ps for ``fclk`` (1,089). ``sclk`` ports are on the
+       north, west and east edges; the south edge carries only ``fab_out``
+     - clock stage report at SS, TT and FF
+     - farthest ``sclk`` port register 13.0 to 16.2 ps from the mean,
+       ``fclk`` 5.8 to 6.9 ps; sign-off port skew 22.5 ps (release run 1.1)
+   * - CK-5
+     - The port delays' reference register is picked by the tool when the
+       SDC is read, and one pick had been 14 ps off.
+     - minor
+     - The budgets count from the mean arrival as the constraints of this
+       release fix them, so the reference stays the helper's pick. The flow
+       now reads the SDC after the parasitics, as sign-off does, so both
+       pick on extracted wires; the hold-cell breakdown reports the
+       reference's early arrival at FF (163.4 ps against a mean of 177.1 ps)
+     - ``make hold_cells``; sign-off slack
+     - flow and sign-off agree within the 3 ps that their extractions differ
+       (release 1.1 closure record)
+   * - CK-6
+     - Hold closure after the repair was claimed but not shown, and the plan
+       gave no hold-cell counts.
+     - minor
+     - Sign-off extracts the routed design afresh and times hold at SS, TT
+       and FF in both modes; the plan gives the counts by class
+     - sign-off slack; ``make hold_cells``
+     - hold +11.5, +10.3 and +4.9 ps at SS, TT and FF in both modes (release run 1.1)
+   * - CK-7
+     - Clocking the SRAMs early costs setup on the paths into them, and the
+       plan did not say whether an SRAM's buffer can sit behind a gate.
+     - minor
+     - Each SRAM's buffer is fed from the free part of the tree, found by a
+       walk through buffers alone, never behind a gate. The SRAMs lie 17.8 to
+       54.9 ps ahead of the mean at FF and 44.3 to 100.7 ps at SS (clock stage,
+       commit 415545c); the paths into them meet setup within the block's
+       worst
+     - clock stage report; sign-off slack
+     - A0 setup +70.9 ps at SS and hold +4.9 ps at FF in both modes (release run 1.1)
+   * - CK-8
+     - Some figures did not agree: skew equal at every corner, insertion
+       lower after routing than after the tree, 12,733 against 12,588 flops,
+       55.5 ps of slew at SS.
+     - question
+     - Each figure is as measured at one commit. The skew is the spread of
+       the registers' mid arrivals, 39.4 to 39.6 ps at each corner. After the
+       tree the report estimates wires from the placement at M5's
+       resistance; after routing it reads the extracted wires. 12,733
+       includes the 118 spare flops and the registers added after commit
+       4daffd8. The slew limit is 60 ps at TT only
+     - clock stage report
+     - answered in the plan
+   * - CK-9
+     - Scan-mode timing, the shift frequency and the ``scan_en`` constraints
+       were not given.
+     - minor
+     - Shift runs both clocks at 10 ns with ``scan_en`` held at 1, the scan
+       ports budgeted at 40% of the period (constraints, mode shift). The
+       shift simulation runs without delays
+     - sign-off slack in mode shift; ``make scan_final``
+     - shift setup +5.27 ns at SS and hold +4.9 ps at FF; a shift simulation with delays is not run
+   * - CK-10
+     - The plan gave no clock power, nor shift power and IR drop.
+     - minor
+     - Sign-off reports the clock network's power in the workload run.
+       Shift power and the IR drop in shift are not analysed
+     - sign-off power
+     - clock network 4.74 mW at TT (release run 1.1); shift power not run
+   * - CK-11
+     - B0 readiness, the spares' place in the tree and a trial ECO were not
+       addressed.
+     - question
+     - The spares, their clusters and reach are in Plan of tcs, section Spare
+       cells; the spare flops hang on the ``sclk`` tree. B0 is built by its
+       three metal stages on the release's A0
+     - B0's sign-off run
+     - SIGNOFF OPEN on B0: 27 checks pass, setup +43.9 ps and hold +4.2 ps, open only the power goal and the frozen M1 tool row (release run 1.1)
+   * - CK-12
+     - No clock hand-off to the chip was defined.
+     - question
+     - Integrating tcs gives the mean insertion at each corner, which the
+       parent's tree must match for the budgets to hold, and the views carry
+       the block's timing at SS, TT and FF
+     - ``make views``
+     - views of both revisions rebuilt in release run 1.1
 
 Runs
 ----

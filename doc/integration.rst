@@ -60,11 +60,33 @@ port is registered at the pin. The two ready inputs ``rf_rd_req_ready`` and
 within its 450 ps like every other input. The pass-through has exactly two
 ``fclk`` flop stages inside the block.
 
-The thinnest hold margin at sign-off is +2.1 ps in A0 and +1.3 ps in B0, at
-FF from ``tex_ret_data[113]`` into a return lane register (release sign-off
-record). A parent that times the block flat, with its own wires and driver on
-that port, may read a few ps less, so the texture unit's return data should
-leave its flops with at least 10 ps of hold margin at FF.
+Because the budgets count from the mean arrival, the parent's clock must
+reach the block's pins that much ahead of its own registers for the outside
+delays to hold. The mean arrival at the block's registers, measured from the
+clock pin on the routed A0 of release 1.1, is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``sclk``
+     - 293.9 ps
+     - 218.8 ps
+     - 177.1 ps
+   * - ``fclk``
+     - 222.8 ps
+     - 171.6 ps
+     - 143.3 ps
+
+The thinnest hold margin at sign-off is +4.9 ps in A0 and +4.2 ps in B0, at FF from
+``fab_in[382]`` into the first pass-through stage (release 1.1 sign-off
+record). A parent that times the
+block flat, with its own wires and drivers on the ports, may read a few ps
+less, so the neighbours' data should leave their flops with at least 10 ps
+of hold margin at FF.
 
 Pins
 ----

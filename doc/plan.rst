@@ -1119,9 +1119,12 @@ Clock trees
 buffers only, so every net keeps the polarity of its root. The port budgets
 count from the mean clock arrival at the port registers, so the insertion
 delay does not cut into them, but the skew between port registers and the
-flops behind them does. Port registers lie along all four edges, so the tree
-is balanced across the whole core and the clock stage's report fails on skew
-at the port registers or on clock-pin slew beyond the limits, at each corner.
+flops behind them does. The ``sclk`` port registers lie along the north, west
+and east edges (the south edge carries only ``fab_out``), so the tree is
+balanced across the whole core. The clock stage's report fails at any corner
+where a port register lies more than 5% of the period from the mean (62.5 ps
+for ``sclk``, 50 ps for ``fclk``) or a clock pin sees more than 60 ps of slew
+at TT.
 
 Of the 12,733 ``sclk`` flops, 10,948 (86%) sit behind one of the RTL's 301
 clock gates, from 6 to 256 flops a gate. The tree builder treats each gate's
@@ -1141,9 +1144,14 @@ tree aims at 50 ps of clock-pin slew, 10 ps under the limit, because routing
 adds to its estimate. ``scan_en`` is rebuilt as a four-level buffer tree.
 
 ``fclk`` has a small tree of its own for the two pass-through stages and its
-synchronizer, 1,090 flops in two bands 250 um apart. Its only internal path is
-from the first stage to the second, so the skew between the bands comes
-straight out of that path's 1 ns.
+synchronizer, 1,090 flops in two bands 250 um apart. Its internal paths are
+the stage-to-stage path, which has no logic, the synchronizer, and the reset
+from the synchronizer to the 1,088 stage flops. Each stage-to-stage bit
+crosses some 250 um of wire, so skew between the bands threatens neither
+check: at commit 415545c the north band's latest arrival is 154.9 ps and the
+south band's 152.1 ps at FF (241.7 and 237.5 ps at SS), and the path has
++270.9 ps of setup at SS and +101.2 ps of hold at FF. The tree's 223 ps at
+SS come from spanning the core's height from the north pin.
 
 .. list-table:: Clock trees of the routed A0 at commit 415545c (clock stage report, extracted wires)
    :header-rows: 1
@@ -1205,9 +1213,40 @@ reference register of the port delays is picked when the SDC is read: picked
 on ideal wires, it lay up to 14 ps early once extracted, and the repair
 padded every input by as much. The repair pads only the ends that miss the
 margin, and only up to it. Release 1.0 used the repair's default, which
-also padded ends that already met the margin and aimed past it. The hold
-cells by class are in the release 1.1 closure record (Hold cells, clock
-trees and power for release 1.1).
+also padded ends that already met the margin and aimed past it.
+
+.. list-table:: Hold cells by the class of endpoint they serve, routed A0 at commit 415545c (``make hold_cells``, FF)
+   :header-rows: 1
+
+   * - Class
+     - Cells
+     - Least slack at FF
+   * - SRAM inputs
+     - 90
+     - 30.0 ps
+   * - pass-through stages
+     - 424
+     - 18.1 ps
+   * - input-port registers
+     - 3,489
+     - 9.0 ps
+   * - flop to flop
+     - 2
+     - 37.8 ps
+   * - scan inputs
+     - 35
+     - 15.8 ps
+   * - output ports
+     - 4
+     - 46.3 ps
+   * - all
+     - 4,044
+     -
+
+The input class is what is left of the derates: the reference register's
+early edge at FF is 163.4 ps and the port registers' late edge 192.9 ps on
+average, and each input still takes one or two delay cells. Sign-off times
+hold again on its own extraction at SS, TT and FF in both modes.
 
 Scan, clock gating and spare cells
 ----------------------------------
@@ -1681,15 +1720,21 @@ bits moved onto tie cells of their own (commit b7887f1), so that B0 can change
 them in metal. Both changed A0's layout, and A0 was rebuilt on the same
 outline.
 
-The release run, one ``make signoff`` from a clean checkout of commit 470d902,
-gives ``SIGNOFF PASS`` on A0 with every check and the two throughput goals met
-(16.00 and 32.00 cycles, measured as gather work, section Sustained runs), and
-``SIGNOFF OPEN`` on B0. B0 fails only the frozen M1 item, because the sign-off
-command counts every V1 via added on a cell's M1 pin as a change on M1. That
-row stays pending as a tool row, and the XOR of B0's GDS against A0's through
-M1 is empty. The issue loop keeps 175.1 ps in A0 and 168.3 ps after B0a at
-SS, against the 130 ps that B0a needs. Figures are in the release sign-off
-record.
+The release 1.0 run, one ``make signoff`` from a clean checkout of commit
+470d902, gave ``SIGNOFF PASS`` on A0 and ``SIGNOFF OPEN`` on B0, whose only
+open item was the frozen M1 tool row (release sign-off record).
+
+Release 1.1 keeps the RTL and the constraints and reworks the layout: the
+scan chains follow the clock trees, the hold repair reads the SDC after the
+parasitics and pads only the ends that miss its margin, and B0's stages keep
+the wiring of the nets they touch. Its release run, from a clean checkout of
+commit bf97a2e, gives ``SIGNOFF OPEN`` on both revisions. A0 fails only the
+new power goal (93.5 mW at TT against at most 91.4 mW), which stays open with
+its cause, and B0 that goal and the frozen M1 tool row (49 nets, all V1 vias,
+and the XOR of B0's GDS against A0's through M1 empty). A0 carries 4,044 hold
+cells, within the budget of 4,500, and 56,544 routed instances. The issue loop
+keeps 175.1 ps in A0 and 174.5 ps after B0a at SS, against the 130 ps that
+B0a needs. Figures are in the release 1.1 sign-off record.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at

@@ -1,6 +1,64 @@
 Release notes
 =============
 
+Release 1.1
+-----------
+
+Release 1.1 of tcs is built from commit bf97a2e, on the RTL and constraints
+of release 1.0. The release run, one ``make signoff`` from a clean checkout of
+commit bf97a2e, built both revisions to GDS and gave ``SIGNOFF OPEN`` on ``tcs``
+and ``SIGNOFF OPEN`` on ``tcs_b0`` (release 1.1 sign-off record in the runs
+folder). A0 misses only the new power goal, and B0 the same goal and its
+frozen M1 tool row, so neither revision of this release is signed off. Commits after bf97a2e change only documents, run records and
+pictures. Release 1.0 stays buildable from commit 470d902.
+
+What changed
+~~~~~~~~~~~~
+
+- The scan chains are stitched again after the clock trees, in tree order,
+  so that a flop mostly feeds one on its own leaf. Scan inputs take 35 hold
+  cells, against 2,642.
+- Hold is repaired against sign-off's view: the SDC is read after the
+  parasitics, so the port delays count from the register nearest the
+  extracted mean, and only the ends that miss the margin are padded. The
+  block carries 4,044 hold cells, against 6,612, and 56,544 routed
+  instances, against 59,058.
+- B0's metal stages keep the wiring of every net they touch and route only
+  the new branches. No touched net is routed again whole, and the V1 vias
+  that change off the spares' own pins fell from 26 to 6.
+- The hold-cell breakdown fails above 4,500 cells, and both sign-off
+  configurations carry a goal of 91.4 mW on the power at TT.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- A0's power at TT in the workload run is 93.5 mW against the new goal of at
+  most 91.4 mW, so A0 is ``SIGNOFF OPEN`` and not signed off. The layout's
+  levers (fewer hold cells, sized clock gates, a looser slew aim for the tree)
+  moved it by -0.25 to +0.16 mW. The macros' clock pins draw 34.5 mW in every
+  cycle, and gating the clocks of the fetch and ring SRAMs with their enables
+  would save about 3.3 mW in the workload, but that is an RTL change, since the
+  equivalence check compares a macro's clock pin. B0 carries the same goal
+  and power.
+- B0's frozen item ``layer/M1`` stays a tool row: 49 nets counted for V1 vias on cells' M1 pins, 47 of them for vias on the spare cells' own pins (release 1.1 sign-off record). The XOR of B0's
+  GDS against A0's through M1 is empty.
+- The ``sclk`` tree is still the builder's, with 177.1 ps of insertion at FF
+  and 293.9 ps at SS. A trunk of our own failed at the clock stage, and sizing
+  up the clock gates drew more power; the gated branches set the latency.
+- The input-port registers still take 3,489 hold cells, one or two an input,
+  for the derates on the tree's insertion.
+- Hold at FF is +4.9 ps in A0 (``fab_in[382]`` into the first pass-through
+  stage) and +4.2 ps in B0.
+- Spare reach after B0 is up to 28.1 um, over 20 um (reported only).
+- Fault F10 of the shared queue entry is still caught by no bench run, since
+  the testbench was locked for this release. Mutant #103 is argued, not
+  proved.
+- The protocol models' 44 broken copies fail as they must and 41 of the 53
+  checks are seen to fail; the other 12 are listed with reasons in the
+  protocol model notes. The configuration with three queue entries and four
+  tags is still not run.
+- The DRC deck ran on 330 of A0's 644 windows over five draws, not on all.
+
 Release 1.0
 -----------
 

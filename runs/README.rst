@@ -40,6 +40,19 @@ A0 candidate sign-off     ab1711d  sign-off     +76.6      0          +2.1      
 release run, A0           470d902  sign-off     +76.6      0          +2.1         0          0     28,994        `signoff_release.rst`_
 release run, B0           470d902  sign-off     +76.6      0          +1.3         0          0     28,994        `signoff_release.rst`_
 B0 keeps touched wires    7c4996f  routing      +53.6      0          +8.1         --         0     --            `b0_reroute.rst`_
+1.0 layout rebuilt         470d902  routing      +53.6      0          +8.1         0          0     --            `release_1_1_closure.rst`_
+chains in tree order       0abb741  routing      --         --         +5.0         0          0     --            `release_1_1_closure.rst`_
+own sclk trunk             0abb741  clock tree   --         --         --           --         --    --            `release_1_1_closure.rst`_
+clock gates sized up       0abb741  routing      +82.7      0          +5.5         0          0     --            `release_1_1_closure.rst`_
+pad only missing ends      0abb741  routing      +54.3      0          -6.6         0          0     --            `release_1_1_closure.rst`_
+hold at FF and SS apart    0abb741  routing      -45.9      --         +8.5         0          0     --            `release_1_1_closure.rst`_
+SDC after parasitics       5b1d263  routing      +62.7      0          +9.0         0          0     --            `release_1_1_closure.rst`_
+slew aim 60 ps             5b1d263  routing      --         --         --           0          0     --            `release_1_1_closure.rst`_
+slack check, 1.1 layout    415545c  sign-off     +70.9      0          +4.9         --         --    --            `release_1_1_closure.rst`_
+DRC, four more draws, A0   415545c  sign-off     --         --         --           --         0     --            `signoff_1_1.rst`_
+DRC, four more draws, B0   bf97a2e  sign-off     --         --         --           --         0     --            `signoff_1_1.rst`_
+release run 1.1, A0        bf97a2e  sign-off     +70.9      0          +4.9         0          0     28,784        `signoff_1_1.rst`_
+release run 1.1, B0        bf97a2e  sign-off     +43.9      0          +4.2         0          0     28,784        `signoff_1_1.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -69,6 +82,8 @@ cell area and the macros.
 .. _b0_eco.rst: b0_eco.rst
 .. _signoff_release.rst: signoff_release.rst
 .. _b0_reroute.rst: b0_reroute.rst
+.. _release_1_1_closure.rst: release_1_1_closure.rst
+.. _signoff_1_1.rst: signoff_1_1.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
@@ -81,3 +96,8 @@ equivalence, slack and electrical checks alone.
 
 ``signoff.csv`` holds the main figures of the release run, A0 as ``tcs`` and
 B0 as ``tcs_b0``, written by the sign-off command's record option.
+
+The release 1.1 routing rows give the flow's setup slack at SS and, under
+hold, the least slack of the input-port class in the hold-cell breakdown at
+FF, which loads FF alone as sign-off does. The slack check on the 1.1 layout
+passed slack, electrical and clocks (the clocks check took 32 minutes).

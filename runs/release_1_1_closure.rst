@@ -19,9 +19,9 @@ session that loads FF alone, as sign-off does. Power is
 The 1.0 layout
 --------------
 
-=========================== ======== ==== ============ ============
-Class                       Cells    at 470d902, rebuilt
-=========================== ======== ===================================
+=========================== ========================
+Class                       Cells at 470d902, rebuilt
+=========================== ========================
 SRAM inputs                 275
 pass-through stages         480
 input-port registers        3,069
@@ -29,10 +29,10 @@ flop to flop                6
 scan shift (SI)             2,642
 output ports                140
 all                         6,612
-=========================== ======== ===================================
+=========================== ========================
 
-The issue that opened this work quoted 7,605 from the older record of
-commit 6a59c90; rebuilt at 470d902, the breakdown counts 6,612.
+The hold-cell record gave 7,605 for the layout of commit 6a59c90; rebuilt at
+470d902, the breakdown counts 6,612.
 
 ================== ======= ======== ========== ============= =============== =========== =======
 Power at TT (mW)   all     macros   clock      sequential    combinational   leakage     source
@@ -56,7 +56,7 @@ Run   Change against the one before it                  All    SRAM    Pass   In
 1.0   as released                                       6,612  275     480    3,069  2,642 146   9.6      +53.6          93.40
 1     chains reordered after the trees                  5,629  432     433    4,470  80    214   5.0      --             --
 2     1 with the 301 clock gates sized up               6,590  1,498   444    4,481  42    125   5.5      +82.7          --
-4     own trunk, builder under 16 regions               stopped at the clock stage (below)
+4     own trunk, builder under 16 regions (stopped)     --     --      --     --     --    --    --       --             --
 6a    1 with ends padded only below the margin          3,446  90      429    2,885  32    10    -6.6     +54.3          --
 6b    2 with ends padded only below the margin          4,328  1,030   443    2,835  16    4     -1.0     +82.9          --
 7a    6a repaired at FF and SS in separate sessions     4,440  90      429    3,877  37    7     8.5      -45.9          --
