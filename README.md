@@ -16,14 +16,21 @@ The routed picture of the same layout is `runs/routed_bf97a2e.png`.
 
 ## Status
 
-Release 1.1 (release notes in `doc/release_notes.rst`). One `make signoff`
-from a clean checkout of commit bf97a2e built A0 and B0 to GDS, with the
-project's scripts passing and each failing on its bad input
-(`runs/signoff_1_1.rst`). It gave `SIGNOFF OPEN` on A0 (`tcs`): 27 checks
-pass, and the one open item is the new power goal, 93.5 mW at TT against at
-most 91.4 mW, which stays in `signoff/pending` after three attempts (release
-1.1 closure record, `runs/release_1_1_closure.rst`). B0 (`tcs_b0`) gives `SIGNOFF OPEN` with 27 checks passing and two items open: the same power goal, and the frozen item on M1, where the sign-off command counts each V1 via that the metal changes add on a cell's M1 pin as a change on M1. That row is a tool row in `signoff/pending`: 49 nets, all for V1 vias, 47 of them for vias on the spare cells' own pins (`make m1_b0`), and the project's own XOR of B0's GDS against A0's on every layer through M1 (`make xor_b0`) stands in for it and is empty. So neither
-revision of release 1.1 is signed off by the command.
+Release 1.1 (release notes in `doc/release_notes.rst`). One `make signoff` from
+a clean checkout of commit bf97a2e built A0 and B0 to GDS, with the project's
+scripts passing and each failing on its bad input (`runs/signoff_1_1.rst`). It
+gave `SIGNOFF OPEN` on A0 (`tcs`): 27 checks pass, and the one open item is the
+new power goal, 93.5 mW at TT against at most 91.4 mW, which stays in
+`signoff/pending` after three attempts (release 1.1 closure record,
+`runs/release_1_1_closure.rst`). B0 (`tcs_b0`) gives `SIGNOFF OPEN` with 27
+checks passing and two items open: the same power goal, and the frozen item on
+M1, where the sign-off command counts each V1 via that the metal changes add on
+a cell's M1 pin as a change on M1. That row is a tool row in `signoff/pending`:
+49 nets, all for V1 vias, 47 of them for vias on the spare cells' own pins
+(`make m1_b0`), and the project's own XOR of B0's GDS against A0's on every
+layer through M1 (`make xor_b0`) stands in for it and is empty. The hold-cell
+budget is met (4,044 of at most 4,500, `make hold_cells`). So neither revision
+of release 1.1 is signed off by the command.
 
 Release 1.0 (commit 470d902) stays buildable and is the last release with
 `SIGNOFF PASS` on A0; its figures are in `runs/signoff_release.rst`.
