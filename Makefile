@@ -89,6 +89,12 @@ signoff: place check_placed final gds equiv_final views_a0 scan_final \
 clean:
 	rm -rf $(FLOW) $(STAMPS)
 
+# SRAM enable activity in the workload run, with the clock-pin power that
+# gating each macro saves
+.PHONY: sram_activity
+sram_activity:
+	tests/power/run.sh $(BUILD)/activity
+
 # Landing checks, as CI runs them
 .PHONY: ci
 ci:

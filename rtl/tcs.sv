@@ -475,6 +475,7 @@ module tcs #(
 
   tcs_sram_fetch u_sram_fetch (
     .clk        (sclk),
+    .scan_en    (scan_en),
     .enable     (fetch_enable),
     .write      (fetch_write),
     .address    (fetch_address),
@@ -484,6 +485,7 @@ module tcs #(
 
   tcs_sram_gather u_sram_gather (
     .clk        (sclk),
+    .scan_en    (scan_en),
     .enable     (gather_enable),
     .write      (gather_write),
     .address    (gather_address),
@@ -495,6 +497,7 @@ module tcs #(
     .WIDTH (DESC_W)
   ) u_sram_desc (
     .clk             (sclk),
+    .scan_en         (scan_en),
     .enable          (desc_enable),
     .write           (desc_write),
     .address         (desc_address),
@@ -509,6 +512,7 @@ module tcs #(
 
   tcs_sram_ret u_sram_ret (
     .clk        (sclk),
+    .scan_en    (scan_en),
     .enable     (ret_enable),
     .write      (ret_write),
     .address    (ret_address),

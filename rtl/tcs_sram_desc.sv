@@ -1,9 +1,11 @@
 // Descriptor group: one descriptor per tag in macro 0, and the tag ring, four tags a row, in
-// macro 1. Each macro has a port of its own.
+// macro 1. Each macro has a port of its own, and a clock gated by its own enable; scan_en holds
+// the gates open.
 module tcs_sram_desc #(
   parameter int WIDTH = 30
 ) (
   input  logic             clk,
+  input  logic             scan_en,
 
   // descriptors
   input  logic             enable,
@@ -29,8 +31,25 @@ module tcs_sram_desc #(
   assign read_data = desc_read[WIDTH-1:0];
   assign ring_read_data = ring_read[31:0];
 
+  logic desc_clk;
+  logic ring_clk;
+
+  tcs_clock_gate u_desc_gate (
+    .clk       (clk),
+    .enable    (enable),
+    .scan_en   (scan_en),
+    .gated_clk (desc_clk)
+  );
+
+  tcs_clock_gate u_ring_gate (
+    .clk       (clk),
+    .enable    (ring_enable),
+    .scan_en   (scan_en),
+    .gated_clk (ring_clk)
+  );
+
   fakeram7_256x34 u_desc_sram_0 (
-    .clk     (clk),
+    .clk     (desc_clk),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
@@ -39,7 +58,7 @@ module tcs_sram_desc #(
   );
 
   fakeram7_256x34 u_desc_sram_1 (
-    .clk     (clk),
+    .clk     (ring_clk),
     .ce_in   (ring_enable),
     .we_in   (ring_write),
     .addr_in ({2'b00, ring_address}),
