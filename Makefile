@@ -77,7 +77,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final \
 		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test throughput_test b0_bench_test \
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test xcheck_idle_test throughput_test b0_bench_test \
 		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
@@ -113,4 +113,24 @@ xcheck_test:
 		echo "the four-state check passed RTL without the wake valid reset"; exit 1; \
 	else \
 		echo "the four-state check fails without the wake valid reset, as it must"; \
+	fi
+
+# The four-state check must also fail on RTL whose fetch-word capture reads
+# the bank that was not read in that cycle: the macro of that bank saw no
+# clock edge, and the bench makes its read data unknown as an ungated macro's
+# model did.
+.PHONY: xcheck_idle_test
+xcheck_idle_test:
+	@mkdir -p $(BUILD)/xcheck_test/rtl
+	sed 's/^  assign captured_word = capture_bank_q ? fetch_data\[1\] : fetch_data\[0\];$$/  assign captured_word = capture_bank_q ? fetch_data[0] : fetch_data[1];/' \
+		rtl/tcs_slots.sv > $(BUILD)/xcheck_test/rtl/tcs_slots.sv
+	@if cmp -s rtl/tcs_slots.sv $(BUILD)/xcheck_test/rtl/tcs_slots.sv; then \
+		echo "the fetch-word capture was not found in rtl/tcs_slots.sv"; exit 1; \
+	fi
+	@if tests/xcheck/run.sh $(BUILD)/xcheck_test/rtl; then \
+		echo "the four-state check passed RTL that reads the idle fetch bank"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL at sclk cycle' $(BUILD)/xcheck_test/sim.log; then \
+		echo "the four-state check failed on RTL that reads the idle fetch bank, but saw no unknown control output"; exit 1; \
+	else \
+		echo "the four-state check fails on RTL that reads the idle fetch bank, as it must"; \
 	fi

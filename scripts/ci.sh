@@ -29,6 +29,7 @@ step function signoff run signoff/tcs.toml --only lock,design,bench,mutants,cove
 step b0_function bash -c "make BUILD='$build' b0_sources && signoff run signoff/tcs_b0.toml --only lock,design,bench -j 4 --out '$build/signoff/ci_b0_function'"
 step fourstate tests/xcheck/run.sh
 step fourstate_test make BUILD="$build" xcheck_test
+step fourstate_idle_test make BUILD="$build" xcheck_idle_test
 
 # flow through placement, with its own checks on constraints, macros and
 # supplies, and a scan shift through every chain of the placed netlist

@@ -1,4 +1,5 @@
-// Four-state check: no valid or ready output of tcs is unknown after reset
+// Four-state check: no valid or ready output of tcs is unknown after reset, and no data output
+// while its valid is high
 module tcs_xcheck_tb;
 
   logic sclk = 0;
@@ -136,6 +137,27 @@ module tcs_xcheck_tb;
     end
   end
 
+  // Data outputs: known in every cycle in which their valid is high
+  always @(posedge sclk) begin
+    if (cycle >= 4) begin
+      if ((rf_rd_req_valid === 1'b1 && $isunknown(rf_rd_req_addr)) ||
+          (rf_wr_valid === 1'b1 && $isunknown({rf_wr_addr, rf_wr_mask})) ||
+          (tex_req_valid === 1'b1 && $isunknown(tex_req_data)) ||
+          (seq_wake_valid === 1'b1 && $isunknown(seq_wake_data)) ||
+          (seq_rsp_valid === 1'b1 && $isunknown(seq_rsp_data))) begin
+        failures++;
+        $display("XCHECK FAIL at sclk cycle %0d: a data output is unknown while its valid is high", cycle);
+        $error("data output unknown with its valid");
+      end
+      for (int w = 0; w < 32; w++)
+        if (rf_wr_valid === 1'b1 && rf_wr_mask[w] === 1'b1 && $isunknown(rf_wr_data[32 * w +: 32])) begin
+          failures++;
+          $display("XCHECK FAIL at sclk cycle %0d: rf_wr_data word %0d is unknown under its mask", cycle, w);
+          $error("write data unknown under its mask");
+        end
+    end
+  end
+
   // Neighbours: every input is known in every cycle
   always @(posedge sclk) begin
     bit taken;
@@ -202,6 +224,52 @@ module tcs_xcheck_tb;
     end
   end
 
+  // SRAM read data after a cycle without an access
+  // Each macro's clock passes through a gate that its chip enable opens, so
+  // in a cycle without an access the macro sees no edge and its model holds
+  // its read data. The model also makes read data unknown after an edge with
+  // the enable low, which the gate no longer lets through. To keep checking
+  // that no control path uses read data from a cycle without an access, this
+  // bench makes a macro's read data unknown 0.1 ns after each sclk edge that
+  // did not reach the macro, as an ungated macro's model did, and counts
+  // those cycles for each macro.
+  int idle_reads = 0;
+  int idle_cycles [16];
+
+`define TCS_IDLE_READ_X(name, path, index) \
+  if (1) begin : idle_``name \
+    int seen = 0; \
+    always @(posedge dut.path.clk) \
+      seen = cycle; \
+    always @(posedge sclk) begin \
+      #0.1; \
+      if (seen != cycle) begin \
+        dut.path.rd_out = 'x; \
+        idle_reads++; \
+        idle_cycles[index]++; \
+      end \
+    end \
+  end
+
+  `TCS_IDLE_READ_X(fetch_sram_0, u_sram_fetch.u_fetch_sram_0, 0)
+  `TCS_IDLE_READ_X(fetch_sram_1, u_sram_fetch.u_fetch_sram_1, 1)
+  `TCS_IDLE_READ_X(gather_sram_0, u_sram_gather.u_gather_sram_0, 2)
+  `TCS_IDLE_READ_X(gather_sram_1, u_sram_gather.u_gather_sram_1, 3)
+  `TCS_IDLE_READ_X(gather_sram_2, u_sram_gather.u_gather_sram_2, 4)
+  `TCS_IDLE_READ_X(gather_sram_3, u_sram_gather.u_gather_sram_3, 5)
+  `TCS_IDLE_READ_X(desc_sram_0, u_sram_desc.u_desc_sram_0, 6)
+  `TCS_IDLE_READ_X(desc_sram_1, u_sram_desc.u_desc_sram_1, 7)
+  `TCS_IDLE_READ_X(ret_sram_0, u_sram_ret.u_ret_sram_0, 8)
+  `TCS_IDLE_READ_X(ret_sram_1, u_sram_ret.u_ret_sram_1, 9)
+  `TCS_IDLE_READ_X(ret_sram_2, u_sram_ret.u_ret_sram_2, 10)
+  `TCS_IDLE_READ_X(ret_sram_3, u_sram_ret.u_ret_sram_3, 11)
+  `TCS_IDLE_READ_X(ret_sram_4, u_sram_ret.u_ret_sram_4, 12)
+  `TCS_IDLE_READ_X(ret_sram_5, u_sram_ret.u_ret_sram_5, 13)
+  `TCS_IDLE_READ_X(ret_sram_6, u_sram_ret.u_ret_sram_6, 14)
+  `TCS_IDLE_READ_X(ret_sram_7, u_sram_ret.u_ret_sram_7, 15)
+
+`undef TCS_IDLE_READ_X
+
   always @(posedge fclk)
     #0.2 fab_in = {17{32'(cycle)}};
 
@@ -226,7 +294,14 @@ module tcs_xcheck_tb;
                writes);
       $error("traffic incomplete");
     end
-    $display("checked %0d cycles, %0d wakes, %0d responses, %0d writes", checked, wakes, responses, writes);
+    for (int m = 0; m < 16; m++)
+      if (idle_cycles[m] == 0) begin
+        failures++;
+        $display("XCHECK FAIL: SRAM %0d saw no cycle without an access, so its idle read data was never checked", m);
+        $error("idle read data never checked");
+      end
+    $display("checked %0d cycles, %0d wakes, %0d responses, %0d writes, %0d idle SRAM cycles", checked, wakes,
+             responses, writes, idle_reads);
     if (failures == 0)
       $display("XCHECK PASS");
     $finish;
