@@ -528,6 +528,101 @@ In the fetch-word banks, word rows take ``{slot, word[2:1]}``, which is rows
 0 to 127 at 32 slots, and the execution masks take rows 255 - slot (224 to
 255). The mask rows stay above every word row for up to 51 slots.
 
+SRAM clocks
+~~~~~~~~~~~
+
+Each macro's Liberty view gives its clock pin 1.345 pJ on every rising and
+every falling edge, whether or not the macro is enabled: 2.15 mW at 800 MHz,
+34.4 mW for the 16 pins in every cycle. These, like every figure through the
+SRAMs, rest on their typical-only views and are estimates. From release 1.2
+each SRAM wrapper gates each macro's clock with the project's clock gate
+(``tcs_clock_gate``, an ``ICGx1`` in the RTL), enabled by exactly that
+macro's chip enable and held open by ``scan_en``, so a macro is clocked only
+in a cycle with an access, and in every cycle of shift. The four gather
+macros share one chip enable and the eight return macros another, while the
+two fetch banks and the two descriptor macros each have their own; every
+macro has a gate of its own. This is an RTL change after freeze (section
+Status), made for the power goal of the sign-off configuration.
+
+The enable shares below are counted on the RTL in the workload run, the run
+whose activity gives the power at sign-off (``make sram_activity``, which
+runs ``tests/power/run.sh``; the table is its output at the RTL of this
+release). The saving is the idle share of the clock pin's power.
+
+.. list-table:: SRAM enables in the workload run, 24,370 ``sclk`` cycles
+   :header-rows: 1
+
+   * - Macro
+     - Enabled
+     - Clock pin, every cycle
+     - Saved if gated
+   * - ``u_fetch_sram_0``, ``u_fetch_sram_1``
+     - 55.5%, 55.7%
+     - 2.15 mW each
+     - 0.957, 0.953 mW
+   * - ``u_gather_sram_0`` to ``3``
+     - 98.0%
+     - 2.15 mW each
+     - 0.044 mW each
+   * - ``u_desc_sram_0`` (descriptors)
+     - 97.9%
+     - 2.15 mW
+     - 0.045 mW
+   * - ``u_desc_sram_1`` (tag ring)
+     - 36.5%
+     - 2.15 mW
+     - 1.367 mW
+   * - ``u_ret_sram_0`` to ``7``
+     - 99.0%
+     - 2.15 mW each
+     - 0.021 mW each
+   * - all 16
+     -
+     - 34.4 mW
+     - 3.67 mW
+
+The two fetch banks and the ring save 3.28 mW and the 13 busy macros
+0.39 mW. A gate costs less than the smallest saving: it takes the place of
+the buffer that drove its SRAM's clock pin before, so the tree gains no cell,
+and in the first layout with the gates the 16 gates drew 0.17 mW in the
+workload run against 0.24 mW for the 16 buffers they replaced in release 1.1
+(sign-off power, per instance). Every macro is therefore gated. In a core
+whose block is idle, each gate saves the whole 2.15 mW of its pin.
+
+A macro that sees no edge holds its read data. The macros' simulation
+models make read data unknown after an edge with the enable low, and that
+was what the four-state check relied on to catch a path that uses read data
+from a cycle without an access: the unknown data reached an output. Behind
+the gate that edge never comes, so the models hold the old data and the
+check no longer sees such a path. The four-state bench therefore makes a
+macro's read data unknown 0.1 ns after each ``sclk`` edge that did not reach
+the macro, as an ungated macro's model did, counts those cycles for each
+macro, and fails if any macro has none. It checks every valid and ready
+output after reset, and every data output in a cycle whose valid is high
+(the write data under its mask). ``make xcheck_idle_test`` runs it on RTL
+whose fetch-word capture reads the bank that was not read in that cycle, and
+the check fails on an unknown ``rf_rd_req_valid``; without the bench's rule
+the same RTL passes. Three more bad inputs were tried and pass, because the
+check's short traffic never reaches the path they break: write-back taking
+the descriptor from the macro while a queued copy waits, the ring read
+without its valid, and write-back's head taking return data while a beat
+waits behind it. So the rule is seen to work for the fetch banks alone, and
+its reach for the other groups is not shown.
+
+In the four-state run the enables are unknown until the reset has acted, so
+a gate passes an unknown clock. The models take a change to unknown as an
+edge, and with the enable not 1 they write nothing and make read data
+unknown, so nothing is hidden. The locked testbench and gate simulation run
+on the models as they are, so in them a macro behind a closed gate holds its
+data, as a macro without a clock does.
+
+In shift the gates are held open like every other gate of the block, so
+that every clock sink sees the same shift clock and the shift-mode timing
+covers the SRAMs' inputs as it did before. The macros then take a random
+access in every shift cycle, which changes nothing that scan observes. How
+the macros are tested in production is not part of this block's
+specification, and no memory test path is built.
+
 Descriptor macro 1 and the tag ring
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -1132,16 +1227,42 @@ clock pin as a sink, builds a subtree under each gated net and balances the
 gated branches against the free ones. The tree has 1,069 buffers in six to
 eight levels and some 38 mm of wire.
 
+The RTL's register gates are the smallest ``ICGx1``, which takes 40 ps and
+more at FF to drive the branch below it. From release 1.2 the clock stage
+sizes them up to the strongest gate of the same function (``ICGx8DC``)
+before the tree is built, which cuts the spread of the port registers'
+arrivals and with it the input-port hold cells. Release 1.1 tried the same
+sizing and reverted it, because the SRAMs, hung at a fixed level of the
+tree, lost their lead.
+
 Left to itself, the tree builder gives the SRAMs a tree of their own that
 arrives well apart from their registers, which would turn the 50 ps hold
-margin of every SRAM input into a large number of hold buffers. The SRAM
-clock pins are therefore taken off during the build and hung back on a
-buffer of their own, fed from the net two buffers above their nearest
-register leaf. That clocks the SRAMs ahead of the registers that feed them
-(the clock stage reports each SRAM's offset from the mean), which saves some
-1,600 hold cells against one buffer above (hold-cell record). The
-tree aims at 50 ps of clock-pin slew, 10 ps under the limit, because routing
-adds to its estimate. ``scan_en`` is rebuilt as a four-level buffer tree.
+time of every SRAM input into a large number of hold buffers. Each SRAM's
+clock pin is driven by its own clock gate (section SRAM clocks), so the
+gates' clock pins are taken off during the build and hung back on the free
+part of the tree, found by a walk through buffers alone, never behind
+another gate. A gate starts on the net two buffers above the ungated leaf
+nearest its SRAM, and moves up a level, at most to the fourth, while the
+SRAM's late arrival at SS lies less than 55 ps ahead of the registers' mean
+at the placement's wire estimate (about 30 ps at FF once routed). The gate
+is sized up to ``ICGx8DC`` and placed at the SRAM's clock pin, so it alone
+drives the pin's 25 fF. Before release 1.2 a buffer of its own stood in
+that place, always two levels above the leaf. The gate's delay is 12 ps
+over that buffer's at FF, and at the fixed level it took the gather SRAMs
+to between 2 and 16 ps ahead of the mean and their inputs to 447 hold cells
+(release 1.2 sign-off record). The clock stage reports each SRAM's offset
+from the mean and the slack of each gate's enable.
+
+A gate's enable is the macro's chip enable, and the gate takes it at its
+own clock pin, which the gate's delay puts ahead of the SRAM's. The enable
+path is therefore the chip-enable path to the SRAM, shortened by that lead
+and the gate's setup instead of the SRAM's. The chip-enable paths had 275
+to 395 ps of setup slack at SS in release 1.1, the least into the
+descriptor macro.
+
+The tree aims at 50 ps of clock-pin slew, 10 ps under the limit, because
+routing adds to its estimate. ``scan_en`` is rebuilt as a four-level buffer
+tree, which reaches the SRAM gates too.
 
 ``fclk`` has a small tree of its own for the two pass-through stages and its
 synchronizer, 1,090 flops in two bands 250 um apart. Its internal paths are
@@ -1285,7 +1406,9 @@ Clock gating
 
 Clock gates with a test enable (``ICGx1``, SE tied to ``scan_en``) gate the
 wide data registers, each place of the descriptor queue, the free-row list
-and the skid buffer, and each wavefront slot's fields, so ``scan_en`` holds every gate open in shift. A place with its own
+and the skid buffer, and each wavefront slot's fields, so ``scan_en`` holds every gate open in shift. From release 1.2 each of the
+16 SRAM macros has a gate of its own on its chip enable (section SRAM
+clocks). A place with its own
 gate costs less than a hold multiplexer on every flop. The Vt mix is chosen by
 slack, with SLVT at most 28% of cells. The RVT XOR2, XNOR2 and HAxp5 cells
 are not used, because the kit's FF view of them has timing arcs that its SS
@@ -1713,12 +1836,21 @@ Status
 ------
 
 RTL freeze is declared at commit 4daffd8, and the outline above is fixed
-there. Two RTL changes came after freeze. The shared descriptor-queue entry of
-gradient pairs (commits 9a864c8, db822f6) took away the idle gather cycles
-that pairs lost to the queue, which the throughput record showed. The revision
-bits moved onto tie cells of their own (commit b7887f1), so that B0 can change
-them in metal. Both changed A0's layout, and A0 was rebuilt on the same
-outline.
+there. Three RTL changes came after freeze, each for a recorded reason:
+
+1. The shared descriptor-queue entry of gradient pairs (commits 9a864c8,
+   db822f6) took away the idle gather cycles that pairs lost to the queue,
+   which the throughput record showed.
+2. The revision bits moved onto tie cells of their own (commit b7887f1), so
+   that B0 can change them in metal (Design review of tcs, R3-6).
+3. Release 1.2 gates each SRAM macro's clock with its chip enable, inside
+   the SRAM wrappers (section SRAM clocks). Its reason is the power split of
+   the release 1.1 closure record (Design review of tcs, R5-1d): the macros'
+   clock pins drew 34.5 mW in every cycle, and gates put into a copy of the
+   netlist failed equivalence, which compares a macro's clock pin. Nothing
+   else in the RTL changed.
+
+Each changed A0's layout, and A0 was rebuilt on the same outline.
 
 The release 1.0 run, one ``make signoff`` from a clean checkout of commit
 470d902, gave ``SIGNOFF PASS`` on A0 and ``SIGNOFF OPEN`` on B0, whose only

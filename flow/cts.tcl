@@ -22,17 +22,42 @@ set_wire_rc -clock -layer M5
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# SRAM clock pins off the tree
-# Left on, the tree builder gives the SRAMs a tree of their own that arrives
-# well apart from their registers. They go back on the register tree below.
+# SRAM clock gates off the tree
+# Each SRAM's clock pin is driven by its own clock gate, which the RTL puts
+# in the SRAM wrapper with the macro's chip enable. Left on, the tree builder
+# gives the gates a tree of their own that arrives well apart from the
+# registers. They go back on the register tree below.
 set srams {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
-    set clock_pin [$inst findITerm clk]
-    lappend srams $inst [$clock_pin getNet]
-    $clock_pin disconnect
+    set driver [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      utl::error FLW 36 "the clock pin of [$inst getName] is not driven by a clock gate"
+    }
+    set gate [$driver getInst]
+    set gate_clock [$gate findITerm CLK]
+    lappend srams $inst $gate [$gate_clock getNet]
+    $gate_clock disconnect
   }
 }
+
+# Register clock gates
+# The RTL instantiates the smallest gate, which takes 40 ps and more at FF to
+# drive the tree below it, and 86% of the sclk flops sit behind a gate, the
+# input-port registers of the wide data ports among them. The strongest gate
+# of the same function drives its branch in about half that, which narrows
+# the spread of the port registers' arrivals and so their hold cells. In
+# release 1.1 this cost the SRAMs their lead, because their buffers hung at
+# a fixed level; the SRAM gates below are placed by their measured lead.
+set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
+set gates 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr gates
+  }
+}
+utl::info FLW 38 "$gates clock gates sized up to [$gate_master getName]"
 
 # Trees
 # Buffers only, so that every net of a tree keeps the polarity of its root.
@@ -74,19 +99,38 @@ proc ungated_leaf_buffers {root} {
   return $found
 }
 
-# SRAM clock pins on the register tree
-# The tree keeps every ungated leaf within its skew of the registers that
-# feed an SRAM, so the SRAM takes the leaf nearest its clock pin. It gets a
-# buffer of its own, fed from the net that feeds the buffer two levels above
-# that leaf. That keeps its 25 fF pin off the registers' leaf and clocks it
-# ahead of them. Every SRAM input needs 50 ps of hold, which the early edge
-# partly covers, and the read paths gain the same time. Fed one level lower,
-# the SRAM buffer's own delay left the SRAMs only about 18 ps ahead of the
-# registers that feed them at FF, and their inputs took 2,073 hold cells,
-# while the writes had 99 ps of setup slack or more at SS.
-set sram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set number 0
-foreach {sram root} $srams {
+# SRAM clock gates on the register tree
+# Every SRAM input needs 50 ps of hold, which an early edge at the SRAM
+# partly covers, and the read paths gain the same time. Each SRAM's clock
+# gate is therefore fed from the free part of the tree, found by a walk
+# through buffers alone, at a net that clocks the SRAM ahead of the mean
+# arrival of the registers. The gate is sized up and placed at the SRAM's
+# clock pin, so that it alone drives the pin's 25 fF.
+#
+# The gate starts on the net two buffers above the ungated leaf nearest the
+# SRAM's pin, and moves up a level while the SRAM's late arrival lies less
+# than sram_lead_ps ahead of the registers' mean late arrival, at the
+# placement's wire estimate. Fed two levels above its leaf, a buffer in the
+# gate's place clocked the SRAMs 18 to 55 ps ahead at FF in release 1.1, and
+# the gate's own delay, 12 ps over the buffer's at FF, took the gather SRAMs
+# to 2 to 16 ps ahead and their inputs to 447 hold cells. The late arrival is
+# the slow corner's, where the lead is about 1.7 times that at FF; the
+# target is that of 30 ps at FF. The gate's enable is the SRAM's chip
+# enable, and its setup is taken at the gate's clock pin, ahead of the SRAM's
+# by the gate's own delay.
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_lead_ps 55.0
+set sram_levels_first 2
+set sram_levels_last 4
+set sram_gate_master [[ord::get_db] findMaster $sram_gate_cell]
+if {$sram_gate_master eq "NULL"} {
+  utl::error FLW 37 "no master $sram_gate_cell"
+}
+set halo_gap [expr {int(($macro_halo + 1.0) * $dbu)}]
+
+# Feed nets above the leaf nearest each SRAM, from its leaf upwards
+set sram_feeds {}
+foreach {sram gate root} $srams {
   set clock_pin [$sram findITerm clk]
   lassign [$clock_pin getAvgXY] found pin_x pin_y
 
@@ -104,26 +148,87 @@ foreach {sram root} $srams {
     utl::error FLW 30 "no ungated leaf of [$root getName] for [$sram getName]"
   }
 
+  set feeds {}
   set feed [[$best findITerm A] getNet]
-  for {set level 0} {$level < 2} {incr level} {
+  for {set level 0} {$level < $sram_levels_last} {incr level} {
     set parent [$feed getFirstOutput]
     if {$parent eq "NULL"} {
-      utl::error FLW 34 "[$best getName] lies too close to the root of [$root getName]"
+      break
     }
     set feed [[[$parent getInst] findITerm A] getNet]
+    lappend feeds $feed
   }
-  set buffer [odb::dbInst_create $block $sram_buffer [format clkbuf_sram_%02d $number]]
-  set sram_clock [odb::dbNet_create $block [format clknet_sram_%02d $number]]
-  $sram_clock setSigType CLOCK
-  [$buffer findITerm A] connect $feed
-  [$buffer findITerm Y] connect $sram_clock
-  $clock_pin connect $sram_clock
-  set halo_gap [expr {int(($macro_halo + 1.0) * $dbu)}]
-  $buffer setLocation [expr {int($pin_x) - $halo_gap - [[$buffer getMaster] getWidth]}] [expr {int($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  utl::info FLW 31 [format "%s on %s above %s, %.1f um from its pin" [$sram getName] \
-    [$feed getName] [$best getName] [expr {$best_distance / $dbu}]]
-  incr number
+  if {[llength $feeds] < $sram_levels_first} {
+    utl::error FLW 34 "[$best getName] lies too close to the root of [$root getName]"
+  }
+  dict set sram_feeds [$sram getName] [lrange $feeds [expr {$sram_levels_first - 1}] end]
+
+  $gate swapMaster $sram_gate_master
+  [$gate findITerm CLK] connect [lindex $feeds [expr {$sram_levels_first - 1}]]
+  $gate setLocation [expr {int($pin_x) - $halo_gap - [$sram_gate_master getWidth]}] [expr {int($pin_y)}]
+  $gate setPlacementStatus PLACED
+}
+
+# Late arrivals of the SRAM clock pins against the registers' mean
+proc sram_leads {srams} {
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -rise_clock sclk -edge_triggered -clock_pins] {
+    if {[string match fakeram* [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  set mean [expr {$sum / $count}]
+  set leads {}
+  foreach {sram gate root} $srams {
+    set pin [get_pins [$sram getName]/clk]
+    dict set leads [$sram getName] [expr {$mean - [get_property $pin arrival_max_rise]}]
+  }
+  return $leads
+}
+
+# Up a level while short of the lead, keeping the level that led most
+set level_of {}
+foreach {sram gate root} $srams {
+  dict set level_of [$sram getName] 0
+}
+set best_lead {}
+for {set round 0} {1} {incr round} {
+  set leads [sram_leads $srams]
+  set moved 0
+  foreach {sram gate root} $srams {
+    set name [$sram getName]
+    set lead [dict get $leads $name]
+    set level [dict get $level_of $name]
+    if {![dict exists $best_lead $name] || $lead > [lindex [dict get $best_lead $name] 0]} {
+      dict set best_lead $name [list $lead $level]
+    }
+    set feeds [dict get $sram_feeds $name]
+    if {$lead < $sram_lead_ps && $level + 1 < [llength $feeds]} {
+      incr level
+      dict set level_of $name $level
+      [$gate findITerm CLK] disconnect
+      [$gate findITerm CLK] connect [lindex $feeds $level]
+      incr moved
+    }
+  }
+  if {$moved == 0} {
+    break
+  }
+}
+foreach {sram gate root} $srams {
+  set name [$sram getName]
+  lassign [dict get $best_lead $name] lead level
+  if {$level != [dict get $level_of $name]} {
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [lindex [dict get $sram_feeds $name] $level]
+  }
+  utl::info FLW 31 [format "%s gated by %s on %s, %d levels above its leaf, %.1f ps ahead at SS (estimate)" \
+    $name [$gate getName] [[[$gate findITerm CLK] getNet] getName] [expr {$level + $sram_levels_first}] $lead]
 }
 
 # Scan-enable tree

@@ -132,6 +132,34 @@ foreach pin [get_pins -filter "direction == input" */clk] {
   set offset [expr {($early + $late) / 2.0 - $means(sclk)}]
   figure sram_offset_ps_[get_full_name $cell] [format %.1f $offset]
 }
+
+# Each SRAM's clock gate: setup and hold slack of its enable at this corner
+set gate_worst ""
+foreach pin [get_pins -filter "direction == input" */clk] {
+  set cell [get_cells -of_objects $pin]
+  if {![string match fakeram* [get_property $cell ref_name]]} {
+    continue
+  }
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  set gate [get_cells -of_objects $driver]
+  if {![string match ICG* [get_property $gate ref_name]]} {
+    continue
+  }
+  set enable [get_pins [get_full_name $gate]/ENA]
+  set setup [find_timing_paths -to $enable -path_delay max]
+  set hold [find_timing_paths -to $enable -path_delay min]
+  set name [get_full_name $cell]
+  figure sram_gate_setup_ps_$name [format %.1f [get_property $setup slack]]
+  figure sram_gate_hold_ps_$name [format %.1f [get_property $hold slack]]
+  if {$gate_worst eq "" || [get_property $setup slack] < [get_property $gate_worst slack]} {
+    set gate_worst $setup
+  }
+}
+if {$gate_worst ne ""} {
+  figure sram_gate_setup_worst_ps [format %.1f [get_property $gate_worst slack]]
+  puts "worst setup path into an SRAM gate's enable at $corner:"
+  report_checks -path_delay max -to [get_property $gate_worst endpoint] -format full_clock_expanded -digits 1
+}
 close $figures
 
 foreach failure $failed {
