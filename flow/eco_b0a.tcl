@@ -154,7 +154,15 @@ foreach flop [list $credit_two $tag_two] name {credit tag} {
   place_gate "$name flag driver" inv [list [[$flop findITerm QN] getNet]] $net [center $flop]
   lappend flags $net
 }
-place_gate "two of each" and2 $flags $two_each [center $check]
+# The check can lie far from the counters' spare clusters (160 um in the
+# layout of release 1.2), where an INVx1 alone gave a 336 ps slew at the far
+# end. The AND therefore sits halfway between the flags and the check, so
+# that each of the three wires spans half the distance.
+lassign [center $credit_two] credit_x credit_y
+lassign [center $tag_two] tag_x tag_y
+lassign [center $check] check_x check_y
+set halfway [list [expr {int((($credit_x + $tag_x) / 2.0 + $check_x) / 2.0)}] [expr {int((($credit_y + $tag_y) / 2.0 + $check_y) / 2.0)}]]
+place_gate "two of each" and2 $flags $two_each $halfway
 utl::info FLW 74 "[$check getName]/[[$one_each getMTerm] getName] moves from [[$one_each getNet] getName],\
   the AND of $credit_some and $tag_some, to [$two_each getName]"
 lose [$one_each getNet] $one_each

@@ -572,24 +572,33 @@ proc cut_branches {net lost} {
     }
   }
 
-  # A net left with one pin keeps that pin's via and the metal next to it,
-  # and the caller holds the stub, so the via stays where A0 has it. Where
-  # that metal runs on to a lost pin, the whole wire goes, since a lone via
-  # is under the M2 minimum area.
+  # A net left with one pin keeps that pin's via and the M2 metal next to it,
+  # and the caller holds the stub, so the via stays where A0 has it. A via up
+  # from that metal goes, since its landing above would be under the M3
+  # minimum area. Where the M2 metal runs on to a lost pin, or there is none,
+  # the whole wire goes, since a lone via is under the M2 minimum area.
   set pinned [dict create]
   set alone [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2}]
+  set stub_metal 0
   for {set i 0} {$i < $count} {incr i} {
     if {[boxes_meet [lindex $boxes $i] $kept_pins 1] ne ""} {
       dict set pinned $i 1
       if {$alone} {
         foreach j $neighbours($i) {
-          dict set pinned $j 1
+          lassign [lindex $pieces $j] kind layer
+          if {$kind eq "segment" && $layer eq "M2"} {
+            dict set pinned $j 1
+            set stub_metal 1
+          }
         }
       }
     }
   }
   set reaches 0
   if {$alone} {
+    if {!$stub_metal} {
+      set reaches 1
+    }
     dict for {i value} $pinned {
       foreach j $neighbours($i) {
         if {[dict exists $seeds $j]} {
