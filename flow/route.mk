@@ -229,3 +229,11 @@ $(FLOW)/6_final.png: $(FLOW)/6_final.def $(call sums,flow/picture_floorplan.py)
 $(FLOW)/6_final_routed.png: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) flow/picture_final.tcl)
 	IN=$< OUT=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_init -no_splash flow/picture_final.tcl \
 		> $(LOGS)/6_picture_routed.log 2>&1 || { tail -n 20 $(LOGS)/6_picture_routed.log; exit 1; }
+
+# Worst paths into and out of the SRAMs at SS and FF on the final database
+.PHONY: sram_paths
+sram_paths: $(FLOW)/6_final.odb
+	@for corner in SS FF; do \
+		IN=$< OUT=/dev/null CORNER=$$corner DB=$< SPEFF=$(FLOW)/6_final.spef \
+			$(call pnr_stage,scripts/sram_paths.tcl,$(LOGS)/6_sram_paths_$$corner.log) | grep '^sram path' || exit 1; \
+	done
