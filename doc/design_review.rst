@@ -16,8 +16,10 @@ R3-2d. Row C-7 records the change of B0a's build after its first trial. Rows
 R5-1 to R5-7 come from the review of release 1.0, which read its release
 record, views and pictures. Release 1.1 reworked the clocking, so its clock
 plan went through a review of its own from the specification and the clock
-plan alone, which gave rows CK-1 to CK-12. Plan of tcs describes the block
-with these changes in.
+plan alone, which gave rows CK-1 to CK-12. Release 1.2 gates the SRAM
+clocks, so its changed clock and SRAM plan went through a review of its own,
+again from the specification and that plan alone, which gave rows SC-1 to
+SC-11. Plan of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
@@ -526,8 +528,9 @@ netlists of A0 and B0 (release sign-off record).
        pin, so the gates belong in the SRAM wrappers' RTL, which this release
        keeps frozen
      - sign-off power; the release 1.1 closure record
-     - open: 93.5 mW against the goal of 91.4 mW, listed in the pending
-       list (release run 1.1)
+     - open in release 1.1 (93.5 mW, release run 1.1); closed in release
+       1.2, whose RTL gates each SRAM's clock with its chip enable:
+       89.03 mW (release run 1.2)
    * - R5-2
      - B0's stages rerouted every net that they touched: the frozen check
        counted 62 nets rerouted and 52 nets with M1 changes, some of them
@@ -662,9 +665,12 @@ netlists of A0 and B0 (release sign-off record).
        walk through buffers alone, never behind a gate. The SRAMs lie 17.8 to
        54.9 ps ahead of the mean at FF and 44.3 to 100.7 ps at SS (clock stage,
        commit 415545c); the paths into them meet setup within the block's
-       worst
+       worst. From release 1.2 an SRAM's own clock gate stands in the
+       buffer's place, hung by the same walk (rows SC-1 and SC-2)
      - clock stage report; sign-off slack
-     - A0 setup +70.9 ps at SS and hold +4.9 ps at FF in both modes (release run 1.1)
+     - A0 setup +70.9 ps at SS and hold +4.9 ps at FF in both modes (release
+       run 1.1); SRAMs 35.2 to 52.9 ps ahead at FF, A0 setup +125.2 ps and
+       hold +7.5 ps (release run 1.2)
    * - CK-8
      - Some figures did not agree: skew equal at every corner, insertion
        lower after routing than after the tree, 12,733 against 12,588 flops,
@@ -693,7 +699,8 @@ netlists of A0 and B0 (release sign-off record).
      - Sign-off reports the clock network's power in the workload run.
        Shift power and the IR drop in shift are not analysed
      - sign-off power
-     - clock network 4.74 mW at TT (release run 1.1); shift power not run
+     - clock network 4.74 mW at TT (release run 1.1), 5.20 mW with the
+       register gates sized up (release run 1.2); shift power not run
    * - CK-11
      - B0 readiness, the spares' place in the tree and a trial ECO were not
        addressed.
@@ -702,7 +709,9 @@ netlists of A0 and B0 (release sign-off record).
        cells; the spare flops hang on the ``sclk`` tree. B0 is built by its
        three metal stages on the release's A0
      - B0's sign-off run
-     - SIGNOFF OPEN on B0: 27 checks pass, setup +43.9 ps and hold +4.2 ps, open only the power goal and the frozen M1 tool row (release run 1.1)
+     - SIGNOFF OPEN on B0: 27 checks pass, setup +43.9 ps and hold +4.2 ps, open only the power goal and the frozen M1 tool row (release run 1.1);
+       ``SIGNOFF OPEN`` on B0 of release 1.2, setup +53.9 ps and hold +7.5 ps,
+       open only on the frozen M1 tool row (release run 1.2)
    * - CK-12
      - No clock hand-off to the chip was defined.
      - question
@@ -711,6 +720,131 @@ netlists of A0 and B0 (release sign-off record).
        the block's timing at SS, TT and FF
      - ``make views``
      - views of both revisions rebuilt in release run 1.1
+   * - SC-1
+     - An SRAM's gate takes the place of its buffer, so the SRAM's lead over
+       its registers shrinks by the gate's extra delay and may turn into a
+       lag, while the plan still claimed the lead and its saving.
+     - serious
+     - It did shrink: at the old fixed level the gather SRAMs lay only 2 to
+       16 ps ahead at FF and their inputs took 447 hold cells. Each gate now
+       moves up the tree until its SRAM's estimated lead is met (Plan of
+       tcs, section Clock trees; commit fa9aa5f)
+     - clock stage report at SS, TT and FF; ``make hold_cells``
+     - SRAMs 35.2 to 52.9 ps ahead of the mean at FF (release 1.1: 17.8 to
+       54.9); no hold cell on an SRAM input, 3,864 in all (release run 1.2)
+   * - SC-2
+     - The enable-path slack was quoted from release 1.1, and no slack was
+       given for the SRAM inputs or read data once the SRAM clocks moved.
+     - serious
+     - The clock report now gives each gate's enable slack at every corner
+       and prints the worst enable path; the sign-off record gives the worst
+       paths into and out of the SRAMs. Whether B0a's change reaches an SRAM
+       gate was not traced; B0's sign-off times every path of B0, the gates'
+       enables included
+     - clock stage report; sign-off slack at SS in both revisions
+     - gate enables +159.4 to +261.2 ps at SS, the least from
+       ``rf_wr_ready`` into the descriptor macro's gate; into SRAM inputs
+       +104.4 ps, out of read data +214.1 ps at SS, hold into SRAM inputs
+       +27.8 ps at FF; sign-off setup +125.2 ps in A0 and +53.9 ps in B0
+       at SS (release run 1.2)
+   * - SC-3
+     - The clock, hold and scan figures carried release 1.1's commits, the
+       plan did not say that A0 and B0 carry the gates, and the power goal
+       had no stated source.
+     - serious
+     - A0 is laid out afresh on the gated netlist and B0's metal stages run
+       on that A0; every figure of the release names its commit and run. The
+       goal is the sign-off configuration's (at most 91.4 mW at TT, set for
+       release 1.1 because the block is placed 48 times)
+     - ``make signoff`` on both revisions; ``make xor_b0``
+     - ``SIGNOFF PASS`` on A0; ``SIGNOFF OPEN`` on B0, open only on the frozen M1
+       tool row, with the XOR empty (release run 1.2)
+   * - SC-4
+     - The four-state rule checked control outputs only, counted idle cycles
+       over all macros together, and was shown on one bad input: a stale
+       descriptor reaches data outputs, and the return macros could have no
+       idle cycle at all.
+     - serious
+     - The bench now counts idle cycles for each macro and fails if one has
+       none, and checks every data output in a cycle whose valid is high.
+       Three more bad inputs (descriptor queue, ring read, write-back's
+       waiting beat) pass; whether the check's short traffic reaches the
+       paths they break was not traced
+     - four-state check; ``make xcheck_idle_test``
+     - partly open: the rule fails the fetch-bank bad input and its reach
+       for the other groups is not shown (commit c9939f2)
+   * - SC-5
+     - 2.15 mW per pin assumes the energy on both edges, the figures were not
+       marked as estimates, and they disagree with the specification's
+       per-macro figures for the IR drop.
+     - minor
+     - The Liberty view gives 1.345 pJ on rising and on falling edges, and
+       the plan now says so and marks the figures as estimates. The
+       specification's per-macro figures (1.6 and 0.9 mW) are what the
+       sign-off configuration adds to each macro on top of its Liberty power,
+       unchanged
+     - sign-off power
+     - answered in the plan
+   * - SC-6
+     - The savings did not add up (0.35 against 0.39 mW, 34.5 against
+       34.4 mW), the gate's cost was the small register gates' average, and
+       an idle core was not counted.
+     - minor
+     - Figures corrected. The gates' cost is measured per instance against
+       the buffers they replaced, and the saving in an idle core is stated
+     - sign-off power, per instance
+     - the 16 SRAM gates draw 0.21 mW against 0.24 mW for release 1.1's 16
+       buffers, the sized register gates 0.39 against 0.13 mW; the macros
+       fell from 42.00 to 37.97 mW by instance (release run 1.2)
+   * - SC-7
+     - One sentence gave each gate the macro's own enable and another the
+       group's.
+     - minor
+     - Every macro has a gate of its own on its own chip enable; the gather
+       macros share one enable and the return macros another, the fetch banks
+       and descriptor macros have one each
+     - equivalence of the final netlists with the RTL
+     - equivalence passes on the final netlists of A0 and B0 (release run
+       1.2)
+   * - SC-8
+     - An SRAM whose nearest register leaf sits behind a gate has no valid
+       tap under the rule.
+     - question
+     - The walk goes through buffers alone from the root, so it finds only
+       ungated leaves and a tap is never behind a gate. Each SRAM's offset
+       is taken against the mean of all ``sclk`` registers, gated ones
+       included, and the clock stage log names each gate's tap
+     - clock stage report and log
+     - answered in the plan
+   * - SC-9
+     - The plan's 50 ps of hold at every SRAM input did not say where it
+       applies.
+     - question
+     - It is the hold constraint of the macros' own Liberty views (50 ps at
+       every corner, typical-only views used at SS, TT and FF with the 10%
+       derate); the repair adds its 8 ps margin on top
+     - sign-off slack at FF; ``make hold_cells``
+     - hold into SRAM inputs +27.8 ps at FF (``make sram_paths``); sign-off
+       hold +7.5 ps at FF (release run 1.2)
+   * - SC-10
+     - Holding the SRAM gates open in shift gives the macros random
+       accesses, and no memory test is described.
+     - minor
+     - The gates are held open like every gate, so every clock sink sees the
+       shift clock and shift timing covers the SRAM inputs as before; the
+       accesses change nothing scan observes. Memory test is outside this
+       block's specification, and none is built
+     - sign-off slack in mode shift; ``make scan_final``
+     - open: no memory test path
+   * - SC-11
+     - Before the reset acts the gates pass an unknown clock, and the plan
+       did not say what the models and the bench rule do with it.
+     - question
+     - A change to unknown counts as an edge, and with the enable not 1 a
+       model writes nothing and makes its read data unknown, so nothing is
+       hidden (Plan of tcs, section SRAM clocks)
+     - four-state check
+     - the four-state check passes on the gated RTL (release run 1.2)
 
 Runs
 ----

@@ -63,7 +63,7 @@ within its 450 ps like every other input. The pass-through has exactly two
 Because the budgets count from the mean arrival, the parent's clock must
 reach the block's pins that much ahead of its own registers for the outside
 delays to hold. The mean arrival at the block's registers, measured from the
-clock pin on the routed A0 of release 1.1, is:
+clock pin on the routed A0 of release 1.2, is:
 
 .. list-table::
    :header-rows: 1
@@ -73,17 +73,19 @@ clock pin on the routed A0 of release 1.1, is:
      - TT
      - FF
    * - ``sclk``
-     - 293.9 ps
-     - 218.8 ps
-     - 177.1 ps
+     - 283.1 ps
+     - 212.3 ps
+     - 173.6 ps
    * - ``fclk``
-     - 222.8 ps
-     - 171.6 ps
-     - 143.3 ps
+     - 209.9 ps
+     - 164.2 ps
+     - 138.6 ps
 
-The thinnest hold margin at sign-off is +4.9 ps in A0 and +4.2 ps in B0, at FF from
-``fab_in[382]`` into the first pass-through stage (release 1.1 sign-off
-record). A parent that times the
+Release 1.1 had 293.9, 218.8 and 177.1 ps on ``sclk``; a parent balanced to
+those figures must move its tree by the difference.
+
+The thinnest hold margin at sign-off is +7.5 ps in A0 and +7.5 ps in B0, at FF
+(release 1.2 sign-off record). A parent that times the
 block flat, with its own wires and drivers on the ports, may read a few ps
 less, so the neighbours' data should leave their flops with at least 10 ps
 of hold margin at FF.
@@ -140,10 +142,13 @@ a pair every 10.8 um. The static IR drop inside the block must stay within 2%
 of the supply on each rail, counted from those pins at the typical corner.
 The parent's own grid drop adds to it, so the parent must keep its share of
 the core's budget separately. The 16 SRAM macros are taken at their stated
-20 mW. With the activity of the testbench's workload run on the final
-netlist at the typical corner the block draws 93.4 mW, and the static drop is
-1.46% on VDD and 1.49% on VSS in both revisions (release sign-off record,
-commit 470d902). Both rest on the SRAMs' stated powers and are estimates.
+20 mW on top of their Liberty power. From release 1.2 each macro's clock is
+gated by its chip enable, so a macro draws its clock pin's power only in a
+cycle with an access (Plan of tcs, section SRAM clocks). With the activity of
+the testbench's workload run on the final netlist at the typical corner the
+block draws 89.03 mW, and the static drop is 1.70% VDD, 1.76% VSS in A0 (release 1.2
+sign-off record, commit 49aaa40). Both rest on the SRAMs' typical-only views
+and stated powers and are estimates.
 
 Hand-off views
 --------------

@@ -584,10 +584,11 @@ release). The saving is the idle share of the clock pin's power.
 The two fetch banks and the ring save 3.28 mW and the 13 busy macros
 0.39 mW. A gate costs less than the smallest saving: it takes the place of
 the buffer that drove its SRAM's clock pin before, so the tree gains no cell,
-and in the first layout with the gates the 16 gates drew 0.17 mW in the
-workload run against 0.24 mW for the 16 buffers they replaced in release 1.1
-(sign-off power, per instance). Every macro is therefore gated. In a core
-whose block is idle, each gate saves the whole 2.15 mW of its pin.
+and in the layout of release 1.2 the 16 gates, sized up to ``ICGx8DC``,
+drew 0.21 mW in the workload run against 0.24 mW for the 16 buffers they
+replaced in release 1.1 (sign-off power, per instance). Every macro is
+therefore gated. In a core whose block is idle, each gate saves the whole
+2.15 mW of its pin.
 
 A macro that sees no edge holds its read data. The macros' simulation
 models make read data unknown after an edge with the enable low, and that
@@ -602,12 +603,12 @@ output after reset, and every data output in a cycle whose valid is high
 (the write data under its mask). ``make xcheck_idle_test`` runs it on RTL
 whose fetch-word capture reads the bank that was not read in that cycle, and
 the check fails on an unknown ``rf_rd_req_valid``; without the bench's rule
-the same RTL passes. Three more bad inputs were tried and pass, because the
-check's short traffic never reaches the path they break: write-back taking
-the descriptor from the macro while a queued copy waits, the ring read
-without its valid, and write-back's head taking return data while a beat
-waits behind it. So the rule is seen to work for the fetch banks alone, and
-its reach for the other groups is not shown.
+the same RTL shows no unknown output. Three more bad inputs were tried and
+pass: write-back taking the descriptor from the macro while a queued copy
+waits, the ring read without its valid, and write-back's head taking return
+data while a beat waits behind it. Whether the check's short traffic reaches
+the paths they break was not traced. So the rule is seen to work for the
+fetch banks alone, and its reach for the other groups is not shown.
 
 In the four-state run the enables are unknown until the reset has acted, so
 a gate passes an unknown clock. The models take a change to unknown as an
@@ -1222,10 +1223,12 @@ for ``sclk``, 50 ps for ``fclk``) or a clock pin sees more than 60 ps of slew
 at TT.
 
 Of the 12,733 ``sclk`` flops, 10,948 (86%) sit behind one of the RTL's 301
-clock gates, from 6 to 256 flops a gate. The tree builder treats each gate's
-clock pin as a sink, builds a subtree under each gated net and balances the
-gated branches against the free ones. The tree has 1,069 buffers in six to
-eight levels and some 38 mm of wire.
+register clock gates, from 6 to 256 flops a gate; the 16 SRAMs have a gate
+each. The tree builder treats each register gate's clock pin as a sink,
+builds a subtree under each gated net and balances the gated branches
+against the free ones. With the gates sized up, the ``sclk`` and ``fclk``
+trees have 781 buffers in the routed A0 of release 1.2, against 1,129 in
+release 1.1.
 
 The RTL's register gates are the smallest ``ICGx1``, which takes 40 ps and
 more at FF to drive the branch below it. From release 1.2 the clock stage
@@ -1255,10 +1258,14 @@ from the mean and the slack of each gate's enable.
 
 A gate's enable is the macro's chip enable, and the gate takes it at its
 own clock pin, which the gate's delay puts ahead of the SRAM's. The enable
-path is therefore the chip-enable path to the SRAM, shortened by that lead
-and the gate's setup instead of the SRAM's. The chip-enable paths had 275
-to 395 ps of setup slack at SS in release 1.1, the least into the
-descriptor macro.
+path is therefore the chip-enable path to the SRAM, shortened by that lead,
+with the gate's setup (99 ps at SS for ``ICGx8DC``) in place of the SRAM's.
+The chip-enable paths had 275 to 395 ps of setup slack at SS in release 1.1;
+the gates' enables have 159.4 to 261.2 ps in release 1.2, the least from
+``rf_wr_ready`` into the descriptor macro's gate (clock stage report at SS,
+commit 49aaa40). Setup into the SRAMs' inputs is +104.4 ps at SS and out of
+their read data +214.1 ps, and hold into their inputs +27.8 ps at FF
+(``make sram_paths``; release 1.1: +129.1, +191.6 and +8.1 ps).
 
 The tree aims at 50 ps of clock-pin slew, 10 ps under the limit, because
 routing adds to its estimate. ``scan_en`` is rebuilt as a four-level buffer
@@ -1274,33 +1281,45 @@ south band's 152.1 ps at FF (241.7 and 237.5 ps at SS), and the path has
 +270.9 ps of setup at SS and +101.2 ps of hold at FF. The tree's 223 ps at
 SS come from spanning the core's height from the north pin.
 
-.. list-table:: Clock trees of the routed A0 at commit 415545c (clock stage report, extracted wires)
+.. list-table:: Clock trees of the routed A0, release 1.1 (commit bf97a2e) and release 1.2 (commit 49aaa40), clock stage report on extracted wires
    :header-rows: 1
 
    * - Figure
      - SS
      - TT
      - FF
-   * - ``sclk`` insertion, mean (min to max)
+   * - ``sclk`` insertion, mean (min to max), 1.2
+     - 283.1 ps (250.5 to 313.7)
+     - 212.3 ps (187.5 to 235.0)
+     - 173.6 ps (152.5 to 196.4)
+   * - the same, 1.1
      - 293.9 ps (278.9 to 318.5)
      - 218.8 ps (205.2 to 244.6)
      - 177.1 ps (164.1 to 203.7)
-   * - ``sclk`` skew
-     - 39.6 ps
-     - 39.5 ps
-     - 39.6 ps
-   * - ``sclk`` port registers, farthest from the mean
-     - 16.2 ps
-     - 13.6 ps
-     - 13.0 ps
-   * - ``fclk`` insertion, mean
-     - 222.8 ps
-     - 171.6 ps
-     - 143.3 ps
-   * - clock-pin slew, worst
-     - 55.5 ps
-     - 44.0 ps
-     - 39.3 ps
+   * - ``sclk`` skew, 1.2 (1.1)
+     - 63.2 ps (39.6)
+     - 47.6 ps (39.5)
+     - 44.0 ps (39.6)
+   * - ``sclk`` port registers, farthest from the mean, 1.2 (1.1)
+     - 28.6 ps (16.2)
+     - 20.3 ps (13.6)
+     - 20.7 ps (13.0)
+   * - SRAMs ahead of the mean, 1.2 (1.1)
+     - 61.8 to 93.6 ps (44.3 to 100.7)
+     - 44.7 to 67.7 ps (27.7 to 71.5)
+     - 35.2 to 52.9 ps (17.8 to 54.9)
+   * - ``fclk`` insertion, mean, 1.2 (1.1)
+     - 209.9 ps (222.8)
+     - 164.2 ps (171.6)
+     - 138.6 ps (143.3)
+   * - clock-pin slew, worst, 1.2 (1.1)
+     - 51.1 ps (55.5)
+     - 39.4 ps (44.0)
+     - 36.2 ps (39.3)
+
+The skew is the spread of all ``sclk`` registers' mid arrivals; what the
+budgets need is the port registers' spread around the mean, which stays
+within the 62.5 ps window at every corner.
 
 Why the tree is not shallower
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1320,7 +1339,8 @@ the strongest gate of the same function took 319 buffers out of the tree,
 but the builder spent the time it gained elsewhere (mean 180.0 ps against
 186.9 ps at FF after the tree) and the SRAMs lost their lead, so the routed
 layouts took 200 to 800 more hold cells and 0.2 mW more power. Both were
-reverted. What the paths do show is that the gated branches, a gate and up
+reverted in release 1.1. Release 1.2 sizes the gates again, now that each
+SRAM's gate is hung by its measured lead (section Clock trees). What the paths do show is that the gated branches, a gate and up
 to three levels below it, set the latency of the whole tree, so a
 shallower tree would have to start with the RTL's gates.
 
@@ -1336,37 +1356,49 @@ padded every input by as much. The repair pads only the ends that miss the
 margin, and only up to it. Release 1.0 used the repair's default, which
 also padded ends that already met the margin and aimed past it.
 
-.. list-table:: Hold cells by the class of endpoint they serve, routed A0 at commit 415545c (``make hold_cells``, FF)
+.. list-table:: Hold cells by the class of endpoint they serve, routed A0 of releases 1.1 (commit bf97a2e) and 1.2 (commit 49aaa40) (``make hold_cells``, FF)
    :header-rows: 1
 
    * - Class
-     - Cells
-     - Least slack at FF
+     - Cells, 1.2
+     - Least slack at FF, 1.2
+     - Cells, 1.1
    * - SRAM inputs
+     - 0
+     - --
      - 90
-     - 30.0 ps
    * - pass-through stages
+     - 429
+     - 9.7 ps
      - 424
-     - 18.1 ps
    * - input-port registers
+     - 3,366
+     - 6.9 ps
      - 3,489
-     - 9.0 ps
    * - flop to flop
+     - 57
+     - 14.4 ps
      - 2
-     - 37.8 ps
    * - scan inputs
+     - 12
+     - 17.3 ps
      - 35
-     - 15.8 ps
    * - output ports
+     - 0
+     - --
      - 4
-     - 46.3 ps
    * - all
-     - 4,044
+     - 3,864
      -
+     - 4,044
 
-The input class is what is left of the derates: the reference register's
-early edge at FF is 163.4 ps and the port registers' late edge 192.9 ps on
-average, and each input still takes one or two delay cells. Sign-off times
+The input class is what is left of the derates: in release 1.2 the
+reference register's early edge at FF is 158.0 ps and the port registers'
+late edge 190.5 ps on average, and each input still takes one or two delay
+cells. The 57 flop-to-flop cells are new in release 1.2: their registers'
+edges lie close together (launch 208.1 ps early, capture 211.0 ps late on
+average at FF), so a short path between them takes a cell; which branches
+the sized gates moved was not traced. Sign-off times
 hold again on its own extraction at SS, TT and FF in both modes.
 
 Scan, clock gating and spare cells
@@ -1806,9 +1838,11 @@ Other checks
 ~~~~~~~~~~~~
 
 A short four-state simulation checks that no valid or ready output is unknown
-after either reset, with the SRAM contents left unknown. It passes at commit
-4daffd8 and in the release run, and fails on RTL without the wake valid
-reset. The equivalence check proves the placed, scan-stitched netlist and the
+after either reset, and no data output in a cycle whose valid is high, with
+the SRAM contents left unknown and an SRAM's read data made unknown after
+each cycle in which its clock did not reach it (section SRAM clocks). It
+passes in the release runs, and fails on RTL without the wake valid reset
+and on RTL that reads the idle fetch bank. The equivalence check proves the placed, scan-stitched netlist and the
 final netlist equal to the RTL with ``scan_en`` held at 0, and B0's routed
 netlist equal to the patched RTL. All three pass in the release run (release
 sign-off record). A scan shift
@@ -1867,6 +1901,16 @@ and the XOR of B0's GDS against A0's through M1 empty). A0 carries 4,044 hold
 cells, within the budget of 4,500, and 56,544 routed instances. The issue loop
 keeps 175.1 ps in A0 and 174.5 ps after B0a at SS, against the 130 ps that
 B0a needs. Figures are in the release 1.1 sign-off record.
+
+Release 1.2 gates the SRAM clocks in the RTL (change 3 above), sizes up the
+register gates and hangs each SRAM's gate on the tree by its measured lead.
+Its release run, from a clean checkout of commit 49aaa40, gives
+``SIGNOFF PASS`` on A0 and ``SIGNOFF OPEN`` on B0, whose one open item is the frozen
+M1 tool row (54 nets, all V1 vias, and the XOR of B0's GDS against A0's
+through M1 empty). A0 draws 89.03 mW at TT in the workload run, under
+the goal of 91.4 mW, and carries 3,864 hold cells and 55,896 routed
+instances. The issue loop keeps 141.9 ps in A0 and 138.7 ps after B0a at
+SS. Figures are in the release 1.2 sign-off record.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at

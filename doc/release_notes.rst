@@ -1,6 +1,72 @@
 Release notes
 =============
 
+Release 1.2
+-----------
+
+Release 1.2 of tcs is built from commit 49aaa40. The release run, one ``make
+signoff`` from a clean checkout of commit 49aaa40, built both revisions to GDS
+and gave ``SIGNOFF PASS`` on ``tcs`` and ``SIGNOFF OPEN`` on ``tcs_b0`` (release 1.2
+sign-off record in the runs folder). Commits after 49aaa40 change only
+documents, run records and pictures. Releases 1.0 (commit 470d902) and 1.1
+(commit bf97a2e) stay buildable.
+
+What changed
+~~~~~~~~~~~~
+
+- RTL, after freeze: each SRAM wrapper gates each macro's clock with the
+  project's clock gate, enabled by the macro's own chip enable and held open
+  by ``scan_en``. The reason is release 1.1's power split (review row
+  R5-1d); nothing else in the RTL changed. The fetch banks are enabled in
+  55.5% and 55.7% of the workload's cycles, the tag ring in 36.5%, the
+  other 13 macros in 98 to 99% (``make sram_activity``).
+- Power at TT in the workload run: 89.03 mW, against 93.5 mW in release 1.1
+  and the goal of at most 91.4 mW. The macros draw 57.97 mW, against 62.0.
+- Clock stage: each SRAM's gate is hung on the free part of the tree at the
+  level that gives its SRAM a measured lead over the registers, and the
+  RTL's 301 register gates are sized up to ``ICGx8DC``. The SRAMs lie 35 to
+  53 ps ahead of the mean at FF, the tree has 781 buffers against 1,129, and
+  A0 carries 3,864 hold cells against 4,044 (none on SRAM inputs).
+- The four-state check makes an SRAM's read data unknown after a cycle in
+  which its clock did not reach it, as the ungated models did, counts those
+  cycles for each macro, and checks every data output with its valid.
+- B0: the AND of the pair check sits halfway between the flags and the
+  check, since the check now lies 160 um from the counters; a net left with
+  one pin keeps no via up to M3.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- B0's frozen item ``layer/M1`` stays a tool row: 54 nets counted, all for
+  V1 vias on cells' M1 pins, two of them clock leaves that the router moved
+  away from the change (``make m1_b0``). The XOR of B0's GDS against A0's
+  through M1 is empty. Holding the clock nets during B0's routes cost B0b's
+  flag 69 ps and was not kept.
+- The four-state check's rule for SRAMs without an edge is seen to fail
+  only on the fetch-bank bad input; three bad inputs for the other groups
+  pass, and whether its short traffic reaches the paths they break was not
+  traced (review row SC-4).
+- No memory test path is built; the SRAM gates are held open in shift like
+  every gate (review row SC-10). Shift power, the IR drop in shift and a
+  shift simulation with delays are still not run.
+- Input-port registers still take 3,366 hold cells, one or two an input, and
+  the thinnest sign-off hold margin is +7.5 ps at FF.
+- The IR drop rose to 1.70% VDD, 1.76% VSS, within 2%, at the east edge beside a gated
+  return-lane branch.
+- The issue loop keeps 141.9 ps in A0 and 138.7 ps after B0a at SS, against
+  175.1 and 174.5 ps in release 1.1, still over the 130 ps that B0a needs.
+- The ``sclk`` skew at SS rose to 63.2 ps, while the port registers stay
+  within 28.6 ps of the mean. The 57 flop-to-flop hold cells that came with
+  the sized gates were not traced to their branches.
+- The spare flops' reach after B0 is 27.5 um, over 20 um (reported only).
+- Fault F10 of the shared queue entry is still caught by no bench run (the
+  testbench is locked); mutant #103 is argued, not proved; the pipeline
+  model's configuration with three entries and four tags is not run; the
+  DRC deck has not run on every window.
+- Power and every figure through the SRAMs rest on their typical-only views,
+  and the workload's activity comes from a simulation without delays, so
+  glitch power is left out.
+
 Release 1.1
 -----------
 

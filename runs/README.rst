@@ -53,6 +53,22 @@ DRC, four more draws, A0   415545c  sign-off     --         --         --       
 DRC, four more draws, B0   bf97a2e  sign-off     --         --         --           --         0     --            `signoff_1_1.rst`_
 release run 1.1, A0        bf97a2e  sign-off     +70.9      0          +4.9         0          0     28,784        `signoff_1_1.rst`_
 release run 1.1, B0        bf97a2e  sign-off     +43.9      0          +4.2         0          0     28,784        `signoff_1_1.rst`_
+SRAM gates, fixed level   4d12005  routing      +46.8      0          +8.3         0          0     --            `signoff_1_2.rst`_
+power, SRAM gates         4d12005  sign-off     --         --         --           --         --    --            `signoff_1_2.rst`_
+SRAM gates a level up     4d12005  routing      +14.7      0          +8.1         0          0     --            `signoff_1_2.rst`_
+ICGx8DC, fixed level      4d12005  routing      +54.0      0          +8.1         0          0     --            `signoff_1_2.rst`_
+ICGx8DC, a level up       4d12005  global route -45.8      --         --           0          --    --            `signoff_1_2.rst`_
+SRAM lead measured        4d12005  global route < -30      --         --           0          --    --            `signoff_1_2.rst`_
+register gates sized      fa9aa5f  routing      +29.0      0          +7.9         0          0     --            `signoff_1_2.rst`_
+B0, first on 1.2 A0       fa9aa5f  routing      +29.0      0          +7.9         --         1     --            `signoff_1_2.rst`_
+B0, clock nets held       d21cc0f  routing      -37.7      --         +7.9         --         0     --            `signoff_1_2.rst`_
+B0, AND halfway           d21cc0f  routing      +29.0      0          +7.9         --         0     --            `signoff_1_2.rst`_
+candidate sign-off, A0    fa9aa5f  sign-off     +125.2     0          +7.5         0          0     28,705        `signoff_1_2.rst`_
+candidate sign-off, B0    d21cc0f  sign-off     +53.9      0          +7.5         0          0     28,705        `signoff_1_2.rst`_
+DRC, four more draws, A0  49aaa40  sign-off     --         --         --           --         0     --            `signoff_1_2.rst`_
+DRC, four more draws, B0  49aaa40  sign-off     --         --         --           --         0     --            `signoff_1_2.rst`_
+release run 1.2, A0       49aaa40  sign-off     +125.2     0          +7.5         0          0     28,705        `signoff_1_2.rst`_
+release run 1.2, B0       49aaa40  sign-off     +53.9      0          +7.5         0          0     28,705        `signoff_1_2.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -84,6 +100,7 @@ cell area and the macros.
 .. _b0_reroute.rst: b0_reroute.rst
 .. _release_1_1_closure.rst: release_1_1_closure.rst
 .. _signoff_1_1.rst: signoff_1_1.rst
+.. _signoff_1_2.rst: signoff_1_2.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
@@ -101,3 +118,15 @@ The release 1.1 routing rows give the flow's setup slack at SS and, under
 hold, the least slack of the input-port class in the hold-cell breakdown at
 FF, which loads FF alone as sign-off does. The slack check on the 1.1 layout
 passed slack, electrical and clocks (the clocks check took 32 minutes).
+
+The release 1.2 rows from "SRAM gates, fixed level" to "register gates
+sized" all start from the placement of the gated RTL of commit 4d12005 and
+change only the clock stage; the first five ran ``flow/cts.tcl`` variants
+in scratch copies of the checkout, and their routing rows give the flow's
+worst ``sclk`` setup at SS with ``scan_en`` free and its hold at FF. The
+global-route rows stopped at the flow's setup gate of -30 ps. "power, SRAM
+gates" is ``--only power`` on the first layout, 88.35 mW at TT. The
+candidate sign-off rows are whole ``signoff run`` passes without the record
+option: every check passed but the record (power and setup far better than
+1.1's recorded figures) and, on A0, a power-goal pending row that was
+removed while the run was going; B0 stayed open on its frozen M1 tool row.
