@@ -42,13 +42,10 @@ foreach inst [$block getInsts] {
 }
 
 # Register clock gates
-# The RTL instantiates the smallest gate, which takes 40 ps and more at FF to
-# drive the tree below it, and 86% of the sclk flops sit behind a gate, the
-# input-port registers of the wide data ports among them. The strongest gate
-# of the same function drives its branch in about half that, which narrows
-# the spread of the port registers' arrivals and so their hold cells. In
-# release 1.1 this cost the SRAMs their lead, because their buffers hung at
-# a fixed level; the SRAM gates below are placed by their measured lead.
+# The RTL instantiates the smallest gate, which is slow to drive the tree
+# below it, and most sclk flops sit behind a gate, the wide input-port
+# registers among them. The strongest gate of the same function narrows the
+# spread of the port registers' arrivals, and so their hold cells.
 set gate_master [[ord::get_db] findMaster ICGx8DC_ASAP7_75t_L]
 set gates 0
 foreach inst [$block getInsts] {
@@ -62,8 +59,7 @@ utl::info FLW 38 "$gates clock gates sized up to [$gate_master getName]"
 # Trees
 # Buffers only, so that every net of a tree keeps the polarity of its root.
 # The slew aim stays 10 ps under the 60 ps limit at TT, because routing adds
-# to the estimate: an fclk leaf of 52 flops aimed at 60 ps read 63.5 ps once
-# routed.
+# to the estimate.
 set tree_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $tree_buffers \
   -max_skew 40 -max_slew 50
@@ -110,14 +106,10 @@ proc ungated_leaf_buffers {root} {
 # The gate starts on the net two buffers above the ungated leaf nearest the
 # SRAM's pin, and moves up a level while the SRAM's late arrival lies less
 # than sram_lead_ps ahead of the registers' mean late arrival, at the
-# placement's wire estimate. Fed two levels above its leaf, a buffer in the
-# gate's place clocked the SRAMs 18 to 55 ps ahead at FF in release 1.1, and
-# the gate's own delay, 12 ps over the buffer's at FF, took the gather SRAMs
-# to 2 to 16 ps ahead and their inputs to 447 hold cells. The late arrival is
-# the slow corner's, where the lead is about 1.7 times that at FF; the
-# target is that of 30 ps at FF. The gate's enable is the SRAM's chip
-# enable, and its setup is taken at the gate's clock pin, ahead of the SRAM's
-# by the gate's own delay.
+# placement's wire estimate. The lead is taken at SS, where it is about 1.7
+# times that at FF, and the target is a lead of 30 ps at FF. The gate's own
+# delay counts against the lead, because its enable's setup is taken at the
+# gate's clock pin.
 set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_lead_ps 55.0
 set sram_levels_first 2

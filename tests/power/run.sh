@@ -1,12 +1,5 @@
 #!/usr/bin/env bash
 # SRAM enable activity in the workload run: run.sh OUT
-# Builds the testbench inside tests/power/tcs_sram_activity.sv, runs the
-# workload, and writes OUT/sram_activity.rst: for each SRAM macro the share of
-# sclk cycles with its chip enable high, the power of its clock pin when it is
-# clocked every cycle (the Liberty view's energy per edge, two edges a cycle,
-# at the sclk period of design.json), and the power saved when its clock is
-# gated by that enable. The script fails if the run does not pass, or if a
-# macro's count or energy is missing.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 out=${1:-build/activity}
@@ -51,6 +44,7 @@ for line in open(f"{out}/run.log"):
 if not cycles or len(counts) != 16:
     sys.exit(f"activity lines missing in {out}/run.log: {cycles} cycles, {len(counts)} macros")
 
+# Clock-pin energy per edge from the macro's Liberty view at TT
 def edge_energy_pj(master):
     text = open(f"{libs}/{master}.lib").read()
     pin = re.search(r"pin\(clk\)\s*\{(.*?)\n    \}", text, re.S)
@@ -65,6 +59,7 @@ def edge_energy_pj(master):
         sys.exit(f"{master}.lib: clock-pin energy depends on slew; this script takes one value")
     return values[0]
 
+# Saving of each macro's gate: its clock pin's power in the cycles it is idle
 rows = []
 total = 0.0
 for name, count in counts.items():
