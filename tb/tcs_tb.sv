@@ -718,8 +718,90 @@ module tcs_tb;
     end
   endtask
 
+  // Write-back clears a completion's live bit when it takes the completion
+  // from the descriptor queue. With every return slot out, the returns of
+  // twenty fillers arrive while rf_wr_ready is low, and write-back picks two
+  // of them and stops. Once rf_wr_ready is high it picks the other eighteen,
+  // one a cycle, each reading the descriptor SRAMs, so the queue can write
+  // only in the cycle of a return beat. The first two tags freed take pair X,
+  // the first pair of a clause of a gradient and a plain word, into the
+  // queue's head entry, and X's completion on its second tag T is answered at
+  // once. The queue writes X's first descriptor in the cycle of that return,
+  // and write-back picks T behind the eighteen and takes the completion from
+  // the head entry, which then leaves the queue. Tags are taken in the order
+  // they were freed, so T goes to beat 20 of the clause, a plain beat twelve
+  // entries after X. Its return must be written as its own: had the entry
+  // kept T's live bit, write-back would take the plain beat's descriptor from
+  // X's entry, with no thread active.
+  task automatic completion_from_head();
+    tcs_clause clause;
+    tcs_flight flight;
+    logic [7:0] second;
+    int backlog = 20;
+    int returns_before;
+    int writes_before;
+    $display("case completion_from_head at sclk cycle %0d", now);
+    clause = directed_clause("gp");
+    take_directed(clause);
+    wait_gathered();
+    flight = env.board.flights[clause.token];
+    if (free_tags() != 0 || flight.next_beat != 0)
+      fatal($sformatf("%0d free tags and %0d beats sent before the backlog of returns, not 0 and 0",
+                      free_tags(), flight.next_beat));
+
+    // The backlog, with rf_wr_ready low
+    env.register_file.write_stall_until = NEVER;
+    returns_before = env.board.returns;
+    for (int i = 0; i < backlog; i++)
+      env.texture.release_tag(fillers.pop_front());
+    for (int i = 0; i < 100 && env.board.returns - returns_before < backlog; i++)
+      cycles(1);
+    cycles(8);
+    if (env.board.returns - returns_before != backlog || env.board.pending_writes != backlog
+        || flight.next_beat != 0)
+      fatal($sformatf("the backlog of %0d returns did not wait for rf_wr_ready: %0d returns, %0d waiting, %0d beats sent",
+                      backlog, env.board.returns - returns_before, env.board.pending_writes, flight.next_beat));
+
+    // X leaves on the first two tags freed, and its completion is answered
+    env.register_file.write_stall_until = now;
+    for (int i = 0; i < 40 && flight.next_beat < 2; i++)
+      cycles(1);
+    if (flight.next_beat != 2)
+      fatal("pair X did not leave on the first two tags that write-back freed");
+    second = flight.tags[1];
+    env.texture.release_tag(second);
+    $display("pair X on tags %h and %h, completion released at sclk cycle %0d with %0d returns waiting",
+             flight.tags[0], second, now, env.board.pending_writes);
+    if (env.board.pending_writes < 8)
+      fatal($sformatf("only %0d returns of the backlog still wait behind X's completion", env.board.pending_writes));
+
+    // Beat 20 takes T once the tags freed before it are taken.
+    for (int i = 0; i < 600 && flight.next_beat <= backlog; i++)
+      cycles(1);
+    if (flight.next_beat <= backlog || flight.tags[backlog] != second)
+      fatal($sformatf("beat %0d of the clause did not take tag %h of X's completion", backlog, second));
+    cycles(6);
+    writes_before = flight.writes_done;
+    $display("plain beat on tag %h, twelve entries after X, released at sclk cycle %0d", second, now);
+    env.texture.release_tag(second);
+    for (int i = 0; i < 40 && flight.writes_done == writes_before; i++)
+      cycles(1);
+    if (flight.writes_done != writes_before + 1)
+      bench_error($sformatf("the return of the plain beat on tag %h, which X's completion freed, was not written", second));
+
+    // The rest of the clause leaves, on T and two fillers, so that no tag
+    // is free after the case.
+    for (int i = 0; i < 100 && flight.next_beat < backlog + 2; i++)
+      cycles(1);
+    send_on_fillers(2, 2, "the last two beats of the completion case");
+    if (flight.next_beat != flight.beats_total || free_tags() != 0)
+      fatal($sformatf("%0d of %0d beats sent and %0d tags free after the completion case", flight.next_beat,
+                      flight.beats_total, free_tags()));
+  endtask
+
   task automatic shared_entry_cases();
     hold_every_tag();
+    completion_from_head();
     pair_on_one_tag();
     stale_second_tag();
     second_header_under_loads();
