@@ -54,6 +54,7 @@ include flow/route.mk
 include tests/throughput/throughput.mk
 include eco/eco.mk
 include tests/b0/b0.mk
+include tests/bench/f10.mk
 include flow/views.mk
 include flow/eco.mk
 
@@ -77,7 +78,7 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final \
 		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test xcheck_idle_test throughput_test b0_bench_test \
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test xcheck_idle_test f10_test throughput_test b0_bench_test \
 		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
