@@ -740,6 +740,11 @@ module tcs_tb;
     int backlog = 20;
     int returns_before;
     int writes_before;
+    int writes_seen;
+    int behind = -1;
+    bit released = 0;
+    int idle;
+    longint write_edges[$];
     $display("case completion_from_head at sclk cycle %0d", now);
     clause = directed_clause("gp");
     take_directed(clause);
@@ -763,17 +768,42 @@ module tcs_tb;
                       backlog, env.board.returns - returns_before, env.board.pending_writes, flight.next_beat));
 
     // X leaves on the first two tags freed, and its completion is answered
+    // at once. A write-back pick in a cycle writes the port two edges later.
+    // From X's first beat to the last write of the backlog, the port may
+    // idle only for the completion's return beat, or the queue would have
+    // written X's second descriptor before the completion's pick, and the
+    // completion's return must come while the backlog still waits.
     env.register_file.write_stall_until = now;
-    for (int i = 0; i < 40 && flight.next_beat < 2; i++)
+    writes_seen = env.board.writes;
+    for (int i = 0; i < 80 && (!released || env.board.pending_writes > 0); i++) begin
       cycles(1);
-    if (flight.next_beat != 2)
+      if (env.board.writes != writes_seen)
+        write_edges.push_back(now);
+      writes_seen = env.board.writes;
+      if (flight.returns > 0 && behind < 0)
+        behind = env.board.pending_writes;
+      if (!released && flight.next_beat >= 2) begin
+        released = 1;
+        second = flight.tags[1];
+        env.texture.release_tag(second);
+        $display("pair X on tags %h and %h, completion released at sclk cycle %0d with %0d returns waiting",
+                 flight.tags[0], second, now, env.board.pending_writes);
+        if (env.board.pending_writes < 8)
+          fatal($sformatf("only %0d returns of the backlog still wait behind X's completion", env.board.pending_writes));
+      end
+    end
+    if (!released)
       fatal("pair X did not leave on the first two tags that write-back freed");
-    second = flight.tags[1];
-    env.texture.release_tag(second);
-    $display("pair X on tags %h and %h, completion released at sclk cycle %0d with %0d returns waiting",
-             flight.tags[0], second, now, env.board.pending_writes);
-    if (env.board.pending_writes < 8)
-      fatal($sformatf("only %0d returns of the backlog still wait behind X's completion", env.board.pending_writes));
+    if (env.board.pending_writes > 0 || write_edges.size() == 0)
+      fatal("the backlog of returns was not written");
+    idle = int'(write_edges[$] - flight.edges[0]);
+    foreach (write_edges[i])
+      if (write_edges[i] > flight.edges[0])
+        idle--;
+    $display("X's completion came back with %0d returns of the backlog waiting, and the write port idled %0d times from X's first beat to the last of them",
+             behind, idle);
+    if (behind < 4 || idle > 1)
+      fatal("write-back did not keep the descriptor SRAMs from the queue until X's completion was picked");
 
     // Beat 20 takes T once the tags freed before it are taken.
     for (int i = 0; i < 600 && flight.next_beat <= backlog; i++)
