@@ -5,9 +5,12 @@ set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 # An optional folder holds RTL files that stand in for those of the same name,
-# for the check's own test.
+# for the check's own tests; each test then logs into the folder above it.
 overrides=${1:-}
-out=build/xcheck${overrides:+_test}
+out=build/xcheck
+if [ -n "$overrides" ]; then
+  out=$(dirname "$overrides")
+fi
 mkdir -p "$out"
 {
   python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))' |
@@ -26,7 +29,7 @@ mkdir -p "$out"
 
 status=0
 tools/fourstate_sim.sh tcs_xcheck_tb "$out/files.f" "$out/sim.log" || status=$?
-grep -E '^(XCHECK|checked)' "$out/sim.log" || true
+grep -E '^(XCHECK|checked|paths|long lap)' "$out/sim.log" || true
 if [ "$status" -ne 0 ] || ! grep -q '^XCHECK PASS' "$out/sim.log"; then
   echo "four-state check failed (exit $status), see $out/sim.log"
   exit 1
