@@ -77,8 +77,9 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final \
 		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test xcheck_idle_test throughput_test b0_bench_test \
-		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test xcheck_idle_test xcheck_queue_test \
+		xcheck_ring_test xcheck_waiting_test throughput_test b0_bench_test hold_cells_test view_sdc_test xor_test \
+		m1_b0_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
 	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -133,4 +134,78 @@ xcheck_idle_test:
 		echo "the four-state check failed on RTL that reads the idle fetch bank, but saw no unknown control output"; exit 1; \
 	else \
 		echo "the four-state check fails on RTL that reads the idle fetch bank, as it must"; \
+	fi
+
+# The same check on the other groups' bad inputs, each reached by the long lap
+# of the four-state bench. Write-back takes the descriptor from its macro while
+# the queued copy is what it must use, so the macro was not read in that cycle.
+.PHONY: xcheck_queue_test
+xcheck_queue_test:
+	@mkdir -p $(BUILD)/xcheck_queue_test/rtl
+	sed 's/^  assign desc = read_queued_q ? read_desc_q : desc_read_data;$$/  assign desc = desc_read_data;/' \
+		rtl/tcs_writeback.sv > $(BUILD)/xcheck_queue_test/rtl/tcs_writeback.sv
+	@if cmp -s rtl/tcs_writeback.sv $(BUILD)/xcheck_queue_test/rtl/tcs_writeback.sv; then \
+		echo "the descriptor select was not found in rtl/tcs_writeback.sv"; exit 1; \
+	fi
+	@if tests/xcheck/run.sh $(BUILD)/xcheck_queue_test/rtl; then \
+		echo "the four-state check passed RTL that takes a queued descriptor from the macro"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL at sclk cycle' $(BUILD)/xcheck_queue_test/sim.log; then \
+		echo "the four-state check failed on RTL that takes a queued descriptor from the macro, but saw no unknown output"; exit 1; \
+	else \
+		echo "the four-state check fails on RTL that takes a queued descriptor from the macro, as it must"; \
+	fi
+
+# A ring row buffer loads the ring's read data in a cycle without a ring read.
+.PHONY: xcheck_ring_test
+xcheck_ring_test:
+	@mkdir -p $(BUILD)/xcheck_ring_test/rtl
+	sed "s/^        if (read_valid_q && read_stream_q == 1'(st) && read_buffer_q == 1'(b)) begin$$/        if (read_stream_q == 1'(st) \&\& read_buffer_q == 1'(b)) begin/" \
+		rtl/tcs_return.sv > $(BUILD)/xcheck_ring_test/rtl/tcs_return.sv
+	@if cmp -s rtl/tcs_return.sv $(BUILD)/xcheck_ring_test/rtl/tcs_return.sv; then \
+		echo "the row buffer load was not found in rtl/tcs_return.sv"; exit 1; \
+	fi
+	@if tests/xcheck/run.sh $(BUILD)/xcheck_ring_test/rtl; then \
+		echo "the four-state check passed RTL that loads a ring row without a read"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL at sclk cycle' $(BUILD)/xcheck_ring_test/sim.log; then \
+		echo "the four-state check failed on RTL that loads a ring row without a read, but saw no unknown output"; exit 1; \
+	else \
+		echo "the four-state check fails on RTL that loads a ring row without a read, as it must"; \
+	fi
+
+# A ring lookup takes the ring's read data without a read in flight. This test
+# fails: the bench passes this RTL, because no lookup ever falls through to the
+# ring's read data without a read, as the ring lookup count of the bench shows
+# (Plan of tcs, section SRAM clocks). It is not in the sign-off list.
+.PHONY: xcheck_ring_lookup_test
+xcheck_ring_lookup_test:
+	@mkdir -p $(BUILD)/xcheck_ring_lookup_test/rtl
+	sed "s/^      end else if (read_valid_q && read_stream_q == 1'(st) && read_row_q == row) begin$$/      end else if (read_stream_q == 1'(st) \&\& read_row_q == row) begin/" \
+		rtl/tcs_return.sv > $(BUILD)/xcheck_ring_lookup_test/rtl/tcs_return.sv
+	@if cmp -s rtl/tcs_return.sv $(BUILD)/xcheck_ring_lookup_test/rtl/tcs_return.sv; then \
+		echo "the ring lookup was not found in rtl/tcs_return.sv"; exit 1; \
+	fi
+	@if tests/xcheck/run.sh $(BUILD)/xcheck_ring_lookup_test/rtl; then \
+		echo "the four-state check passed RTL whose ring lookup takes read data without a read"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL at sclk cycle' $(BUILD)/xcheck_ring_lookup_test/sim.log; then \
+		echo "the four-state check failed on RTL whose ring lookup takes read data without a read, but saw no unknown output"; exit 1; \
+	else \
+		echo "the four-state check fails on RTL whose ring lookup takes read data without a read, as it must"; \
+	fi
+
+# The write buffer's head loads return data while a beat waits behind it, and
+# the return macros were not read in that cycle.
+.PHONY: xcheck_waiting_test
+xcheck_waiting_test:
+	@mkdir -p $(BUILD)/xcheck_waiting_test/rtl
+	sed 's/^      head_data_q <= behind_valid_q ? behind_data_q : placed\[128 \* t +: 128\];$$/      head_data_q <= placed[128 * t +: 128];/' \
+		rtl/tcs_writeback.sv > $(BUILD)/xcheck_waiting_test/rtl/tcs_writeback.sv
+	@if cmp -s rtl/tcs_writeback.sv $(BUILD)/xcheck_waiting_test/rtl/tcs_writeback.sv; then \
+		echo "the head data load was not found in rtl/tcs_writeback.sv"; exit 1; \
+	fi
+	@if tests/xcheck/run.sh $(BUILD)/xcheck_waiting_test/rtl; then \
+		echo "the four-state check passed RTL whose head takes return data over the waiting beat"; exit 1; \
+	elif ! grep -q '^XCHECK FAIL at sclk cycle' $(BUILD)/xcheck_waiting_test/sim.log; then \
+		echo "the four-state check failed on RTL whose head takes return data over the waiting beat, but saw no unknown output"; exit 1; \
+	else \
+		echo "the four-state check fails on RTL whose head takes return data over the waiting beat, as it must"; \
 	fi

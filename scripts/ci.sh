@@ -30,6 +30,9 @@ step b0_function bash -c "make BUILD='$build' b0_sources && signoff run signoff/
 step fourstate tests/xcheck/run.sh
 step fourstate_test make BUILD="$build" xcheck_test
 step fourstate_idle_test make BUILD="$build" xcheck_idle_test
+step fourstate_queue_test make BUILD="$build" xcheck_queue_test
+step fourstate_ring_test make BUILD="$build" xcheck_ring_test
+step fourstate_waiting_test make BUILD="$build" xcheck_waiting_test
 
 # flow through placement, with its own checks on constraints, macros and
 # supplies, and a scan shift through every chain of the placed netlist
