@@ -77,9 +77,10 @@ SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final \
 		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test xcheck_test xcheck_idle_test xcheck_queue_test \
-		xcheck_ring_test xcheck_waiting_test throughput_test b0_bench_test hold_cells_test view_sdc_test xor_test \
-		m1_b0_test b0_bench
+	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test \
+		xcheck_test xcheck_idle_test xcheck_queue_test xcheck_ring_test xcheck_waiting_test \
+		xcheck_ring_reach xcheck_ring_reach_test throughput_test b0_bench_test \
+		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
 	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
@@ -174,8 +175,9 @@ xcheck_ring_test:
 
 # A ring lookup takes the ring's read data without a read in flight. This test
 # fails: the bench passes this RTL, because no lookup ever falls through to the
-# ring's read data without a read, as the ring lookup count of the bench shows
-# (Plan of tcs, section SRAM clocks). It is not in the sign-off list.
+# ring's read data without a read, as the bench's ring lookup count and
+# xcheck_ring_reach show (Plan of tcs, section SRAM clocks). It is not in the
+# sign-off list.
 .PHONY: xcheck_ring_lookup_test
 xcheck_ring_lookup_test:
 	@mkdir -p $(BUILD)/xcheck_ring_lookup_test/rtl
@@ -190,6 +192,29 @@ xcheck_ring_lookup_test:
 		echo "the four-state check failed on RTL whose ring lookup takes read data without a read, but saw no unknown output"; exit 1; \
 	else \
 		echo "the four-state check fails on RTL whose ring lookup takes read data without a read, as it must"; \
+	fi
+
+# The return unit alone under random traffic, a million cycles with the ring
+# port swept from idle to full: no ring lookup may need the ring's read data
+# without a read, and no output of the unit may be unknown.
+.PHONY: xcheck_ring_reach
+xcheck_ring_reach:
+	tests/xcheck/ring_reach.sh
+
+# The same run must fail on RTL whose ring row buffer loads read data without
+# a read.
+.PHONY: xcheck_ring_reach_test
+xcheck_ring_reach_test:
+	@mkdir -p $(BUILD)/xcheck_ring_reach_test/rtl
+	sed "s/^        if (read_valid_q && read_stream_q == 1'(st) && read_buffer_q == 1'(b)) begin$$/        if (read_stream_q == 1'(st) \&\& read_buffer_q == 1'(b)) begin/" \
+		rtl/tcs_return.sv > $(BUILD)/xcheck_ring_reach_test/rtl/tcs_return.sv
+	@if cmp -s rtl/tcs_return.sv $(BUILD)/xcheck_ring_reach_test/rtl/tcs_return.sv; then \
+		echo "the row buffer load was not found in rtl/tcs_return.sv"; exit 1; \
+	fi
+	@if tests/xcheck/ring_reach.sh $(BUILD)/xcheck_ring_reach_test/rtl; then \
+		echo "the ring reach check passed RTL that loads a ring row without a read"; exit 1; \
+	else \
+		echo "the ring reach check fails on RTL that loads a ring row without a read, as it must"; \
 	fi
 
 # The write buffer's head loads return data while a beat waits behind it, and

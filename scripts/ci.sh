@@ -33,6 +33,8 @@ step fourstate_idle_test make BUILD="$build" xcheck_idle_test
 step fourstate_queue_test make BUILD="$build" xcheck_queue_test
 step fourstate_ring_test make BUILD="$build" xcheck_ring_test
 step fourstate_waiting_test make BUILD="$build" xcheck_waiting_test
+step ring_reach make BUILD="$build" xcheck_ring_reach
+step ring_reach_test make BUILD="$build" xcheck_ring_reach_test
 
 # flow through placement, with its own checks on constraints, macros and
 # supplies, and a scan shift through every chain of the placed netlist
