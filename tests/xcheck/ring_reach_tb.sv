@@ -93,6 +93,8 @@ module ring_reach_tb;
   int          turns = 0;
   int          unread_lookups = 0;
   int          unknown_cycles = 0;
+  int          pick_wait = 0;
+  int          pick_wait_longest = 0;
 
   assign tag_take = free_ready & take_wanted & (free_count > 0);
   assign returned_pop = returned_valid & ~return_busy & pop_wanted;
@@ -123,6 +125,12 @@ module ring_reach_tb;
       if (ring_unread(0, dut.pick_q) || ring_unread(0, dut.pick_q + 8'd1) || ring_unread(1, dut.take_q)
           || ring_unread(1, dut.take_q + 8'd1) || ring_unread(1, dut.take_q + 8'd2))
         unread_lookups++;
+
+      // cycles that the pick stream waits for a ring row it wants
+      pick_wait = dut.read_wanted[0] === 1'b1 && dut.read_grant[0] !== 1'b1 ? pick_wait + 1 : 0;
+      if (pick_wait > pick_wait_longest)
+        pick_wait_longest = pick_wait;
+
       if ($isunknown({returned_valid, free_ready, free_next_ready, ring_enable, sram_enable})
           || (returned_valid && $isunknown(returned_tag)) || (free_ready && $isunknown(free_tag))) begin
         unknown_cycles++;
@@ -200,6 +208,7 @@ module ring_reach_tb;
       @(posedge clk);
     $display("ring unit: %0d cycles, %0d takes, %0d returns, %0d picks, %0d turns, %0d lookups without a read, %0d cycles with an unknown output",
              cycle, takes, returns, pops, turns, unread_lookups, unknown_cycles);
+    $display("ring unit: longest wait of the pick stream for a wanted ring row: %0d", pick_wait_longest);
     if (unread_lookups == 0 && unknown_cycles == 0 && turns > 0)
       $display("RING PASS");
     $finish;
