@@ -213,6 +213,8 @@ xcheck_ring_reach_test:
 	fi
 	@if tests/xcheck/ring_reach.sh $(BUILD)/xcheck_ring_reach_test/rtl; then \
 		echo "the ring reach check passed RTL that loads a ring row without a read"; exit 1; \
+	elif ! grep -q '^RING FAIL at cycle' $(BUILD)/xcheck_ring_reach_test/sim.log; then \
+		echo "the ring reach check failed on RTL that loads a ring row without a read, but saw no unknown output"; exit 1; \
 	else \
 		echo "the ring reach check fails on RTL that loads a ring row without a read, as it must"; \
 	fi
