@@ -30,6 +30,11 @@ step b0_function bash -c "make BUILD='$build' b0_sources && signoff run signoff/
 step fourstate tests/xcheck/run.sh
 step fourstate_test make BUILD="$build" xcheck_test
 step fourstate_idle_test make BUILD="$build" xcheck_idle_test
+step fourstate_queue_test make BUILD="$build" xcheck_queue_test
+step fourstate_ring_test make BUILD="$build" xcheck_ring_test
+step fourstate_waiting_test make BUILD="$build" xcheck_waiting_test
+step ring_reach make BUILD="$build" xcheck_ring_reach
+step ring_reach_test make BUILD="$build" xcheck_ring_reach_test
 step f10_test make BUILD="$build" f10_test
 
 # flow through placement, with its own checks on constraints, macros and
