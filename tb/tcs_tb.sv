@@ -39,7 +39,9 @@ module tcs_tb;
   logic [1055:0] tex_ret_data = '0;
   logic [543:0]  fab_in = '0;
   logic [543:0]  fab_out;
-  logic [31:0]   scan_out;
+  logic          scan_en = 0;
+  logic [63:0]   scan_in = '0;
+  logic [63:0]   scan_out;
 
   tcs dut (
     .sclk            (sclk),
@@ -70,8 +72,8 @@ module tcs_tb;
     .tex_ret_data    (tex_ret_data),
     .fab_in          (fab_in),
     .fab_out         (fab_out),
-    .scan_en         (1'b0),
-    .scan_in         ('0),
+    .scan_en         (scan_en),
+    .scan_in         (scan_in),
     .scan_out        (scan_out)
   );
 
@@ -1797,6 +1799,96 @@ module tcs_tb;
       bench_error("the fclk resets were not all seen");
   endtask
 
+  // Scan shift at 100 MHz on both clocks, with scan_en high and both resets
+  // inactive. The scoreboard is parked in its reset state, because the
+  // functional ports carry nothing while the chains shift. A random fill finds
+  // each chain's delay and polarity at scan_out, then an alternating pattern
+  // toggles every scan flop at every edge, long enough to fill and drain the
+  // longest chain twice over. The RTL ties scan_out low, so the chains are
+  // compared only when +scan_chains=N says how many the netlist has.
+  task automatic run_shift();
+    localparam int LONGEST = 512;
+    localparam int FILL = LONGEST + 64;
+    localparam int TOGGLE = 2 * LONGEST;
+    int chains = 0;
+    int delay[64];
+    bit invert[64];
+    int found = 0;
+    int compared = 0;
+    int moved = 0;
+    logic [63:0] sent[$];
+    logic [63:0] seen[$];
+
+    void'($value$plusargs("scan_chains=%d", chains));
+    if (chains < 0 || chains > 64)
+      fatal($sformatf("+scan_chains=%0d, but the block has 64 scan ports", chains));
+    sclk_period = 10.0;
+    fclk_period = 10.0;
+    cycle_limit = FILL + TOGGLE + 100;
+    srst_n = 1;
+    frst_n = 1;
+    scan_en = 1;
+    env.board.in_reset = 1;
+    env.board.first_low = NEVER;
+    env.board.last_low = NEVER - 8;
+
+    // Random fill
+    $display("FIGURE shift_fill_ns %0.1f", $realtime);
+    for (int k = 0; k < FILL + TOGGLE; k++) begin
+      @(negedge sclk);
+      if (k == FILL)
+        $display("FIGURE shift_toggle_ns %0.1f", $realtime);
+      seen.push_back(scan_out);
+      if (scan_out !== '0)
+        moved++;
+      if (k < FILL)
+        scan_in = {env.random.next(), env.random.next()};
+      else
+        scan_in = k % 2 ? '1 : '0;
+      sent.push_back(scan_in);
+    end
+    $display("FIGURE shift_end_ns %0.1f", $realtime);
+
+    // Delay and polarity of each chain, from the fill
+    for (int chain = 0; chain < chains; chain++) begin
+      delay[chain] = 0;
+      for (int length = 1; length <= LONGEST && delay[chain] == 0; length++) begin
+        bit flip = seen[length][chain] ^ sent[0][chain];
+        bit match = 1;
+        for (int k = length; k < FILL && match; k++)
+          match = seen[k][chain] === (sent[k - length][chain] ^ flip);
+        if (match) begin
+          delay[chain] = length;
+          invert[chain] = flip;
+        end
+      end
+      if (delay[chain] == 0) begin
+        bench_error($sformatf("scan chain %0d: scan_out follows scan_in at no delay up to %0d shifts", chain, LONGEST));
+        continue;
+      end
+      found++;
+
+      // Every later shift, the toggling ones included
+      for (int k = FILL; k < FILL + TOGGLE; k++) begin
+        compared++;
+        if (seen[k][chain] !== (sent[k - delay[chain]][chain] ^ invert[chain])) begin
+          bench_error($sformatf("scan chain %0d: scan_out at shift %0d is not scan_in of %0d shifts before",
+                                chain, k, delay[chain]));
+          break;
+        end
+      end
+      $display("scan chain %0d: %0d flops%s", chain, delay[chain], invert[chain] ? ", inverting" : "");
+    end
+    for (int chain = chains; chain < 64; chain++)
+      foreach (seen[k])
+        if (seen[k][chain] !== 1'b0) begin
+          bench_error($sformatf("scan_out[%0d] is not held low, though no chain is expected on it", chain));
+          break;
+        end
+    $display("shift: %0d of %0d chains found, %0d bits compared after the fill, scan_out moved in %0d of %0d shifts",
+             found, chains, compared, moved, FILL + TOGGLE);
+  endtask
+
   task automatic watchdog();
     forever begin
       cycles(1);
@@ -1840,6 +1932,7 @@ module tcs_tb;
       "reset_sclk": run_reset_sclk();
       "reset_fclk": run_reset_fclk();
       "burst": run_burst();
+      "shift": run_shift();
       default: fatal({"unknown test ", test});
     endcase
     finish_run();
