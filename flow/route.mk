@@ -219,6 +219,31 @@ scan_test: $(FLOW)/6_final.v
 		echo "the scan simulation fails on the broken chain, as it must"; \
 	fi
 
+# Power and IR drop in scan shift, on the grid and SRAM figures of the
+# release run, with the testbench's shift test as the workload. The test must
+# pass on the final netlist from zeros and from ones, and fail on a copy whose
+# scan_en is tied low, as it would be if the power run held it at 0.
+.PHONY: shift_power shift_bench shift_test
+shift_power: $(FLOW)/1_synth.v $(FLOW)/6_final.def $(FLOW)/6_final.gds
+	signoff run signoff/tcs_shift.toml --only power,ir -j $(THREADS) --out $(BUILD)/so_shift_power
+
+shift_bench: $(FLOW)/6_final.v
+	tests/shift/run.sh $< $(SCAN_CHAINS) $(FLOW)/shift_bench 0 1
+
+shift_test: $(FLOW)/6_final.v
+	@mkdir -p $(FLOW)/shift_test
+	sed "s/\.A(scan_en)/.A(1'b0)/" $< > $(FLOW)/shift_test/held.v
+	@if cmp -s $< $(FLOW)/shift_test/held.v; then \
+		echo "no cell reads scan_en at the port in $<"; exit 1; \
+	fi
+	@if tests/shift/run.sh $(FLOW)/shift_test/held.v $(SCAN_CHAINS) $(FLOW)/shift_test 2; then \
+		echo "the shift test passed a netlist with scan_en tied low"; exit 1; \
+	elif ! grep -q 'BENCH FAIL .*scan_out follows scan_in at no delay' $(FLOW)/shift_test/shift_start2.log; then \
+		echo "the shift test failed with scan_en tied low, but not on a chain"; exit 1; \
+	else \
+		echo "the shift test fails with scan_en tied low, as it must"; \
+	fi
+
 # Two pictures of the final layout: the floorplan (cells, SRAMs and pins) and
 # the routed wires.
 $(FLOW)/6_final.png: $(FLOW)/6_final.def $(call sums,flow/picture_floorplan.py)
