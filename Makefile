@@ -71,14 +71,15 @@ model:
 # Sign-off
 # Both revisions to GDS, A0 by the flow and B0 by its metal-only stages on
 # A0's routed database, with the hand-off views, the project's own checks and
-# their tests on bad inputs, then the command on each revision. B0's run goes
-# ahead even when A0's fails, so that one pass shows both.
+# their tests on bad inputs, then the command on each revision and, for power
+# and IR drop alone, on A0 in scan shift. Each run goes ahead even when one
+# before it fails, so that one pass shows all three.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
-signoff: place check_placed final gds equiv_final views_a0 scan_final \
+signoff: place check_placed final gds equiv_final views_a0 scan_final shift_bench \
 		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
-	$(MAKE) scan_test check_routed_test check_spares_test clock_report_test \
+	$(MAKE) scan_test shift_test check_routed_test check_spares_test clock_report_test \
 		xcheck_test xcheck_idle_test xcheck_queue_test xcheck_ring_test xcheck_waiting_test \
 		xcheck_ring_reach xcheck_ring_reach_test f10_test throughput_test b0_bench_test \
 		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
@@ -86,6 +87,7 @@ signoff: place check_placed final gds equiv_final views_a0 scan_final \
 	status=0; \
 	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tcs_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) shift_power || status=1; \
 	exit $$status
 
 .PHONY: clean
