@@ -1,12 +1,18 @@
 #!/usr/bin/env bash
-# Scan shift simulation of a netlist: run.sh NETLIST CHAINS OUT
+# Scan shift simulation of a netlist: run.sh NETLIST CHAINS OUT [SDF ARRIVALS VALUES]
 # CHAINS is the chain list that the stitch stage wrote beside its database.
+# With an SDF the run is timed: ARRIVALS gives the mean clock arrivals, and
+# VALUES (MINIMUM or MAXIMUM) the side of the SDF triples to annotate.
+# SCAN_BENCH names another bench, for the tests of the bench itself.
 set -euo pipefail
 cd "$(dirname "$0")/../.."
 
 netlist=$1
 chains=$2
 out=$3
+sdf=${4:-}
+arrivals=${5:-}
+values=${6:-MAXIMUM}
 cells=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell
 mkdir -p "$out"
 
@@ -44,17 +50,36 @@ awk -v out="$out/scan_chains.svh" '
     exit bad
   }' "$chains"
 
+# Clock arrivals
+if [ -n "$sdf" ]; then
+  for file in "$sdf" "$arrivals"; do
+    [ -s "$file" ] || { echo "missing input $file"; exit 1; }
+  done
+  {
+    cat "$arrivals"
+    echo "\`define SCAN_SDF \"$(realpath "$sdf")\""
+    echo "\`define SCAN_SDF_LOG \"$(realpath -m "$out/sdf_annotate.log")\""
+    echo "\`define SCAN_SDF_VALUES \"$values\""
+  } >"$out/scan_timing.svh"
+else
+  printf 'localparam real SCLK_ARRIVAL = 0.0;\nlocalparam real FCLK_ARRIVAL = 0.0;\n' >"$out/scan_timing.svh"
+fi
+
 {
   echo "+incdir+$out"
   echo "$netlist"
   ls sim/models/*.v
   printf '%s\n' "${models[@]}"
-  echo tests/scan/tcs_scan_tb.sv
+  echo "${SCAN_BENCH:-tests/scan/tcs_scan_tb.sv}"
 } >"$out/files.f"
 
 status=0
-tools/gate_sim.sh tcs_scan_tb "$out/files.f" "$out/sim.log" || status=$?
-grep -E '^SCAN' "$out/sim.log" || true
+if [ -n "$sdf" ]; then
+  tools/gate_sim_timed.sh tcs_scan_tb "$out/files.f" "$out/sim.log" || status=$?
+else
+  tools/gate_sim.sh tcs_scan_tb "$out/files.f" "$out/sim.log" || status=$?
+fi
+grep -E '^SCAN|^timing checks failed|^SDF entries' "$out/sim.log" || true
 if [ "$status" -ne 0 ] || ! grep -q '^SCAN PASS' "$out/sim.log"; then
   echo "scan shift simulation failed (exit $status), see $out/sim.log"
   exit 1
