@@ -57,6 +57,7 @@ include tests/b0/b0.mk
 include tests/bench/f10.mk
 include flow/views.mk
 include flow/eco.mk
+include tests/scan/scan.mk
 
 # Protocol models, outside CI
 .PHONY: model
@@ -73,13 +74,14 @@ model:
 # A0's routed database, with the hand-off views, the project's own checks and
 # their tests on bad inputs, then the command on each revision and, for power
 # and IR drop alone, on A0 in scan shift. Each run goes ahead even when one
-# before it fails, so that one pass shows all three.
+# before it fails, so that one pass shows them all. The timed scan shift
+# reads the parasitics that the command extracts, so it runs last.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final shift_bench \
 		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
-	$(MAKE) scan_test shift_test check_routed_test check_spares_test clock_report_test \
+	$(MAKE) scan_test scan_toggle_test shift_test check_routed_test check_spares_test clock_report_test \
 		xcheck_test xcheck_idle_test xcheck_queue_test xcheck_ring_test xcheck_waiting_test \
 		xcheck_ring_reach xcheck_ring_reach_test f10_test throughput_test b0_bench_test \
 		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
@@ -88,6 +90,7 @@ signoff: place check_placed final gds equiv_final views_a0 scan_final shift_benc
 	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/tcs_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) shift_power || status=1; \
+	$(MAKE) scan_timed scan_timed_test || status=1; \
 	exit $$status
 
 .PHONY: clean

@@ -1433,6 +1433,16 @@ chain ends on a synchronizer's first stage. The reorder stage writes the
 chain list of record, and the scan shift simulation of the final netlist
 runs from it. Scan inputs took 35 hold cells at commit 415545c.
 
+The shift is also simulated with delays, on the final netlists of A0 and B0
+at SS and FF, from an SDF that OpenSTA writes in mode shift with the
+parasitics of the sign-off run. The testbench holds the ports to the shift
+budget, counted from each clock's mean arrival at the registers. ``scan_in``
+changes either at that arrival or 40% of the period after it, and
+``scan_out`` must be valid 60% of the period after it and still hold just
+before the next edge's arrival. The first 16 bits of each phase run 0011, so
+that every flop takes a rise and a fall in the bits compared at
+``scan_out``, and the cell models' setup and hold checks fail the run.
+
 Clock gating
 ~~~~~~~~~~~~
 

@@ -1,0 +1,62 @@
+# Timed scan shift of the final netlists of A0 and B0 at SS and FF, with the
+# delays of the routed design and the parasitics of the sign-off run. It reads
+# sign-off's extraction, so the sign-off target runs it after the command.
+# B0 keeps A0's chains, as the untimed run of B0 does.
+SCAN_TIMED_CORNERS ?= SS FF
+SCAN_TIMED_TEST := $(FLOW)/scan_timed_test
+
+.PHONY: scan_timed scan_timed_a0 scan_timed_b0 scan_timed_test
+scan_timed: scan_timed_a0 scan_timed_b0
+
+scan_timed_a0:
+	@for corner in $(SCAN_TIMED_CORNERS); do \
+		tests/scan/run_timed.sh $(FLOW)/6_final.v $(SCAN_CHAINS) $(BUILD)/signoff/tcs/parasitics/$$corner.spef \
+			$$corner $(FLOW)/scan_timed_$$corner || exit 1; \
+	done
+
+scan_timed_b0:
+	@for corner in $(SCAN_TIMED_CORNERS); do \
+		tests/scan/run_timed.sh $(B0_FLOW)/6_final.v $(SCAN_CHAINS) $(BUILD)/signoff/tcs_b0/parasitics/$$corner.spef \
+			$$corner $(B0_FLOW)/scan_timed_$$corner || exit 1; \
+	done
+
+# The timed run must fail on A0's SS delays with one fault planted in a copy
+# of the SDF at flop 100 of chain 5 or at its scan_out: a scan input wire past
+# the period, setup and hold limits that the shift cannot meet, and a scan_out
+# wire that settles after the output budget's valid point.
+scan_timed_test:
+	@for fault in slow setup hold late; do \
+		work=$(SCAN_TIMED_TEST)/$$fault; rm -rf $$work; mkdir -p $$work; \
+		$(PYTHON_EXE) tests/scan/bad_sdf.py $(FLOW)/scan_timed_SS/tcs.sdf $(SCAN_CHAINS) 5 100 $$fault $$work/bad.sdf || exit 1; \
+		if tests/scan/run.sh $(FLOW)/scan_timed_SS/inputs/netlist.v $(SCAN_CHAINS) $$work $$work/bad.sdf \
+			$(FLOW)/scan_timed_SS/arrivals.svh MAXIMUM > $$work/run.txt 2>&1; then \
+			echo "the timed scan run passed the $$fault fault"; exit 1; \
+		fi; \
+		case $$fault in \
+			slow) grep -q '^SCAN FAIL chain 5 ' $$work/sim.log ;; \
+			setup|hold) grep -q '^timing checks failed: [1-9]' $$work/sim.log && grep -q 'gen_slot.10.\.second_q' $$work/sim.log ;; \
+			late) grep -q '^SCAN FAIL chain 5 .* at the valid point' $$work/sim.log ;; \
+		esac || { echo "the timed scan run failed on the $$fault fault, but not where it was planted"; tail -n 5 $$work/run.txt; exit 1; }; \
+		grep -m 1 '^SCAN FAIL\|^timing checks failed' $$work/sim.log; \
+		echo "the timed scan run fails on the $$fault fault, as it must"; \
+	done
+
+# The bench must also fail when the bits it shifts never change, since then
+# no flop takes a rise or a fall.
+.PHONY: scan_toggle_test
+scan_toggle_test:
+	@mkdir -p $(FLOW)/scan_toggle_test
+	sed 's/cycle < PAIRED_BITS ? cycle\[1\] : $$urandom_range(0, 1)/1'"'"'b0/' tests/scan/tcs_scan_tb.sv \
+		> $(FLOW)/scan_toggle_test/tcs_scan_tb.sv
+	@if cmp -s tests/scan/tcs_scan_tb.sv $(FLOW)/scan_toggle_test/tcs_scan_tb.sv; then \
+		echo "the bit pattern was not found in tests/scan/tcs_scan_tb.sv"; exit 1; \
+	fi
+	@if SCAN_BENCH=$(FLOW)/scan_toggle_test/tcs_scan_tb.sv tests/scan/run.sh $(FLOW)/6_final.v $(SCAN_CHAINS) \
+		$(FLOW)/scan_toggle_test > $(FLOW)/scan_toggle_test/run.txt 2>&1; then \
+		echo "the scan simulation passed a shift of constant bits"; exit 1; \
+	elif ! grep -q '^SCAN FAIL chain [0-9]*: 0 rises and 0 falls' $(FLOW)/scan_toggle_test/sim.log; then \
+		echo "the scan simulation failed on constant bits, but not for the missing rises and falls"; exit 1; \
+	else \
+		grep -m 1 '^SCAN FAIL chain' $(FLOW)/scan_toggle_test/sim.log; \
+		echo "the scan simulation fails on a shift of constant bits, as it must"; \
+	fi

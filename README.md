@@ -96,7 +96,8 @@ Verilator, and OpenROAD for pictures and the hand-off SDC.
 | `make views` | the hand-off views of A0, and of B0 once its database is built: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner, GDS, pin order |
 | `make views_b0` | B0's views alone |
 | `make scan_final` | the scan shift simulation of the final netlist |
-| `make signoff` | A0 and B0 to GDS with the project's checks and their bad inputs, then both sign-off runs |
+| `make scan_timed` | the scan shift of A0's and B0's final netlists with delays at SS and FF, from the parasitics of a sign-off run (`scan_timed_a0`, `scan_timed_b0` for one revision) |
+| `make signoff` | A0 and B0 to GDS with the project's checks and their bad inputs, then both sign-off runs and the timed scan shift with its bad inputs |
 | `make b0` | B0's metal stages on A0's routed database |
 | `make xor_b0` | the XOR of B0's GDS against A0's through M1 |
 | `make m1_b0` | B0's changed M1 shapes and V1 vias against A0's, each sorted by the pin it lands on |
