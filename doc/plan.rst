@@ -1441,7 +1441,8 @@ changes either at that arrival or 40% of the period after it, and
 ``scan_out`` must be valid 60% of the period after it and still hold just
 before the next edge's arrival. The first 16 bits of each phase run 0011, so
 that every flop takes a rise and a fall in the bits compared at
-``scan_out``, and the cell models' setup and hold checks fail the run.
+``scan_out``, and a watch on the output of every flop of the chains counts
+them too. The cell models' setup and hold checks fail the run.
 
 Clock gating
 ~~~~~~~~~~~~

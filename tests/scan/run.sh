@@ -50,6 +50,23 @@ awk -v out="$out/scan_chains.svh" '
     exit bad
   }' "$chains"
 
+# A watch on the output of every flop of the chains, which counts its rises
+# and falls
+awk -v names="$out/scan_flops.svh" -v watch="$out/scan_flop_watch.svh" '
+  $1 == "chain" { next }
+  {
+    name = $1; gsub(/\\/, "", name)
+    pin = "dut.\\" name " .QN"
+    printf "always @(%s) note_flop(%d, %s);\n", pin, flops, pin > watch
+    list[flops++] = name
+  }
+  END {
+    printf "localparam int FLOPS = %d;\n", flops > names
+    printf "localparam string FLOP_NAMES [FLOPS] = '\''{\n" > names
+    for (i = 0; i < flops; i++) printf "  \"%s\"%s\n", list[i], (i < flops - 1 ? "," : "") > names
+    printf "};\n" > names
+  }' "$chains"
+
 # Clock arrivals
 if [ -n "$sdf" ]; then
   for file in "$sdf" "$arrivals"; do

@@ -42,7 +42,8 @@ scan_timed_test:
 	done
 
 # The bench must also fail when the bits it shifts never change, since then
-# no flop takes a rise or a fall.
+# no flop takes a rise or a fall, both by the bits compared at scan_out and by
+# the watch on every flop's output.
 .PHONY: scan_toggle_test
 scan_toggle_test:
 	@mkdir -p $(FLOW)/scan_toggle_test
@@ -54,9 +55,11 @@ scan_toggle_test:
 	@if SCAN_BENCH=$(FLOW)/scan_toggle_test/tcs_scan_tb.sv tests/scan/run.sh $(FLOW)/6_final.v $(SCAN_CHAINS) \
 		$(FLOW)/scan_toggle_test > $(FLOW)/scan_toggle_test/run.txt 2>&1; then \
 		echo "the scan simulation passed a shift of constant bits"; exit 1; \
-	elif ! grep -q '^SCAN FAIL chain [0-9]*: 0 rises and 0 falls' $(FLOW)/scan_toggle_test/sim.log; then \
+	elif ! grep -q '^SCAN FAIL chain [0-9]*: 0 rises and 0 falls' $(FLOW)/scan_toggle_test/sim.log \
+		|| ! grep -q '^SCAN FAIL [0-9]* of [0-9]* flops without both a rise and a fall' $(FLOW)/scan_toggle_test/sim.log; then \
 		echo "the scan simulation failed on constant bits, but not for the missing rises and falls"; exit 1; \
 	else \
 		grep -m 1 '^SCAN FAIL chain' $(FLOW)/scan_toggle_test/sim.log; \
+		grep '^SCAN FAIL [0-9]* of' $(FLOW)/scan_toggle_test/sim.log; \
 		echo "the scan simulation fails on a shift of constant bits, as it must"; \
 	fi

@@ -14,6 +14,7 @@
 module tcs_scan_tb;
 
   `include "scan_chains.svh"
+  `include "scan_flops.svh"
   `include "scan_timing.svh"
 
   localparam real PERIOD = 10.0;
@@ -93,6 +94,21 @@ module tcs_scan_tb;
   int falls[CHAINS];
   logic last_compared[CHAINS];
   int failures = 0;
+
+  // rises and falls at the output of every flop of the chains
+  int flop_rises[FLOPS];
+  int flop_falls[FLOPS];
+  logic flop_last[FLOPS];
+
+  function automatic void note_flop(int flop, logic value);
+    if (flop_last[flop] === 1'b0 && value === 1'b1)
+      flop_rises[flop]++;
+    if (flop_last[flop] === 1'b1 && value === 1'b0)
+      flop_falls[flop]++;
+    flop_last[flop] = value;
+  endfunction
+
+  `include "scan_flop_watch.svh"
 
   function automatic logic expected_out(int chain, bit on_fclk, logic held);
     int length = CHAIN_LENGTH[chain];
@@ -201,6 +217,7 @@ module tcs_scan_tb;
     int longest_sclk = 0;
     int longest_fclk = 0;
     int total = 0;
+    int still = 0;
     for (int chain = 0; chain < CHAINS; chain++) begin
       if (CHAIN_ON_FCLK[chain])
         longest_fclk = CHAIN_LENGTH[chain] > longest_fclk ? CHAIN_LENGTH[chain] : longest_fclk;
@@ -229,8 +246,20 @@ module tcs_scan_tb;
         $display("SCAN FAIL chain %0d: %0d rises and %0d falls between compared bits", chain, rises[chain], falls[chain]);
       end
     end
+    for (int flop = 0; flop < FLOPS; flop++) begin
+      if (flop_rises[flop] == 0 || flop_falls[flop] == 0) begin
+        failures++;
+        still++;
+        if (still <= 10)
+          $display("SCAN FAIL flop %s: %0d rises and %0d falls", FLOP_NAMES[flop], flop_rises[flop], flop_falls[flop]);
+      end
+    end
+    if (still > 0)
+      $display("SCAN FAIL %0d of %0d flops without both a rise and a fall", still, FLOPS);
+
     if (failures == 0) begin
-      $display("SCAN PASS %0d chains, %0d bits compared at scan_out, every chain with a rise and a fall", CHAINS, total);
+      $display("SCAN PASS %0d chains, %0d bits compared at scan_out, every chain with a rise and a fall, all %0d flops rose and fell",
+               CHAINS, total, FLOPS);
     end else begin
       $display("SCAN FAIL %0d mismatches", failures);
       $error("scan shift failed");
