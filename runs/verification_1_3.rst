@@ -1,0 +1,394 @@
+Verification closure of release 1.3
+===================================
+
+Release 1.3 keeps the constraints, floorplan, flow and layouts of release 1.2
+(commit 49aaa40) and closes the verification items that stayed open while the
+testbench was locked. Each item was worked on its own branch from da55d39,
+on copies of the release 1.2 build from a clean clone, and then landed on
+main. No item so far changed the RTL.
+
+======================================== ======================================
+Item                                     Commits on main
+======================================== ======================================
+F10 (review row R5-7)                    f341615, b2b72be, 2078e46, 39fa557
+mutant survivors                         filled in from its own record
+pipeline model, three entries, four tags filled in from its own record
+four-state check (SC-4)                  a5bdab1, 33c9e29, 107f261, 6ca307c,
+                                         927c12c, 475ea64
+scan shift with delays (CK-9)            7b19d62, 9d7f7f3, 0919bca, 6dd934f,
+                                         bec4231, 6497c07, 8124236
+shift power and IR drop (CK-10)          0d0d564, 88accf2, cc44874, 618cf10
+comments of the clock stage (R7-1)       41118fd
+======================================== ======================================
+
+The shift power commits were measured on their branch as 1bf52f6, 88e40c8,
+e11381a and fe0b477, and the scan commits as fa39f74 to ba7708d, and both
+were rebased onto main unchanged but for the line numbers of their hunks.
+Main at 8124236 has not been run as a whole. The release run does that.
+
+F10
+---
+
+Bad input F10 drops the clear of a second tag's live bit at a write-back
+pick (``|| (go && second_match[i])`` in the clear of ``second_live_q`` in
+``rtl/tcs_writeback.sv``), so only the queue's head store still clears it.
+The shared-entry case record looked only at a completion taken from an entry
+that is not the head. There the head store clears the stale bit before the
+tag's next descriptor is written, and nothing shows at the ports.
+
+When the entry is the head, though, ``queue_pop`` comes from the same
+cycle's match, so the entry leaves the queue with its second live bit set.
+The bit then sits in a dead place for 16 entries. If the tag is reissued to
+a plain or first beat in that window, its return matches the stale second
+tag, write-back takes the old pair's descriptor with no thread active, and
+nothing is written. This is reachable from the ports. It needs the
+completion picked while its entry is the head and its second descriptor is
+still queued, so write-back must read the descriptor macro in every cycle
+but one from the second push to the pick. A backlog of returns held behind
+``rf_wr_ready`` low, with the free list empty, gives that.
+
+The case ``completion_from_head`` runs in the pairs run right after
+``hold_every_tag``, with every return slot out on fillers. It lets a pair X
+of a 24-beat clause gather, holds ``rf_wr_ready`` low while 20 filler
+returns come in, then lets the port go. X leaves into the head entry on the
+first two tags freed, its completion on tag T comes back at once, and the
+bench waits for beat 20, which takes T again twelve entries later. That
+beat's return must be written. Setup checks make the case fail if the state
+is not reached: no tag free, X's completion back with at least 4 backlog
+returns waiting, at most one idle write edge from X's first beat to the
+backlog's last write, and beat 20 on T. The case relies only on rules the
+plan already gives and on returns in any order, so no new rule was needed.
+
+A scratch copy of the bench, not committed, printed the queue and both
+live-bit vectors in every cycle and confirmed the state (A0, seed 1)::
+
+   7063 go=1 rtag=06 matchany=1 dread=0 pop=1 slive=0003  TAKEN match=0000 smatch=0001
+   7064 store=1 addr=14 rd=1 slive=0002            STORE entry 1 first   (RTL, bit cleared)
+   7064 store=1 addr=14 rd=1 slive=0003            (F10: entry 0 left with its bit set)
+   7184 go=1 rtag=06 matchany=1 dread=0 addr=03 slive=0001  TAKEN match=0000 smatch=0001
+   BENCH FAIL at sclk cycle 7186: write port idle with the return of tag 06 waiting, 4 edges after the last return beat with rf_wr_ready high
+
+``make f10_test`` plants F10 by sed in a copy under the build folder, runs
+every run from all zeros and the pairs run again from all ones, and fails
+unless the pairs run fails in ``completion_from_head`` from both starts.
+Sign-off and the landing checks run it::
+
+   bench/test-pairs, test pairs, seed 1, revision A0, sclk period 1.250 ns: failed in case completion_from_head: BENCH FAIL at sclk cycle 7186: ...
+   the pairs run fails on F10's copy in case completion_from_head from both start states, as it must
+
+=========================================== ================= =====================
+Figure                                      da55d39           39fa557
+=========================================== ================= =====================
+runs failing on F10's copy, A0              0 of 12           1 (pairs)
+pairs run on F10's copy, B0                 not run           fails
+pairs run, simulated fclk cycles            13,230            13,551
+gradient pairs (waited)                     744 (264)         752 (263)
+simulation time of the 12 runs              6.9 to 7.6 s      6.6 to 8.2 s
+line and branch coverage                    100%, 99.1%       100%, 99.1%
+mutants, default draw (all, control)        27/30, 16/20      27/30, 16/20
+=========================================== ================= =====================
+
+On the RTL, ``signoff run --only design,bench`` passes 16 of 16, ``make
+b0_bench`` passes, and both revisions pass all twelve runs from all ones and
+the pairs and burst runs at seeds 1 to 6 from both starts. The other
+shared-entry bad inputs, rebuilt by sed, are still caught (F4 by the pairs
+run alone, as before).
+
+Not run, and weaknesses:
+
+- ``make f10_test`` runs A0 only. B0's copy was built and run by hand.
+- The state is confirmed by the scratch trace. The committed bench checks
+  only what the ports show, and two more scratch copies showed its setup
+  checks failing when the state is missed. The idle-edge check rests on
+  write-back's two-edge latency from pick to port, and an RTL change to that
+  latency would make it fail, not pass.
+- F10 through an entry that is not the head stays invisible at the ports,
+  and no case can make it visible.
+- The three older cases now run 250 to 280 cycles later and their states
+  were not traced again. Their setup checks pass at seeds 1 to 6.
+- The F1, F4, F7, F8 and F9 copies were made again from their descriptions
+  and may differ from the ones the shared-entry record used.
+- The da55d39 coverage and mutant figures are the release 1.2 record's, not
+  run again. The simulation times are noisy on the shared machine.
+
+Mutant survivors
+----------------
+
+This section is filled in from its own record.
+
+Pipeline model at three entries and four tags
+---------------------------------------------
+
+This section is filled in from its own record.
+
+Four-state check
+----------------
+
+The four-state bench of release 1.2 makes a macro's read data unknown
+0.1 ns after each ``sclk`` edge that did not reach the macro. It failed only
+on the fetch-bank bad input. We wrote the other three as sed lines and found
+why each passed. In the 1.2 traffic every return came 6 cycles after its
+request and in order, so write-back never took a descriptor from the queue.
+The beat behind the write buffer's head moved up 8 times, all empty beats,
+whose data nothing checks. The ring lookup without a read was not reached
+at all.
+
+The bench keeps its two short laps and adds a long third one: 80 random
+clauses over 8,870 cycles and 14 turns of the tag ring, returns in any
+order, and the write port held low for 50 cycles and let go in a pattern of
+240 cycles, so that write-back drains a pile of returns while issue keeps
+sending. One beat in four then returns at once and finds its descriptor
+still queued. Read data is also made unknown after a write edge. The bench
+counts the paths it reaches, and fails if write-back never takes a queued
+descriptor or a waiting beat with its macro unread.
+
+The ring lookup is not reached, by the lookup's own priority. The take
+stream's branch needs a granted take read, which sets the valid. The pick
+stream's would need it to wait three cycles or more for its far row, and it
+never waits more than one. ``make xcheck_ring_reach`` runs the return unit
+alone for a million cycles with the ring port swept from idle to full, and
+fails on the row-buffer bad input::
+
+   paths reached: 13 queued descriptor takes, 236 waiting beat moves, 0 ring lookups without a read; 52198 SRAM cycles after a write
+   XCHECK PASS
+   XCHECK FAIL at sclk cycle 873: seq_in_ready 0 rf_rd_req_valid 1 rf_wr_valid x tex_req_valid 0 seq_wake_valid 0 seq_rsp_valid 0
+   the four-state check fails on RTL that takes a queued descriptor from the macro, as it must
+   XCHECK FAIL at sclk cycle 554: rf_wr_data word 4 is unknown under its mask
+   the four-state check passed RTL whose ring lookup takes read data without a read
+   ring unit: 1000003 cycles, 317968 takes, 317886 returns, 317717 picks, 1241 turns, 0 lookups without a read, 0 cycles with an unknown output
+   ring unit: longest wait of the pick stream for a wanted ring row: 1
+
+====================================== ==================== ====================
+Figure                                 da55d39              475ea64
+====================================== ==================== ====================
+cycles checked                         492                  9,409
+tag ring turns in one lap              0                    14
+read data made unknown                 after no edge        after no edge or a
+                                                            write
+queued descriptor takes, macro unread  0                    13
+waiting-beat moves, macro unread       8, all empty         236
+fetch-bank bad input                   fails, cycle 125     fails, cycle 125
+descriptor-queue bad input             passes               fails, cycle 873
+ring row-buffer bad input              fails, cycle 132     fails, cycle 132
+ring lookup bad input                  passes               passes (not reached)
+waiting-beat bad input                 passes               fails, cycle 554
+four-state run time                    0.38 s               0.8 to 0.9 s
+ring reach run, 1M cycles              not run              8 to 9.5 s, 0 lookups
+====================================== ==================== ====================
+
+The bad-input tests add about 20 s to ``make signoff`` and ``make ci``.
+Over simulator seeds 1 to 10 the RTL passes with 5 to 36 queued takes, and
+the queue and waiting-beat bad inputs fail on every seed.
+
+What failed, was not run, and weaknesses:
+
+- ``make xcheck_ring_lookup_test`` fails, because no traffic reaches the
+  path. It stays in the Makefile, out of the sign-off and CI lists, and the
+  ring group of SC-4 stays partly open.
+- ``make signoff``, ``scripts/ci.sh`` as a whole and the twelve bench runs
+  were not run. No file of the testbench changed.
+- The seed sweeps, the counters in the copy of the 1.2 bench and the
+  ten-million-cycle run of the return unit with the lookup bad input came
+  from scripts under the build folder that are not committed.
+- No formal proof of the ring lookup was tried. A bounded proof from reset
+  would not reach the wrapped ring, and an induction would need invariants on
+  the row buffers that were not written.
+- The reach counters read internal names. A rename fails the compile, but
+  the ring count copies the lookup's priority in ``tcs_return`` and would
+  miscount silently if that changed, and so would the ring reach bench.
+- The long lap's traffic shifts whenever the bench gains a process. The
+  queued-take count is the thin one (5 at seed 10), and the bench fails at 0.
+- The ring reach bench models issue and write-back itself, without credits,
+  pairs or the descriptor queue.
+- The rule after a write is stricter than the macros' model. A path that
+  used the old word would now fail.
+- A beat with an empty mask stays invisible to the data check, and the
+  head's mask load has no bad input of its own.
+- The bench runs on A0's RTL only, and its plain run logs into
+  ``build/xcheck`` whatever ``BUILD`` says.
+
+Scan shift with delays
+----------------------
+
+In release 1.2 the shift ran the final netlists without delays or timing
+checks, with ``scan_in`` changed 5 ns before the edge and random bits, so
+nothing tied the shift to the routed delays or the port budget, and a flop
+that never toggled would not have been seen.
+
+OpenSTA now writes an SDF of each final netlist at SS and at FF
+(``tests/scan/write_sdf.tcl``) from the corner's Liberty, sign-off's
+parasitics and the block's constraints in mode shift with propagated clocks,
+and gives the bench each clock's mean arrival. The simulator takes the SDF
+with the cell models' paths and timing checks at 1 ps resolution, SS on the
+late side of each triple and FF on the early side. Its hook fails the run on
+any failed timing check or SDF entry not applied, which the simulator
+reports only as warnings. The bench holds ``scan_in`` to the 40% budget,
+changing it 1 ps or 4 ns after the clock's mean arrival, and compares
+``scan_out`` at the valid point (6 ns) and again 1 ps before the next
+arrival. The first 16 bits of each phase run 0011, so each flop takes a rise
+and a fall, and a watch on the output of each of the 13,823 chain flops
+checks it. ``make scan_timed`` runs A0 and B0 at both corners after the
+sign-off runs, because it reads their parasitics. ``scan_timed_test`` plants
+five faults at flop 100 of chain 5 or its ``scan_out`` (a wire past the
+period, setup and hold limits the shift cannot meet, hold also at FF, and a
+late output), and ``scan_toggle_test`` shifts constant bits::
+
+   scan_sdf SS mean_arrival_sclk_ns 0.2837
+   SCAN PASS 64 chains, 22661 bits compared at scan_out, every chain with a rise and a fall, all 13823 flops rose and fell
+   timing checks failed: 0
+   SDF entries not applied: 0 warnings
+   SCAN FAIL chain 5 (sclk, 212 flops) after 212 shifts, at the valid point: scan_out x, expected 1
+   timing checks failed: 141
+   the timed scan run fails on the hold fault at FF, as it must
+   SCAN FAIL 13823 of 13823 flops without both a rise and a fall
+   make scan_timed: 235.29 s wall, 1095148 kB
+
+The mean arrivals agree with sign-off's mode-shift figures within 1.6 ps,
+and the worst shift slacks with sign-off's release 1.2 run (setup +5.338 ns
+at SS, hold +7.8 ps against 7.5 ps at FF). B0 gives the same lines as A0.
+Three behaviours of the simulator cost time and are in the tools notes: it
+drops a wire that ends on a top port unless told to apply those, it exits 0
+on failed timing checks, and it stops silently on a negative delay.
+
+================================ ===================== ==========================
+Figure                           49aaa40               8124236 (on 49aaa40's
+                                                       layouts)
+================================ ===================== ==========================
+delays                           none, checks off      SDF at SS and FF, checks on
+port timing in the bench         5 ns before and after the 40% budget from
+                                 the edge              the mean arrival
+pattern                          random bits           0011 for 16 bits, random
+flops seen to rise and fall      not checked           13,823 of 13,823
+bits compared at ``scan_out``    22,661                22,661 a run
+failed setup or hold checks      not run               0 (A0, B0, SS, FF)
+bad inputs that must fail        one flop bypassed     the same, constant bits,
+                                                       and five SDF faults
+``make scan_timed``              not run               235 to 238 s, 1.1 GB
+``make scan_timed_test``         not run               70 to 75 s
+untimed run of one netlist       not timed             9 s, with the watch
+================================ ===================== ==========================
+
+Not run, and weaknesses:
+
+- Nothing ran through ``make signoff`` or from a clean checkout. The targets
+  ran on copies of the release 1.2 build.
+- Three drafts failed before the figures above and were fixed: a negative
+  delay that ended the run silently, a setup fault at 9.9 ns that passed,
+  and the late fault, which passed until the hook applied wires to top
+  ports.
+- TT was not simulated, nor a capture cycle. This is a shift test at
+  100 MHz only, and no Icarus or Verilator run was made.
+- ASAP7 has one RC set, so the SS and FF parasitics are the same file.
+- The SDF carries neither the constraints' derates and uncertainty nor the
+  SRAMs' 10% derate, and each corner uses one side of the triples. The
+  margins stay with sign-off's timing in mode shift.
+- The SDF session reads the kit's Liberty files as they are, while sign-off
+  reads its own copies of the sequential cells. The worst holds differ by
+  up to 0.8 ps, and the cause was not looked into.
+- The budget's two edges are tested at the first flop of each chain only.
+- The D inputs' data is not compared, and the SRAM models have no timing
+  checks.
+- B0 is shifted with A0's chain list, as its untimed run is.
+- The faults are planted at one flop and one port, mostly on A0's SS delays.
+
+Shift power and IR drop
+-----------------------
+
+Release 1.2 signed off power and IR drop on the functional workload alone.
+The sign-off command takes any test of the main testbench as its workload
+and any mode, so we gave it one of each. ``run_shift`` in ``tb/tcs_tb.sv``
+runs both clocks at 10 ns with both resets inactive and ``scan_en`` at 1,
+shifts 576 cycles of random bits to find each chain's delay and polarity,
+then 1,024 cycles of an alternating pattern at which every scan flop
+changes at every edge, comparing every shift of every chain. The bench tied
+``scan_en`` and ``scan_in`` at the instance and had a 32-bit ``scan_out``,
+so five lines of its declarations and port list changed. ``make
+shift_power`` runs the power and IR checks of ``signoff/tcs_shift.toml``,
+which includes A0's configuration whole (the locked limits and SRAM figures
+among it) and sets mode shift, the workload and the toggling window.
+
+A0's ``[[inserted]]`` hold of ``scan_en`` at 0 does not reach the power
+run. The activity that sign-off passes to power analysis gives ``scan_en``
+no toggles and a share of 1 (``{0 1}``, against ``{0 0}`` in the functional
+run), and the test would fail if ``scan_en`` were held low, which ``make
+shift_test`` shows on a netlist copy with its one reader tied low::
+
+   shift: 64 of 64 chains found, 65536 bits compared after the fill, scan_out moved in 1115 of 1600 shifts
+   PASS  power        4 of 4 items passed, 238 s
+   PASS  ir           2 of 2 items passed, 444 s
+   total        pass  36.51 mW on the run +test=shift +scan_chains=64, mode shift, corner TT
+   drop/VDD     pass  0.47629 % (at most 2), 3.33 mV at u_sram_desc.u_desc_sram_1 (19.585, 98.712)
+   drop/VSS     pass  0.53543 % (at most 2), 3.75 mV at u_sram_desc.u_desc_sram_1 (19.585, 99.096)
+   BENCH FAIL at sclk cycle 1600: scan chain 0: scan_out follows scan_in at no delay up to 512 shifts
+
+============================ ================== ==================
+Figure                       workload, 49aaa40  shift, fe0b477
+============================ ================== ==================
+clocks                       1.25 ns, 1.0 ns    10 ns, 10 ns
+window                       31,247.5 ns        10,230 ns
+power                        89.03 mW           36.51 mW
+SRAMs                        57.97 mW           27.05 mW
+clock network                5.20 mW            1.18 mW
+sequential, combinational    12.23, 13.62 mW    4.43, 3.85 mW
+energy in the window         2,781.9 nJ         373.5 nJ
+IR drop, VDD / VSS           1.70%, 1.76%       0.48%, 0.54%
+============================ ================== ==================
+
+Of the SRAMs' 27.05 mW in shift, 20.0 mW is the locked per-macro figure,
+added whatever the clock. ``make shift_power`` takes 446 s at 4 threads and
+1.76 GB. ``make shift_bench`` passes from both starts and matches every
+chain length with the stitch list, and ``signoff run --only design,bench``
+passes with the same figures as release 1.2. A window on the random fill,
+from a configuration under the build folder that is not committed, gave
+34.17 mW and 0.47%, 0.53%.
+
+What was not run, and weaknesses:
+
+- Nothing failed. B0 was not run in shift.
+- The drop is static, on the mean current over the window. The peak at a
+  shift edge, when every scan flop switches at once, is the usual risk in
+  shift, and no dynamic analysis is made. The activity has no glitches.
+- The per-macro figure is the functional one, added at 100 MHz too, so the
+  SRAM share is pessimistic. The SRAMs are clocked in shift and their
+  enables follow the shifting flops.
+- The bench keeps driving ``fab_in`` and the neighbours' ready inputs, which
+  a tester would hold.
+- Both clocks shift together, ``fclk`` 0.37 ns after ``sclk``.
+- Inside the power run the test checks only that each chain passes data at
+  some delay up to 512. Only ``tests/shift/run.sh`` compares the lengths,
+  and the functional ports are not checked.
+- ``tcs_shift.toml`` carries A0's whole configuration, power goal included.
+  A full run of it would repeat A0's other checks.
+- The final files were copied, not built, so the targets ran with ``make
+  -o``, and ``make signoff`` was not run.
+- The five changed lines of the bench's port list can conflict with other
+  edits there.
+- The shift test is a test of the main testbench beside its twelve runs, and
+  only the shift targets and the power run call it.
+
+Comments of the clock stage
+---------------------------
+
+The comments of release 1.2's ``flow/cts.tcl`` told the history of earlier
+releases and trials (how release 1.1's SRAM buffers lost their lead, 447
+hold cells of a trial, an ``fclk`` leaf that read 63.5 ps once routed), and
+``tests/power/run.sh`` opened with a paragraph that summarized its steps and
+output. Commit 41118fd keeps in each comment the action and its reason,
+leaves each file its short line at the top, and adds two bare labels to the
+script. The history stays in the fast-corner view record and the release 1.2
+sign-off record.
+
+====================== ====================== ======================
+File                   comment lines, 49aaa40 comment lines, 41118fd
+====================== ====================== ======================
+``flow/cts.tcl``       55                     47
+``tests/power/run.sh`` 9                      4
+====================== ====================== ======================
+
+The lines that are not comments are the same in both commits, so no command
+changed. The check is a reading of the two files, and nothing was run.
+
+Release run
+-----------
+
+This section is filled in from its own record.
