@@ -19,7 +19,8 @@ plan went through a review of its own from the specification and the clock
 plan alone, which gave rows CK-1 to CK-12. Release 1.2 gates the SRAM
 clocks, so its changed clock and SRAM plan went through a review of its own,
 again from the specification and that plan alone, which gave rows SC-1 to
-SC-11. Plan of tcs describes the block with these changes in.
+SC-11. Row R7-1 comes from the review of release 1.2, which read its files.
+Plan of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
@@ -359,7 +360,8 @@ netlists of A0 and B0 (release sign-off record).
        tag matched without its live bit, while the entry is in use, or by
        the waiting entry, and with the first tag matched without its live
        bit, each fail (shared-entry record). A completion taken from the
-       queue that leaves its live bit set is caught by no case (open)
+       queue that leaves its live bit set fails the pairs run in case
+       ``completion_from_head`` (R5-7, commit 39fa557)
    * - R3-2b
      - While the second beat waits for a credit, a word load reads the
        fetch-word SRAMs. If the request register loaded on the "may leave"
@@ -581,14 +583,22 @@ netlists of A0 and B0 (release sign-off record).
        protocol model notes (commit 4d0727a)
    * - R5-7
      - Bad input F10 (a completion taken from the queue with its live bit left
-       set) is caught by no bench run.
+       set) is caught by no bench run. When the completion's entry is the
+       head, the entry leaves the queue with the bit set, and a later return
+       of the same tag takes its descriptor from the dead entry.
      - minor
-     - None in this release: the testbench is locked. The stale live bit only
-       makes the head write an empty descriptor once more at that tag, and it
-       would show only if the tag were reissued and answered while the old
-       entry was still queued, which no case reaches
-     - shared-entry case record
-     - open
+     - A directed case in the pairs run (``completion_from_head``). With
+       every return slot out, a backlog of returns held behind
+       ``rf_wr_ready`` keeps write-back reading the descriptor macro while a
+       pair enters the head entry. Its completion is taken from that entry,
+       and the completion's tag goes to a plain beat twelve entries later,
+       whose return must be written. No RTL change
+     - ``+test=pairs`` case ``completion_from_head``; ``make f10_test``; the
+       shared-entry case record and the release 1.3 verification record
+       (scratch trace of the state)
+     - passes in A0 and B0 at seeds 1 to 6, from both start states. F10's
+       copy fails the pairs run in that case from both start states in A0,
+       and in B0 (commits f341615 and 39fa557). Closed
    * - CK-1
      - The plan called the first-to-second stage path the only internal
        ``fclk`` path, left out the synchronizer and the reset to the 1,088
@@ -690,17 +700,38 @@ netlists of A0 and B0 (release sign-off record).
      - minor
      - Shift runs both clocks at 10 ns with ``scan_en`` held at 1, the scan
        ports budgeted at 40% of the period (constraints, mode shift). The
-       shift simulation runs without delays
-     - sign-off slack in mode shift; ``make scan_final``
-     - shift setup +5.27 ns at SS and hold +4.9 ps at FF; a shift simulation with delays is not run
+       shift of the final netlists of A0 and B0 is simulated with the routed
+       delays at SS and FF, from an OpenSTA SDF in mode shift with
+       sign-off's parasitics, and the cell models' setup and hold checks
+       fail the run. The bench drives ``scan_in`` at both edges of the input
+       budget, samples ``scan_out`` at the valid point and before the next
+       arrival, and checks that every chain flop rises and falls
+     - sign-off slack in mode shift; ``make scan_final``, ``scan_b0``,
+       ``scan_timed`` (A0 and B0, SS and FF), with ``scan_test``,
+       ``scan_toggle_test`` and ``scan_timed_test`` (slow wire, setup, hold
+       at SS and FF, late output)
+     - shift setup +5.34 ns at SS and hold +7.5 ps at FF (sign-off,
+       49aaa40). Timed shift at commit 8124236 on the layouts of 49aaa40:
+       64 chains, 22,661 bits compared, 13,823 of 13,823 flops rose and
+       fell, 0 failed timing checks, at SS and FF on A0 and B0. Each of the
+       seven bad-input runs fails
    * - CK-10
      - The plan gave no clock power, nor shift power and IR drop.
      - minor
-     - Sign-off reports the clock network's power in the workload run.
-       Shift power and the IR drop in shift are not analysed
-     - sign-off power
+     - Sign-off reports the clock network's power in the workload run. Shift
+       power and the IR drop in shift come from a sign-off configuration of
+       A0 in mode shift (``signoff/tcs_shift.toml``, the release's grid and
+       SRAM figures), whose workload is the testbench's shift test. That test
+       runs both clocks at 10 ns with ``scan_en`` at 1 and both resets
+       inactive, toggles every scan flop at every edge, and compares every
+       chain at ``scan_out``
+     - sign-off power and ir in mode shift (``make shift_power``);
+       ``+test=shift`` in ``make shift_bench`` and ``make shift_test``
      - clock network 4.74 mW at TT (release run 1.1), 5.20 mW with the
-       register gates sized up (release run 1.2); shift power not run
+       register gates sized up (release run 1.2); in shift 36.51 mW at TT
+       over 10.23 us, 27.05 mW of it the SRAMs, with an IR drop of 0.48% on
+       VDD and 0.54% on VSS against 2% (commit fe0b477, landed as 618cf10).
+       B0 is not run in shift
    * - CK-11
      - B0 readiness, the spares' place in the tree and a trial ECO were not
        addressed.
@@ -763,16 +794,28 @@ netlists of A0 and B0 (release sign-off record).
      - The four-state rule checked control outputs only, counted idle cycles
        over all macros together, and was shown on one bad input: a stale
        descriptor reaches data outputs, and the return macros could have no
-       idle cycle at all.
+       idle cycle at all. Its short traffic never took a descriptor from the
+       queue, and every beat that waited behind the write buffer's head was
+       empty, so the descriptor-queue and waiting-beat bad inputs passed.
      - serious
-     - The bench now counts idle cycles for each macro and fails if one has
-       none, and checks every data output in a cycle whose valid is high.
-       Three more bad inputs (descriptor queue, ring read, write-back's
-       waiting beat) pass; whether the check's short traffic reaches the
-       paths they break was not traced
-     - four-state check; ``make xcheck_idle_test``
-     - partly open: the rule fails the fetch-bank bad input and its reach
-       for the other groups is not shown (commit c9939f2)
+     - The bench counts idle cycles for each macro, checks every data output
+       in a cycle whose valid is high, and makes read data unknown after a
+       write too. A long lap of 80 random clauses (returns in any order, the
+       write port held low and let go, 14 turns of the tag ring) reaches both
+       paths, and the bench fails if it does not. The ring lookup without a
+       read is never reached. The take stream's branch needs a take read, and
+       the pick stream's would need it to wait three cycles for a row, where
+       it never waits more than one
+     - four-state check with ``make xcheck_idle_test``,
+       ``xcheck_queue_test``, ``xcheck_ring_test`` and
+       ``xcheck_waiting_test``, and the ring reach run (``make
+       xcheck_ring_reach``, ``xcheck_ring_reach_test``)
+     - partly open. The check fails a bad input of every group (fetch banks,
+       descriptor queue, ring row buffers, waiting beat). The ring lookup bad
+       input passes (``xcheck_ring_lookup_test`` fails), because no lookup
+       needs unread ring data, which is shown by reading and by a
+       million-cycle run of the return unit but not proved (commits a5bdab1,
+       33c9e29, 107f261, 927c12c, 475ea64)
    * - SC-5
      - 2.15 mW per pin assumes the energy on both edges, the figures were not
        marked as estimates, and they disagree with the specification's
@@ -845,6 +888,18 @@ netlists of A0 and B0 (release sign-off record).
        hidden (Plan of tcs, section SRAM clocks)
      - four-state check
      - the four-state check passes on the gated RTL (release run 1.2)
+   * - R7-1
+     - The comments of release 1.2's ``flow/cts.tcl`` tell the history of
+       earlier releases and trials (what release 1.1 did, hold-cell counts
+       of trials), and ``tests/power/run.sh`` opens with a paragraph that
+       summarizes its steps and output.
+     - minor
+     - Each comment keeps the action and its reason, each file a short line
+       at the top, and the history stays in the run records. No command
+       changes
+     - reading of the two files at commit 41118fd
+     - closed. The lines that are not comments are unchanged (commit
+       41118fd)
 
 Runs
 ----
