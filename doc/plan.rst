@@ -591,29 +591,58 @@ therefore gated. In a core whose block is idle, each gate saves the whole
 2.15 mW of its pin.
 
 A macro that sees no edge holds its read data. The macros' simulation
-models make read data unknown after an edge with the enable low, and that
-was what the four-state check relied on to catch a path that uses read data
-from a cycle without an access: the unknown data reached an output. Behind
-the gate that edge never comes, so the models hold the old data and the
-check no longer sees such a path. The four-state bench therefore makes a
-macro's read data unknown 0.1 ns after each ``sclk`` edge that did not reach
-the macro, as an ungated macro's model did, counts those cycles for each
-macro, and fails if any macro has none. It checks every valid and ready
-output after reset, and every data output in a cycle whose valid is high
-(the write data under its mask). ``make xcheck_idle_test`` runs it on RTL
-whose fetch-word capture reads the bank that was not read in that cycle, and
-the check fails on an unknown ``rf_rd_req_valid``; without the bench's rule
-the same RTL shows no unknown output. Three more bad inputs were tried and
-pass: write-back taking the descriptor from the macro while a queued copy
-waits, the ring read without its valid, and write-back's head taking return
-data while a beat waits behind it. Whether the check's short traffic reaches
-the paths they break was not traced. So the rule is seen to work for the
-fetch banks alone, and its reach for the other groups is not shown.
+models make read data unknown after an edge with the enable low, and that is
+what lets the four-state check catch a path that uses read data from a cycle
+without an access, because the unknown data reaches an output. Behind the
+gate that edge never comes, so the models hold the old data and the check
+would not see such a path. The four-state bench therefore makes a macro's
+read data unknown 0.1 ns after each ``sclk`` edge at which the macro was not
+read. That covers an edge that did not reach the macro, as an ungated
+macro's model did, and also a write, after which the model gives the old
+word at the write address, which no logic asks for. The bench counts the
+cycles without an edge for each macro and fails if any macro has none. It
+checks every valid and ready output after reset, and every data output in a
+cycle whose valid is high (the write data under its mask).
+
+Two short laps are followed by a long one of 80 random clauses, in which
+returns come in any order and the write port is held low for 50 cycles and
+then let go, in a pattern of 240 cycles. While write-back drains the returns
+that piled up, it reads the descriptor macro in every cycle and the queue
+cannot store, so a beat that returns at once finds its descriptor still
+queued. The bench fails unless write-back takes such a descriptor, and a
+waiting beat moves to the write buffer's head, each in a cycle whose macro
+was not read. Each group has a bad input that the check must fail:
+
+=============== ========================================= ==========================
+Group           Bad input                                 Test
+=============== ========================================= ==========================
+fetch banks     the word capture reads the other bank     ``xcheck_idle_test``
+descriptors     write-back takes the macro's word while   ``xcheck_queue_test``
+                the queued copy is the one to use
+tag ring        a row buffer loads read data without a    ``xcheck_ring_test``
+                read
+return data     the head loads return data over the beat  ``xcheck_waiting_test``
+                waiting behind it
+=============== ========================================= ==========================
+
+A ring lookup that takes the read data without a read in flight passes the
+check (``xcheck_ring_lookup_test``), because no lookup needs that data. The
+take stream names itself in ``read_stream_q`` only after a granted read. The
+pick stream asks for its far row three cycles or more before the pointer
+needs it, so the lookup would need the stream to wait that long for a row,
+and a row write holds a read back for one cycle only. The bench counts the
+lookups that only unread ring data could answer and finds none. ``make
+xcheck_ring_reach`` runs the return unit alone for a million cycles with the
+ring port swept from idle to full, finds none either and sees no wait of the
+pick stream longer than one cycle, and it fails on the row-buffer bad input.
+That is shown by simulation and by reading, not proved, so for the tag ring
+the rule is seen to work on the row buffers only (Design review of tcs,
+SC-4).
 
 In the four-state run the enables are unknown until the reset has acted, so
 a gate passes an unknown clock. The models take a change to unknown as an
 edge, and with the enable not 1 they write nothing and make read data
-unknown, so nothing is hidden. The locked testbench and gate simulation run
+unknown, so nothing is hidden. The main testbench and gate simulation run
 on the models as they are, so in them a macro behind a closed gate holds its
 data, as a macro without a clock does.
 
@@ -1203,10 +1232,16 @@ not shared with a lower level and is counted from its M9 pins. The shader
 core's grid budgets its own drop on top. The macros draw 8 x 1.6 = 12.8 mW in
 the return group and 8 x 0.9 = 7.2 mW in the others, 20 mW or about 29 mA in
 all. The return group is the densest load, with 18 mA in 91 x 172 um. With the
-workload run's activity on the final netlist, the block draws 93.4 mW at TT,
-and the static drop is 1.46% on VDD and 1.49% on VSS in both revisions
-(release sign-off record). Both figures rest on the SRAMs' stated powers and
-are estimates.
+workload run's activity on the final netlist, the block draws 89.03 mW at
+TT, and the static drop is 1.70% on VDD and 1.76% on VSS in both revisions
+(release 1.2 sign-off record). In scan shift at 100 MHz, with every scan
+flop toggling at every edge and the SRAMs clocked through their open gates,
+A0 draws 36.51 mW, 27.05 mW of it in the SRAMs, and the drop is 0.48% on
+VDD and 0.54% on VSS (sign-off's power and IR checks in mode shift, ``make
+shift_power``, commit fe0b477). These figures rest on the SRAMs' stated
+powers and are estimates. The stated 20 mW is added in shift as at 800 MHz,
+so the SRAM share there is pessimistic, and the drop is static, on the mean
+current, so the peak at a shift edge is not covered.
 
 Clock trees
 -----------
@@ -1442,7 +1477,14 @@ changes either at that arrival or 40% of the period after it, and
 before the next edge's arrival. The first 16 bits of each phase run 0011, so
 that every flop takes a rise and a fall in the bits compared at
 ``scan_out``, and a watch on the output of every flop of the chains counts
-them too. The cell models' setup and hold checks fail the run.
+them too. The cell models' setup and hold checks fail the run. It reads the
+sign-off run's parasitics, so ``make signoff`` runs it after the command, and
+it must fail on five faults planted in copies of A0's SDF (a scan wire past
+the period, setup and hold limits that the shift cannot meet, and a
+``scan_out`` wire that settles after the valid point) and on a shift of
+constant bits. On the layouts of release 1.2 every chain of A0 and B0
+shifts at both corners with no failed timing check, and all 13,823 chain
+flops rise and fall (commit 8124236).
 
 Clock gating
 ~~~~~~~~~~~~
@@ -1610,11 +1652,12 @@ latency (down to one cycle), answers the second beat of a pair with a
 completion, and can send a spurious return or an extra credit. The fabric
 model drives random ``fab_in`` values on ``fclk`` and checks ``fab_out``.
 
-All twelve runs pass with the testbench of commit 1a1469c on the RTL of
-commit db822f6. The figures in the table below come from commit 3e03b3b and
-are unchanged since, except those of the two sustained runs, which come from
-that pair of commits, and the count of pairs, which comes from sign-off's
-bench at commit 1a1469c.
+All twelve runs pass with the testbench of commit 39fa557 on the RTL of
+release 1.2, in both revisions. The figures in the table below come from
+commit 3e03b3b and are unchanged since, except those of the two sustained
+runs, which come from the testbench of commit 1a1469c on the RTL of commit
+db822f6, and the count of pairs, which comes from sign-off's bench at commit
+39fa557 (seed 1).
 
 .. list-table::
    :header-rows: 1
@@ -1641,7 +1684,10 @@ bench at commit 1a1469c.
        run out, answers back to back, bursts of returns filling the
        descriptor queue, credits one every two cycles. Then every return
        slot held on filler beats and freed one at a time, for the shared
-       queue entry: a pair whose beats take one tag twice, a plain beat on
+       queue entry: a completion taken from the head entry while a backlog
+       held behind ``rf_wr_ready`` keeps write-back on the descriptor macro,
+       its tag reissued to a plain beat twelve entries later, a pair whose
+       beats take one tag twice, a plain beat on
        the second tag of a pair whose queue place a later, waiting pair
        reuses, and a pair whose second beat waits through a word load and
        intake writes. Then CREDITS at 2, every next beat gathered and the
@@ -1649,9 +1695,10 @@ bench at commit 1a1469c.
      - No beat of another slot between a pair, and no wait between its beats
        but for a credit or a return slot. A held beat leaves within 4 cycles
        of two credits and two return slots coming free. The completion on a
-       tag that both beats took counts once, the plain beat is written as its
-       own, and every header is the predicted one. 744 pairs, 264 of them
-       waited
+       tag that both beats took counts once, the plain beat on the
+       completion's tag and the plain beat on a pair's second tag are each
+       written as their own, and every header is the predicted one. 752
+       pairs, 263 of them waited
    * - ``+test=stalls``
      - ``rf_rd_req_ready`` low and credits withheld for hundreds of cycles in
        mid-clause and between words
@@ -1711,11 +1758,19 @@ bench at commit 1a1469c.
 The workload and gradient runs carry the case of DR-5, with return latencies
 of both parities, and the worst of their three windows is the figure. The
 pairs and burst runs carry the four failing cases of the review of the shared
-descriptor-queue entry. They arrange queue places and tags from the order
-that this plan gives (tags are taken in the order they were freed, and every
-plain beat or pair takes the next queue place), and a scratch copy of the
-testbench that printed the queue confirmed each state (runs folder, the
-record of the shared-entry cases). A pair waits between its beats only in A0,
+descriptor-queue entry, and the pairs run also the case of bad input F10
+(Design review of tcs, R5-7). They arrange queue places and tags from the
+order that this plan gives (tags are taken in the order they were freed,
+every plain beat or pair takes the next queue place, and the queue writes in
+every cycle that write-back does not read the descriptor macro), and a
+scratch copy of the testbench that printed the queue confirmed each state
+(runs folder, the record of the shared-entry cases and the verification
+closure record of release 1.3). The F10 case needs the completion picked
+while its entry is the head, so a backlog of returns keeps write-back on the
+descriptor macro until the pick, and its setup checks fail the run if the
+port shows that the queue had a free cycle in between. ``make f10_test``
+plants F10 in a copy of the RTL and passes only if the pairs run fails in
+that case from both start states. A pair waits between its beats only in A0,
 so the stale second tag of a waiting entry, a pair whose beats take one tag,
 and a second beat waiting through fetch-word accesses happen only there. The
 cases run in B0 too, where the pair leaves whole. The
@@ -1848,17 +1903,25 @@ in sign-off at commit de295e4, against 10.2 s before.
 Other checks
 ~~~~~~~~~~~~
 
-A short four-state simulation checks that no valid or ready output is unknown
+A four-state simulation checks that no valid or ready output is unknown
 after either reset, and no data output in a cycle whose valid is high, with
 the SRAM contents left unknown and an SRAM's read data made unknown after
-each cycle in which its clock did not reach it (section SRAM clocks). It
-passes in the release runs, and fails on RTL without the wake valid reset
-and on RTL that reads the idle fetch bank. The equivalence check proves the placed, scan-stitched netlist and the
-final netlist equal to the RTL with ``scan_en`` held at 0, and B0's routed
-netlist equal to the patched RTL. All three pass in the release run (release
-sign-off record). A scan shift
-simulation of the placed and the final netlist shifts every chain with its
-own clock alone and compares what comes out with what went in. The placed-design check measures
+each cycle in which it was not read (section SRAM clocks). It passes on the
+RTL of release 1.2 at commit 475ea64, and fails on RTL without the wake
+valid reset and on the bad input of each SRAM group. The equivalence check
+proves the placed, scan-stitched netlist and the final netlist equal to the
+RTL with ``scan_en`` held at 0, and B0's routed netlist equal to the patched
+RTL. All three pass in the release run (release sign-off record). A scan
+shift simulation of the placed and the final netlist shifts every chain with
+its own clock alone and compares what comes out with what went in, and the
+final netlists of A0 and B0 are shifted again with delays at SS and FF
+(section Scan). The testbench's shift test (``+test=shift``, beside the
+twelve runs) shifts every chain of the final netlist at 100 MHz with
+``scan_en`` at 1 and both resets inactive, finds each chain at
+``scan_out``, and then toggles every scan flop at every edge and compares
+every shift. It is the workload of sign-off's power and IR drop in shift
+(section Power grid), and ``make shift_test`` sees it fail on a copy of the
+netlist whose ``scan_en`` is tied low. The placed-design check measures
 utilization, aspect ratio, keep-outs, pin sides and layers, macro
 orientation, the scan chains and the spare cells, and the placement report
 gives the SLVT share and the issue loop's slack. The clock stage reports
