@@ -361,7 +361,9 @@ Port             Dir   Width         Description
 The RTL declares the scan ports and ties ``scan_out`` low. The flow swaps
 every flop for a scan flop and stitches the chains. Chains 0 to 59 hold
 ``sclk`` flops and chains 60 to 63 ``fclk`` flops, each at most 512 flops long.
-``scan_en`` also holds every clock gate open.
+``scan_en`` also holds every clock gate open. In shift both clocks run at
+100 MHz with ``scan_en`` at 1 and both resets held inactive, and the
+functional outputs are not defined.
 
 Ordering and conflicts
 ----------------------
