@@ -127,12 +127,19 @@ Scan
 ----
 
 The block has 64 scan chains of at most 512 flops. Chains 0 to 59 are clocked
-by ``sclk`` and chains 60 to 63 by ``fclk``. In the layout of commit 4daffd8
-the ``sclk`` chains hold 209 or 210 flops and the ``fclk`` chains 272 or 273.
-``scan_en`` selects shift and holds every clock gate open. Every flop drives
-the chain from its inverted output, so a chain of odd length returns the
-complement of what was shifted in. The chain list, in shift order, is
-delivered with the netlist.
+by ``sclk`` and chains 60 to 63 by ``fclk``. In the layout of release 1.2
+(commit 49aaa40) the ``sclk`` chains hold 212 or 213 flops and the ``fclk``
+chains 272 or 273. ``scan_en`` selects shift and holds every clock gate open.
+Every flop drives the chain from its inverted output, so a chain of odd
+length returns the complement of what was shifted in. The chain list, in
+shift order, is delivered with the netlist.
+
+Shift runs both clocks at 100 MHz with both resets held inactive, and the
+parent's side of each scan port gets 40% of the period, counted from the
+mean clock arrival (Plan of tcs, section Port budgets and pins). The functional outputs are not defined in shift. Every chain of
+both revisions' final netlists shifts in simulation with the routed delays at
+SS and FF, with the scan inputs changed at both edges of that budget and
+the outputs sampled at its valid point (Plan of tcs, section Scan).
 
 Power
 -----
@@ -147,7 +154,13 @@ gated by its chip enable, so a macro draws its clock pin's power only in a
 cycle with an access (Plan of tcs, section SRAM clocks). With the activity of
 the testbench's workload run on the final netlist at the typical corner the
 block draws 89.03 mW, and the static drop is 1.70% VDD, 1.76% VSS in A0 (release 1.2
-sign-off record, commit 49aaa40). Both rest on the SRAMs' typical-only views
+sign-off record, commit 49aaa40). In scan shift at 100 MHz, with every scan
+flop toggling at every edge, A0 draws 36.51 mW and the static drop is 0.48%
+VDD, 0.54% VSS on the layout of release 1.2 (Verification closure of release
+1.3, section Shift power and IR drop). Both clocks shift together there, and the
+SRAMs are clocked in every shift cycle. The drop is static, so the chip's
+test plan must allow for the peak current at a shift edge, when every scan
+flop switches at once. These figures rest on the SRAMs' typical-only views
 and stated powers and are estimates.
 
 Hand-off views
