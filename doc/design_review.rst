@@ -711,7 +711,8 @@ netlists of A0 and B0 (release sign-off record).
        ``scan_toggle_test`` and ``scan_timed_test`` (slow wire, setup, hold
        at SS and FF, late output)
      - shift setup +5.34 ns at SS and hold +7.5 ps at FF (sign-off,
-       49aaa40). Timed shift at commit 8124236 on the layouts of 49aaa40:
+       49aaa40). Timed shift at commit ba7708d, landed as 8124236, on the
+       layouts of 49aaa40:
        64 chains, 22,661 bits compared, 13,823 of 13,823 flops rose and
        fell, 0 failed timing checks, at SS and FF on A0 and B0. Each of the
        seven bad-input runs fails

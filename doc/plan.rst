@@ -1238,7 +1238,8 @@ TT, and the static drop is 1.70% on VDD and 1.76% on VSS in both revisions
 flop toggling at every edge and the SRAMs clocked through their open gates,
 A0 draws 36.51 mW, 27.05 mW of it in the SRAMs, and the drop is 0.48% on
 VDD and 0.54% on VSS (sign-off's power and IR checks in mode shift, ``make
-shift_power``, commit fe0b477). These figures rest on the SRAMs' stated
+shift_power``, on the layout of release 1.2, verification closure record of
+release 1.3). These figures rest on the SRAMs' stated
 powers and are estimates. The stated 20 mW is added in shift as at 800 MHz,
 so the SRAM share there is pessimistic, and the drop is static, on the mean
 current, so the peak at a shift edge is not covered.
@@ -1484,7 +1485,7 @@ the period, setup and hold limits that the shift cannot meet, and a
 ``scan_out`` wire that settles after the valid point) and on a shift of
 constant bits. On the layouts of release 1.2 every chain of A0 and B0
 shifts at both corners with no failed timing check, and all 13,823 chain
-flops rise and fall (commit 8124236).
+flops rise and fall (verification closure record of release 1.3).
 
 Clock gating
 ~~~~~~~~~~~~

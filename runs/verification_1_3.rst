@@ -22,8 +22,9 @@ comments of the clock stage (R7-1)       41118fd
 ======================================== ======================================
 
 The shift power commits were measured on their branch as 1bf52f6, 88e40c8,
-e11381a and fe0b477, and the scan commits as fa39f74 to ba7708d, and both
-were rebased onto main unchanged but for the line numbers of their hunks.
+e11381a and fe0b477, and the scan commits as fa39f74 to ba7708d. Both were
+rebased onto main with the same changes, except that the sign-off target's
+lists of tests were merged with the other items'.
 Main at 8124236 has not been run as a whole. The release run does that.
 
 F10
@@ -251,7 +252,7 @@ drops a wire that ends on a top port unless told to apply those, it exits 0
 on failed timing checks, and it stops silently on a negative delay.
 
 ================================ ===================== ==========================
-Figure                           49aaa40               8124236 (on 49aaa40's
+Figure                           49aaa40               ba7708d (on 49aaa40's
                                                        layouts)
 ================================ ===================== ==========================
 delays                           none, checks off      SDF at SS and FF, checks on
