@@ -141,12 +141,13 @@ order, and the write port held low for 50 cycles and let go in a pattern of
 sending. One beat in four then returns at once and finds its descriptor
 still queued. Read data is also made unknown after a write edge. The bench
 counts the paths it reaches, and fails if write-back never takes a queued
-descriptor or a waiting beat with its macro unread.
+descriptor, or never moves a waiting beat to the head, in a cycle whose
+macro was not read.
 
-The ring lookup is not reached, by the lookup's own priority. The take
-stream's branch needs a granted take read, which sets the valid. The pick
-stream's would need it to wait three cycles or more for its far row, and it
-never waits more than one. ``make xcheck_ring_reach`` runs the return unit
+No traffic reaches the ring lookup without a read, because of the lookup's
+priority. The take stream's branch needs a granted take read, which sets the
+valid. The pick stream's would need it to wait three cycles or more for its
+far row, and it never waits more than one. ``make xcheck_ring_reach`` runs the return unit
 alone for a million cycles with the ring port swept from idle to full, and
 fails on the row-buffer bad input::
 
@@ -311,8 +312,10 @@ among it) and sets mode shift, the workload and the toggling window.
 A0's ``[[inserted]]`` hold of ``scan_en`` at 0 does not reach the power
 run. The activity that sign-off passes to power analysis gives ``scan_en``
 no toggles and a share of 1 (``{0 1}``, against ``{0 0}`` in the functional
-run), and the test would fail if ``scan_en`` were held low, which ``make
-shift_test`` shows on a netlist copy with its one reader tied low::
+run), and the test would fail if ``scan_en`` were held low. ``make
+shift_test`` shows that on a netlist copy whose one ``scan_en`` reader is
+tied low. The power run's bench log and report, then the test with
+``scan_en`` tied low::
 
    shift: 64 of 64 chains found, 65536 bits compared after the fill, scan_out moved in 1115 of 1600 shifts
    PASS  power        4 of 4 items passed, 238 s
@@ -321,6 +324,7 @@ shift_test`` shows on a netlist copy with its one reader tied low::
    drop/VDD     pass  0.47629 % (at most 2), 3.33 mV at u_sram_desc.u_desc_sram_1 (19.585, 98.712)
    drop/VSS     pass  0.53543 % (at most 2), 3.75 mV at u_sram_desc.u_desc_sram_1 (19.585, 99.096)
    BENCH FAIL at sclk cycle 1600: scan chain 0: scan_out follows scan_in at no delay up to 512 shifts
+   the shift test fails with scan_en tied low, as it must
 
 ============================ ================== ==================
 Figure                       workload, 49aaa40  shift, fe0b477
@@ -352,8 +356,8 @@ What was not run, and weaknesses:
 - The per-macro figure is the functional one, added at 100 MHz too, so the
   SRAM share is pessimistic. The SRAMs are clocked in shift and their
   enables follow the shifting flops.
-- The bench keeps driving ``fab_in`` and the neighbours' ready inputs, which
-  a tester would hold.
+- The bench's models keep driving ``fab_in`` and the ready inputs, which a
+  tester would hold.
 - Both clocks shift together, ``fclk`` 0.37 ns after ``sclk``.
 - Inside the power run the test checks only that each chain passes data at
   some delay up to 512. Only ``tests/shift/run.sh`` compares the lengths,
