@@ -9,7 +9,9 @@ MODEL_THREADS := 2
 MODEL_CFLAGS  := -std=c11 -O2 -mcx16
 MODEL_LIMIT   := 300
 
-MODELS := link pipeline
+# The pipeline model also runs at three queue entries and four tags, once
+# with the second tags of freed entries cleared and once with them kept
+MODELS := link pipeline pipeline_queue pipeline_stale
 
 .PHONY: all check broken clean $(addprefix check-,$(MODELS))
 .SECONDARY:
@@ -19,6 +21,14 @@ check: $(addprefix check-,$(MODELS))
 
 $(MODEL_BUILD)/%.c: %.m
 	@mkdir -p $(dir $@)
+	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
+
+$(MODEL_BUILD)/pipeline_%.m: pipeline.m config.sh
+	@mkdir -p $(dir $@)
+	./config.sh $* $< > $@.part
+	mv $@.part $@
+
+$(MODEL_BUILD)/%.c: $(MODEL_BUILD)/%.m
 	$(RUMUR) --threads $(MODEL_THREADS) --output $@ $<
 
 $(MODEL_BUILD)/%.bin: $(MODEL_BUILD)/%.c

@@ -13,13 +13,22 @@ here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$out"
 failures=0
 
+# The runs at three queue entries and four tags
+for config in queue stale; do
+    if ! "$here/config.sh" $config "$here/pipeline.m" > "$out/pipeline_$config.m"; then
+        echo "pipeline_$config: FAILED, the configuration does not build"
+        exit 1
+    fi
+done
+
 variant() {
     local name=$1 model=$2 expected=$3
     shift 3
-    local copy=$out/$name.m log=$out/$name.log status=0
+    local copy=$out/$name.m log=$out/$name.log status=0 source=$here/$model.m
 
-    sed "$@" "$here/$model.m" > "$copy"
-    if cmp -s "$copy" "$here/$model.m"; then
+    [ -f "$source" ] || source=$out/$model.m
+    sed "$@" "$source" > "$copy"
+    if cmp -s "$copy" "$source"; then
         echo "$name: FAILED, the edit did not apply"
         failures=$((failures + 1))
         return
@@ -102,7 +111,7 @@ variant pipeline-newest-first pipeline 'writes of a clause out of return order' 
     -e 's/^      pop_tag(returned, returned_count);/      returned_count := returned_count - 1;/'
 variant pipeline-grant-dropped pipeline "gradient pair split by another slot's beat|gradient beat waits for more than a credit or a return slot" \
     -e '/-- The grant stays on the slot/{n;s/if issue_first then/if false then/}' \
-    -e 's/^\(    if QUEUE_RUN then revision := A0; else revision := \)r;/\1A0;/'
+    -e 's/^\(    if KEEP_SECOND_TAG then revision := A0; else revision := \)r;/\1A0;/'
 variant pipeline-early-wake pipeline 'clause woken before its last beat was written' \
     -e 's/^      if clauses\[s\].remaining = 0 then/      if clauses[s].remaining = 1 then/'
 variant pipeline-overflow-added pipeline 'credits never exceed CREDITS|credits are conserved' \
@@ -113,7 +122,7 @@ variant pipeline-credits-held-pick pipeline 'credits are conserved' \
     -e 's/^                     & !picked;/                     ;/'
 variant pipeline-enable-splits-pair pipeline 'B0 gradient pair split by a stall' \
     -e '/^      if issue_second then$/{n;s/^        issue_go := credits >= 1/        issue_go := enable_now \& credits >= 1/}' \
-    -e 's/^\(    if QUEUE_RUN then revision := A0; else revision := \)r;/\1B0;/'
+    -e 's/^\(    if KEEP_SECOND_TAG then revision := A0; else revision := \)r;/\1B0;/'
 variant pipeline-one-credit pipeline '"every clause is woken" violated' \
     -e 's/^  CREDITS_MIN: 2;/  CREDITS_MIN: 1;/'
 variant pipeline-second-reuses-tag pipeline 'tag taken while another request holds it' \
@@ -160,6 +169,17 @@ variant pipeline-first-written-empty pipeline 'data beat written as a completion
     -e 's/^          descriptor_ram\[e.first_tag\].empty := false;/          descriptor_ram[e.first_tag].empty := e.second_live;/'
 variant pipeline-second-written-full pipeline 'completion written as a data beat' \
     -e 's/^          descriptor_ram\[e.second_tag\].empty := true;/          descriptor_ram[e.second_tag].empty := false;/'
+
+# Second tags at three entries and four tags. A match on a second tag whose
+# live bit is clear needs a tag that a freed entry still holds, so these run
+# where freed entries keep them.
+variant pipeline-stale-match-in-use pipeline_stale 'returned tag matches more than one queued descriptor' \
+    -e 's/^      second_match\[i\] := pick & queue\[i\].second_live & /      second_match[i] := pick \& (queue[i].first_live | queue[i].second_live) \& !isundefined(queue[i].second_tag) \& /'
+variant pipeline-stale-match-waiting pipeline_stale 'data beat written as a completion' \
+    -e 's/^      second_match\[i\] := pick & queue\[i\].second_live & /      second_match[i] := pick \& (queue[i].second_live | second_wait \& i = queue_write \& !isundefined(queue[i].second_tag)) \& /'
+variant pipeline-taken-second-kept pipeline_queue 'a sent descriptor is in exactly one place' \
+    -e 's/^      if second_match\[i\] | (store & head_second & i = 0) then/      if store \& head_second \& i = 0 then/' \
+    -e 's/^    second_left := queue\[0\].second_live & !second_match\[0\] & /    second_left := queue[0].second_live \& /'
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures broken variants were not caught"

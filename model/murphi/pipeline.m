@@ -1,10 +1,13 @@
 -- Issue, return and write-back pipeline of tcs, one rule firing per sclk cycle
 
--- QUEUE_RUN true, with QUEUE 3 and TAGS 4, is a smaller environment for a
--- queue of three entries. make model does not run it, because it does not
--- finish within the time limit.
+-- queue.sed turns this into the run at three queue entries and four tags,
+-- with a smaller environment (QUEUE_RUN), and stale.sed then keeps the second
+-- tags that freed entries hold in the flops. Lines that begin with --queue or
+-- --stale are built only into those runs, since their covers cannot be hit
+-- here.
 const
   QUEUE_RUN: false;
+  KEEP_SECOND_TAG: false;
   SLOTS: 2;
   TAGS: 3;
   QUEUE: 2;
@@ -192,6 +195,18 @@ begin
   return s;
 end;
 
+-- An entry that holds a plain beat, or a pair's first beat alone, and a
+-- second tag left from the pair that held it before
+function stale_second(i: QueueIndex; t: Tag): boolean;
+begin
+  alias e: queue[i] do
+    return e.first_live & !e.second_live & !isundefined(e.second_tag)
+           & e.second_tag = t
+           & (second_wait & i = queue_write
+              | !pair_first(clauses[e.descriptor.slot].shape, e.descriptor.beat));
+  end;
+end;
+
 -- The next beat or pair of a slot waits for its gather rows, which the
 -- queue run has at hand at once
 procedure start_next_beat(s: Slot);
@@ -287,7 +302,7 @@ end;
 ruleset r: Revision do
   startstate "reset"
   begin
-    if QUEUE_RUN then revision := A0; else revision := r; end;
+    if KEEP_SECOND_TAG then revision := A0; else revision := r; end;
     reset_all();
   end;
 end;
@@ -511,6 +526,8 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       if matches > 1 then
         error "returned tag matches more than one queued descriptor";
       end;
+--stale cover "a stale second tag meets its tag again"
+--stale   exists i: QueueIndex do stale_second(i, picked_tag) end;
       if matches = 0 then
         if isundefined(descriptor_ram[picked_tag].empty) then
           error "descriptor read before it was written";
@@ -544,6 +561,8 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
     second_left := queue[0].second_live & !second_match[0] & !(store & head_second);
     pop := queue_count > 0 & !head_waiting & !first_left & !second_left;
 
+--queue cover "write-back takes one descriptor as the head writes the other"
+--queue   store & head_first & second_match[0];
     cover "write-back goes on while the head waits for a second tag"
       revision = A0 & pins_pair_open & !issue_go & queue_count > 0 & head_waiting & pick;
 
@@ -570,15 +589,16 @@ ruleset sequencer: SequencerInput; slot: Slot; rf_answer: boolean;
       end;
     end;
 
-    -- A free entry goes to the back. Its second tag stays, as in the flops,
-    -- since the next push does not write it, but only the queue run keeps it.
+    -- A free entry goes to the back. Its second tag stays in the flops, since
+    -- the next push does not write it. Only the stale run keeps it, because
+    -- nothing reads it before the next second push.
     if pop then
       assert !queue[0].first_live & !queue[0].second_live
              "queue entry freed with a live descriptor";
       left := queue[0];
       undefine left.descriptor;
       undefine left.first_tag;
-      if !QUEUE_RUN then undefine left.second_tag; end;
+      if !KEEP_SECOND_TAG then undefine left.second_tag; end;
       for j: 0..QUEUE-2 do
         if j + 1 < QUEUE then queue[j] := queue[j + 1]; end;
       end;
