@@ -1938,8 +1938,9 @@ between the block and the texture unit (requests, credits, returns,
 completions), and another covers the issue, return and write-back pipeline
 cycle by cycle with the slot table, the tag ring, the descriptor queue and
 its bypass, and the clause counts. Both run at the smallest size at which
-requests collide, with ``make model``, and each counterexample becomes a
-directed case in one of the testbench runs.
+requests collide, with ``make model``, and the pipeline model also runs with
+three descriptor-queue entries and four tags in a smaller environment. Each
+counterexample becomes a directed case in one of the testbench runs.
 
 Status
 ------
@@ -2001,6 +2002,6 @@ becomes outstanding, which the interface leaves undefined. Coverage is 100% of
 lines and 99.1% of branches in A0, 98.8% in B0.
 
 The pipeline protocol model follows the shared queue entry at two entries and
-three tags. Its configuration at three entries and four tags does not finish
-within the model's time limit and is not run. What else stays open is listed
-in the release notes.
+three tags, and at three entries and four tags in a smaller environment
+(Protocol models, section Three entries and four tags). What else stays open
+is listed in the release notes.
