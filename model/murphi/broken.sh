@@ -21,21 +21,31 @@ for config in queue stale; do
     fi
 done
 
-variant() {
-    local name=$1 model=$2 expected=$3
-    shift 3
-    local copy=$out/$name.m log=$out/$name.log status=0 source=$here/$model.m
+# Builds the copy $out/NAME.m from MODEL with the sed edits given
+build_copy() {
+    local name=$1 model=$2
+    shift 2
+    local copy=$out/$name.m log=$out/$name.log source=$here/$model.m
 
     [ -f "$source" ] || source=$out/$model.m
     sed "$@" "$source" > "$copy"
     if cmp -s "$copy" "$source"; then
         echo "$name: FAILED, the edit did not apply"
-        failures=$((failures + 1))
-        return
+        return 1
     fi
     if ! $rumur --output "$out/$name.c" "$copy" > "$log" 2>&1 \
         || ! $cc -o "$out/$name.bin" "$out/$name.c" -lpthread >> "$log" 2>&1; then
         echo "$name: FAILED, the copy does not build (log $log)"
+        return 1
+    fi
+}
+
+variant() {
+    local name=$1 model=$2 expected=$3
+    shift 3
+    local log=$out/$name.log status=0
+
+    if ! build_copy "$name" "$model" "$@"; then
         failures=$((failures + 1))
         return
     fi
@@ -51,6 +61,28 @@ variant() {
     local steps
     steps=$(grep -c '^Rule .* fired\.$' "$log")
     echo "$name: $message, length $steps"
+}
+
+# A copy that must search every state without error and miss the cover
+uncovered() {
+    local name=$1 model=$2 cover=$3
+    shift 3
+    local log=$out/$name.log status=0
+
+    if ! build_copy "$name" "$model" "$@"; then
+        failures=$((failures + 1))
+        return
+    fi
+    timeout "$limit" "$out/$name.bin" > "$log" 2>&1 || status=$?
+    if [ "$status" -eq 0 ] || [ "$status" -eq 124 ] \
+       || grep -q 'error trace for the error\|liveness property .* violated' "$log" \
+       || ! grep -qF "cover \"$cover\" not hit" "$log" \
+       || [ "$(grep -c '" not hit' "$log")" -ne 1 ]; then
+        echo "$name: FAILED, expected only '$cover' not hit (exit $status, log $log)"
+        failures=$((failures + 1))
+        return
+    fi
+    echo "$name: cover \"$cover\" not hit"
 }
 
 # Messages between the block and the texture unit
@@ -180,6 +212,13 @@ variant pipeline-stale-match-waiting pipeline_stale 'data beat written as a comp
 variant pipeline-taken-second-kept pipeline_queue 'a sent descriptor is in exactly one place' \
     -e 's/^      if second_match\[i\] | (store & head_second & i = 0) then/      if store \& head_second \& i = 0 then/' \
     -e 's/^    second_left := queue\[0\].second_live & !second_match\[0\] & /    second_left := queue[0].second_live \& /'
+
+# The covers that need three entries, or stale second tags, are missed
+# without them
+uncovered pipeline-queue-two-entries pipeline_queue 'write-back takes one descriptor as the head writes the other' \
+    -e 's/^  QUEUE: 3;/  QUEUE: 2;/'
+uncovered pipeline-stale-tags-cleared pipeline_stale 'a stale second tag meets its tag again' \
+    -e 's/^  KEEP_SECOND_TAG: true;/  KEEP_SECOND_TAG: false;/'
 
 if [ "$failures" -ne 0 ]; then
     echo "$failures broken variants were not caught"
