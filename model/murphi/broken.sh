@@ -13,6 +13,15 @@ here=$(cd "$(dirname "$0")" && pwd)
 mkdir -p "$out"
 failures=0
 
+# config.sh must refuse a model in which one of its edits finds no line
+sed 's/^  TAGS: 3;/  TAGS: 5;/' "$here/pipeline.m" > "$out/config-check.m"
+if "$here/config.sh" queue "$out/config-check.m" > /dev/null 2> "$out/config-check.log"; then
+    echo "config-check: FAILED, config.sh took a model with five tags"
+    failures=$((failures + 1))
+else
+    echo "config-check: $(cat "$out/config-check.log")"
+fi
+
 # The runs at three queue entries and four tags
 for config in queue stale; do
     if ! "$here/config.sh" $config "$here/pipeline.m" > "$out/pipeline_$config.m"; then

@@ -16,9 +16,9 @@ edits=(-e 's/^  QUEUE_RUN: false;/  QUEUE_RUN: true;/'
        -e 's/^--queue //')
 expect=('^  QUEUE_RUN: true;' '^  TAGS: 4;' '^  QUEUE: 3;' '^cover "write-back takes one')
 
-# The stale run leaves out the liveness check, which needs a final pass over
-# every state on one thread and takes far longer than the search. The queue
-# run checks it on the same rules with the second tags cleared.
+# The stale run leaves out the liveness check, whose final pass over every
+# state runs on one thread and would take the run over the time limit. The
+# queue run checks it on the same rules with the second tags cleared.
 if [ "$config" = stale ]; then
     edits+=(-e 's/^  KEEP_SECOND_TAG: false;/  KEEP_SECOND_TAG: true;/'
             -e 's/^--stale //'

@@ -1,10 +1,10 @@
 -- Issue, return and write-back pipeline of tcs, one rule firing per sclk cycle
 
--- queue.sed turns this into the run at three queue entries and four tags,
--- with a smaller environment (QUEUE_RUN), and stale.sed then keeps the second
--- tags that freed entries hold in the flops. Lines that begin with --queue or
--- --stale are built only into those runs, since their covers cannot be hit
--- here.
+-- config.sh turns this into the run at three queue entries and four tags in
+-- a smaller environment (QUEUE_RUN), and into that run with the second tags
+-- of freed entries kept as the flops keep them (KEEP_SECOND_TAG). Lines that
+-- begin with --queue or --stale are built only into those runs, since their
+-- covers cannot be hit here.
 const
   QUEUE_RUN: false;
   KEEP_SECOND_TAG: false;
