@@ -52,6 +52,7 @@ place: $(FLOW)/2_4_pdn.odb
 include flow/place.mk
 include flow/route.mk
 include tests/throughput/throughput.mk
+include tests/formal/formal.mk
 include eco/eco.mk
 include tests/b0/b0.mk
 include tests/bench/f10.mk
