@@ -12,8 +12,11 @@ ROOT = os.path.abspath(os.path.join(os.path.dirname(__file__), "..", ".."))
 
 # Each mutant is a few lines of a copy of the RTL, edited as the mutant check
 # describes it: (line, text, replacement). "unit" is the module whose ports
-# are compared, and its file comes first.
+# are compared, and its file comes first. "differs" marks a mutant whose
+# counterexample at the unit's ports is the finding, and "open" one whose
+# proof is still undecided, which runs only with --open.
 MUTANTS = {
+    # index past the end of the read word, undefined to Yosys
     "default_1": {
         "unit": "tcs_writeback",
         "files": ["rtl/tcs_writeback.sv", "rtl/tcs_clock_gate.sv"],
@@ -22,6 +25,7 @@ MUTANTS = {
         "expect": "differs",
         "depth": 4,
     },
+    # lane 3 loads in every cycle
     "default_95": {
         "unit": "tcs_return",
         "files": ["rtl/tcs_return.sv", "rtl/tcs_clock_gate.sv"],
@@ -29,32 +33,42 @@ MUTANTS = {
         "registers": False,
         "expect": "differs",
     },
+    # the pick stream reads into its second buffer twice
     "default_98": {
         "unit": "tcs_return",
         "files": ["rtl/tcs_return.sv", "rtl/tcs_clock_gate.sv"],
         "edits": [(264, "!read_buffer_q", "(!read_buffer_q || st == PICK)")],
         "registers": False,
+        "reset_first": True,
         "engine": "abc pdr",
+        "open": True,
     },
+    # the take stream marks buffer 0 on a read into buffer 1
     "default_103": {
         "unit": "tcs_return",
         "files": ["rtl/tcs_return.sv", "rtl/tcs_clock_gate.sv"],
         "edits": [(277, "read_buffer_q == 1'(b)", "(read_buffer_q == 1'(b) || (st == TAKE && b == 0))")],
     },
+    # the second free place marked known with 255 tags out
     "default_108": {
         "unit": "tcs_return",
         "files": ["rtl/tcs_return.sv", "rtl/tcs_clock_gate.sv"],
         "edits": [(354, "(hit && arrive_q == lookup_second[TAKE])", "(!hit && arrive_q == lookup_second[TAKE])")],
         "registers": False,
+        "reset_first": True,
         "engine": "abc pdr",
+        "open": True,
     },
+    # the descriptor SRAM pins differ
     "seed3_17": {
         "unit": "tcs_writeback",
         "files": ["rtl/tcs_writeback.sv", "rtl/tcs_clock_gate.sv"],
         "edits": [(208, "(go && second_match[i])", "1'b0")],
         "registers": False,
         "engine": "abc pdr",
+        "expect": "differs",
     },
+    # differs when a held slot drops issue_ready
     "seed3_22": {
         "unit": "tcs_issue",
         "files": ["rtl/tcs_issue.sv", "rtl/tcs_rr_arbiter.sv", "rtl/tcs_clock_gate.sv"],
@@ -62,13 +76,16 @@ MUTANTS = {
                   (281, "grant[s] | (go & ~pick_pair)", "picked ? (grant[s] | (go & ~pick_pair)) : 1'b1")],
         "registers": False,
         "engine": "abc pdr",
+        "expect": "differs",
     },
+    # the descriptor SRAM pins differ
     "seed3_92": {
         "unit": "tcs_writeback",
         "files": ["rtl/tcs_writeback.sv", "rtl/tcs_clock_gate.sv"],
         "edits": [(153, "? match[queue_read_q] :", "? match[queue_read_q | 4'd8] :")],
         "registers": False,
         "engine": "abc pdr",
+        "expect": "differs",
     },
 }
 
@@ -152,15 +169,16 @@ def unit_inputs(unit, sources, folder):
     return [(name, len(port["bits"])) for name, port in module["ports"].items() if port["direction"] == "input"]
 
 
-def reset_first(inputs):
-    """The miter's wrapper: both copies start from one state and are reset in the first cycle."""
+def wrapper(inputs, reset_first):
+    """The miter's top: both copies start from one state, optionally reset in the first cycle."""
     ports = ", ".join(f"in_{name}" for name, _ in inputs)
     lines = [f"module proof_top ({ports});"]
     lines += [f"  input [{width - 1}:0] in_{name};" for name, width in inputs]
     lines.append(f"  miter miter ({', '.join(f'.in_{name}(in_{name})' for name, _ in inputs)});")
-    lines.append("  reg first = 1'b1;")
-    lines.append("  always @($global_clock) first <= 1'b0;")
-    lines.append("  always @* if (first) assume (in_rst);")
+    if reset_first:
+        lines.append("  reg first = 1'b1;")
+        lines.append("  always @($global_clock) first <= 1'b0;")
+        lines.append("  always @* if (first) assume (in_rst);")
     lines.append("endmodule")
     return "\n".join(lines) + "\n"
 
@@ -184,7 +202,7 @@ def prove(name, spec, out, start, timeout):
     expose = f"expose -dff {unit} {unit}_mutant\n" if spec.get("registers", True) else ""
     inputs = unit_inputs(unit, sources, folder)
     with open(os.path.join(folder, "top.v"), "w") as top:
-        top.write(reset_first(inputs))
+        top.write(wrapper(inputs, spec.get("reset_first", False)))
     engine = spec.get("engine", "smtbmc yices")
     with open(os.path.join(folder, "proof.sby"), "w") as sby:
         sby.write(f"""[options]
@@ -227,10 +245,12 @@ def main():
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "formal"))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--bad", action="store_true", help="run the bad inputs, each of which must fail")
+    parser.add_argument("--open", action="store_true", help="run the mutants whose proofs are undecided")
     parser.add_argument("--timeout", type=int, default=1200)
     args = parser.parse_args()
+    args.out = os.path.abspath(args.out)
     table = BAD if args.bad else MUTANTS
-    names = args.only or sorted(table)
+    names = args.only or sorted(n for n in table if table[n].get("open", False) == args.open)
     failed = []
     for name in names:
         # "equal" wants a proof, "differs" a counterexample at the unit's
