@@ -1993,12 +1993,18 @@ SS. Figures are in the release 1.2 sign-off record.
 placement.
 
 The mutant check passes at 27 of 30 over all modules and 16 of 20 in control
-logic in both revisions. Each remaining survivor either changes an order or a
-timing that the interface leaves free (the gather pick and the tag ring's read
-timing), or changes nothing that the simulator can see: an index out of range
-that Verilator wraps to the same word, a hold value used only when every slot
-is allowed, and the data written for a return sampled in the cycle its tag
-becomes outstanding, which the interface leaves undefined. Coverage is 100% of
+logic on its default draw, at 27 of 30 and 17 of 20 with ``--seed 3`` and at 30
+of 30 and 20 of 20 with ``--seed 5``. Survivor 103 of the default draw is
+proved equal to the RTL at the ports of ``tcs_return`` by k-induction (``make
+mutant_proofs``). Survivor 17 of seed 3 keeps a taken gradient descriptor live
+in its queue entry, as fault F10 of the shared queue entry does. Each other
+survivor either changes an order or a timing that the interface leaves free
+(the gather pick, the tag ring's read timing and the cycle in which an A0
+pair's first beat may leave), or changes nothing that the simulator can see:
+an index out of range that Verilator wraps to the same word, a hold value used
+only when every slot is allowed, a descriptor written to the SRAM once more,
+and the data written for a return sampled in the cycle its tag becomes
+outstanding, which the interface leaves undefined. Coverage is 100% of
 lines and 99.1% of branches in A0, 98.8% in B0.
 
 The pipeline protocol model follows the shared queue entry at two entries and

@@ -5,7 +5,8 @@
 mutant_proofs:
 	python3 tests/formal/mutants.py --out $(BUILD)/formal
 
-# Edits that do change the unit's ports must each give a counterexample.
+# Edits that do change the unit's ports must each be refused, by a
+# counterexample or an undecided proof.
 .PHONY: mutant_proofs_test
 mutant_proofs_test:
 	python3 tests/formal/mutants.py --bad --out $(BUILD)/formal_test

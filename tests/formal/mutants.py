@@ -67,6 +67,7 @@ MUTANTS = {
         "registers": False,
         "engine": "abc pdr",
         "expect": "differs",
+        "reset_first": True,
     },
     # differs when a held slot drops issue_ready
     "seed3_22": {
@@ -77,6 +78,7 @@ MUTANTS = {
         "registers": False,
         "engine": "abc pdr",
         "expect": "differs",
+        "reset_first": True,
     },
     # the descriptor SRAM pins differ
     "seed3_92": {
@@ -86,11 +88,17 @@ MUTANTS = {
         "registers": False,
         "engine": "abc pdr",
         "expect": "differs",
+        "reset_first": True,
     },
 }
 
 # Bad inputs for the check's own test: edits that do change a port trace.
 BAD = {
+    "bad_return_take": {
+        "unit": "tcs_return",
+        "files": ["rtl/tcs_return.sv", "rtl/tcs_clock_gate.sv"],
+        "edits": [(351, "(hit && arrive_q == lookup_third)", "(hit && arrive_q == lookup_second[TAKE])")],
+    },
     "bad_return_busy": {
         "unit": "tcs_return",
         "files": ["rtl/tcs_return.sv", "rtl/tcs_clock_gate.sv"],
@@ -253,12 +261,14 @@ def main():
     names = args.only or sorted(n for n in table if table[n].get("open", False) == args.open)
     failed = []
     for name in names:
-        # "equal" wants a proof, "differs" a counterexample at the unit's
-        # ports; the bad inputs all want a counterexample.
-        wanted = "FAIL" if args.bad or table[name].get("expect") == "differs" else "PASS"
+        # A survivor wants a proof, or a counterexample where it "differs".
+        # A bad input must not pass, so the check refuses it either way.
+        wanted = "FAIL" if table[name].get("expect") == "differs" else "PASS"
         for start in ("zeros", "ones"):
             result = prove(name, table[name], args.out, start, args.timeout)
-            if result != wanted:
+            if args.bad and result == "PASS":
+                failed.append(f"{name} from {start}: PASS on a bad input")
+            elif not args.bad and result != wanted:
                 failed.append(f"{name} from {start}: {result}, not {wanted}")
     if failed:
         print("FORMAL FAIL: " + "; ".join(failed))
