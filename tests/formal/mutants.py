@@ -80,6 +80,25 @@ MUTANTS = {
         "expect": "differs",
         "reset_first": True,
     },
+    # equal if a ready slot stays ready until its issue step, as the slot table keeps it
+    "seed3_22_held": {
+        "unit": "tcs_issue",
+        "files": ["rtl/tcs_issue.sv", "rtl/tcs_rr_arbiter.sv", "rtl/tcs_clock_gate.sv"],
+        "edits": [(280, "else if (picked)", "else if (picked || s == 27)"),
+                  (281, "grant[s] | (go & ~pick_pair)", "picked ? (grant[s] | (go & ~pick_pair)) : 1'b1")],
+        "registers": False,
+        "engine": "abc pdr",
+        "reset_first": True,
+        "observe": [("issue_grant", 32)],
+        "assume": ["reg [31:0] ready_before = 32'd0, step_before = 32'd0;",
+                   "reg reset_before = 1'b1;",
+                   "always @($global_clock) begin",
+                   "  ready_before <= in_issue_ready;",
+                   "  step_before <= gold_issue_grant & ~(in_slot_gradient & ~in_slot_second);",
+                   "  reset_before <= in_rst;",
+                   "end",
+                   "always @* if (!reset_before) assume ((ready_before & ~in_issue_ready & ~step_before) == 32'd0);"],
+    },
     # the descriptor SRAM pins differ
     "seed3_92": {
         "unit": "tcs_writeback",
@@ -177,12 +196,17 @@ def unit_inputs(unit, sources, folder):
     return [(name, len(port["bits"])) for name, port in module["ports"].items() if port["direction"] == "input"]
 
 
-def wrapper(inputs, reset_first):
-    """The miter's top: both copies start from one state, optionally reset in the first cycle."""
+def wrapper(inputs, reset_first, observed, assumptions):
+    """The miter's top: both copies start from one state, optionally reset in the first cycle.
+
+    An assumption on the unit's inputs may read the gold copy's outputs."""
     ports = ", ".join(f"in_{name}" for name, _ in inputs)
     lines = [f"module proof_top ({ports});"]
     lines += [f"  input [{width - 1}:0] in_{name};" for name, width in inputs]
-    lines.append(f"  miter miter ({', '.join(f'.in_{name}(in_{name})' for name, _ in inputs)});")
+    lines += [f"  wire [{width - 1}:0] gold_{name};" for name, width in observed]
+    connections = [f".in_{name}(in_{name})" for name, _ in inputs] + [f".gold_{name}(gold_{name})" for name, _ in observed]
+    lines.append(f"  miter miter ({', '.join(connections)});")
+    lines += [f"  {line}" for line in assumptions]
     if reset_first:
         lines.append("  reg first = 1'b1;")
         lines.append("  always @($global_clock) first <= 1'b0;")
@@ -209,8 +233,10 @@ def prove(name, spec, out, start, timeout):
     # exposes only the outputs.
     expose = f"expose -dff {unit} {unit}_mutant\n" if spec.get("registers", True) else ""
     inputs = unit_inputs(unit, sources, folder)
+    observed = spec.get("observe", [])
     with open(os.path.join(folder, "top.v"), "w") as top:
-        top.write(wrapper(inputs, spec.get("reset_first", False)))
+        top.write(wrapper(inputs, spec.get("reset_first", False), observed, spec.get("assume", [])))
+    outputs = " -make_outputs" if observed else ""
     engine = spec.get("engine", "smtbmc yices")
     with open(os.path.join(folder, "proof.sby"), "w") as sby:
         sby.write(f"""[options]
@@ -224,8 +250,9 @@ timeout {timeout}
 [script]
 read_slang --top {unit} --top {unit}_mutant {' '.join(os.path.basename(s) for s in sources)}
 proc
+memory
 opt_clean
-{expose}miter -equiv -flatten -make_assert {unit} {unit}_mutant miter
+{expose}miter -equiv -flatten -make_assert{outputs} {unit} {unit}_mutant miter
 read_verilog -formal top.v
 hierarchy -top proof_top
 proc
