@@ -89,6 +89,7 @@ MUTANTS = {
         "registers": False,
         "engine": "abc pdr",
         "reset_first": True,
+        "timeout": 2400,
         "observe": [("issue_grant", 32)],
         "assume": ["reg [31:0] ready_before = 32'd0, step_before = 32'd0;",
                    "reg reset_before = 1'b1;",
@@ -242,7 +243,7 @@ def prove(name, spec, out, start, timeout):
         sby.write(f"""[options]
 mode prove
 depth {spec.get('depth', 8)}
-timeout {timeout}
+timeout {spec.get('timeout', timeout)}
 
 [engines]
 {engine}
