@@ -11,8 +11,10 @@ main. No item so far changed the RTL.
 Item                                     Commits on main
 ======================================== ======================================
 F10 (review row R5-7)                    f341615, b2b72be, 2078e46, 39fa557
-mutant survivors                         filled in from its own record
-pipeline model, three entries, four tags filled in from its own record
+mutant survivors                         84a15e8, 1c364da, e8363d1, e446ae9,
+                                         29182dd, a947dfa
+pipeline model, three entries, four tags 313f758, 35c9a94, 51bc8b1, 15fe631,
+                                         5b9c349, c1e471b
 four-state check (SC-4)                  a5bdab1, 33c9e29, 107f261, 6ca307c,
                                          927c12c, 475ea64
 scan shift with delays (CK-9)            7b19d62, 9d7f7f3, 0919bca, 6dd934f,
@@ -21,11 +23,7 @@ shift power and IR drop (CK-10)          0d0d564, 88accf2, cc44874, 618cf10
 comments of the clock stage (R7-1)       41118fd
 ======================================== ======================================
 
-The shift power commits were measured on their branch as 1bf52f6, 88e40c8,
-e11381a and fe0b477, and the scan commits as fa39f74 to ba7708d. Both were
-rebased onto main with the same changes, except that the sign-off target's
-lists of tests were merged with the other items'.
-Main at 8124236 has not been run as a whole. The release run does that.
+Main has not been run as a whole. The release run does that.
 
 F10
 ---
@@ -115,12 +113,349 @@ Not run, and weaknesses:
 Mutant survivors
 ----------------
 
-This section is filled in from its own record.
+Release 1.2 answered its mutant survivors by reading the RTL, and survivor
+103 of the default draw (``tcs_return.sv`` line 277) rested on that reading
+alone. In this release each survivor was made again by hand in a copy of the
+RTL, and each one outside the gather unit was checked against the unchanged
+unit at the unit's ports. Survivor 103 is proved equal. Seed 3's survivor 17
+is caught by the pairs run's case ``completion_from_head``, the case of the
+F10 item, which is in the bench on main. Seed 3's survivor 22 is proved only
+under an assumption, so it is not counted as a pass. Default 98 and 108 are
+undecided. The rest stay listed, each with the rule of Interface of tcs that
+leaves its change free or the reason why no bench on the mutant check's
+simulator can see it. This item changed neither the RTL nor the testbench,
+and found no RTL fault.
+
+``tests/formal/mutants.py`` (``make mutant_proofs``) copies the unit's RTL
+twice under the build folder, plants the mutant by a line edit in one copy,
+and writes an sby job whose Yosys script builds a miter of the two copies
+(``miter -equiv``). Both copies read every input of the unit unconstrained,
+the ring macro's read data and ``scan_en`` included, and start from one
+common state, all zeros in one job and all ones in the other. Memories are
+mapped to flops, so that both copies start alike. Where a mutant should keep
+every register equal, each flop is also compared, which makes the claim
+inductive. Each clock gate becomes an enable on the flops it clocks, which
+keeps the proof on one clock: the gate's latch is open while ``clk`` is
+low, so the gated flop loads at exactly the edges at which ``enable |
+scan_en`` is high. A pass is sby's successful proof by k-induction (smtbmc
+with yices) or ABC's ``pdr``. A time-out or a failed induction step is
+reported as UNDECIDED and fails the target. Equal outputs of the unit in
+every cycle give the rest of ``tcs``, which is the same in both versions,
+equal inputs, so the top's ports carry equal traces.
+
+``make mutant_proofs`` runs the survivors whose answer is decided and fails
+unless each gives the result its table entry expects: a proof, or a
+counterexample at the unit's ports where the answer rests on an interface
+rule. ``make mutant_proofs_open`` runs default 98 and 108, and fails while
+they stay undecided. ``make mutant_proofs_test`` runs three edits that do
+change the ports of ``tcs_return`` and passes only if each is refused.
+
+Survivors and their answers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The default draw of today's RTL has the release 1.2 numbers. The seed 3 draw
+of today's RTL does not match the numbers of the mutant survivors record,
+which came from the release 1.1 RTL, so the table gives today's numbers and
+the old one where the same statement survives. Release 1.1's seed 3 survivor
+28 (``tcs_rr_arbiter.sv`` line 86) is not drawn at today's RTL, and that
+record does not say which bit it changed, so it was not made again.
+
+=============== ============================ ==================================================
+Survivor        Change                       Answer
+=============== ============================ ==================================================
+default 1       ``tcs_writeback.sv:334``,    Listed. The index lies past the end of the
+                bit 10 of the read index     1,024-bit word. sby (smtbmc, yices) at the ports of
+                inverted                     ``tcs_writeback`` gives a counterexample at step 1,
+                                             because Yosys reads the part select as undefined
+                                             bits. Verilator, the mutant check's simulator,
+                                             reads the in-range word, so no bench there can
+                                             catch it.
+default 23      ``tcs_gather.sv:203``, the   Listed, no formal result. With 32 slots two rows are
+                free-row count held at its   free whenever a slot asks, so only the cycle of a
+                reset value                  gather pick moves: Interface of tcs, section
+                                             Ordering and conflicts, gives bounds only.
+default 28      ``tcs_gather.sv:156``, the   Listed: gather order. Interface of tcs, section
+                gather hold always released  Ordering and conflicts: beats of different clauses
+                                             interleave in any order.
+default 95      ``tcs_return.sv:115``, lane  Listed. sby (smtbmc, yices) at the ports of
+                3's gate always open         ``tcs_return`` gives a counterexample at step 1 in
+                                             ``sram_write_data``. The data differs only for a
+                                             return sampled at the edge that makes its tag
+                                             outstanding while no other tag was out, which
+                                             Interface of tcs, section Return slots, leaves
+                                             undefined.
+default 98      ``tcs_return.sv:264``, the   Undecided, not a pass. ABC ``pdr`` on the outputs
+                pick stream reuses buffer 1  of ``tcs_return`` did not finish in 900 s nor in
+                                             2,400 s from zeros (the run from ones was stopped).
+                                             Bounded only: no output difference in 20 cycles
+                                             (BMC, depth 20), short of a wrapped tag ring. By
+                                             reading only the ring's read timing moves, and
+                                             Interface of tcs, section Wake, bounds the
+                                             write-back time only.
+default 103     ``tcs_return.sv:277``, the   Proved equal: sby, k-induction (smtbmc, yices),
+                take stream marks buffer 0   depth 8, every register and output of
+                on a read into buffer 1      ``tcs_return`` compared, PASS from zeros and from
+                                             ones, with ``rst`` free in every cycle.
+default 108     ``tcs_return.sv:354``, the   Undecided, not a pass. ABC ``pdr`` did not finish in
+                second free place marked     900 s nor in 2,400 s from zeros (from ones
+                known without an arrival     stopped); k-induction with every register compared
+                                             fails its step at depth 16. Bounded only: no output
+                                             difference in 20 cycles (BMC, depth 20). By
+                                             reading only the cycle of an A0 pair's first beat
+                                             moves, with 255 tags out (Interface of tcs, section
+                                             Texture request interface).
+seed 3 17       ``tcs_writeback.sv:208``, a  Killed by the pairs run's case
+(new)           taken second descriptor      ``completion_from_head``: the mutant's copy fails
+                stays live                   from both start states (``BENCH FAIL at sclk cycle
+                                             7186: write port idle with the return of tag 06
+                                             waiting``), and the bench passes on the RTL from
+                                             both. ABC ``pdr`` at the ports of
+                                             ``tcs_writeback`` gives a counterexample in the
+                                             descriptor SRAM's pins.
+seed 3 22       ``tcs_issue.sv:280-281``,    Proved only under an assumption, not counted as a
+(was 19)        slot 27's issue hold set     pass. With the rule that a ready slot stays ready
+                while nothing is picked      until its issue step assumed on the inputs of
+                                             ``tcs_issue`` after a first-cycle reset, ABC
+                                             ``pdr`` proves the outputs equal from zeros and from
+                                             ones (PASS, 1,050 s and 862 s). Without it ``pdr``
+                                             gives a counterexample in which a held slot's
+                                             ``issue_ready`` falls without an issue. That the
+                                             slot table keeps the rule is argued from the RTL.
+seed 3 28       ``tcs_gather.sv:128``, slot  Listed, no formal result: as default 23, only a
+(was 25)        28's pair judged by the      gather pick's cycle moves (Interface of tcs,
+                one-row fit                  section Ordering and conflicts).
+seed 3 92       ``tcs_writeback.sv:153``,    Listed. ABC ``pdr`` at the ports of
+(new)           the head-taken test reads    ``tcs_writeback`` gives a counterexample in the
+                entry ``queue_read_q | 8``   descriptor SRAM's pins only: the head entry may be
+                                             written once more in a pick's cycle, or miss one
+                                             store cycle. The pairs run with
+                                             ``completion_from_head`` passes on it from both
+                                             starts.
+seed 3 106      ``tcs_gather.sv:127``, slot  Listed: gather order (Interface of tcs, section
+                10 always a candidate        Ordering and conflicts).
+seed 3 107      ``tcs_gather.sv:154``, the   Listed: gather order. The hold never applies out of
+                hold's reset condition       reset (Interface of tcs, section Ordering and
+                inverted                     conflicts).
+=============== ============================ ==================================================
+
+The five gather survivors were made by hand too, but no formal result stands
+for them. A first run gave counterexamples at step 1 that came only from
+request stores kept as memories without a start value. With the memories
+mapped to flops the base case reached 6 cycles in 5 minutes without a
+difference, and the runs were stopped.
+
+Lines from the proofs and their test, from the mutant item's branch (the
+script on main is the same but for one time limit)::
+
+    default_103 from zeros: PASS (sby exit 0, smtbmc yices)
+    SBY [proof] summary: engine_0 (smtbmc yices) returned pass for basecase
+    SBY [proof] summary: engine_0 (smtbmc yices) returned pass for induction
+    SBY [proof] summary: successful proof by k-induction.
+    default_103 from ones: PASS (sby exit 0, smtbmc yices)
+    bad_return_buffer from zeros: FAIL (sby exit 2, smtbmc yices)
+    bad_return_buffer from ones: FAIL (sby exit 2, smtbmc yices)
+    bad_return_busy from zeros: FAIL (sby exit 2, smtbmc yices)
+    bad_return_busy from ones: FAIL (sby exit 2, smtbmc yices)
+    bad_return_take from zeros: UNDECIDED (sby exit 4, smtbmc yices)
+    bad_return_take from ones: FAIL (sby exit 2, smtbmc yices)
+    FORMAL PASS
+
+``make mutant_proofs`` gave ``FORMAL PASS`` in 5 min 3 s before the proof
+of seed 3's 22 under its rule was added; that proof took 1,050 s from zeros
+and 862 s from ones. 103 takes about 10 s from each start state.
+``make mutant_proofs_test`` took 33 s.
+
+Mutant runs
+~~~~~~~~~~~
+
+Each draw ran with ``signoff run signoff/tcs.toml --only mutants [--seed N]``,
+each in its own output folder. The sign-off command's own proof works on the
+whole block and stays undecided on 103, so it still counts 103 as a
+survivor, and the proof at the unit's ports does not change the figures. It
+proves one control mutant of the default draw (90) equivalent itself. The
+figures below are those of the mutant item's record. The runs of the three
+draws on main, and the release run's default draw, replace them:
+
+========== ================== ================== ===========================================
+Draw       All modules        Control logic      Run
+========== ================== ================== ===========================================
+default    27 of 30, 90%      16 of 20, 80%      mutant branch, before the F10 case was
+                                                 merged; the same at 39fa557 with the case
+seed 3     27 of 30, 90%      17 of 20, 85%      mutant branch, before the F10 case was
+                                                 merged (17 a survivor there)
+seed 5     30 of 30, 100%     20 of 20, 100%     mutant branch, before the F10 case was
+                                                 merged
+========== ================== ================== ===========================================
+
+The bars are 85% over all modules and 70% in control logic, and each draw
+passes them. Lines of the sign-off command::
+
+    PASS  mutants      2 of 2 items passed, 409 s
+            note: survivor 103 (control): rtl/tcs_return.sv:277: 'read_buffer_q == 1'(b)' stuck at 1, ...
+    PASS  mutants      2 of 2 items passed, 330 s          (--seed 3)
+    PASS  mutants      2 of 2 items passed, 154 s          (--seed 5)
+
+================================= ============================ ==================================
+Figure                            1.2 (49aaa40)                1.3
+================================= ============================ ==================================
+survivor 103                      argued by reading            proved equal, k-induction, depth 8,
+                                                               from zeros and ones
+seed 3 survivor 17                not drawn at 1.1's RTL       killed, ``completion_from_head``
+seed 3 survivor 22 (was 19)       argued by reading            proved under the slot table's rule
+                                                               (ABC ``pdr``), not a pass
+default 98 and 108                argued by reading            undecided; BMC depth 20 only
+other survivors                   argued by reading            made by hand; listed with their
+                                                               rule or reason
+default draw                      90%, 80%                     90%, 80%
+seed 3 draw                       not run at 1.2's RTL         90%, 85% (before the F10 case)
+seed 5 draw                       not run                      100%, 100% (before the F10 case)
+================================= ============================ ==================================
+
+What failed, was not run, and weaknesses:
+
+- ``make mutant_proofs_open`` fails: default 98 and 108 are undecided at the
+  ports of ``tcs_return``, and they stay listed. Their bounded checks reach
+  20 cycles, far short of the 256 arrivals that wrap the tag ring, where
+  both changes act, and the bounded runs were one-off, not a target.
+- Seed 3's 22 is proved only under the slot table's rule, which is argued
+  from the RTL, not proved. Default 23 and seed 3's 28 and 92 rest on
+  arguments about the neighbouring units. No proof over two units was made.
+- The gather survivors have no formal result. Their listing rests on the
+  gather order and timing rules alone.
+- Default 1 cannot be caught with the mutant check's simulator. Verilator
+  reads the in-range word, while Icarus and Yosys read undefined bits.
+- The proofs replace each clock gate by an enable of its flops. That step is
+  argued, not proved.
+- ``make mutant_proofs`` with the proof under the rule was not run whole.
+  Its parts took 5 min 3 s, 1,050 s and 862 s, and at the last code commit
+  only 103 and default 1 were run again. Neither it nor its test is part of
+  ``make signoff`` or CI.
+- One of the three bad inputs of ``make mutant_proofs_test`` is refused
+  only because it is undecided from zeros, so it is no witness that the
+  check finds every change.
+- The draw figures were not measured on main. The seed 3 and seed 5 figures
+  come from a bench without ``completion_from_head``.
 
 Pipeline model at three entries and four tags
 ---------------------------------------------
 
-This section is filled in from its own record.
+The pipeline model's configuration with three descriptor-queue entries and
+four tags had 913,804 states. Two threads search them in about 145 s, but
+rumur's final liveness pass runs on one thread and expands every state again.
+A one-off run on one thread found no error in 556 s, about 270 s of it in
+that pass, so the configuration could not finish within the five-minute
+limit, and the two covers that only it reaches had been taken out. Nearly all
+of its states came from one field, the second tag of a freed queue entry,
+which the model kept as the flops do.
+
+The rules read an entry's second tag only while its second live bit is set,
+and only the push that writes the tag sets that bit, so a freed entry's
+second tag is never read before it is written again. ``make model`` now runs
+the configuration twice. ``pipeline_queue`` clears that tag when the entry is
+freed and checks A0 and B0 with every check, liveness included.
+``pipeline_stale`` keeps the tag as in the flops and checks A0 with every
+check but liveness. Its liveness is the queue run's A0 half with that one
+value added, and the one-off run above confirms it. The covers "write-back
+takes one descriptor as the head writes the other" (both runs) and "a stale
+second tag meets its tag again" (stale run) are required covers again.
+``config.sh`` derives both runs from ``pipeline.m`` and fails if an edit does
+not apply. Tags and slots stay scalarsets under rumur's default symmetry
+reduction, whose reasons are in the protocol model notes, section Three
+entries and four tags.
+
+What the cuts leave out, from the same section of the notes:
+
+- clauses of one plain word (23% more states in the queue run);
+- CONTROL and CREDITS writes, so CONTROL.enable stays 1 and CREDITS 2;
+- a credit too many, for which the model changes nothing;
+- register-file answers, so a slot's rows are at hand once its previous
+  beat has left (2.35 times the queue run's states);
+- B0 in the stale run, which would double it.
+
+The model found no counterexample at this size on the correct rules, so no
+bench case follows from this item. A fresh clone at c1e471b ran ``make
+model`` in 5 min 53 s, builds included, each run under its five-minute
+limit::
+
+   link: 704806 states, 18 s
+   pipeline: 258949 states, 139 s
+   pipeline_queue: 44591 states, 22 s
+   pipeline_stale: 913804 states, 152 s
+
+The covers that only this size reaches, from the model item's branch::
+
+   pipeline_queue.log: cover "write-back takes one descriptor as the head writes the other" hit 45 times
+   pipeline_stale.log: cover "a stale second tag meets its tag again" hit 105831 times
+   pipeline_stale.log: cover "write-back takes one descriptor as the head writes the other" hit 225 times
+
+``make -C model/murphi broken`` builds 49 broken copies, each on one thread
+(12 min 28 s on the model item's branch, exit 0). 47 fail on their expected
+check and 2 miss their cover, as they must, which shows that each required
+cover of the three-entry runs needs its configuration. Three copies run at
+the new size, and one of them fails on "returned tag matches more than one
+queued descriptor", which no copy reached before. ``config.sh`` is also seen
+to refuse a model whose sizes it cannot set::
+
+   config-check: config.sh: queue edit for '^  TAGS: 4;' did not apply
+   pipeline-stale-match-in-use: returned tag matches more than one queued descriptor, length 12
+   pipeline-stale-match-waiting: data beat written as a completion, length 15
+   pipeline-taken-second-kept: a sent descriptor is in exactly one place, length 6
+   pipeline-queue-two-entries: cover "write-back takes one descriptor as the head writes the other" not hit
+   pipeline-stale-tags-cleared: cover "a stale second tag meets its tag again" not hit
+
+======================================== ============================== ==========================================
+Figure                                   1.2 (da55d39)                  1.3 (fresh clone at c1e471b)
+======================================== ============================== ==========================================
+three entries, four tags in make model   not run (over 300 s)           two runs: 44,591 states in 22 s, and
+                                                                        913,804 states in 152 s
+the two covers of that size              taken out of the model         required, and hit
+liveness at that size                    not checked                    queue run (A0, B0); stale run by the
+                                                                        argument and a one-off run
+make model, whole                        link and pipeline              5 min 53 s, builds included
+broken copies                            44, all fail as expected       49: 47 fail on their check, 2 miss their
+                                                                        cover
+checks seen to fail                      41 of 53                       42 of 53
+======================================== ============================== ==========================================
+
+The eleven checks that no broken copy reaches are listed in the protocol
+model notes with their reasons. Four are implied by a check that fires
+first ("a tag is held by at most one request" in both models, "credits never
+exceed CREDITS", "beat sent before its rows were written"), three belong to
+the link model, which is unchanged, two need a beat sent while an answer
+write is forced, which two slots never give, and "descriptor queue
+overfilled" and "live queue entry overwritten" need a full queue or a push
+onto a live entry, which the queue never gives at four tags or an earlier
+check catches.
+
+One-off runs, not in ``make model``:
+
+- the configuration with stale tags and liveness on one thread (no error,
+  556 s);
+- three entries and four tags with the main run's whole environment, without
+  liveness (no error, 503,008 states, 183 s on two threads, the queue never
+  full);
+- F10 in the queue run with the checks on live places removed (passes,
+  61,724 states, liveness included) and in the whole environment (passes,
+  928,449 states), so at this size F10's stale live bit changes no write;
+- the exhaustive symmetry reduction (about three times slower per state).
+
+What was not run, and weaknesses:
+
+- The stale run has no liveness check in ``make model``. It rests on the
+  argument above and the one-off 556 s run.
+- No part of the new runs has CREDITS of 3, CONTROL writes, register-file
+  answers or one-word clauses with liveness. The whole-environment run at
+  this size was one-off and safety only.
+- The queue never fills at four tags, so "descriptor queue overfilled" and
+  "live queue entry overwritten" stay unshown, and testbench case 3 stays
+  the check of a full queue.
+- The model's reset leaves second tags undefined where the flops hold a real
+  tag, so a stale match on a never-written second tag (F1) fails the model
+  only as a read of an undefined value, not on a named check.
+- pipeline and pipeline_stale take 139 s and 152 s of their 300 s limit on
+  two threads, so a much slower or busier machine could time them out.
+- The model runs at most three entries and four tags, not 16 entries and
+  256 tags. ``make model`` is outside CI and the sign-off command.
 
 Four-state check
 ----------------
