@@ -20,6 +20,9 @@ plan alone, which gave rows CK-1 to CK-12. Release 1.2 gates the SRAM
 clocks, so its changed clock and SRAM plan went through a review of its own,
 again from the specification and that plan alone, which gave rows SC-1 to
 SC-11. Row R7-1 comes from the review of release 1.2, which read its files.
+Rows R7-2 and R7-3 record two verification items that release 1.2 left
+open, the mutant survivors and the pipeline model at three entries and four
+tags.
 Plan of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
@@ -395,8 +398,9 @@ netlists of A0 and B0 (release sign-off record).
      - A0 rebuilt and signed off again; ``make model``
      - A0 signed off from a clean checkout (SIGNOFF PASS, commit 470d902,
        release sign-off record); the pipeline model follows the shared entry
-       at two entries and three tags (commit dbc18ac), and the three-entry
-       configuration is not run because it exceeds the model's time limit
+       at two entries and three tags (commit dbc18ac), and at three entries
+       and four tags in a smaller environment within the model's time limit
+       (R7-3, fresh clone at c1e471b)
    * - R3-3
      - The reference model took a beat of kind 01 outside a clause as a
        configuration read while the RTL ignored it, and no run sent one.
@@ -901,6 +905,50 @@ netlists of A0 and B0 (release sign-off record).
      - reading of the two files at commit 41118fd
      - closed. The lines that are not comments are unchanged (commit
        41118fd)
+   * - R7-2
+     - Mutant survivors of the default draw were argued by reading, and
+       survivor 103 (``tcs_return.sv`` line 277) had no proof.
+     - minor
+     - Each survivor of the default and seed 3 draws was made by hand in a
+       copy of its unit, and those outside the gather unit were checked at
+       the unit's ports by a generated miter. 103 is proved equal; seed 3's
+       17 is killed by the pairs run's case ``completion_from_head``; seed
+       3's 22 is proved only under the slot table's rule that a ready slot
+       stays ready until its issue step; the rest are listed with the rule
+       of Interface of tcs that leaves their change free (sections Ordering
+       and conflicts, Return slots, Wake, Texture request interface) or the
+       reason no bench on the mutant check's simulator can see them
+     - ``make mutant_proofs``, ``make mutant_proofs_test``, ``make
+       mutant_proofs_open``; the mutant check on the default draw,
+       ``--seed 3`` and ``--seed 5``
+     - partly open. 103 proved by k-induction at depth 8 at the ports of
+       ``tcs_return`` from both start states (sby, smtbmc with yices); 22
+       proved under its assumption only (ABC ``pdr``), not a pass; default
+       98 and 108 undecided (``pdr`` did not finish, BMC to depth 20 only),
+       so ``make mutant_proofs_open`` fails. Draws before the F10 case was
+       merged: 90% and 80%, 90% and 85%, 100% and 100%, against 85% and 70%;
+       the sign-off command still counts 103 as a survivor (verification
+       closure record of release 1.3, section Mutant survivors)
+   * - R7-3
+     - The pipeline model's configuration with three queue entries and four
+       tags had never finished, so the two covers that only it reaches were
+       taken out and a stale second-tag match was checked by no model run
+       (R3-2d).
+     - minor
+     - The second tag of a freed entry, which no rule reads before the next
+       second push, is cleared in one run (A0 and B0, every check, liveness
+       included) and kept in another (A0, no liveness); both covers are
+       required again; the environment leaves out one-word clauses,
+       CONTROL and CREDITS writes and register-file answers (protocol model
+       notes, section Three entries and four tags). Broken copies at the new
+       size fail
+     - ``make model`` (``pipeline_queue``, ``pipeline_stale``) and
+       ``make -C model/murphi broken``
+     - passes in a fresh clone at c1e471b: 44,591 states in 22 s and
+       913,804 in 152 s on two threads, ``make model`` 5 min 53 s in all,
+       both covers hit; of 49 broken copies 47 fail on their check and 2
+       miss their cover; 42 of the 53 checks are seen to fail. The stale
+       run's liveness rests on an argument and a one-off run
 
 Runs
 ----
@@ -1005,9 +1053,30 @@ Runs
    * - protocol models after the shared queue entry
      - dbc18ac
      - pipeline model passes at two entries and three tags (258,949
-       states); three entries and four tags not run (over the time limit)
+       states); three entries and four tags not run there (over the time
+       limit; run since, row below)
    * - broken copies of the protocol models after the shared queue entry
      - 4d0727a
      - each of 44 broken copies fails on its expected property, and 12 of the
        models' 53 checks are not shown to fail, with reasons (protocol model
        notes)
+   * - protocol models at three queue entries and four tags, ``make
+       model`` in a fresh clone
+     - c1e471b
+     - passes in 5 min 53 s (link 704,806 states, 18 s; pipeline 258,949,
+       139 s; queue run 44,591, 22 s; stale run 913,804, 152 s); both covers
+       of that size hit
+   * - broken copies of the protocol models at three entries and four tags
+     - model item's branch, landed as 313f758 to c1e471b
+     - 47 of 49 copies fail on their expected property and 2 miss their
+       cover, as they must; 42 of the 53 checks are seen to fail
+   * - mutant survivors at their unit's ports (``make mutant_proofs``,
+       ``mutant_proofs_test``, ``mutant_proofs_open``)
+     - mutant item's branch, landed as 84a15e8 to a947dfa
+     - 103 proved from both start states; seed 3's 22 proved under the slot
+       table's rule only; the bad inputs refused; ``mutant_proofs_open``
+       fails with default 98 and 108 undecided
+   * - mutant check, default draw, ``--seed 3`` and ``--seed 5``
+     - mutant item's branch, before the F10 case was merged
+     - pass, 27 of 30 and 16 of 20, 27 of 30 and 17 of 20, 30 of 30 and 20
+       of 20 (bars 85% and 70%); the runs on main replace these figures
