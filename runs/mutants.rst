@@ -75,3 +75,10 @@ seed 3     27 of 30 (was 25)  18 of 20 (was 17)
 The seed 3 figures come from the same partial run on the branch that held
 these cases before they were applied to main, with identical testbench
 files.
+
+Release 1.3 made each survivor of the default and seed 3 draws again by hand
+and checked those outside the gather unit at their unit's ports. Survivor 103
+is proved equal there, seed 3's survivor 17 of today's RTL is caught by the
+pairs run's case ``completion_from_head``, and default 98 and 108 stay
+undecided. The proofs, their methods and the draws of release 1.3 are in the
+verification closure record of release 1.3, section Mutant survivors.
