@@ -1994,20 +1994,32 @@ placement.
 
 The mutant check passes at 27 of 30 over all modules and 16 of 20 in control
 logic on its default draw, at 27 of 30 and 17 of 20 with ``--seed 3`` and at 30
-of 30 and 20 of 20 with ``--seed 5``. Survivor 103 of the default draw is
-proved equal to the RTL at the ports of ``tcs_return`` by k-induction (``make
-mutant_proofs``). Survivor 17 of seed 3 keeps a taken gradient descriptor live
-in its queue entry, as fault F10 of the shared queue entry does. Each other
-survivor either changes an order or a timing that the interface leaves free
-(the gather pick, the tag ring's read timing and the cycle in which an A0
-pair's first beat may leave), or changes nothing that the simulator can see:
-an index out of range that Verilator wraps to the same word, a hold value used
-only when every slot is allowed, a descriptor written to the SRAM once more,
-and the data written for a return sampled in the cycle its tag becomes
-outstanding, which the interface leaves undefined. Coverage is 100% of
+of 30 and 20 of 20 with ``--seed 5``, against bars of 85% and 70%. These are
+runs made before the pairs run's case ``completion_from_head`` was in the
+bench, and the runs of release 1.3 on main replace them. The sign-off
+command's own proof over the whole block stays undecided on survivor 103 of
+the default draw and still counts it. Survivor 103 is proved equal to the RTL
+at the ports of ``tcs_return`` by k-induction at depth 8 from both start
+states (``make mutant_proofs``). Survivor 17 of seed 3 keeps a taken gradient
+descriptor live in its queue entry, as fault F10 of the shared queue entry
+does, and ``completion_from_head`` catches it. Survivor 22 of seed 3, a hold
+value used only when every slot is allowed, is proved equal only under the
+slot table's rule that a ready slot stays ready until its issue step, which is
+argued, not proved. Survivors 98 and 108 of the default draw, which by
+reading move only the tag ring's read timing and the cycle in which an A0 pair's first beat may
+leave, are undecided (``make mutant_proofs_open`` fails). Each other survivor
+changes a gather order or timing that the interface leaves free, or changes
+nothing that the simulator can see: an index out of range that Verilator reads
+as the in-range word, a descriptor written to the SRAM once more, and the data
+written for a return sampled in the cycle its tag becomes outstanding, which
+the interface leaves undefined (verification closure record of release 1.3,
+section Mutant survivors). Coverage is 100% of
 lines and 99.1% of branches in A0, 98.8% in B0.
 
 The pipeline protocol model follows the shared queue entry at two entries and
-three tags, and at three entries and four tags in a smaller environment
-(Protocol models, section Three entries and four tags). What else stays open
-is listed in the release notes.
+three tags, and at three entries and four tags in a smaller environment, once
+with a freed entry's second tag cleared (every check, liveness included) and
+once with it kept as in the flops (A0, no liveness). Each run keeps within
+the five-minute limit of ``make model``, and the two covers that only that
+size reaches are hit (protocol model notes, section Three entries and four
+tags). What else stays open is listed in the release notes.
