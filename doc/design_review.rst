@@ -28,9 +28,9 @@ Plan of tcs describes the block with these changes in.
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
 named as the sign-off command reports them. The Result column gives what has
 been run, with the commit of the run.
-Every testbench run named below passes again in the release run at commit
-470d902, on the RTL of both revisions and, in gate simulation, on the final
-netlists of A0 and B0 (release sign-off record).
+Every testbench run named below passes again in the release run of release
+1.3 at commit c1e471b, on the RTL of both revisions and, in gate simulation,
+on the final netlists of A0 and B0 (verification record of release 1.3).
 
 .. list-table::
    :header-rows: 1
@@ -715,8 +715,8 @@ netlists of A0 and B0 (release sign-off record).
        ``scan_toggle_test`` and ``scan_timed_test`` (slow wire, setup, hold
        at SS and FF, late output)
      - shift setup +5.34 ns at SS and hold +7.5 ps at FF (sign-off,
-       49aaa40). Timed shift at commit ba7708d, landed as 8124236, on the
-       layouts of 49aaa40:
+       49aaa40). Timed shift in release run 1.3 (commit c1e471b), whose
+       layouts equal those of 49aaa40:
        64 chains, 22,661 bits compared, 13,823 of 13,823 flops rose and
        fell, 0 failed timing checks, at SS and FF on A0 and B0. Each of the
        seven bad-input runs fails
@@ -735,7 +735,7 @@ netlists of A0 and B0 (release sign-off record).
      - clock network 4.74 mW at TT (release run 1.1), 5.20 mW with the
        register gates sized up (release run 1.2); in shift 36.51 mW at TT
        over 10.23 us, 27.05 mW of it the SRAMs, with an IR drop of 0.48% on
-       VDD and 0.54% on VSS against 2% (commit fe0b477, landed as 618cf10).
+       VDD and 0.54% on VSS against 2% (release run 1.3, commit c1e471b).
        B0 is not run in shift
    * - CK-11
      - B0 readiness, the spares' place in the tree and a trial ECO were not

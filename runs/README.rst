@@ -69,6 +69,15 @@ DRC, four more draws, A0  49aaa40  sign-off     --         --         --        
 DRC, four more draws, B0  49aaa40  sign-off     --         --         --           --         0     --            `signoff_1_2.rst`_
 release run 1.2, A0       49aaa40  sign-off     +125.2     0          +7.5         0          0     28,705        `signoff_1_2.rst`_
 release run 1.2, B0       49aaa40  sign-off     +53.9      0          +7.5         0          0     28,705        `signoff_1_2.rst`_
+F10 case, pairs run       39fa557  simulation   --         --         --           --         --    --            `verification_1_3.rst`_
+four-state reach          475ea64  simulation   --         --         --           --         --    --            `verification_1_3.rst`_
+shift power and IR, A0    c1e471b  sign-off     --         --         --           --         --    --            `verification_1_3.rst`_
+timed scan shift          c1e471b  simulation   --         --         --           --         --    --            `verification_1_3.rst`_
+pipeline model 3x4        c1e471b  model        --         --         --           --         --    --            `verification_1_3.rst`_
+mutant draws 3 and 5      a947dfa  simulation   --         --         --           --         --    --            `verification_1_3.rst`_
+mutant proofs             a947dfa  formal       --         --         --           --         --    --            `verification_1_3.rst`_
+release run 1.3, A0       c1e471b  sign-off     +125.2     0          +7.5         0          0     28,705        `verification_1_3.rst`_
+release run 1.3, B0       c1e471b  sign-off     +53.9      0          +7.5         0          0     28,705        `verification_1_3.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -101,6 +110,7 @@ cell area and the macros.
 .. _release_1_1_closure.rst: release_1_1_closure.rst
 .. _signoff_1_1.rst: signoff_1_1.rst
 .. _signoff_1_2.rst: signoff_1_2.rst
+.. _verification_1_3.rst: verification_1_3.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
@@ -130,3 +140,9 @@ candidate sign-off rows are whole ``signoff run`` passes without the record
 option: every check passed but the record (power and setup far better than
 1.1's recorded figures) and, on A0, a power-goal pending row that was
 removed while the run was going; B0 stayed open on its frozen M1 tool row.
+
+The release 1.3 rows come from the verification record of that release.
+The release run's layouts are those of release 1.2: both GDS files are
+byte for byte the same as the 1.2 release run's, so the layout figures
+repeat. The shift power row is ``--only power,ir`` on the shift
+configuration, run by ``make signoff`` after both revisions.

@@ -23,7 +23,8 @@ shift power and IR drop (CK-10)          0d0d564, 88accf2, cc44874, 618cf10
 comments of the clock stage (R7-1)       41118fd
 ======================================== ======================================
 
-Main has not been run as a whole. The release run does that.
+The release run at commit c1e471b ran all of it but the mutant proofs, the
+model and the extra mutant draws, which ran beside it (section Release run).
 
 F10
 ---
@@ -262,8 +263,18 @@ script on main is the same but for one time limit)::
 
 ``make mutant_proofs`` gave ``FORMAL PASS`` in 5 min 3 s before the proof
 of seed 3's 22 under its rule was added; that proof took 1,050 s from zeros
-and 862 s from ones. 103 takes about 10 s from each start state.
-``make mutant_proofs_test`` took 33 s.
+and 862 s from ones on the branch. 103 takes about 10 s from each start
+state. At a947dfa on main, with the release run sharing the machine, the
+target fails (59 min 33 s): every other job gave its expected verdict, 103
+passed from both start states, and the conditional proof of 22 passed from
+zeros but was undecided at its 40-minute limit from ones::
+
+    seed3_22_held from ones: UNDECIDED (sby exit 8, abc pdr)
+    FORMAL FAIL: seed3_22_held from ones: UNDECIDED, not PASS
+
+``make mutant_proofs_test`` passed there in 35 s. ``make
+mutant_proofs_open`` stopped on a full disk after 16 minutes and was not run
+again; its verdict is the branch's (98 and 108 undecided).
 
 Mutant runs
 ~~~~~~~~~~~
@@ -273,27 +284,24 @@ each in its own output folder. The sign-off command's own proof works on the
 whole block and stays undecided on 103, so it still counts 103 as a
 survivor, and the proof at the unit's ports does not change the figures. It
 proves one control mutant of the default draw (90) equivalent itself. The
-figures below are those of the mutant item's record. The runs of the three
-draws on main, and the release run's default draw, replace them:
+default draw is the release run's (commit c1e471b); seeds 3 and 5 ran on
+main at a947dfa, whose testbench and RTL are those of c1e471b:
 
 ========== ================== ================== ===========================================
 Draw       All modules        Control logic      Run
 ========== ================== ================== ===========================================
-default    27 of 30, 90%      16 of 20, 80%      mutant branch, before the F10 case was
-                                                 merged; the same at 39fa557 with the case
-seed 3     27 of 30, 90%      17 of 20, 85%      mutant branch, before the F10 case was
-                                                 merged (17 a survivor there)
-seed 5     30 of 30, 100%     20 of 20, 100%     mutant branch, before the F10 case was
-                                                 merged
+default    27 of 30, 90%      16 of 20, 80%      release run 1.3 (survivors 1, 23, 28, 95,
+                                                 98, 103, 108)
+seed 3     28 of 30, 93.3%    17 of 20, 85%      main at a947dfa (survivors 22, 28, 92,
+                                                 106, 107; 17 caught)
+seed 5     30 of 30, 100%     20 of 20, 100%     main at a947dfa
 ========== ================== ================== ===========================================
 
 The bars are 85% over all modules and 70% in control logic, and each draw
 passes them. Lines of the sign-off command::
 
-    PASS  mutants      2 of 2 items passed, 409 s
-            note: survivor 103 (control): rtl/tcs_return.sv:277: 'read_buffer_q == 1'(b)' stuck at 1, ...
-    PASS  mutants      2 of 2 items passed, 330 s          (--seed 3)
-    PASS  mutants      2 of 2 items passed, 154 s          (--seed 5)
+    PASS  mutants      2 of 2 items passed, 277 s          (--seed 3, main)
+    PASS  mutants      2 of 2 items passed, 154 s          (--seed 5, main)
 
 ================================= ============================ ==================================
 Figure                            1.2 (49aaa40)                1.3
@@ -307,8 +315,8 @@ default 98 and 108                argued by reading            undecided; BMC de
 other survivors                   argued by reading            made by hand; listed with their
                                                                rule or reason
 default draw                      90%, 80%                     90%, 80%
-seed 3 draw                       not run at 1.2's RTL         90%, 85% (before the F10 case)
-seed 5 draw                       not run                      100%, 100% (before the F10 case)
+seed 3 draw                       not run at 1.2's RTL         93.3%, 85%
+seed 5 draw                       not run                      100%, 100%
 ================================= ============================ ==================================
 
 What failed, was not run, and weaknesses:
@@ -588,8 +596,8 @@ drops a wire that ends on a top port unless told to apply those, it exits 0
 on failed timing checks, and it stops silently on a negative delay.
 
 ================================ ===================== ==========================
-Figure                           49aaa40               ba7708d (on 49aaa40's
-                                                       layouts)
+Figure                           49aaa40               release run 1.3
+                                                       (c1e471b)
 ================================ ===================== ==========================
 delays                           none, checks off      SDF at SS and FF, checks on
 port timing in the bench         5 ns before and after the 40% budget from
@@ -662,7 +670,7 @@ tied low. The power run's bench log and report, then the test with
    the shift test fails with scan_en tied low, as it must
 
 ============================ ================== ==================
-Figure                       workload, 49aaa40  shift, fe0b477
+Figure                       workload, 49aaa40  shift, c1e471b   
 ============================ ================== ==================
 clocks                       1.25 ns, 1.0 ns    10 ns, 10 ns
 window                       31,247.5 ns        10,230 ns
@@ -731,4 +739,53 @@ changed. The check is a reading of the two files, and nothing was run.
 Release run
 -----------
 
-This section is filled in from its own record.
+The release run was one ``make signoff SIGNOFF_FLAGS=--record`` from a clean
+clone of commit c1e471b, at 8 threads, in 113 min 43 s. It built both
+revisions and ran the project's checks and their bad inputs, the sign-off
+command on A0 and B0, the shift power run and the timed scan shift. The
+final GDS of A0 and of B0 are byte for byte those of the 1.2 release run, so
+every layout figure repeats. The verdicts::
+
+   SIGNOFF PASS tcs: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF OPEN tcs_b0 (not signed off): 28 passed; open: frozen; not applicable: antenna, rebuilt, levels, faults, record
+   SIGNOFF PARTIAL tcs_shift (not signed off): 2 passed; not run: lock, design, ...
+
+B0 is open on its frozen ``layer/M1`` tool row alone, with the same 54 nets,
+all for V1 vias, and the XOR of B0's GDS against A0's through M1 is empty
+(``XOR PASS``). The tool row was tried again in this run with the same
+command version (1.6d) and is unchanged.
+
+The make stopped at its last step. The fifth bad SDF of
+``scan_timed_test`` (the late output) could not be written because the
+machine's disk was full (``OSError: [Errno 28] No space left on device`` in
+``tests/scan/bad_sdf.py``), so ``make signoff`` exited 1 after both
+sign-off runs, the shift power run, the four timed shifts and four of the
+five bad SDFs had passed. Space was freed and ``make scan_timed_test`` was
+run again in the same build: all five faults fail as they must (65 s). Both
+sign-off verdicts come before that step and are not touched by it.
+
+=============================== ================== ==================
+Figure                          1.2 (49aaa40)      1.3 (c1e471b)
+=============================== ================== ==================
+A0 verdict                      SIGNOFF PASS       SIGNOFF PASS
+B0 verdict                      OPEN, M1 tool row  OPEN, M1 tool row
+setup at SS, A0 / B0            +125.2 / +53.9 ps  +125.2 / +53.9 ps
+hold at FF                      +7.5 ps            +7.5 ps
+power at TT, workload           89.03 mW           89.03 mW
+IR drop, VDD / VSS              1.70%, 1.76%       1.70%, 1.76%
+power and IR drop in shift      not run            36.51 mW; 0.48%, 0.54%
+coverage, lines / branches      100%, 99.1%        100%, 99.1%
+mutants, default draw           90%, 80%           90%, 80%
+twelve runs, simulation         8.4 s              7.7 s
+timed scan shift, A0 and B0     not run            SS and FF pass
+F10                             no run fails       pairs run fails
+=============================== ================== ==================
+
+B0's branch coverage is 98.8% in both releases, since its bench patch runs
+the B0 RTL. The protocol models ran in a second clean clone of c1e471b
+beside the release run (``make model``, 5 min 53 s, each run under its
+five-minute limit).
+
+Not run: ``make -C model/murphi broken`` at c1e471b (its figures are from
+commit 5b9c349), the DRC deck on further draws of windows (the GDS are those
+of 1.2, whose four extra draws gave no judged marker), and B0 in shift.
