@@ -1,6 +1,69 @@
 Release notes
 =============
 
+Release 1.3
+-----------
+
+Release 1.3 of tcs is built from commit c1e471b. It changes no RTL,
+constraint, flow setting or layout of release 1.2: the release run, one
+``make signoff`` from a clean checkout of commit c1e471b, rebuilt A0 and B0
+to GDS files byte for byte equal to release 1.2's and gave ``SIGNOFF PASS``
+on ``tcs`` and ``SIGNOFF OPEN`` on ``tcs_b0``, open only on its frozen M1
+tool row with the XOR through M1 empty (release 1.3 verification record, in
+the runs folder). The make stopped at its last step, a bad SDF of the timed
+scan test, on a full disk; that step was run again in the same build and
+passed. Commits after c1e471b add the mutant proofs (a947dfa) and change
+documents and run records only. Releases 1.0 (commit 470d902), 1.1 (commit
+bf97a2e) and 1.2 (commit 49aaa40) stay buildable.
+
+What changed
+~~~~~~~~~~~~
+
+- Bad input F10 (a completion taken from the queue keeps its live bit) is
+  caught by the pairs run's case ``completion_from_head``, in which the
+  completion leaves the head entry and its tag is reissued twelve entries
+  later (``make f10_test``, review row R5-7 closed).
+- Mutant survivors: 103 is proved equal at the ports of the return unit by
+  k-induction (depth 8, from both start states); seed 3's 17 is caught by
+  the F10 case. The draws give 90% and 80% (default), 93.3% and 85%
+  (seed 3) and 100% and 100% (seed 5), against 85% and 70%.
+- The pipeline model runs at three queue entries and four tags in ``make
+  model`` (22 s with freed entries' second tags cleared, 152 s with them
+  kept), with its two covers back as required covers and three more broken
+  copies.
+- The four-state check's longer traffic fails the descriptor-queue and
+  write-back waiting-beat bad inputs, and a ring-row bad input; a run of the
+  return unit alone shows the ring lookup without its valid is never reached.
+- Every chain of A0 and B0 shifts at 100 MHz with delays from the routed
+  design at SS and FF and the cells' timing checks on (``make scan_timed``),
+  with five delay faults that must fail.
+- Power and IR drop in shift from the sign-off command on A0: 36.51 mW at TT,
+  0.48% on VDD and 0.54% on VSS (``make shift_power``).
+- Comments of the clock stage and the SRAM activity script give the action
+  and its reason, and the history stays in the run records (row R7-1).
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- B0's frozen item ``layer/M1`` stays a tool row (54 nets, all V1 vias),
+  tried again with the command at 1.6d.
+- The four-state check passes RTL whose ring lookup ignores its valid,
+  because no traffic reaches that path; this is shown by simulation, not
+  proved (review row SC-4, partly open).
+- Mutant survivors 98 and 108 are undecided at the unit's ports (bounded to
+  20 cycles only), seed 3's 22 is proved only under the slot table's rule
+  that a ready slot stays ready until it issues, and ``make mutant_proofs``
+  failed at a947dfa because that conditional proof was undecided from the
+  all-ones start at its 40-minute limit. The other survivors are listed with
+  the interface rule that leaves their change free, or, for default 1, the
+  simulator's reading of an index past the word.
+- B0 is not run in shift. The IR drop in shift is static, so the peak
+  current at a shift edge is not analysed.
+- Everything else listed open for release 1.2 and not named above stays
+  open: no memory test path, the input-port hold cells, the issue-loop
+  margin, the ``sclk`` skew at SS, the spare flops' reach after B0, DRC not
+  on every window, and figures resting on the SRAMs' typical-only views.
+
 Release 1.2
 -----------
 
