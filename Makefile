@@ -60,6 +60,20 @@ include flow/views.mk
 include flow/eco.mk
 include tests/scan/scan.mk
 
+# Speed grades
+# The design description of the 900 MHz grade is design.json with sclk at that
+# grade's period, taken from the constraints' speed-grade table; B0's comes
+# from the design description of its sources alike.
+$(BUILD)/design_900.json: design.json $(call sums,constraints/tcs.sdc scripts/grade_design.py)
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py $< 900 $@
+
+$(BUILD)/b0/src/design_900.json: $(BUILD)/b0/sources.done $(call sums,constraints/tcs.sdc scripts/grade_design.py)
+	python3 scripts/grade_design.py $(BUILD)/b0/src/design.json 900 $@
+
+.PHONY: grades
+grades: $(BUILD)/design_900.json $(BUILD)/b0/src/design_900.json
+
 # Protocol models, outside CI
 .PHONY: model
 model:

@@ -1,111 +1,30 @@
-# Sign-off of tcs, B0: A0's routed layout with the metal changes of the respin
+# Sign-off of tcs, B0 at the 800 MHz grade: A0's routed layout with the metal changes of the respin
 
-include = "signoff/tcs.limits.toml"
+include = ["signoff/tcs.limits.toml", "signoff/tcs_common.toml", "signoff/tcs_b0_frozen.toml"]
 design = "build/b0/src/design.json"
-
-# The clocks check once ran past its time limit on a loaded machine, so every
-# tool gets twice the default time.
-patience = 2
 
 [files]
 synth = "build/b0/flow/1_synth.v"
 def = "build/b0/flow/6_final.def"
 gds = "build/b0/flow/6_final.gds"
 
-# B0 against A0
-# Every cell and every layer through M1 stays as A0 has it, so the changes
-# live in the wiring from V1 up. The logic, the netlist and the wires above
-# M1 change on purpose and are not held.
-
-[frozen]
-start = "build/flow/6_final.def"
-keep = ["ports", "clock_tree", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["M1"]
-reason = "B0 is a metal-only respin of A0: the changes rewire spare cells and may not add, move or resize a cell or touch a layer through M1."
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
 # Power at TT on the workload run. The block is placed 48 times on the chip,
-# so release 1.1 holds it 2 mW under the 93.4 mW of release 1.0.
+# so release 1.1 holds it 2 mW under the 93.4 mW of release 1.0. The goal is
+# that of the 800 MHz grade.
 [[goal]]
 figure = "power_mw"
 max = 91.4
 
 # modes
-# One SDC serves both. SIGNOFF_MODE selects the periods, the port budgets and the case analysis.
+# One SDC serves both. SIGNOFF_MODE selects the periods, the port budgets and the case analysis,
+# and TCS_GRADE the speed grade.
 
 [[mode]]
 name = "func"
 sdc = ["constraints/tcs.sdc"]
+vars = { TCS_GRADE = "800" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/tcs.sdc"]
-
-# SRAM macros, with the models that the testbench uses
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["sim/models/fakeram_256x64.v"]
-
-[[macro]]
-name = "fakeram7_64x256"
-model = ["sim/models/fakeram7_64x256.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["sim/models/fakeram7_256x34.v"]
-
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/models/fakeram_256x128.v"]
-
-# scan
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "The layout swaps every flop for its scan twin and stitches the chains. The RTL declares the scan ports and ties scan_out low."
-
-# resets
-
-[[crossing]]
-scheme = "reset"
-from = ["srst_n"]
-modes = ["func"]
-reason = "sclk reset pin, asynchronous, into the two-flop synchronizer of the sclk domain"
-
-[[crossing]]
-scheme = "reset"
-from = ["frst_n"]
-modes = ["func"]
-reason = "fclk reset pin, asynchronous, into the two-flop synchronizer of the fclk domain"
-
-# inputs that no function reads
-
-[[allow]]
-what = "unread_input"
-names = ["tex_ret_data[1032]", "tex_ret_data[1033]", "tex_ret_data[1034]", "tex_ret_data[1035]",
-         "tex_ret_data[1036]", "tex_ret_data[1037]", "tex_ret_data[1038]", "tex_ret_data[1039]",
-         "tex_ret_data[104*]", "tex_ret_data[105*]"]
-reason = "The completion flag and the reserved bits of a return beat are not read, because the slot's own record says whether the beat carries data (Interface of tcs, section Texture return interface)."
-
-[[allow]]
-what = "unread_input"
-names = ["seq_in_data[128]", "seq_in_data[129]", "seq_in_data[130]", "seq_in_data[131]", "seq_in_data[132]"]
-reason = "No beat kind defines bits 132 to 128 of an intake beat, and bits that are not named are ignored (Interface of tcs, section Sequencer interface)."
+vars = { TCS_GRADE = "800" }
