@@ -99,8 +99,8 @@ set tag_two [two_or_more tag $tag_bits $tag_point]
 # Pair check
 # A0's check ANDs the pair's gather and queue checks with one credit and one
 # return slot, an input that credit_some_q and tag_some_q alone drive. That
-# input, and not its net, which the single-beat check may share, moves to an
-# AND of the two flags beside the check.
+# input, and not its net, which the single-beat check may share, moves to the
+# AND of the two flags.
 proc registers_named {pattern} {
   set found {}
   foreach inst [$::eco_block getInsts] {
@@ -143,26 +143,17 @@ if {$one_each eq ""} {
   utl::error FLW 76 "no input of [$check getName] is the AND of $credit_some and $tag_some alone"
 }
 
-# Each flop drives the 120 um to the check through a spare INVx1 beside it.
-# Driven by the flop's QN alone, the wire had a 300 ps slew and the worst
-# path through it 29 ps less slack. A second INV halfway made that path
-# 110 ps worse than this.
+# The two flags are ANDed beside their flops, where a NOR2 of the QN pins
+# serves, and a spare BUFx4f carries the result to the check, which lies
+# about 80 um away. An INVx1 on each QN and an AND halfway, as in release
+# 1.3, took 285 ps from the flops to the check at 1.111 ns against 92 ps for
+# A0's own flags, which synthesis drives with a NOR2 and a BUFx6f.
+set flag_point [centroid [list [center $credit_two] [center $tag_two]]]
+set two_each_near [new_net u_issue.pair_two_each_near]
+place_gate "two of each" nor2 [list [[$credit_two findITerm QN] getNet] [[$tag_two findITerm QN] getNet]] \
+  $two_each_near $flag_point
 set two_each [new_net u_issue.pair_two_each]
-set flags {}
-foreach flop [list $credit_two $tag_two] name {credit tag} {
-  set net [new_net u_issue.${name}_two]
-  place_gate "$name flag driver" inv [list [[$flop findITerm QN] getNet]] $net [center $flop]
-  lappend flags $net
-}
-# The check can lie far from the counters' spare clusters (160 um in the
-# layout of release 1.2), where an INVx1 alone gave a 336 ps slew at the far
-# end. The AND therefore sits halfway between the flags and the check, so
-# that each of the three wires spans half the distance.
-lassign [center $credit_two] credit_x credit_y
-lassign [center $tag_two] tag_x tag_y
-lassign [center $check] check_x check_y
-set halfway [list [expr {int((($credit_x + $tag_x) / 2.0 + $check_x) / 2.0)}] [expr {int((($credit_y + $tag_y) / 2.0 + $check_y) / 2.0)}]]
-place_gate "two of each" and2 $flags $two_each $halfway
+place_gate "two of each, driver" buf [list $two_each_near] $two_each $flag_point
 utl::info FLW 74 "[$check getName]/[[$one_each getMTerm] getName] moves from [[$one_each getNet] getName],\
   the AND of $credit_some and $tag_some, to [$two_each getName]"
 lose [$one_each getNet] $one_each

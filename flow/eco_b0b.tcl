@@ -43,19 +43,19 @@ set flag_n [[$flop findITerm QN] getNet]
 place_gate "flag" inv [list $flag_n] $flag $point
 
 # Dropped return
-# On the A0 of commit ab1711d the return unit's drop decode stands about
-# 240 um from the STATUS decode. With the gates spread between the two, a
-# NOR2xp33 drove 100 um and the flag missed setup by 160 ps with a 910 ps
-# slew. The net now crosses on spare INVx1 pairs, one INV every 80 um or so.
+# The return unit's drop decode stands about 240 um from the STATUS decode.
+# Spare BUFx4f repeaters carry the net, the first beside the decode and then
+# one every 100 um or so. INVx1 pairs every 80 um took 380 ps over that
+# distance at SS, 54 ps more than the 1.111 ns cycle left.
 set from [center [[driver_of $dropped] getInst]]
 set span [expr {(abs([lindex $from 0] - [lindex $point 0]) + abs([lindex $from 1] - [lindex $point 1])) / $::eco_dbu}]
-set repeaters [expr {2 * int(ceil($span / 240.0))}]
-for {set step 1} {$step <= $repeaters} {incr step} {
-  set share [expr {double($step) / ($repeaters + 1)}]
+set repeaters [expr {int(ceil($span / 100.0))}]
+for {set step 0} {$step < $repeaters} {incr step} {
+  set share [expr {double($step) / $repeaters}]
   set at [list [expr {[lindex $from 0] + $share * ([lindex $point 0] - [lindex $from 0])}] \
     [expr {[lindex $from 1] + $share * ([lindex $point 1] - [lindex $from 1])}]]
-  set net [new_net u_return.ret_dropped_$step]
-  place_gate "dropped return, repeater $step" inv [list $dropped] $net $at
+  set net [new_net u_return.ret_dropped_[expr {$step + 1}]]
+  place_gate "dropped return, repeater [expr {$step + 1}]" buf [list $dropped] $net $at
   set dropped $net
 }
 utl::info FLW 87 [format "dropped return: %.0f um, %d repeaters" $span $repeaters]

@@ -12,6 +12,7 @@ set eco_functions {
   nand2 {NAND2xp5 {A B} AOI22xp5 {A1 A2}}
   nor2  {AOI22xp5 {{A1 A2} {B1 B2}} NOR2xp33 {A B}}
   inv   {INVx1 {A}}
+  buf   {BUFx4f {A}}
   and2  {AO22x1 {A1 A2}}
   or2   {AO22x1 {{A1 A2} {B1 B2}}}
   ao22  {AO22x1 {A1 A2 B1 B2}}

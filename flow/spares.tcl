@@ -8,10 +8,13 @@ set dbu [$block getDbUnitsPerMicron]
 
 # ASAP7 has no MUX2 cell. AO22x1 with the cluster's inverter on the select
 # makes one. The XOR2 is LVT, because the RVT one is kept out of the design
-# (flow/settings.tcl).
+# (flow/settings.tcl). The BUFx4f drives a wire that a change carries across
+# the block: at 1.111 ns, INVx1 repeaters every 80 um cost B0b's flag 380 ps
+# over 240 um, and B0a's flags lost 190 ps on their 80 um to the pair check.
 set spare_gates {
     nand2 NAND2xp5_ASAP7_75t_R nor2 NOR2xp33_ASAP7_75t_R inv INVx1_ASAP7_75t_R
     mux2 AO22x1_ASAP7_75t_R xor2 XOR2xp5_ASAP7_75t_L aoi22 AOI22xp5_ASAP7_75t_R
+    buf BUFx4f_ASAP7_75t_R
 }
 set spare_flop SDFHx1_ASAP7_75t_R
 

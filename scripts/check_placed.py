@@ -309,7 +309,7 @@ figure("chain_faults", len(chain_faults), not chain_faults, "0")
 
 # Spare cells
 kinds = [("flop", "SDFH"), ("nand2", "NAND2"), ("nor2", "NOR2"), ("inv", "INV"),
-         ("mux2", "AO22"), ("xor2", "XOR2"), ("aoi22", "AOI22")]
+         ("mux2", "AO22"), ("xor2", "XOR2"), ("aoi22", "AOI22"), ("buf", "BUF")]
 spares = {kind: [] for kind, _ in kinds}
 untied = []
 for inst in cells:

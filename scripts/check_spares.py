@@ -17,6 +17,7 @@ KINDS = {
     "mux2": "AO22x1_ASAP7_75t_R",
     "xor2": "XOR2xp5_ASAP7_75t_L",
     "aoi22": "AOI22xp5_ASAP7_75t_R",
+    "buf": "BUFx4f_ASAP7_75t_R",
     "flop": "SDFH",
 }
 NAME = re.compile(r"^spare_\w+?_(" + "|".join(list(KINDS) + ["tie"]) + r")_\d+$")

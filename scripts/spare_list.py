@@ -22,6 +22,7 @@ KINDS = {
     "mux2": "AO22x1",
     "xor2": "XOR2xp5",
     "aoi22": "AOI22xp5",
+    "buf": "BUFx4f",
     "flop": "SDFHx1",
 }
 SPARE = re.compile(r"^spare_\w+?_(" + "|".join(KINDS) + r")_\d+$")
