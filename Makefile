@@ -87,24 +87,35 @@ model:
 # Sign-off
 # Both revisions to GDS, A0 by the flow and B0 by its metal-only stages on
 # A0's routed database, with the hand-off views, the project's own checks and
-# their tests on bad inputs, then the command on each revision and, for power
-# and IR drop alone, on A0 in scan shift. Each run goes ahead even when one
-# before it fails, so that one pass shows them all. The timed scan shift
+# their tests on bad inputs, then the command on each revision at each speed
+# grade, the two grades of a revision side by side, and, for power and IR
+# drop alone, on each revision in scan shift. Each run goes ahead even when
+# one before it fails, so that one pass shows them all. The timed scan shift
 # reads the parasitics that the command extracts, so it runs last.
 SIGNOFF_FLAGS ?=
+SIGNOFF_THREADS ?= 7
+signoff_run = signoff run signoff/$(1).toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$(1).log 2>&1
 
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final shift_bench \
-		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0
+		b0 b0_gds equiv_b0 xor_b0 scan_b0 spares_b0 m1_b0 views_b0 grades
 	$(MAKE) scan_test scan_toggle_test shift_test check_routed_test check_spares_test clock_report_test \
 		xcheck_test xcheck_idle_test xcheck_queue_test xcheck_ring_test xcheck_waiting_test \
 		xcheck_ring_reach xcheck_ring_reach_test f10_test throughput_test b0_bench_test \
-		hold_cells_test view_sdc_test xor_test m1_b0_test b0_bench
+		hold_cells_test view_sdc_test xor_test m1_b0_test b0a_reserve_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
-	signoff run signoff/tcs.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	signoff run signoff/tcs_b0.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	for revision in tcs tcs_b0; do \
+		$(call signoff_run,$$revision) & first=$$!; \
+		$(call signoff_run,$${revision}_900) & second=$$!; \
+		wait $$first || status=1; \
+		wait $$second || status=1; \
+		for grade in $$revision $${revision}_900; do \
+			grep -v '^  *note:' $(BUILD)/signoff_$$grade.log; \
+		done; \
+	done; \
 	$(MAKE) shift_power || status=1; \
+	$(MAKE) shift_power_b0 || status=1; \
 	$(MAKE) scan_timed scan_timed_test || status=1; \
 	exit $$status
 

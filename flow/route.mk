@@ -22,15 +22,42 @@ route_stage = IN=$< OUT=$@ /usr/bin/time -a -o $(LOGS)/times.txt -f "$(1) %e s %
 	$(call pnr_stage,$(2),$(LOGS)/$(1).log) > /dev/null \
 	|| { tail -n 5 $(LOGS)/$(1).log; rm -f $@; exit 1; }
 
-.PHONY: cts route final gds final_picture clock_report check_spares check_spares_test check_routed hold_cells hold_cells_test
+.PHONY: cts route final gds final_picture clock_report check_spares check_spares_test check_routed hold_cells hold_cells_test \
+	b0a_reserve b0a_reserve_test
 cts: $(FLOW)/4_cts.odb $(REPORTS)/4_clock_TT.figures $(REPORTS)/4_clock_SS.figures $(REPORTS)/4_clock_FF.figures
 route: $(FLOW)/5_route.odb
-final: $(FLOW)/6_final.odb clock_report check_spares check_routed hold_cells
+final: $(FLOW)/6_final.odb clock_report check_spares check_routed hold_cells b0a_reserve
 gds: $(FLOW)/6_final.gds
 final_picture: $(FLOW)/6_final.png $(FLOW)/6_final_routed.png
 clock_report: $(REPORTS)/6_clock_TT.figures $(REPORTS)/6_clock_SS.figures $(REPORTS)/6_clock_FF.figures
 check_spares: $(REPORTS)/6_spares.figures
 check_routed: $(REPORTS)/6_check.figures
+
+# B0a's reserve
+# A0 must keep this setup slack at SS on the paths that B0a rewires: into the
+# pair check's two flags from the counters' next values, and from the flags
+# into the check (Plan of tcs, section Metal-only respin).
+B0A_RESERVE_PS := 100
+b0a_reserve_check = awk -v least=$(B0A_RESERVE_PS) '$$1 == "setup_slack_b0a_paths_ss" { found = 1; value = $$2 } \
+	END { if (!found || value !~ /^-?[0-9.]+$$/) { print "no figure setup_slack_b0a_paths_ss in $(1)"; exit 1 } \
+	if (value + 0 < least) { print "B0a paths keep " value " ps at SS, under the reserve of " least " ps"; exit 1 } \
+	print "B0a paths keep " value " ps at SS, reserve " least " ps" }' $(1)
+
+b0a_reserve: $(FLOW)/6_final.odb
+	@$(call b0a_reserve_check,$(FLOW)/6_final.figures)
+
+# The check must fail on figures whose B0a paths keep 1 ps less than the
+# reserve, and on figures without them.
+b0a_reserve_test: $(FLOW)/6_final.odb
+	@mkdir -p $(FLOW)/b0a_reserve_test
+	grep -v '^setup_slack_b0a_paths_ss ' $(FLOW)/6_final.figures > $(FLOW)/b0a_reserve_test/missing.figures
+	cp $(FLOW)/b0a_reserve_test/missing.figures $(FLOW)/b0a_reserve_test/short.figures
+	echo "setup_slack_b0a_paths_ss $$(($(B0A_RESERVE_PS) - 1))" >> $(FLOW)/b0a_reserve_test/short.figures
+	@for case in missing short; do \
+		if $(call b0a_reserve_check,$(FLOW)/b0a_reserve_test/$$case.figures); then \
+			echo "the reserve check passed the $$case figures"; exit 1; \
+		fi; \
+	done; echo "the reserve check fails on missing and short figures, as it must"
 
 # Clock trees
 $(FLOW)/4_1_cts.odb: $(FLOW)/3_place.odb $(call sums,$(LAYOUT_SETTINGS) flow/cts.tcl $(PLACE_SDC))

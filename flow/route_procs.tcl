@@ -91,6 +91,20 @@ proc timing_figures {} {
     set issue_slack [expr {min($issue_slack, [get_property [lindex $paths 0] slack])}]
   }
   figure setup_slack_issue_loop_ss [format %.1f $issue_slack]
+
+  # Paths that B0a rewires, as A0 has them: into the two flags that the pair
+  # check reads, from the counters' next values, and from those flags into
+  # the check. In B0 the check no longer reads them, so the figure is none.
+  set flags [get_cells {u_issue.credit_some_q* u_issue.tag_some_q*}]
+  set flag_d [get_pins -of_objects $flags -filter "name == D"]
+  set b0a_slack {}
+  foreach through [list [list -to $flag_d] [list -from $flags -through [get_nets u_issue.pair_ok]]] {
+    set paths [find_timing_paths -path_delay max -corner ss {*}$through -group_path_count 1]
+    if {$paths ne ""} {
+      lappend b0a_slack [get_property [lindex $paths 0] slack]
+    }
+  }
+  figure setup_slack_b0a_paths_ss [expr {[llength $b0a_slack] == 2 ? [format %.1f [tcl::mathfunc::min {*}$b0a_slack]] : "none"}]
 }
 
 # Worst slack against the libraries' slew and capacitance limits, and the
