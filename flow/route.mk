@@ -247,12 +247,16 @@ scan_test: $(FLOW)/6_final.v
 	fi
 
 # Power and IR drop in scan shift, on the grid and SRAM figures of the
-# release run, with the testbench's shift test as the workload. The test must
-# pass on the final netlist from zeros and from ones, and fail on a copy whose
-# scan_en is tied low, as it would be if the power run held it at 0.
-.PHONY: shift_power shift_bench shift_test
+# release run, with the testbench's shift test as the workload, for A0 and for
+# B0 on its own layout and sources. The test must pass on the final netlist
+# from zeros and from ones, and fail on a copy whose scan_en is tied low, as
+# it would be if the power run held it at 0.
+.PHONY: shift_power shift_power_b0 shift_bench shift_test
 shift_power: $(FLOW)/1_synth.v $(FLOW)/6_final.def $(FLOW)/6_final.gds
 	signoff run signoff/tcs_shift.toml --only power,ir -j $(THREADS) --out $(BUILD)/so_shift_power
+
+shift_power_b0: $(BUILD)/b0/sources.done $(BUILD)/b0/flow/1_synth.v $(BUILD)/b0/flow/6_final.def $(BUILD)/b0/flow/6_final.gds
+	signoff run signoff/tcs_b0_shift.toml --only power,ir -j $(THREADS) --out $(BUILD)/so_shift_power_b0
 
 shift_bench: $(FLOW)/6_final.v
 	tests/shift/run.sh $< $(SCAN_CHAINS) $(FLOW)/shift_bench 0 1

@@ -110,6 +110,7 @@ Verilator, and OpenROAD for pictures and the hand-off SDC.
 | `make model` | the protocol models (outside CI; needs the Debian package rumur) |
 | `make mutant_proofs` | the proofs of mutant survivors at their unit's ports (outside CI; `mutant_proofs_test` on bad inputs, `mutant_proofs_open` for the undecided ones) |
 | `make shift_power` | the sign-off power and IR checks of A0 in scan shift |
+| `make shift_power_b0` | the same checks of B0 in scan shift |
 | `make final` | routing, the final database and the routed checks |
 | `make views` | the hand-off views of A0, and of B0 once its database is built: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner, GDS, pin order |
 | `make views_b0` | B0's views alone |
