@@ -23,7 +23,7 @@ The block takes two clocks, and both pins are on the north edge, east half.
      - Frequency
      - Source
    * - ``sclk``
-     - 800 MHz
+     - 800 MHz, or 900 MHz in the faster speed grade
      - the shader core's clock, shared with the sequencer, the register file
        and the texture unit
    * - ``fclk``
@@ -167,7 +167,9 @@ Hand-off views
 --------------
 
 Both revisions are delivered with the same set of views, each in a folder of
-its own.
+its own. One layout serves both speed grades of ``sclk`` (800 and 900 MHz),
+so the layout views are shared and the timing views come in one set for each
+grade. A file's name gives its grade and corner, as in ``tcs_900_SS.lib``.
 
 .. list-table::
    :header-rows: 1
@@ -182,9 +184,10 @@ its own.
      - ``tcs.lef``
      - the abstract, with pins and blockages
    * - Liberty
-     - ``tcs_SS.lib``, ``tcs_TT.lib``, ``tcs_FF.lib``
-     - timing views, each written in a session of its own and timed without
-       the constraints' driving cell
+     - ``tcs_800_SS.lib`` to ``tcs_800_FF.lib``, ``tcs_900_SS.lib`` to
+       ``tcs_900_FF.lib``
+     - timing views for each grade at SS, TT and FF, each written in a
+       session of its own and timed without the constraints' driving cell
    * - netlist
      - ``tcs.v``, ``scan_chains.txt``
      - the final netlist with scan, and the chains in shift order
@@ -192,9 +195,10 @@ its own.
      - ``tcs.spef``
      - parasitics extracted from the final layout
    * - SDC
-     - ``tcs_func_SS.sdc`` to ``tcs_shift_FF.sdc``
-     - one file for each mode (``func``, ``shift``) and corner, which sources
-       nothing
+     - ``tcs_func_800_SS.sdc`` to ``tcs_func_900_FF.sdc``,
+       ``tcs_shift_SS.sdc`` to ``tcs_shift_FF.sdc``
+     - one file for each mode (``func``, ``shift``), corner and, in ``func``,
+       grade, which sources nothing
    * - pin order
      - ``pin_order.csv``
      - the table of pins by edge and position
@@ -226,12 +230,20 @@ clock arrives nearest the mean at that corner. In A0's ``func`` file at FF
         [get_ports {rf_rd_data[5]}]
 
 That register differs from corner to corner and between the modes, so each
-mode and corner has its own file. Times are in ps and loads in fF.
+mode and corner has its own file. The grades differ only in the ``sclk``
+period of the ``func`` files (1,250 ps at 800 MHz and 1,111 ps at 900 MHz).
+A Liberty view holds the block's arcs and no clock period, so the two
+grades' views at one corner differ only in their library name
+(``tcs_800_ss``, ``tcs_900_ss``), and the chip's own SDC sets the period.
+Scan shift runs both clocks at 100 MHz in either grade, so its constraints
+are the same for both and one ``shift`` file for each corner serves both.
+Times are in ps and loads in fF.
 
 ``make views`` reads every file in an OpenROAD session with only the kit's
 LEF and Liberty at that corner and the view's netlist and SPEF, and fails
 unless the file sources nothing and gives the same setup and hold slack at
-every endpoint as the block's own constraints in the same setting. Note that
+every endpoint as the block's own constraints in the same mode, corner and
+grade (a ``shift`` file against both grades). Note that
 in ``shift`` mode the kit's clock-gate view passes no clock edge while
 ``scan_en`` holds its scan enable at 1, so OpenROAD leaves the registers
 behind the clock gates unclocked, and the shift files name the reference

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] settings.tcl]
 
 set mode $::env(MODE)
 set corner $::env(CORNER)
+set grade $::env(TCS_GRADE)
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -28,8 +29,14 @@ set text [read $in]
 close $in
 file delete $body
 
+# The shift clocks are the same in every grade, so one shift file serves them all.
+if {$mode eq "shift"} {
+    set setting "$mode mode at $corner, every speed grade"
+} else {
+    set setting "$mode mode at $corner, $grade MHz grade"
+}
 set out [open $stage_out w]
-puts $out "# tcs, $mode mode at $corner: written by make views from constraints/tcs.sdc on the routed"
-puts $out "# netlist and parasitics of this folder. Times are in ps and loads in fF."
+puts $out "# tcs, $setting: written by make views from constraints/tcs.sdc on the"
+puts $out "# routed netlist and parasitics of this folder. Times are in ps and loads in fF."
 puts -nonewline $out $text
 close $out

@@ -4,6 +4,13 @@ source [file join [file dirname [info script]] .. flow settings.tcl]
 set sdc $::env(SDC)
 set corner $::env(CORNER)
 
+# Without TCS_GRADE the block's SDC falls back to the flow's grade, so a
+# check with no grade named would pass a file of the other grade unseen.
+if {![info exists ::env(TCS_GRADE)]} {
+    puts "FAIL no speed grade named in TCS_GRADE"
+    exit 1
+}
+
 # A hand-off SDC must stand alone: it sources no file and calls none of the
 # sign-off command's procedures.
 if {[info exists ::env(STANDALONE)] && $::env(STANDALONE)} {

@@ -112,7 +112,7 @@ Verilator, and OpenROAD for pictures and the hand-off SDC.
 | `make shift_power` | the sign-off power and IR checks of A0 in scan shift |
 | `make shift_power_b0` | the same checks of B0 in scan shift |
 | `make final` | routing, the final database and the routed checks |
-| `make views` | the hand-off views of A0, and of B0 once its database is built: LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC by mode and corner, GDS, pin order |
+| `make views` | the hand-off views of A0, and of B0 once its database is built: LEF, Liberty at SS, TT and FF for each speed grade (800 and 900 MHz), netlist, SPEF, SDC by mode, corner and grade, GDS, pin order |
 | `make views_b0` | B0's views alone |
 | `make scan_final` | the scan shift simulation of the final netlist |
 | `make scan_timed` | the scan shift of A0's and B0's final netlists with delays at SS and FF, from the parasitics of a sign-off run (`scan_timed_a0`, `scan_timed_b0` for one revision) |
