@@ -157,7 +157,9 @@ block draws 89.03 mW, and the static drop is 1.70% VDD, 1.76% VSS in A0 (release
 sign-off record, commit 49aaa40). In scan shift at 100 MHz, with every scan
 flop toggling at every edge, A0 draws 36.51 mW and the static drop is 0.48%
 VDD, 0.54% VSS on the layout of release 1.2 (Verification closure of release
-1.3, section Shift power and IR drop). Both clocks shift together there, and the
+1.3, section Shift power and IR drop). B0 draws 36.71 mW in shift with the
+same drop, on the layout of the speed grades (Hand-off views of both speed
+grades, and B0 in scan shift). Both clocks shift together there, and the
 SRAMs are clocked in every shift cycle. The drop is static, so the chip's
 test plan must allow for the peak current at a shift edge, when every scan
 flop switches at once. These figures rest on the SRAMs' typical-only views

@@ -78,6 +78,8 @@ mutant draws 3 and 5      a947dfa  simulation   --         --         --        
 mutant proofs             a947dfa  formal       --         --         --           --         --    --            `verification_1_3.rst`_
 release run 1.3, A0       c1e471b  sign-off     +125.2     0          +7.5         0          0     28,705        `verification_1_3.rst`_
 release run 1.3, B0       c1e471b  sign-off     +53.9      0          +7.5         0          0     28,705        `verification_1_3.rst`_
+views of both grades      cbf6461  views        --         --         --           --         --    --            `views_grades.rst`_
+shift power and IR, B0    cbf6461  sign-off     --         --         --           --         --    --            `views_grades.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -111,6 +113,7 @@ cell area and the macros.
 .. _signoff_1_1.rst: signoff_1_1.rst
 .. _signoff_1_2.rst: signoff_1_2.rst
 .. _verification_1_3.rst: verification_1_3.rst
+.. _views_grades.rst: views_grades.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
