@@ -71,6 +71,7 @@ foreach clock {sclk fclk} {
     dict set latency [get_full_name $cell] [expr {($early + $late) / 2.0}]
     lappend slews [get_property $pin slew_max]
   }
+  set register_latency($clock) $latency
   set values [dict values $latency]
   set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
   set means($clock) $mean
@@ -131,6 +132,136 @@ foreach pin [get_pins -filter "direction == input" */clk] {
   set late [get_property $pin arrival_max_rise]
   set offset [expr {($early + $late) / 2.0 - $means(sclk)}]
   figure sram_offset_ps_[get_full_name $cell] [format %.1f $offset]
+}
+
+# Insertion by branch kind
+# Each sink is followed up its clock net through buffers and clock gates to
+# the port. A register reached through buffers alone is on the free tree, one
+# behind a register clock gate is on a gated branch, and the SRAM clock pins,
+# each behind its own gate, form a kind of their own. fclk has no gates.
+proc clock_branch {iterm} {
+  set net [$iterm getNet]
+  set gate ""
+  while {1} {
+    if {$net eq "NULL"} {
+      return [list open ""]
+    }
+    if {[llength [$net getBTerms]]} {
+      return [list [expr {$gate eq "" ? "free" : "gated"}] $gate]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list "undriven net [$net getName]" ""]
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master]} {
+      set net [[$inst findITerm A] getNet]
+    } elseif {[string match ICG* $master]} {
+      if {$gate eq ""} {
+        set gate [$inst getName]
+      }
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      return [list "driver $master ([$inst getName])" ""]
+    }
+  }
+}
+
+# A register cut off from both clocks drops out of the figures above
+# without a trace, so it is counted here.
+set unclocked {}
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  set cell [get_cells -of_objects $pin]
+  set name [get_full_name $cell]
+  if {![string match fakeram* [get_property $cell ref_name]]
+      && ![dict exists $register_latency(sclk) $name] && ![dict exists $register_latency(fclk) $name]} {
+    lappend unclocked $name
+  }
+}
+if {[llength $unclocked]} {
+  lappend failed "[llength $unclocked] registers are clocked by neither sclk nor fclk, such as [lindex $unclocked 0]"
+}
+
+set tree_kinds {sclk {free gated sram} fclk {free}}
+set tree_title {free "free tree" gated "gated branches" sram "SRAM clock pins"}
+set tree_rows {}
+foreach clock {sclk fclk} {
+  set kind_latency {}
+  set gates {}
+  dict for {register time} $register_latency($clock) {
+    set inst [$block findInst $register]
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL"} {
+      lappend failed "$clock: $register has no CLK pin to follow"
+      continue
+    }
+    lassign [clock_branch $iterm] kind gate
+    dict lappend kind_latency $kind $time
+    if {$gate ne ""} {
+      dict incr gates $gate
+    }
+  }
+  if {$clock eq "sclk"} {
+    foreach pin [get_pins -filter "direction == input" */clk] {
+      set cell [get_cells -of_objects $pin]
+      if {![string match fakeram* [get_property $cell ref_name]]} {
+        continue
+      }
+      set early [get_property $pin arrival_min_rise]
+      set late [get_property $pin arrival_max_rise]
+      lassign [clock_branch [[$block findInst [get_full_name $cell]] findITerm clk]] kind gate
+      if {$kind ne "gated"} {
+        lappend failed "sclk: the clock pin of [get_full_name $cell] is not behind a clock gate ($kind)"
+        continue
+      }
+      dict lappend kind_latency sram [expr {($early + $late) / 2.0}]
+    }
+  }
+
+  # A sink that no kind takes, or a kind without sinks, stops the report,
+  # because its figures would be missing or zero.
+  foreach kind [dict keys $kind_latency] {
+    if {$kind ni [dict get $tree_kinds $clock]} {
+      lappend failed "$clock: [llength [dict get $kind_latency $kind]] sinks on no known branch kind: $kind"
+    }
+  }
+  foreach kind [dict get $tree_kinds $clock] {
+    if {![dict exists $kind_latency $kind]} {
+      lappend failed "$clock: no sink on the [dict get $tree_title $kind]"
+      continue
+    }
+    set values [dict get $kind_latency $kind]
+    set bad [lsearch -all -inline -not -regexp $values {^-?[0-9.]+(e[-+]?[0-9]+)?$}]
+    if {[llength $bad] || [tcl::mathfunc::max {*}[lmap v $values {expr {abs($v)}}]] > 1e5} {
+      lappend failed "$clock: the [dict get $tree_title $kind] has sinks without a clock arrival"
+      continue
+    }
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set lowest [tcl::mathfunc::min {*}$values]
+    set highest [tcl::mathfunc::max {*}$values]
+    set prefix ${clock}_tree_${kind}
+    figure ${prefix}_sinks [llength $values]
+    figure ${prefix}_insertion_min_ps [format %.1f $lowest]
+    figure ${prefix}_insertion_mean_ps [format %.1f $mean]
+    figure ${prefix}_insertion_max_ps [format %.1f $highest]
+    figure ${prefix}_skew_ps [format %.1f [expr {$highest - $lowest}]]
+    lappend tree_rows [list $clock [dict get $tree_title $kind] [llength $values] $lowest $mean $highest]
+  }
+  if {$clock eq "sclk"} {
+    if {![dict size $gates]} {
+      lappend failed "sclk: no register behind a clock gate"
+    }
+    figure sclk_tree_gated_gates [dict size $gates]
+  }
+}
+
+puts [format "\nClock insertion by branch kind at %s (ps)\n" $corner]
+puts [format "%-6s %-16s %6s %8s %8s %8s %8s" clock branch sinks min mean max skew]
+foreach row $tree_rows {
+  lassign $row clock title sinks lowest mean highest
+  puts [format "%-6s %-16s %6d %8.1f %8.1f %8.1f %8.1f" $clock $title $sinks $lowest $mean $highest \
+    [expr {$highest - $lowest}]]
 }
 
 # Each SRAM's clock gate: setup and hold slack of its enable at this corner
