@@ -89,13 +89,11 @@ set power_pin_layer M9
 # Power straps by layer: width, spacing between the VDD and VSS strap, pitch
 # of the pair, and offset of the first strap's centre from the core's lower
 # left corner, all in um. The pin stage reads the vertical ones to keep the
-# pass-through bus off them. The M7 pairs start at 2.7 um, so that the last one
-# lies over the strip east of the return group. Its cells otherwise reach M8
-# only over 8 um of M6, and had the block's worst drop.
+# pass-through bus off them.
 set straps {
     M5 {0.12 0.072 5.4 0.3}
     M6 {0.288 0.096 10.8 0.5}
-    M7 {0.544 0.48 21.6 2.7}
+    M7 {0.544 0.48 21.6 13.5}
     M8 {1.6 2.0 10.8 5.4}
     M9 {1.6 2.0 10.8 2.7}
 }
