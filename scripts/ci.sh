@@ -27,6 +27,7 @@ step() {
 # function checks on the RTL of both revisions
 step function signoff run signoff/tcs.toml --only lock,design,bench,mutants,coverage -j 4 --out "$build/signoff/ci_function"
 step b0_function bash -c "make BUILD='$build' b0_sources && signoff run signoff/tcs_b0.toml --only lock,design,bench -j 4 --out '$build/signoff/ci_b0_function'"
+step function_900 bash -c "make BUILD='$build' '$build/design_900.json' && signoff run signoff/tcs_900.toml --only lock,design,bench -j 4 --out '$build/signoff/ci_function_900'"
 step fourstate tests/xcheck/run.sh
 step fourstate_test make BUILD="$build" xcheck_test
 step fourstate_idle_test make BUILD="$build" xcheck_idle_test
@@ -44,6 +45,7 @@ step placed_check make BUILD="$build" THREADS="$threads" check_placed
 step equivalence make BUILD="$build" THREADS="$threads" equiv_placed
 step scan make BUILD="$build" THREADS="$threads" scan_placed
 step early signoff run signoff/tcs.toml --early "$build/flow/3_place.def" -j 4 --out "$build/signoff/ci_early"
+step early_900 signoff run signoff/tcs_900.toml --early "$build/flow/3_place.def" -j 4 --out "$build/signoff/ci_early_900"
 
 [ -n "$failures" ] && echo "failed:$failures"
 echo "$passed passed, $failed failed"
