@@ -22,7 +22,9 @@ again from the specification and that plan alone, which gave rows SC-1 to
 SC-11. Row R7-1 comes from the review of release 1.2, which read its files.
 Rows R7-2 and R7-3 record two verification items that release 1.2 left
 open, the mutant survivors and the pipeline model at three entries and four
-tags.
+tags. Rows R8-1 to R8-5 record the findings that the 900 MHz speed grade of
+release 1.4 had to answer, on the layout and records of release 1.3, and
+row DR-9 gives the reserve for B0a as release 1.4 derives it.
 Plan of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
@@ -152,15 +154,25 @@ on the final netlists of A0 and B0 (verification record of release 1.3).
        then kept in the issue loop.
      - serious
      - A spare cluster of every type sits beside the credit counter and the
-       free-return-slot count, and the issue loop keeps 130 ps of setup slack
-       at SS until B0a is routed.
+       free-return-slot count. Up to release 1.3 the issue loop kept 130 ps
+       of setup slack at SS for B0a, an estimate made before any B0. From
+       release 1.4 A0 keeps 100 ps at SS on the paths that B0a rewires (into
+       the pair check's two flags and from them into the check): the 75.9 ps
+       that the present B0a costs there and 24 ps for the spread between
+       builds, derived from the tree's skew (Plan of tcs, section B0a)
      - The spare-cell spacing script (distance from the issue-loop registers
-       to each type), and B0's ``signoff run`` slack
-     - spares 0.6 to 1.9 um from the counters and issue loop 173.1 ps at
-       commit 0e72e82; 0.9 to 1.6 um and 145.0 ps on the frozen outline
-       (commit 4daffd8). In the release run (commit 470d902) the issue
-       loop keeps 175.1 ps in A0 and 168.3 ps after B0a, and B0 passes
-       slack (see C-7)
+       to each type), ``setup_slack_b0a_paths_ss`` in the flow's routed
+       figures with ``make b0a_reserve`` in ``make final``, and B0's
+       ``signoff run`` slack
+     - spares 0.6 to 1.9 um from the counters at commit 0e72e82, 0.9 to
+       1.6 um on the frozen outline (commit 4daffd8). B0a's cost on its own
+       paths: 93.1 ps in release 1.3, 222.2 ps on the first 900 MHz build
+       (commit cbf6461), 75.9 ps with the BUFx4f drivers. A0 keeps
+       121.6 ps there in the final layout of release 1.4, and
+       ``make b0a_reserve_test`` fails on missing and short figures, as it
+       must. The spread part is derived from the tree's skew, not seen: only
+       one build with the present B0a exists (builds at 4 and 8 threads are
+       equal)
    * - DR-10
      - A row site in the channel between the gather columns, at mid-height of
        a macro, is more than 23 um from any grid point that is not on a
@@ -949,6 +961,83 @@ on the final netlists of A0 and B0 (verification record of release 1.3).
        both covers hit; of 49 broken copies 47 fail on their check and 2
        miss their cover; 42 of the 53 checks are seen to fail. The stale
        run's liveness rests on an argument and a one-off run
+   * - R8-1
+     - With the sized register gates of release 1.2 the ``sclk`` skew rose
+       to 63.2 ps at SS (39.6 ps in 1.1), and 57 flop-to-flop hold cells
+       came in whose branches were not traced.
+     - minor
+     - Cause traced: the tree builder's model read 27.6 ps against its
+       ``-max_skew`` of 40 ps while the timer read 63.1 ps at SS, and the
+       spread lies between four branches below ``clkbuf_1_0__f_sclk``, the
+       latest a BUFx6f driving 165.5 um. Gating is not the cause (free tree
+       52.8 ps, gated 63.2 ps). Of the 57 cells, 53 join two gated branches
+       in gather and 4 run from a gated branch to the free tree in
+       write-back, each a QN and one inverter against 38.9 to 49.3 ps of
+       clock offset at FF (Plan of tcs, sections Clock trees and Hold
+       repair). Not tried: a ``-max_skew`` of about 25 ps with a timer check
+       at the clock stage, and no BUFx6f on the trunk
+     - The clock report per branch kind and corner, which fails on a
+       register that neither clock reaches, and ``make hold_cells``
+     - partly open: measured and traced, fix not tried. The clock report
+       fails on a copy with one lane gate's clock cut (132 registers). Final
+       layout of release 1.4: skew 49.9 ps at SS (free 45.8 ps, gated
+       48.3 ps), no flop-to-flop hold cell
+   * - R8-2
+     - The static drop on VSS read 1.76% at the east edge in release 1.2,
+       0.24% under the limit, and more at 900 MHz (1.99% on the first
+       900 MHz build).
+     - minor
+     - Cause found: the strip east of the return group reaches M7 only
+       through one VSS M5 strap and 8.4 um of M6, because the last M7 pair
+       stands 12.4 um from the core edge. Three grid changes for the strip
+       were not kept: each moved the north and south M7 pins, and the flow's
+       ``scan_en`` tree into the SRAM gates then missed at global route
+       (Plan of tcs, section Power grid)
+     - Sign-off's power and IR checks at both grades
+     - open as a margin item. Final layout of release 1.4, before the
+       release run: 1.84% VDD and 1.93% VSS at 900 MHz, within 2%, and
+       1.64% and 1.72% at 800 MHz
+   * - R8-3
+     - B0 was not run in scan shift, so its shift power and drop were not
+       measured.
+     - minor
+     - ``signoff/tcs_b0_shift.toml`` runs sign-off's power and IR checks in
+       mode shift on B0's layout with the testbench's shift test, and
+       ``make signoff`` runs it
+     - ``make shift_power_b0``
+     - 36.71 mW, 0.477% VDD and 0.536% VSS on the layout of commit cbf6461,
+       the worst at ``u_sram_desc.u_desc_sram_1``. The release figures are
+       pending the release record
+   * - R8-4
+     - At 1.111 ns B0's long wires miss. On the first 900 MHz build (commit
+       cbf6461) B0a's flag paths read -26.8 ps, with 285 ps from the flags
+       to the pair check on INVx1 and AO22 against 92 ps for A0's own flags,
+       and B0b's dropped-return flag -54.0 ps, with about 380 ps on four
+       INVx1 over about 263 um.
+     - serious
+     - A spare BUFx4f in every cluster (commit c34463a). B0a ANDs its flags
+       by a NOR2 beside their flops and a BUFx4f drives the 80 um to the
+       check. B0b's net crosses on BUFx4f repeaters every 100 um
+     - The flow's timing of B0 at SS, and B0's ``signoff run`` timing at
+       900 MHz (``tcs_b0_900``)
+     - B0a's flags +45.1 ps into the flops and +68.3 ps out of them, B0b's
+       flag +79.4 ps (flow timing at SS, final layout). Sign-off timing of
+       ``tcs_b0_900`` on the final layout before the release run: setup
+       +59.9 ps, hold +4.7 ps
+   * - R8-5
+     - In the flow's own mode ``scan_en`` took 40% of the functional period
+       outside the block. At 1.111 ns its paths into the scan multiplexers
+       and the clock gates' SE pins would miss by about 54 ps (+29.0 ps at
+       1.25 ns in release 1.3).
+     - minor
+     - The flow gives ``scan_en`` a fixed 750 ps after the mean clock
+       arrival in ``sclk`` and 600 ps in ``fclk`` at every grade, what 40% of
+       the 800 MHz and 1 GHz periods left it, because the test controller
+       switches it at the shift clock and never on a functional edge.
+       Sign-off holds it by case analysis, so its checks do not change
+     - The flow's timing at SS
+     - +25.3 ps in the flow's timing at SS on the final layout, the worst
+       into ``u_sram_gather.u_gather_2_gate.u_icg/SE``
 
 Runs
 ----
@@ -1080,3 +1169,19 @@ Runs
      - mutant item's branch, before the F10 case was merged
      - pass, 27 of 30 and 16 of 20, 27 of 30 and 17 of 20, 30 of 30 and 20
        of 20 (bars 85% and 70%); the runs on main replace these figures
+   * - first 900 MHz build: the RTL, flow and grid of release 1.3 with the
+       ``sclk`` period at 1.111 ns, and B0 on it
+     - cbf6461
+     - flow setup +69.8 ps at SS, issue loop 206.3 ps, hold +8.5 ps at FF,
+       SLVT 5.0%, 56,261 cells, 4,148 hold cells (1 flop to flop),
+       ``sclk`` skew 59.0 ps at SS; B0a's flag paths -26.8 ps and B0b's flag
+       -54.0 ps at SS (R8-4)
+   * - final layout of the 900 MHz grade, with sign-off timing, power and IR
+       before the release run
+     - bb29922 (same layout from 5de48d3)
+     - 56,371 instances, 4,185 hold cells (none flop to flop), SLVT 3.44%,
+       utilization 48.01%, 0 router violations, spares 3.21%; issue loop
+       141.8 ps in A0 and 134.3 ps in B0, B0a's paths 121.6 ps in A0;
+       ``tcs_900`` setup +61.3 ps, hold +5.6 ps, ``tcs_b0_900`` +59.9 ps and
+       +4.7 ps, all 8 timing checks pass in both; 89.87 mW, IR 1.64% VDD
+       and 1.72% VSS at 800 MHz, 99.72 mW, 1.84% and 1.93% at 900 MHz

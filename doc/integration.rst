@@ -23,7 +23,7 @@ The block takes two clocks, and both pins are on the north edge, east half.
      - Frequency
      - Source
    * - ``sclk``
-     - 800 MHz, or 900 MHz in the faster speed grade
+     - 800 MHz (1.25 ns), or 900 MHz (1.111 ns) in the faster speed grade
      - the shader core's clock, shared with the sequencer, the register file
        and the texture unit
    * - ``fclk``
@@ -33,6 +33,12 @@ The block takes two clocks, and both pins are on the north edge, east half.
 No signal crosses between them inside the block. Each has its own tree, built
 inside the block, so the parent drives only the pin. In scan shift both run at
 100 MHz.
+
+The two grades of ``sclk`` share one layout, which is closed at 1.111 ns, so
+one GDS, LEF, netlist and SPEF of each revision serve both. Only the timing
+views differ: a Liberty file and a ``func`` SDC for each grade and corner,
+and one ``shift`` SDC for each corner that serves both (section Hand-off
+views). The chip takes the views of the grade that it runs.
 
 Resets
 ------
@@ -60,6 +66,11 @@ port is registered at the pin. The two ready inputs ``rf_rd_req_ready`` and
 within its 450 ps like every other input. The pass-through has exactly two
 ``fclk`` flop stages inside the block.
 
+The outside delays are the same in ns at both grades: 450 ps for the
+register file, 550 ps for the sequencer, 625 ps for the texture unit and
+400 ps for the pass-through. At 900 MHz the block therefore keeps 139 ps less
+of each ``sclk`` cycle, and the texture outputs keep 451 ps inside it.
+
 Because the budgets count from the mean arrival, the parent's clock must
 reach the block's pins that much ahead of its own registers for the outside
 delays to hold. The mean arrival at the block's registers, measured from the
@@ -84,8 +95,9 @@ clock pin on the routed A0 of release 1.2, is:
 Release 1.1 had 293.9, 218.8 and 177.1 ps on ``sclk``; a parent balanced to
 those figures must move its tree by the difference.
 
-The thinnest hold margin at sign-off is +7.5 ps in A0 and +7.5 ps in B0, at FF
-(release 1.2 sign-off record). A parent that times the
+The thinnest hold margin in sign-off timing on the final layout of release
+1.4, before its release run, is +5.6 ps in A0 and +4.7 ps in B0, both at
+900 MHz. A parent that times the
 block flat, with its own wires and drivers on the ports, may read a few ps
 less, so the neighbours' data should leave their flops with at least 10 ps
 of hold margin at FF.
@@ -152,9 +164,12 @@ the core's budget separately. The 16 SRAM macros are taken at their stated
 20 mW on top of their Liberty power. From release 1.2 each macro's clock is
 gated by its chip enable, so a macro draws its clock pin's power only in a
 cycle with an access (Plan of tcs, section SRAM clocks). With the activity of
-the testbench's workload run on the final netlist at the typical corner the
-block draws 89.03 mW, and the static drop is 1.70% VDD, 1.76% VSS in A0 (release 1.2
-sign-off record, commit 49aaa40). In scan shift at 100 MHz, with every scan
+the testbench's workload run on the final netlist at the typical corner, A0
+of release 1.4 draws 89.87 mW at 800 MHz with a static drop of 1.64% VDD and
+1.72% VSS, and 99.72 mW at 900 MHz with 1.84% VDD and 1.93% VSS, worst at
+the east edge (sign-off's power and IR checks on the final layout, before
+the release run). At 900 MHz the macros are taken at powers scaled with the
+clock. In scan shift at 100 MHz, with every scan
 flop toggling at every edge, A0 draws 36.51 mW and the static drop is 0.48%
 VDD, 0.54% VSS on the layout of release 1.2 (Verification closure of release
 1.3, section Shift power and IR drop). B0 draws 36.71 mW in shift with the

@@ -15,7 +15,8 @@ last result of a clause has been written, the block wakes the ALU clause that
 waits on it. A 544-bit memory-fabric bus to the next core also crosses the
 block from north to south on its own clock, through exactly two flop stages.
 
-The block is one flat level in ASAP7 at 800 MHz with 16 SRAM macros. The
+The block is one flat level in ASAP7 at 800 MHz with 16 SRAM macros, and
+from release 1.4 one layout also serves a 900 MHz speed grade. The
 requirements estimated about 50,000 standard cells. In the release run
 (commit 470d902) synthesis gives 40,981 cells at 32 wavefront slots, and the
 routed design holds 59,058 once spare cells, clock trees and repair buffers
@@ -120,7 +121,7 @@ Clocks, resets and modes
      - Hold uncertainty
      - Drives
    * - ``sclk``
-     - 1.25 ns (800 MHz)
+     - 1.25 ns (800 MHz) or 1.111 ns (900 MHz)
      - 35 ps
      - 8 ps
      - everything but the pass-through
@@ -134,6 +135,20 @@ The two clocks are asynchronous, and no signal crosses between them. Setup is
 checked at the slow corner (SS, 0.63 V, 100 C) and hold at every corner, the
 fast one included. The only asynchronous inputs are the two reset pins, each
 through its own synchronizer.
+
+``sclk`` comes in two speed grades, 800 MHz and 900 MHz, on one layout. The
+constraints hold the period of each grade in one table,
+``set sclk_grades {800 1250 900 1111}`` (grade, then period in ps), and
+nothing else in them depends on the grade. Synthesis and layout leave
+``TCS_GRADE`` unset and close the faster grade at 1.111 ns, so the layout
+meets both. Every sign-off configuration names its grade in the variables of
+its modes (``TCS_GRADE`` is 800 or 900), and so does every script that
+writes or checks a hand-off view, which takes the grade from the file's
+name. ``make grades`` writes the design descriptions of the 900 MHz
+configurations from ``design.json`` with the period from the same table, so
+that their testbench runs and the workload run clock ``sclk`` at 1.111 ns.
+``fclk`` stays at 1.0 ns, and shift runs both clocks at 10 ns in either
+grade.
 
 .. list-table::
    :header-rows: 1
@@ -870,7 +885,9 @@ and the reset gate of a valid bit may stand between pin and register. The
 budgets count from the mean clock arrival at the port registers, with a
 hold-side minimum of 0. Every input is driven by ``BUFx4_ASAP7_75t_R`` and
 every output loads 5 fF. What is left inside the block is the period less the
-outside delay and the setup uncertainty.
+outside delay and the setup uncertainty. The outside delays are the same in
+ns at both speed grades, so at 900 MHz every ``sclk`` interface keeps 139 ps
+less inside the block.
 
 .. list-table::
    :header-rows: 1
@@ -878,31 +895,51 @@ outside delay and the setup uncertainty.
    * - Interface
      - Clock
      - Outside
-     - Inside
+     - Inside at 800 MHz
+     - Inside at 900 MHz
    * - register file, read and write
      - ``sclk``
      - 450 ps
      - 1,250 - 450 - 35 = 765 ps
+     - 1,111 - 450 - 35 = 626 ps
    * - sequencer
      - ``sclk``
      - 550 ps
      - 1,250 - 550 - 35 = 665 ps
+     - 1,111 - 550 - 35 = 526 ps
    * - texture request and return
      - ``sclk``
      - 625 ps
      - 1,250 - 625 - 35 = 590 ps
+     - 1,111 - 625 - 35 = 451 ps
    * - pass-through
      - ``fclk``
      - 400 ps
      - 1,000 - 400 - 30 = 570 ps
+     - 570 ps
    * - every port in ``shift``, scan ports in both modes
      - either
      - 40% of the period
      - 60% less uncertainty
+     - 60% less uncertainty
 
-The 765 ps of the register-file interface also carry the two ready inputs.
+The register-file interface's budget also carries the two ready inputs.
 ``rf_wr_ready`` reaches the write-port register's clock gates and, through
-write-back's pick, the return and descriptor SRAM enables.
+write-back's pick, the return and descriptor SRAM enables. At 900 MHz the
+texture interface keeps the least, and its outputs 451 ps inside the block.
+
+Sign-off holds ``scan_en`` by case analysis, at 0 in ``func`` and at 1 in
+``shift``, so only the flow's own mode times it against the functional
+clocks, into the scan multiplexers and the clock gates' SE pins, to keep its
+tree short. The test controller switches ``scan_en`` at the shift clock and
+never on a functional edge, so its time inside the block does not depend on
+the grade. The flow therefore gives it a fixed 750 ps after the mean clock
+arrival in ``sclk`` and 600 ps in ``fclk`` at every grade, which is what 40%
+of the 800 MHz and 1 GHz periods left it. With 40% of the period, as before,
+it kept +29.0 ps at 1.25 ns in release 1.3 and would miss by about 54 ps at
+1.111 ns. On the final layout of release 1.4 it keeps +25.3 ps in the flow's
+timing at SS, the worst path ending at
+``u_sram_gather.u_gather_2_gate.u_icg/SE``.
 
 Pin counts
 ~~~~~~~~~~
@@ -1231,15 +1268,57 @@ which is 14 mV of the 0.70 V supply. The block is one flat level, so the 2% is
 not shared with a lower level and is counted from its M9 pins. The shader
 core's grid budgets its own drop on top. The macros draw 8 x 1.6 = 12.8 mW in
 the return group and 8 x 0.9 = 7.2 mW in the others, 20 mW or about 29 mA in
-all. The return group is the densest load, with 18 mA in 91 x 172 um. With the
-workload run's activity on the final netlist, the block draws 89.03 mW at
-TT, and the static drop is 1.70% on VDD and 1.76% on VSS in both revisions
-(release 1.2 sign-off record). In scan shift at 100 MHz, with every scan
-flop toggling at every edge and the SRAMs clocked through their open gates,
-A0 draws 36.51 mW, 27.05 mW of it in the SRAMs, and the drop is 0.48% on
-VDD and 0.54% on VSS (sign-off's power and IR checks in mode shift, ``make
-shift_power``, on the layout of release 1.2, verification closure record of
-release 1.3). These figures rest on the SRAMs' stated
+all. The return group is the densest load, with 18 mA in 91 x 172 um. At
+900 MHz the limits scale the macro powers with the clock, to 1.8 mW per
+256x128 macro and 1.013 mW per other macro. With the workload run's activity
+on the final netlist, sign-off's power and IR checks on the final layout of
+release 1.4, before the release run, read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - Power at TT
+     - Drop on VDD
+     - Drop on VSS
+   * - 800 MHz
+     - 89.87 mW
+     - 1.64%
+     - 1.72%
+   * - 900 MHz
+     - 99.72 mW
+     - 1.84%
+     - 1.93%
+
+The worst drop lies at the east edge (221.9, 103.7 to 105.6 um), in the 8 um
+strip east of the return group beside the row gap of ``u_ret_sram_3`` and
+``u_ret_sram_7``. Sign-off feeds each rail from its M9 straps, and M7 is the
+only link between M6 and M8. The last M7 pair stands at x = 210.06 um, 12.4
+um from the core edge, so the strip's current runs from the rails into the
+one VSS M5 strap at x = 218.46 um, through two-cut V5 vias, 8.4 um west along
+M6 and through V6 up to M7. On the first 900 MHz build the VSS drop read
+14.0 mV (1.99%) at ``clkbuf_leaf_4`` (222.1, 103.1 um), and by estimate about
+6 mV of it lies in M6, 3 mV in the V5 vias, 2.4 mV in M5 and 2 mV in the
+rails and the via stack.
+
+Three grid changes were tried for the strip and none was kept: M7 pairs from
+x = 2.7 um instead of 13.5 um, which read 1.79% VDD and 1.76% VSS at 900 MHz
+on the placement of the first 900 MHz build, M7 pairs every 10.8 um from
+2.7 um, and the old grid with one more pair at 218.7 um. Every M7 change
+moves the north and south M7 pins (702 of them by up to 1.9 um with the
+first), which reshuffles the placement, and the flow's ``scan_en`` tree into
+the SRAM gates' SE pins then missed at global route, by 49.2, 32.0 and 78.2
+ps. The grid therefore stays as it was in release 1.3, and the 900 MHz grade
+keeps 0.07 points of margin on VSS.
+
+In scan shift at 100 MHz, with every scan flop toggling at every edge and the
+SRAMs clocked through their open gates, A0 draws 36.51 mW, 27.05 mW of it in
+the SRAMs, and the drop is 0.48% on VDD and 0.54% on VSS (sign-off's power
+and IR checks in mode shift, ``make shift_power``, on the layout of release
+1.2, verification closure record of release 1.3). B0 runs the same checks
+with ``make shift_power_b0`` and draws 36.71 mW on the layout of the first
+900 MHz build, with 0.477% on VDD and 0.536% on VSS, the worst at
+``u_sram_desc.u_desc_sram_1``. These figures rest on the SRAMs' stated
 powers and are estimates. The stated 20 mW is added in shift as at 800 MHz,
 so the SRAM share there is pessimistic, and the drop is static, on the mean
 current, so the peak at a shift edge is not covered.
@@ -1254,9 +1333,9 @@ delay does not cut into them, but the skew between port registers and the
 flops behind them does. The ``sclk`` port registers lie along the north, west
 and east edges (the south edge carries only ``fab_out``), so the tree is
 balanced across the whole core. The clock stage's report fails at any corner
-where a port register lies more than 5% of the period from the mean (62.5 ps
-for ``sclk``, 50 ps for ``fclk``) or a clock pin sees more than 60 ps of slew
-at TT.
+where a port register lies more than 5% of the period from the mean (55.6 ps
+for ``sclk`` at the 1.111 ns that the layout closes, 50 ps for ``fclk``) or
+a clock pin sees more than 60 ps of slew at TT.
 
 Of the 12,733 ``sclk`` flops, 10,948 (86%) sit behind one of the RTL's 301
 register clock gates, from 6 to 256 flops a gate; the 16 SRAMs have a gate
@@ -1353,9 +1432,67 @@ SS come from spanning the core's height from the north pin.
      - 39.4 ps (44.0)
      - 36.2 ps (39.3)
 
-The skew is the spread of all ``sclk`` registers' mid arrivals; what the
-budgets need is the port registers' spread around the mean, which stays
-within the 62.5 ps window at every corner.
+The skew is the spread of all ``sclk`` registers' mid arrivals. What the
+budgets need is the port registers' spread around the mean, which stayed
+within the 62.5 ps window of 1.25 ns at every corner.
+
+The skew of release 1.2 (63.2 ps at SS) comes from the tree as the clock
+stage builds it. On the clock stage's database of release 1.3 the tree
+builder's own model read 27.6 ps (latency 275.4 to 302.9 ps) against its
+``-max_skew`` of 40 ps, while the timer read 63.1 ps at SS and 45.0 ps at
+FF, so the bound held only in the builder's model. The spread lies between
+four branches at the third stage below ``clkbuf_1_0__f_sclk``: a north-east
+BUFx12f at a mean of 267.1 ps at SS, two leaf branches at 285.4 and 293.4 ps,
+and the south-west branch ``clkbuf_2_0__f_sclk``, a BUFx6f driving 165.5 um
+of wire, at 299.5 ps. That buffer takes 81 ps at SS, against 51 ps for its
+BUFx12f sibling. Gating is not the cause: at SS the free tree alone spreads
+52.8 ps and the gated branches 63.2 ps. The earliest leaf was
+``u_slots.gen_slot[14].token_q`` at 250.5 ps and the latest
+``u_writeback.gen_lane[2].behind_data_q`` at 313.6 ps. Two fixes are
+proposed and not tried: a ``-max_skew`` of about 25 ps with a timer check at
+the clock stage, and no BUFx6f on the trunk.
+
+The clock report (``scripts/clock_report.tcl``) gives insertion and skew for
+each kind of branch at every corner (the free ``sclk`` tree, its gated
+branches, the SRAM clock pins and the ``fclk`` tree), and it fails on a
+register that neither clock reaches. It was seen to fail on a copy with one
+lane gate's clock cut, which left 132 registers unclocked.
+
+.. list-table:: Clock trees of the final layout of release 1.4, before the release run (clock report)
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+   * - ``sclk`` skew
+     - 49.9 ps
+     - 45.2 ps
+     - 44.0 ps
+   * - free ``sclk`` tree
+     - 45.8 ps
+     - 31.3 ps
+     - 24.4 ps
+   * - gated branches (301 gates)
+     - 48.3 ps
+     - 45.2 ps
+     - 44.0 ps
+   * - SRAM clock pins
+     - 51.6 ps
+     - 43.8 ps
+     - 39.5 ps
+   * - ``fclk`` tree
+     - 23.5 ps
+     - 18.6 ps
+     - 15.8 ps
+   * - ``sclk`` port registers, farthest from the mean (window 55.6 ps)
+     - 24.5 ps
+     - 26.9 ps
+     - 28.8 ps
+   * - ``fclk`` port registers, farthest from the mean (window 50 ps)
+     - 14.0 ps
+     - 11.2 ps
+     - 9.3 ps
 
 Why the tree is not shallower
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1431,10 +1568,17 @@ also padded ends that already met the margin and aimed past it.
 The input class is what is left of the derates: in release 1.2 the
 reference register's early edge at FF is 158.0 ps and the port registers'
 late edge 190.5 ps on average, and each input still takes one or two delay
-cells. The 57 flop-to-flop cells are new in release 1.2: their registers'
-edges lie close together (launch 208.1 ps early, capture 211.0 ps late on
-average at FF), so a short path between them takes a cell; which branches
-the sized gates moved was not traced. Sign-off times
+cells. The 57 flop-to-flop cells are new in release 1.2, and each pads a
+path of only a QN and one inverter (about 48 ps at FF) against a late
+capture 38.9 to 49.3 ps after the early launch, with one HB3xp67 or BUFx4.
+Fifty-three of them join two gated branches that split at
+``clkbuf_leaf_0_sclk``, from ``u_gather.gen_slice[1].pin_q[n]`` behind
+``u_pin_gate`` to ``u_gather.gen_waiting[0/1].gen_slice[1].data_q[n]``
+behind ``u_data_gate``. The other four run from
+``u_writeback.head_info_q[17..21]`` behind ``u_head_gate`` to
+``u_writeback.done_slot_q[0..4]`` on the free tree, split at
+``clkbuf_1_0__f_sclk``. The final layout of release 1.4 carries 4,185 delay
+cells and none of them flop to flop. Sign-off times
 hold again on its own extraction at SS, TT and FF in both modes.
 
 Scan, clock gating and spare cells
@@ -1507,7 +1651,10 @@ Spare cells
 A0 carries spare NAND2, NOR2, INV, MUX2, XOR2 and AOI22 gates and spare scan
 flops, at least 2.5% of instances, with every type within 20 um of any row
 site. ASAP7 has no MUX2 cell, so an AO22 with the cluster's inverter on the
-select stands in for one.
+select stands in for one. Every cluster also holds a BUFx4f
+(``BUFx4f_ASAP7_75t_R``) to drive a wire that a change carries across the
+block. At 1.111 ns the spare INVx1 was too weak for B0's long wires (sections
+B0a and B0b).
 
 Clusters are placed by query on free row sites. Each holds two of each gate,
 one scan flop on the ``sclk`` root and the ``scan_en`` net, and a tie cell
@@ -1520,24 +1667,26 @@ between two macros (Design review of tcs, DR-10). A last pass adds clusters
 at the farthest site that is still uncovered, such as the corners of the
 pass-through bands. For B0a, a cluster with four of each gate and a scan
 flop stands beside each of the issue loop's counters, and one with two of
-each gate beside the gate that drives the pair check (section B0a).
+each gate beside the gate that drives the pair check (section B0a). Clusters
+of one of each gate, without a flop, then top the spares up to 3.3% of the
+placed instances.
 
-.. list-table:: Spare cells in the routed layout of commit ab1711d (spare check)
+.. list-table:: Spare cells in the routed layout of the release 1.4 build at commit bb29922 (spare check)
    :header-rows: 1
 
    * - Figure
      - Value
-   * - NAND2, NOR2, INV, MUX2, XOR2, AOI22
-     - 256 each
+   * - NAND2, NOR2, INV, MUX2, XOR2, AOI22, BUFx4f
+     - 242 each
    * - scan flops
      - 118
    * - share of instances
-     - 2.80% (1,654 spares)
+     - 3.21% (1,812 spares)
    * - worst distance from a row site to a spare of each type
-     - 17.5 to 17.8 um
+     - 17.6 to 18.1 um
 
 Routing adds hold and clock buffers but no spare, so the share falls from
-about 3.3% at placement to 2.8%. None of the spares moves after placement.
+about 3.3% at placement to 3.21%. None of the spares moves after placement.
 What B0 takes from them, and what it leaves, is in the B0 spare list
 (``make spares_b0``, summary in the runs folder).
 
@@ -1578,25 +1727,79 @@ read -64 ps at SS. B0a therefore registers the two flags. Each is decoded
 from its counter's next value, the D pins of ``u_issue.credit_q[6:1]`` and
 ``u_issue.tag_count_q[8:1]``, by spare gates beside the counter (a NOR2 per
 two bits, a NAND2 per four or an INV for the last two credit bits, and an
-AO22 wired as an OR), into one of the cluster's spare scan flops. Each
-flop's QN drives a spare INVx1 beside it, and the two INVs drive the 120 um
-to an AND2 (an AO22 with one pair low) beside the pair check, which takes
-the place of the AND of ``credit_some_q`` and ``tag_some_q`` at that gate's
-input. That is 16 gates and two flops. The decode adds three gate delays to
-the counters' own next-value paths, and the long wire sits at the start of
-the loop, behind the flop and its INV, which is about what A0 spends on
-``credit_some_q``. The flop's QN alone would drive that wire with a 300 ps
-slew (B0 run record).
+AO22 wired as an OR), into one of the cluster's spare scan flops. A NOR2
+of the two flops' QN pins beside them (the spare AOI22 wired as one) is the
+AND of the two flags, and a spare BUFx4f drives it the 80 um to the pair
+check, where it takes the place of the AND of ``credit_some_q`` and
+``tag_some_q`` at that gate's input. The flow counts 17 spare gates and two
+flops. The decode adds three gate delays to the counters' own next-value
+paths, and the long wire sits at the start of the loop, behind the flops,
+as it does for A0's own flags, which synthesis drives with a NOR2 and a
+BUFx6f.
+
+Up to release 1.3 each flop's QN drove a spare INVx1 beside it and the two
+INVs drove an AO22 halfway to the check. On the first build at 1.111 ns
+(commit cbf6461) that took 285 ps from the flops to the check, against 92 ps
+for A0's own flags, and the clock reached the launching flag flop at 313.6
+ps but the capturing one at 252.3 ps. B0a's flag paths missed by 26.8 ps at
+SS. With the NOR2 and the BUFx4f, the final layout of release 1.4
+keeps +45.1 ps into the flags and +68.3 ps out of them, and the issue loop
+keeps 141.8 ps in A0, 134.9 ps after B0a and 134.3 ps in B0 (flow timing at
+SS).
 
 B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
 19 to 27 um away, and the extra wire and gates would cost 110 to 125 ps at SS
 (Design review of tcs, DR-9). That is why a cluster stands beside each
 counter, with four copies of each gate and a spare flop, and a cluster of two
-copies beside the pair check's driver, and why the issue loop had to keep 130
-ps of setup slack at SS in A0 until B0a was routed. The placed issue loop
-kept 145 ps at commit d2cb52d and 173.1 ps in the placement of commit
-0e72e82. In the release run the issue loop keeps 175.1 ps in A0 and 168.3 ps
-after B0a (flow timing at SS, release sign-off record).
+copies beside the pair check's driver.
+
+A0 must also keep enough slack for B0a on the paths that B0a rewires. Up to
+release 1.3 that reserve was 130 ps in the issue loop, an estimate made before
+any B0 was built. The issue loop counts only paths from and to the counters,
+and B0a cost it 3.2 ps in release 1.2 (141.9 to 138.7 ps) and 7 ps on the
+final layout of release 1.4, while what B0a adds lies on its own flag paths.
+The flow's routed figures therefore give ``setup_slack_b0a_paths_ss``, A0's
+worst slack at SS into the pair check's two flags ``credit_some_q`` and
+``tag_some_q`` (decoded from the counters' next values) and from those flags
+through ``u_issue.pair_ok`` into the check. B0a rewires exactly these paths,
+with its own decode into spare flops and their QN into the check. What B0a
+costs is A0's figure less the slack of B0a's flag paths.
+
+.. list-table:: B0a's cost on its own paths, flow timing at SS
+   :header-rows: 1
+
+   * - Build
+     - B0a's drivers
+     - A0
+     - B0a's flags
+     - Cost
+   * - release 1.3, 1.25 ns
+     - INVx1 and AO22
+     - 146.5 ps
+     - 53.4 ps
+     - 93.1 ps
+   * - first build at 1.111 ns (commit cbf6461)
+     - INVx1 and AO22
+     - 195.4 ps
+     - -26.8 ps
+     - 222.2 ps
+   * - final layout at 1.111 ns (B0a's flags as built at commit c34463a)
+     - NOR2 and BUFx4f
+     - 121.6 ps
+     - 45.7 ps
+     - 75.9 ps
+
+The reserve is 100 ps, the 75.9 ps that the present B0a costs and 24 ps for
+the spread between builds. The spread is taken from the spare flops' clock
+leaves. In the final layout the capturing spare flop's clock arrives at
+251.7 ps against a tree mean of about 277 ps, and the gated and free trees
+spread 44 to 50 ps at SS, so a new build can move each end of the path by
+about half that. Only one build with the present B0a exists (builds at 4 and
+8 threads are equal), so the spread part is derived from the tree and has not
+been seen over builds. ``make final`` fails when A0 keeps less than 100 ps
+there (``make b0a_reserve``), and ``make b0a_reserve_test`` sees the check
+fail on figures without the slack and on figures 1 ps short. A0 keeps
+121.6 ps in the final layout of release 1.4.
 
 B0b
 ~~~
@@ -1608,9 +1811,15 @@ a spare scan flop on the ``sclk`` root and an existing chain. Its next state
 is the dropped-return net OR the bit held while no STATUS read clears it, a
 handful of gates. The flop and those gates stand beside the STATUS read
 decode, where the read path and the reset copies are. The return unit's
-drop decode can be far from there (272 um in A0 of commit ab1711d), so the
-dropped-return net crosses on pairs of spare INVx1, one pair for every 240 um
-or part of it. STATUS[1] reads zero in A0 from the tie cell
+drop decode stands about 263 um from there, so the dropped-return net
+crosses on spare BUFx4f repeaters, the first beside the decode and then one
+every 100 um or part of it (three for 263 um). B0b takes 8 spare gates.
+Up to release 1.3 the net crossed on spare INVx1. On the first build at
+1.111 ns four of them took about 380 ps over the 263 um, and the flag missed
+by 54.0 ps at SS. On BUFx4f it keeps +79.4 ps in the final layout of
+release 1.4 (flow timing at SS).
+
+STATUS[1] reads zero in A0 from the tie cell
 ``u_config.u_spurious_tie`` (``TIELOx1``), which drives one input of an AO32
 gate on the path into ``u_config.read_data_q[1]``. B0b rewires that gate's
 pin from the tie cell to the new flag.
@@ -1960,7 +2169,8 @@ there. Three RTL changes came after freeze, each for a recorded reason:
    netlist failed equivalence, which compares a macro's clock pin. Nothing
    else in the RTL changed.
 
-Each changed A0's layout, and A0 was rebuilt on the same outline.
+Each changed A0's layout, and A0 was rebuilt on the same outline. Releases
+1.3 and 1.4 change no RTL.
 
 The release 1.0 run, one ``make signoff`` from a clean checkout of commit
 470d902, gave ``SIGNOFF PASS`` on A0 and ``SIGNOFF OPEN`` on B0, whose only
@@ -1987,6 +2197,21 @@ through M1 empty). A0 draws 89.03 mW at TT in the workload run, under
 the goal of 91.4 mW, and carries 3,864 hold cells and 55,896 routed
 instances. The issue loop keeps 141.9 ps in A0 and 138.7 ps after B0a at
 SS. Figures are in the release 1.2 sign-off record.
+
+Release 1.4 adds the 900 MHz speed grade of ``sclk`` on the layout of the
+800 MHz grade, with the RTL of release 1.3 (section Clocks, resets and
+modes). Every spare cluster gains a BUFx4f, which now drives B0a's flags to
+the pair check and B0b's dropped-return net (sections Spare cells, B0a and
+B0b). ``make final`` checks B0a's reserve of 100 ps on B0a's own paths in
+place of the 130 ps in the issue loop. The hand-off views come in one timing
+set for each grade, and B0 runs in scan shift as A0 does (``make
+shift_power_b0``). ``make signoff`` runs the four configurations of A0 and B0
+at both grades side by side, then the shift power of both revisions, then
+the timed scan shift. Before the release run, sign-off timing on the final
+layout reads setup +61.3 ps and hold +5.6 ps for A0 at 900 MHz
+(``tcs_900``) and +59.9 ps and +4.7 ps for B0 (``tcs_b0_900``), with all
+eight timing checks passing in both. The release run is recorded in the
+speed-grade record of release 1.4.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at
