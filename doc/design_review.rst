@@ -1179,7 +1179,7 @@ Runs
    * - final layout of the 900 MHz grade, with sign-off timing, power and IR
        before the release run
      - bb29922 (same layout from 5de48d3)
-     - 56,371 instances, 4,185 hold cells (none flop to flop), SLVT 3.44%,
+     - 56,371 instances, 4,284 hold cells (none flop to flop), SLVT 3.44%,
        utilization 48.01%, 0 router violations, spares 3.21%; issue loop
        141.8 ps in A0 and 134.3 ps in B0, B0a's paths 121.6 ps in A0;
        ``tcs_900`` setup +61.3 ps, hold +5.6 ps, ``tcs_b0_900`` +59.9 ps and

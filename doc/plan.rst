@@ -1577,7 +1577,7 @@ Fifty-three of them join two gated branches that split at
 behind ``u_data_gate``. The other four run from
 ``u_writeback.head_info_q[17..21]`` behind ``u_head_gate`` to
 ``u_writeback.done_slot_q[0..4]`` on the free tree, split at
-``clkbuf_1_0__f_sclk``. The final layout of release 1.4 carries 4,185 delay
+``clkbuf_1_0__f_sclk``. The final layout of release 1.4 carries 4,284 hold
 cells and none of them flop to flop. Sign-off times
 hold again on its own extraction at SS, TT and FF in both modes.
 

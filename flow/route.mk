@@ -36,7 +36,7 @@ check_routed: $(REPORTS)/6_check.figures
 # B0a's reserve
 # A0 must keep this setup slack at SS on the paths that B0a rewires: into the
 # pair check's two flags from the counters' next values, and from the flags
-# into the check (Plan of tcs, section Metal-only respin).
+# into the check (Plan of tcs, section B0a).
 B0A_RESERVE_PS := 100
 b0a_reserve_check = awk -v least=$(B0A_RESERVE_PS) '$$1 == "setup_slack_b0a_paths_ss" { found = 1; value = $$2 } \
 	END { if (!found || value !~ /^-?[0-9.]+$$/) { print "no figure setup_slack_b0a_paths_ss in $(1)"; exit 1 } \
