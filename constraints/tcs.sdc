@@ -118,10 +118,10 @@ port_budget $fclk_outside $fab_budget [get_ports fab_in*] [get_ports fab_out*]
 port_budget $fclk_outside [expr {0.4 * $fclk_period}] [scan_bits scan_in 60 63] [scan_bits scan_out 60 63]
 
 # scan enable, into both domains
-# Sign-off holds scan_en by case analysis in func and times its paths in shift, against 40% of the 10 ns shift
-# period. Only the flow times it against the functional clocks, into the scan muxes and the clock gates' test
-# enables, so that the layout keeps that tree short; the test controller switches it between shift and capture
-# at the shift clock, never on a functional edge. So a speed grade does not change the time it has inside the
+# Sign-off holds scan_en by case analysis in both modes, at 0 in func and at 1 in shift. Only the flow times it,
+# against the functional clocks, into the scan muxes and the clock gates' test enables, so that the layout keeps
+# that tree short; the test controller switches it between shift and capture at the shift clock, never on a
+# functional edge. So a speed grade does not change the time it has inside the
 # block: the flow gives it 750 ps after the mean clock arrival in the sclk domain and 600 ps in the fclk domain
 # (what 40% of the 800 MHz and 1 GHz periods left it) at every grade.
 if {$mode eq "flow"} {
