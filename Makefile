@@ -89,13 +89,14 @@ model:
 # A0's routed database, with the hand-off views, the project's own checks and
 # their tests on bad inputs, then the command on each revision at each speed
 # grade, and, for power and IR drop alone, on each revision in scan shift.
-# The four runs go side by side, since each spends half its time in one
-# single-threaded constraint audit. Each run goes ahead even when one before
-# it fails, so that one pass shows them all. The timed scan shift reads the
-# parasitics that the command extracts, so it runs last.
+# The two grades of a revision run side by side, since each run spends half
+# its time in one single-threaded constraint audit. Four side by side ran out
+# of memory: each run holds up to 9 GB of its own. Each run goes ahead even
+# when one before it fails, so that one pass shows them all. The timed scan
+# shift reads the parasitics that the command extracts, so it runs last.
 SIGNOFF_FLAGS ?=
-SIGNOFF_THREADS ?= 4
-SIGNOFF_CONFIGS := tcs tcs_900 tcs_b0 tcs_b0_900
+SIGNOFF_THREADS ?= 7
+SIGNOFF_REVISIONS := tcs tcs_b0
 
 .PHONY: signoff
 signoff: place check_placed final gds equiv_final views_a0 scan_final shift_bench \
@@ -106,13 +107,15 @@ signoff: place check_placed final gds equiv_final views_a0 scan_final shift_benc
 		hold_cells_test view_sdc_test xor_test m1_b0_test b0a_reserve_test b0_bench
 	tests/xcheck/run.sh
 	status=0; \
-	runs=""; \
-	for config in $(SIGNOFF_CONFIGS); do \
-		signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$config.log 2>&1 & \
-		runs="$$runs $$!"; \
+	for revision in $(SIGNOFF_REVISIONS); do \
+		runs=""; \
+		for config in $$revision $${revision}_900; do \
+			signoff run signoff/$$config.toml -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) > $(BUILD)/signoff_$$config.log 2>&1 & \
+			runs="$$runs $$!"; \
+		done; \
+		for run in $$runs; do wait $$run || status=1; done; \
+		for config in $$revision $${revision}_900; do grep -v '^  *note:' $(BUILD)/signoff_$$config.log; done; \
 	done; \
-	for run in $$runs; do wait $$run || status=1; done; \
-	for config in $(SIGNOFF_CONFIGS); do grep -v '^  *note:' $(BUILD)/signoff_$$config.log; done; \
 	$(MAKE) shift_power || status=1; \
 	$(MAKE) shift_power_b0 || status=1; \
 	$(MAKE) scan_timed scan_timed_test || status=1; \
