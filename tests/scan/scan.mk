@@ -24,20 +24,25 @@ scan_timed_b0:
 # flop 100 of chain 5 or at its scan_out: a scan input wire past the period,
 # setup and hold limits that the shift cannot meet, and a scan_out wire that
 # settles after the output budget's valid point. Each runs on the SS delays,
-# and the hold fault on the FF delays too.
+# and the hold fault on the FF delays too. A setup or hold fault must fail at
+# the flop that the bad SDF names.
 scan_timed_test:
 	@for run in SS:slow SS:setup SS:hold FF:hold SS:late; do \
 		corner=$${run%%:*}; fault=$${run#*:}; \
 		case $$corner in SS) values=MAXIMUM ;; FF) values=MINIMUM ;; esac; \
 		work=$(SCAN_TIMED_TEST)/$${fault}_$$corner; rm -rf $$work; mkdir -p $$work; \
-		$(PYTHON_EXE) tests/scan/bad_sdf.py $(FLOW)/scan_timed_$$corner/tcs.sdf $(SCAN_CHAINS) 5 100 $$fault $$work/bad.sdf || exit 1; \
+		$(PYTHON_EXE) tests/scan/bad_sdf.py $(FLOW)/scan_timed_$$corner/tcs.sdf $(SCAN_CHAINS) 5 100 $$fault $$work/bad.sdf \
+			> $$work/fault.txt || exit 1; \
+		cat $$work/fault.txt; \
+		victim=$$(sed -n 's/^chain 5: [a-z]* fault at \(.*\), [0-9]* SDF entries changed$$/\1/p' $$work/fault.txt); \
+		test -n "$$victim" || { echo "the bad SDF names no flop for the $$fault fault"; exit 1; }; \
 		if tests/scan/run.sh $(FLOW)/scan_timed_$$corner/inputs/netlist.v $(SCAN_CHAINS) $$work $$work/bad.sdf \
 			$(FLOW)/scan_timed_$$corner/arrivals.svh $$values > $$work/run.txt 2>&1; then \
 			echo "the timed scan run passed the $$fault fault at $$corner"; exit 1; \
 		fi; \
 		case $$fault in \
 			slow) grep -q '^SCAN FAIL chain 5 ' $$work/sim.log ;; \
-			setup|hold) grep -q '^timing checks failed: [1-9]' $$work/sim.log && grep -q 'gen_slot.10.\.second_q' $$work/sim.log ;; \
+			setup|hold) grep -q '^timing checks failed: [1-9]' $$work/sim.log && grep -qF "$$victim" $$work/sim.log ;; \
 			late) grep -q '^SCAN FAIL chain 5 .* at the valid point' $$work/sim.log ;; \
 		esac || { echo "the timed scan run failed on the $$fault fault at $$corner, but not where it was planted"; tail -n 5 $$work/run.txt; exit 1; }; \
 		grep -m 1 '^SCAN FAIL' $$work/sim.log; grep '^timing checks failed' $$work/sim.log; \
