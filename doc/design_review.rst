@@ -1006,8 +1006,8 @@ on the final netlists of A0 and B0 (verification record of release 1.3).
        ``make signoff`` runs it
      - ``make shift_power_b0``
      - 36.71 mW, 0.477% VDD and 0.536% VSS on the layout of commit cbf6461,
-       the worst at ``u_sram_desc.u_desc_sram_1``. The release figures are
-       pending the release record
+       the worst at ``u_sram_desc.u_desc_sram_1``. In the release run at
+       commit bb29922: 36.63 mW, 0.48% VDD and 0.54% VSS (closed)
    * - R8-4
      - At 1.111 ns B0's long wires miss. On the first 900 MHz build (commit
        cbf6461) B0a's flag paths read -26.8 ps, with 285 ps from the flags
@@ -1023,7 +1023,8 @@ on the final netlists of A0 and B0 (verification record of release 1.3).
      - B0a's flags +45.1 ps into the flops and +68.3 ps out of them, B0b's
        flag +79.4 ps (flow timing at SS, final layout). Sign-off timing of
        ``tcs_b0_900`` on the final layout before the release run: setup
-       +59.9 ps, hold +4.7 ps
+       +59.9 ps, hold +4.7 ps, and the same in the release run at commit
+       bb29922 (closed)
    * - R8-5
      - In the flow's own mode ``scan_en`` took 40% of the functional period
        outside the block. At 1.111 ns its paths into the scan multiplexers

@@ -1272,7 +1272,7 @@ all. The return group is the densest load, with 18 mA in 91 x 172 um. At
 900 MHz the limits scale the macro powers with the clock, to 1.8 mW per
 256x128 macro and 1.013 mW per other macro. With the workload run's activity
 on the final netlist, sign-off's power and IR checks on the final layout of
-release 1.4, before the release run, read:
+release 1.4 read as follows, before the release run and in it alike:
 
 .. list-table::
    :header-rows: 1
@@ -1458,7 +1458,7 @@ branches, the SRAM clock pins and the ``fclk`` tree), and it fails on a
 register that neither clock reaches. It was seen to fail on a copy with one
 lane gate's clock cut, which left 132 registers unclocked.
 
-.. list-table:: Clock trees of the final layout of release 1.4, before the release run (clock report)
+.. list-table:: Clock trees of the final layout of release 1.4 (clock report, the same build as the release run)
    :header-rows: 1
 
    * - Figure
@@ -2205,12 +2205,13 @@ the pair check and B0b's dropped-return net (sections Spare cells, B0a and
 B0b). ``make final`` checks B0a's reserve of 100 ps on B0a's own paths in
 place of the 130 ps in the issue loop. The hand-off views come in one timing
 set for each grade, and B0 runs in scan shift as A0 does (``make
-shift_power_b0``). ``make signoff`` runs the four configurations of A0 and B0
-at both grades side by side, then the shift power of both revisions, then
-the timed scan shift. Before the release run, sign-off timing on the final
-layout reads setup +61.3 ps and hold +5.6 ps for A0 at 900 MHz
-(``tcs_900``) and +59.9 ps and +4.7 ps for B0 (``tcs_b0_900``), with all
-eight timing checks passing in both. The release run is recorded in the
+shift_power_b0``). ``make signoff`` runs the sign-off configurations of A0 and B0 at both
+grades, the two grades of a revision side by side, then the shift power of
+both revisions, then the timed scan shift. The release run, from a clean
+checkout of commit bb29922, gives ``SIGNOFF PASS`` on A0 at both grades and
+``SIGNOFF OPEN`` on B0 at both grades, open only on the frozen M1 tool row.
+Setup at SS is +137.4 ps at 800 MHz and +61.3 ps at 900 MHz in A0 (+59.9 ps
+in B0), and hold at FF +5.6 ps (B0 +4.7 ps). The run is recorded in the
 speed-grade record of release 1.4.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated

@@ -1,6 +1,90 @@
 Release notes
 =============
 
+Release 1.4
+-----------
+
+Release 1.4 of tcs adds a 900 MHz speed grade of ``sclk`` (1.111 ns) on the
+same layout as the 800 MHz grade. It is built from commit bb29922: the
+release run, one ``make signoff`` from a clean checkout of that commit,
+gave ``SIGNOFF PASS`` on ``tcs`` and ``tcs_900`` and ``SIGNOFF OPEN``
+on ``tcs_b0`` and ``tcs_b0_900``, open only on B0's frozen M1 tool row
+with the XOR through M1 empty. In that run the ``tcs`` run was stopped by
+the kernel for lack of memory and was run again alone in the same build, and
+the timed scan test failed on its own location check, which was mended
+(commit 925e6d1) and run again on the same build (release 1.4 speed-grade record, in the runs folder). Commits
+after bb29922 change documents, run records and one comment in the
+constraints. The RTL is that of release 1.3. Releases 1.0 (commit 470d902),
+1.1 (bf97a2e), 1.2 (49aaa40) and 1.3 (c1e471b) stay buildable.
+
+What changed
+~~~~~~~~~~~~
+
+- The constraints set the ``sclk`` period from one table of speed grades.
+  Synthesis and layout close the 900 MHz grade, and four sign-off
+  configurations time A0 and B0 at each grade (``tcs``, ``tcs_900``,
+  ``tcs_b0``, ``tcs_b0_900``). Port budgets in ns, ``fclk``, shift and every
+  uncertainty and derate stay as they were.
+- In the flow's own mode ``scan_en`` keeps a fixed 750 ps inside the block
+  (600 ps in the ``fclk`` domain) at every grade, in place of 40% of the
+  functional period, because it switches at the shift clock.
+- Every spare cluster holds a BUFx4f. B0a drives its flags to the pair check
+  through it, and B0b's dropped-return net crosses on BUFx4f repeaters. At
+  1.111 ns the old INVx1 drivers missed by 26.8 and 54.0 ps.
+- B0a's reserve is derived on the paths that B0a rewires, 100 ps, and
+  ``make final`` fails when A0 keeps less there (A0 keeps 121.6 ps). It
+  replaces the 130 ps kept in the issue loop.
+- The clock report gives insertion and skew per tree and branch kind at
+  every corner. The cause of the ``sclk`` skew and the 57 flop-to-flop hold
+  cells of release 1.3 are traced (the final layout has none).
+- Hand-off views per grade: Liberty at SS, TT and FF and func SDC per corner
+  for each grade, and one shift SDC per corner.
+- B0 runs the sign-off power and IR checks in scan shift
+  (``make shift_power_b0``).
+
+Figures
+~~~~~~~
+
+=============================== ============== ============== ============== ==============
+Figure                          A0, 800 MHz    A0, 900 MHz    B0, 800 MHz    B0, 900 MHz
+=============================== ============== ============== ============== ==============
+setup at SS                     +137.4 ps      +61.3 ps       +137.4 ps      +59.9 ps
+hold at FF                      +5.6 ps        +5.6 ps        +4.7 ps        +4.7 ps
+power at TT, workload run       89.87 mW       99.71 mW       89.87 mW       99.72 mW
+IR drop, VDD / VSS              1.64%, 1.72%   1.84%, 1.93%   1.64%, 1.72%   1.84%, 1.93%
+=============================== ============== ============== ============== ==============
+
+In scan shift each revision draws 36.63 mW with 0.48% VDD and 0.54% VSS of
+drop. Port-register skew is 29.0 ps and clock-pin slew 37.9 ps at both
+grades.
+Coverage is 100% and 99.1% (B0 98.8%), and the mutant check 90% and 80%.
+A0 carries 56,371 instances, 4,284 hold cells and 1,812 spares (3.21%);
+B0 takes 17, 8 and 1 of them. The issue loop keeps 141.8 ps in A0 and
+134.9 ps after B0a at 1.111 ns, and B0a's paths keep 121.6 ps in A0
+against the reserve of 100 ps. Every chain of both revisions shifts with
+the routed delays at SS and FF. All figures come from the release run at
+commit bb29922 or its build.
+
+What stays open
+~~~~~~~~~~~~~~~
+
+- B0's frozen item ``layer/M1`` stays a tool row at both grades (51 nets,
+  all V1 vias, and the XOR through M1 empty), tried again with the command
+  at 1.6d.
+- The IR drop at 900 MHz is within 2% with 0.07 points of margin on VSS. The
+  limiting path is known (the east strip's M5 strap and M6 run to the last
+  M7 pair), but four grid changes were not kept, because each moved the M7
+  pins and the flow's ``scan_en`` tree into the SRAM gates then missed.
+- The ``sclk`` skew's cause is written and the fixes proposed for the clock
+  stage were not tried.
+- B0a's reserve rests on one build with the present B0a stages; its spread
+  part is derived from the trees' skew.
+- Everything listed open for release 1.3 and not named above stays open:
+  the four-state ring-lookup bad input, mutant survivors 98 and 108 and seed
+  3's 22, the static-only shift IR, no memory test path, the input-port hold
+  cells, the spare flops' reach after B0, DRC not on every window, and
+  figures resting on the SRAMs' typical-only views.
+
 Release 1.3
 -----------
 

@@ -80,6 +80,16 @@ release run 1.3, A0       c1e471b  sign-off     +125.2     0          +7.5      
 release run 1.3, B0       c1e471b  sign-off     +53.9      0          +7.5         0          0     28,705        `verification_1_3.rst`_
 views of both grades      cbf6461  views        --         --         --           --         --    --            `views_grades.rst`_
 shift power and IR, B0    cbf6461  sign-off     --         --         --           --         --    --            `views_grades.rst`_
+first 900 MHz build, A0   cbf6461  routing      +69.8      0          +8.5         0          0     --            `speed_grade_1_4.rst`_
+first 900 MHz build, B0   cbf6461  routing      -54.0      -81.1      +8.5         --         0     --            `speed_grade_1_4.rst`_
+BUFx4f spares, B0         c34463a  routing      +25.3      0          +8.2         --         0     --            `speed_grade_1_4.rst`_
+M7 pairs from 2.7 um      c3fd2e9  global route -49.2      -246.3     --           0          --    --            `speed_grade_1_4.rst`_
+timing at 900 MHz, A0     c34463a  sign-off     +61.3      0          +5.6         0          --    --            `speed_grade_1_4.rst`_
+timing at 900 MHz, B0     c34463a  sign-off     +59.9      0          +4.7         0          --    --            `speed_grade_1_4.rst`_
+release 1.4, tcs          bb29922  sign-off     +137.4     0          +5.6         0          0     28,787        `speed_grade_1_4.rst`_
+release 1.4, tcs_900      bb29922  sign-off     +61.3      0          +5.6         0          0     28,787        `speed_grade_1_4.rst`_
+release 1.4, tcs_b0       bb29922  sign-off     +137.4     0          +4.7         0          0     28,787        `speed_grade_1_4.rst`_
+release 1.4, tcs_b0_900   bb29922  sign-off     +59.9      0          +4.7         0          0     28,787        `speed_grade_1_4.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -114,6 +124,7 @@ cell area and the macros.
 .. _signoff_1_2.rst: signoff_1_2.rst
 .. _verification_1_3.rst: verification_1_3.rst
 .. _views_grades.rst: views_grades.rst
+.. _speed_grade_1_4.rst: speed_grade_1_4.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and

@@ -7,95 +7,98 @@ collects the tagged out-of-order results and writes them back into the register
 file, then wakes the waiting ALU clause. A 544-bit memory-fabric bus crosses the
 block from north to south on its own clock through exactly two flop stages.
 
-The block is built in ASAP7 at 800 MHz as one flat level with 16 SRAM macros.
-A0 is the first tapeout; B0 is a metal-only respin of A0.
+The block is built in ASAP7 as one flat level with 16 SRAM macros, in two
+speed grades of `sclk` on one layout: 800 MHz and 900 MHz. A0 is the first
+tapeout; B0 is a metal-only respin of A0.
 
-![Floorplan of A0 in release 1.2: the 16 SRAMs outlined and named, the standard cells shaded by density, the pins as ticks on their die edges](runs/floorplan_49aaa40.png)
+![Floorplan of A0 in release 1.4: the 16 SRAMs outlined and named, the standard cells shaded by density, the pins as ticks on their die edges](runs/floorplan_bb29922.png)
 
-The routed picture of the same layout is `runs/routed_49aaa40.png`.
+The routed picture of the same layout is `runs/routed_bb29922.png`. Both
+pictures come from `make final_picture`.
 
 ## Status
 
-Release 1.3 (release notes in `doc/release_notes.rst`) closes verification
-items that release 1.2 left open, with the RTL, constraints, flow and layouts
-of release 1.2 unchanged. One `make signoff` from a clean checkout of commit
-c1e471b rebuilt A0 and B0 to GDS files byte for byte equal to release 1.2's
-and gave `SIGNOFF PASS` on A0 (`tcs`, 28 checks) and `SIGNOFF OPEN` on B0
-(`tcs_b0`), open only on the frozen item on M1, where the sign-off command
-counts each V1 via that the metal changes add on a cell's M1 pin, or drop
-from one, as a change on M1. That row is a tool row in `signoff/pending`
-(54 nets, all for V1 vias, `make m1_b0`), and the project's own XOR of B0's
-GDS against A0's through M1 (`make xor_b0`) stands in for it and is empty.
-The make stopped at its very last step on a full disk and that step was run
-again and passed (`runs/verification_1_3.rst`, section Release run).
+Release 1.4 (release notes in `doc/release_notes.rst`) adds a 900 MHz grade
+of `sclk` (1.111 ns) on the layout that also signs off at 800 MHz. The RTL
+is that of release 1.3. One `make signoff` from a clean checkout of commit
+bb29922 gave `SIGNOFF PASS` on A0 at both grades (`tcs`, `tcs_900`) and
+`SIGNOFF OPEN` on B0 at both grades (`tcs_b0`, `tcs_b0_900`), open only on
+the frozen item on M1, where the sign-off command counts each V1 via that
+the metal changes add on a cell's M1 pin, or drop from one, as a change on
+M1. That row is a tool row in `signoff/pending` (51 nets, all for V1 vias,
+`make m1_b0`), and the project's own XOR of B0's GDS against A0's through M1
+(`make xor_b0`) stands in for it and is empty. In that run the kernel
+stopped the `tcs` run out of memory, and it was run again alone in the same
+build; the timed scan test failed on its own location check, which was
+mended and run again on the same build (`runs/speed_grade_1_4.rst`, section
+What failed or was not run).
 
-New in 1.3: bad input F10 is caught by the pairs run, mutant survivor 103 is
-proved equal, the pipeline model runs at three queue entries and four tags,
-the four-state check fails on the descriptor-queue and waiting-beat bad
-inputs, every chain of A0 and B0 shifts with routed delays at SS and FF, and
-the sign-off power and IR checks run in shift. Still open: the four-state
-check's ring-lookup bad input (no traffic reaches that path), mutant
-survivors 98 and 108 (undecided proofs) and seed 3's 22 (proved only under an
-assumption), and B0 in shift.
+New in 1.4: the speed-grade table in the constraints, a BUFx4f in every spare
+cluster for B0's long wires, B0a's reserve derived on its own paths and held
+by `make final`, the clock report per tree, the views of both grades and B0
+in scan shift. Still open: the IR drop at 900 MHz keeps only 0.07 points of
+margin on VSS, the `sclk` skew's proposed fixes were not tried, and B0a's
+reserve rests on one build with the present B0a stages.
 
-Release 1.2 (commit 49aaa40, `runs/signoff_1_2.rst`) gave the same verdicts
-and stays buildable. Release 1.1 (commit bf97a2e, `runs/signoff_1_1.rst`) gave `SIGNOFF OPEN` on
-both revisions, open on the power goal, and stays buildable. Release 1.0
-(commit 470d902, `runs/signoff_release.rst`) gave `SIGNOFF PASS` on A0 and
-stays buildable too.
+Release 1.3 (commit c1e471b, `runs/verification_1_3.rst`), 1.2 (commit
+49aaa40, `runs/signoff_1_2.rst`) and 1.0 (commit 470d902,
+`runs/signoff_release.rst`) gave `SIGNOFF PASS` on A0 at 800 MHz, and 1.1
+(commit bf97a2e, `runs/signoff_1_1.rst`) `SIGNOFF OPEN` on its power goal.
+All stay buildable.
 
 RTL freeze was declared at commit 4daffd8 with the outline fixed at
 224.64 x 279.72 um. Three RTL changes came after it, each for a recorded
 reason: the shared descriptor-queue entry of gradient pairs (commits 9a864c8,
 db822f6, from the throughput record), the revision bits on tie cells (commit
 b7887f1, from review row R3-6), and the SRAM clock gates (commit 4d12005,
-from review row R5-1d).
+from review row R5-1d). Releases 1.3 and 1.4 change no RTL.
 
 ## Targets and measured results
 
 "Release run" is the clean-checkout `make signoff SIGNOFF_FLAGS=--record` at
-commit c1e471b (`runs/verification_1_3.rst`, figures in `runs/signoff.csv`);
-its layouts equal those of the 1.2 release run at commit 49aaa40
-(`runs/signoff_1_2.rst`), whose layout figures therefore stand.
-"Flow timing" and "routed checks" are the layout's own reports of that build.
-Figures through the SRAMs, the power and the IR drop rest on the SRAMs'
-typical-only views, so they are estimates. The block is one flat level, so
-the sign-off timing is its flat timing. The 1.1 column is the release run at
-commit bf97a2e.
+commit bb29922 (`runs/speed_grade_1_4.rst`, figures in `runs/signoff.csv`),
+with `tcs` run again alone in the same build. "Flow timing" and "routed
+checks" are the layout's own reports of that build. Figures through the
+SRAMs, the power and the IR drop rest on the SRAMs' typical-only views, so
+they are estimates. The block is one flat level, so the sign-off timing is
+its flat timing. The 1.3 column is the release run at commit c1e471b.
 
-| Target | Specification | 1.1 (A0) | A0 | B0 | Commit | Run |
-|---|---|---|---|---|---|---|
-| Plain fetch throughput | at most 16 cycles | 16.00 | 16.00 | 16.00 | c1e471b | release run, goals |
-| Gradient fetch throughput | at most 32 cycles | 32.00 | 32.00 | 32.00 | c1e471b | release run, goals |
-| Wake latency | at most 8 cycles | 5 | 5 | 5 | c1e471b | release run, goals |
-| Setup at SS, both modes | slack at least 0 | +70.9 ps | +125.2 ps | +53.9 ps | c1e471b | release run, slack |
-| Hold at every corner | slack at least 0 | +4.9 ps (FF) | +7.5 ps (FF) | +7.5 ps (FF) | c1e471b | release run, slack |
-| Issue-loop slack kept for B0a | 130 ps | 175.1 ps | 141.9 ps | 138.7 ps after B0a | 49aaa40 | flow timing at SS |
-| Clock-pin slew at TT | at most 60 ps | 43.0 ps | 38.4 ps | 38.4 ps | c1e471b | release run, clocks |
-| Port-register skew | within 5% of the period or 30 ps | 22.5 ps | 28.8 ps | 28.8 ps | c1e471b | release run, clocks |
-| Hold cells | at most 4,500 | 4,044 | 3,864 | 3,864 | 49aaa40 | `make hold_cells` |
-| Power at TT, workload run | at most 91.4 mW | 93.5 mW (open) | 89.03 mW | 89.03 mW | c1e471b | release run, power and goals |
-| Die area (frozen outline) | at most 62,837 um2 | 62,836 um2 | 62,836 um2 | 62,836 um2 | c1e471b | release run, goals |
-| Utilization | 48% | 48.01% routed | 47.88% routed | same cells | c1e471b | release run, size |
-| Signal layers | M2 to M7 | 0 router violations | 0 router violations | 0 router violations | c1e471b | release run, routing |
-| DRC and LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | c1e471b | release run, drc and lvs |
-| DRC, four more draws of windows | -- | 0 markers judged in each | 0 markers judged in each | 0 markers judged in each | 49aaa40 | `--only drc --seed 1` to `4` |
-| Static IR drop | within 2% per rail | 1.51% VDD, 1.49% VSS | 1.70% VDD, 1.76% VSS | 1.70% VDD, 1.76% VSS | c1e471b | release run, ir |
-| Spare cells | at least 2.5% of instances | 2.93% (1,654) | 2.94% (1,642) | 27 of 1,642 used (18 in B0a, 8 in B0b, 1 for the revision) | 49aaa40 | routed checks, spare list |
-| Spare reach | every type within 20 um | 17.8 um | 17.8 um | up to 27.5 um (reported only) | 49aaa40 | routed checks, `runs/b0_spares.txt` |
-| Metal-only change | no cell added, moved or resized; layers through M1 unchanged | -- | -- | 0 cells added, removed, resized or moved; XOR empty; frozen M1 item open, 54 nets (tool row) | c1e471b | release run, frozen and goals; `make xor_b0`, `make m1_b0` |
-| Scan chains | every chain shifts, at most 512 flops | 64 chains, all shift | 64 chains, all shift | 64 chains, all shift | 49aaa40 | scan shift simulation |
-| Standard cells | about 50,000 | 40,981 synthesized, 56,544 routed | 40,875 synthesized, 55,896 routed | 55,896 | c1e471b | release run, size; routed checks |
-| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.1% | 100%, 98.8% | c1e471b | release run, coverage |
-| Mutants caught | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | 90%, 80% | c1e471b | release run, mutants |
-| Mutants caught, seeds 3 and 5 | 85% of 30, 70% of 20 | not run | 93.3%, 85%; 100%, 100% | -- | a947dfa | `--only mutants --seed 3`, `--seed 5` |
-| Bad input F10 | caught by a named case | caught by no run | pairs run fails (`completion_from_head`) | pairs run fails | c1e471b | release run, `make f10_test` |
-| Mutant survivor 103 | proved or killed | argued by reading | proved equal, k-induction depth 8 | same RTL | a947dfa | `make mutant_proofs` |
-| Pipeline model, 3 entries and 4 tags | runs within 5 minutes | not run | 22 s and 152 s, no error | -- | c1e471b | `make model` |
-| Four-state idle-read rule | fails each group's bad input, or the reason | fetch bank only | fails 4 of 5; ring lookup unreached | A0 RTL only | c1e471b | release run, `xcheck_*_test` |
-| Scan shift with routed delays | every chain shifts at SS and FF | not run | 64 chains, 0 timing-check failures | 64 chains, 0 timing-check failures | c1e471b | release run, `make scan_timed` |
-| Power and IR drop in shift | IR within 2% per rail | not run | 36.51 mW; 0.48% VDD, 0.54% VSS | not run | c1e471b | release run, `make shift_power` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN (power goal) | `SIGNOFF PASS` | `SIGNOFF OPEN` (frozen M1, tool row) | c1e471b | release run |
+| Target | Specification | 1.3 (A0, 800 MHz) | A0, 800 MHz | A0, 900 MHz | B0, 800 MHz | B0, 900 MHz | Run |
+|---|---|---|---|---|---|---|---|
+| Plain fetch throughput | at most 16 cycles | 16.00 | 16.00 | 16.00 | 16.00 | 16.00 | release run, goals |
+| Gradient fetch throughput | at most 32 cycles | 32.00 | 32.00 | 32.00 | 32.00 | 32.00 | release run, goals |
+| Wake latency | at most 8 cycles | 5 | 5 | 5 | 5 | 5 | release run, goals |
+| Setup at SS, both modes | slack at least 0 | +125.2 ps | +137.4 ps | +61.3 ps | +137.4 ps | +59.9 ps | release run, slack |
+| Hold at every corner | slack at least 0 | +7.5 ps (FF) | +5.6 ps (FF) | +5.6 ps (FF) | +4.7 ps (FF) | +4.7 ps (FF) | release run, slack |
+| B0a's paths in A0 at SS | at least the reserve (100 ps) | -- | 121.6 ps at 1.111 ns | 121.6 ps | flags +45.7 ps at 1.111 ns | same | flow timing, `make b0a_reserve` |
+| Issue loop at SS, A0 / after B0a | one cycle | 141.9 / 138.7 ps (1.25 ns) | 141.8 / 134.9 ps at 1.111 ns | same | same | same | flow timing |
+| Clock-pin slew at TT | at most 60 ps | 38.4 ps | 37.9 ps | 37.9 ps | 37.9 ps | 37.9 ps | release run, clocks |
+| Port-register skew | within 5% of the period or 30 ps (62.5 ps, 55.6 ps at 900 MHz) | 28.8 ps | 29.0 ps | 29.0 ps | 29.0 ps | 29.0 ps | release run, clocks |
+| `sclk` skew at SS | measured, cause written | 63.2 ps | 49.9 ps | same | same | same | routed checks, clock report |
+| Hold cells | at most 4,500 | 3,864 | 4,284 (0 flop to flop) | same | same cells | same | `make hold_cells` |
+| Power at TT, workload run | at most 91.4 mW at 800 MHz | 89.03 mW | 89.87 mW | 99.71 mW (recorded) | 89.87 mW | 99.72 mW (recorded) | release run, power and goals |
+| Die area (frozen outline) | at most 62,837 um2 | 62,836 um2 | 62,836 um2 | 62,836 um2 | 62,836 um2 | 62,836 um2 | release run, goals |
+| Utilization | 48% | 47.88% | 48.01% | 48.01% | same cells | same cells | release run, size |
+| SLVT share | at most 28% of cells | 1.4% | 3.44% | 3.44% | same cells | same cells | routed checks |
+| Signal layers | M2 to M7 | 0 router violations | 0 router violations | 0 | 0 | 0 | release run, routing |
+| DRC and LVS | no error beyond a stock block's | pass, pass | pass, pass | pass, pass | pass, pass | pass, pass | release run, drc and lvs |
+| Static IR drop | within 2% per rail | 1.70% VDD, 1.76% VSS | 1.64%, 1.72% | 1.84%, 1.93% | 1.64%, 1.72% | 1.84%, 1.93% | release run, ir |
+| Spare cells | at least 2.5% of instances | 2.94% (1,642) | 3.21% (1,812) | same | 26 of 1,812 used (17 B0a, 8 B0b, 1 revision) | same | routed checks, spare list |
+| Spare reach | every type within 20 um | 17.8 um | 18.1 um | same | flops 28.1 um after B0 (reported only), gates 18.1 um | same | routed checks, `runs/b0_spares.txt` |
+| Metal-only change | at most 30 gates each, no cell added, moved or resized, layers through M1 unchanged | -- | -- | -- | 17, 8 and 1 gates; 0 cells added, removed, resized or moved; XOR empty; frozen M1 open, 51 nets (tool row) | same | release run, frozen and goals; `make xor_b0`, `make m1_b0` |
+| Scan chains | every chain shifts, at most 512 flops | 64 chains | 64 chains | -- | 64 chains | -- | scan shift simulation |
+| Scan shift with routed delays | every chain at SS and FF | 64 chains, 0 failed checks | 64 chains, 0 failed checks | -- | 64 chains, 0 failed checks | -- | release run, `make scan_timed` |
+| Power and IR drop in shift | IR within 2% per rail | 36.51 mW; 0.48%, 0.54% | 36.63 mW; 0.48%, 0.54% | -- | 36.63 mW; 0.48%, 0.54% | -- | release run, `make shift_power`, `make shift_power_b0` |
+| Standard cells | about 50,000 | 40,875 synthesized, 55,896 routed | 41,485 synthesized, 56,371 routed | same | 56,371 | same | release run, size |
+| Coverage | 90% of lines and branches | 100%, 99.1% | 100%, 99.1% | 100%, 99.1% | 100%, 98.8% | 100%, 98.8% | release run, coverage |
+| Mutants caught | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | 90%, 80% | 90%, 80% | 90%, 80% | release run, mutants |
+| Sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF OPEN` (frozen M1, tool row) | `SIGNOFF OPEN` (frozen M1, tool row) | release run |
+
+Every figure of the 800 MHz and 900 MHz columns comes from commit bb29922.
+The verification items that release 1.3 closed (bad input F10, mutant
+survivor 103, the pipeline model at three entries and four tags, the
+four-state bad inputs) are unchanged, since the RTL is the same; their
+figures are in `runs/verification_1_3.rst`.
 
 ## Building
 
@@ -111,12 +114,13 @@ Verilator, and OpenROAD for pictures and the hand-off SDC.
 | `make mutant_proofs` | the proofs of mutant survivors at their unit's ports (outside CI; `mutant_proofs_test` on bad inputs, `mutant_proofs_open` for the undecided ones) |
 | `make shift_power` | the sign-off power and IR checks of A0 in scan shift |
 | `make shift_power_b0` | the same checks of B0 in scan shift |
-| `make final` | routing, the final database and the routed checks |
+| `make final` | routing, the final database and the routed checks, B0a's reserve among them |
+| `make grades` | the design descriptions of the 900 MHz grade for A0 and B0 |
 | `make views` | the hand-off views of A0, and of B0 once its database is built: LEF, Liberty at SS, TT and FF for each speed grade (800 and 900 MHz), netlist, SPEF, SDC by mode, corner and grade, GDS, pin order |
 | `make views_b0` | B0's views alone |
 | `make scan_final` | the scan shift simulation of the final netlist |
 | `make scan_timed` | the scan shift of A0's and B0's final netlists with delays at SS and FF, from the parasitics of a sign-off run (`scan_timed_a0`, `scan_timed_b0` for one revision) |
-| `make signoff` | A0 and B0 to GDS with the project's checks and their bad inputs, then both sign-off runs, the shift power run and the timed scan shift with its bad inputs |
+| `make signoff` | A0 and B0 to GDS with the project's checks and their bad inputs, then the sign-off runs of both revisions at both grades, the shift power runs of both revisions and the timed scan shift with its bad inputs |
 | `make b0` | B0's metal stages on A0's routed database |
 | `make xor_b0` | the XOR of B0's GDS against A0's through M1 |
 | `make m1_b0` | B0's changed M1 shapes and V1 vias against A0's, each sorted by the pin it lands on |
