@@ -51,7 +51,20 @@ In scan shift, A0 draws 36.63 mW and B0 36.63 mW, with 0.48% VDD and 0.54%
 VSS of drop in each, worst at ``u_sram_desc.u_desc_sram_1``. Every chain of
 A0 and B0 shifts with the routed delays at SS and FF with 0 failed timing
 checks. B0's changes take 17, 8 and 1 spare cells, and 1,786 of the 1,812
-spares are left (B0 spare list). The record option wrote the figures of the
+spares are left (B0 spare list). By stage:
+
+=========== =========== ============= ============= ================
+Stage       spare gates nets touched  nets rerouted issue loop after
+=========== =========== ============= ============= ================
+B0a         17          34            12            134.9 ps
+B0b         8           17            10            134.3 ps
+revision    1           3             10            134.3 ps
+=========== =========== ============= ============= ================
+
+"Nets rerouted" counts the other nets that the router moved.
+
+The frozen M1 item was tried again with the command at 1.6d and still counts
+each V1 via on a cell's M1 pin (51 nets, ``make m1_b0``). The record option wrote the figures of the
 four runs to ``runs/signoff.csv``.
 
 Closure by class of path
