@@ -280,9 +280,13 @@ module tcs_intake #(
 
   // While ready is high a beat may arrive at each edge, and the one taken at this edge is not
   // known yet. Two undecoded beats hold at most one header, which needs one free slot unless
-  // both are still words of the current clause.
+  // both are still words of the current clause. While ready is low and nothing is buffered,
+  // only one beat can arrive before the next decision, so with every slot busy ready rises
+  // for the clause's last word beat too.
   assign room = (count_next == 2'd0) | ((count_next == 2'd1) & ~ready_q);
-  assign slot_room = (7'(busy_count) + 7'(header_valid) < 7'(SLOTS)) | (beats_left_next >= 3'd2);
+  assign slot_room = (7'(busy_count) + 7'(header_valid) < 7'(SLOTS))
+                   | (beats_left_next >= 3'd2)
+                   | ((beats_left_next == 3'd1) & (count_next == 2'd0) & ~ready_q);
 
   always_ff @(posedge clk) begin
     if (rst) begin
