@@ -145,10 +145,12 @@ Configuration
 
 Each configuration read gives exactly one response: ``seq_rsp_valid`` is high
 for one cycle with the data on ``seq_rsp_data``. It comes 3 cycles after the
-packet is taken when no beat waits ahead of it in intake, and at most 6
-cycles after while fewer than ``WAVE_SLOTS`` clauses are in flight.
-Responses come in the order of the reads. A read of an address that is not
-listed returns zero. A write to a read-only or unlisted address is ignored.
+packet is taken when no beat waits ahead of it in intake. A header or
+fetch-word beat waits in intake while issue or a word load reads the
+fetch-word SRAMs, and a header also while no wavefront slot is free, and a
+packet behind it answers later by as many cycles. Responses come in the
+order of the reads. A read of an address that is not listed returns zero. A
+write to a read-only or unlisted address is ignored.
 
 ======= ========== ====== ======= ==============================================
 Address Name       Access Reset   Fields
@@ -170,7 +172,8 @@ and drains its returns. A write that clears the enable stops issue from the
 cycle in which intake decodes it. Beats picked before then still leave, and
 so does the second beat of a gradient pair whose first beat has left. While
 credits and return slots are available, the last of them leaves within 12
-cycles of the write being taken.
+cycles of the write being taken, and later by the cycles in which it waits in
+intake behind a header or fetch-word beat.
 
 While issue is disabled, no clause with beats left can complete, so headers
 can fill every wavefront slot. ``seq_in_ready`` then stays low, and the write

@@ -225,8 +225,8 @@ nothing.
 
 The fetch-word SRAMs serve issue first, then the slot table's word loads,
 then intake's writes, so headers and word beats wait while either reads them.
-Configuration packets never wait, and CONTROL reaches issue from the decoder
-in the cycle in which it is decoded.
+Configuration packets wait only behind the beats ahead of them, and CONTROL
+reaches issue from the decoder in the cycle in which it is decoded.
 
 Slots
 ~~~~~
