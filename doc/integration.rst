@@ -43,13 +43,15 @@ views). The chip takes the views of the grade that it runs.
 Resets
 ------
 
-``srst_n`` and ``frst_n`` are active low and may be asserted and released at
-any time, since each is synchronized inside its own domain. ``srst_n`` must be
-the same reset that the sequencer, the register file and the texture unit
-get, because the credit link and the return tags restart from their reset
-state and cannot survive a reset of one end alone. After every ``sclk``
-reset the credit count is back at 32, so software must write CREDITS again if
-the texture unit has another number of entries (Interface of tcs, section
+``srst_n`` and ``frst_n`` are active low, and each is synchronized inside its
+own domain. Each clock must run while its reset is low, and a reset must stay
+low over at least two rising edges of its clock (Interface of tcs, section
+Clocks and resets). ``srst_n`` must be the same reset that the sequencer,
+the register file and the texture unit get, because the credit link and the
+return tags restart from their reset state and cannot survive a reset of one
+end alone. After every ``sclk`` reset the credit count is back at 32, so
+software must write CREDITS again if the texture unit has another number of
+entries (Interface of tcs, section
 Configuration). ``frst_n`` clears the pass-through, and whatever was on the
 bus at that moment is lost.
 

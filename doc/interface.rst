@@ -31,8 +31,9 @@ Port        Dir   Description
 
 Each reset pin goes through a two-flop synchronizer in its own domain, and
 every other flop of that domain is reset synchronously from the synchronizer
-output. Both edges of a reset pin can come at any time. The other domain
-keeps running.
+output. Each clock must run while its reset is low, and a reset must stay low
+over at least two rising edges of its clock. Until the first such reset the
+outputs are not defined. The other domain keeps running.
 
 For ``sclk``, number the rising edges from the one that first samples
 ``srst_n`` low as edge 0. From then on these outputs are low after edge 3 at
@@ -48,8 +49,11 @@ register to its reset value, empties every slot and returns every credit.
 file and the texture unit are reset with the block and no transfer is carried
 across a reset.
 
-A reset of ``fclk`` clears both pass-through stages, so ``fab_out`` reads zero
-until new data has passed.
+A reset of ``fclk`` clears both pass-through stages. For ``fclk``, number the
+rising edges from the one that first samples ``frst_n`` low as edge 0, and
+``fab_out`` reads zero after edge 2. Numbering again from the edge that first
+samples ``frst_n`` high as edge 0, the first ``fab_in`` value that passes is
+the one sampled at edge 2.
 
 All data and valid ports of the ``seq_``, ``rf_`` and ``tex_`` interfaces are
 registered next to the pin. The two ready inputs ``rf_rd_req_ready`` and
