@@ -170,11 +170,13 @@ Address Name       Access Reset   Fields
                                   (0xA0 in A0, 0xB0 in B0)
 ======= ========== ====== ======= ==============================================
 
-Other bits read as zero. CONTROL.enable stops issue when 0. Intake, gather,
-return and write-back keep running, so a disabled block still accepts clauses
-and drains its returns. A write that clears the enable stops issue from the
-cycle in which intake decodes it. Beats picked before then still leave, and
-so does the second beat of a gradient pair whose first beat has left. While
+Other bits read as zero. For access RC, a read returns the bits and clears
+them, and a write is ignored. CONTROL.enable stops issue when 0. Intake,
+gather, return and write-back keep running, so a disabled block still accepts
+clauses and drains its returns. A write that clears the enable stops issue
+from the cycle in which intake decodes it. Beats picked before then still
+leave, and so does the second beat of a gradient pair whose first beat has
+left. While
 credits and return slots are available, the last of them leaves within 12
 cycles of the write being taken, and later by the cycles in which it waits in
 intake behind a header or fetch-word beat.
@@ -200,10 +202,29 @@ LEVELS.credits to equal CREDITS, writes CREDITS, reads it back and writes
 CONTROL to 1. The smallest count is 2 so that a gradient pair never waits
 forever.
 
-STATUS bits are sticky. A read returns them and clears them. A bit set in the
-same cycle as the read that clears it stays set for the next read. A credit
-that arrives while the available count already equals CREDITS is not added and
-sets STATUS[0].
+STATUS bits are sticky. A bit set in the same cycle as the read that clears
+it stays set for the next read. A credit that arrives while the available
+count already equals CREDITS is not added and sets STATUS[0].
+
+The cycle of a read is its command stage. Number the rising edges so that
+``seq_rsp_valid`` is high with the read's response after edge R. The command
+stage is the cycle from edge R-2 to edge R-1, and a return beat sampled at
+edge k is judged in the cycle from edge k to edge k+1. A spurious return
+(STATUS[1] in B0) sampled at edge R-3 or earlier therefore shows in this
+read, and one sampled at edge R-2 or later shows in the next read of STATUS.
+When no beat waits ahead of the read in intake, R is 3 edges after the edge
+that takes the read, so a spurious return sampled at that same edge shows in
+the read and one sampled an edge later shows in the next read. STATUS[0]
+follows the same edges, for a credit sampled at edge k.
+
+LEVELS returns the counts as they stand in the command stage. A credit
+sampled at edge k counts from edge k+1. A beat takes its credit and return
+slot at the edge two before the one that samples its ``tex_req_valid`` high.
+A return slot is free from the edge after its return leaves write-back:
+after its write is transferred, or, for a return that writes nothing, once
+every return that arrived before it has left. A clause is busy from the edge
+that ends the cycle in which intake decodes its header until the edge after
+which its ``seq_wake_valid`` is high.
 
 Register-file read interface (west)
 -----------------------------------
@@ -397,9 +418,11 @@ Where two requests can meet on one slot, tag, row or port, the outcome is:
 - A wavefront slot freed by a wake is available for a header from the next
   cycle.
 - A write to CONTROL acts on issue as described under Configuration. A write
-  to CREDITS is judged a cycle after intake decodes it. A packet taken after
-  either write sees its effect. A read of STATUS that meets a new event in
-  the same cycle leaves the new bit set.
+  to CREDITS is judged a cycle after intake decodes it. It counts every
+  credit sampled at or before the edge that takes it, when no beat waits
+  ahead of it in intake. A packet taken after either write sees its effect.
+  A read of STATUS that meets a new event in the same cycle leaves the new
+  bit set.
 
 Revision B0
 -----------
@@ -444,19 +467,8 @@ Spurious-return flag
 
 STATUS[1] is set by a return beat whose tag is not outstanding (section
 Return slots). The beat is still dropped and changes nothing else. Several
-such returns before a read show as one bit. Like STATUS[0], the bit is sticky,
-and a configuration read of STATUS returns it and clears it. An event in the
-cycle of the read that clears it stays set for the next read.
-
-The cycle of a read is its command stage. Number the rising edges so that
-``seq_rsp_valid`` is high with the read's response after edge R. The command
-stage is the cycle from edge R-2 to edge R-1, and a return beat sampled at
-edge k is judged in the cycle from edge k to edge k+1. A spurious return
-sampled at edge R-3 or earlier therefore shows in this read, and one sampled at
-edge R-2 or later shows in the next read of STATUS. When no beat waits ahead
-of the read in intake, R is 3 edges after the edge that takes the read, so a
-spurious return sampled at that same edge shows in the read and one sampled
-an edge later shows in the next read.
+such returns before a read show as one bit. The bit is sticky and is read
+and cleared like STATUS[0], at the edges given in section Configuration.
 
 A reset of ``sclk`` alone clears STATUS[1], and a reset of ``fclk`` leaves it
 as it is. Return beats sampled while the ``sclk`` domain is in reset are
