@@ -79,6 +79,10 @@ A beat is transferred at each rising edge of ``sclk`` at which
 ``seq_in_valid`` and ``seq_in_ready`` are both high. The sequencer must hold
 ``seq_in_data`` and keep ``seq_in_valid`` high until the transfer. The block
 may lower ``seq_in_ready`` at any time, and raises it again once it has room.
+Outside reset it is low only while a header would find no free slot (the
+word beats of a clause already taken apart) or while a header or fetch-word
+beat waits in intake (section Configuration), and it rises again once that
+beat has been decoded.
 
 Beat kinds, chosen by ``seq_in_data[159:158]``:
 
@@ -303,7 +307,9 @@ each beat takes one. At most one beat leaves per cycle.
 =============== ===== ========================================================
 Bits            Width Field
 =============== ===== ========================================================
-``[1023:0]``    1024  thread data: coordinates, or gradients in a gradient beat
+``[1023:0]``    1024  thread data: coordinates, or gradients in a gradient
+                      beat, as the register file answered them, for all eight
+                      threads of the group, active or not
 ``[1031:1024]`` 8     tag (return slot)
 ``[1036:1032]`` 5     texture operation
 ``[1044:1037]`` 8     resource
@@ -415,6 +421,9 @@ Where two requests can meet on one slot, tag, row or port, the outcome is:
   write port or been counted, can be used by issue within 4 cycles. A
   gradient pair whose second beat waits for one of them sends it within 8
   cycles after that.
+- From the edge that samples the register file's answer for the last row of
+  a slot's next beat or pair, each other slot sends at most two beats or
+  pairs ahead of it, in A0 and B0.
 - A wavefront slot freed by a wake is available for a header from the next
   cycle.
 - A write to CONTROL acts on issue as described under Configuration. A write
@@ -453,14 +462,13 @@ still waits for nothing else that is seen at the ports.
 A slot that holds the pick keeps it until its beat is sent, so while a pair
 waits for its credits or return slots no beat of another slot is sent, and
 every credit and return slot that comes back in the meantime stays for it.
-Before the pair holds the pick, each other slot sends at most one beat or one
-pair ahead of it. A pair that waits only for credits or return slots sends its
-first beat within 4 cycles after the credit sampled on ``tex_credit``, or the
-tag whose return has left the write port or been counted, that brings the
-later of the two counts to 2. That is the bound of section Ordering and
-conflicts for any beat. Its second beat follows in the next cycle. Because
-CREDITS is at least 2, the wait ends once the texture unit has returned two
-credits and answered two of the beats it holds.
+A pair that waits only for credits or return slots sends its first beat
+within 4 cycles after the credit sampled on ``tex_credit``, or the tag whose
+return has left the write port or been counted, that brings the later of the
+two counts to 2. That is the bound of section Ordering and conflicts for any
+beat. Its second beat follows in the next cycle. Because CREDITS is at least
+2, the wait ends once the texture unit has returned two credits and answered
+two of the beats it holds.
 
 Spurious-return flag
 ~~~~~~~~~~~~~~~~~~~~
