@@ -27,8 +27,12 @@ registers is specified in Interface of tcs. This plan says how the block is
 built and why.
 
 The block sustains one 64-thread sample fetch every 16 cycles, or one every
-32 cycles for a gradient fetch. It keeps ``WAVE_SLOTS`` clauses in flight (32,
-see Wavefront slots below) and up to 256 request beats.
+32 cycles for a gradient fetch. The rates hold with both register-file ports
+ready, credits back within 2 cycles and returns 6 to 40 cycles after their
+requests, with 8-word clauses in every slot. A stream that mixes plain and
+gradient fetches takes at most 16 cycles per plain fetch plus 32 per gradient
+fetch. The block keeps ``WAVE_SLOTS`` clauses in flight (32, see Wavefront
+slots below) and up to 256 request beats.
 
 An example clause
 ~~~~~~~~~~~~~~~~~

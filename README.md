@@ -94,6 +94,11 @@ its flat timing. The 1.3 column is the release run at commit c1e471b.
 | Mutants caught | 85% of 30, 70% of 20 | 90%, 80% | 90%, 80% | 90%, 80% | 90%, 80% | 90%, 80% | release run, mutants |
 | Sign-off | SIGNOFF PASS | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF PASS` | `SIGNOFF OPEN` (frozen M1, tool row) | `SIGNOFF OPEN` (frozen M1, tool row) | release run |
 
+The throughput rates hold with both register-file ports ready, credits back
+within 2 cycles and returns 6 to 40 cycles after their requests, with 8-word
+clauses in every slot. A stream that mixes plain and gradient fetches takes
+at most 16 cycles per plain fetch plus 32 per gradient fetch.
+
 Every figure of the 800 MHz and 900 MHz columns comes from commit bb29922.
 The verification items that release 1.3 closed (bad input F10, mutant
 survivor 103, the pipeline model at three entries and four tags, the
