@@ -80,9 +80,9 @@ A beat is transferred at each rising edge of ``sclk`` at which
 ``seq_in_data`` and keep ``seq_in_valid`` high until the transfer. The block
 may lower ``seq_in_ready`` at any time, and raises it again once it has room.
 Outside reset it is low only while a header would find no free slot (the
-word beats of a clause already taken apart) or while a header or fetch-word
-beat waits in intake (section Configuration), and it rises again once that
-beat has been decoded.
+word beats of a clause already taken apart, as given below) or while a
+header or fetch-word beat waits in intake (section Configuration), and it
+rises again once that beat has been decoded.
 
 Beat kinds, chosen by ``seq_in_data[159:158]``:
 
@@ -109,10 +109,13 @@ are taken, after every beat taken before them.
 
 A header is taken only when a wavefront slot is free. With every slot busy,
 ``seq_in_ready`` stays low until a clause completes, except for the word
-beats of a clause already taken, so configuration packets wait as well. A
-beat of kind ``01`` outside a clause is taken and ignored, whatever its other
-bits hold. It is no configuration read, so it gives no response on
-``seq_rsp``, and it writes no fetch word and changes no register.
+beats of a clause already taken, so configuration packets wait as well.
+Apart from waits in intake, it stays high while two or more of those word
+beats are to come, and while only the last is to come it is high in every
+other cycle until that beat is taken. A beat of kind ``01`` outside a clause
+is taken and ignored, whatever its other bits hold. It is no configuration
+read, so it gives no response on ``seq_rsp``, and it writes no fetch word
+and changes no register.
 
 Fetch word
 ~~~~~~~~~~

@@ -213,8 +213,14 @@ Intake
 a two-entry skid buffer while it holds any and else straight from the pin
 register. ``seq_in_ready`` is a flop. It falls early enough that every beat
 still in flight fits the buffer, and it also falls when no wavefront slot
-would be left for a header among the two beats that may arrive. With every
-slot busy, intake therefore stops all beats, configuration packets included.
+would be left for a header among the beats that may arrive before intake
+decides again. While ready is high that is two beats, so with every slot
+busy ready stays high only while two or more word beats of the current
+clause remain. While ready is low and the buffer is empty only one beat can
+arrive, so one remaining word beat is enough, and ready then rises every
+other cycle until the clause's last word beat is taken. With every slot
+busy, intake therefore takes only the word beats of the current clause, and
+configuration packets wait with the rest.
 
 A header waits until a slot is free (a registered find-first over the busy
 bits) and writes the clause's execution mask into both fetch-word banks at
