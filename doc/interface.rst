@@ -78,7 +78,7 @@ Port               Dir   Width  Description
 A beat is transferred at each rising edge of ``sclk`` at which
 ``seq_in_valid`` and ``seq_in_ready`` are both high. The sequencer must hold
 ``seq_in_data`` and keep ``seq_in_valid`` high until the transfer. The block
-may lower ``seq_in_ready`` at any time, and raises it again once it has room.
+lowers ``seq_in_ready`` when it has no room, and raises it again once it has room.
 Outside reset it is low only while a header would find no free slot (the
 word beats of a clause already taken apart, as given below) or while a
 header or fetch-word beat waits in intake (section Configuration), and it

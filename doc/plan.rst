@@ -792,8 +792,8 @@ any bubble shows. The testbench therefore measures the rate as the gather
 group's work (see Sustained runs under Verification). With the RTL of commit
 db822f6 and the testbench of commit 9ff672e the workload run measures 16.00
 cycles per plain fetch and the gradient run 32.00 per gradient fetch under
-every return-latency condition, with no idle gather cycle within the
-measurement's error.
+each return-latency condition of those runs (returns 6 to 40 cycles after
+their requests), with no idle gather cycle within the measurement's error.
 
 Throughput of gradient streams
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
