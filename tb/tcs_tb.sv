@@ -1,5 +1,7 @@
 // Top-level testbench of tcs
-module tcs_tb;
+module tcs_tb #(
+  parameter int WAVE_SLOTS = 32
+);
   import tcs_model_pkg::*;
   import tcs_bench_pkg::*;
 
@@ -43,7 +45,9 @@ module tcs_tb;
   logic [63:0]   scan_in = '0;
   logic [63:0]   scan_out;
 
-  tcs dut (
+  tcs #(
+    .WAVE_SLOTS (WAVE_SLOTS)
+  ) dut (
     .sclk            (sclk),
     .fclk            (fclk),
     .srst_n          (srst_n),
