@@ -67,7 +67,8 @@
       "+test=config",
       "+test=reset_sclk",
       "+test=reset_fclk",
-      "+test=burst"
+      "+test=burst",
+      "+test=last_word"
     ]
   },
   "spec": "doc/interface.rst",

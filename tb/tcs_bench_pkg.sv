@@ -22,6 +22,12 @@ package tcs_bench_pkg;
   // Beats that a clause with work left may see other clauses send, per slot
   localparam int FAIRNESS_BEATS_PER_SLOT = 8;
 
+  // A word beat of a clause already taken needs no wavefront slot. The block
+  // registers its valid at the first edge that offers it and can raise its
+  // ready flop at the next, so such a beat is taken at most this many edges
+  // after the first edge that offers it, even with every slot busy.
+  localparam int LAST_WORD_WAIT = 2;
+
   // Beats that may still leave after CONTROL.enable is written to 0
   localparam int ISSUE_GRACE = 12;
 
@@ -91,6 +97,8 @@ package tcs_bench_pkg;
     bit          has_expect;
     logic [31:0] value;
     logic [31:0] care;
+    int          gap;
+    bit          timed;
   } intake_item_t;
 
   typedef enum {TAG_FREE, TAG_OUT, TAG_WRITE_PENDING, TAG_SILENT} tag_state_t;
@@ -408,8 +416,15 @@ package tcs_bench_pkg;
     intake_t      data;
     int           idle_percent = 10;
 
+    // Edges from the first edge that offers a timed beat to the edge that
+    // takes it
+    longint       offered_edge;
+    bit           timed_taken;
+    longint       timed_wait;
+
     function new(tcs_random random);
       this.random = random;
+      timed_taken = 0;
       valid = 0;
       offering_junk = 0;
       data = '0;
@@ -431,11 +446,14 @@ package tcs_bench_pkg;
       item.has_expect = has_expect;
       item.value = value;
       item.care = care;
+      item.gap = 0;
+      item.timed = 0;
       queue.push_back(item);
     endfunction
 
-    // Bits that no field names are filled at random.
-    function void push_clause(tcs_clause clause);
+    // Bits that no field names are filled at random. The last word beat can
+    // follow the beat before it after gap idle cycles, and be timed.
+    function void push_clause(tcs_clause clause, int last_gap = 0, bit time_last = 0);
       intake_t beat;
       beat = random.intake();
       beat[159:158] = 2'b00;
@@ -451,6 +469,8 @@ package tcs_bench_pkg;
           beat[127:64] = clause.words[2*pair + 1];
         push(beat);
       end
+      queue[$].gap = last_gap;
+      queue[$].timed = time_last;
     endfunction
 
     function void push_write(logic [7:0] address, logic [31:0] value);
@@ -484,6 +504,10 @@ package tcs_bench_pkg;
     // In reset the sequencer offers junk, which the block must not take and
     // which is withdrawn when the reset ends.
     function void step(bit taken, bit in_reset, bit junk);
+      if (taken && current.timed) begin
+        timed_taken = 1;
+        timed_wait = now - offered_edge;
+      end
       if (taken || offering_junk)
         valid = 0;
       offering_junk = 0;
@@ -493,10 +517,13 @@ package tcs_bench_pkg;
         data = random.intake();
         return;
       end
-      if (!valid && queue.size() > 0 && !random.chance(idle_percent)) begin
+      if (!valid && queue.size() > 0 && queue[0].gap > 0)
+        queue[0].gap--;
+      else if (!valid && queue.size() > 0 && !random.chance(idle_percent)) begin
         current = queue.pop_front();
         valid = 1;
         data = current.beat;
+        offered_edge = now + 1;
       end
       if (!valid)
         data = random.intake();
@@ -935,6 +962,10 @@ package tcs_bench_pkg;
     longint    quiet_return_cycles;
     int        drain_edges;
 
+    // While set, no clause may complete and no header may be taken with
+    // every wavefront slot busy.
+    bit        full_watch;
+
     bit        pair_open;
     tcs_flight pair_flight;
     int        pair_word;
@@ -988,6 +1019,7 @@ package tcs_bench_pkg;
       in_reset = 0;
       first_low = 0;
       last_low = 0;
+      full_watch = 0;
       beats = 0;
       writes = 0;
       wakes = 0;
@@ -1197,6 +1229,8 @@ package tcs_bench_pkg;
         return;
       end
       flight = flights[token];
+      if (full_watch)
+        bench_error($sformatf("clause %h completed while every other clause in flight was held", token));
       if (flight.next_beat != flight.beats_total)
         bench_error($sformatf("clause %h woken after %0d of its %0d request beats", token, flight.next_beat,
                               flight.beats_total));
@@ -1640,6 +1674,8 @@ package tcs_bench_pkg;
       kind = model.take(s.seq_in_data, clause, address, data);
       case (kind)
         INTAKE_HEADER: begin
+          if (full_watch && clauses_in_flight >= model.wave_slots)
+            bench_error($sformatf("clause header taken with all %0d wavefront slots busy", model.wave_slots));
           clauses_in_flight++;
           if (clauses_in_flight > most_clauses_in_flight)
             most_clauses_in_flight = clauses_in_flight;

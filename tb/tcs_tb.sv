@@ -1156,6 +1156,110 @@ module tcs_tb #(
     finish_quiet();
   endtask
 
+  // Plain one-word clauses until count of them are in flight, with no credit
+  // returned. Clauses that complete on the credits the block still held are
+  // replaced, until the block holds no credit and no return is owed, so that
+  // none of the count can complete.
+  task automatic hold_slots(int count);
+    bit steady = 0;
+    env.texture.credit_allowance = 0;
+    for (int round = 0; round < 8 && !steady; round++) begin
+      for (int i = env.board.clauses_in_flight; i < count; i++)
+        push_words(1);
+      for (int i = 0; i < 2000 && (env.sequencer.busy() || credits_free() > 0 || env.texture.pending.size() > 0
+                                   || env.board.pending_writes > 0); i++)
+        cycles(1);
+      cycles(16);
+      steady = env.board.clauses_in_flight == count && credits_free() == 0 && env.texture.pending.size() == 0;
+    end
+    if (!steady)
+      fatal($sformatf("%0d clauses held in flight, not %0d", env.board.clauses_in_flight, count));
+  endtask
+
+  // A clause takes the last free wavefront slot, and its last word beat comes
+  // gap idle cycles after the beat before it. It needs no slot, so it must be
+  // taken within LAST_WORD_WAIT edges, while a header offered behind it must
+  // wait until a clause completes. Gives the edges that the beat waited, and
+  // whether it was still waiting when the held clauses were let go. The run
+  // goes through every case before it fails on the waits.
+  task automatic last_word_case(int words, int gap, output longint waited, output bit stuck);
+    tcs_clause clause;
+    tcs_clause behind;
+    string kinds = "";
+    int slots = env.model.wave_slots;
+    int patience = 4 * (words + 1) + gap + 40;
+    hold_slots(slots - 1);
+    env.sequencer.push_read(REG_LEVELS, 1, levels(0, 0, slots - 1), 32'h3F00_007F);
+    settle_responses(40);
+
+    for (int w = 0; w < words; w++)
+      kinds = {kinds, "p"};
+    clause = directed_clause(kinds);
+    behind = directed_clause("p");
+    env.sequencer.timed_taken = 0;
+    env.board.full_watch = 1;
+    env.sequencer.push_clause(clause, gap, 1);
+    env.sequencer.push_clause(behind);
+    for (int i = 0; i < patience && !env.sequencer.timed_taken; i++)
+      cycles(1);
+    cycles(20);
+    if (env.board.clauses_in_flight != slots)
+      fatal($sformatf("%0d clauses in flight after the header of the %0d-word clause, not all %0d slots",
+                      env.board.clauses_in_flight, words, slots));
+    stuck = !env.sequencer.timed_taken;
+    if (env.sequencer.timed_taken && !env.board.flights.exists(clause.token))
+      bench_error($sformatf("the %0d-word clause in the last free slot was not taken whole", words));
+
+    // Everything drains, which takes the beat if it still waits.
+    env.board.full_watch = 0;
+    env.texture.credit_allowance = -1;
+    settle();
+    if (!env.sequencer.timed_taken)
+      fatal($sformatf("the last word beat of the %0d-word clause was not taken after the held clauses drained", words));
+    waited = env.sequencer.timed_wait;
+    if (stuck)
+      $display("last word beat of a %0d-word clause after a gap of %0d: not taken in %0d cycles with every slot busy, taken %0d cycles after it was offered, once a clause completed",
+               words, gap, patience, waited);
+    else
+      $display("last word beat of a %0d-word clause after a gap of %0d: taken %0d cycles after it was offered", words,
+               gap, waited);
+  endtask
+
+  task automatic run_last_word();
+    int cases = 0;
+    int stalled = 0;
+    int stuck_cases = 0;
+    longint waited;
+    bit stuck;
+    longint longest = 0;
+    cycle_limit = 64'(56) * (40 * WAVE_SLOTS + 800);
+    start();
+    if (env.model.wave_slots != WAVE_SLOTS)
+      fatal($sformatf("ID gives %0d wavefront slots, but the testbench was built for %0d", env.model.wave_slots,
+                      WAVE_SLOTS));
+    env.sequencer.idle_percent = 0;
+    env.texture.latency_min = 2;
+    env.texture.latency_max = 10;
+    for (int words = 1; words <= 8; words++)
+      for (int gap = 0; gap <= 6; gap++) begin
+        last_word_case(words, gap, waited, stuck);
+        cases++;
+        if (waited > LAST_WORD_WAIT)
+          stalled++;
+        if (stuck)
+          stuck_cases++;
+        if (waited > longest)
+          longest = waited;
+      end
+    env.sequencer.idle_percent = 10;
+    finish_quiet();
+    $display("last word beat at %0d wavefront slots: %0d of %0d cases waited more than %0d cycles, %0d of them until a clause completed, the longest %0d cycles",
+             env.model.wave_slots, stalled, cases, LAST_WORD_WAIT, stuck_cases, longest);
+    if (stalled > 0)
+      bench_error($sformatf("the last word beat of a clause in the last free slot waited more than %0d cycles in %0d of %0d cases",
+                            LAST_WORD_WAIT, stalled, cases));
+  endtask
+
   // Three credits and two gradient clauses, with no credit returned: in A0
   // the second pair's first beat takes the last credit and its second beat
   // waits. Issue is disabled while it waits, and once credits come back the
@@ -1932,6 +2036,7 @@ module tcs_tb #(
       "backpressure": run_backpressure();
       "ooo": run_ooo();
       "full": run_full();
+      "last_word": run_last_word();
       "config": run_config();
       "reset_sclk": run_reset_sclk();
       "reset_fclk": run_reset_fclk();
