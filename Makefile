@@ -56,6 +56,7 @@ include tests/formal/formal.mk
 include eco/eco.mk
 include tests/b0/b0.mk
 include tests/bench/f10.mk
+include tests/last_word/last_word.mk
 include flow/views.mk
 include flow/eco.mk
 include tests/scan/scan.mk
