@@ -41,7 +41,9 @@ last_word_test: b0_sources
 			copy=$(LAST_WORD_TEST)/$$bad/$$revision; \
 			mkdir -p $$copy; \
 			cp -r $$source/rtl $$copy/; \
-			if ! patch -d $$copy -p1 --batch --fuzz=0 --no-backup-if-mismatch < tests/last_word/$$bad.patch > $$copy/patch.log; then \
+			if ! patch -d $$copy -p1 --forward --batch --fuzz=0 --no-backup-if-mismatch -r - \
+					< tests/last_word/$$bad.patch > $$copy/patch.log \
+					|| cmp -s $$source/rtl/tcs_intake.sv $$copy/rtl/tcs_intake.sv; then \
 				cat $$copy/patch.log; echo "tests/last_word/$$bad.patch does not apply to the $$revision intake"; exit 1; \
 			fi; \
 			if [ $$revision = a0 ]; then \
