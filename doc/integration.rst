@@ -2,14 +2,14 @@ Integrating tcs
 ===============
 
 ``tcs`` is delivered as one flat hard block, placed once in every shader core.
-The core is 220.32 x 275.4 um, and with a margin of 2.16 um on every side
-the outline is 224.64 x 279.72 um (62,836 um2), fixed at RTL freeze. The register file
-lies to the west, the texture unit to the east and the clause sequencer to
-the north. The memory-fabric bus to the next core enters on the north edge
-and leaves on the south edge. Signals are routed on M2 to M7 inside the
-block. The power grid has rails on M1 and M2 and straps on M5 to M9, M7
-included. The ports are specified in Interface of tcs. Sizes, budgets and pin
-counts are derived in Plan of tcs.
+The core is 219.456 x 275.4 um, and with a margin of 2.16 um on every side the
+outline is 223.776 x 279.72 um (62,594 um2), exactly 1.25 times as tall as
+wide. The register file lies to the west, the texture unit to the east and the
+clause sequencer to the north. The memory-fabric bus to the next core enters
+on the north edge and leaves on the south edge. Signals are routed on M2 to M7
+inside the block. The power grid has rails on M1 and M2 and straps on M5 to
+M9, M7 included. The ports are specified in Interface of tcs. Sizes, budgets
+and pin counts are derived in Plan of tcs.
 
 Clocks
 ------

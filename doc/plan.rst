@@ -1077,18 +1077,14 @@ the layout of commit aa59ec1 instead, the last RTL routed on that core.
    * - sum
      - 29,099.7
 
-At 48%, 29,099.7 / 0.48 = 60,624 um2. With a height of 1.25 times the width,
-the width is the square root of 60,624 / 1.25, or 220.23 um. Because 1.25 x
-0.054 x 4 = 0.27, the ratio is exact when the rows are a quarter of the sites,
-so we take the next multiple of four sites: 4,080 sites of 0.054 um
-(220.32 um) and 1,020 rows of 0.27 um (275.4 um), 60,676 um2. A margin of
-2.16 um (40 sites, 8 rows) on every side keeps the rows on the die's grid, so
-the die is 224.64 x 279.72 um (62,836 um2).
-
-Rebuilt on this outline, the placement fills 46.4% of the core and the routed
-design 48.2% (9,637.9 um2 of cells), a little above the figure it was sized
-for, because hold repair added about 1,500 more delay cells than on the
-larger core.
+At 48%, 29,099.7 / 0.48 = 60,624 um2 of core. The ratio holds for the die,
+which is what chip integration places, and the core sits inside it with a
+margin of 2.16 um (40 sites, 8 rows) on every side, which keeps the rows on
+the die's grid. We take 1,020 rows of 0.27 um (275.4 um), so the die is
+279.72 um tall and, at exactly 1.25, 223.776 um wide. That leaves a core of
+4,064 sites of 0.054 um (219.456 um), 60,438 um2, and a die of 223.776 x
+279.72 um (62,594 um2). The placed-design check holds the die's height to
+within half a row of 1.25 times its width.
 
 Bands and strips
 ~~~~~~~~~~~~~~~~
@@ -1159,8 +1155,8 @@ east edge beside ``tex_credit`` and the request register.
 
 The two groups stand side by side from y = 152.3 to 186.3, 34 um. There the
 west strip and halo (13 um), the gather group (86.5 um), the gap to the
-return group (22.0 um), the return group (90.9 um) and the east strip (8 um)
-take the whole 220.32 um.
+return group (21.1 um), the return group (90.9 um) and the east strip (8 um)
+take the whole 219.456 um.
 
 Wires through the macro groups
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

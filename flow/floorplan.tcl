@@ -11,12 +11,11 @@ suppress_message ORD 2011
 link_design $design
 
 # Outline
-# Fixed at RTL freeze from the routed cell area: 4080 sites by 1020 rows
-# gives 220.32 x 275.4 um, exactly 1.25 tall to wide, and 60,676 um2 for
-# 9,485 um2 of routed cells and 19,615 um2 of macros at 48%. The rows must
-# stay a quarter of the sites to keep the ratio. The 2.16 um margin (40
-# sites, 8 rows) keeps the rows on the die's grid.
-set core_width [expr {4080 * $site_width}]
+# 4064 sites by 1020 rows gives a core of 219.456 x 275.4 um (60,438 um2,
+# 48% for the routed cells and macros); with the 2.16 um margin (40 sites,
+# 8 rows) on every side, which keeps the rows on the die's grid, the die is
+# 223.776 x 279.72 um, exactly 1.25 tall to wide, and 62,594 um2.
+set core_width [expr {4064 * $site_width}]
 set core_height [expr {1020 * $row_height}]
 set margin 2.16
 set core_llx $margin

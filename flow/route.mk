@@ -146,15 +146,16 @@ $(REPORTS)/6_check.figures: $(FLOW)/6_final.def $(call sums,$(LAYOUT_SETTINGS) s
 		> $(LOGS)/6_check.log 2>&1 || { grep -v "^\[\|^read\|^swig" $(LOGS)/6_check.log; rm -f $@; exit 1; }
 	@grep -v "^\[\|^read\|^swig" $(LOGS)/6_check.log
 
-# The check must fail on an outline cut short and on cells turned SLVT: the
-# test drops the rows above y = 240 um from one copy of the DEF, and renames
-# every RVT cell to its SLVT twin in another.
+# The check must fail on a die off its ratio and on cells turned SLVT: the
+# test widens the die of one copy of the DEF by 0.864 um (16 sites, a ratio
+# of 1.2452), and renames every RVT cell to its SLVT twin in another.
 .PHONY: check_routed_test
 check_routed_test: $(FLOW)/6_final.def
 	@mkdir -p $(FLOW)/check_test
-	awk '$$1 == "ROW" && $$5 > 240000 { next } { print }' $< > $(FLOW)/check_test/short.def
+	awk '$$1 == "DIEAREA" { $$7 = $$7 + 864 } { print }' $< > $(FLOW)/check_test/wide.def
+	@grep -q "^DIEAREA ( 0 0 ) ( 224640 " $(FLOW)/check_test/wide.def || { echo "the die of wide.def was not widened"; exit 1; }
 	sed -E 's/ ([A-Za-z0-9]+)_ASAP7_75t_R / \1_ASAP7_75t_SL /' $< > $(FLOW)/check_test/slvt.def
-	@for case in short:aspect_ratio slvt:slvt_share_pct; do \
+	@for case in wide:aspect_ratio slvt:slvt_share_pct; do \
 		name=$${case%%:*}; figure=$${case#*:}; \
 		IN=$(FLOW)/check_test/$$name.def OUT=$(FLOW)/check_test/$$name.figures STAGE=routed \
 			$(OPENROAD) -python -no_init -no_splash -exit scripts/check_placed.py > $(FLOW)/check_test/$$name.log 2>&1; \

@@ -46,12 +46,16 @@ physical = {"CORE_WELLTAP", "CORE_SPACER", "ENDCAP_PRE", "ENDCAP_POST"}
 logic = [inst for inst in cells if inst.getMaster().getType() not in physical]
 
 # Outline
+# The die is what chip integration places: 1.25 times as tall as wide, to
+# the nearest row (its height within half a row of 1.25 times its width).
 core = block.getCoreArea()
-width = um(core.dx())
-height = um(core.dy())
-aspect = height / width
-figure("core_um", f"{width:.3f}x{height:.3f}")
-figure("aspect_ratio", f"{aspect:.4f}", abs(aspect / 1.25 - 1) <= 0.01, "1.25 within 1%")
+die = block.getDieArea()
+figure("core_um", f"{um(core.dx()):.3f}x{um(core.dy()):.3f}")
+figure("die_um", f"{um(die.dx()):.3f}x{um(die.dy()):.3f}")
+row_height = float(tcl("set row_height"))
+aspect = die.dy() / die.dx()
+figure("aspect_ratio", f"{aspect:.4f}", abs(um(die.dy()) - 1.25 * um(die.dx())) <= row_height / 2 + 1e-6,
+       "die 1.25, nearest row")
 # Fill and decap cells of the routed design do not count.
 area = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in insts
            if not inst.getMaster().getName().startswith(("FILLER", "DECAP")))
