@@ -94,10 +94,15 @@ set chain_ranges [list sclk [list 0 [expr {$fclk_first - 1}]] fclk [list $fclk_f
 
 set scan_flops 0
 set first_stages {}
+set scan_nets [dict create]
 foreach inst [$block getInsts] {
   if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
     incr scan_flops
-    [$inst findITerm SI] disconnect
+    set scan_input [$inst findITerm SI]
+    if {[$scan_input getNet] ne "NULL"} {
+      dict set scan_nets [[$scan_input getNet] getName] 1
+    }
+    $scan_input disconnect
     if {[from_reset_port [$inst findITerm D]]} {
       lappend first_stages $inst
     }
@@ -105,6 +110,8 @@ foreach inst [$block getInsts] {
 }
 
 # Repeaters that fed only scan inputs
+# Only repeaters on the old chains' nets go, so that a kept net without
+# loads, such as the B0b flag's dropped-return net, stays.
 set removed 0
 set again 1
 while {$again} {
@@ -114,7 +121,8 @@ while {$again} {
       continue
     }
     set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"} {
+    if {$net eq "NULL" || [llength [$net getBTerms]] || [$net getSigType] eq "CLOCK"
+        || ![dict exists $scan_nets [$net getName]]} {
       continue
     }
     set loads 0
@@ -125,6 +133,10 @@ while {$again} {
     }
     if {$loads} {
       continue
+    }
+    set input [$inst findITerm A]
+    if {[$input getNet] ne "NULL"} {
+      dict set scan_nets [[$input getNet] getName] 1
     }
     odb::dbInst_destroy $inst
     odb::dbNet_destroy $net
