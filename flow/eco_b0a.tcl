@@ -98,9 +98,13 @@ set tag_two [two_or_more tag $tag_bits $tag_point]
 
 # Pair check
 # A0's check ANDs the pair's gather and queue checks with one credit and one
-# return slot, an input that credit_some_q and tag_some_q alone drive. That
-# input, and not its net, which the single-beat check may share, moves to the
-# AND of the two flags.
+# return slot. Synthesis builds it as one gate of plain literals (an AND, a
+# NAND, an OR or a NOR), maybe behind inverters or buffers that drive only
+# the check. Either one input of that gate is the AND of credit_some_q and
+# tag_some_q alone, or its complement, or one input is credit_some_q alone
+# and another tag_some_q alone, each true or complemented. Those inputs, and
+# not their nets, which the single-beat check may share, move to the same
+# function of the two flags.
 proc registers_named {pattern} {
   set found {}
   foreach inst [$::eco_block getInsts] {
@@ -120,10 +124,27 @@ set pair_ok [net_named u_issue.pair_ok]
 set check_pin [driver_of $pair_ok]
 set check [$check_pin getInst]
 set function [pin_function [[$check getMaster] getName] [[$check_pin getMTerm] getName]]
-if {![regexp {^[A-Za-z0-9_*() ]+$} $function]} {
-  utl::error FLW 77 "[$check getName] computes $function, not an AND"
+while {$function in {A !A}} {
+  set input [$check findITerm A]
+  set net [$input getNet]
+  if {[llength [loads_of $net]] != 1 || [driver_of $net] eq ""} {
+    break
+  }
+  utl::info FLW 87 "[$check getName] ([[$check getMaster] getName]) only passes [$net getName] on"
+  set check_pin [driver_of $net]
+  set check [$check_pin getInst]
+  set function [pin_function [[$check getMaster] getName] [[$check_pin getMTerm] getName]]
 }
-set one_each ""
+set operands [string map {! "" ( "" ) "" " " ""} $function]
+if {![regexp {^[A-Z][A-Z0-9]*(\*[A-Z][A-Z0-9]*)*$} $operands]
+    && ![regexp {^[A-Z][A-Z0-9]*(\+[A-Z][A-Z0-9]*)*$} $operands]} {
+  utl::error FLW 77 "[$check getName] computes $function, not an AND, NAND, OR or NOR of its inputs"
+}
+set kinds {
+  {0 0 0 1} and {1 1 1 0} nand
+  {0 0 1 1} credit {1 1 0 0} not_credit {0 1 0 1} tag {1 0 1 0} not_tag
+}
+set moves {}
 foreach iterm [$check getITerms] {
   if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
     continue
@@ -134,31 +155,78 @@ foreach iterm [$check getITerms] {
       lappend table [logic_value [$iterm getNet] [list $credit_some $credit $tag_some $tag] 0 8]
     }
   }
-  if {$table eq {0 0 0 1}} {
-    set one_each $iterm
-    break
+  if {[dict exists $kinds $table]} {
+    dict lappend moves [dict get $kinds $table] $iterm
   }
 }
-if {$one_each eq ""} {
-  utl::error FLW 76 "no input of [$check getName] is the AND of $credit_some and $tag_some alone"
+set found [lsort [dict keys $moves]]
+set joint [expr {[llength $found] == 1 && [lindex $found 0] in {and nand}}]
+set split [expr {[llength $found] == 2 && [lindex $found 0] in {credit not_credit}
+                 && [lindex $found 1] in {tag not_tag}}]
+if {!($joint || $split) || [lsort -unique [lmap kind $found {llength [dict get $moves $kind]}]] ne {1}} {
+  utl::error FLW 76 "the inputs of [$check getName] on $credit_some and $tag_some alone are\
+    '$found', not their AND or its complement, nor one literal of each"
 }
 
-# The two flags are ANDed beside their flops, where a NOR2 of the QN pins
-# serves, and a spare BUFx4f carries the result to the check, which lies
-# about 80 um away. An INVx1 on each QN and an AND halfway, as in release
-# 1.3, took 285 ps from the flops to the check at 1.111 ns against 92 ps for
-# A0's own flags, which synthesis drives with a NOR2 and a BUFx6f.
+# Where the check takes their AND, the two flags are ANDed beside their
+# flops, where a NOR2 of the QN pins serves, and a spare BUFx4f carries the
+# result to the check, which lies about 80 um away. An INVx1 on each QN and
+# an AND halfway, as in release 1.3, took 285 ps from the flops to the check
+# at 1.111 ns against 92 ps for A0's own flags, which synthesis drives with a
+# NOR2 and a BUFx6f. Where it takes the complement, an INV beside the NOR2
+# gives it. Where it takes each flag alone, a BUFx4f carries each flag's QN,
+# behind an INV where the check takes the flag true.
 set flag_point [centroid [list [center $credit_two] [center $tag_two]]]
-set two_each_near [new_net u_issue.pair_two_each_near]
-place_gate "two of each" nor2 [list [[$credit_two findITerm QN] getNet] [[$tag_two findITerm QN] getNet]] \
-  $two_each_near $flag_point
-set two_each [new_net u_issue.pair_two_each]
-place_gate "two of each, driver" buf [list $two_each_near] $two_each $flag_point
-utl::info FLW 74 "[$check getName]/[[$one_each getMTerm] getName] moves from [[$one_each getNet] getName],\
-  the AND of $credit_some and $tag_some, to [$two_each getName]"
-lose [$one_each getNet] $one_each
-$one_each disconnect
-$one_each connect $two_each
+proc far_driver {name source point} {
+  set net [new_net u_issue.$name]
+  place_gate "$name, driver" buf [list $source] $net $point
+  return $net
+}
+proc near_inverse {name source point} {
+  set net [new_net u_issue.${name}_near]
+  place_gate $name inv [list $source] $net $point
+  return $net
+}
+set credit_qn [[$credit_two findITerm QN] getNet]
+set tag_qn [[$tag_two findITerm QN] getNet]
+set targets {}
+foreach kind $found {
+  switch $kind {
+    and - nand {
+      set near [new_net u_issue.pair_two_each_near]
+      place_gate "two of each" nor2 [list $credit_qn $tag_qn] $near $flag_point
+      if {$kind eq "nand"} {
+        set near [near_inverse pair_not_two_each $near $flag_point]
+        dict set targets $kind [far_driver pair_not_two_each $near $flag_point]
+      } else {
+        dict set targets $kind [far_driver pair_two_each $near $flag_point]
+      }
+    }
+    not_credit {
+      dict set targets $kind [far_driver pair_not_credit_two $credit_qn [center $credit_two]]
+    }
+    credit {
+      set near [near_inverse pair_credit_two $credit_qn [center $credit_two]]
+      dict set targets $kind [far_driver pair_credit_two $near [center $credit_two]]
+    }
+    not_tag {
+      dict set targets $kind [far_driver pair_not_tag_two $tag_qn [center $tag_two]]
+    }
+    tag {
+      set near [near_inverse pair_tag_two $tag_qn [center $tag_two]]
+      dict set targets $kind [far_driver pair_tag_two $near [center $tag_two]]
+    }
+  }
+}
+foreach kind $found {
+  set iterm [lindex [dict get $moves $kind] 0]
+  set target [dict get $targets $kind]
+  utl::info FLW 74 "[$check getName]/[[$iterm getMTerm] getName] moves from [[$iterm getNet] getName]\
+    ($kind of $credit_some and $tag_some) to [$target getName]"
+  lose [$iterm getNet] $iterm
+  $iterm disconnect
+  $iterm connect $target
+}
 
 route_change
 end_change
