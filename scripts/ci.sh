@@ -37,6 +37,8 @@ step fourstate_waiting_test make BUILD="$build" xcheck_waiting_test
 step ring_reach make BUILD="$build" xcheck_ring_reach
 step ring_reach_test make BUILD="$build" xcheck_ring_reach_test
 step f10_test make BUILD="$build" f10_test
+step last_word make BUILD="$build" last_word
+step last_word_test make BUILD="$build" last_word_test
 
 # flow through placement, with its own checks on constraints, macros and
 # supplies, and a scan shift through every chain of the placed netlist
