@@ -75,8 +75,8 @@ of each ``sclk`` cycle, and the texture outputs keep 451 ps inside it.
 
 Because the budgets count from the mean arrival, the parent's clock must
 reach the block's pins that much ahead of its own registers for the outside
-delays to hold. The mean arrival at the block's registers, measured from the
-clock pin on the routed A0 of release 1.2, is:
+delays to hold. The mean arrival at the block's port registers, measured from
+the clock pin on the routed A0 of release 1.5 (``make clock_report``), is:
 
 .. list-table::
    :header-rows: 1
@@ -86,16 +86,13 @@ clock pin on the routed A0 of release 1.2, is:
      - TT
      - FF
    * - ``sclk``
-     - 283.1 ps
-     - 212.3 ps
-     - 173.6 ps
+     - 284.6 ps
+     - 213.8 ps
+     - 175.2 ps
    * - ``fclk``
-     - 209.9 ps
-     - 164.2 ps
-     - 138.6 ps
-
-Release 1.1 had 293.9, 218.8 and 177.1 ps on ``sclk``; a parent balanced to
-those figures must move its tree by the difference.
+     - 204.9 ps
+     - 157.3 ps
+     - 130.9 ps
 
 The thinnest hold margin in sign-off timing on the final layout of release
 1.4, before its release run, is +5.6 ps in A0 and +4.7 ps in B0, both at
