@@ -45,9 +45,15 @@ module tcs_tb #(
   logic [63:0]   scan_in = '0;
   logic [63:0]   scan_out;
 
+  // A netlist has no parameters, so the slot count reaches the block only in
+  // a build of the RTL for another count.
+`ifdef TCS_BENCH_WAVE_SLOTS
   tcs #(
     .WAVE_SLOTS (WAVE_SLOTS)
   ) dut (
+`else
+  tcs dut (
+`endif
     .sclk            (sclk),
     .fclk            (fclk),
     .srst_n          (srst_n),
