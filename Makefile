@@ -105,7 +105,8 @@ signoff: place check_placed final gds equiv_final views_a0 scan_final shift_benc
 	$(MAKE) scan_test scan_toggle_test shift_test check_routed_test check_spares_test clock_report_test \
 		xcheck_test xcheck_idle_test xcheck_queue_test xcheck_ring_test xcheck_waiting_test \
 		xcheck_ring_reach xcheck_ring_reach_test f10_test throughput_test b0_bench_test \
-		hold_cells_test view_sdc_test xor_test m1_b0_test b0a_reserve_test b0_bench
+		hold_cells_test view_sdc_test xor_test m1_b0_test b0a_reserve_test b0_bench \
+		last_word last_word_test
 	tests/xcheck/run.sh
 	status=0; \
 	for revision in $(SIGNOFF_REVISIONS); do \
