@@ -90,9 +90,9 @@ the clock pin on the routed A0 of release 1.5 (``make clock_report``), is:
      - 213.8 ps
      - 175.2 ps
    * - ``fclk``
-     - 204.9 ps
-     - 157.3 ps
-     - 130.9 ps
+     - 207.9 ps
+     - 159.6 ps
+     - 133.1 ps
 
 The thinnest hold margin in sign-off timing on the final layout of release
 1.4, before its release run, is +5.6 ps in A0 and +4.7 ps in B0, both at
