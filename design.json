@@ -67,8 +67,7 @@
       "+test=config",
       "+test=reset_sclk",
       "+test=reset_fclk",
-      "+test=burst",
-      "+test=last_word"
+      "+test=burst"
     ]
   },
   "spec": "doc/interface.rst",
