@@ -90,6 +90,15 @@ release 1.4, tcs          bb29922  sign-off     +137.4     0          +5.6      
 release 1.4, tcs_900      bb29922  sign-off     +61.3      0          +5.6         0          0     28,787        `speed_grade_1_4.rst`_
 release 1.4, tcs_b0       bb29922  sign-off     +137.4     0          +4.7         0          0     28,787        `speed_grade_1_4.rst`_
 release 1.4, tcs_b0_900   bb29922  sign-off     +59.9      0          +4.7         0          0     28,787        `speed_grade_1_4.rst`_
+last_word, old intake     75dad54  simulation   --         --         --           --         --    --            `release_1_5.rst`_
+release 1.4 rebuilt       75dad54  routing      +25.3      0          +8.2         0          0     --            `release_1_5.rst`_
+die 1.25, first layout    a9abc34  routing      +24.1      0          +8.3         0          0     --            `release_1_5.rst`_
+scan reorder, B0a mended  dd2b1d8  routing      +26.5      0          +8.2         0          0     --            `release_1_5.rst`_
+release 1.5, first pass   cbc38c0  sign-off     --         --         --           --         --    --            `release_1_5.rst`_
+release 1.5, tcs          84b611a  sign-off     +174.4     0          +4.7         0          0     28,798        `release_1_5.rst`_
+release 1.5, tcs_900      84b611a  sign-off     +35.4      0          +4.7         0          0     28,798        `release_1_5.rst`_
+release 1.5, tcs_b0       84b611a  sign-off     +174.4     0          +3.5         0          0     28,798        `release_1_5.rst`_
+release 1.5, tcs_b0_900   84b611a  sign-off     +35.4      0          +3.5         0          0     28,798        `release_1_5.rst`_
 ========================= ======== ============ ========== ========== ============ ========== ===== ============= ==============================
 
 Area is the synthesized area with the 16 SRAM macros (about 19,185 um2 in
@@ -125,6 +134,7 @@ cell area and the macros.
 .. _verification_1_3.rst: verification_1_3.rst
 .. _views_grades.rst: views_grades.rst
 .. _speed_grade_1_4.rst: speed_grade_1_4.rst
+.. _release_1_5.rst: release_1_5.rst
 
 The slack checks ran ``signoff run`` with ``--only slack,electrical,clocks``
 on the flow's layout at four threads; both passed slack and electrical, and
@@ -160,3 +170,11 @@ The release run's layouts are those of release 1.2: both GDS files are
 byte for byte the same as the 1.2 release run's, so the layout figures
 repeat. The shift power row is ``--only power,ir`` on the shift
 configuration, run by ``make signoff`` after both revisions.
+
+The release 1.5 routing rows give the flow's setup slack at SS and hold at FF
+at 1.111 ns. "release 1.4 rebuilt" is the layout of commit 75dad54 built
+again for the before-and-after table, and "die 1.25, first layout" the first
+build of the new outline, before the scan reorder's mend; B0 failed on it.
+The first pass of the release run stopped after its A0 sign-off runs failed
+the design check on 13 bench runs, and the sign-off rows come from the same
+build after commit 84b611a.
