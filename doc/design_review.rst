@@ -24,7 +24,9 @@ Rows R7-2 and R7-3 record two verification items that release 1.2 left
 open, the mutant survivors and the pipeline model at three entries and four
 tags. Rows R8-1 to R8-5 record the findings that the 900 MHz speed grade of
 release 1.4 had to answer, on the layout and records of release 1.3, and
-row DR-9 gives the reserve for B0a as release 1.4 derives it.
+row DR-9 gives the reserve for B0a as release 1.4 derives it. Rows R9-1 to
+R9-4 come from the review of release 1.4, which read its RTL, layout,
+records and documents.
 Plan of tcs describes the block with these changes in.
 
 Testbench runs are named by their plusarg (``+test=NAME``). Sign-off items are
@@ -996,7 +998,9 @@ on the final netlists of A0 and B0 (verification record of release 1.3).
      - Sign-off's power and IR checks at both grades
      - open as a margin item. Final layout of release 1.4, before the
        release run: 1.84% VDD and 1.93% VSS at 900 MHz, within 2%, and
-       1.64% and 1.72% at 800 MHz
+       1.64% and 1.72% at 800 MHz. Release 1.5, with the die 0.864 um
+       narrower and the last M7 pair 11.6 um from the edge: 1.82% and 1.89%
+       at 900 MHz, 1.62% and 1.68% at 800 MHz
    * - R8-3
      - B0 was not run in scan shift, so its shift power and drop were not
        measured.
@@ -1039,6 +1043,65 @@ on the final netlists of A0 and B0 (verification record of release 1.3).
      - The flow's timing at SS
      - +25.3 ps in the flow's timing at SS on the final layout, the worst
        into ``u_sram_gather.u_gather_2_gate.u_icg/SE``
+   * - R9-1
+     - With every wavefront slot busy, a clause whose header takes the last
+       free slot and whose last word beat comes after a gap of one cycle or
+       more waits for another clause's wake: ``seq_in_ready`` stayed high
+       only while two or more word beats remained. In random traffic the
+       beat waited up to 2,068 cycles at 32 slots and 8,409 at 48, and every
+       packet behind it waited too.
+     - serious
+     - Intake's ready also rises while one word beat remains, ready is low
+       and the skid buffer is empty, since only that beat can then arrive
+       before the next decision (Plan of tcs, section Intake)
+     - ``last_word`` at 24, 32 and 48 slots in A0 and B0 (``make
+       last_word``), and ``make last_word_test`` on the intake without the
+       term and on one that lets a header in
+     - Before the mend 48 of 56 cases wait (every case with a gap), at each
+       slot count and revision; after it none waits more than 1 cycle and
+       no header is taken with every slot busy. Both bad intakes fail at
+       each count in both revisions. The release run of release 1.5 runs
+       them
+   * - R9-2
+     - The core was 1.25 times as tall as wide, but the die that chip
+       integration places was 224.64 x 279.72 um, a ratio of 1.2452, and the
+       placed-design check held only the core's ratio.
+     - minor
+     - The core is 4,064 sites wide, so the die is 223.776 x 279.72 um,
+       exactly 1.25, and 62,594 um2 (Plan of tcs, section Outline)
+     - The placed-design check on the die's ratio, to the nearest row, and
+       ``make check_routed_test`` on a die widened by 16 sites
+     - Final layout of release 1.5: die 223.776 x 279.72 um, 1.2500,
+       utilization 48.22%; the check fails on the widened die (1.2452)
+   * - R9-3
+     - Integrating tcs gave the mean clock arrivals of the routed A0 of
+       release 1.2, while release 1.4 had rebuilt the trees and the parent
+       balances its tree to that table.
+     - minor
+     - The table holds the port registers' mean arrivals at SS, TT and FF
+       for both clocks from the clock report of the layout that ships
+     - ``make clock_report`` on the final layout
+     - Release 1.5: ``sclk`` 284.6, 213.8 and 175.2 ps, ``fclk`` 207.9,
+       159.6 and 133.1 ps
+   * - R9-4
+     - Interface of tcs gave a configuration response within 6 cycles and
+       the last beat after a disabling write within 12, both seen later
+       behind waiting beats, and reset pins that could toggle at any time,
+       while every flop is reset synchronously. It left the CREDITS write
+       against a credit in the same cycle, the read edges of STATUS[0] and
+       LEVELS in A0, the RC access, the ``fclk`` reset edges, when
+       ``seq_in_ready`` is low, the request data of inactive threads,
+       fairness in A0 and the conditions of the throughput figures to be
+       guessed.
+     - minor
+     - Interface of tcs, the plan and Integrating tcs state each rule
+       (Interface of tcs, sections Clocks and resets, Sequencer interface,
+       Configuration, Texture request interface and Ordering and
+       conflicts)
+     - None added: the design already behaves as the new words say, and
+       the cases that showed the old words false are in the commit
+       messages
+     - Documents only; no run
 
 Runs
 ----
@@ -1186,3 +1249,11 @@ Runs
        ``tcs_900`` setup +61.3 ps, hold +5.6 ps, ``tcs_b0_900`` +59.9 ps and
        +4.7 ps, all 8 timing checks pass in both; 89.87 mW, IR 1.64% VDD
        and 1.72% VSS at 800 MHz, 99.72 mW, 1.84% and 1.93% at 900 MHz
+   * - release run of release 1.5: ``make signoff`` from a clean checkout,
+       both revisions at both grades, with record
+     - cbc38c0 (layout and project checks), 84b611a (sign-off runs, shift
+       power, timed scan)
+     - A0 ``SIGNOFF PASS`` at both grades, setup +174.4 and +35.4 ps, hold
+       +4.7 ps; B0 ``SIGNOFF OPEN`` only on the frozen M1 tool row (48 nets),
+       hold +3.5 ps; the first pass failed the design check on 13 bench runs
+       (release 1.5 record)

@@ -94,10 +94,9 @@ the clock pin on the routed A0 of release 1.5 (``make clock_report``), is:
      - 159.6 ps
      - 133.1 ps
 
-The thinnest hold margin in sign-off timing on the final layout of release
-1.4, before its release run, is +5.6 ps in A0 and +4.7 ps in B0, both at
-900 MHz. A parent that times the
-block flat, with its own wires and drivers on the ports, may read a few ps
+The thinnest hold margin in sign-off timing on the layout of release 1.5 is
++4.7 ps in A0 and +3.5 ps in B0 at FF, at both grades, on a register-file
+input. A parent that times the block flat, with its own wires and drivers on the ports, may read a few ps
 less, so the neighbours' data should leave their flops with at least 10 ps
 of hold margin at FF.
 
@@ -164,16 +163,13 @@ the core's budget separately. The 16 SRAM macros are taken at their stated
 gated by its chip enable, so a macro draws its clock pin's power only in a
 cycle with an access (Plan of tcs, section SRAM clocks). With the activity of
 the testbench's workload run on the final netlist at the typical corner, A0
-of release 1.4 draws 89.87 mW at 800 MHz with a static drop of 1.64% VDD and
-1.72% VSS, and 99.72 mW at 900 MHz with 1.84% VDD and 1.93% VSS, worst at
-the east edge (sign-off's power and IR checks on the final layout, before
-the release run). At 900 MHz the macros are taken at powers scaled with the
+of release 1.5 draws 90.09 mW at 800 MHz with a static drop of 1.62% VDD and
+1.68% VSS, and 99.96 mW at 900 MHz with 1.82% VDD and 1.89% VSS, worst at
+the east edge (sign-off's power and IR checks in the release run). At 900 MHz the macros are taken at powers scaled with the
 clock. In scan shift at 100 MHz, with every scan
-flop toggling at every edge, A0 draws 36.51 mW and the static drop is 0.48%
-VDD, 0.54% VSS on the layout of release 1.2 (Verification closure of release
-1.3, section Shift power and IR drop). B0 draws 36.71 mW in shift with the
-same drop, on the layout of the speed grades (Hand-off views of both speed
-grades, and B0 in scan shift). Both clocks shift together there, and the
+flop toggling at every edge, A0 and B0 of release 1.5 each draw 36.72 mW
+with a static drop of 0.48% VDD and 0.54% VSS (sign-off's power and IR
+checks in the shift configurations, in the release run). Both clocks shift together there, and the
 SRAMs are clocked in every shift cycle. The drop is static, so the chip's
 test plan must allow for the peak current at a shift edge, when every scan
 flop switches at once. These figures rest on the SRAMs' typical-only views

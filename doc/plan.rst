@@ -947,7 +947,7 @@ the grade. The flow therefore gives it a fixed 750 ps after the mean clock
 arrival in ``sclk`` and 600 ps in ``fclk`` at every grade, which is what 40%
 of the 800 MHz and 1 GHz periods left it. With 40% of the period, as before,
 it kept +29.0 ps at 1.25 ns in release 1.3 and would miss by about 54 ps at
-1.111 ns. On the final layout of release 1.4 it keeps +25.3 ps in the flow's
+1.111 ns. On the final layout of release 1.5 it keeps +27.4 ps in the flow's
 timing at SS, the worst path ending at
 ``u_sram_gather.u_gather_2_gate.u_icg/SE``.
 
@@ -1277,8 +1277,8 @@ the return group and 8 x 0.9 = 7.2 mW in the others, 20 mW or about 29 mA in
 all. The return group is the densest load, with 18 mA in 91 x 172 um. At
 900 MHz the limits scale the macro powers with the clock, to 1.8 mW per
 256x128 macro and 1.013 mW per other macro. With the workload run's activity
-on the final netlist, sign-off's power and IR checks on the final layout of
-release 1.4 read as follows, before the release run and in it alike:
+on the final netlist, sign-off's power and IR checks in the release run of
+release 1.5 read as follows:
 
 .. list-table::
    :header-rows: 1
@@ -1288,19 +1288,19 @@ release 1.4 read as follows, before the release run and in it alike:
      - Drop on VDD
      - Drop on VSS
    * - 800 MHz
-     - 89.87 mW
-     - 1.64%
-     - 1.72%
+     - 90.09 mW
+     - 1.62%
+     - 1.68%
    * - 900 MHz
-     - 99.72 mW
-     - 1.84%
-     - 1.93%
+     - 99.96 mW
+     - 1.82%
+     - 1.89%
 
-The worst drop lies at the east edge (221.9, 103.7 to 105.6 um), in the 8 um
+The worst drop lies at the east edge (216.0 to 216.2, 95.6 to 105.6 um), in the 8 um
 strip east of the return group beside the row gap of ``u_ret_sram_3`` and
 ``u_ret_sram_7``. Sign-off feeds each rail from its M9 straps, and M7 is the
-only link between M6 and M8. The last M7 pair stands at x = 210.06 um, 12.4
-um from the core edge, so the strip's current runs from the rails into the
+only link between M6 and M8. The last M7 pair stands at x = 210.06 um, 11.6
+um from the core edge (12.4 um before the die was narrowed in release 1.5), so the strip's current runs from the rails into the
 one VSS M5 strap at x = 218.46 um, through two-cut V5 vias, 8.4 um west along
 M6 and through V6 up to M7. On the first 900 MHz build the VSS drop read
 14.0 mV (1.99%) at ``clkbuf_leaf_4`` (222.1, 103.1 um), and by estimate about
@@ -1464,7 +1464,7 @@ branches, the SRAM clock pins and the ``fclk`` tree), and it fails on a
 register that neither clock reaches. It was seen to fail on a copy with one
 lane gate's clock cut, which left 132 registers unclocked.
 
-.. list-table:: Clock trees of the final layout of release 1.4 (clock report, the same build as the release run)
+.. list-table:: Clock trees of the final layout of release 1.5 (clock report)
    :header-rows: 1
 
    * - Figure
@@ -1472,33 +1472,33 @@ lane gate's clock cut, which left 132 registers unclocked.
      - TT
      - FF
    * - ``sclk`` skew
-     - 49.9 ps
-     - 45.2 ps
-     - 44.0 ps
+     - 49.2 ps
+     - 40.7 ps
+     - 37.9 ps
    * - free ``sclk`` tree
-     - 45.8 ps
-     - 31.3 ps
-     - 24.4 ps
+     - 36.5 ps
+     - 31.8 ps
+     - 30.9 ps
    * - gated branches (301 gates)
-     - 48.3 ps
-     - 45.2 ps
-     - 44.0 ps
+     - 49.2 ps
+     - 40.7 ps
+     - 37.9 ps
    * - SRAM clock pins
-     - 51.6 ps
-     - 43.8 ps
-     - 39.5 ps
+     - 42.9 ps
+     - 28.0 ps
+     - 19.9 ps
    * - ``fclk`` tree
-     - 23.5 ps
-     - 18.6 ps
-     - 15.8 ps
+     - 22.7 ps
+     - 17.7 ps
+     - 15.9 ps
    * - ``sclk`` port registers, farthest from the mean (window 55.6 ps)
-     - 24.5 ps
-     - 26.9 ps
-     - 28.8 ps
+     - 26.8 ps
+     - 20.7 ps
+     - 19.9 ps
    * - ``fclk`` port registers, farthest from the mean (window 50 ps)
-     - 14.0 ps
-     - 11.2 ps
-     - 9.3 ps
+     - 11.9 ps
+     - 10.1 ps
+     - 10.1 ps
 
 Why the tree is not shallower
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1583,7 +1583,7 @@ Fifty-three of them join two gated branches that split at
 behind ``u_data_gate``. The other four run from
 ``u_writeback.head_info_q[17..21]`` behind ``u_head_gate`` to
 ``u_writeback.done_slot_q[0..4]`` on the free tree, split at
-``clkbuf_1_0__f_sclk``. The final layout of release 1.4 carries 4,284 hold
+``clkbuf_1_0__f_sclk``. The final layout of release 1.5 carries 3,458 hold
 cells and none of them flop to flop. Sign-off times
 hold again on its own extraction at SS, TT and FF in both modes.
 
@@ -1677,22 +1677,22 @@ each gate beside the gate that drives the pair check (section B0a). Clusters
 of one of each gate, without a flop, then top the spares up to 3.3% of the
 placed instances.
 
-.. list-table:: Spare cells in the routed layout of the release 1.4 build at commit bb29922 (spare check)
+.. list-table:: Spare cells in the routed layout of release 1.5 (spare check)
    :header-rows: 1
 
    * - Figure
      - Value
    * - NAND2, NOR2, INV, MUX2, XOR2, AOI22, BUFx4f
-     - 242 each
+     - 254 each
    * - scan flops
-     - 118
+     - 124
    * - share of instances
-     - 3.21% (1,812 spares)
+     - 3.39% (1,902 spares)
    * - worst distance from a row site to a spare of each type
-     - 17.6 to 18.1 um
+     - 17.6 to 18.0 um
 
 Routing adds hold and clock buffers but no spare, so the share falls from
-about 3.3% at placement to 3.21%. None of the spares moves after placement.
+about 3.7% at placement to 3.39%. None of the spares moves after placement.
 What B0 takes from them, and what it leaves, is in the B0 spare list
 (``make spares_b0``, summary in the runs folder).
 
@@ -1733,24 +1733,31 @@ read -64 ps at SS. B0a therefore registers the two flags. Each is decoded
 from its counter's next value, the D pins of ``u_issue.credit_q[6:1]`` and
 ``u_issue.tag_count_q[8:1]``, by spare gates beside the counter (a NOR2 per
 two bits, a NAND2 per four or an INV for the last two credit bits, and an
-AO22 wired as an OR), into one of the cluster's spare scan flops. A NOR2
-of the two flops' QN pins beside them (the spare AOI22 wired as one) is the
-AND of the two flags, and a spare BUFx4f drives it the 80 um to the pair
-check, where it takes the place of the AND of ``credit_some_q`` and
-``tag_some_q`` at that gate's input. The flow counts 17 spare gates and two
-flops. The decode adds three gate delays to the counters' own next-value
-paths, and the long wire sits at the start of the loop, behind the flops,
-as it does for A0's own flags, which synthesis drives with a NOR2 and a
-BUFx6f.
+AO22 wired as an OR), into one of the cluster's spare scan flops. The flags
+then take the place of ``credit_some_q`` and ``tag_some_q`` at the pair
+check. The stage finds the check as synthesis built it: it steps back from
+``u_issue.pair_ok`` through inverters and buffers that drive only the check,
+to one gate that is an AND, NAND, OR or NOR of its inputs. Either one input
+of that gate is the AND of the two registers (or its complement), which
+then moves to a NOR2 of the two flops' QN pins beside them (with an INV for
+the complement) and a spare BUFx4f that drives it the 80 um to the check, or
+each register has an input of its own, true or complemented, which then
+moves to its flag's QN through a spare BUFx4f (with an INV for the true
+form). In the layout of release 1.5 synthesis builds the check as an OR4 of
+the two registers' QN nets and two other terms behind an INVx4, so each flag
+takes its own BUFx4f, and the flow counts 15 spare gates and two flops. The
+decode adds three gate delays to the counters' own next-value paths, and
+the long wire sits at the start of the loop, behind the flops, as it does
+for A0's own flags.
 
 Up to release 1.3 each flop's QN drove a spare INVx1 beside it and the two
 INVs drove an AO22 halfway to the check. On the first build at 1.111 ns
 (commit cbf6461) that took 285 ps from the flops to the check, against 92 ps
 for A0's own flags, and the clock reached the launching flag flop at 313.6
 ps but the capturing one at 252.3 ps. B0a's flag paths missed by 26.8 ps at
-SS. With the NOR2 and the BUFx4f, the final layout of release 1.4
-keeps +45.1 ps into the flags and +68.3 ps out of them, and the issue loop
-keeps 141.8 ps in A0, 134.9 ps after B0a and 134.3 ps in B0 (flow timing at
+SS. With BUFx4f drivers, the final layout of release 1.5 keeps +113.3 ps
+into the flags and +103.1 ps out of them, and the issue loop keeps 180.9 ps
+in A0 and 113.3 ps after B0a, on the path into the flags (flow timing at
 SS).
 
 B0a lies in the one-cycle issue loop. Spare gates on the 27 um grid could be
@@ -1764,6 +1771,8 @@ release 1.3 that reserve was 130 ps in the issue loop, an estimate made before
 any B0 was built. The issue loop counts only paths from and to the counters,
 and B0a cost it 3.2 ps in release 1.2 (141.9 to 138.7 ps) and 7 ps on the
 final layout of release 1.4, while what B0a adds lies on its own flag paths.
+In release 1.5 the issue loop's figure after B0a, 113.3 ps, is the path from
+the counters into the flags.
 The flow's routed figures therefore give ``setup_slack_b0a_paths_ss``, A0's
 worst slack at SS into the pair check's two flags ``credit_some_q`` and
 ``tag_some_q`` (decoded from the counters' next values) and from those flags
@@ -1794,18 +1803,24 @@ costs is A0's figure less the slack of B0a's flag paths.
      - 121.6 ps
      - 45.7 ps
      - 75.9 ps
+   * - final layout of release 1.5 at 1.111 ns
+     - BUFx4f on each flag
+     - 168.0 ps
+     - 103.1 ps
+     - 64.9 ps
 
-The reserve is 100 ps, the 75.9 ps that the present B0a costs and 24 ps for
-the spread between builds. The spread is taken from the spare flops' clock
-leaves. In the final layout the capturing spare flop's clock arrives at
-251.7 ps against a tree mean of about 277 ps, and the gated and free trees
-spread 44 to 50 ps at SS, so a new build can move each end of the path by
-about half that. Only one build with the present B0a exists (builds at 4 and
-8 threads are equal), so the spread part is derived from the tree and has not
-been seen over builds. ``make final`` fails when A0 keeps less than 100 ps
-there (``make b0a_reserve``), and ``make b0a_reserve_test`` sees the check
-fail on figures without the slack and on figures 1 ps short. A0 keeps
-121.6 ps in the final layout of release 1.4.
+The reserve is 100 ps, the 75.9 ps that B0a cost on the final layout of
+release 1.4 and 24 ps for the spread between builds. The spread is taken
+from the spare flops' clock leaves. In that layout the capturing spare
+flop's clock arrived at 251.7 ps against a tree mean of about 277 ps, and
+the gated and free trees spread 44 to 50 ps at SS, so a new build can move
+each end of the path by about half that. Builds at 4 and 8 threads are
+equal, so the spread part is derived from the tree. The layout of release
+1.5 is a second build, with other RTL in intake and B0a's drivers as its
+synthesis calls for, and there B0a costs 64.9 ps. ``make final`` fails when
+A0 keeps less than 100 ps there (``make b0a_reserve``), and ``make
+b0a_reserve_test`` sees the check fail on figures without the slack and on
+figures 1 ps short. A0 keeps 168.0 ps in the final layout of release 1.5.
 
 B0b
 ~~~
@@ -1817,13 +1832,13 @@ a spare scan flop on the ``sclk`` root and an existing chain. Its next state
 is the dropped-return net OR the bit held while no STATUS read clears it, a
 handful of gates. The flop and those gates stand beside the STATUS read
 decode, where the read path and the reset copies are. The return unit's
-drop decode stands about 263 um from there, so the dropped-return net
-crosses on spare BUFx4f repeaters, the first beside the decode and then one
-every 100 um or part of it (three for 263 um). B0b takes 8 spare gates.
-Up to release 1.3 the net crossed on spare INVx1. On the first build at
-1.111 ns four of them took about 380 ps over the 263 um, and the flag missed
-by 54.0 ps at SS. On BUFx4f it keeps +79.4 ps in the final layout of
-release 1.4 (flow timing at SS).
+drop decode stands about 282 um from there in the layout of release 1.5, so
+the dropped-return net crosses on spare BUFx4f repeaters, the first beside
+the decode and then one every 100 um or part of it (three for 282 um). B0b
+takes 7 spare gates. Up to release 1.3 the net crossed on spare INVx1. On
+the first build at 1.111 ns four of them took about 380 ps over 263 um, and
+the flag missed by 54.0 ps at SS. On BUFx4f it keeps +126.9 ps in the final
+layout of release 1.5 (flow timing at SS).
 
 STATUS[1] reads zero in A0 from the tie cell
 ``u_config.u_spurious_tie`` (``TIELOx1``), which drives one input of an AO32
@@ -2213,12 +2228,12 @@ place of the 130 ps in the issue loop. The hand-off views come in one timing
 set for each grade, and B0 runs in scan shift as A0 does (``make
 shift_power_b0``). ``make signoff`` runs the sign-off configurations of A0 and B0 at both
 grades, the two grades of a revision side by side, then the shift power of
-both revisions, then the timed scan shift. The release run, from a clean
-checkout of commit bb29922, gives ``SIGNOFF PASS`` on A0 at both grades and
+both revisions, then the timed scan shift. The release run of release 1.5, from a
+clean checkout, gives ``SIGNOFF PASS`` on A0 at both grades and
 ``SIGNOFF OPEN`` on B0 at both grades, open only on the frozen M1 tool row.
-Setup at SS is +137.4 ps at 800 MHz and +61.3 ps at 900 MHz in A0 (+59.9 ps
-in B0), and hold at FF +5.6 ps (B0 +4.7 ps). The run is recorded in the
-speed-grade record of release 1.4.
+Setup at SS is +174.4 ps at 800 MHz and +35.4 ps at 900 MHz in both
+revisions, and hold at FF +4.7 ps (B0 +3.5 ps). The run is recorded in the
+release 1.5 record.
 
 ``WAVE_SLOTS`` stays at 32 rather than 48, the size nearest the estimated
 50,000 cells, because 48 misses setup and the issue loop's 130 ps at
